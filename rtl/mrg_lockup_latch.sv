@@ -1,0 +1,15 @@
+// Scan lockup latch
+
+module mrg_lockup_latch (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_R u_latch (
+    .CLK (clk),
+    .D   (d),
+    .Q   (q)
+  );
+
+endmodule

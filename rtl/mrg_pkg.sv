@@ -1,0 +1,45 @@
+// Merge block parameters
+
+package mrg_pkg;
+
+  // sizing
+  localparam int LANES = 16;
+  localparam int ENTRIES = 16;
+  localparam int ENTRY_W = 4;
+  localparam int KEY_W = 6;
+  localparam int TAG_W = 8;
+  localparam int ADDR_W = 34;
+  localparam int FWD_SLOTS = 4;
+
+  // scan chains
+  localparam int SLICE_CHAINS = 12;
+  localparam int TOP_OWN_CHAINS = 2;
+  localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_OWN_CHAINS;
+
+  // hazard replies
+  localparam logic [1:0] REPLY_CLEAR = 2'd0;
+  localparam logic [1:0] REPLY_HOLD = 2'd1;
+  localparam logic [1:0] REPLY_FORWARD = 2'd2;
+
+  // request operations
+  localparam logic [1:0] OP_PWRITE = 2'd1;
+  localparam logic [1:0] OP_KEYWRITE = 2'd2;
+
+  // response kinds
+  localparam logic [1:0] KIND_COMPLETION = 2'd0;
+  localparam logic [1:0] KIND_FORWARD = 2'd1;
+
+  // completion status
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_MAC_FAIL = 2'd1;
+  localparam logic [1:0] STATUS_KEY_INVALID = 2'd2;
+  localparam logic [1:0] STATUS_BAD_OP = 2'd3;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h1D5A0001;
+
+endpackage

@@ -1,0 +1,15 @@
+// Low-transparent latch cell model
+
+module DLLx1_ASAP7_75t_R (
+  output reg Q,
+  input      D,
+  input      CLK
+);
+
+  always @(CLK or D) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
