@@ -1,0 +1,1 @@
+"""Reference model of the partial-write merge block."""
