@@ -1,0 +1,212 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Findings DR1 to DR12 come from the
+review of the first plan, and S1 to S6 from the review of the revised plan.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The design is before
+RTL freeze, so none of these tests or runs has been made yet.
+
+Test names are runs of the top-level testbench (``+test=NAME``). The two
+Murphi models check the ordering rules at two lines and three entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A full-line write sampled the cycle before a partial write was
+       allocated missed the entry and was cleared three cycles later. The
+       partial write's old-line read had already left, returned the line
+       without that write, and the write-back then erased it. A read soon
+       after an earlier write-back to the line could also return the line
+       from before it.
+     - high
+     - The old-line read leaves no earlier than allocation + 4. The
+       channel must return data no older than all accepted write-backs
+       and full-line writes cleared before the read was issued.
+       Chaining removes the second case.
+     - The Murphi message model, and ``+test=hazard`` with full-line
+       writes one to four cycles before the allocation.
+   * - DR2
+     - A read compared against a merged entry. Before its reply, the
+       entry's write-back was accepted, the entry was freed and given to a
+       write of another line, and the promised forward carried that
+       line's plaintext.
+     - high
+     - The forward slot is reserved at the compare stage. An entry is not
+       freed while a promised forward is unsent or a lookup in the compare,
+       reduce or output stage matches it.
+     - The Murphi pipeline model, and ``+test=forward_stall`` with a read
+       in each of the four cycles around a write-back acceptance while the
+       return path is stalled.
+   * - DR3
+     - A full-line write held behind a partial write still sat in the
+       channel's write queue. The partial write's old-line read matched
+       it, so the channel either stalled the read, which deadlocked, or
+       forwarded the held write's data, which the retried write later
+       overwrote.
+     - high
+     - An access answered HOLD counts as not issued. It is invisible to
+       the channel's read-after-write checks and same-address order, and
+       never delays the slice's reads or write-backs. This is an
+       obligation on the channel scheduler.
+     - The Murphi message model, with the channel queue.
+   * - DR4
+     - With the fabric response stalled, each held read of a merged line
+       got FORWARD, so a forward queue of any depth overflowed. A steady
+       stream of reads kept the entry alive and held writes to the line
+       indefinitely, and completions could pile up without bound.
+     - high
+     - FORWARD needs a reserved slot of the four-slot forward queue, and
+       otherwise the read gets HOLD. No new FORWARD is given after the
+       write-back is accepted. An entry is freed only after its own
+       completion and forwards are sent.
+     - ``+test=forward_stall``, and ``+test=backpressure`` with the
+       fabric response held not ready for 2,000 cycles under reads, writes
+       and victims to one line.
+   * - DR5
+     - A second partial write to a line waited at the intake until the
+       first retired, about 100 cycles plus the read latency. The request
+       bus accepts in order, so all slices starved meanwhile. Unaligned
+       sequential writes make such pairs often.
+     - medium
+     - The second write takes its own entry, chained behind the youngest
+       entry of its line, and merges onto that entry's plaintext with no
+       old-line read or decryption.
+     - ``+test=workload`` with same-line pairs, and ``+test=chain`` for
+       the order of write-backs to one line.
+   * - DR6
+     - Lines with different key IDs in the two round-unit slots need two
+       K2 schedules on alternate cycles. With one key register the tweaks
+       ran unpaired and a line took 100 round-unit cycles before
+       overheads.
+     - medium
+     - Each slot has its own round-key register, and the key-schedule step
+       logic serves the slots on alternate cycles.
+     - ``+test=workload``, which alternates key IDs line by line and still
+       measures the interval.
+   * - DR7
+     - A read under key 9 of a line with a merged partial write under key
+       5 got FORWARD and received key 5's plaintext. From memory it would
+       have failed its MAC check.
+     - medium
+     - Read lookups carry the key ID, and FORWARD needs a match. A
+       mismatch gets HOLD, and the read later goes to memory.
+     - ``+test=hazard`` with a read of a pending line under another key.
+   * - DR8
+     - MBIST_CTRL left set after a boot-time test started March C- again
+       after a core reset, while the fabric port was taking requests. The
+       test left K1, K2 and H at zero, and all later writes failed their
+       MAC checks with no cause reported.
+     - medium
+     - The start is one command from Update-DR. A slice starts only when
+       idle and holds its request ready low until done. Core reset and
+       MBIST clear the key-valid flops, and a request to an invalid key
+       completes with ``STATUS_KEY_INVALID``.
+     - ``+test=mbist`` with MBIST requested in mid-traffic, and
+       ``+test=reset_core`` with a request across a core reset.
+   * - DR9
+     - The round-unit stage was budgeted at about 840 ps of logic. An RVT
+       SDFHx1 at SS has 103 to 125 ps clock-to-QN and 37 ps setup through
+       the scan mux, and with uncertainty, clock derate and 5% OCV about
+       765 ps remain. With 84 ps of skew between gated branches, 700 ps of
+       logic misses.
+     - medium
+     - The logic is planned at 650 ps, with at most 30 ps of skew among
+       the round unit's registers.
+     - Placed timing at SS and the skew script.
+   * - DR10
+     - A miscompare on the last read set a fail bit in the same cycle as
+       done rose, so a ``tck`` edge could see done high and fail low, and
+       Capture-DR reported a pass.
+     - low
+     - Done rises at least three ``clk`` cycles after the last change of
+       the fail bits.
+     - ``+test=mbist`` with a fault injected on the last address of the
+       last element.
+   * - DR11
+     - A lockup latch halfway up the 10 um channel between two slices was
+       140 um or more from a tap, because rows under 14 um beside a macro
+       get none. The placement check needs one within 30 um.
+     - low
+     - The channels hold no standard cells. The lockup latches sit in the
+       spine at the channel mouths, and the slice scan ports are on the
+       inner edge near the corners.
+     - Signoff placement check at the top.
+   * - DR12
+     - The cell ceiling was read as 1.5 times the estimate (40,500 for a
+       slice), where the plan named 54,000.
+     - none (wording)
+     - No change to the limits. ``cells`` is twice each level's estimate
+       on purpose, because synthesis settings alone move the count by
+       about half, and the size check allows 1.5 times that. LANES is still
+       chosen against the 27,000 estimate. The plan's wording now says so.
+     - No test.
+   * - S1
+     - A partial write chained to an entry whose write-back had already
+       been accepted. Lookups on that entry were already CLEAR, so a
+       full-line write could reach memory in between, and the chained
+       write-back, built on the older plaintext, overwrote it.
+     - high
+     - Chain only to an entry whose write-back has not been accepted,
+       decided in the allocation cycle, where an acceptance in that cycle
+       counts as accepted. Otherwise the new write waits and reads the
+       line.
+     - ``+test=chain`` with allocations in the cycles around a write-back
+       acceptance, and the Murphi pipeline model.
+   * - S2
+     - The MAC was the hash masked with bits of T_0, and the mask repeats
+       for every write to a line. Two MACs of one line XOR to a known
+       polynomial in H, so H could be solved for and MACs forged.
+     - high
+     - The MAC is now E_K2((1 << 127) | S), computed by a separate
+       encrypt-only tag cipher with its own K2 key schedule, so the round
+       unit keeps its 100-cycle budget. This changed the architecture.
+       The MAC definition and the tag cipher unit were added.
+     - ``+test=mac_fail``, and ``+test=workload`` with each MAC checked
+       against the reference model.
+   * - S3
+     - A partial write under one key ID chained to a pending write under
+       another, or under the same ID rewritten in between. It took
+       plaintext decrypted under the other key and wrote it back under its
+       own, with no MAC check of the line under the key it used.
+     - medium
+     - Chain only with an equal key ID and no key write between. Otherwise
+       the write waits and reads the old line itself.
+     - ``+test=chain`` with same-line pairs under different key IDs, and
+       ``+test=keys`` with a key write between two writes to one line.
+   * - S4
+     - An entry completed and was freed before its chained successor had
+       taken its plaintext. The entry was given to a write of another line,
+       and the successor merged onto that line's data.
+     - high
+     - An entry is not freed before its chained successor has taken its
+       plaintext or its status.
+     - ``+test=chain`` with the successor delayed behind busy line
+       processors, and the Murphi pipeline model.
+   * - S5
+     - After a core reset, old-line data for a read issued before the
+       reset came back under an entry number that had been given to a new
+       write waiting for its own read. The new write merged onto another
+       line's data or an older copy of its own.
+     - high
+     - Old-line data is taken only for an entry that waits for data. The
+       channel is reset with ``rst_n`` and drops outstanding reads and
+       partial packets, an obligation on the channel scheduler.
+     - ``+test=reset_core`` and ``+test=reset_all`` with reads
+       outstanding at the reset.
+   * - S6
+     - A failed entry kept answering HOLD and took chained successors, so
+       each new partial write to the line failed in turn, and a steady
+       stream of held lookups kept the entry from being freed.
+     - medium
+     - A failed entry answers CLEAR and takes no chained successor.
+     - ``+test=mac_fail`` with lookups and new writes to the failed line.

@@ -1,0 +1,16 @@
+==============================
+Partial-write merge block docs
+==============================
+
+The merge block re-encrypts partial writes for an eight-channel inline
+memory-encryption controller in ASAP7. Start with the specification, then
+read the interface, which gives what you can see at the ports.
+
+Documents:
+
+- `Specification <plan.rst>`_: the design, its formats, units, clocks, resets, test,
+  floorplan and budgets.
+- `Interface <interface.rst>`_: every port and register, and the outcome wherever
+  requests meet.
+- `Design review <design_review.rst>`_: the faults found in the plan, their fixes and
+  the tests that cover them.

@@ -1,0 +1,803 @@
+=======================================
+Partial-write merge block specification
+=======================================
+
+State: before RTL freeze. No figure in this document comes from a run yet.
+Sizes are taken from the kit's LEF, delays from its SS Liberty, and cell
+counts from the estimates in `Sizing`_. The SRAM has a typical-only Liberty
+view, so a figure that rests on it is an estimate.
+
+Design
+======
+
+The merge block takes the partial writes of an eight-channel inline
+memory-encryption controller in ASAP7 at 1.0 GHz. Memory holds each line
+encrypted with AES-XTS-128 together with a 64-bit MAC. A write that
+covers only some bytes of a line cannot be encrypted on its own, so the
+controller sends it here. The block reads the old line, checks its MAC,
+decrypts it, merges the new bytes, encrypts the line again, computes a new
+MAC and writes the line back.
+
+Eight copies of one hardened slice (``mrg_slice``, instances ``u_slice_0``
+to ``u_slice_7``) do this work, one for each DDR5 channel. The top level
+(``mrg_top``) holds what the slices share: the fabric ports, the request
+distributor, the decoder for key-write packets, the return arbiter, the
+IEEE 1149.1 TAP, and the reset and test control. The whole block is about
+228,000 cells and 32 SRAM macros (``fakeram7_64x256``).
+
+Data flow in one slice
+----------------------
+
+A partial write arrives as two 256-bit beats with byte enables. Its path
+through the slice is as follows.
+
+1. The intake takes the first beat and allocates one of 16 hazard entries.
+   From that cycle on, the hazard table reports the line as busy to the
+   controller's full-line reads, writes and victims. The write data and
+   byte enables go to the merge buffer.
+2. The entry reads the old line on its channel link. The read leaves no
+   earlier than four cycles after allocation, and only after every older
+   entry of the same line has had its write-back accepted or has failed.
+3. The old ciphertext and its stored MAC land in the merge buffer. The
+   hash unit and the tag cipher recompute the MAC, and a mismatch ends the
+   write with an error status.
+4. A line processor takes the entry. It computes the tweak, decrypts the
+   four AES blocks on the round unit, merges the enabled bytes over the old
+   plaintext, and encrypts the four blocks again.
+5. The hash unit and the tag cipher compute the new MAC. The line and MAC
+   are written back on the channel link, and the completion goes to the
+   fabric once the channel has accepted the write-back.
+
+A second partial write to a line already in the table does not read the
+line again. It is chained behind the youngest entry of that line, takes
+that entry's merged plaintext and merges its own bytes. While an entry holds
+merged plaintext, a full-line read of the same line with the same key is
+answered from it (a forward). The rules that order these cases are given in
+the section Ordering of *Partial-write merge block interface*.
+
+Top level
+---------
+
+Requests enter at the west edge and leave the distributor in order. A
+partial write goes to the slice chosen by line-address bits 2:0, and a key
+write goes to all eight. The request bus runs east along a spine between
+the two rows of slices, with one pipeline stage in the middle and a
+registered ready and skid buffer at each stage. Responses from the eight
+slices and the top's completions meet in a round-robin arbiter that
+holds its grant for the beats of one packet. Each slice's channel link and
+hazard interface go straight from the die edge to the slice, with no top
+register.
+
+Data formats
+============
+
+Lines and blocks
+----------------
+
+A line is 64 bytes, moved as two beats of 256 bits. Beat 0 carries line
+bytes 0 to 31 and beat 1 bytes 32 to 63. Within a beat, line byte
+32b + i is ``data[8i+7:8i]``, and ``be[i]`` is its byte enable. Line
+addresses are 34 bits (physical address bits 39:6), and line-address bits
+2:0 select the channel.
+
+AES block j (j = 0 to 3) of a line is line bytes 16j to 16j + 15, in the
+input byte order of FIPS-197, so block byte 0 is line byte 16j. Inside the
+RTL a 128-bit block is packed with block byte k at bits 8k + 7 to 8k.
+Keys K1 and K2 are AES-128 keys, key byte 0 first as in FIPS-197. The hash
+key H is a 64-bit integer.
+
+Tweak and cipher
+----------------
+
+The line is encrypted as in IEEE 1619 (XTS-AES-128) with the line address
+as the tweak value.
+
+* X is the 34-bit line address as a 16-byte little-endian number (X byte k
+  is address bits 8k + 7 to 8k, and bytes 5 to 15 are zero).
+* T_0 = E_K2(X).
+* T_j = T_(j-1) * alpha in GF(2^128) as IEEE 1619 defines it. The 16-byte
+  little-endian number is shifted left by one bit, and if bit 127 fell out,
+  0x87 is XORed into byte 0.
+* C_j = E_K1(P_j xor T_j) xor T_j, and P_j = D_K1(C_j xor T_j) xor T_j.
+
+MAC
+---
+
+The MAC covers the line's ciphertext and its address.
+
+* W_0 to W_7 are the eight 64-bit little-endian words of the ciphertext
+  (W_i is line bytes 8i to 8i + 7, byte 8i least significant). W_8 is the
+  line address, zero-extended to 64 bits.
+* Arithmetic is in GF(2^64) with the polynomial x^64 + x^4 + x^3 + x + 1.
+  Bit k of a word is the coefficient of x^k.
+* S starts at zero, and for i = 0 to 8, S = (S xor W_i) * H.
+* Y is the 16-byte little-endian number (1 << 127) | S. Its bytes 0 to 7
+  are S, little-endian, bytes 8 to 14 are zero, and byte 15 is 0x80.
+* The MAC is bytes 0 to 7 of E_K2(Y), read as a little-endian 64-bit
+  integer.
+
+Bit 127 of Y keeps MAC inputs apart from tweak inputs, which are all below
+2^34, so that no E_K2 output serves both. The hash is encrypted rather
+than masked, because a mask that repeats for every write to a line would
+let two MACs of one line reveal H. Note that the line format has no version
+counter. An old line replayed with its old MAC at the same address passes
+the check, and *Partial-write merge block interface* lists this as a known
+limitation.
+
+Slice units
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - Request intake
+     - Takes packets from the distributor, allocates a hazard entry for a
+       partial write, and writes the write data and byte enables to the
+       merge buffer. It holds off a key write until the slice is empty.
+   * - Hazard table
+     - 16 entries (line address, key ID, tag and state). It compares the
+       three lookups of each cycle (full-line read, write and victim)
+       against all entries, and checks each new partial write for an entry
+       to chain to.
+   * - Merge buffer
+     - Two 64x256 macros side by side, read and written as one 512-bit
+       word at address {entry, field}. One port arbiter for each macro.
+   * - Key table
+     - Two 64x256 macros indexed by key ID, and 64 key-valid flops.
+   * - Round unit (``mrg_round_unit``)
+     - One AES round for both directions, LANES byte lanes wide, in two
+       pipeline stages. Two slots use alternate cycles, and each slot is an
+       independent engine with its own direction and round-key register.
+       The key-schedule step logic serves the slot whose cycle it is.
+   * - Tweak multiply (``mrg_tweak_alpha``)
+     - T_0 times alpha^j for j = 0 to 3, combinational.
+   * - Hash unit (``mrg_ghash64``)
+     - Digit-serial GF(2^64) multiplier with 16-bit digits, four cycles a
+       Horner step.
+   * - Tag cipher (``mrg_tag_cipher``)
+     - Encrypt-only iterative AES-128 with a separate key schedule, at
+       most 24 cycles a block. It also returns the last round key, which a key
+       write uses to store K1's last round key.
+   * - Line processors
+     - Two, one for each round-unit slot. Each takes a checked entry and
+       runs the tweak, the four decryptions (skipped for a chained entry),
+       the merge and the four encryptions.
+   * - Channel link
+     - Old-line read requests, old-line read data and write-backs. A write-
+       back leaves when it is ready and all older entries of its line have
+       written back.
+   * - Return path
+     - Completions and the four-slot forward queue onto the response link.
+   * - MBIST (``mrg_mbist``)
+     - March C- controller that drives the four macro wrappers through a
+       mux.
+
+The round unit follows "The hardware implementation of a high performance
+AES based on inner pipeline" (Zheng, Wang and Wang). SubBytes and
+InvSubBytes share one composite-field inverse with the forward and inverse
+affine maps around it (section 3.1). InvMixColumns is built as MixColumns
+times the sparse matrix with rows {05, 00, 04, 00} (section 3.2), so the
+MixColumns network serves both directions. Stage 1 holds the shared
+inverse and the affine maps. Stage 2 holds ShiftRows or InvShiftRows,
+MixColumns, the sparse matrix and AddRoundKey.
+
+"Analysis of hardware design methods for AES encryption algorithm"
+describes a structure that unrolls all ten rounds into a pipeline
+(sections 3.1 and 3.2) and reports it at 0.17 mm2 against 0.018 mm2 for an iterative
+design (section 3.3). A slice needs one line every 100 cycles, so it uses
+one iterative round unit instead.
+
+Memory map
+----------
+
+Each merge-buffer word is {macro 1, macro 0} at address {entry, field}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Field
+     - Macro 0 (bits 255:0)
+     - Macro 1 (bits 511:256)
+   * - 0
+     - write data, line bytes 0 to 31
+     - write data, line bytes 32 to 63
+   * - 1
+     - byte enables (bits 63:0)
+     - stored old MAC (bits 63:0)
+   * - 2
+     - old ciphertext, then new ciphertext, bytes 0 to 31
+     - the same, bytes 32 to 63
+   * - 3
+     - merged plaintext, bytes 0 to 31
+     - merged plaintext, bytes 32 to 63
+
+The key table row is the key ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Macro
+     - Bits
+     - Contents
+   * - A
+     - 127:0
+     - K1
+   * - A
+     - 255:128
+     - K2
+   * - B
+     - 127:0
+     - K1's last round key (the start of the inverse key schedule)
+   * - B
+     - 191:128
+     - H
+   * - B
+     - 255:192
+     - reserved, written as zero
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Contents
+   * - Fabric interface
+     - Registered request and response ports at the west edge.
+   * - Request distributor
+     - Decodes the operation and steers each packet to its slice, or to all
+       eight for a key write, over one 256-bit bus along the spine with a
+       pipeline stage in the middle. Each slice has its own valid and
+       ready. Ready is registered at each stage, with skid buffers, so no
+       combinational path runs along the spine.
+   * - Configuration decoder
+     - Counts the ``key_done`` pulses of the eight slices and answers each
+       key write once all eight have applied it. Answers an illegal
+       operation itself.
+   * - Return arbiter
+     - Round-robin over the eight slice response links and the top's
+       completions, holding the grant for the beats of one packet.
+   * - TAP
+     - IEEE 1149.1 state machine with IDCODE, BYPASS, MBIST_CTRL and
+       MBIST_STATUS. There is no boundary-scan register, because the
+       block's ports are inside the die.
+   * - Reset and test control
+     - Synchronizes ``rst_n`` and sends it to each slice through one
+       register stage. Carries the MBIST start from ``tck`` to ``clk`` as
+       a request and acknowledge handshake, and the done and fail bits back.
+   * - Scan lockup latches
+     - One ``mrg_lockup_latch`` for each top chain that passes from one
+       slice of a pair to the other.
+
+Sizing
+======
+
+Write interval
+--------------
+
+LANES sets the round unit's width and is the main sizing parameter. At 16
+lanes each slot completes one round of one block every two cycles, so a
+block takes 20 cycles in its slot. A line needs one tweak block, four
+decryptions and four encryptions. Each line processor owns one slot, so it
+finishes a line in about 200 cycles, and the two together finish one line
+every 100 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Work for one line (16 lanes)
+     - Cycles in its slot
+     - Share of the round unit
+   * - Tweak T_0, one block under K2
+     - 20
+     - 10
+   * - Four decryptions under K1
+     - 80
+     - 40
+   * - Four encryptions under K1
+     - 80
+     - 40
+   * - Key loads and changes of direction (spare)
+     - 20
+     - 10
+   * - Line interval
+     - 200
+     - 100
+
+A chained line skips the decryptions and the old-MAC check, so it costs
+less. At 8 lanes each figure doubles and the interval is 200 cycles. The
+throughput target is write interval x LANES at most 1,600, which is 100
+cycles at 16 lanes.
+
+The MAC units run beside the round unit. A MAC takes nine Horner steps of
+four cycles, 36 cycles, and a line needs two (the old line's check and the
+new MAC), so the hash unit is busy 72 cycles in each 100. The tag cipher
+needs at most 2 x 24 = 48 cycles a line. Because the MAC has a separate
+encrypt-only cipher with a K2 key schedule of its own, the round unit keeps
+its 100-cycle budget.
+
+A line holds its entry from allocation to completion. After its old data
+arrives it needs about 60 cycles for the check, 200 in a line processor and
+60 for the new MAC, about 320 cycles in all. At one line every 100 cycles,
+16 entries cover that plus a read latency of about 1,200 cycles, so the
+entry count does not limit the interval.
+
+Cell count
+----------
+
+The estimate is 27,000 cells a slice and 12,000 at the top. LANES is set at
+the first synthesis to bring the slice nearest to 27,000 cells. The size
+limits are 54,000 and 24,000, twice each estimate on purpose, because
+synthesis settings alone move the count by about half. The sign-off size
+check allows 1.5 times that limit.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 16 44
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` period
+     - Use
+   * - func
+     - 0
+     - 0
+     - 1.0 ns
+     - Traffic
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - Scan load and unload
+   * - capture
+     - 0
+     - 1
+     - 1.0 ns
+     - Scan capture at speed
+   * - mbist
+     - 0
+     - 0
+     - 1.0 ns
+     - March C- under the TAP, the MBIST mux driving the macros
+
+``tck`` runs at 20 ns in all modes, asynchronous to ``clk``. Both clocks
+carry 30 ps of setup and 8 ps of hold uncertainty, and each mode is timed
+at SS (0.63 V, 100 C) and FF. The slices have ``clk`` only. ``scan_en``
+selects the scan input of each scan flop and turns on all clock gates
+through their test enable. ``test_mode`` takes the core reset straight
+from the ``rst_n`` pin, so that scan capture does not depend on the
+unscanned synchronizer, and it keeps MBIST idle.
+
+Each crossing between ``clk`` and ``tck`` sits in the top behind a
+``mrg_sync2`` synchronizer and is bounded with set_max_delay of 1.0 ns
+instead of a clock group. The bound keeps the delay difference between the
+done and fail crossings far below the three ``clk`` cycles that separate
+their changes.
+
+Resets
+======
+
+The core flops use synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. ``rst_n`` may change at any time relative to ``clk``.
+It passes a two-flop synchronizer and then one register stage for the
+top's logic and one for each slice, so the core enters and leaves reset
+three or four ``clk`` edges after the pin changes. Only the TAP's flops reset asynchronously, on ``trst_n``, and they
+are not scanned.
+
+``rst_n`` alone clears the core. That is the entries, the forward queue,
+the key-valid flops, link state with its partial packets, a waiting key
+write, the MBIST state and status, the distributor, the arbiter and the
+``clk`` side of the start handshake. A start command still pending is
+dropped, so MBIST never starts because of a reset. The TAP keeps its state,
+and MBIST_STATUS shows the cleared bits once they have crossed to ``tck``.
+The SRAM contents stay, but with all keys invalid they are unused.
+
+``trst_n`` alone resets the TAP to Test-Logic-Reset, with IDCODE in the
+instruction register, and the ``tck`` side of the start handshake. Core
+traffic and a running MBIST go on.
+
+No port accepts a transfer while the logic behind it is in reset or in the
+first cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum
+     - What the length covers
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - Inside the block about six cycles are needed. The pulse must pass
+       the two-flop synchronizer (two cycles, three with metastability),
+       and the start handshake's request synchronizer must show the current
+       request level while the ``clk`` side is still in reset, so that a
+       pending command is dropped (three cycles). Power-up also needs these
+       synchronizers flushed. The minimum of 32 leaves a wide margin and is
+       the time within which the channel scheduler, which resets on the
+       same signal, must drop its outstanding reads.
+   * - ``trst_n``
+     - 2 ``tck`` cycles, with ``tck`` running
+     - The TAP flops reset at once. The ``tck``-side synchronizers of the
+       acknowledge, done and fail bits have no reset and need two ``tck``
+       edges to show the ``clk`` side's levels, so the TAP never acts on a
+       value from before the reset and the four-state simulation sees no
+       unknown after it.
+
+Test
+====
+
+Scan
+----
+
+Every ``clk`` flop outside the synchronizers is on a scan chain. A slice
+has K = ``SLICE_CHAINS`` chains (12 until the first synthesis), balanced to
+within one flop. K is then re-set as the smallest value that keeps each
+slice chain at 500 flops or fewer. Twelve chains hold up to 6,000 flops,
+which is what the slice is expected to have.
+
+A top chain threads the same-numbered chain of two neighbouring slices in a
+row. Top chain p*K + k (pair p = 0 to 3 for slices 0-1, 2-3, 4-5 and 6-7)
+runs from ``scan_in[p*K+k]`` into chain k of ``u_slice_<2p>``, through a
+``mrg_lockup_latch`` to chain k of ``u_slice_<2p+1>``, and back to
+``scan_out[p*K+k]``. It holds at most 1,000 flops. This wiring and the
+latches are in the top RTL. The top's own flops form ``TOP_OWN_CHAINS`` (2)
+further chains, stitched by the flow with a lockup latch wherever they
+cross between top clock branches. The top has 4K + 2 scan inputs and
+outputs, 50 with K = 12.
+
+The lockup latch (DLLx1) is transparent while its clock is low. It holds
+the first slice's last bit through the high phase, so the second slice
+gets half a shift cycle of hold margin whatever the skew between the two
+slice clocks. The ASAP7 SDFH flop has only a QN output, so each flop
+inverts the chain data and the shift test allows for it.
+
+MBIST
+-----
+
+Each slice runs March C- on its four macros in parallel, at speed, under
+the TAP. D is the data background word (0x55 in every byte) and ~D its
+inverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Element
+     - Address order
+     - Operations on each of the 64 words
+   * - 1
+     - ascending
+     - write D
+   * - 2
+     - ascending
+     - read D, write ~D
+   * - 3
+     - ascending
+     - read ~D, write D
+   * - 4
+     - descending
+     - read D, write ~D
+   * - 5
+     - descending
+     - read ~D, write D
+   * - 6
+     - ascending
+     - read D
+
+That is 640 operations on each macro. A start is one command from the
+TAP's Update-DR, not a level, so it does not run again after a core reset.
+A slice starts only when it is idle and holds its request ready low until
+done. MBIST clears all key-valid flops, because the test overwrites the
+key table. The fail bits are stable at least three ``clk`` cycles before
+done rises. A ``tck`` edge that sees done high was therefore later than the
+last change of each fail bit by more than the synchronizer's aperture, so
+the synchronized fail bits are current when the TAP reads done.
+
+Floorplan
+=========
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Macro outline (kit LEF)
+     - 33.25 x 46.8 um = 1,556 um2
+   * - Four macros
+     - 6,224 um2
+   * - Cells after scan, tree and repair
+     - about 4,300 um2 (about 6,000 scan flops at 0.36 um2 and 21,000
+       other cells at about 0.1 um2)
+   * - Utilization
+     - 53%
+   * - Core area
+     - (6,224 + 4,300) / 0.53 = about 19,900 um2
+   * - Core outline
+     - 141 x 141 um
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+The macros are placed from the data flow. The merge buffer's two macros
+are stacked against the west edge, mirrored (MY) so that their pins face
+east. The key table's two macros are stacked against the east edge in R0,
+pins facing west. Each stack is 93.6 um tall and is centred, which leaves
+rows of about 23 um above and below it, wide enough to get taps. The round
+unit, the line processors and the hash unit fill the 74.5 um between the
+stacks, where both sets of macro pins meet them. The link and hazard logic
+lie along the outer edge, which faces the slice's channel pins at the die
+edge. The intake, the return path and the MBIST ports lie along the inner
+edge, which faces the spine. The clock pin is at the middle of the inner
+edge, and the scan ports are on the inner edge near its two corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Slice edge
+     - Pins
+     - Contents
+   * - Outer (north in R0)
+     - 853
+     - Channel link (724) and hazard interface (129), about 0.17 um a pin
+       on M5
+   * - Inner (south in R0)
+     - 646
+     - Request, response, key_done, MBIST, scan, test, clock and reset,
+       about 0.22 um a pin on M5
+
+Top
+---
+
+The die is built up from the slice outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - West column (fabric ports, distributor head, arbiter tail, TAP, reset)
+     - 30 um
+   * - Four slices and three 10 um channels in a row
+     - 4 x 141 + 3 x 10 = 594 um
+   * - East band for port buffers
+     - 5 um
+   * - Die width
+     - 30 + 594 + 5 = 629 um
+   * - Two slice rows, a 30 um spine, and 5 um bands north and south
+     - 5 + 141 + 30 + 141 + 5 = 322 um
+   * - Die
+     - 629 x 322 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+     - Channel pins
+   * - ``u_slice_0`` to ``u_slice_3``
+     - x = 30, 181, 332, 483, y = 176
+     - R0
+     - north edge
+   * - ``u_slice_4`` to ``u_slice_7``
+     - x = 30, 181, 332, 483, y = 5
+     - MX
+     - south edge
+
+The south row is mirrored so that each slice's outer edge faces its
+channel pins. The channels between slices hold no standard cells, because
+rows under 14 um beside a macro get no taps. The lockup latches sit in the
+spine at the channel mouths, which is why the slice scan ports are near
+the inner corners. The fabric, TAP, scan and test ports (723 pins) are on
+the west edge at about 0.45 um a pin, and the clock enters at the
+southwest corner.
+
+Power grid
+==========
+
+A slice has M1 and M2 rails, vertical M5 and horizontal M6 straps, and a
+grid over each macro onto its M4 supply stripes. Its supply pins are on
+M6, and its signals route up to M6. The top adds vertical M7 straps joined
+to the slices' M6 pins and an M8 and M9 mesh, and routes its signals up to
+M7. VDD and VSS bumps, each on a 50 um pitch, are the feed points on M9.
+
+The static IR drop limit is 3% of the supply at 1.25 times the higher of
+full-load and shift power, taking 2 mW for each SRAM macro. The drops of
+the two levels add, so the budget is split 2.0% to the top and 1.0% to the
+slice. Sign-off measures at the workload power, and the drop scales with
+current, so its limits are 2.0 / 1.25 = 1.6% at the top and
+1.0 / 1.25 = 0.8% in the slice. The project's script compares shift power
+with full-load power and scales the result when shift is higher.
+
+Clock tree
+==========
+
+The clock enters at the southwest corner. A trunk with a non-default rule
+on M6 and M7 runs up the west column and east along the spine to its
+middle at about (327, 161) um, about 490 um of wire. From there a balanced
+H-tree reaches the eight slice clock pins in three levels (151 um east or
+west to a pair, 75.5 um to a slice, 15 um to the row), about 240 um to each
+pin. The top's registers are tapped at the same depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Budget at SS
+     - Figure
+   * - Corner pin to each slice clock pin
+     - 350 ps
+   * - Slice clock pin to its registers
+     - 210 ps
+   * - Insertion delay
+     - 590 ps at most
+   * - Skew over every register of the die
+     - 100 ps
+   * - Skew among the round unit's registers
+     - 30 ps
+   * - SRAM clock pins
+     - about 40 ps early
+
+The early SRAM clocks give hold margin at the macro inputs, whose Liberty
+asks for 50 ps of hold, and setup margin on the read path.
+
+Timing budgets
+==============
+
+The round-unit stage is the tightest path in the slice. The data path
+(clock-to-QN and logic) carries the 5% OCV derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Round-unit stage at SS
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Clock derate
+     - -10
+   * - Setup through the scan mux, RVT SDFHx1
+     - -37
+   * - Left for the derated data path
+     - 923
+   * - Divided by 1.05 for OCV
+     - 879
+   * - Clock-to-QN, RVT SDFHx1 at 40 ps slew and 3 to 6 fF (103 to 125)
+     - -114
+   * - Logic
+     - about 765
+
+The logic is planned at 650 ps. The rest covers the 30 ps skew among the
+round unit's registers and the wires that placement adds.
+
+The SRAM read (218 ps in Liberty, plus 10% for a typical-only view) is
+registered at the macro with no logic in between. The 512-bit merge word
+then runs from that register through the byte merge into the round unit in
+the next cycle. A hazard lookup compares a 34-bit address with 16 entries
+for three sources in one cycle and reduces the matches in the next.
+
+Port budgets are external delays from the mean clock arrival. The time
+left inside allows 30 ps of uncertainty, 50 ps of clock arrival away from
+the mean, and the SDFHx1 setup (37 ps) or clock-to-QN (114 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - External delay in / out (ps)
+     - Left for an input (ps)
+     - Left for an output (ps)
+   * - Fabric (``fab_``)
+     - 450 / 450
+     - 433
+     - 356
+   * - Channel link (``ch<c>_``)
+     - 400 / 400
+     - 483
+     - 406
+   * - Hazard interface (``hz<c>_``)
+     - 500 / 500
+     - 383
+     - 306
+   * - TAP
+     - 40% of ``tck``
+     - 12 ns
+     - 2 ns (``tdo`` leaves on the falling edge)
+
+Channel and hazard ports go straight to a slice, so the slice's own
+constraints add 50 ps to the external delays for the 5 um band and its
+buffer (450 ps for the channel link, 550 ps for the hazard interface). The
+slice's inner-edge ports face registers in the spine and take 400 ps of
+external delay each way.
+
+No multicycle or false path is planned inside ``clk``. The ``rst_n`` and
+``trst_n`` pins are asynchronous, so the paths from them into the
+synchronizer and into the TAP's reset pins are not timed. All paths after
+the synchronizer are timed.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - Core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+   * - Clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - ``tck``
+     - 50 MHz, asynchronous
+   * - Scan shift clock
+     - 100 MHz
+   * - Insertion delay from the corner pin
+     - at most 590 ps
+   * - Skew
+     - within 100 ps
+   * - External delays
+     - fabric 450 / 450 ps, channel 400 / 400 ps, hazard 500 / 500 ps,
+       TAP 40% of ``tck``
+   * - Slice utilization
+     - 53%, rectangular outline
+   * - Channels between slices
+     - at most 12 um
+   * - Routing layers
+     - slice to M6, top to M7, M8 and M9 for power
+   * - SLVT cells
+     - at most 28%
+   * - Scan chains
+     - at most 1,000 flops, within one flop of each other in a slice
+   * - Hold buffers
+     - under 8% of cell area
+   * - Static IR drop
+     - 3% at 1.25 times the higher of full-load and shift power (2.0% top,
+       1.0% slice), checked as 1.6% and 0.8% at workload power
+   * - Hazard reply
+     - 4 cycles after the address (the limit is at most 4)
+   * - Throughput
+     - write interval x LANES at most 1,600
+   * - Cells
+     - 27,000 a slice and 12,000 at the top estimated, limits 54,000 and
+       24,000
+
+Verification
+============
+
+A Python reference model of AES-XTS, the MAC and the hazard rules is
+checked against the published FIPS-197 and IEEE 1619 vectors. One
+self-checking top-level testbench is written from this specification and
+*Partial-write merge block interface*. Its runs and the review findings
+they cover are listed in *Design review*. Assertions check the four-cycle
+hazard reply. Scan load and unload through all chains, and MBIST, are
+simulated on the final netlists.
+
+The ordering rules are model-checked in Murphi before the hazard table's
+RTL is written, at the smallest size at which requests collide (two lines,
+three entries). One model covers the messages between the main controller,
+the channel queue and the return path. The other covers the hazard table's
+pipeline cycle by cycle, with chained entries. Neither has been run yet.
