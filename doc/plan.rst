@@ -180,9 +180,17 @@ AES based on inner pipeline" (Zheng, Wang and Wang). SubBytes and
 InvSubBytes share one composite-field inverse with the forward and inverse
 affine maps around it (section 3.1). InvMixColumns is built as MixColumns
 times the sparse matrix with rows {05, 00, 04, 00} (section 3.2), so the
-MixColumns network serves both directions. Stage 1 holds the shared
-inverse and the affine maps. Stage 2 holds ShiftRows or InvShiftRows,
-MixColumns, the sparse matrix and AddRoundKey.
+MixColumns network serves both directions.
+
+Each slot keeps its state in the composite field, already in the next
+round's ShiftRows or InvShiftRows order. Stage 1 holds only the shared
+GF((2^4)^2) inverse. Stage 2 holds the map out of the composite field with
+the affine step, MixColumns and the sparse matrix, AddRoundKey, and the map
+back into the composite field for the next round. A full S-box with the
+slot select measured about 1,000 ps at SS in trial synthesis, against
+640 to 670 ps for the bare inverse, which is why the maps sit in stage 2.
+The key schedule's S-box is split the same way, and the tag cipher uses
+the same split.
 
 "Analysis of hardware design methods for AES encryption algorithm"
 describes a structure that unrolls all ten rounds into a pipeline
