@@ -12,7 +12,7 @@ package mrg_pkg;
   localparam int FWD_SLOTS = 4;
 
   // scan chains
-  localparam int SLICE_CHAINS = 12;
+  localparam int SLICE_CHAINS = 15;
   localparam int TOP_OWN_CHAINS = 2;
   localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_OWN_CHAINS;
 

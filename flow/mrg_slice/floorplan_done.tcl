@@ -1,0 +1,3 @@
+# Slice floorplan database
+
+write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -1,0 +1,46 @@
+# Top flow settings
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/mrg_top
+
+export DESIGN_NAME = mrg_top
+export DESIGN_NICKNAME = mrg_top
+export PLATFORM = asap7
+
+# Netlist with the slices as black boxes, and the constraints
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mrg_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/mrg_top/common.sdc
+
+# Libraries: every Vt, SS and FF corners, each with the slice's view of it
+export SLICE_VIEWS ?= $(PROJECT_DIR)/build/mrg_slice/views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/mrg_slice.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mrg_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mrg_slice_fast.lib
+
+# Floorplan: the die comes from the slice outline
+export TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/floorplan_done.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_done.tcl
+
+# Clock: own trunk and H-tree, the tree builder only below the taps
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -clk_nets "clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 tck" -sink_clustering_enable -repair_clock_nets
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

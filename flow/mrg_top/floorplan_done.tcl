@@ -1,0 +1,3 @@
+# Top floorplan database
+
+write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -1,0 +1,47 @@
+# Merge block top sign-off
+
+include = "signoff/mrg_top.limits.toml"
+design = "designs/mrg_top.json"
+patience = 4
+
+[files]
+synth = "build/mrg_top/synth/mrg_top.v"
+def = "build/mrg_top/final/mrg_top.def"
+gds = "build/mrg_top/final/mrg_top.gds"
+
+# SRAM macro inside the slices
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# hardened slice
+[[macro]]
+name = "mrg_slice"
+lef = "build/mrg_slice/views/mrg_slice.lef"
+gds = "build/mrg_slice/final/mrg_slice.gds"
+lib = { slow = "build/mrg_slice/views/mrg_slice_slow.lib", fast = "build/mrg_slice/views/mrg_slice_fast.lib", typical = "build/mrg_slice/views/mrg_slice_typical.lib" }
+report = "build/signoff/mrg_slice/report.json"
+
+# operating modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mrg_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrg_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mrg_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mrg_top/mbist.sdc"]
+
+# own scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by the flow after synthesis"
