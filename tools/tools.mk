@@ -1,0 +1,24 @@
+# Tool commands
+#
+# The only place that names the tools. The Makefile runs each step through
+# these variables.
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+# Synthesis: gatesyn with the project's script
+SYNTH_EXE ?= gatesyn
+SYNTH = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl -threads $(THREADS)
+
+# Place and route: laypnr runs the OpenROAD-flow-scripts stages
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR = $(PNR_EXE) -exit -no_splash
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# Pictures: laypnr draws none, so OpenROAD renders the DEF
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Simulation and equivalence
+SIM = poppy sim
+EQUIV = eqcheck
