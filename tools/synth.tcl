@@ -97,7 +97,7 @@ if {[llength $gates]} {
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
-synthesize
+synthesize -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/$top.v
