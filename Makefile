@@ -5,6 +5,7 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 PYTHON ?= python3
 
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/tools/equiv.mk
 
 .PHONY: all
 all: slice-check
