@@ -135,7 +135,7 @@ $(TOP_PLAN): $(TOP_NETLIST) $(SLICE_VIEWS)/mrg_slice.lef flow/floorplan.py
 top-bumps: $(TOP_PLAN)
 	cp $(TOP_BUILD)/floorplan/bumps.toml signoff/mrg_top.bumps.toml
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_PLAN) $(TOP_SDC) $(TOP_HOOKS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_PLAN) $(TOP_SDC) $(TOP_HOOKS) signoff/mrg_top.bumps.toml
 	$(TOP_FLOW) clean_synth clean_floorplan
 	$(TOP_FLOW) synth
 	$(TOP_FLOW) do-floorplan

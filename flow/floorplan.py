@@ -224,14 +224,18 @@ TOP_X_GRID = 0.864
 TOP_Y_GRID = 0.270
 WEST_COLUMN = 30.0
 CHANNEL = 10.0
-SPINE = 30.0
+# The spine carries the request bus east and every slice's response beat
+# west to the arbiter, about 2,000 wires past the first column. At 30 um
+# the global route overflowed there; 50 um routes.
+SPINE = 50.0
 BAND = 5.0
 PIN_PITCH = 0.288
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 
 # Power mesh above the slices: M7 straps join the slices' M6 pins, M8 and M9
-# carry the bump current. Widths and pitches in um, VSS half a pitch after VDD.
+# carry the bump current. Widths, pitches and the centre of the first VDD
+# strap in um, VSS half a pitch after VDD.
 MESH = {
     "M7": {"width": 0.544, "pitch": 10.8, "offset": 2.7},
     "M8": {"width": 1.600, "pitch": 10.8, "offset": 2.7},
@@ -283,7 +287,7 @@ def port_width(netlist, port):
 def strap_centres(layer, net, start, end):
     """Centre lines of one rail's straps on a mesh layer between two coordinates."""
     mesh = MESH[layer]
-    first = mesh["offset"] + mesh["width"] / 2 + (0.0 if net == "VDD" else mesh["pitch"] / 2)
+    first = mesh["offset"] + (0.0 if net == "VDD" else mesh["pitch"] / 2)
     centres = []
     value = first
     while value + mesh["width"] / 2 <= end:
@@ -431,7 +435,7 @@ def top_main(argv):
     lines += ["}", "", "# west-edge pin groups: name, from, to (um up the edge), ports in order",
               "set plan_west_pins {"]
     lines += [f"  {{{name} {start:.3f} {end:.3f} {{{' '.join(ports)}}}}}" for name, start, end, ports in west_groups]
-    lines += ["}", "", "# power mesh: layer, strap width, pitch, offset of VDD (VSS half a pitch on)",
+    lines += ["}", "", "# power mesh: layer, strap width, pitch, centre of the first VDD strap (VSS half a pitch on)",
               "set plan_mesh {"]
     lines += [f"  {{{layer} {m['width']} {m['pitch']} {m['offset']}}}" for layer, m in MESH.items()]
     lines.append("}")

@@ -13,7 +13,7 @@ package mrg_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 15;
-  localparam int TOP_OWN_CHAINS = 2;
+  localparam int TOP_OWN_CHAINS = 6;
   localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_OWN_CHAINS;
 
   // hazard replies

@@ -1,6 +1,6 @@
 # Merge block top sign-off
 
-include = "signoff/mrg_top.limits.toml"
+include = ["signoff/mrg_top.limits.toml", "signoff/mrg_top.bumps.toml"]
 design = "designs/mrg_top.json"
 patience = 4
 

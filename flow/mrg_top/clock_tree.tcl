@@ -100,7 +100,7 @@ foreach point $points {
   lappend trunk_nets $net
   incr index
 }
-puts "top clock: trunk of [format %.0f $length] um and [llength $points] buffers to ($root_x, $spine_y)"
+puts [format "top clock: trunk of %.0f um and %d buffers to (%.1f, %.1f)" $length [llength $points] $root_x $spine_y]
 
 # H-tree: the root, a branch for each pair of columns, then in each column
 # the driver of its two slices and the tap, side by side

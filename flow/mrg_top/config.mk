@@ -31,9 +31,14 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/floorplan_done.tcl
+export TOP_BUMPS = $(PROJECT_DIR)/signoff/mrg_top.bumps.toml
+
+# Scan: the TAP and the synchronizers stay off the chains
+export SCAN_EXCLUDE = u_tap.* *stage1_q* *stage2_q*
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_done.tcl
 
 # Clock: own trunk and H-tree, the tree builder only below the taps

@@ -88,8 +88,7 @@ foreach inst $slices {
 }
 puts "top floorplan: $placed_ports channel and hazard ports over their slice pins"
 
-# West-edge groups, in order up the edge
-
+# Spread each west-edge group over its stretch of the edge, in order
 foreach group $plan_west_pins {
   lassign $group group_name start end patterns
   set names {}
@@ -109,7 +108,7 @@ foreach group $plan_west_pins {
   puts "top floorplan: [llength $names] ports of group $group_name on the west edge"
 }
 
-# Every port must have a place now
+# Check that every port has a place
 set loose {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -119,3 +118,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $loose]} {
   error "top floorplan: [llength $loose] ports without a place, such as [lindex $loose 0]"
 }
+
+# Swap the top's own core flops for scan flops
+source $::env(PROJECT_DIR)/flow/scan_swap.tcl
