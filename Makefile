@@ -150,3 +150,34 @@ top-image: $(TOP_RESULTS)/3_place.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD) $(SLICE_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Tests, protocol models and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF = signoff
+SIGNOFF_OUT ?= build/signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: test model bench-signoff early ci signoff
+
+# Reference model against the published vectors
+test:
+	$(PYTHON) -m pytest -q tests/test_refmodel.py
+
+# Hazard protocol models (outside CI)
+model:
+	BUILD_DIR=$(BUILD_DIR)/protocol bash protocol/run_models.sh
+
+# Bench, design and lock checks at both levels, each in its own folder
+bench-signoff:
+	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_mrg_top
+	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_mrg_slice
+
+# Constraints and taps before routing: the placed slice, the synthesized top
+early: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/mrg_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_mrg_slice
+	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_mrg_top
+
+# Everything CI runs, in order
+ci: test bench-signoff slice-check slice-equiv early
