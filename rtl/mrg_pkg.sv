@@ -3,7 +3,7 @@
 package mrg_pkg;
 
   // sizing
-  localparam int LANES = 16;
+  localparam int LANES = 8;
   localparam int ENTRIES = 16;
   localparam int ENTRY_W = 4;
   localparam int KEY_W = 6;
