@@ -9,9 +9,27 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros over the supply straps, which would hide them
-save_image -width 1200 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE_FILE)
+# Macros, pins and the standard cells as a density map, since at a small
+# picture size each cell is smaller than a pixel. The views only draw inside
+# a GUI session, which gui::show opens and closes.
+set ::image_width 600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set ::image_width $::env(IMAGE_WIDTH)
+}
+set view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -width $::image_width $::env(IMAGE_FILE)
+}
+gui::show $view false
 puts "Picture of $::env(IMAGE_DEF) in $::env(IMAGE_FILE)"
