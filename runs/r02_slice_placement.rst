@@ -2,7 +2,7 @@
 R02. Slice placement at 8 lanes
 ==================================
 
-Run: ``make slice-check slice-image THREADS=8`` at commit 6f0e3d1 (the LANES
+Run: ``make slice-check slice-image THREADS=8`` at commit 863fdd0 (the LANES
 change), from a clean build folder. Synthesis, floorplan, scan swap, global
 placement, chain stitching, detailed placement and the placement checks
 took about two minutes.
