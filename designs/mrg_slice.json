@@ -57,6 +57,8 @@
    "rtl/mrg_top.sv",
    "sim/fakeram7_64x256.sv",
    "tb/mrg_tb_pkg.sv",
+   "tb/mrg_tb_ports.sv",
+   "tb/mrg_tb_bench.sv",
    "tb/mrg_tb.sv"
   ],
   "inc": [],
