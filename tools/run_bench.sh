@@ -1,0 +1,75 @@
+#!/bin/sh
+# Top-level testbench: builds it in Verilator and runs it there and in Poppy
+#
+#   tools/run_bench.sh [verilator|poppy|both] [test ...]
+#
+# With no test named, every run of the bench entry in designs/mrg_top.json is
+# made. A run passes when its last line is BENCH PASS. Build output goes to
+# $MRG_TB_BUILD (default /var/cache/mrg/tb).
+set -eu
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+out=${MRG_TB_BUILD:-/var/cache/mrg/tb}
+threads=4
+which=${1:-both}
+[ $# -gt 0 ] && shift
+mkdir -p "$out/logs"
+
+# RTL from the design entry, the kit-cell models that the sign-off bench supplies itself, and the bench
+files=$(cd "$repo" && python3 -c '
+import json
+print(" ".join(json.load(open("designs/mrg_top.json"))["files"]))')
+files="$files sim/ICGx1_ASAP7_75t_R.sv sim/DLLx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv"
+files="$files tb/mrg_tb_pkg.sv tb/mrg_tb_ports.sv tb/mrg_tb_bench.sv tb/mrg_tb.sv"
+if [ $# -gt 0 ]; then
+  runs=$(for t in "$@"; do echo "+test=$t"; done)
+else
+  runs=$(cd "$repo" && python3 -c '
+import json
+for p in json.load(open("designs/mrg_top.json"))["bench"]["plusargs"]:
+    print(p.replace(" ", ","))')
+fi
+(cd "$repo" && printf '%s\n' $files) > "$out/files.f"
+
+failures=0
+
+judge() {
+  name=$1
+  log=$2
+  last=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    echo "$name: PASS ($(grep -c '' "$log") lines)"
+  else
+    echo "$name: FAIL, last line '$last' (see $log)"
+    failures=$((failures + 1))
+  fi
+}
+
+if [ "$which" = verilator ] || [ "$which" = both ]; then
+  echo "building the bench in Verilator"
+  (cd "$repo" && verilator --binary --timing -j $threads --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module mrg_tb -f "$out/files.f" -Mdir "$out/verilator" -o Vmrg_tb) > "$out/logs/verilator_build.log" 2>&1 \
+    || { echo "Verilator build failed (see $out/logs/verilator_build.log)"; exit 1; }
+  for run in $runs; do
+    args=$(echo "$run" | tr ',' ' ')
+    name=verilator_$(echo "$run" | tr -d '+' | tr ',=' '_-')
+    start=$(date +%s.%N)
+    (cd "$repo" && timeout 300 "$out/verilator/Vmrg_tb" $args +period_ns=1) > "$out/logs/$name.log" 2>&1 || true
+    echo "$name: $(echo "$(date +%s.%N) - $start" | bc | cut -c1-5) s"
+    judge "$name" "$out/logs/$name.log"
+  done
+fi
+
+if [ "$which" = poppy ] || [ "$which" = both ]; then
+  for run in $runs; do
+    args=$(echo "$run" | tr ',' ' ')
+    name=poppy_$(echo "$run" | tr -d '+' | tr ',=' '_-')
+    echo "running $name in Poppy"
+    (cd "$repo" && timeout 1800 poppy sim --timescale 1ns/1ps --top mrg_tb --seed 1 --threads $threads \
+      --cache "$out/poppy_cache" -f "$out/files.f" $args +period_ns=1) > "$out/logs/$name.log" 2>&1 || true
+    judge "$name" "$out/logs/$name.log"
+  done
+fi
+
+echo "$failures runs failed"
+[ "$failures" -eq 0 ]
