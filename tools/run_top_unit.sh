@@ -4,7 +4,7 @@ set -eu
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 out=${MRG_TOP_BUILD:-/var/cache/mrg/top}
-slice_model=${MRG_SLICE_MODEL:-/var/cache/mrg/top/stubs/mrg_slice.sv}
+slice_model=${MRG_SLICE_MODEL:-$repo/tests/top/slice_model.sv}
 seed=${SEED:-1}
 threads=2
 rtl=$repo/rtl
