@@ -33,14 +33,16 @@ fi
 
 failures=0
 
+# a run passes on BENCH PASS as its last line, no error report and a zero exit code
 judge() {
   name=$1
   log=$2
+  code=$3
   last=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
+  if [ "$last" = "BENCH PASS" ] && [ "$code" -eq 0 ] && ! grep -q -E 'BENCH FAIL|%Error|^ERROR' "$log"; then
     echo "$name: PASS ($(grep -c '' "$log") lines)"
   else
-    echo "$name: FAIL, last line '$last' (see $log)"
+    echo "$name: FAIL, last line '$last', exit code $code (see $log)"
     failures=$((failures + 1))
   fi
 }
@@ -54,9 +56,10 @@ if [ "$which" = verilator ] || [ "$which" = both ]; then
     args=$(echo "$run" | tr ',' ' ')
     name=verilator_$(echo "$run" | tr -d '+' | tr ',=' '_-')
     start=$(date +%s.%N)
-    (cd "$repo" && timeout 300 "$out/verilator/Vmrg_tb" $args +period_ns=1) > "$out/logs/$name.log" 2>&1 || true
+    code=0
+    (cd "$repo" && timeout 300 "$out/verilator/Vmrg_tb" $args +period_ns=1) > "$out/logs/$name.log" 2>&1 || code=$?
     echo "$name: $(echo "$(date +%s.%N) - $start" | bc | cut -c1-5) s"
-    judge "$name" "$out/logs/$name.log"
+    judge "$name" "$out/logs/$name.log" $code
   done
 fi
 
@@ -65,9 +68,10 @@ if [ "$which" = poppy ] || [ "$which" = both ]; then
     args=$(echo "$run" | tr ',' ' ')
     name=poppy_$(echo "$run" | tr -d '+' | tr ',=' '_-')
     echo "running $name in Poppy"
+    code=0
     (cd "$repo" && timeout 1800 poppy sim --timescale 1ns/1ps --top mrg_tb --seed 1 --threads $threads \
-      --cache "$out/poppy_cache" -f "$out/files.f" $args +period_ns=1) > "$out/logs/$name.log" 2>&1 || true
-    judge "$name" "$out/logs/$name.log"
+      --cache "$out/poppy_cache" -f "$out/files.f" $args +period_ns=1) > "$out/logs/$name.log" 2>&1 || code=$?
+    judge "$name" "$out/logs/$name.log" $code
   done
 fi
 
