@@ -7,3 +7,16 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Scan outputs
+# The chains' last flops drive scan_out from the slices across the die, and
+# the tester strobes scan_out only while shifting, in shift mode. At speed
+# the pins carry no data that anything samples, so their paths are not timed.
+set_false_path -to [get_ports scan_out*]
+
+# Scan paths through the slices
+# With scan_en low every scan flop takes its functional input, so nothing
+# that enters a slice's scan_in, or leaves its scan_out for the lockup latch,
+# is captured at speed. These paths are timed in shift mode.
+set_false_path -to [get_pins u_slice_*/scan_in*]
+set_false_path -from [get_pins u_slice_*/scan_out*]
