@@ -17,6 +17,8 @@ set_false_path -to [get_ports scan_out*]
 # Scan paths through the slices
 # With scan_en low every scan flop takes its functional input, so nothing
 # that enters a slice's scan_in, or leaves its scan_out for the lockup latch,
-# is captured at speed. These paths are timed in shift mode.
+# is captured at speed. These paths are timed in shift mode. The slice's
+# equivalence check holds scan_en low and leaves scan_in free, which proves
+# that scan_in reaches no functional output or register.
 set_false_path -to [get_pins u_slice_*/scan_in*]
 set_false_path -from [get_pins u_slice_*/scan_out*]
