@@ -69,8 +69,8 @@ These are the numbers that verification needs.
    * - Key IDs
      - 64
    * - Throughput
-     - write interval x LANES at most 1,600 cycles (100 cycles at 16
-       lanes), where the write interval is the mean number of cycles
+     - write interval x LANES at most 1,600 cycles (200 cycles at the
+       chosen 8 lanes, 100 at 16), where the write interval is the mean number of cycles
        between STATUS_OK completions of one slice in the sustained
        workload
    * - MBIST run

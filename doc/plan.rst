@@ -325,9 +325,20 @@ less. At 8 lanes each figure doubles and the interval is 200 cycles. The
 throughput target is write interval x LANES at most 1,600, which is 100
 cycles at 16 lanes.
 
+In the RTL a slot takes 22 cycles a block at 16 lanes, not 20, because the
+round unit loads a block in one cycle and is idle again only in the cycle
+after done. Nine blocks on each of two slots then give 99 cycles a line,
+which leaves 1% of margin. At 8 lanes the figure is 195 cycles in the slice
+bring-up bench and 191 in the top-level workload run.
+
+LANES is 8. At the first synthesis the slice came to 48,593 cells at 16
+lanes and 46,589 at 8 lanes, so 8 lanes comes nearer the 27,000-cell
+estimate, as the sizing rule below asks. The run record of the first
+synthesis gives the figures.
+
 The MAC units run beside the round unit. A MAC takes nine Horner steps of
 four cycles, 36 cycles, and a line needs two (the old line's check and the
-new MAC), so the hash unit is busy 72 cycles in each 100. The tag cipher
+new MAC), so at 16 lanes the hash unit would be busy 72 cycles in each 100. The tag cipher
 needs at most 2 x 24 = 48 cycles a line. Because the MAC has a separate
 encrypt-only cipher with a K2 key schedule of its own, the round unit keeps
 its 100-cycle budget.
@@ -540,7 +551,11 @@ Slice
    * - Core outline
      - 141 x 141 um
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline is fixed at RTL freeze from the measured cell area. At the
+first placement (run R02) synthesis gave 46,843 cells of 6,450 um2, far
+more than the estimate, and the floorplan script sized the slice at
+157.2 x 172.8 um for 53% utilization. The figures above are the plan's, and
+the top below is derived from the plan's outline until RTL freeze.
 
 The macros are placed from the data flow. The merge buffer's two macros
 are stacked against the west edge, mirrored (MY) so that their pins face
