@@ -14,3 +14,5 @@ Documents:
   requests meet.
 - `Design review <design_review.rst>`_: the faults found in the plan, their fixes and
   the tests that cover them.
+- `Integration notes <integration.rst>`_: what the block needs around it and
+  what it delivers.
