@@ -5,9 +5,13 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Findings DR1 to DR12 come from the
 review of the first plan, and S1 to S6 from the review of the revised plan.
-Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. The design is before
-RTL freeze, so none of these tests or runs has been made yet.
+C1 to C12 come from a review of the plan as changed by S2 and by the choice
+of 8 lanes, made by a reviewer who read only the requirements, the
+specification and the interface. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none), and
+the test or run that covers it. Where a row names a testbench run, that run
+passes at the commit that added the row, unless the row says otherwise. A
+row marked open is listed in the pending list or in the known limitations.
 
 Test names are runs of the top-level testbench (``+test=NAME``). The two
 Murphi models check the ordering rules at two lines and three entries.
@@ -210,3 +214,104 @@ Murphi models check the ordering rules at two lines and three entries.
      - medium
      - A failed entry answers CLEAR and takes no chained successor.
      - ``+test=mac_fail`` with lookups and new writes to the failed line.
+   * - C1
+     - An entry failed with an invalid key while its old-line read was
+       outstanding, was freed and given to a new write to the same line.
+       The old read's data came back under the reused entry number, passed
+       the check and erased a full-line write made meanwhile.
+     - high
+     - Already handled. The key check is made after the old data has
+       arrived, so no entry is freed while its read is outstanding. The
+       interface now states this rule.
+     - ``+test=mac_fail`` (invalid key). No directed test of the exact
+       sequence yet, which is listed as open.
+   * - C2
+     - Two chained entries took both line processors before their
+       predecessors had merged, and each waited for a predecessor that
+       needed a line processor. Nothing completed again.
+     - high
+     - Already handled. A chained entry becomes ready for a line
+       processor only once its predecessor has merged. The specification
+       now states this rule.
+     - ``+test=chain`` and ``+test=workload`` with same-line pairs.
+   * - C3
+     - The hash is 64 bits wide. After about 2^32 write-backs under one key,
+       an observer finds two lines whose hashes collide, solves a known
+       polynomial of degree 8 for H, and forges MACs under that key.
+     - high
+     - Open. A second hash key H' in the reserved bits of key table B,
+       with the MAC computed over both hashes, would remove the collision
+       path. The limitation is stated in the interface.
+     - None yet.
+   * - C4
+     - On the measured slice outline (157.2 x 172.8 um) the trunk, H-tree
+       and slice tree add up to about 640 ps of insertion delay, over the
+       590 ps limit.
+     - medium
+     - Open until the clock tree is built. A clock pin at the slice's
+       centre, fed on M7 over the slice, is the first fix to try.
+     - Insertion-delay script on the routed die (not yet run).
+   * - C5
+     - The eight 270-bit response links of the slices run to the west
+       column separately, which is about 2,000 signals across a 30 um spine.
+     - medium
+     - The spine is 50 um wide, where global routing overflows by
+       12 tracks against 101,676 at 30 um. Merging the responses column by
+       column in the RTL is open.
+     - Top placement and global route runs.
+   * - C6
+     - Two top-level chains of the top's own flops would hold about 2,500
+       flops each, over the 1,000 limit.
+     - medium
+     - Fixed. The top has six chains of its own, at most 812 flops each.
+     - Placement check of the top's chains.
+   * - C7
+     - The interface let a lookup on a line with a failed entry get HOLD
+       or CLEAR. A CLEAR while a younger unmerged entry of the line is open
+       lets a full-line write pass that entry.
+     - medium
+     - Fixed in the interface. A failed entry counts as absent, and every
+       other entry of the line counts as usual.
+     - ``+test=chain`` (failed older entry with a younger one open).
+   * - C8
+     - Stage 1 of the round unit is the bare inverse at 640 to 670 ps,
+       and stage 2 holds the maps as well as the linear layers, so both
+       stages reach the 650 ps logic plan.
+     - medium
+     - Measured. The placed slice meets the clock with +30 ps at SS with
+       ideal clocks (run R02). The margin is checked again after the
+       clock tree.
+     - Placed timing at SS.
+   * - C9
+     - With port delays taken from the clock source, a fabric output has
+       520 ps inside the block while the launch clock alone arrives at
+       560 ps.
+     - medium
+     - Already handled. The constraints take every port budget from the
+       mean clock arrival at the registers, with the sign-off command's
+       helper, and the plan says so.
+     - ``signoff run --early`` and the sdc check.
+   * - C10
+     - The documents disagreed on when a slice takes a key write, and a
+       decoder that counts key_done pulses could answer one key write with
+       pulses of the next.
+     - low
+     - Already handled. The top keeps one key write in flight, and the
+       next waits at the head of the distributor until the first is
+       answered. The specification follows the interface.
+     - ``+test=keys``.
+   * - C11
+     - A read held on one line and presented every cycle keeps a lookup
+       of that line in the pipeline, so no entry of the line is freed while
+       writes keep chaining to it, and the table can fill.
+     - low
+     - Open. Freeing could be blocked only by a lookup whose compare
+       selected the entry.
+     - None yet.
+   * - C12
+     - Figures for 16 lanes stood beside LANES = 8, and the throughput
+       workload was not defined.
+     - low
+     - Fixed. The figures say which lane count they are for, and the
+       interface defines the workload (distinct lines on every slice).
+     - ``+test=workload``.

@@ -70,9 +70,11 @@ These are the numbers that verification needs.
      - 64
    * - Throughput
      - write interval x LANES at most 1,600 cycles (200 cycles at the
-       chosen 8 lanes, 100 at 16), where the write interval is the mean number of cycles
-       between STATUS_OK completions of one slice in the sustained
-       workload
+       chosen 8 lanes, 100 at 16), where the write interval is the mean
+       number of cycles between STATUS_OK completions of one slice while
+       every slice receives partial writes to distinct lines, with no
+       chaining or forwards and an old-line read latency of 10 to 60
+       cycles
    * - MBIST run
      - 640 memory operations on each macro, done at least 3 ``clk`` cycles
        after the last change of a fail bit
@@ -549,7 +551,9 @@ is held back by the reset rule alone.
    data left over from before a reset.
 3. The slice checks the stored MAC against the old ciphertext. An invalid
    key ID ends the write with ``STATUS_KEY_INVALID``, and a mismatch with
-   ``STATUS_MAC_FAIL``. Neither writes anything.
+   ``STATUS_MAC_FAIL``. Neither writes anything. Both are decided only after
+   the old data has arrived, so no entry is freed while its old-line read is
+   outstanding.
 4. Otherwise the slice decrypts the line, merges the enabled bytes over the
    old plaintext, encrypts the result and computes the new MAC. It writes
    the line back, and sends the ``STATUS_OK`` completion after the
@@ -571,8 +575,9 @@ when all of the following hold in its allocation cycle:
 * E's key ID equals the new one.
 * No key write was accepted between E's request and the new one.
 
-The chained entry reads no old line. Once E has merged, the chained entry
-takes E's merged plaintext, merges its own bytes, encrypts and writes back
+The chained entry reads no old line, and it is not given a line processor
+before E has merged. Once E has merged, the chained entry takes E's merged
+plaintext, merges its own bytes, encrypts and writes back
 after E. If E fails, the chained entry completes with E's status and
 writes nothing. A partial write that may not chain waits as rule 1 says and
 then reads the old line itself. If the line was last written under another
@@ -751,9 +756,12 @@ Completions and forwards share the response link in no fixed order.
 Failure and lookups
 -------------------
 
-A failed entry answers lookups as if it were not there. The failure is
-decided no later than the cycle in which its completion is sent. Lookups
-sampled before that may get HOLD or CLEAR, and the order is free.
+A failed entry answers lookups as if it were not there, and every other
+entry of the line counts as usual. A younger entry of the line that is
+still open keeps writes and victims at HOLD. The failure is decided no
+later than the cycle in which its completion is sent. For a lookup sampled
+while the failure is being decided, the failed entry counts either as
+present and unmerged or as absent, and which one is free.
 
 Key writes against requests
 ---------------------------
@@ -1048,6 +1056,10 @@ Known limitations
 
 * The line format has no version counter. An old line replayed with its
   old MAC at the same address passes the MAC check.
+* The hash is 64 bits wide. After about 2^32 write-backs under one key an
+  observer can expect two lines with equal hashes. Their difference is a
+  known polynomial of degree 8 in H, whose roots reveal H, and with H the
+  MACs under that key can be forged. Change keys well before 2^32 writes.
 * Requests in flight at a core reset get no response.
 * A key write in flight at an MBIST start can leave that key valid in some
   slices and not in others. Write every key again after MBIST.

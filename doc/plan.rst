@@ -136,7 +136,8 @@ Slice units
    * - Request intake
      - Takes packets from the distributor, allocates a hazard entry for a
        partial write, and writes the write data and byte enables to the
-       merge buffer. It holds off a key write until the slice is empty.
+       merge buffer. It takes a key write in request order and then takes no
+       further request until the slice has drained and applied the key.
    * - Hazard table
      - 16 entries (line address, key ID, tag and state). It compares the
        three lookups of each cycle (full-line read, write and victim)
@@ -195,8 +196,8 @@ the same split.
 "Analysis of hardware design methods for AES encryption algorithm"
 describes a structure that unrolls all ten rounds into a pipeline
 (sections 3.1 and 3.2) and reports it at 0.17 mm2 against 0.018 mm2 for an iterative
-design (section 3.3). A slice needs one line every 100 cycles, so it uses
-one iterative round unit instead.
+design (section 3.3). A slice needs one line every 100 cycles at 16 lanes
+(200 at 8), so it uses one iterative round unit instead.
 
 Memory map
 ----------
@@ -341,13 +342,14 @@ four cycles, 36 cycles, and a line needs two (the old line's check and the
 new MAC), so at 16 lanes the hash unit would be busy 72 cycles in each 100. The tag cipher
 needs at most 2 x 24 = 48 cycles a line. Because the MAC has a separate
 encrypt-only cipher with a K2 key schedule of its own, the round unit keeps
-its 100-cycle budget.
+its budget of nine blocks a line.
 
 A line holds its entry from allocation to completion. After its old data
 arrives it needs about 60 cycles for the check, 200 in a line processor and
-60 for the new MAC, about 320 cycles in all. At one line every 100 cycles,
-16 entries cover that plus a read latency of about 1,200 cycles, so the
-entry count does not limit the interval.
+60 for the new MAC, about 320 cycles in all at 16 lanes and about 520 at
+8. At one line every 100 cycles (200 at 8 lanes), 16 entries cover that
+plus a read latency of about 1,200 cycles (2,400 at 8 lanes), so the entry
+count does not limit the interval.
 
 Cell count
 ----------
