@@ -2,6 +2,7 @@
 """Floorplan generator for the slice and the top."""
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -150,10 +151,14 @@ def main():
         if len(members) != 2:
             fail(f"{side} stack expects two macros named {pattern}, found {members}")
         width, height, _ = sizes[macros[members[0]]]
-        stack_height = 2 * height
+        # The macros' lowest pins sit 0.048 um above their bottom edge, where
+        # the router can't reach them against an abutted macro below, so the
+        # two macros of a stack stand one halo apart.
+        pitch = height + snap_up(args.halo, MACRO_Y_GRID)
+        stack_height = pitch + height
         bottom = snap_down(core[1] + (core_height - stack_height) / 2, MACRO_Y_GRID)
         x = core[0] if side == "west" else round(core[2] - width, 3)
-        slots = [(round(x, 3), round(bottom + k * height, 3)) for k in range(2)]
+        slots = [(round(x, 3), round(bottom + k * pitch, 3)) for k in range(2)]
         placements.append((side, pattern, orientation, macros[members[0]], width, height, slots))
         if len(set(macros[m] for m in members)) != 1:
             fail(f"{side} stack mixes masters")
@@ -228,7 +233,26 @@ CHANNEL = 10.0
 # west to the arbiter, about 2,000 wires past the first column. At 30 um
 # the global route overflowed there; 50 um routes.
 SPINE = 50.0
+# A slice's outer edge has 853 channel and hazard pins within about 90 um,
+# and each takes a port buffer in the band beyond it. The rows stop 2 um
+# short of the slice, so a 5 um band keeps 11 rows the width of the die,
+# with taps every 25 um. A BUFx2 is 0.27 um wide, so the buffers of one um
+# of edge take 2.6 um of the 11 um of row behind it, about a quarter.
 BAND = 5.0
+# Registers that global placement holds in regions: the distributor's head
+# at the west end of the spine, and its middle stage at the mouth of the
+# middle channel, which halves the bus to the east slices. Each region is
+# sized so that its scan flops (SDFHx1, 0.36 um2) take REGION_FILL of the
+# spine's rows, which leaves the rest to their logic and buffers. ROW_HALO is
+# the gap that the flow leaves between the rows and a slice.
+SCAN_FLOP_AREA = 1.35 * 0.27
+REGION_FILL = 0.3
+ROW_HALO = 2.0
+REGIONS = {
+    "request_head": ["u_distributor.u_head.*", "u_distributor.route_*", "u_distributor.second_beat_q*",
+                     "u_distributor.head_taken_q*", "u_distributor.spine_taken_q*"],
+    "request_middle": ["u_distributor.u_middle.*", "u_distributor.middle_taken_q*"],
+}
 PIN_PITCH = 0.288
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
@@ -391,6 +415,26 @@ def top_main(argv):
     if west_groups[-1][1] < 0 or west_groups[-2][2] > die_height:
         fail("west-edge pins do not fit")
 
+    # Register regions, each a box in um
+    names = [name.lstrip("\\") for name in count_instances(args.netlist, "mrg_top")]
+
+    def region_area(region):
+        count = sum(1 for name in names if any(fnmatch.fnmatchcase(name, p) for p in REGIONS[region]))
+        if count == 0:
+            fail(f"no instance for region {region} ({' '.join(REGIONS[region])})")
+        return count * SCAN_FLOP_AREA / REGION_FILL
+
+    spine_rows = spine[3] - spine[1] - 2 * ROW_HALO
+    head_length = region_area("request_head") / spine_rows
+    middle_length = region_area("request_middle") / spine_rows
+    middle_channel = (columns[1] + slice_width + columns[2]) / 2
+    regions = [
+        ("request_head", (columns[0], spine[1], columns[0] + head_length, spine[3])),
+        ("request_middle", (middle_channel - middle_length / 2, spine[1], middle_channel + middle_length / 2, spine[3])),
+    ]
+    for name, box in regions:
+        print(f"floorplan: region {name} {box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um at ({box[0]:.1f}, {box[1]:.1f})")
+
     # Bumps: a grid of 25 um centred on the die, VDD where both indexes are
     # even and VSS where both are odd, so each rail has a pitch of 50 um.
     # Every strap of the rail under a 16 um pad is a feed point, at each
@@ -432,6 +476,9 @@ def top_main(argv):
     lines += [f"  {{{name} {x:.3f} {y:.3f} {orient}}}" for name, x, y, orient in slices]
     lines += ["}", "", "# keep-outs for standard cells", "set plan_keepouts {"]
     lines += [f"  {{{a:.3f} {b:.3f} {c:.3f} {d:.3f}}}" for a, b, c, d in keepouts]
+    lines += ["}", "", "# register regions: name, box, instance patterns", "set plan_regions {"]
+    lines += [f"  {{{name} {{{box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}}} {{{' '.join(REGIONS[name])}}}}}"
+              for name, box in regions]
     lines += ["}", "", "# west-edge pin groups: name, from, to (um up the edge), ports in order",
               "set plan_west_pins {"]
     lines += [f"  {{{name} {start:.3f} {end:.3f} {{{' '.join(ports)}}}}}" for name, start, end, ports in west_groups]
@@ -475,6 +522,7 @@ def top_main(argv):
             "spine": list(spine),
             "slices": [{"instance": n, "x": x, "y": y, "orientation": o} for n, x, y, o in slices],
             "keepouts": keepouts,
+            "regions": [{"name": name, "box": list(box), "patterns": REGIONS[name]} for name, box in regions],
             "chains_per_slice": chains,
             "top_chains": top_chains,
             "bumps": {net: [{"centre": c, "points": p} for c, p in bumps[net]] for net in bumps},

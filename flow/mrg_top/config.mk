@@ -24,8 +24,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mrg_slice_fast.lib
 # Floorplan: the die comes from the slice outline
 export TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
 -include $(TOP_BUILD)/floorplan/floorplan.mk
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_start.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export MACRO_PLACE_HALO = 2 2
+# The rows already stop 2 um short of every slice. A halo for the macro
+# placer as well left soft blockages over the edge bands of the corner
+# slices, and their port buffers went to the spine.
+export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl

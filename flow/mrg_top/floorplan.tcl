@@ -121,3 +121,28 @@ if {[llength $loose]} {
 
 # Swap the top's own core flops for scan flops
 source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Hold the spine-stage registers of the distributor in their regions, once the
+# swap has made the flops anew. Other cells may share the boxes. The regions
+# guide global placement only and go once it is done.
+foreach entry $plan_regions {
+  lassign $entry region_name box patterns
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "top floorplan: no instance for region $region_name ($patterns)"
+  }
+  puts "top floorplan: $members instances in region $region_name"
+}

@@ -13,6 +13,10 @@ read_def $::env(IMAGE_DEF)
 # Slices, pins and blockages, and the standard cells as a density map,
 # since at the scale of the die each cell is smaller than a pixel. The views
 # only draw inside a GUI session, which gui::show opens and closes.
+set ::image_width 600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set ::image_width $::env(IMAGE_WIDTH)
+}
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -28,7 +32,7 @@ set view {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Heat Maps/Placement Density" visible true
-  save_image -width 2000 $::env(IMAGE_FILE)
+  save_image -width $::image_width $::env(IMAGE_FILE)
 }
 gui::show $view false
 puts "Picture of $::env(IMAGE_DEF) in $::env(IMAGE_FILE)"

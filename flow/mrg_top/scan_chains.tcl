@@ -1,12 +1,13 @@
 # Top scan chains
 
 # The slices' chains are wired in the top's RTL. The top's own flops go on
-# the chains whose scan_out the RTL ties low. Each chain takes a run of flops
-# by x, runs east through its southern half and back west through its
-# northern half, so that both ends face the west-edge ports. Where it passes
-# from the clock tap of one column to another, a lockup latch on the earlier
-# flop's tap holds the data for half a cycle. Tap regions follow the nearest
-# slice column, as in the clock tree.
+# the chains whose scan_out the RTL ties low. One tour of all these flops
+# runs east through the southern half of the top and back west through the
+# northern half, and each chain takes every n-th flop of it, so that every
+# chain starts and ends at the west edge, next to its ports. Where a chain
+# passes from the clock tap of one column to another, a lockup latch on the
+# earlier flop's tap holds the data for half a cycle. Tap regions follow the
+# nearest slice column, as in the clock tree.
 global block dbu column_x
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -89,11 +90,41 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "top scan: $count flops for $chains chains ([dict keys $free_chains])"
 
-# Cut the chains west to east, the first ones one flop longer where needed
-set flops [lsort -real -index 1 $flops]
-set base [expr {$count / $chains}]
-set longer [expr {$count % $chains}]
-set start 0
+# Order the tour in stripes across its path, walked up and down in turn.
+# A stripe never spans two tap columns, so the tour changes tap only where
+# it crosses from one column to the next.
+set stripe_width 10.0
+set flops [lsort -real -index 2 $flops]
+set half [expr {$count / 2}]
+set tour {}
+foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {1 -1} {
+  set keyed {}
+  foreach flop $part {
+    lassign $flop inst x y
+    lappend keyed [list [expr {$direction * [nearest_column $x]}] [expr {$direction * int(floor($x / $stripe_width))}] $flop]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set upward 1
+  set stripe {}
+  set key {}
+  foreach entry [concat $keyed [list {{} {} {}}]] {
+    if {[lrange $entry 0 1] ne $key && [llength $stripe]} {
+      set stripe [lsort -real -index 2 $stripe]
+      if {!$upward} {
+        set stripe [lreverse $stripe]
+      }
+      lappend tour {*}$stripe
+      set upward [expr {!$upward}]
+      set stripe {}
+    }
+    set key [lrange $entry 0 1]
+    if {[lindex $entry 2] ne ""} {
+      lappend stripe [lindex $entry 2]
+    }
+  }
+}
+
+# Deal the tour out to the chains, the first ones one flop longer where needed
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set lengths {}
 set latches 0
@@ -101,13 +132,11 @@ set position 0
 set held_cells {}
 dict for {index ports} $free_chains {
   lassign $ports scan_in scan_out path
-  set length [expr {$base + ($position < $longer ? 1 : 0)}]
-  set band [lrange $flops $start [expr {$start + $length - 1}]]
-  incr start $length
-  set band [lsort -real -index 2 $band]
-  set half [expr {$length / 2}]
-  set members [concat [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-                 [lsort -real -decreasing -index 1 [lrange $band $half end]]]
+  set members {}
+  for {set step $position} {$step < $count} {incr step $chains} {
+    lappend members [lindex $tour $step]
+  }
+  set length [llength $members]
   incr position
   puts $listing "chain $index $length scan_in\[$index\] scan_out\[$index\]"
 
