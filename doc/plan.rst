@@ -628,6 +628,11 @@ The die is built up from the slice outline.
      - MX
      - south edge
 
+With the measured slice outline the die is 695.5 x 406.1 um (run R03).
+The spine is 50 um wide, not 30, because at 30 um global routing
+overflowed by 101,676 tracks: the return path brings every slice's
+270-bit response beat to the west end. The channels are 10.4 um.
+
 The south row is mirrored so that each slice's outer edge faces its
 channel pins. The channels between slices hold no standard cells, because
 rows under 14 um beside a macro get no taps. The lockup latches sit in the
