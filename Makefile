@@ -11,7 +11,7 @@ include $(PROJECT_DIR)/tools/equiv.mk
 all: slice-check
 
 # ---------------------------------------------------------------------------
-# Slice: synthesis, floorplan, placement and checks
+# Slice: synthesis, floorplan, placement, clock tree, routing and views
 # ---------------------------------------------------------------------------
 
 SLICE_BUILD = $(BUILD_DIR)/mrg_slice
@@ -20,9 +20,15 @@ SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/mrg_slice/base
 SLICE_NETLIST = $(SLICE_BUILD)/synth/mrg_slice.v
 SLICE_PLAN = $(SLICE_BUILD)/floorplan/plan.tcl
 SLICE_SUMMARY = $(SLICE_BUILD)/floorplan/plan.json
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
 SLICE_RTL = rtl/mrg_pkg.sv $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = $(wildcard constraints/mrg_slice/*.sdc)
-SLICE_HOOKS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_place.tcl $(wildcard flow/mrg_slice/*.tcl) $(SLICE_CONFIG)
+SLICE_HOOKS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_place.tcl $(SLICE_CONFIG) \
+  $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
+    global_place_skip_io_done.tcl global_place_done.tcl place_done.tcl)
+SLICE_CTS_HOOKS = flow/stage_report.tcl flow/mrg_slice/cts_start.tcl flow/mrg_slice/cts_done.tcl
 
 # Cells kept out of the slice, in synthesis and layout alike: the platform's
 # small and scan cells, clock gates (instantiated ones stay), and the flops
@@ -37,10 +43,16 @@ SLICE_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a
   $(PLATFORM_LEF)/fakeram7_64x256.lef
 
 .PHONY: slice-synth slice-plan slice-floorplan slice-place slice-check slice-image slice-clean
+.PHONY: slice-cts slice-grt slice-route slice-final slice-views slice-final-image
 slice-synth: $(SLICE_NETLIST)
 slice-plan: $(SLICE_PLAN)
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_FINAL)/mrg_slice.gds
+slice-views: $(SLICE_VIEWS)/mrg_slice.lef
 
 $(SLICE_NETLIST): $(SLICE_RTL) constraints/mrg_slice/common.sdc tools/synth.tcl
 	@mkdir -p $(dir $@)
@@ -64,6 +76,34 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
 	$(SLICE_FLOW) clean_place
 	$(SLICE_FLOW) do-place
 
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_HOOKS)
+	$(SLICE_FLOW) clean_cts
+	$(SLICE_FLOW) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/mrg_slice/global_route_done.tcl
+	$(SLICE_FLOW) clean_route
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/mrg_slice/detail_route_done.tcl \
+  flow/mrg_slice/fill_done.tcl
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb flow/mrg_slice/final_done.tcl
+	$(SLICE_FLOW) clean_finish
+	$(SLICE_FLOW) do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_FLOW) do-gds
+
+# Hand-off copies under the design's name, as sign-off and the top read them
+$(SLICE_FINAL)/mrg_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	@mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/mrg_slice.def
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/mrg_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/mrg_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/mrg_slice.sdc
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
 slice-check: $(SLICE_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_placement.py --def $(SLICE_RESULTS)/3_place.def \
 	  --plan $(SLICE_SUMMARY) --config $(SLICE_CONFIG) --limits signoff/mrg_slice.limits.toml \
@@ -72,6 +112,25 @@ slice-check: $(SLICE_RESULTS)/3_place.odb
 slice-image: $(SLICE_RESULTS)/3_place.odb
 	IMAGE_DEF=$(SLICE_RESULTS)/3_place.def IMAGE_FILE=$(SLICE_BUILD)/mrg_slice_place.png \
 	  $(VIEWER) flow/image.tcl
+
+slice-final-image: $(SLICE_FINAL)/mrg_slice.gds
+	IMAGE_DEF=$(SLICE_FINAL)/mrg_slice.def IMAGE_FILE=$(SLICE_BUILD)/mrg_slice_final.png \
+	  $(VIEWER) flow/image.tcl
+
+# Abstract and timing views of the routed slice, one session for each
+# corner, from the constraints without their driving cells
+$(SLICE_VIEWS)/mrg_slice.sdc: constraints/mrg_slice/common.sdc
+	@mkdir -p $(SLICE_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/mrg_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEWS)/mrg_slice.sdc flow/mrg_slice/views.tcl
+	for corner in slow fast typical; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_VIEW_DB) VIEW_DIR=$(SLICE_VIEWS) \
+	  VIEW_SDC=$(SLICE_VIEWS)/mrg_slice.sdc SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  $(PNR) flow/mrg_slice/views.tcl > $(SLICE_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	  grep "^Slice views" $(SLICE_VIEWS)/$$corner.log; \
+	done
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
@@ -89,10 +148,6 @@ TOP_RTL = $(SLICE_RTL)
 TOP_SDC = $(wildcard constraints/mrg_top/*.sdc)
 TOP_HOOKS = $(wildcard flow/mrg_top/*.tcl) $(TOP_CONFIG)
 
-# The slice's views come from its placed database until it is routed
-SLICE_VIEWS = $(SLICE_BUILD)/views
-SLICE_VIEW_DB ?= $(SLICE_RESULTS)/3_place.odb
-
 # The TAP resets asynchronously and the lockup latches are instantiated, so
 # the top keeps the DFFASRHQN and DLL cells that the slice bars.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL*
@@ -100,23 +155,12 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL*
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
   SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-plan top-bumps top-floorplan top-place top-image top-clean
+.PHONY: top-views top-synth top-plan top-bumps top-floorplan top-place top-image top-timing top-clean
 top-views: $(SLICE_VIEWS)/mrg_slice.lef
 top-synth: $(TOP_NETLIST)
 top-plan: $(TOP_PLAN)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-
-# One session for each corner
-$(SLICE_VIEWS)/mrg_slice.lef: $(SLICE_VIEW_DB) flow/mrg_top/slice_views.tcl constraints/mrg_slice/common.sdc
-	@mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast typical; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_VIEW_DB) VIEW_DIR=$(SLICE_VIEWS) \
-	  SLICE_SDC=$(PROJECT_DIR)/constraints/mrg_slice/common.sdc \
-	  $(PNR) flow/mrg_top/slice_views.tcl > $(SLICE_VIEWS)/$$corner.log 2>&1 \
-	  || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
-	  grep "^Slice views" $(SLICE_VIEWS)/$$corner.log; \
-	done
 
 $(TOP_NETLIST): $(TOP_RTL) constraints/mrg_top/common.sdc tools/synth.tcl $(SLICE_VIEWS)/mrg_slice.lef
 	@mkdir -p $(dir $@)
@@ -148,8 +192,66 @@ top-image: $(TOP_RESULTS)/3_place.odb
 	IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(TOP_BUILD)/mrg_top_place.png \
 	  SLICE_LEF=$(SLICE_VIEWS)/mrg_slice.lef FLOW_HOME=$(FLOW_HOME) $(VIEWER) flow/mrg_top/image.tcl
 
+# Placed timing at the slow corner in each mode, one session a mode
+TOP_MODES = func shift capture mbist
+TIMING_THREADS ?= 4
+
+top-timing: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/timing
+	@libs="$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	if [ -z "$$libs" ]; then echo "top-timing: no slow-corner libraries"; exit 1; fi; \
+	for mode in $(TOP_MODES); do \
+	  log=$(TOP_BUILD)/timing/$$mode.log; \
+	  echo "Placed timing of mode $$mode, log in $$log"; \
+	  FLOW_HOME=$(FLOW_HOME) MODE_LIBS="$$libs" MODE_DB=$< MODE_SDC=$(PROJECT_DIR)/constraints/mrg_top/$$mode.sdc \
+	    $(PNR) -threads $(TIMING_THREADS) flow/mode_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  wns=$$(sed -n 's/^worst slack max //p' $$log); \
+	  tns=$$(sed -n 's/^tns max //p' $$log); \
+	  if [ -z "$$wns" ] || [ -z "$$tns" ]; then echo "top-timing: no slack in $$log"; exit 1; fi; \
+	  printf '%-8s WNS %9s ps  TNS %12s ps\n' $$mode $$wns $$tns; \
+	done
+
 top-clean:
 	rm -rf $(TOP_BUILD) $(SLICE_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Netlist tests: scan shift, reset check and MBIST
+# ---------------------------------------------------------------------------
+
+# Placed layouts until the routed ones exist. Each netlist is named after
+# its layout, so that a run on another layout writes its own.
+NETLIST_BUILD = $(BUILD_DIR)/netlist
+NETLIST_THREADS ?= 4
+NETLIST_LEVELS ?= mrg_slice mrg_top
+SLICE_SIM_LAYOUT ?= $(SLICE_RESULTS)/3_place.odb
+TOP_SIM_LAYOUT ?= $(TOP_RESULTS)/3_place.odb
+SLICE_SIM_NETLIST = $(NETLIST_BUILD)/mrg_slice_$(basename $(notdir $(SLICE_SIM_LAYOUT))).v
+TOP_SIM_NETLIST = $(NETLIST_BUILD)/mrg_top_$(basename $(notdir $(TOP_SIM_LAYOUT))).v
+NETLIST_FILES_mrg_slice = $(SLICE_SIM_NETLIST)
+NETLIST_FILES_mrg_top = $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST)
+NETLIST_TEST_scan-sim = scan
+NETLIST_TEST_xcheck = xcheck
+NETLIST_TEST_mbist-sim = mbist
+
+.PHONY: netlist-tests scan-sim xcheck mbist-sim
+netlist-tests: scan-sim xcheck mbist-sim
+
+$(SLICE_SIM_NETLIST): $(SLICE_SIM_LAYOUT) tools/sim_netlist.tcl
+	@mkdir -p $(dir $@)
+	SIM_LAYOUT=$< SIM_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(SIM_NETLIST_WRITER) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	@grep '^Simulation netlist' $@.log
+
+$(TOP_SIM_NETLIST): $(TOP_SIM_LAYOUT) tools/sim_netlist.tcl
+	@mkdir -p $(dir $@)
+	SIM_LAYOUT=$< SIM_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(SIM_NETLIST_WRITER) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	@grep '^Simulation netlist' $@.log
+
+# Each level runs even when another failed, and the target fails if any did
+scan-sim xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level))))
+	@status=0; \
+	$(foreach level,$(NETLIST_LEVELS),NETLIST_BUILD=$(NETLIST_BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(NETLIST_THREADS) \
+	  $(NETLIST_TESTS) $(NETLIST_TEST_$@) $(level) $(NETLIST_FILES_$(level)) || status=1;) \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Tests, protocol models and sign-off

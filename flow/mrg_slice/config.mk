@@ -38,20 +38,32 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_done.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree
-# Timing repair after the tree runs in the POST_CTS hook, once the
-# constraints are read again against the built tree. Hold repair keeps
-# 10 ps in hand, since hold inside a block reads a few ps worse in the
-# flat top than alone.
+# The tree takes SLVT buffers. With RVT buffers, the platform's first Vt,
+# it reached 265 to 281 ps against the planned 210.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_start.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_done.tcl
 export SLICE_SDC_FILE = $(SDC_FILE)
+
+# Timing repair after the tree runs in the POST_CTS hook, once the
+# constraints are read again against the built tree. Hold repair keeps
+# 20 ps in hand, because routing takes 5 to 7 ps of it (a margin of 10 ps
+# left 8.5 ps at sign-off's fast corner) and hold inside a block reads 4 to
+# 6 ps worse in the flat top than alone.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
+# Clock nets route on M5 and M6, priced as M5 from the tree on.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)/detail_route_done.tcl
+export POST_FILLCELL_TCL = $(SLICE_FLOW_DIR)/fill_done.tcl
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/final_done.tcl
 
 # Checks after placement: constraints of every mode
 export CHECK_SDC_FILES = $(foreach mode,func shift capture mbist,$(PROJECT_DIR)/constraints/mrg_slice/$(mode).sdc)
