@@ -22,3 +22,8 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # Simulation and equivalence
 SIM = poppy sim
 EQUIV = eqcheck
+
+# Netlist benches: the router writes the netlist from a layout, Poppy runs
+# the scan shift, reset and MBIST benches on it
+SIM_NETLIST_WRITER = $(PNR) $(PROJECT_DIR)/tools/sim_netlist.tcl
+NETLIST_TESTS = $(PROJECT_DIR)/tools/run_netlist_tests.sh
