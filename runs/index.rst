@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with the
+mode's worst figure, hold at FF. Each record names its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Global-route overflow
+     - DRC markers
+     - Cell area
+   * - `R01 <r01_first_synthesis.rst>`_
+     - slice
+     - synthesis at 16 and 8 lanes
+     - met by estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,520 um2 (8 lanes, macros included)
+   * - `R02 <r02_slice_placement.rst>`_
+     - slice
+     - placement
+     - +30.4 ps (ideal clock)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 53% of the core
+   * - `R03 <r03_top_placement.rst>`_
+     - top
+     - placement
+     - -448.5 ps before, +81.0 ps after (ideal clock)
+     - -148.3 ns before, 0 after
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - `R04 <r04_slice_route.rst>`_
+     - slice
+     - GDS and whole sign-off
+     - +49.3 ps
+     - 0
+     - +8.2 ps
+     - 77 edges over by one track
+     - 0
+     - 7,709 um2 of cells, 54.4%
+
+``signoff.csv`` holds the figures of the recorded sign-off run of the slice
+(run R04), which the sign-off command's record check compares later runs
+against.

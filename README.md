@@ -9,32 +9,41 @@ hardened slice (`mrg_slice`, one per DDR5 channel) sit under a top level
 return arbiter and an IEEE 1149.1 TAP. The kit is ASAP7 and the core clock
 is 1.0 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/img/r02_slice_place.png" width="260" alt="Placed slice">
+<img src="runs/img/r04_slice_route.png" width="260" alt="Routed slice">
 
-*The placed slice (run R02): merge-buffer SRAMs on the west edge, key-table
-SRAMs on the east edge, placement density between them.*
+*The routed slice (run R04) as a density map: merge-buffer SRAMs on the
+west edge, key-table SRAMs on the east edge, logic between them.*
 
 ## Status
 
-Not signed off. The design stands at placement of both levels. No level has
-a clock tree, routing, GDS or a whole `signoff` run yet, and the RTL is not
-frozen. Figures below come from commit 863fdd0 unless a row says otherwise.
+Not signed off. The slice is routed to GDS and its whole `signoff` run
+passes every check but one: `gatesim` fails because assertions in the
+top's RTL fire before reset acts when the simulation starts from a random
+state (listed in `signoff/pending`). The top is placed and meets timing at
+placement, but has no clock tree, routing, GDS or whole `signoff` run yet.
+The RTL is not frozen. Slice figures come from run R04 and top figures
+from run R03; the commit of each run is named in its record under `runs/`.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed slice | 1.0 GHz, WNS >= 0 | +30.4 ps (ideal clock) | run R02 |
-| Write interval x LANES | at most 1,600 | 1,560 (195 cycles x 8) | slice smoke bench |
-| Slice cells | 54,000 x 1.5 | 46,843 | run R02 |
-| Slice utilization | 53% | 52.9% planned, 53% placed | run R02 |
-| Scan chain length | at most 1,000 through two slices | 489 a slice chain | run R02 |
-| SLVT share | at most 28% | 5.9% (slice, synthesis) | run R02 |
-| Insertion delay, skew | 590 ps, 100 ps | not measured | |
-| Hold buffers | under 8% of cell area | not measured | |
-| Static IR drop | 3% in all | not measured | |
-| Hazard reply | 4 cycles | checked by assertion in the bench | |
+| Core clock at SS, slice, routed | WNS >= 0 in every mode | +49.3 ps setup, +8.2 ps hold (FF) | R04, sign-off |
+| Core clock at SS, top, placed | WNS >= 0 in every mode | +81.0 ps (ideal clocks) | R03 |
+| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | testbench workload |
+| Slice cells | at most 1.5 x 54,000 after synthesis | 46,839 | R04, sign-off |
+| Top cells | at most 1.5 x 24,000 after synthesis | 17,073 | CI synthesis |
+| Slice utilization | 53% | 54.4% routed | R04, sign-off |
+| Slice insertion delay, skew | 210 ps planned, 100 ps | 180 ps, 24 ps | R04, sign-off |
+| Die insertion delay | at most 590 ps | not measured (top has no tree) | |
+| Scan chains | at most 1,000 flops, balanced | slice 488 to 489, top 811 to 812 | R02, R03 |
+| SLVT share | at most 28% | 5.4% (slice) | R04 |
+| Hold buffers | under 8% of cell area | 2.0% (slice) | R04 |
+| Static IR drop | 0.8% slice, 1.6% top at workload power | 0.44% (slice) | R04, sign-off |
+| Channels between slices | at most 12 um | 10.4 um | R03 |
+| Hazard reply | 4 cycles | checked by assertion in every run | testbench |
+| Mutants | 85% of 30, 70% of 20 in control | slice 97% and 95%, top 100% and 95% | sign-off |
 
-What is open is listed in `signoff/pending` and in the run records under
-`runs/`.
+What is open is listed in `signoff/pending`, in the run records under
+`runs/`, and in `doc/design_review.rst`.
 
 ## Layout of the repository
 
