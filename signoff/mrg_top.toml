@@ -69,3 +69,31 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Coverage exclusions: default arms that no input reaches. Each state register
+# is reset and then loaded only with its named states, so the arm that recovers
+# from an unused code is never taken
+[[coverage.exclude]]
+module = "mrg_key_table"
+text = ["default: begin"]
+reason = "the key write state has seven named states in three bits and is reset, so the eighth code never occurs"
+
+[[coverage.exclude]]
+module = "mrg_link_write"
+text = ["default: begin"]
+reason = "the write-back state has six named states in three bits and is reset, so the unused codes never occur"
+
+[[coverage.exclude]]
+module = "mrg_return_link"
+text = ["default: begin"]
+reason = "the return state has six named states in three bits and is reset, so the unused codes never occur"
+
+[[coverage.exclude]]
+module = "mrg_mac_ctrl"
+text = ["default: begin"]
+reason = "the tag cipher state has five named states in three bits and is reset, so the unused codes never occur"
+
+[[coverage.exclude]]
+module = "mrg_mbist"
+text = ["default: begin"]
+reason = "the self-test state has five named states in three bits and is reset, so the unused codes never occur"
