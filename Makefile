@@ -259,7 +259,7 @@ scan-sim xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FI
 
 SIGNOFF = signoff
 SIGNOFF_OUT ?= build/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test model bench-signoff early ci signoff
 
@@ -273,8 +273,8 @@ model:
 
 # Bench, design and lock checks at both levels, each in its own folder
 bench-signoff:
-	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_mrg_top
-	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_mrg_slice
+	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
+	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice
 
 # Constraints and taps before routing: the placed slice, the synthesized top
 early: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
