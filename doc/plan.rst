@@ -351,6 +351,35 @@ arrives it needs about 60 cycles for the check, 200 in a line processor and
 plus a read latency of about 1,200 cycles (2,400 at 8 lanes), so the entry
 count does not limit the interval.
 
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules (``make model``, outside CI).
+The message model holds the fabric, the main controller's lookups, the
+channel queue with its read-after-write check, the slice and the return
+path, at two lines and three entries. The pipeline model follows the
+hazard table cycle by cycle at two lines and two entries, because three
+entries did not finish within five minutes. Neither models resets, MBIST,
+the victim source or the two beats of a packet; the notes beside the
+models give their sizes, state counts and every cut.
+
+The models settled these points, which the interface states:
+
+* A cleared full-line write is ordered at its sampling cycle and a partial
+  write at its allocation cycle, so the main controller must issue cleared
+  accesses in the order of their replies.
+* A failure decided in a new write's allocation cycle does not stop the
+  new write from chaining; the chained entry then takes the failure.
+* Either recording the forward promise at the compare stage or holding the
+  entry while a lookup in the pipeline hits it is enough for DR2. The
+  design does both.
+* The chaining condition on key writes needs no hardware, because a key
+  write waits until the slice has drained.
+
+Each broken rule (S1, S3, S4, S6, DR1, DR2, DR3, DR7) gives a
+counterexample in one of the models, and each counterexample is a case of
+the testbench runs named in the design review.
+
 Cell count
 ----------
 
