@@ -377,8 +377,9 @@ The models settled these points, which the interface states:
   write waits until the slice has drained.
 
 Each broken rule (S1, S3, S4, S6, DR1, DR2, DR3, DR7) gives a
-counterexample in one of the models, and each counterexample is a case of
-the testbench runs named in the design review.
+counterexample in one of the models. The testbench runs named in the
+design review cover the same cases, but the counterexamples have not been
+replayed there cycle for cycle.
 
 Cell count
 ----------
