@@ -283,3 +283,13 @@ early: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
 
 # Everything CI runs, in order
 ci: test bench-signoff slice-check slice-equiv early
+
+# Whole sign-off, outside CI. The slice is rebuilt to GDS and signed off at
+# its level, then its routed netlist runs the netlist benches. The top has
+# no clock tree or routing yet, so it stops at placement, its timing by mode
+# and the early checks.
+signoff: slice-final slice-views top-place
+	$(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS)
+	$(MAKE) --no-print-directory netlist-tests NETLIST_LEVELS=mrg_slice SLICE_SIM_LAYOUT=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-timing
+	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_mrg_top
