@@ -46,14 +46,23 @@ mode's worst figure, hold at FF. Each record names its commit.
      - not recorded
    * - `R04 <r04_slice_route.rst>`_
      - slice
-     - GDS and whole sign-off
+     - GDS and whole sign-off, SIGNOFF FAIL (gatesim)
      - +49.3 ps
      - 0
      - +8.2 ps
      - 77 edges over by one track
      - 0
      - 7,709 um2 of cells, 54.4%
+   * - `R05 <r05_slice_signoff.rst>`_
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +49.3 ps
+     - 0
+     - +8.2 ps
+     - as R04
+     - 0
+     - 7,709 um2 of cells, 54.4%
 
 ``signoff.csv`` holds the figures of the recorded sign-off run of the slice
-(run R04), which the sign-off command's record check compares later runs
+(run R05), which the sign-off command's record check compares later runs
 against.

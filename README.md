@@ -16,17 +16,17 @@ west edge, key-table SRAMs on the east edge, logic between them.*
 
 ## Status
 
-Not signed off. The slice is routed to GDS and its whole `signoff` run
-passes every check but one: `gatesim` fails because assertions in the
-top's RTL fire before reset acts when the simulation starts from a random
-state (listed in `signoff/pending`). The top is placed and meets timing at
-placement, but has no clock tree, routing, GDS or whole `signoff` run yet.
-The RTL is not frozen. Slice figures come from run R04 and top figures
-from run R03; the commit of each run is named in its record under `runs/`.
+The slice (`mrg_slice`) is signed off: its whole `signoff` run gives
+SIGNOFF PASS (run R05). The block as a whole is not signed off. The top
+(`mrg_top`) is placed and meets timing at placement in every mode, but it
+has no clock tree, routing, GDS or whole `signoff` run yet, so the die's
+insertion delay, skew, flat timing and IR drop are not measured. The RTL is
+not frozen. Slice figures come from runs R04 and R05 and top figures from
+run R03; each record under `runs/` names its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice, routed | WNS >= 0 in every mode | +49.3 ps setup, +8.2 ps hold (FF) | R04, sign-off |
+| Core clock, slice, routed, every mode | WNS >= 0 at SS and FF | +49.3 ps setup (SS), +8.2 ps hold (FF) | R05, sign-off |
 | Core clock at SS, top, placed | WNS >= 0 in every mode | +81.0 ps (ideal clocks) | R03 |
 | Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | testbench workload |
 | Slice cells | at most 1.5 x 54,000 after synthesis | 46,839 | R04, sign-off |
