@@ -27,3 +27,13 @@ EQUIV = eqcheck
 # the scan shift, reset and MBIST benches on it
 SIM_NETLIST_WRITER = $(PNR) $(PROJECT_DIR)/tools/sim_netlist.tcl
 NETLIST_TESTS = $(PROJECT_DIR)/tools/run_netlist_tests.sh
+
+# Settings of laypnr's own for the top's flow, sourced by its first hook
+TOP_ROUTER_SETTINGS = $(PROJECT_DIR)/tools/top_router_settings.tcl
+
+# Repair of the top's routed design on extracted parasitics, sourced after
+# detailed routing
+TOP_ROUTED_REPAIR = $(PROJECT_DIR)/tools/top_routed_repair.tcl
+
+# Repair of the slice's routed design on extracted parasitics
+SLICE_ROUTED_REPAIR = $(PROJECT_DIR)/tools/slice_routed_repair.tcl

@@ -1,0 +1,7 @@
+# Repair of the routed slice
+
+# Repair hold and setup on extracted parasitics, then route and extract the
+# changes again, in rounds. The flow's own figures left 6 ps of hold at the
+# fast corner where sign-off's extraction read a miss of 0.2 ps on an input
+# port, so the repair keeps 10 ps in hand.
+repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $::env(RCX_RULES)]
