@@ -27,6 +27,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
+# Output edges
+# Many outputs leave registers far from their pins, through up to 170 um of
+# wire, and reached the top with edges of up to 380 ps at SS against the
+# 320 ps limit of the cell behind them. The limit has the flow buffer those
+# wires, so that the top's wires start from a sharp edge.
+set_max_transition 150 [all_outputs]
+
 # Port groups
 set spine_inputs [get_ports {rst_n req_valid req_op* req_tag* req_addr* req_key* req_data* req_be* rsp_ready mbist_start}]
 set spine_outputs [get_ports {req_ready rsp_valid rsp_kind* rsp_status* rsp_tag* rsp_data* rsp_last key_done mbist_done mbist_fail*}]
