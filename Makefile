@@ -7,6 +7,19 @@ PYTHON ?= python3
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/equiv.mk
 
+# Content stamps
+# A stage runs again when the content of its sources changes, not their
+# dates. Each stamp holds the checksums of the files that STAMP_FILES_name
+# lists, and is written only when they differ, so a fresh checkout of the
+# same sources rebuilds nothing.
+STAMPS = $(BUILD_DIR)/stamps
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	$(if $(strip $(STAMP_FILES_$*)),,$(error no source files for the stamp $*))
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: sources of $* changed"; fi
+
 .PHONY: all
 all: slice-check
 
@@ -36,7 +49,7 @@ SLICE_CTS_HOOKS = flow/stage_report.tcl flow/mrg_slice/cts_start.tcl flow/mrg_sl
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 SLICE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD) \
-  SLICE_BUILD=$(SLICE_BUILD) DONT_USE_CELLS="$(SLICE_DONT_USE)"
+  SLICE_BUILD=$(SLICE_BUILD) ROUTED_REPAIR=$(SLICE_ROUTED_REPAIR) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 SLICE_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -54,20 +67,23 @@ slice-route: $(SLICE_RESULTS)/5_route.odb
 slice-final: $(SLICE_FINAL)/mrg_slice.gds
 slice-views: $(SLICE_VIEWS)/mrg_slice.lef
 
-$(SLICE_NETLIST): $(SLICE_RTL) constraints/mrg_slice/common.sdc tools/synth.tcl
+STAMP_FILES_slice_synth = $(SLICE_RTL) constraints/mrg_slice/common.sdc tools/synth.tcl
+$(SLICE_NETLIST): $(STAMPS)/slice_synth.sum
 	@mkdir -p $(dir $@)
 	@echo "Synthesis of mrg_slice, log in $(dir $@)log.txt"
 	$(SYNTH) -top mrg_slice -sdc constraints/mrg_slice/common.sdc -out $(dir $@) \
 	  -dont_use "$(SLICE_DONT_USE)" $(SLICE_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
 	@tail -4 $(dir $@)log.txt
 
-$(SLICE_PLAN): $(SLICE_NETLIST) flow/floorplan.py
+STAMP_FILES_slice_plan = flow/floorplan.py
+$(SLICE_PLAN): $(SLICE_NETLIST) $(STAMPS)/slice_plan.sum
 	$(PYTHON) flow/floorplan.py --netlist $(SLICE_NETLIST) --top mrg_slice \
 	  $(addprefix --lef ,$(SLICE_LEFS)) --out $@ --summary $(SLICE_SUMMARY)
 
 # Each stage runs anew once its inputs change; the flow's own rules would
 # redo synthesis on every call.
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_PLAN) $(SLICE_SDC) $(SLICE_HOOKS)
+STAMP_FILES_slice_floorplan = $(SLICE_SDC) $(SLICE_HOOKS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_PLAN) $(STAMPS)/slice_floorplan.sum
 	$(SLICE_FLOW) clean_synth clean_floorplan
 	$(SLICE_FLOW) synth
 	$(SLICE_FLOW) do-floorplan
@@ -76,19 +92,22 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
 	$(SLICE_FLOW) clean_place
 	$(SLICE_FLOW) do-place
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_HOOKS)
+STAMP_FILES_slice_cts = $(SLICE_CTS_HOOKS)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice_cts.sum
 	$(SLICE_FLOW) clean_cts
 	$(SLICE_FLOW) do-cts
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/mrg_slice/global_route_done.tcl
+STAMP_FILES_slice_grt = flow/mrg_slice/global_route_done.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice_grt.sum
 	$(SLICE_FLOW) clean_route
 	$(SLICE_FLOW) do-5_1_grt
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/mrg_slice/detail_route_done.tcl \
-  flow/mrg_slice/fill_done.tcl
+STAMP_FILES_slice_route = flow/mrg_slice/detail_route_done.tcl flow/mrg_slice/fill_done.tcl $(SLICE_ROUTED_REPAIR)
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(STAMPS)/slice_route.sum
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb flow/mrg_slice/final_done.tcl
+STAMP_FILES_slice_final = flow/mrg_slice/final_done.tcl
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice_final.sum
 	$(SLICE_FLOW) clean_finish
 	$(SLICE_FLOW) do-finish
 
@@ -119,11 +138,13 @@ slice-final-image: $(SLICE_FINAL)/mrg_slice.gds
 
 # Abstract and timing views of the routed slice, one session for each
 # corner, from the constraints without their driving cells
-$(SLICE_VIEWS)/mrg_slice.sdc: constraints/mrg_slice/common.sdc
+STAMP_FILES_slice_view_sdc = constraints/mrg_slice/common.sdc
+$(SLICE_VIEWS)/mrg_slice.sdc: $(STAMPS)/slice_view_sdc.sum
 	@mkdir -p $(SLICE_VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/mrg_slice/common.sdc > $@
 
-$(SLICE_VIEWS)/mrg_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEWS)/mrg_slice.sdc flow/mrg_slice/views.tcl
+STAMP_FILES_slice_views = flow/mrg_slice/views.tcl
+$(SLICE_VIEWS)/mrg_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEWS)/mrg_slice.sdc $(STAMPS)/slice_views.sum
 	for corner in slow fast typical; do \
 	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_VIEW_DB) VIEW_DIR=$(SLICE_VIEWS) \
 	  VIEW_SDC=$(SLICE_VIEWS)/mrg_slice.sdc SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
@@ -144,25 +165,37 @@ TOP_CONFIG = $(PROJECT_DIR)/flow/mrg_top/config.mk
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/base
 TOP_NETLIST = $(TOP_BUILD)/synth/mrg_top.v
 TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
+TOP_FINAL = $(TOP_BUILD)/final
 TOP_RTL = $(SLICE_RTL)
 TOP_SDC = $(wildcard constraints/mrg_top/*.sdc)
-TOP_HOOKS = $(wildcard flow/mrg_top/*.tcl) $(TOP_CONFIG)
+TOP_HOOKS = flow/check_place.tcl $(TOP_CONFIG) $(addprefix flow/mrg_top/,floorplan_start.tcl floorplan.tcl tapcell.tcl \
+  pdn.tcl floorplan_done.tcl scan_chains.tcl global_place_done.tcl place_done.tcl)
+TOP_CTS_HOOKS = flow/stage_report.tcl $(addprefix flow/mrg_top/,clock_tree.tcl cts_done.tcl clock_report.tcl)
+TOP_ROUTE_HOOKS = $(addprefix flow/mrg_top/,global_route_done.tcl detail_route_done.tcl fill_done.tcl)
+TOP_FINAL_HOOKS = $(addprefix flow/mrg_top/,final_start.tcl final_done.tcl)
 
 # The TAP resets asynchronously and the lockup latches are instantiated, so
 # the top keeps the DFFASRHQN and DLL cells that the slice bars.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL*
 
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
-  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_FINAL=$(SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
+  ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-synth top-plan top-bumps top-floorplan top-place top-image top-timing top-clean
+.PHONY: top-cts top-grt top-route top-final top-final-image
 top-views: $(SLICE_VIEWS)/mrg_slice.lef
 top-synth: $(TOP_NETLIST)
 top-plan: $(TOP_PLAN)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)/mrg_top.gds
 
-$(TOP_NETLIST): $(TOP_RTL) constraints/mrg_top/common.sdc tools/synth.tcl $(SLICE_VIEWS)/mrg_slice.lef
+STAMP_FILES_top_synth = $(TOP_RTL) constraints/mrg_top/common.sdc tools/synth.tcl
+$(TOP_NETLIST): $(STAMPS)/top_synth.sum $(SLICE_VIEWS)/mrg_slice.lef
 	@mkdir -p $(dir $@)
 	@echo "Synthesis of mrg_top, log in $(dir $@)log.txt"
 	$(SYNTH) -top mrg_top -sdc constraints/mrg_top/common.sdc -out $(dir $@) \
@@ -170,7 +203,8 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/mrg_top/common.sdc tools/synth.tcl $(SLIC
 	  $(TOP_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
 	@tail -4 $(dir $@)log.txt
 
-$(TOP_PLAN): $(TOP_NETLIST) $(SLICE_VIEWS)/mrg_slice.lef flow/floorplan.py
+STAMP_FILES_top_plan = flow/floorplan.py
+$(TOP_PLAN): $(TOP_NETLIST) $(SLICE_VIEWS)/mrg_slice.lef $(STAMPS)/top_plan.sum
 	$(PYTHON) flow/floorplan.py top --netlist $(TOP_NETLIST) --slice-lef $(SLICE_VIEWS)/mrg_slice.lef \
 	  --out $@ --make $(TOP_BUILD)/floorplan/floorplan.mk --bumps $(TOP_BUILD)/floorplan/bumps.toml \
 	  --summary $(TOP_BUILD)/floorplan/plan.json
@@ -179,7 +213,8 @@ $(TOP_PLAN): $(TOP_NETLIST) $(SLICE_VIEWS)/mrg_slice.lef flow/floorplan.py
 top-bumps: $(TOP_PLAN)
 	cp $(TOP_BUILD)/floorplan/bumps.toml signoff/mrg_top.bumps.toml
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_PLAN) $(TOP_SDC) $(TOP_HOOKS) signoff/mrg_top.bumps.toml
+STAMP_FILES_top_floorplan = $(TOP_SDC) $(TOP_HOOKS) $(TOP_ROUTER_SETTINGS) signoff/mrg_top.bumps.toml
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_PLAN) $(STAMPS)/top_floorplan.sum
 	$(TOP_FLOW) clean_synth clean_floorplan
 	$(TOP_FLOW) synth
 	$(TOP_FLOW) do-floorplan
@@ -187,6 +222,40 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_PLAN) $(TOP_SDC) $(TOP_HOOKS) signoff/mrg_
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) do-place
+
+STAMP_FILES_top_cts = $(TOP_CTS_HOOKS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(SLICE_VIEWS)/mrg_slice.lef $(STAMPS)/top_cts.sum
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-cts
+
+STAMP_FILES_top_route = $(TOP_ROUTE_HOOKS) $(TOP_ROUTED_REPAIR)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route.sum
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+STAMP_FILES_top_final = $(TOP_FINAL_HOOKS)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(SLICE_FINAL)/mrg_slice.gds $(STAMPS)/top_final.sum
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_FLOW) do-gds
+
+# Hand-off copies under the design's name, as sign-off reads them
+$(TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/mrg_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/mrg_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/mrg_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/mrg_top.sdc
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-final-image: $(TOP_FINAL)/mrg_top.gds
+	IMAGE_DEF=$(TOP_FINAL)/mrg_top.def IMAGE_FILE=$(TOP_BUILD)/mrg_top_final.png \
+	  SLICE_LEF=$(SLICE_VIEWS)/mrg_slice.lef FLOW_HOME=$(FLOW_HOME) $(VIEWER) flow/mrg_top/image.tcl
 
 top-image: $(TOP_RESULTS)/3_place.odb
 	IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(TOP_BUILD)/mrg_top_place.png \
@@ -218,13 +287,13 @@ top-clean:
 # Netlist tests: scan shift, reset check and MBIST
 # ---------------------------------------------------------------------------
 
-# Placed layouts until the routed ones exist. Each netlist is named after
-# its layout, so that a run on another layout writes its own.
+# The routed layouts by default. Each netlist is named after its layout, so
+# that a run on another layout writes its own.
 NETLIST_BUILD = $(BUILD_DIR)/netlist
 NETLIST_THREADS ?= 4
 NETLIST_LEVELS ?= mrg_slice mrg_top
-SLICE_SIM_LAYOUT ?= $(SLICE_RESULTS)/3_place.odb
-TOP_SIM_LAYOUT ?= $(TOP_RESULTS)/3_place.odb
+SLICE_SIM_LAYOUT ?= $(SLICE_RESULTS)/6_final.odb
+TOP_SIM_LAYOUT ?= $(TOP_RESULTS)/6_final.odb
 SLICE_SIM_NETLIST = $(NETLIST_BUILD)/mrg_slice_$(basename $(notdir $(SLICE_SIM_LAYOUT))).v
 TOP_SIM_NETLIST = $(NETLIST_BUILD)/mrg_top_$(basename $(notdir $(TOP_SIM_LAYOUT))).v
 NETLIST_FILES_mrg_slice = $(SLICE_SIM_NETLIST)
@@ -236,12 +305,13 @@ NETLIST_TEST_mbist-sim = mbist
 .PHONY: netlist-tests scan-sim xcheck mbist-sim
 netlist-tests: scan-sim xcheck mbist-sim
 
-$(SLICE_SIM_NETLIST): $(SLICE_SIM_LAYOUT) tools/sim_netlist.tcl
+STAMP_FILES_sim_netlist = tools/sim_netlist.tcl
+$(SLICE_SIM_NETLIST): $(SLICE_SIM_LAYOUT) $(STAMPS)/sim_netlist.sum
 	@mkdir -p $(dir $@)
 	SIM_LAYOUT=$< SIM_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(SIM_NETLIST_WRITER) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	@grep '^Simulation netlist' $@.log
 
-$(TOP_SIM_NETLIST): $(TOP_SIM_LAYOUT) tools/sim_netlist.tcl
+$(TOP_SIM_NETLIST): $(TOP_SIM_LAYOUT) $(STAMPS)/sim_netlist.sum
 	@mkdir -p $(dir $@)
 	SIM_LAYOUT=$< SIM_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(SIM_NETLIST_WRITER) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	@grep '^Simulation netlist' $@.log
@@ -284,12 +354,20 @@ early: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
 # Everything CI runs, in order
 ci: test bench-signoff slice-check slice-equiv early
 
-# Whole sign-off, outside CI. The slice is rebuilt to GDS and signed off at
-# its level, then its routed netlist runs the netlist benches. The top has
-# no clock tree or routing yet, so it stops at placement, its timing by mode
-# and the early checks.
-signoff: slice-final slice-views top-place
-	$(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS)
-	$(MAKE) --no-print-directory netlist-tests NETLIST_LEVELS=mrg_slice SLICE_SIM_LAYOUT=$(SLICE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory top-timing
-	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_mrg_top
+# Whole sign-off, outside CI. Each level is built to GDS and signed off,
+# the slice first, since the top's run needs its report. The netlist benches
+# and the project's own checks follow. Every step runs even when an earlier
+# one failed, and the target fails at the end if any did.
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS) || echo "slice sign-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory top-final top-final-image || echo "top layout" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/mrg_top.toml -j $(THREADS) || echo "top sign-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory netlist-tests || echo "netlist benches" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"

@@ -1,8 +1,9 @@
 # Slice stage reports
 
-# Latency of a pin's rising clock at the slow corner, as {early late}
-proc clock_tree_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+# Latency of a pin's rising clock, at the slow corner unless named, as
+# {early late}
+proc clock_tree_arrival {pin {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return {}
   }

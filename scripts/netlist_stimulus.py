@@ -15,8 +15,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-F
 # Cells that a chain may pass through, by master name
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 LOCKUP_LATCH = re.compile(r"^D[LH]Lx\d+_ASAP7_75t_(R|L|SL)$")
-BUFFER = re.compile(r"^(BUFx\d+f?|HBx\d+)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\d+_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUFx\d+f?|HB\d+xp\d+)_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 
 # Ports that the benches drive themselves, and outputs that must never be unknown after reset

@@ -28,6 +28,15 @@ read_spef $::env(SLICE_SPEF)
 
 # The model counts the clock latency inside the slice, not the source's
 set_clock_latency -source 0 [all_clocks]
+
+# Keep the registers' mean clock latency, which the top's tree matches with
+# its own registers
+set ::clock_tree_built 1
+set latency [mean_clock_arrival clk]
+set file [open $view_dir/mrg_slice_${corner}_clock.tcl w]
+puts $file "set slice_clock_latency($corner) [format %.1f $latency]"
+close $file
+puts "Slice views: mean register clock latency [format %.1f $latency] ps at the $corner corner"
 write_timing_model $view_dir/mrg_slice_$corner.lib
 puts "Slice views: wrote $view_dir/mrg_slice_$corner.lib from [file tail $::env(SLICE_DB)]"
 

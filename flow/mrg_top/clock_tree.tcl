@@ -55,10 +55,11 @@ set west_branch_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
 set east_branch_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set root_x [expr {($west_branch_x + $east_branch_x) / 2}]
 
-# Each buffer is placed by its name and drives a net of the same name
+# Each buffer drives the net that is named, and takes that name with
+# _driver. Netlist readers refuse a cell and a net of one name.
 proc add_clock_buffer {name x y input_net} {
   global block dbu buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  set inst [odb::dbInst_create $block $buffer_master ${name}_driver]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
@@ -153,3 +154,7 @@ foreach net [concat $trunk_nets $tree_nets] {
 }
 global_connect
 puts "top clock: rule clock_trunk on [llength [concat $trunk_nets $tree_nets]] nets"
+
+# Price clock wires as M5, where the taps' trees are routed, not at the
+# platform's mean of all layers
+set_wire_rc -clock -layer M5

@@ -14,6 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/mrg_top/common.sdc
 
 # Libraries: every Vt, SS and FF corners, each with the slice's view of it
 export SLICE_VIEWS ?= $(PROJECT_DIR)/build/mrg_slice/views
+export SLICE_FINAL ?= $(PROJECT_DIR)/build/mrg_slice/final
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/mrg_slice.lef
@@ -45,11 +46,37 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_done.tcl
 
-# Clock: own trunk and H-tree, the tree builder only below the taps
+# Clock: own trunk and H-tree, the tree builder only below the taps. The
+# flags replace the flow's own, so the buffer list is repeated here.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -clk_nets "clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 tck" -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -clk_nets "clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 tck" -sink_clustering_enable \
+  -repair_clock_nets -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
+
+# Timing repair after the tree runs in the POST_CTS hook, once the taps are
+# balanced against the slices and the constraints are read again. Hold
+# keeps 10 ps in hand. In the slice that margin left 8.5 ps at sign-off's
+# fast corner, and at 20 ps the top took 4,700 hold buffers, most of them
+# on input ports that pass with less.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_done.tcl
 
 # Routing
+# No repair after global routing. Its estimate put the slice clock pins
+# 140 ps later than extraction does after detailed routing (438 against
+# 295 ps at SS), and the repair then added 7,900 hold buffers against
+# skews that are not there. The routed design is repaired on extracted
+# parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route_done.tcl
+export POST_FILLCELL_TCL = $(TOP_FLOW_DIR)/fill_done.tcl
+
+# Finishing: the slice's GDS is merged in, and M8 and M9 get resistance for
+# the final report's drop analysis
+export ADDITIONAL_GDS = $(SLICE_FINAL)/mrg_slice.gds
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_start.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_done.tcl

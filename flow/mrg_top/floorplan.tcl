@@ -88,7 +88,11 @@ foreach inst $slices {
 }
 puts "top floorplan: $placed_ports channel and hazard ports over their slice pins"
 
-# Spread each west-edge group over its stretch of the edge, in order
+# Spread each west-edge group over its stretch of the edge, in order, each
+# pin on an M4 track. M4 runs east, so the pins reach into the die.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 foreach group $plan_west_pins {
   lassign $group group_name start end patterns
   set names {}
@@ -101,8 +105,15 @@ foreach group $plan_west_pins {
   }
   set step [expr {[llength $names] > 1 ? ($end - $start) / ([llength $names] - 1) : 0}]
   set y $start
+  set last_track -1
   foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $die_x0 $y] -pin_size {0.024 0.3} -force_to_die_boundary
+    set track [expr {round(($y * $dbu - $m4_origin) / $m4_pitch)}]
+    if {$track <= $last_track} {
+      error "top floorplan: group $group_name has more ports than M4 tracks"
+    }
+    set last_track $track
+    set track_y [expr {($m4_origin + $track * $m4_pitch) / double($dbu)}]
+    place_pin -pin_name $name -layer M4 -location [list $die_x0 $track_y] -pin_size {0.3 0.024} -force_to_die_boundary
     set y [expr {$y + $step}]
   }
   puts "top floorplan: [llength $names] ports of group $group_name on the west edge"

@@ -152,7 +152,7 @@ dict for {index ports} $free_chains {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $clock_net
-      set previous [odb::dbNet_create $block "scan_lockup_${index}_$latches"]
+      set previous [odb::dbNet_create $block "scan_lockup_${index}_${latches}_q"]
       [$latch findITerm Q] connect $previous
       puts $listing "  [$latch getName]"
       incr latches

@@ -1,0 +1,12 @@
+# Top detailed route database
+
+# Repair what the extracted parasitics show, with the router's own repair
+# of routed designs (tools/)
+if {![info exists ::env(ROUTED_REPAIR)] || $::env(ROUTED_REPAIR) eq ""} {
+  error "top route: no repair script for the routed design"
+}
+# The stage does not bar the excluded cells itself, so bar them first.
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ROUTED_REPAIR)
+
+write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -1,0 +1,3 @@
+# Top filled database
+
+write_def $::env(RESULTS_DIR)/5_route.def
