@@ -91,7 +91,7 @@ def write_tag_cipher(folder, command, rng):
         if kind == 0:
             block = xts.tweak_input(rng.getrandbits(xts.ADDRESS_BITS))
         elif kind == 1:
-            block = mac.tag_input(rng.getrandbits(64))
+            block = mac.tag_input(rng.getrandbits(64), rng.getrandbits(64))
         else:
             block = random_bytes(rng, 16)
 
@@ -143,6 +143,15 @@ def random_byte_enables(rng):
     return rng.getrandbits(64)
 
 
+def random_hash_keys(rng):
+    # a zero key makes its hash constant, and equal keys make the second hash a copy
+    while True:
+        hash_key = rng.getrandbits(64)
+        second_hash_key = rng.getrandbits(64)
+        if hash_key and second_hash_key and hash_key != second_hash_key:
+            return hash_key, second_hash_key
+
+
 def write_line_image(folder, command, rng):
     table = merge.KeyTable()
     key_ids = rng.sample(range(merge.KEY_IDS), IMAGE_KEYS + 1)
@@ -152,13 +161,18 @@ def write_line_image(folder, command, rng):
         folder,
         "line_keys.hex",
         command,
-        "key_id k1[127:0] k2[127:0] h[63:0] k1_last_round_key[127:0]",
+        "key_id k1[127:0] k2[127:0] h[63:0] h_prime[63:0] k1_last_round_key[127:0]. "
+        "H and H' are nonzero and differ",
     )
     for key_id in valid_ids:
-        table.write(key_id, random_bytes(rng, 16), random_bytes(rng, 16), rng.getrandbits(64))
+        key1 = random_bytes(rng, 16)
+        key2 = random_bytes(rng, 16)
+        hash_key, second_hash_key = random_hash_keys(rng)
+        table.write(key_id, key1, key2, hash_key, second_hash_key)
         entry = table.lookup(key_id)
         keys.add(word_hex(key_id, 8), little_hex(entry.key1), little_hex(entry.key2),
-                 word_hex(entry.hash_key, 64), little_hex(entry.key1_last))
+                 word_hex(entry.hash_key, 64), word_hex(entry.second_hash_key, 64),
+                 little_hex(entry.key1_last))
     keys.write()
 
     # build the image in memory

@@ -223,23 +223,30 @@ def test_gf64_reduction():
     assert mac.gf64_mul(1 << 32, 1 << 32) == 0x1B
 
 
-def independent_mac(key2, hash_key, ciphertext, address):
+def independent_hash(hash_key, ciphertext, address):
     state = 0
     words = [int.from_bytes(ciphertext[8 * i:8 * i + 8], "little") for i in range(8)]
     for word in words + [address]:
         state = clmul_reduce(state ^ word, hash_key)
-    block = bytearray(state.to_bytes(8, "little") + bytes(8))
-    block[15] = 0x80
+    return state
+
+
+def independent_mac(key2, hash_key, second_hash_key, ciphertext, address):
+    low = independent_hash(hash_key, ciphertext, address)
+    high = independent_hash(second_hash_key, ciphertext, address)
+    block = bytearray(low.to_bytes(8, "little") + high.to_bytes(8, "little"))
+    block[15] |= 0x80
     return int.from_bytes(oracle_encrypt(key2, bytes(block))[:8], "little")
 
 
 def test_mac_of_known_line():
     key2 = bytes.fromhex("31415926535897932384626433832795")
     hash_key = 0x0123456789ABCDEF
+    second_hash_key = 0xFEDCBA9876543210
     address = 0x2_DEAD_BEEF
     ciphertext = bytes(range(64))
-    expected = independent_mac(key2, hash_key, ciphertext, address)
-    assert mac.line_mac(key2, hash_key, ciphertext, address) == expected
+    expected = independent_mac(key2, hash_key, second_hash_key, ciphertext, address)
+    assert mac.line_mac(key2, hash_key, second_hash_key, ciphertext, address) == expected
 
 
 def test_mac_random_lines():
@@ -247,15 +254,73 @@ def test_mac_random_lines():
     for _ in range(30):
         key2 = bytes(rng.getrandbits(8) for _ in range(16))
         hash_key = rng.getrandbits(64)
+        second_hash_key = rng.getrandbits(64)
         address = rng.getrandbits(xts.ADDRESS_BITS)
         ciphertext = bytes(rng.getrandbits(8) for _ in range(64))
-        expected = independent_mac(key2, hash_key, ciphertext, address)
-        assert mac.line_mac(key2, hash_key, ciphertext, address) == expected
+        expected = independent_mac(key2, hash_key, second_hash_key, ciphertext, address)
+        assert mac.line_mac(key2, hash_key, second_hash_key, ciphertext, address) == expected
 
 
 def test_mac_input_apart_from_tweak_input():
-    assert mac.tag_input(0)[15] == 0x80
+    assert mac.tag_input(0, 0)[15] == 0x80
+    assert mac.tag_input(mac.MASK64, mac.MASK64)[15] == 0xFF
     assert xts.tweak_input((1 << xts.ADDRESS_BITS) - 1)[15] == 0
+
+
+def test_mac_input_packing():
+    hash_value = 0x0706050403020100
+    second_hash_value = 0x8F0E0D0C0B0A0908
+    block = mac.tag_input(hash_value, second_hash_value)
+    assert block == bytes(range(15)) + b"\x8f"
+    assert mac.tag_input(hash_value, second_hash_value & ~(1 << 63)) == block
+
+
+def test_mac_depends_on_second_hash_key():
+    rng = random.Random(12)
+    key2 = bytes(rng.getrandbits(8) for _ in range(16))
+    ciphertext = bytes(rng.getrandbits(8) for _ in range(64))
+    hash_key = rng.getrandbits(64)
+    first = mac.line_mac(key2, hash_key, 0x1234, ciphertext, 0x40)
+    second = mac.line_mac(key2, hash_key, 0x1235, ciphertext, 0x40)
+    assert first != second
+
+
+def tamper_for_collision(ciphertext, difference, hash_key):
+    """XOR d into W_0 and d * H into W_1, which leaves S unchanged."""
+    words = mac.hash_words(ciphertext, 0)[:8]
+    words[0] ^= difference
+    words[1] ^= mac.gf64_mul(difference, hash_key)
+    return b"".join(word.to_bytes(8, "little") for word in words)
+
+
+def distinct_hash_keys(rng):
+    while True:
+        hash_key = rng.getrandbits(64)
+        second_hash_key = rng.getrandbits(64)
+        if hash_key and second_hash_key and hash_key != second_hash_key:
+            return hash_key, second_hash_key
+
+
+def test_hash_collision_needs_both_keys():
+    rng = random.Random(13)
+    for _ in range(50):
+        key2 = bytes(rng.getrandbits(8) for _ in range(16))
+        hash_key, second_hash_key = distinct_hash_keys(rng)
+        address = rng.getrandbits(xts.ADDRESS_BITS)
+        original = bytes(rng.getrandbits(8) for _ in range(64))
+        tampered = tamper_for_collision(original, rng.getrandbits(64) | 1, hash_key)
+        assert tampered[:16] != original[:16] and tampered[16:] == original[16:]
+
+        # S collides, which alone used to keep the MAC
+        assert mac.line_hash(hash_key, tampered, address) == \
+            mac.line_hash(hash_key, original, address)
+
+        # the low 63 bits of S' and the MAC do not
+        second_original = mac.line_hash(second_hash_key, original, address)
+        second_tampered = mac.line_hash(second_hash_key, tampered, address)
+        assert (second_original ^ second_tampered) & mac.SECOND_HASH_MASK != 0
+        assert mac.line_mac(key2, hash_key, second_hash_key, tampered, address) != \
+            mac.line_mac(key2, hash_key, second_hash_key, original, address)
 
 
 # merge
@@ -263,7 +328,8 @@ def test_mac_input_apart_from_tweak_input():
 def make_table():
     table = merge.KeyTable()
     beat0 = bytes(range(32))
-    beat1 = (0x1122334455667788).to_bytes(8, "little") + bytes(24)
+    beat1 = (0x1122334455667788).to_bytes(8, "little") + (0x99AABBCCDDEEFF00).to_bytes(8, "little")
+    beat1 += bytes(range(0xF0, 0x100))
     table.write_packet(7, beat0, beat1)
     return table
 
@@ -273,6 +339,7 @@ def test_key_packet_fields():
     assert entry.key1 == bytes(range(16))
     assert entry.key2 == bytes(range(16, 32))
     assert entry.hash_key == 0x1122334455667788
+    assert entry.second_hash_key == 0x99AABBCCDDEEFF00
     assert entry.key1_last == bytes(aes.last_round_key(entry.key1))
 
 
@@ -282,7 +349,8 @@ def test_partial_write_ok():
     address = 0x1_2345_6789
     old_plaintext = bytes(range(100, 164))
     old_ciphertext = oracle_xts(entry.key1, entry.key2, address, old_plaintext)
-    old_mac = independent_mac(entry.key2, entry.hash_key, old_ciphertext, address)
+    old_mac = independent_mac(entry.key2, entry.hash_key, entry.second_hash_key,
+                              old_ciphertext, address)
     data = bytes(range(200, 255)) + bytes(9)
     byte_enables = 0x8421_0000_0F00_01A5
 
@@ -293,7 +361,8 @@ def test_partial_write_ok():
     assert result.status == merge.STATUS_OK
     assert result.plaintext == expected_plaintext
     assert result.ciphertext == expected_ciphertext
-    assert result.mac == independent_mac(entry.key2, entry.hash_key, expected_ciphertext, address)
+    assert result.mac == independent_mac(entry.key2, entry.hash_key, entry.second_hash_key,
+                                         expected_ciphertext, address)
 
 
 def test_partial_write_failures():
@@ -311,6 +380,27 @@ def test_partial_write_failures():
     table.clear()
     result = merge.partial_write(table, 7, address, ciphertext, tag, bytes(64), 1)
     assert result.status == merge.STATUS_KEY_INVALID
+
+
+def test_hash_collision_fails_partial_write():
+    table = make_table()
+    entry = table.lookup(7)
+    address = 0x2_0000_0101
+    ciphertext, tag = merge.encrypt_and_tag(entry, address, bytes(range(64)))
+    tampered = tamper_for_collision(ciphertext, 0x0123_4567_89AB_CDEF, entry.hash_key)
+    assert mac.line_hash(entry.hash_key, tampered, address) == \
+        mac.line_hash(entry.hash_key, ciphertext, address)
+
+    # the old MAC no longer matches
+    result = merge.partial_write(table, 7, address, tampered, tag, bytes(64), 1)
+    assert result.status == merge.STATUS_MAC_FAIL and result.ciphertext is None
+
+    # with a MAC recomputed for the tampered line the write merges
+    new_tag = merge.entry_mac(entry, tampered, address)
+    result = merge.partial_write(table, 7, address, tampered, new_tag, b"\x5a" * 64, 0xF0)
+    old_plaintext = xts.decrypt_line(entry.key1, entry.key2, address, tampered)
+    assert result.status == merge.STATUS_OK
+    assert result.plaintext == old_plaintext[:4] + b"\x5a" * 4 + old_plaintext[8:]
 
 
 def test_chained_write_equals_serial_writes():
@@ -379,8 +469,12 @@ def test_generated_ghash_against_independent():
 
 def test_generated_partial_writes_replay():
     table = merge.KeyTable()
-    for key_id, key1, key2, hash_key, last_key in records("line_keys.hex"):
-        table.write(int(key_id, 16), from_little(key1), from_little(key2), int(hash_key, 16))
+    for key_id, key1, key2, hash_key, second_hash_key, last_key in records("line_keys.hex"):
+        hash_key, second_hash_key = int(hash_key, 16), int(second_hash_key, 16)
+        assert hash_key and second_hash_key and hash_key != second_hash_key
+        assert from_little(last_key) == bytes(aes.last_round_key(from_little(key1)))
+        table.write(int(key_id, 16), from_little(key1), from_little(key2), hash_key,
+                    second_hash_key)
     image = {}
     for address, key_id, plaintext, ciphertext, tag in records("line_image.hex"):
         entry = table.lookup(int(key_id, 16))

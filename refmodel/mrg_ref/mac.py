@@ -10,6 +10,9 @@ REDUCTION = 0x1B
 # bit 127 of the tag cipher input keeps MAC inputs apart from tweak inputs
 MAC_DOMAIN_BIT = 1 << 127
 
+# S' gives up its top bit to the domain bit
+SECOND_HASH_MASK = (1 << 63) - 1
+
 
 def gf64_mul(a, b):
     product = 0
@@ -43,10 +46,14 @@ def line_hash(hash_key, ciphertext, address):
     return hash_steps(hash_key, hash_words(ciphertext, address))[-1]
 
 
-def tag_input(hash_value):
-    return (MAC_DOMAIN_BIT | hash_value).to_bytes(16, "little")
+def tag_input(hash_value, second_hash_value):
+    """Y = (1 << 127) | ((S' mod 2^63) << 64) | S as 16 little-endian bytes."""
+    value = MAC_DOMAIN_BIT | ((second_hash_value & SECOND_HASH_MASK) << 64) | hash_value
+    return value.to_bytes(16, "little")
 
 
-def line_mac(key2, hash_key, ciphertext, address):
-    block = aes.encrypt_block(key2, tag_input(line_hash(hash_key, ciphertext, address)))
+def line_mac(key2, hash_key, second_hash_key, ciphertext, address):
+    hash_value = line_hash(hash_key, ciphertext, address)
+    second_hash_value = line_hash(second_hash_key, ciphertext, address)
+    block = aes.encrypt_block(key2, tag_input(hash_value, second_hash_value))
     return int.from_bytes(block[:8], "little")

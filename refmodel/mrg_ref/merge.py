@@ -18,6 +18,7 @@ class KeyEntry:
     key1: bytes
     key2: bytes
     hash_key: int
+    second_hash_key: int
 
     @property
     def key1_last(self):
@@ -30,12 +31,11 @@ class KeyTable:
     def __init__(self):
         self.entries = [None] * KEY_IDS
 
-    def write(self, key_id, key1, key2, hash_key):
-        self.entries[key_id] = KeyEntry(bytes(key1), bytes(key2), hash_key)
+    def write(self, key_id, key1, key2, hash_key, second_hash_key):
+        self.entries[key_id] = KeyEntry(bytes(key1), bytes(key2), hash_key, second_hash_key)
 
     def write_packet(self, key_id, beat0, beat1):
-        key1, key2, hash_key = parse_key_packet(beat0, beat1)
-        self.write(key_id, key1, key2, hash_key)
+        self.write(key_id, *parse_key_packet(beat0, beat1))
 
     def clear(self):
         # core reset and MBIST both clear every valid flag
@@ -46,8 +46,10 @@ class KeyTable:
 
 
 def parse_key_packet(beat0, beat1):
-    """Beats are 32-byte strings: beat 0 holds K1 then K2, beat 1 holds H."""
-    return beat0[0:16], beat0[16:32], int.from_bytes(beat1[0:8], "little")
+    """Beats are 32-byte strings: beat 0 holds K1 then K2, beat 1 holds H then H'."""
+    hash_key = int.from_bytes(beat1[0:8], "little")
+    second_hash_key = int.from_bytes(beat1[8:16], "little")
+    return beat0[0:16], beat0[16:32], hash_key, second_hash_key
 
 
 def line_to_beats(line):
@@ -74,9 +76,13 @@ class MergeResult:
     mac: int = None
 
 
+def entry_mac(entry, ciphertext, address):
+    return mac.line_mac(entry.key2, entry.hash_key, entry.second_hash_key, ciphertext, address)
+
+
 def encrypt_and_tag(entry, address, plaintext):
     ciphertext = xts.encrypt_line(entry.key1, entry.key2, address, plaintext)
-    return ciphertext, mac.line_mac(entry.key2, entry.hash_key, ciphertext, address)
+    return ciphertext, entry_mac(entry, ciphertext, address)
 
 
 def partial_write(table, key_id, address, old_ciphertext, old_mac, data, byte_enables):
@@ -85,7 +91,7 @@ def partial_write(table, key_id, address, old_ciphertext, old_mac, data, byte_en
     if entry is None:
         return MergeResult(STATUS_KEY_INVALID)
 
-    if mac.line_mac(entry.key2, entry.hash_key, old_ciphertext, address) != old_mac:
+    if entry_mac(entry, old_ciphertext, address) != old_mac:
         return MergeResult(STATUS_MAC_FAIL)
 
     old_plaintext = xts.decrypt_line(entry.key1, entry.key2, address, old_ciphertext)
