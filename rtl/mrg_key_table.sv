@@ -66,7 +66,7 @@ module mrg_key_table
   logic [1:0][3:0]    table_grant;
   logic [1:0][3:0]    table_rvalid;
 
-  // apply a key write: K1 and K2, K1's last round key from the tag cipher, then H
+  // apply a key write: K1 and K2, K1's last round key from the tag cipher, then H and H'
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= KW_IDLE;
@@ -129,11 +129,11 @@ module mrg_key_table
   assign buffer_macro = (state_q == KW_READ_HASH);
   assign buffer_addr = {entry_q, FIELD_WDATA};
 
-  // write table A row {K2, K1}, then table B row {reserved, H, K1 last round key}
+  // write table A row {K2, K1}, then table B row {H', H, K1 last round key}
   assign write_we[0] = (state_q == KW_WAIT_KEYS) & buffer_rvalid;
   assign write_data[0] = buffer_rdata[0];
   assign write_we[1] = (state_q == KW_WAIT_HASH) & buffer_rvalid;
-  assign write_data[1] = {64'b0, buffer_rdata[1][63:0], last_key};
+  assign write_data[1] = {buffer_rdata[1][127:0], last_key};
 
   assign keywrite_done = write_we[1];
 

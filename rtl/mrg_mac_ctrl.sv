@@ -31,14 +31,16 @@ module mrg_mac_ctrl
   output logic                            last_key_done,
   output logic [127:0]                    last_key,
 
-  // hash unit
+  // hash units, S under H and S' under H'
   output logic                            hash_start,
   output logic [63:0]                     hash_key,
+  output logic [63:0]                     second_hash_key,
   output logic                            hash_word_valid,
   output logic [63:0]                     hash_word,
   input  logic                            hash_word_ready,
   input  logic                            hash_idle,
   input  logic [63:0]                     hash_value,
+  input  logic [63:0]                     second_hash_value,
 
   // tag cipher
   output logic                            tag_start,
@@ -62,7 +64,7 @@ module mrg_mac_ctrl
   input  logic                            tag_rvalid,
   input  logic [1:0][255:0]               buffer_rdata,
 
-  // key table, H and K2
+  // key table, H, H' and K2
   output logic                            hkey_req,
   output logic [5:0]                      hkey_addr,
   input  logic                            hkey_grant,
@@ -101,7 +103,7 @@ module mrg_mac_ctrl
     TAG_LAST_KEY
   } tag_state_t;
 
-  // hash stage: S over the eight ciphertext words and the address
+  // hash stage: S and S' over the eight ciphertext words and the address
 
   hash_state_t        hash_state_q;
   logic               hash_new_q;
@@ -119,7 +121,7 @@ module mrg_mac_ctrl
   logic               tag_new_q;
   logic [ENTRY_W-1:0] tag_entry_q;
   logic [KEY_W-1:0]   tag_key_id_q;
-  logic [63:0]        tag_hash_q;
+  logic [126:0]       tag_hash_q;
   logic               tkey_wait_q;
   logic               stored_wait_q;
   logic               tag_match;
@@ -140,11 +142,12 @@ module mrg_mac_ctrl
   assign check_take_valid = take_check;
   assign check_take_id = entry_number(check_pick);
 
-  // read H from table B, bits 191:128
+  // read H and H' from table B, bits 191:128 and 255:192
   assign hkey_req = (hash_state_q == HASH_KEY) & ~key_wait_q;
   assign hkey_addr = hash_key_id_q;
   assign hash_start = (hash_state_q == HASH_KEY) & key_wait_q & hkey_rvalid;
   assign hash_key = key_rdata[1][191:128];
+  assign second_hash_key = key_rdata[1][255:192];
 
   // fetch one 64-bit word at a time, the address last
   logic fetch_needed;
@@ -253,7 +256,7 @@ module mrg_mac_ctrl
     end
   end
 
-  // tag stage: E_K2((1 << 127) | S), then compare or store
+  // tag stage: E_K2((1 << 127) | ((S' mod 2^63) << 64) | S), then compare or store
 
 
   assign tkey_req = (tag_state_q == TAG_KEY) & ~tkey_wait_q;
@@ -262,7 +265,7 @@ module mrg_mac_ctrl
   always_comb begin
     tag_start = 1'b0;
     tag_key = key_rdata[0][255:128];
-    tag_block = {1'b1, 63'b0, tag_hash_q};
+    tag_block = {1'b1, tag_hash_q};
     if (tag_state_q == TAG_LAST_KEY) begin
       tag_start = last_key_start;
       tag_key = last_key_cipher_key;
@@ -359,7 +362,7 @@ module mrg_mac_ctrl
       tag_new_q <= hash_new_q;
       tag_entry_q <= hash_entry_q;
       tag_key_id_q <= hash_key_id_q;
-      tag_hash_q <= hash_value;
+      tag_hash_q <= {second_hash_value[62:0], hash_value};
     end
   end
 

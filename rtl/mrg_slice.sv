@@ -213,6 +213,8 @@ module mrg_slice
   logic                                     hash_word_ready;
   logic                                     hash_idle;
   logic [63:0]                              hash_value;
+  logic [63:0]                              second_hash_key;
+  logic [63:0]                              second_hash_value;
   logic                                     tag_start;
   logic [127:0]                             tag_key;
   logic [127:0]                             tag_block;
@@ -611,6 +613,8 @@ module mrg_slice
     .hash_word_ready     (hash_word_ready),
     .hash_idle           (hash_idle),
     .hash_value          (hash_value),
+    .second_hash_key     (second_hash_key),
+    .second_hash_value   (second_hash_value),
     .tag_start           (tag_start),
     .tag_key             (tag_key),
     .tag_block           (tag_block),
@@ -679,6 +683,20 @@ module mrg_slice
     .word_ready (hash_word_ready),
     .idle       (hash_idle),
     .hash       (hash_value)
+  );
+
+  // The second unit takes the same start and words as the first, so the two
+  // stay in step and only the first one's ready and idle are used.
+  mrg_ghash64 u_second_hash (
+    .clk        (hash_clk),
+    .rst_n      (rst_n),
+    .start      (hash_start),
+    .h          (second_hash_key),
+    .word_valid (hash_word_valid),
+    .word       (hash_word),
+    .word_ready (),
+    .idle       (),
+    .hash       (second_hash_value)
   );
 
   mrg_tag_cipher u_tag_cipher (

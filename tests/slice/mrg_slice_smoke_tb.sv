@@ -165,6 +165,7 @@ module mrg_slice_smoke_tb;
   logic [127:0]      key_k1      [KEYS];
   logic [127:0]      key_k2      [KEYS];
   logic [63:0]       key_h       [KEYS];
+  logic [63:0]       key_h_prime [KEYS];
 
   logic [ADDR_W-1:0] line_addr   [LINES];
   logic [511:0]      line_cipher [LINES];
@@ -205,15 +206,15 @@ module mrg_slice_smoke_tb;
     logic [511:0]      plain;
     logic [127:0]      last;
 
-    // keys: key_id k1 k2 h k1_last
+    // keys: key_id k1 k2 h h_prime k1_last
     fd = open_vectors("line_keys.hex");
     count = 0;
     while (count < KEYS && $fgets(text, fd) != 0) begin
       if (text.substr(0, 1) == "//") begin
         continue;
       end
-      fields = $sscanf(text, "%h %h %h %h %h", key_id[count], key_k1[count], key_k2[count], key_h[count], last);
-      check(fields == 5, "line_keys.hex record parses");
+      fields = $sscanf(text, "%h %h %h %h %h %h", key_id[count], key_k1[count], key_k2[count], key_h[count], key_h_prime[count], last);
+      check(fields == 6, "line_keys.hex record parses");
       count++;
     end
     $fclose(fd);
@@ -587,7 +588,7 @@ module mrg_slice_smoke_tb;
   task automatic load_key(input int k);
     int done_before;
     done_before = key_done_count;
-    send_packet(OP_KEYWRITE, 8'(k), '0, key_id[k], {192'b0, key_h[k], key_k2[k], key_k1[k]}, '0);
+    send_packet(OP_KEYWRITE, 8'(k), '0, key_id[k], {128'b0, key_h_prime[k], key_h[k], key_k2[k], key_k1[k]}, '0);
     while (key_done_count == done_before) begin
       @(negedge clk);
     end
