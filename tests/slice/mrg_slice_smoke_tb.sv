@@ -1045,6 +1045,67 @@ module mrg_slice_smoke_tb;
     check(memory_data[line] == wr_new[second], "the follower wrote the line");
   endtask
 
+  // GF(2^64) product under x^64 + x^4 + x^3 + x + 1
+  function automatic logic [63:0] gf64_mul(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] product;
+    product = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (b[i]) begin
+        product ^= a;
+      end
+      a = {a[62:0], 1'b0} ^ (a[63] ? 64'h1B : 64'h0);
+    end
+    return product;
+  endfunction
+
+  // a stored line whose W_0 and W_1 differ by (d, d*H) keeps S, and only S' can catch it
+  task automatic hash_collision();
+    int index;
+    int line;
+    int key;
+    int writes_before;
+    logic [63:0]  difference;
+    logic [511:0] tampered;
+    logic [511:0] kept_data;
+    logic [63:0]  kept_mac;
+    index = passing_write(40);
+    line = line_of[wr_addr[index]];
+    kept_data = memory_data[line];
+    kept_mac = memory_mac[line];
+    key = -1;
+    for (int k = 0; k < KEYS; k++) begin
+      if (key_id[k] == wr_key[index]) begin
+        key = k;
+      end
+    end
+    check(key >= 0, "the collision write uses a loaded key");
+    ready_percent = 100;
+    rsp_ready_percent = 100;
+    read_latency = 30;
+
+    for (int round = 0; round < 3; round++) begin
+      difference = {$urandom, $urandom} | 64'd1;
+      $display("hash collision: write %0d reads its line with W_0 ^ %h and W_1 ^ d*H under the old MAC", index, difference);
+
+      // store the tampered line under the MAC of the true one
+      tampered = wr_old[index];
+      tampered[63:0] ^= difference;
+      tampered[127:64] ^= gf64_mul(difference, key_h[key]);
+      memory_data[line] = tampered;
+      memory_mac[line] = wr_old_mac[index];
+      writes_before = writebacks;
+      expected_status[8'd7] = STATUS_MAC_FAIL;
+      status_open[8'd7] = 1'b1;
+      send_packet(OP_PWRITE, 8'd7, wr_addr[index], wr_key[index], wr_data[index], wr_be[index]);
+      wait_quiet(3000);
+      check(completions_open() == 0, "the tampered line completes with a MAC failure");
+      check(writebacks == writes_before, "the tampered line is not written back");
+      check(memory_data[line] == tampered, "the stored line is left as it was");
+    end
+    memory_data[line] = kept_data;
+    memory_mac[line] = kept_mac;
+  endtask
+
   // a chained write with the lower entry number still writes back after its predecessor
   task automatic writeback_order();
     int blocker;
@@ -1272,6 +1333,7 @@ module mrg_slice_smoke_tb;
     forward_read();
     forward_queue_full();
     failed_then_write();
+    hash_collision();
     writeback_order();
     throughput();
     reset_in_traffic();
