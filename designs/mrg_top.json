@@ -84,6 +84,7 @@
    "+test=chain",
    "+test=forward_stall",
    "+test=mac_fail",
+   "+test=hash_collision",
    "+test=keys",
    "+test=backpressure",
    "+test=reset_core",
