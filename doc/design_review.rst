@@ -239,10 +239,13 @@ Murphi models check the ordering rules at two lines and three entries.
        an observer finds two lines whose hashes collide, solves a known
        polynomial of degree 8 for H, and forges MACs under that key.
      - high
-     - Open. A second hash key H' in the reserved bits of key table B,
-       with the MAC computed over both hashes, would remove the collision
-       path. The limitation is stated in the interface.
-     - None yet.
+     - Fixed. The MAC now covers a second hash S' under an independent key
+       H', held in the former reserved bits of key table B, and E_K2 takes
+       S with the low 63 bits of S'. A forgery needs both to collide, about
+       2^63 write-backs under one key.
+     - ``+test=hash_collision``, which stores a line whose W_0 and W_1 differ
+       by (d, d * H) from the line its MAC was made for. The slice bring-up
+       bench and the reference model's tests check the same pair.
    * - C4
      - On the measured slice outline (157.2 x 172.8 um) the trunk, H-tree
        and slice tree add up to about 640 ps of insertion delay, over the

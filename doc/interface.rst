@@ -512,10 +512,14 @@ at bits 8k + 7 to 8k of its field. ``addr`` and ``be`` are ignored.
      - repeated, ignored
    * - ``data[127:0]``
      - K1
-     - bits 63:0 hold H, little-endian, the rest is ignored
+     - H in bits 63:0 and H' in bits 127:64, each little-endian
    * - ``data[255:128]``
      - K2
      - ignored
+
+You must give H and H' as two random, nonzero and different values. A zero
+hash key makes its hash constant, and equal keys make the second hash a copy
+of the first. The slice does not check them.
 
 Responses. A completion is one beat with ``kind`` = ``KIND_COMPLETION``,
 its status, the request's tag, ``data`` zero and ``last`` high. A forward
@@ -615,8 +619,8 @@ Key writes
 
 Key writes are taken in request order. After a slice takes a key write it
 takes no further request until it has applied the key. It waits until
-all earlier entries have been freed, writes K1, K2, K1's last round key and
-H to the key table, sets the key's valid flop and pulses ``key_done``. The
+all earlier entries have been freed, writes K1, K2, K1's last round key, H
+and H' to the key table, sets the key's valid flop and pulses ``key_done``. The
 top answers the fabric with a ``STATUS_OK`` completion under the key
 write's tag once all eight slices have pulsed ``key_done`` for it. The
 key-valid flops are cleared by ``rst_n`` and by MBIST.
@@ -1056,10 +1060,10 @@ Known limitations
 
 * The line format has no version counter. An old line replayed with its
   old MAC at the same address passes the MAC check.
-* The hash is 64 bits wide. After about 2^32 write-backs under one key an
-  observer can expect two lines with equal hashes. Their difference is a
-  known polynomial of degree 8 in H, whose roots reveal H, and with H the
-  MACs under that key can be forged. Change keys well before 2^32 writes.
+* The two hashes together keep 127 bits. After about 2^63 write-backs
+  under one key an observer can expect two lines whose S and low 63 bits
+  of S' both agree, and solve for H and H'. Change keys well before 2^63
+  writes.
 * Requests in flight at a core reset get no response.
 * A key write in flight at an MBIST start can leave that key valid in some
   slices and not in others. Write every key again after MBIST.

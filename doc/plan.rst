@@ -103,7 +103,9 @@ as the tweak value.
 MAC
 ---
 
-The MAC covers the line's ciphertext and its address.
+The MAC covers the line's ciphertext and its address. It is computed from
+two polynomial hashes of the same words under two independent hash keys,
+H and H', which are stored with the key.
 
 * W_0 to W_7 are the eight 64-bit little-endian words of the ciphertext
   (W_i is line bytes 8i to 8i + 7, byte 8i least significant). W_8 is the
@@ -111,18 +113,33 @@ The MAC covers the line's ciphertext and its address.
 * Arithmetic is in GF(2^64) with the polynomial x^64 + x^4 + x^3 + x + 1.
   Bit k of a word is the coefficient of x^k.
 * S starts at zero, and for i = 0 to 8, S = (S xor W_i) * H.
-* Y is the 16-byte little-endian number (1 << 127) | S. Its bytes 0 to 7
-  are S, little-endian, bytes 8 to 14 are zero, and byte 15 is 0x80.
+* S' starts at zero, and for i = 0 to 8, S' = (S' xor W_i) * H'.
+* Y is the 16-byte little-endian number
+  (1 << 127) | ((S' mod 2^63) << 64) | S. Its bytes 0 to 7 are S,
+  little-endian, bytes 8 to 15 hold bits 0 to 62 of S', little-endian, and
+  bit 7 of byte 15 is set.
 * The MAC is bytes 0 to 7 of E_K2(Y), read as a little-endian 64-bit
   integer.
 
 Bit 127 of Y keeps MAC inputs apart from tweak inputs, which are all below
-2^34, so that no E_K2 output serves both. The hash is encrypted rather
+2^34, so that no E_K2 output serves both. The hashes are encrypted rather
 than masked, because a mask that repeats for every write to a line would
-let two MACs of one line reveal H. Note that the line format has no version
-counter. An old line replayed with its old MAC at the same address passes
-the check, and *Partial-write merge block interface* lists this as a known
-limitation.
+let two MACs of one line reveal H.
+
+A single 64-bit hash would let an observer who sees about 2^32 write-backs
+under one key find two lines with equal S. Their difference is a known
+polynomial of degree 8 in H, whose roots give H and then forged MACs. With
+the second hash a forgery needs S and the low 63 bits of S' to collide at
+once, which takes about 2^63 write-backs under one key. Two lines that
+differ by d in W_0 and by d * H in W_1 have equal S, and the testbench run
+``hash_collision`` uses such a pair to show that the MAC still tells them
+apart. A zero H or H' makes its hash constant, which is why *Partial-write
+merge block interface* asks the key writer for two random, nonzero,
+different hash keys.
+
+Note that the line format has no version counter. An old line replayed
+with its old MAC at the same address passes the check, and *Partial-write
+merge block interface* lists this as a known limitation.
 
 Slice units
 ===========
