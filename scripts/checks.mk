@@ -1,0 +1,111 @@
+# Checks of the targets that sign-off does not measure
+
+CHECKS_BUILD ?= $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CHECK_TARGETS = $(PYTHON) $(PROJECT_DIR)/scripts/check_targets.py
+CHECK_MODES = func shift capture mbist
+CHECK_CORNERS = SS FF
+CHECK_LEFS = $(SLICE_LEFS) $(SLICE_VIEWS)/mrg_slice.lef
+CHECK_SIGNOFF = $(SIGNOFF_OUT)
+
+# Inputs: the views that sign-off extracted, else the flow's final files.
+# The flow writes one SPEF, which then serves every corner.
+signoff_view = $(firstword $(wildcard $(CHECK_SIGNOFF)/$(1)) $(2))
+FLAT_SLICE_NETLIST ?= $(call signoff_view,mrg_slice/layout/final.v,$(SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_SS ?= $(call signoff_view,mrg_slice/parasitics/SS.spef,$(SLICE_FINAL)/mrg_slice.spef)
+FLAT_SLICE_SPEF_FF ?= $(call signoff_view,mrg_slice/parasitics/FF.spef,$(SLICE_FINAL)/mrg_slice.spef)
+FLAT_SLICE_SPEF_TT ?= $(call signoff_view,mrg_slice/parasitics/TT.spef,$(SLICE_FINAL)/mrg_slice.spef)
+FLAT_TOP_NETLIST ?= $(call signoff_view,mrg_top/layout/final.v,$(TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_SS ?= $(call signoff_view,mrg_top/parasitics/SS.spef,$(TOP_FINAL)/mrg_top.spef)
+FLAT_TOP_SPEF_FF ?= $(call signoff_view,mrg_top/parasitics/FF.spef,$(TOP_FINAL)/mrg_top.spef)
+FLAT_TOP_SPEF_TT ?= $(call signoff_view,mrg_top/parasitics/TT.spef,$(TOP_FINAL)/mrg_top.spef)
+SLICE_CHECK_DEF ?= $(SLICE_FINAL)/mrg_slice.def
+TOP_CHECK_DEF ?= $(TOP_FINAL)/mrg_top.def
+SLICE_REPORT ?= $(CHECK_SIGNOFF)/mrg_slice/report.json
+TOP_REPORT ?= $(CHECK_SIGNOFF)/mrg_top/report.json
+SLICE_CHAIN_LIST ?= $(SLICE_RESULTS)/scan_chains.txt
+TOP_CHAIN_LIST ?= $(TOP_RESULTS)/scan_chains.txt
+FLAT_CLOCKS ?= propagated
+
+# Before the top is routed, CHECK_TOP=placed times its placement, with the
+# top's wires estimated from where its cells stand
+ifeq ($(CHECK_TOP),placed)
+PLACED_CHECKS = $(CHECKS_BUILD)/placed
+FLAT_TOP_NETLIST = $(PLACED_CHECKS)/mrg_top.v
+FLAT_TOP_SPEF_SS = $(PLACED_CHECKS)/mrg_top.spef
+FLAT_TOP_SPEF_FF = $(PLACED_CHECKS)/mrg_top.spef
+FLAT_TOP_SPEF_TT = $(PLACED_CHECKS)/mrg_top.spef
+TOP_CHECK_DEF = $(TOP_RESULTS)/3_place.def
+
+$(PLACED_CHECKS)/mrg_top.v $(PLACED_CHECKS)/mrg_top.spef &: $(TOP_CHECK_DEF) flow/flat_timing.tcl
+	@mkdir -p $(PLACED_CHECKS)
+	FLOW_HOME=$(FLOW_HOME) FLAT_PLACED_DEF=$< FLAT_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
+	  FLAT_LIBS="$$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') $(SLICE_VIEWS)/mrg_slice_slow.lib" \
+	  FLAT_TOP_NETLIST=$(PLACED_CHECKS)/mrg_top.v FLAT_TOP_SPEF=$(PLACED_CHECKS)/mrg_top.spef \
+	  $(PNR) -threads $(CHECK_THREADS) flow/flat_timing.tcl > $(PLACED_CHECKS)/placed.log 2>&1 \
+	  || { tail -20 $(PLACED_CHECKS)/placed.log; exit 1; }
+	@grep '^flat timing' $(PLACED_CHECKS)/placed.log
+endif
+
+# Liberty of a corner: the cells of every Vt and the SRAM, from the flow
+flat_libs = $$($(SLICE_FLOW) print-$(1) | sed -n 's/^$(1): //p') $(2)
+FLAT_LIBS_SS = $(call flat_libs,SLOW_LIB_FILES)
+FLAT_LIBS_FF = $(call flat_libs,FAST_LIB_FILES)
+FLAT_LIBS_TT = $(call flat_libs,TC_NLDM_LIB_FILES,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)
+
+FLAT_DIR = $(CHECKS_BUILD)/flat
+FLAT_FIGURES = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).figures))
+MODE_SDC = $(foreach mode,$(CHECK_MODES),constraints/mrg_top/$(mode).sdc) constraints/mrg_top/common.sdc
+
+# One session for each mode and corner, one at a time
+flat_session = \
+  mode=$(1); corner=$(2); out=$(3); log=$${out%.figures}.log; \
+  echo "Flat timing of mode $$mode at $$corner, log in $$log"; \
+  slew=$$($(CHECK_TARGETS) slew-limit $(MODE_SDC)) || { echo "$$slew"; exit 1; }; \
+  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_FIGURES=$$out FLAT_CLOCKS=$(FLAT_CLOCKS) \
+    FLAT_SDC=$(PROJECT_DIR)/constraints/mrg_top/$$mode.sdc FLAT_SLICE_SDC=$(PROJECT_DIR)/constraints/mrg_slice/$$mode.sdc \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) \
+    FLAT_CLOCK_SLEW_PS="$$slew" FLAT_LIBS="$(FLAT_LIBS_$(2))" $(4) \
+    $(PNR) -threads $(CHECK_THREADS) flow/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) flow/flat_timing.tcl $(MODE_SDC) \
+  $(wildcard constraints/mrg_slice/*.sdc) \
+  $(sort $(foreach corner,$(CHECK_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_SLICE_SPEF_$(corner))))
+
+$(FLAT_FIGURES): $(FLAT_DIR)/%.figures: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+
+$(FLAT_DIR)/shift_power_TT.figures: $(FLAT_INPUTS) $(FLAT_TOP_SPEF_TT) $(FLAT_SLICE_SPEF_TT)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@$(call flat_session,shift,TT,$@,FLAT_SHIFT_POWER=1)
+
+.PHONY: check-targets check-flat check-timing check-clock check-layout check-ir
+check-targets: check-timing check-clock check-layout check-ir
+
+check-flat: $(FLAT_FIGURES)
+
+check-timing: $(FLAT_FIGURES)
+	$(CHECK_TARGETS) timing $^ $(if $(filter ideal,$(FLAT_CLOCKS)),--allow-ideal)
+
+check-clock: $(FLAT_FIGURES)
+	$(CHECK_TARGETS) clock $^ --sdc $(MODE_SDC)
+
+# Each layout check runs even when another failed, and the target fails if any did
+check-layout: $(if $(PLACED_CHECKS),$(FLAT_TOP_NETLIST))
+	@status=0; \
+	$(CHECK_TARGETS) slice-area --def $(SLICE_CHECK_DEF) --lef $(SLICE_LEFS) || status=1; \
+	$(CHECK_TARGETS) cells --level slice --def $(SLICE_CHECK_DEF) --lef $(SLICE_LEFS) || status=1; \
+	$(CHECK_TARGETS) chains --level slice --slice-netlist $(FLAT_SLICE_NETLIST) --lef $(CHECK_LEFS) \
+	  --listing $(SLICE_CHAIN_LIST) || status=1; \
+	$(CHECK_TARGETS) channels --def $(TOP_CHECK_DEF) --lef $(CHECK_LEFS) || status=1; \
+	$(CHECK_TARGETS) cells --level top --def $(TOP_CHECK_DEF) --lef $(CHECK_LEFS) || status=1; \
+	$(CHECK_TARGETS) chains --level top --netlist $(FLAT_TOP_NETLIST) --slice-netlist $(FLAT_SLICE_NETLIST) \
+	  --lef $(CHECK_LEFS) --listing $(TOP_CHAIN_LIST) || status=1; \
+	exit $$status
+
+check-ir: $(FLAT_DIR)/shift_power_TT.figures
+	$(CHECK_TARGETS) ir --power $< --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT)
