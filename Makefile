@@ -39,7 +39,7 @@ SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
 SLICE_RTL = rtl/mrg_pkg.sv $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = $(wildcard constraints/mrg_slice/*.sdc)
 SLICE_HOOKS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_place.tcl $(SLICE_CONFIG) \
-  $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
+  flow/port_buffers.tcl $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
     global_place_skip_io_done.tcl global_place_done.tcl place_done.tcl)
 SLICE_CTS_HOOKS = flow/stage_report.tcl flow/mrg_slice/cts_start.tcl flow/mrg_slice/cts_done.tcl
 
@@ -102,7 +102,8 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice_grt.sum
 	$(SLICE_FLOW) clean_route
 	$(SLICE_FLOW) do-5_1_grt
 
-STAMP_FILES_slice_route = flow/mrg_slice/detail_route_done.tcl flow/mrg_slice/fill_done.tcl $(SLICE_ROUTED_REPAIR)
+STAMP_FILES_slice_route = flow/mrg_slice/detail_route_done.tcl flow/mrg_slice/fill_done.tcl flow/port_buffers.tcl \
+  $(SLICE_ROUTED_REPAIR)
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(STAMPS)/slice_route.sum
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -168,7 +169,7 @@ TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_RTL = $(SLICE_RTL)
 TOP_SDC = $(wildcard constraints/mrg_top/*.sdc)
-TOP_HOOKS = flow/check_place.tcl $(TOP_CONFIG) $(addprefix flow/mrg_top/,floorplan_start.tcl floorplan.tcl tapcell.tcl \
+TOP_HOOKS = flow/check_place.tcl flow/port_buffers.tcl $(TOP_CONFIG) $(addprefix flow/mrg_top/,floorplan_start.tcl floorplan.tcl tapcell.tcl \
   pdn.tcl floorplan_done.tcl scan_chains.tcl global_place_done.tcl place_done.tcl)
 TOP_CTS_HOOKS = flow/stage_report.tcl $(addprefix flow/mrg_top/,clock_tree.tcl cts_done.tcl clock_report.tcl)
 TOP_ROUTE_HOOKS = $(addprefix flow/mrg_top/,global_route_done.tcl detail_route_done.tcl fill_done.tcl)
@@ -182,9 +183,8 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_B
   SLICE_VIEWS=$(SLICE_VIEWS) SLICE_FINAL=$(SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-plan top-bumps top-floorplan top-place top-image top-timing top-clean
+.PHONY: top-synth top-plan top-bumps top-floorplan top-place top-image top-timing top-clean
 .PHONY: top-cts top-grt top-route top-final top-final-image
-top-views: $(SLICE_VIEWS)/mrg_slice.lef
 top-synth: $(TOP_NETLIST)
 top-plan: $(TOP_PLAN)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -228,7 +228,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(SLICE_VIEWS)/mrg_slice.le
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) do-cts
 
-STAMP_FILES_top_route = $(TOP_ROUTE_HOOKS) $(TOP_ROUTED_REPAIR)
+STAMP_FILES_top_route = $(TOP_ROUTE_HOOKS) flow/port_buffers.tcl $(TOP_ROUTED_REPAIR)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route.sum
 	$(TOP_FLOW) clean_route
 	$(TOP_FLOW) do-5_1_grt
@@ -252,6 +252,47 @@ $(TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/mrg_top.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/mrg_top.sdc
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Abstract and timing views of the routed top, one session for each corner,
+# from the constraints without their driving cells
+TOP_VIEWS = $(TOP_BUILD)/views
+
+$(TOP_VIEWS)/mrg_top.sdc: $(STAMPS)/top_view_sdc.sum
+	@mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' constraints/mrg_top/common.sdc > $@
+
+STAMP_FILES_top_view_sdc = constraints/mrg_top/common.sdc
+STAMP_FILES_top_views = flow/mrg_top/views.tcl
+$(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
+	for corner in slow fast typical; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner TOP_DB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS) \
+	  VIEW_SDC=$(TOP_VIEWS)/mrg_top.sdc TOP_SPEF=$(TOP_RESULTS)/6_final.spef SLICE_VIEWS=$(SLICE_VIEWS) \
+	  $(PNR) flow/mrg_top/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
+	  grep "^Top views" $(TOP_VIEWS)/$$corner.log; \
+	done
+
+# Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
+# level, with the scan chain listings
+HANDOFF = $(BUILD_DIR)/handoff
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS)/mrg_top.lef
+
+handoff: $(SLICE_VIEWS)/mrg_slice.lef $(TOP_VIEWS)/mrg_top.lef
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE_FINAL)/mrg_slice.gds $(SLICE_FINAL)/mrg_slice.v $(SLICE_FINAL)/mrg_slice.spef $(HANDOFF)/
+	cp $(SLICE_VIEWS)/mrg_slice.lef $(SLICE_VIEWS)/mrg_slice_slow.lib $(SLICE_VIEWS)/mrg_slice_fast.lib \
+	  $(SLICE_VIEWS)/mrg_slice_typical.lib $(HANDOFF)/
+	cp constraints/mrg_slice/func.sdc $(HANDOFF)/mrg_slice_func.sdc
+	cp $(TOP_FINAL)/mrg_top.gds $(TOP_FINAL)/mrg_top.v $(TOP_FINAL)/mrg_top.spef $(HANDOFF)/
+	cp $(TOP_VIEWS)/mrg_top.lef $(TOP_VIEWS)/mrg_top_slow.lib $(TOP_VIEWS)/mrg_top_fast.lib \
+	  $(TOP_VIEWS)/mrg_top_typical.lib $(HANDOFF)/
+	for mode in func shift capture mbist; do cp constraints/mrg_top/$$mode.sdc $(HANDOFF)/mrg_top_$$mode.sdc; done
+	cp constraints/mrg_top/common.sdc $(HANDOFF)/common.sdc
+	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF)/mrg_slice_scan_chains.txt
+	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF)/mrg_top_scan_chains.txt
+	@echo "handoff: views of both levels in $(HANDOFF)"
 
 top-final-image: $(TOP_FINAL)/mrg_top.gds
 	IMAGE_DEF=$(TOP_FINAL)/mrg_top.def IMAGE_FILE=$(TOP_BUILD)/mrg_top_final.png \
@@ -329,7 +370,7 @@ scan-sim xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FI
 
 SIGNOFF = signoff
 SIGNOFF_OUT ?= build/signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test model bench-signoff early ci signoff
 
@@ -367,7 +408,17 @@ signoff:
 	$(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS) || echo "slice sign-off" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory top-final top-final-image || echo "top layout" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/mrg_top.toml -j $(THREADS) || echo "top sign-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-tests || echo "netlist benches" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
+
+# ---------------------------------------------------------------------------
+# Own checks: flat timing, clock figures, layout targets and total IR drop
+# ---------------------------------------------------------------------------
+
+include $(PROJECT_DIR)/scripts/checks.mk
+
+.PHONY: own-checks
+own-checks: check-targets

@@ -84,7 +84,7 @@ AES block j (j = 0 to 3) of a line is line bytes 16j to 16j + 15, in the
 input byte order of FIPS-197, so block byte 0 is line byte 16j. Inside the
 RTL a 128-bit block is packed with block byte k at bits 8k + 7 to 8k.
 Keys K1 and K2 are AES-128 keys, key byte 0 first as in FIPS-197. The hash
-key H is a 64-bit integer.
+keys H and H' are 64-bit integers.
 
 Tweak and cipher
 ----------------
@@ -172,9 +172,10 @@ Slice units
        The key-schedule step logic serves the slot whose cycle it is.
    * - Tweak multiply (``mrg_tweak_alpha``)
      - T_0 times alpha^j for j = 0 to 3, combinational.
-   * - Hash unit (``mrg_ghash64``)
-     - Digit-serial GF(2^64) multiplier with 16-bit digits, four cycles a
-       Horner step.
+   * - Hash units (``mrg_ghash64``, two)
+     - Digit-serial GF(2^64) multipliers with 16-bit digits, four cycles a
+       Horner step. The second runs under H' in step with the first, on
+       the same words.
    * - Tag cipher (``mrg_tag_cipher``)
      - Encrypt-only iterative AES-128 with a separate key schedule, at
        most 24 cycles a block. It also returns the last round key, which a key
@@ -264,7 +265,7 @@ The key table row is the key ID.
      - H
    * - B
      - 255:192
-     - reserved, written as zero
+     - H'
 
 Top units
 =========
@@ -356,7 +357,8 @@ synthesis gives the figures.
 
 The MAC units run beside the round unit. A MAC takes nine Horner steps of
 four cycles, 36 cycles, and a line needs two (the old line's check and the
-new MAC), so at 16 lanes the hash unit would be busy 72 cycles in each 100. The tag cipher
+new MAC), so at 16 lanes the hash units would be busy 72 cycles in each 100.
+The two hashes of a MAC run side by side and take no more time than one. The tag cipher
 needs at most 2 x 24 = 48 cycles a line. Because the MAC has a separate
 encrypt-only cipher with a K2 key schedule of its own, the round unit keeps
 its budget of nine blocks a line.
@@ -709,11 +711,23 @@ Clock tree
 ==========
 
 The clock enters at the southwest corner. A trunk with a non-default rule
-on M6 and M7 runs up the west column and east along the spine to its
-middle at about (327, 161) um, about 490 um of wire. From there a balanced
-H-tree reaches the eight slice clock pins in three levels (151 um east or
-west to a pair, 75.5 um to a slice, 15 um to the row), about 240 um to each
-pin. The top's registers are tapped at the same depth.
+on M6 and M7 (double width and spacing) runs up the west column and east
+along the middle of the spine to the H-tree's root, about 560 um of wire
+with a BUFx12f about every 140 um. From there a balanced H-tree reaches the
+eight slice clock pins in three levels: a branch for each pair of columns,
+then a driver for each column, which feeds the clock pins of its two
+slices across the spine. Each slice's clock pin is at the middle of its
+inner edge.
+
+The top's registers hang on four taps, one beside each column driver at
+the same depth, and the tree builder makes the tree below each tap. A slice
+register sees the slice pin's arrival plus the slice's own tree, which the
+top's taps do not have, so each tap has a chain of SLVT delay buffers ahead
+of it. The chain is grown until the mean arrival of the tap's registers
+comes within half a buffer of the slice registers' mean at FF, where hold
+binds. The slice's mean register latency at each corner comes with its
+timing views. The delay buffers are SLVT like the slice's tree, so that the
+two scale alike between corners.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,8 @@ if {![info exists ::env(ROUTED_REPAIR)] || $::env(ROUTED_REPAIR) eq ""} {
   error "slice route: no repair script for the routed design"
 }
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+keep_port_buffers
 source $::env(ROUTED_REPAIR)
 
 write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -1,5 +1,9 @@
 # Slice placement reports and checks
 
+# Keep the port buffers through the later repairs
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+keep_port_buffers
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # Setup at the slow corner, with the worst paths

@@ -15,6 +15,10 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement
 
+# Keep the port buffers through the later repairs
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+keep_port_buffers
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # Setup at the slow corner in the functional mode, with the worst paths
