@@ -48,7 +48,8 @@ What the block needs
    * - Key load
      - Every key ID that will be used must be written after each core
        reset and after each MBIST run, because both clear the key-valid
-       flags and MBIST overwrites the key table.
+       flags and MBIST overwrites the key table. The two hash keys H and H'
+       of each key write must be random, nonzero and different.
 
 Port budgets
 ============
@@ -63,10 +64,11 @@ The constraints of every mode are in ``constraints/mrg_top/``, and
 Test
 ====
 
-The block has 66 scan chains at the top level. Chains 0 to 59 run through
-two slices of one row (slices 0 and 1, 2 and 3, 4 and 5, 6 and 7, 15 chains
-a pair) with a lockup latch between the slices; chains 60 to 65 hold the
-top's own flops. Each chain holds at most 1,000 flops. ASAP7's scan flops
+The block has 70 scan chains at the top level. Chains 0 to 63 run through
+two slices of one row (slices 0 and 1, 2 and 3, 4 and 5, 6 and 7, 16 chains
+a pair) with a lockup latch between the slices, and chains 64 to 69 hold the
+top's own flops. Each chain holds at most 1,000 flops, and the hand-off
+lists every chain's flops in order. ASAP7's scan flops
 have an inverted output only, so data inverts at every flop; the shift
 pattern must allow for it.
 
@@ -78,7 +80,14 @@ instructions and registers are in the interface document.
 Hand-off views
 ==============
 
-The Makefile builds the views from the repository. At this state the
-slice's LEF and Liberty views are written from its placed database, for
-the top's own flow, and the other views (GDS, the top's LEF and Liberty,
-netlists, SPEF) are not yet built.
+``make handoff`` collects the views of both levels in ``build/handoff``
+from the routed databases: GDS, LEF abstract, Liberty at the slow, fast and
+typical corners, netlist and SPEF of ``mrg_slice`` and ``mrg_top``, the
+top's constraints of every mode, and the listing of every scan chain. The
+constraints source the sign-off command's helper ``/opt/signoff/sdc.tcl``,
+which takes the port budgets from the mean clock arrival; outside that
+machine you give the same delays against your own reference. Each Liberty
+view is written in a session of its own, from the constraints without
+their driving cells, so the fast view carries the fast clock-to-output and
+no driver delay on the clock port. The SRAM inside each slice has a
+typical-only timing view, so every figure that rests on it is an estimate.

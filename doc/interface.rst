@@ -90,8 +90,7 @@ These are the numbers that verification needs.
 Ports of mrg_top
 ================
 
-c is the channel number, 0 to 7. K is ``SLICE_CHAINS`` (12 until the first
-synthesis).
+c is the channel number, 0 to 7. K is ``SLICE_CHAINS`` (16).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +315,7 @@ synthesis).
        from ``rst_n`` and keeps MBIST idle
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4K + 2
+     - 4K + 6
      - clk
      - Scan chains
 

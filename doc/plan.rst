@@ -513,20 +513,20 @@ Scan
 ----
 
 Every ``clk`` flop outside the synchronizers is on a scan chain. A slice
-has K = ``SLICE_CHAINS`` chains (12 until the first synthesis), balanced to
-within one flop. K is then re-set as the smallest value that keeps each
-slice chain at 500 flops or fewer. Twelve chains hold up to 6,000 flops,
-which is what the slice is expected to have.
+has K = ``SLICE_CHAINS`` chains, balanced to within one flop, and K is the
+smallest value that keeps each slice chain at 500 flops or fewer. The
+slice has 7,634 scan flops at RTL freeze, so K = 16, with chains of 477
+and 478 flops.
 
 A top chain threads the same-numbered chain of two neighbouring slices in a
 row. Top chain p*K + k (pair p = 0 to 3 for slices 0-1, 2-3, 4-5 and 6-7)
 runs from ``scan_in[p*K+k]`` into chain k of ``u_slice_<2p>``, through a
 ``mrg_lockup_latch`` to chain k of ``u_slice_<2p+1>``, and back to
 ``scan_out[p*K+k]``. It holds at most 1,000 flops. This wiring and the
-latches are in the top RTL. The top's own flops form ``TOP_OWN_CHAINS`` (2)
+latches are in the top RTL. The top's own flops form ``TOP_OWN_CHAINS`` (6)
 further chains, stitched by the flow with a lockup latch wherever they
-cross between top clock branches. The top has 4K + 2 scan inputs and
-outputs, 50 with K = 12.
+cross between top clock taps. The top has 4K + 6 scan inputs and
+outputs, 70 with K = 16.
 
 The lockup latch (DLLx1) is transparent while its clock is low. It holds
 the first slice's last bit through the high phase, so the second slice
@@ -605,8 +605,10 @@ Slice
 The outline is fixed at RTL freeze from the measured cell area. At the
 first placement (run R02) synthesis gave 46,843 cells of 6,450 um2, far
 more than the estimate, and the floorplan script sized the slice at
-157.2 x 172.8 um for 53% utilization. The figures above are the plan's, and
-the top below is derived from the plan's outline until RTL freeze.
+157.2 x 172.8 um for 53% utilization. The second hash key raised the
+netlist to 49,809 cells, and at RTL freeze the slice is
+162.432 x 172.800 um (28,068 um2), at 54.5% utilization once routed
+(run R07). The figures in the table above are the plan's.
 
 The macros are placed from the data flow. The merge buffer's two macros
 are stacked against the west edge, mirrored (MY) so that their pins face
@@ -677,10 +679,14 @@ The die is built up from the slice outline.
      - MX
      - south edge
 
-With the measured slice outline the die is 695.5 x 406.1 um (run R03).
-The spine is 50 um wide, not 30, because at 30 um global routing
-overflowed by 101,676 tracks: the return path brings every slice's
-270-bit response beat to the west end. The channels are 10.4 um.
+With the slice outline fixed at RTL freeze the die is
+716.256 x 413.910 um (296,466 um2, run R08). The spine is 58 um wide, not
+30, because only its horizontal layers (M2, M4 and M6) carry the request
+bus east and every slice's 270-bit response beat west: the slices block M1
+to M6 and the top's only layer above them, M7, runs north and south. At
+30 um global routing overflowed by 101,676 tracks. At 50 um 2,138 nets
+crossed the middle of the die on 2,273 tracks, and the route overflowed once
+the slices had 16 chains. The channels are 10.4 um.
 
 The south row is mirrored so that each slice's outer edge faces its
 channel pins. The channels between slices hold no standard cells, because
@@ -875,6 +881,16 @@ Targets
    * - Cells
      - 27,000 a slice and 12,000 at the top estimated, limits 54,000 and
        24,000
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that records run R08. Both levels are
+routed and signed off from it, and the outlines above are fixed: the slice
+at 162.432 x 172.800 um and the die at 716.256 x 413.910 um. Their sign-off
+configurations hold the outlines as goals. A later RTL change needs a
+reason from a report, a review case or a failing test, and goes through the
+whole sign-off of both levels again.
 
 Verification
 ============

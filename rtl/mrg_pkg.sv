@@ -12,7 +12,10 @@ package mrg_pkg;
   localparam int FWD_SLOTS = 4;
 
   // scan chains
-  localparam int SLICE_CHAINS = 15;
+  // A top chain threads one chain of each of two slices, so a slice chain
+  // holds at most 500 flops. The slice has 7,634 scan flops, and 15 chains
+  // of 509 made top chains of 1,018.
+  localparam int SLICE_CHAINS = 16;
   localparam int TOP_OWN_CHAINS = 6;
   localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_OWN_CHAINS;
 
