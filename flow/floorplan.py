@@ -230,9 +230,12 @@ TOP_Y_GRID = 0.270
 WEST_COLUMN = 30.0
 CHANNEL = 10.0
 # The spine carries the request bus east and every slice's response beat
-# west to the arbiter, about 2,000 wires past the first column. At 30 um
-# the global route overflowed there; 50 um routes.
-SPINE = 50.0
+# west to the arbiter, about 2,000 wires past the first column, and only
+# its horizontal layers (M2, M4, M6) carry them east and west. At 30 um the
+# global route overflowed there. At 50 um 2,138 nets crossed the middle
+# of the die on 2,273 tracks, and the route overflowed once the slices had
+# 16 chains; 58 um routes.
+SPINE = 58.0
 # A slice's outer edge has 853 channel and hazard pins within about 90 um,
 # and each takes a port buffer in the band beyond it. The rows stop 2 um
 # short of the slice, so a 5 um band keeps 11 rows the width of the die,

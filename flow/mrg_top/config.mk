@@ -42,7 +42,9 @@ export TOP_BUMPS = $(PROJECT_DIR)/signoff/mrg_top.bumps.toml
 export SCAN_EXCLUDE = u_tap.* *stage1_q* *stage2_q*
 
 # Placement
+# Ports are buffered after global placement, by its hook
 export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_done.tcl
 
