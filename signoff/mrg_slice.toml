@@ -102,3 +102,14 @@ reason = "the tag cipher state has five named states in three bits and is reset,
 module = "mrg_mbist"
 text = ["default: begin"]
 reason = "the self-test state has five named states in three bits and is reset, so the unused codes never occur"
+
+# Outline fixed at RTL freeze, from the 53% utilization target
+[[goal]]
+figure = "die_width_um"
+min = 162.43
+max = 162.44
+
+[[goal]]
+figure = "die_height_um"
+min = 172.79
+max = 172.81

@@ -39,6 +39,38 @@ sdc = ["constraints/mrg_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mrg_top/mbist.sdc"]
 
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sync.acknowledge_q", "u_slice_*.mbist_done", "u_slice_*.mbist_fail", "u_tap.mbist_request_q"]
+reason = "the MBIST request crosses from tck into clk, and each slice's done and fail bits and the acknowledge cross from clk into tck, each through a two-flop synchronizer; done rises at least three clk cycles after the last change of the fail bits, so they are stable when the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_ctrl.slice_rst_q", "u_reset_ctrl.top_rst_q", "u_reset_ctrl.u_rst_sync.stage1_q"]
+modes = ["capture"]
+reason = "with test_mode high rst_n bypasses the synchronizer and drives the reset registers, so that the tester controls the reset; it changes only while clk is stopped between capture cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_rst_sync.stage1_q"]
+modes = ["func", "mbist"]
+reason = "rst_n is asynchronous and enters the reset synchronizer, whose output is registered once more for the top and for each slice"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.ir_q", "u_tap.mbist_request_q", "u_tap.state_q", "u_tap.tdo_q"]
+reason = "IEEE 1149.1 lets trst_n clear the TAP at any time, so it resets the TAP's registers asynchronously; its release is safe because tms is held high for the first tck edge after trst_n rises, which keeps the TAP in Test-Logic-Reset whether or not that edge saw the release, as the section Resets of the interface document states"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["u_lockup_*", "scan_lockup_*"]
+reason = "DLLx lockup latches on the scan chains: the RTL places one where each top chain leaves a slice for the next, and the flow adds one wherever a chain of the top's own flops changes clock tap; they are transparent while clk is low and hold the shifted bit through the clock skew"
+
 # own scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -97,3 +129,14 @@ reason = "the tag cipher state has five named states in three bits and is reset,
 module = "mrg_mbist"
 text = ["default: begin"]
 reason = "the self-test state has five named states in three bits and is reset, so the unused codes never occur"
+
+# Die fixed at RTL freeze, from the slice outline, the channels and the spine
+[[goal]]
+figure = "die_width_um"
+min = 716.25
+max = 716.26
+
+[[goal]]
+figure = "die_height_um"
+min = 413.90
+max = 413.92
