@@ -9,16 +9,19 @@ CHECK_LEFS = $(SLICE_LEFS) $(SLICE_VIEWS)/mrg_slice.lef
 CHECK_SIGNOFF = $(SIGNOFF_OUT)
 
 # Inputs: the views that sign-off extracted, else the flow's final files.
-# The flow writes one SPEF, which then serves every corner.
-signoff_view = $(firstword $(wildcard $(CHECK_SIGNOFF)/$(1)) $(2))
-FLAT_SLICE_NETLIST ?= $(call signoff_view,mrg_slice/layout/final.v,$(SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_SS ?= $(call signoff_view,mrg_slice/parasitics/SS.spef,$(SLICE_FINAL)/mrg_slice.spef)
-FLAT_SLICE_SPEF_FF ?= $(call signoff_view,mrg_slice/parasitics/FF.spef,$(SLICE_FINAL)/mrg_slice.spef)
-FLAT_SLICE_SPEF_TT ?= $(call signoff_view,mrg_slice/parasitics/TT.spef,$(SLICE_FINAL)/mrg_slice.spef)
-FLAT_TOP_NETLIST ?= $(call signoff_view,mrg_top/layout/final.v,$(TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_SS ?= $(call signoff_view,mrg_top/parasitics/SS.spef,$(TOP_FINAL)/mrg_top.spef)
-FLAT_TOP_SPEF_FF ?= $(call signoff_view,mrg_top/parasitics/FF.spef,$(TOP_FINAL)/mrg_top.spef)
-FLAT_TOP_SPEF_TT ?= $(call signoff_view,mrg_top/parasitics/TT.spef,$(TOP_FINAL)/mrg_top.spef)
+# The flow writes one SPEF, which then serves every corner. A sign-off view
+# older than the flow's final netlist belongs to an earlier layout and is
+# passed over.
+signoff_view = $(shell if [ -f $(CHECK_SIGNOFF)/$(1) ] && [ $(CHECK_SIGNOFF)/$(1) -nt $(3) ]; \
+  then echo $(CHECK_SIGNOFF)/$(1); else echo $(2); fi)
+FLAT_SLICE_NETLIST ?= $(call signoff_view,mrg_slice/layout/final.v,$(SLICE_FINAL)/mrg_slice.v,$(SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_SS ?= $(call signoff_view,mrg_slice/parasitics/SS.spef,$(SLICE_FINAL)/mrg_slice.spef,$(SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_FF ?= $(call signoff_view,mrg_slice/parasitics/FF.spef,$(SLICE_FINAL)/mrg_slice.spef,$(SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_TT ?= $(call signoff_view,mrg_slice/parasitics/TT.spef,$(SLICE_FINAL)/mrg_slice.spef,$(SLICE_FINAL)/mrg_slice.v)
+FLAT_TOP_NETLIST ?= $(call signoff_view,mrg_top/layout/final.v,$(TOP_FINAL)/mrg_top.v,$(TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_SS ?= $(call signoff_view,mrg_top/parasitics/SS.spef,$(TOP_FINAL)/mrg_top.spef,$(TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_FF ?= $(call signoff_view,mrg_top/parasitics/FF.spef,$(TOP_FINAL)/mrg_top.spef,$(TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_TT ?= $(call signoff_view,mrg_top/parasitics/TT.spef,$(TOP_FINAL)/mrg_top.spef,$(TOP_FINAL)/mrg_top.v)
 SLICE_CHECK_DEF ?= $(SLICE_FINAL)/mrg_slice.def
 TOP_CHECK_DEF ?= $(TOP_FINAL)/mrg_top.def
 SLICE_REPORT ?= $(CHECK_SIGNOFF)/mrg_slice/report.json
