@@ -251,17 +251,22 @@ Murphi models check the ordering rules at two lines and three entries.
        and slice tree add up to about 640 ps of insertion delay, over the
        590 ps limit.
      - medium
-     - Open until the clock tree is built. A clock pin at the slice's
-       centre, fed on M7 over the slice, is the first fix to try.
-     - Insertion-delay script on the routed die (not yet run).
+     - Measured. The slice clock pin is at the middle of its inner edge,
+       and the trunk and H-tree use SLVT BUFx12f. On the routed die the
+       latest register is 561 ps after the corner pin at SS, and the
+       skew over every register is 58 ps (run R08). The margin to the limit
+       is 29 ps.
+     - Flat timing and the clock check of the own checks (``make
+       own-checks``), run R08.
    * - C5
      - The eight 270-bit response links of the slices run to the west
        column separately, which is about 2,000 signals across a 30 um spine.
      - medium
-     - The spine is 50 um wide, where global routing overflows by
-       12 tracks against 101,676 at 30 um. Merging the responses column by
-       column in the RTL is open.
-     - Top placement and global route runs.
+     - The spine is 58 um wide instead of 30, which makes the die 28 um
+       taller, and the responses are not merged in the RTL. At 50 um the
+       middle of the die had 2,273 tracks for 2,138 crossing nets, and the
+       route overflowed once the slices had 16 chains (run R08).
+     - Top placement, global and detailed route runs.
    * - C6
      - Two top-level chains of the top's own flops would hold about 2,500
        flops each, over the 1,000 limit.

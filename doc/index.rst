@@ -16,3 +16,6 @@ Documents:
   the tests that cover them.
 - `Integration notes <integration.rst>`_: what the block needs around it and
   what it delivers.
+- `Checks beyond sign-off <checks.rst>`_: how the project's own scripts
+  measure flat timing, the die's clock, the layout targets and the total IR
+  drop.

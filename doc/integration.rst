@@ -10,10 +10,11 @@ what you must provide around the block, and what you receive from it.
 State
 =====
 
-The block is not signed off. Both levels are placed. Clock trees, routing,
-GDS and the timing views of the top are not yet delivered, so every
-figure below that depends on layout is a plan figure unless a run record
-is named.
+Both levels are routed to GDS from the frozen RTL, and ``make handoff``
+writes their views. The README's table gives the state of sign-off at each
+level and of the project's own checks, with the run that measured each
+figure. Figures that rest on the SRAM's typical-only timing view are
+estimates.
 
 What the block needs
 ====================
