@@ -253,9 +253,9 @@ Murphi models check the ordering rules at two lines and three entries.
      - medium
      - Measured. The slice clock pin is at the middle of its inner edge,
        and the trunk and H-tree use SLVT BUFx12f. On the routed die the
-       latest register is 542 ps after the corner pin at SS, and the
-       skew over every register is 53 ps (run R08). The margin to the limit
-       is 48 ps.
+       latest register is 563 ps after the corner pin at SS, and the
+       skew over every register is 43 ps (run R08). The margin to the limit
+       is 27 ps.
      - Flat timing and the clock check of the own checks (``make
        own-checks``), run R08.
    * - C5

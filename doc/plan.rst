@@ -702,8 +702,11 @@ Power grid
 A slice has M1 and M2 rails, vertical M5 and horizontal M6 straps, and a
 grid over each macro onto its M4 supply stripes. Its supply pins are on
 M6, and its signals route up to M6. The top adds vertical M7 straps joined
-to the slices' M6 pins and an M8 and M9 mesh, and routes its signals up to
-M7. VDD and VSS bumps, each on a 50 um pitch, are the feed points on M9.
+to the slices' M6 pins, one pair every 5.4 um, and an M8 and M9 mesh with a
+pair every 10.8 um, and routes its signals up to M7. VDD and VSS bumps,
+each on a 50 um pitch, are the feed points on M9. With an M7 pair every
+10.8 um the top's VSS drop was 1.70% at the workload power; at 5.4 um it is
+1.35%, and VDD 1.51% (run R08).
 
 The static IR drop limit is 3% of the supply at 1.25 times the higher of
 full-load and shift power, taking 2 mW for each SRAM macro. The drops of

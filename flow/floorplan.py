@@ -262,9 +262,11 @@ BUMP_PAD = 16.0
 
 # Power mesh above the slices: M7 straps join the slices' M6 pins, M8 and M9
 # carry the bump current. Widths, pitches and the centre of the first VDD
-# strap in um, VSS half a pitch after VDD.
+# strap in um, VSS half a pitch after VDD. With an M7 pair every 10.8 um the
+# VSS drop reached 1.70% at the workload power, against 1.6%; a pair every
+# 5.4 um gives 1.51% (VDD) and 1.35% (VSS).
 MESH = {
-    "M7": {"width": 0.544, "pitch": 10.8, "offset": 2.7},
+    "M7": {"width": 0.544, "pitch": 5.4, "offset": 2.7},
     "M8": {"width": 1.600, "pitch": 10.8, "offset": 2.7},
     "M9": {"width": 1.600, "pitch": 10.8, "offset": 2.7},
 }

@@ -140,3 +140,8 @@ max = 716.26
 figure = "die_height_um"
 min = 413.90
 max = 413.92
+
+# Each slice draws the power of its own sign-off run at the workload
+# (34.85 mW, run R07), which its Liberty view does not state
+[power]
+macro_mw.mrg_slice = 34.85
