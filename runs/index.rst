@@ -63,6 +63,34 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - 7,709 um2 of cells, 54.4%
 
-``signoff.csv`` holds the figures of the recorded sign-off run of the slice
-(run R05), which the sign-off command's record check compares later runs
-against.
+   * - `R06 <r06_top_route.rst>`_
+     - top
+     - clock tree, route, GDS; sign-off timing and layout groups
+     - +10.3 ps (flow)
+     - 0
+     - +13.9 ps (flow)
+     - not recorded
+     - not run
+     - 2,913 hold buffers
+   * - `R07 <r07_slice_second_hash.rst>`_
+     - slice
+     - second hash key, 16 chains, whole sign-off, SIGNOFF PASS
+     - +37.1 ps
+     - 0
+     - +14.6 ps
+     - 105 edges over by one track
+     - 0
+     - 8,146 um2 of cells, 54.2%
+   * - `R08 <r08_top_signoff.rst>`_
+     - top
+     - whole sign-off (SIGNOFF FAIL on ir and levels, bookkeeping only), flat timing, own checks
+     - +36.4 ps
+     - 0
+     - +10.7 ps
+     - 1,071 edges over their adjusted capacity, all with free tracks
+     - 0
+     - 4,840 um2 of cells
+
+``signoff.csv`` holds the figures of the recorded sign-off runs of the
+slice (run R07) and the top (run R08), which the sign-off command's record
+check compares later runs against.

@@ -9,38 +9,52 @@ hardened slice (`mrg_slice`, one per DDR5 channel) sit under a top level
 return arbiter and an IEEE 1149.1 TAP. The kit is ASAP7 and the core clock
 is 1.0 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/img/r04_slice_route.png" width="260" alt="Routed slice">
+<img src="runs/img/r08_top_route.png" width="420" alt="Routed top">
 
-*The routed slice (run R04) as a density map: merge-buffer SRAMs on the
-west edge, key-table SRAMs on the east edge, logic between them.*
+*The routed top (run R08) as a density map: eight slices in two rows
+either side of the spine, the west column with the fabric ports, the TAP
+and the reset, and the port bands along the north and south edges.*
 
 ## Status
 
 The slice (`mrg_slice`) is signed off: its whole `signoff` run gives
-SIGNOFF PASS (run R05). The block as a whole is not signed off. The top
-(`mrg_top`) is placed and meets timing at placement in every mode, but it
-has no clock tree, routing, GDS or whole `signoff` run yet, so the die's
-insertion delay, skew, flat timing and IR drop are not measured. The RTL is
-not frozen. Slice figures come from runs R04 and R05 and top figures from
-run R03; each record under `runs/` names its commit.
+SIGNOFF PASS (run R07). The top (`mrg_top`) is routed to GDS, and its whole
+`signoff` run (run R08) ends in SIGNOFF FAIL on two items of bookkeeping,
+with every other check passed. `ir` failed only because the pending list
+still held a row for a VSS drop that the final power grid no longer has; a
+run of `power` and `ir` alone, with the row removed, passes. `levels`
+failed because the slice's GDS was streamed again after the slice's own
+run, with the same DEF but a new date in its header, so that run no longer
+names this GDS. The block is therefore not yet signed off: both levels
+need one more whole run. The project's own checks (flat timing of the die,
+insertion delay and skew, layout targets, IR drop of both levels) and the
+netlist benches pass.
+
+The RTL is frozen (see the specification, section RTL freeze). The figures
+below come from runs R07 (slice) and R08 (top and the project's own checks)
+at commit a92b5b2 (the layout sources; later commits change documents only); each record under `runs/` names its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, routed, every mode | WNS >= 0 at SS and FF | +49.3 ps setup (SS), +8.2 ps hold (FF) | R05, sign-off |
-| Core clock at SS, top, placed | WNS >= 0 in every mode | +81.0 ps (ideal clocks) | R03 |
+| Slice timing, every mode | WNS >= 0 at SS and FF | +37.1 ps setup (SS), +14.6 ps hold (FF) | R07, sign-off |
+| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +36.4 ps setup (SS), +10.7 ps hold (FF) | R08, sign-off |
+| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +30.9 ps setup (SS), +3.1 ps hold (FF) | R08, own check |
+| Insertion delay from the corner pin | at most 590 ps | 562.7 ps (SS), 401.9 ps (FF) | R08, own check |
+| Skew over every register of the die | within 100 ps | 42.7 ps (SS), 28.1 ps (FF) | R08, own check |
 | Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | testbench workload |
-| Slice cells | at most 1.5 x 54,000 after synthesis | 46,839 | R04, sign-off |
-| Top cells | at most 1.5 x 24,000 after synthesis | 17,073 | CI synthesis |
-| Slice utilization | 53% | 54.4% routed | R04, sign-off |
-| Slice insertion delay, skew | 210 ps planned, 100 ps | 180 ps, 24 ps | R04, sign-off |
-| Die insertion delay | at most 590 ps | not measured (top has no tree) | |
-| Scan chains | at most 1,000 flops, balanced | slice 488 to 489, top 811 to 812 | R02, R03 |
-| SLVT share | at most 28% | 5.4% (slice) | R04 |
-| Hold buffers | under 8% of cell area | 2.0% (slice) | R04 |
-| Static IR drop | 0.8% slice, 1.6% top at workload power | 0.44% (slice) | R04, sign-off |
-| Channels between slices | at most 12 um | 10.4 um | R03 |
+| Slice cells after synthesis | at most 1.5 x 54,000 | 49,727 | R07, sign-off |
+| Top cells after synthesis | at most 1.5 x 24,000 | 17,601 | R08, sign-off |
+| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 54.2% routed | R07, sign-off |
+| Die | from the slice outline | 716.256 x 413.910 um | R08 |
+| Channels between slices | at most 12 um | 10.368 um | R08, own check |
+| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R07, R08, sign-off |
+| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 477 to 478, top 70 of at most 956 | R08, own check |
+| SLVT share | at most 28% | slice 3.9%, top 9.7% | R08, own check |
+| Hold buffers | under 8% of cell area | slice 1.9%, top 4.0% | R08, own check |
+| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.40%, VSS 2.15% (top 1.51% and slice 0.41% at workload power) | R08, own check |
 | Hazard reply | 4 cycles | checked by assertion in every run | testbench |
-| Mutants | 85% of 30, 70% of 20 in control | slice 97% and 95%, top 100% and 95% | sign-off |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.4% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93% and 95%, top 100% and 95% | sign-off |
 
 What is open is listed in `signoff/pending`, in the run records under
 `runs/`, and in `doc/design_review.rst`.
@@ -65,8 +79,9 @@ What is open is listed in `signoff/pending`, in the run records under
 ## Tools
 
 The build needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
-Verilator, Python 3 with pytest, rumur for the protocol models, and the
-machine's `signoff` command, which is the project's sign-off. The
+KLayout, Verilator, Python 3 with pytest, rumur for the protocol models,
+and the machine's `signoff` command, which is the project's sign-off. Only
+a run of `signoff` that ends in SIGNOFF PASS counts as signed off. The
 synthesis, layout, simulation and equivalence tools and their versions are
 named in `tools/README.rst`.
 
@@ -74,8 +89,14 @@ named in `tools/README.rst`.
 
     make ci
 
-It runs the reference-model tests, `signoff run --only lock,design,bench`
-at both levels, the slice's flow through placement with its placement and
-scan checks, the equivalence check of the placed slice against the RTL, and
-`signoff run --early` at both levels. `make model` runs the protocol models
-and `make signoff` the whole sign-off (outside CI).
+It runs the reference-model tests, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the slice's flow through
+placement with its placement and scan checks, the equivalence check of the
+placed slice against the RTL, and `signoff run --early` at both levels.
+It took 25 minutes on a loaded machine, over the 20-minute aim, since
+the mutant and coverage runs of both levels are most of it. `make model`
+runs the protocol models. `make signoff` rebuilds both levels
+from the RTL to GDS, runs `signoff` on each, writes the hand-off views
+(`make handoff`), and runs the netlist benches and the project's own checks
+(`make own-checks`), which `doc/checks.rst` describes. It runs outside CI
+and takes about two hours on 10 threads.
