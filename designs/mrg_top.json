@@ -82,11 +82,11 @@
    "+test=workload",
    "+test=hazard",
    "+test=chain",
-   "+test=forward_stall",
+   "+test=poll_chain",
+   "+test=forward_stall+backpressure",
    "+test=mac_fail",
    "+test=hash_collision",
    "+test=keys",
-   "+test=backpressure",
    "+test=reset_core",
    "+test=reset_all",
    "+test=mbist",

@@ -315,7 +315,15 @@ Murphi models check the ordering rules at two lines and three entries.
      - low
      - Open. Freeing could be blocked only by a lookup whose compare
        selected the entry.
-     - None yet.
+     - ``+test=poll_chain``: a read of one line in every cycle while 44
+       writes chain to it, with writes to other lines among them. It
+       failed on the RTL at freeze, where the slice held new writes back
+       395 cycles with at most 15 of its 16 entries still allowed in use.
+       With the fix in the RTL, only a lookup that found an entry open
+       holds it, and the run passes. Every entry of the slice was then
+       freed at most 27 cycles after its completion, 47 of 48 within 2
+       cycles (seed 1, measured with the occupancy probe in
+       ``tests/probe``).
    * - C12
      - Figures for 16 lanes stood beside LANES = 8, and the throughput
        workload was not defined.
