@@ -84,7 +84,7 @@
    "+test=chain",
    "+test=poll_chain",
    "+test=forward_stall+backpressure",
-   "+test=mac_fail",
+   "+test=mac_fail+entry_reuse",
    "+test=hash_collision",
    "+test=keys",
    "+test=reset_core",

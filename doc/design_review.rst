@@ -223,8 +223,14 @@ Murphi models check the ordering rules at two lines and three entries.
      - Already handled. The key check is made after the old data has
        arrived, so no entry is freed while its read is outstanding. The
        interface now states this rule.
-     - ``+test=mac_fail`` (invalid key). No directed test of the exact
-       sequence yet, which is listed as open.
+     - ``+test=entry_reuse``, on every slice c: entry c fails on an
+       invalid key with its old-line read answered 300 cycles late, a
+       full-line write to the line is cleared once the old data has come,
+       and the next write to the line, waiting for a free entry, takes
+       entry c in the cycle it is freed. The old-line read ids show the
+       reuse, and the write-back must merge onto the full-line write. It
+       passes on the RTL at freeze. ``+test=mac_fail`` covers invalid keys
+       in traffic.
    * - C2
      - Two chained entries took both line processors before their
        predecessors had merged, and each waited for a predecessor that
