@@ -911,3 +911,51 @@ RTL is written, at the smallest size at which requests collide (two lines,
 three entries). One model covers the messages between the main controller,
 the channel queue and the return path. The other covers the hazard table's
 pipeline cycle by cycle, with chained entries. Neither has been run yet.
+
+Mutants that no run can catch
+-----------------------------
+
+The mutant check of the sign-off command draws its mutants from the RTL, and
+the testbench runs catch all but the four below, which stay listed as
+survivors. None of them can change a value at a port in any run, for the
+reasons given. The numbers are those of the default draw at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mutant
+     - Change
+     - Why no run can see it
+   * - slice 21 and 99
+     - The enable of the hash units' clock gate (``hash_enable``) is
+       stuck at 1, through its reset term or through the term
+       ``~rst_n | hash_start``.
+     - The two hash units are then clocked in every cycle. With no start,
+       no word and no multiply step, the only register that changes is
+       the partial product (``partial_q``), which is read only while a
+       word is being multiplied. The cycle that accepts a word has the
+       clock enabled through ``hash_word_valid`` and loads ``partial_q``
+       before it is read, so every output and every other register keeps
+       the design's value. The mutant costs power only.
+   * - slice 27
+     - Bit 0 of the round unit's phase (``phase_q[0]``) is stuck at 1
+       where a decryption round chooses the state bytes that stage 2
+       writes.
+     - At 8 lanes a slot stays in stage 2 for two cycles, half 0 and then
+       half 1. Under the mutant, the bytes that half 1 writes are also
+       written in half 0, from a column of the wrong half. Stage 1 reads
+       the other slot in both cycles, and the round unit's result is taken
+       only once the slot is done, so half 1 rewrites those bytes before
+       anything reads them.
+   * - top 105
+     - In entry 9 of slice 4, the condition ``pred_failed`` of a chained
+       entry is stuck at 1, in the logic of ``status_q`` alone.
+     - While chained, the entry then copies its predecessor's status in
+       every cycle instead of only once the predecessor has failed. An
+       entry's status differs from ``STATUS_OK`` only when it has failed,
+       since both are set in one cycle, and a predecessor cannot be freed
+       while its successor is chained to it. The copied value is therefore
+       ``STATUS_OK`` whenever the design would keep its own ``STATUS_OK``.
+       The chain run puts a chained entry behind a passing one on every
+       entry of every slice, and the mutant survives it.
