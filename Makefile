@@ -115,14 +115,17 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice_final
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 	$(SLICE_FLOW) do-gds
 
-# Hand-off copies under the design's name, as sign-off and the top read them
-$(SLICE_FINAL)/mrg_slice.gds: $(SLICE_RESULTS)/6_final.gds
+# Hand-off copies under the design's name, as sign-off and the top read them.
+# The GDS gets a fixed date, so that streaming the same layout again gives
+# the same bytes and the slice's own sign-off run still names it.
+STAMP_FILES_gds_date = scripts/gds_fixed_date.py
+$(SLICE_FINAL)/mrg_slice.gds: $(SLICE_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
 	@mkdir -p $(SLICE_FINAL)
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/mrg_slice.def
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/mrg_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/mrg_slice.spef
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/mrg_slice.sdc
-	cp $(SLICE_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_fixed_date.py $(SLICE_RESULTS)/6_final.gds $@
 
 slice-check: $(SLICE_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_placement.py --def $(SLICE_RESULTS)/3_place.def \
@@ -245,13 +248,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) do-gds
 
 # Hand-off copies under the design's name, as sign-off reads them
-$(TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
 	@mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/mrg_top.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/mrg_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/mrg_top.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/mrg_top.sdc
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_fixed_date.py $(TOP_RESULTS)/6_final.gds $@
 
 # Abstract and timing views of the routed top, one session for each corner,
 # from the constraints without their driving cells
@@ -396,23 +399,42 @@ early: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
 ci: test bench-signoff slice-check slice-equiv early
 
 # Whole sign-off, outside CI. Each level is built to GDS and signed off,
-# the slice first, since the top's run needs its report. The netlist benches
-# and the project's own checks follow. Every step runs even when an earlier
-# one failed, and the target fails at the end if any did.
+# the slice first, since the top's run needs its report. The top's layout
+# needs only the slice's views, so it is built beside the slice's run, and
+# the hand-off views and netlist benches run beside the top's. The project's
+# own checks come last, since they read the top's sign-off parasitics. Every
+# step runs even when an earlier one failed, and the target fails at the end
+# if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
+SIGNOFF_FLAGS ?=
+SIDE_THREADS ?= 6
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS) || echo "slice sign-off" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory top-final top-final-image || echo "top layout" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/mrg_top.toml -j $(THREADS) || echo "top sign-off" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory netlist-tests || echo "netlist benches" >> $(SIGNOFF_FAILED)
+	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice.log, beside the top's layout"
+	@( $(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice.log 2>&1 \
+	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
+	( $(MAKE) --no-print-directory top-final top-final-image THREADS=$(SIDE_THREADS) \
+	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice.log || tail -5 $(SIGNOFF_OUT)/mrg_slice.log
+	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top.log, beside the hand-off views and netlist benches"
+	@( $(SIGNOFF) run signoff/mrg_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top.log 2>&1 \
+	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
+	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top.log || tail -5 $(SIGNOFF_OUT)/mrg_top.log
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
+
+# Release: the same from an empty build folder, under the release bars
+.PHONY: release
+release:
+	@if [ -n "$$(ls -A $(BUILD_DIR) 2>/dev/null)" ]; then echo "release: $(BUILD_DIR) is not empty"; exit 1; fi
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "release: the checkout has changes"; exit 1; fi
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # ---------------------------------------------------------------------------
 # Own checks: flat timing, clock figures, layout targets and total IR drop
