@@ -46,8 +46,8 @@ Murphi models check the ordering rules at two lines and three entries.
        line's plaintext.
      - high
      - The forward slot is reserved at the compare stage. An entry is not
-       freed while a promised forward is unsent or a lookup in the compare,
-       reduce or output stage matches it.
+       freed while a promised forward is unsent or a lookup that counted it
+       as open is in flight (changed for C11).
      - The Murphi pipeline model, and ``+test=forward_stall`` with a read
        in each of the four cycles around a write-back acceptance while the
        return path is stalled.
@@ -312,10 +312,13 @@ Murphi models check the ordering rules at two lines and three entries.
      - A read held on one line and presented every cycle keeps a lookup
        of that line in the pipeline, so no entry of the line is freed while
        writes keep chaining to it, and the table can fill.
-     - low
-     - Open. Freeing could be blocked only by a lookup whose compare
-       selected the entry.
-     - None yet.
+     - medium
+     - Fixed after RTL freeze. A lookup holds only the entries that it
+       counted as open, until its reply, so a written or failed entry is
+       held until c + 3 at the latest. Under the frozen rule one polled
+       line kept its written entries and stopped writes to every line.
+     - ``+test=poll_chain``, which fails on the frozen RTL, and the Murphi
+       pipeline model (switch BUG_C11 gives the counterexample).
    * - C12
      - Figures for 16 lanes stood beside LANES = 8, and the throughput
        workload was not defined.

@@ -66,6 +66,9 @@ These are the numbers that verification needs.
      - 16
    * - Forward-queue slots in a slice
      - 4
+   * - Hold on an entry by lookups
+     - until cycle c + 3 at the latest, for an entry accepted or failed in
+       cycle c
    * - Key IDs
      - 64
    * - Throughput
@@ -593,7 +596,8 @@ Each of the three sources may present one lookup a cycle. A lookup is
 answered from the entries allocated in its sampling cycle or earlier, with
 their state at the end of that cycle, and its reply comes in cycle s + 4
 (input register, compare, reduce, output register). Lookups change nothing
-in the table except the forward-queue slot that a FORWARD reserves.
+in the table except the forward-queue slot that a FORWARD reserves, and
+they delay freeing as the freeing rule below states.
 
 * Write and victim lookups get HOLD if any open entry of the line exists,
   and CLEAR otherwise.
@@ -609,8 +613,13 @@ free again from the cycle in which its forward's last beat transfers.
 
 An entry is freed when its completion and all forwards promised from it
 have been sent, its chained successor (if any) has taken its plaintext or
-its status, and no lookup in the compare, reduce or output stage matches
-it. Each entry sends its own completion, so completions waiting to leave
+its status, and no lookup that counted it as open is still in flight. A
+lookup sampled in cycle s counts the open entries of its line as they are
+at the end of cycle s, and it holds them until its reply in cycle s + 4.
+It holds no other entry. An entry that is accepted for write-back or fails
+in cycle c is therefore held by lookups until cycle c + 3 at the latest,
+however often its line is looked up. A FORWARD counts as promised from Y
+from its compare in cycle s + 1. Each entry sends its own completion, so completions waiting to leave
 never outnumber the entries.
 
 Key writes
@@ -739,8 +748,8 @@ sampled in cycle s.
    * - w, w + 1, w + 2
      - CLEAR, unless a newer entry of X has been allocated since
 
-Y is not freed while a promised forward is unsent or a lookup that matches
-it is in the compare, reduce or output stage. A forward therefore always
+Y is not freed while a promised forward is unsent or a lookup that counted
+it as open is in flight. A forward therefore always
 carries Y's line, even when the return path is stalled across the
 acceptance. An entry has merged before its write-back is first offered, so
 while it is the youngest open entry of its line, a read sampled between

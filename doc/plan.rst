@@ -2,7 +2,8 @@
 Partial-write merge block specification
 =======================================
 
-State: before RTL freeze. No figure in this document comes from a run yet.
+State: RTL frozen at run R08, with one change after freeze (see `RTL freeze`_).
+Figures measured by runs are in the run records; the sizes here are the plan's.
 Sizes are taken from the kit's LEF, delays from its SS Liberty, and cell
 counts from the estimates in `Sizing`_. The SRAM has a typical-only Liberty
 view, so a figure that rests on it is an estimate.
@@ -895,6 +896,39 @@ configurations hold the outlines as goals. A later RTL change needs a
 reason from a report, a review case or a failing test, and goes through the
 whole sign-off of both levels again.
 
+Changes after freeze
+--------------------
+
+One change has been made after freeze, for review case C11. A read held
+on one line and presented every cycle kept every entry of that line in the
+table, because a lookup in the last three stages of the hazard pipeline
+held each entry whose address it matched, written and failed entries
+included. With partial writes chaining to the line, no entry of the line
+was freed and the table filled, so writes to every other line stalled for
+as long as the read was presented. The directed test ``+test=poll_chain``
+shows this on the frozen RTL.
+
+The freeing rule now holds only the entries that a lookup counted as open,
+from its compare to its reply, as *Partial-write merge block interface*,
+section Hazard lookups, states. An entry that is written back or fails in
+cycle c is then held until cycle c + 3 at the latest. A lookup's reply is
+fixed in its compare cycle, and the only later use of an entry number is a
+promised forward, which holds its entry by itself from the compare until
+its last beat is sent. A written or failed entry cannot be forwarded from
+and gives no HOLD, so releasing it under a lookup changes no reply.
+
+The Murphi pipeline model holds the same entries: the open entries of the
+line for every source, and an entry allocated to the line in the compare
+cycle. Its check that held lookups keep no resolved entry alive for more
+than three cycles now covers written entries as well as failed ones. It
+passes with the new rule and gives a counterexample with the frozen one
+(switch BUG_C11). The change was reviewed against the requirements and
+this plan before the RTL was changed, by working cases C11, DR2, write and
+victim lookups across freeing and reuse, failed and chained entries, and
+key writes through the new rule; the wording of the rule above comes from
+that review. The whole sign-off of both levels is run again on the changed
+RTL.
+
 Verification
 ============
 
@@ -910,4 +944,5 @@ The ordering rules are model-checked in Murphi before the hazard table's
 RTL is written, at the smallest size at which requests collide (two lines,
 three entries). One model covers the messages between the main controller,
 the channel queue and the return path. The other covers the hazard table's
-pipeline cycle by cycle, with chained entries. Neither has been run yet.
+pipeline cycle by cycle, with chained entries. ``make model`` runs both, and
+each broken-rule switch once to see its counterexample.

@@ -5,7 +5,7 @@ const
   ENTRIES: 2;
   FORWARD_SLOTS: 1;
 
-  -- cycles that held lookups may keep a failed entry from being freed
+  -- cycles that held lookups may keep a written or failed entry from being freed
   HOLD_LIMIT: 4;
   NO_LINE: LINES;
 
@@ -17,6 +17,7 @@ const
   BUG_S4: false;
   BUG_S6: false;
   BUG_DR2: false;
+  BUG_C11: false;
 
 type
   Line: 0..LINES-1;
@@ -50,6 +51,7 @@ type
     valid: boolean;
     line: Line;
     hits: Hits;
+    holds: Hits;
     forward: boolean;
     forward_entry: Entry;
     blocked: boolean;
@@ -124,9 +126,9 @@ end;
 function in_flight_hit(e: Entry): boolean;
 begin
   return exists s: Source do
-    (lookups[s].compare.valid & lookups[s].compare.hits[e])
-    | (lookups[s].reduce.valid & lookups[s].reduce.hits[e])
-    | (lookups[s].output.valid & lookups[s].output.hits[e])
+    (lookups[s].compare.valid & lookups[s].compare.holds[e])
+    | (lookups[s].reduce.valid & lookups[s].reduce.holds[e])
+    | (lookups[s].output.valid & lookups[s].output.holds[e])
   endexists;
 end;
 
@@ -280,6 +282,14 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
         compared[s].line := lookups[s].input.line;
         compared[s].blocked := line_pending(lookups[s].input.line);
         compared[s].hits := hits;
+        -- A lookup holds the open entries of its line, whichever its reply names.
+        for e: Entry do
+          if BUG_C11 then
+            compared[s].holds[e] := entries[e].live & entries[e].line = lookups[s].input.line;
+          else
+            compared[s].holds[e] := answers(e, lookups[s].input.line);
+          endif;
+        endfor;
         compared[s].forward := false;
         if s = READ & forward_count < FORWARD_SLOTS then
           for e: Entry do
@@ -297,7 +307,7 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
     -- The entry is freed at the end of this cycle unless a lookup compared now hits it.
     for e: Entry do
       freeing[e] := event = COMPLETE & event_entry = e
-                    & (BUG_DR2 | !exists s: Source do compared[s].valid & compared[s].hits[e] endexists);
+                    & (BUG_DR2 | !exists s: Source do compared[s].valid & compared[s].holds[e] endexists);
     endfor;
 
     -- chaining decision on this cycle's table, an acceptance in this cycle counting as accepted
@@ -317,11 +327,11 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
       endif;
     endif;
 
-    -- failed entries that held lookups keep alive
+    -- written and failed entries that held lookups keep alive
     for e: Entry do
-      if entries[e].live & entries[e].failed & entries[e].forwards = 0
+      if entries[e].live & (entries[e].failed | entries[e].written) & entries[e].forwards = 0
          & (!entries[e].has_successor | entries[e].successor_took) & in_flight_hit(e) then
-        assert kept_alive[e] < HOLD_LIMIT "held lookups keep a failed entry alive";
+        assert kept_alive[e] < HOLD_LIMIT "held lookups keep a written or failed entry alive";
         kept_alive[e] := kept_alive[e] + 1;
       else
         kept_alive[e] := 0;
@@ -398,6 +408,15 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
       endif;
       for j: Entry do
         older[j][new_entry] := entries[j].live & j != new_entry;
+      endfor;
+    endif;
+
+    -- an entry allocated to a lookup's line in its compare cycle is held too
+    if allocate_line != NO_LINE then
+      for s: Source do
+        if compared[s].valid & compared[s].line = allocate_line then
+          compared[s].holds[new_entry] := true;
+        endif;
       endfor;
     endif;
 

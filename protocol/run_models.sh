@@ -46,6 +46,7 @@ bugs=(
   "pipeline_bug_s6|pipeline.m|BUG_S6=true"
   "pipeline_bug_s6_livelock|pipeline.m|BUG_S6=true CHECK_HOLD_CAUSE=false"
   "pipeline_bug_dr2|pipeline.m|BUG_DR2=true"
+  "pipeline_bug_c11|pipeline.m|BUG_C11=true"
 )
 
 # Write the model with its overrides, build the verifier and run it; prints the verdict.
