@@ -223,8 +223,14 @@ Murphi models check the ordering rules at two lines and three entries.
      - Already handled. The key check is made after the old data has
        arrived, so no entry is freed while its read is outstanding. The
        interface now states this rule.
-     - ``+test=mac_fail`` (invalid key). No directed test of the exact
-       sequence yet, which is listed as open.
+     - ``+test=entry_reuse``, on every slice c: entry c fails on an
+       invalid key with its old-line read answered 300 cycles late, a
+       full-line write to the line is cleared once the old data has come,
+       and the next write to the line, waiting for a free entry, takes
+       entry c in the cycle it is freed. The old-line read ids show the
+       reuse, and the write-back must merge onto the full-line write. It
+       passes on the RTL at freeze. ``+test=mac_fail`` covers invalid keys
+       in traffic.
    * - C2
      - Two chained entries took both line processors before their
        predecessors had merged, and each waited for a predecessor that
@@ -317,8 +323,16 @@ Murphi models check the ordering rules at two lines and three entries.
        counted as open, until its reply, so a written or failed entry is
        held until c + 3 at the latest. Under the frozen rule one polled
        line kept its written entries and stopped writes to every line.
-     - ``+test=poll_chain``, which fails on the frozen RTL, and the Murphi
-       pipeline model (switch BUG_C11 gives the counterexample).
+     - ``+test=poll_chain``: a read of one line in every cycle while 44
+       writes chain to it, with writes to other lines among them. It
+       failed on the RTL at freeze, where the slice held new writes back
+       395 cycles with at most 15 of its 16 entries still allowed in use.
+       With the fix in the RTL, only a lookup that found an entry open
+       holds it, and the run passes. Every entry of the slice was then
+       freed at most 27 cycles after its completion, 47 of 48 within 2
+       cycles (seed 1, measured with the occupancy probe in
+       ``tests/probe``). The Murphi pipeline model gives a counterexample
+       under the frozen rule (switch BUG_C11) and none under the new one.
    * - C12
      - Figures for 16 lanes stood beside LANES = 8, and the throughput
        workload was not defined.
