@@ -304,9 +304,11 @@ module mrg_hazard_table
   assign forward_entry = entry_number(rd_forward_vec);
   assign forward_tag = rd_tag_q;
 
-  assign pin_now = ({ENTRIES{rd_valid_q}} & (rd_match | rd_pending))
-                 | ({ENTRIES{wr_valid_q}} & (wr_match | wr_pending))
-                 | ({ENTRIES{vic_valid_q}} & (vic_match | vic_pending));
+  // A lookup holds only the entries it counts as open, so that a line
+  // looked up every cycle cannot keep its written or failed entries.
+  assign pin_now = ({ENTRIES{rd_valid_q}} & rd_hold_vec)
+                 | ({ENTRIES{wr_valid_q}} & wr_hold_vec)
+                 | ({ENTRIES{vic_valid_q}} & vic_hold_vec);
 
   logic                compare_rd_valid_q;
   logic                compare_wr_valid_q;
@@ -405,7 +407,7 @@ module mrg_hazard_table
     hz_vic_reply <= reduce_vic_reply_q;
   end
 
-  // keep an entry while a lookup in the compare, reduce or output register matches it
+  // keep an entry while a lookup that counted it as open is in flight
   assign pinned = compare_pin_q | reduce_pin_q | output_pin_q;
 
   // assign ready entries to the line processors
