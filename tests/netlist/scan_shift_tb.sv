@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   `include "netlist_dut.svh"
   `include "scan_params.svh"
+  `include "scan_cells.svh"
 
   localparam real SHIFT_PERIOD = 10.0;
 
@@ -16,6 +17,10 @@ module scan_shift_tb;
   int unknown [SCAN_CHAINS];
   int compared [SCAN_CHAINS];
   int first_wrong [SCAN_CHAINS];
+  logic [SCAN_CELLS_MOST-1:0] cell_expected [SCAN_CHECK_CYCLES * SCAN_CHAINS];
+  int cells_wrong [SCAN_CHAINS];
+  int cells_compared [SCAN_CHAINS];
+  int first_wrong_cell [SCAN_CHAINS];
   string stimulus;
   int passed;
   int failed;
@@ -33,7 +38,9 @@ module scan_shift_tb;
     $readmemh({stimulus, "/scan_in.hex"}, shift_in);
     $readmemh({stimulus, "/scan_expect.hex"}, expected);
     $readmemh({stimulus, "/scan_mask.hex"}, checked);
-    if ($isunknown(shift_in[SCAN_CYCLES - 1]) || $isunknown(checked[SCAN_CYCLES - 1])) begin
+    $readmemh({stimulus, "/scan_cells.hex"}, cell_expected);
+    if ($isunknown(shift_in[SCAN_CYCLES - 1]) || $isunknown(checked[SCAN_CYCLES - 1])
+        || $isunknown(cell_expected[SCAN_CHECK_CYCLES * SCAN_CHAINS - 1])) begin
       $fatal(1, "scan shift: stimulus files in %s are short", stimulus);
     end
 
@@ -44,6 +51,7 @@ module scan_shift_tb;
     test_mode = 1'b1;
     foreach (wrong[chain]) begin
       first_wrong[chain] = -1;
+      first_wrong_cell[chain] = -1;
     end
     $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles at %0.1f ns",
              SCAN_CHAINS, SCAN_LONGEST, SCAN_CYCLES, SHIFT_PERIOD);
@@ -69,6 +77,25 @@ module scan_shift_tb;
           first_wrong[chain] = cycle;
         end
       end
+
+      // every cell of the description against the bit that it should hold
+      if (cycle >= SCAN_CHECK_FIRST && cycle < SCAN_CHECK_FIRST + SCAN_CHECK_CYCLES) begin
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+          logic [SCAN_CELLS_MOST-1:0] actual;
+          logic [SCAN_CELLS_MOST-1:0] wanted;
+          actual = scan_cell_values(chain);
+          wanted = cell_expected[(cycle - SCAN_CHECK_FIRST) * SCAN_CHAINS + chain];
+          for (int position = 0; position < SCAN_CELLS[chain]; position++) begin
+            cells_compared[chain]++;
+            if (actual[position] !== wanted[position]) begin
+              cells_wrong[chain]++;
+              if (first_wrong_cell[chain] < 0) begin
+                first_wrong_cell[chain] = position;
+              end
+            end
+          end
+        end
+      end
       @(negedge clk);
       if (cycle % 200 == 199) begin
         $display("scan shift: %0d of %0d cycles", cycle + 1, SCAN_CYCLES);
@@ -77,15 +104,18 @@ module scan_shift_tb;
 
     // one result for each chain
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-      if (compared[chain] > 0 && wrong[chain] == 0 && unknown[chain] == 0) begin
+      if (compared[chain] > 0 && wrong[chain] == 0 && unknown[chain] == 0
+          && cells_compared[chain] > 0 && cells_wrong[chain] == 0) begin
         passed++;
       end else begin
         failed++;
-        $display("FAIL chain %0d: %0d of %0d unload bits wrong, %0d unknown, first at shift cycle %0d",
-                 chain, wrong[chain], compared[chain], unknown[chain], first_wrong[chain]);
+        $display("FAIL chain %0d: %0d of %0d unload bits wrong, %0d unknown, first at shift cycle %0d; %0d of %0d cell checks wrong, first at cell %0d of the description",
+                 chain, wrong[chain], compared[chain], unknown[chain], first_wrong[chain],
+                 cells_wrong[chain], cells_compared[chain], first_wrong_cell[chain]);
       end
     end
-    $display("scan shift: %0d unload bits compared over %0d chains", compared.sum(), SCAN_CHAINS);
+    $display("scan shift: %0d unload bits and %0d cell states compared over %0d chains",
+             compared.sum(), cells_compared.sum(), SCAN_CHAINS);
     if (failed != 0) begin
       $error("scan shift: %0d chains failed", failed);
     end
