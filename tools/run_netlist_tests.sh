@@ -2,6 +2,8 @@
 # Netlist benches in Poppy
 #
 #   tools/run_netlist_tests.sh scan|xcheck|mbist mrg_slice|mrg_top NETLIST [NETLIST ...]
+#
+# The scan test reads the level's scan description from SCAN_DESCRIPTION.
 
 set -uo pipefail
 
@@ -42,13 +44,26 @@ models=("$repo/sim/ICGx1_ASAP7_75t_R.sv" "$repo/sim/DLLx1_ASAP7_75t_R.sv")
 python3 "$repo/scripts/sim_cells.py" --kit "$kit" "${models[@]/#/--model=}" --out "$build/cells/asap7_cells.v" \
   || { echo "FAIL $test_name $level: cell models"; echo "0 passed, 1 failed"; exit 1; }
 
-# harness from the netlist, with the chain list and shift data for the scan test
+# harness from the netlist, with the shift data and cell checks from the scan description
 stimulus_args=(--top "$level" --kit "$kit" "${models[@]/#/--model=}" --model "$repo/sim/fakeram7_64x256.sv")
-harness_only=()
-[[ $test_name != scan ]] && harness_only=(--harness-only)
-python3 "$repo/scripts/netlist_stimulus.py" prepare "${stimulus_args[@]}" \
-  "${netlists[@]/#/--netlist=}" --seed "$seed" --out "$build/stimulus" "${harness_only[@]}" \
-  || { echo "FAIL $test_name $level: chain tracing or stimulus"; echo "0 passed, 1 failed"; exit 1; }
+scan_args=(--harness-only)
+if [[ $test_name == scan ]]; then
+  description=${SCAN_DESCRIPTION:-}
+  if [[ -z $description || ! -s $description ]]; then
+    echo "FAIL scan $level: no scan description '$description'"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  scan_args=(--scan-description "$description")
+fi
+
+# Write the harness and stimulus for one description into a folder
+prepare() {
+  python3 "$repo/scripts/netlist_stimulus.py" prepare "${stimulus_args[@]}" \
+    "${netlists[@]/#/--netlist=}" --seed "$seed" --out "$1" "${@:2}"
+}
+prepare "$build/stimulus" "${scan_args[@]}" \
+  || { echo "FAIL $test_name $level: harness or stimulus"; echo "0 passed, 1 failed"; exit 1; }
 
 # Run one bench. A good run must end with no failure; a run on a bad input
 # must fail with the given line, so that the bench is seen to catch it.
@@ -62,14 +77,15 @@ simulate() {
     unset 'netlist_files[-1]'
   done
   local log=$build/logs/$label.log
+  local stimulus=${STIMULUS:-$build/stimulus}
   local start
   start=$(date +%s.%N)
   runs=$((runs + 1))
   echo "running $label"
   timeout 3600 poppy sim --timescale 1ns/1ps -nospecify --top "$bench" --seed "$seed" \
-    --threads "$threads" --build-threads "$threads" --cache "$build/poppy" -I "$build/stimulus" \
+    --threads "$threads" --build-threads "$threads" --cache "$build/poppy" -I "$stimulus" \
     "$build/cells/asap7_cells.v" "${models[@]}" "$memory" "${netlist_files[@]}" \
-    "$repo/tests/netlist/$bench.sv" +stimulus="$build/stimulus" "${plusargs[@]}" >"$log" 2>&1
+    "$repo/tests/netlist/$bench.sv" +stimulus="$stimulus" "${plusargs[@]}" >"$log" 2>&1
   local status=$?
   local seconds
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
@@ -104,7 +120,7 @@ case $test_name in
     simulate "scan_$level" scan_shift_tb "$ram" good "${netlists[@]}"
 
     # bypass one flop of the last chain, in the level's own cells
-    chain=$(grep -c '^chain ' "$build/stimulus/scan_chains.txt")
+    chain=$(sed -n 's/^localparam int SCAN_CHAINS = \([0-9]*\);$/\1/p' "$build/stimulus/scan_params.svh")
     chain=$((chain - 1))
     mutant=$build/mutants/skip_flop.v
     if python3 "$repo/scripts/netlist_stimulus.py" mutate "${stimulus_args[@]}" "${netlists[@]/#/--netlist=}" \
@@ -115,6 +131,22 @@ case $test_name in
       runs=$((runs + 1))
       failures=$((failures + 1))
     fi
+
+    # the true netlist against a description with two cells swapped, then with one inversion flipped
+    for fault in swap invert; do
+      corrupted=$build/mutants/description_$fault
+      mkdir -p "$corrupted"
+      if python3 "$repo/scripts/netlist_stimulus.py" corrupt --scan-description "$description" --chain "$chain" \
+           --fault "$fault" --out "$corrupted/description.json" \
+         && prepare "$corrupted" --scan-description "$corrupted/description.json" > "$corrupted/prepare.log"; then
+        STIMULUS=$corrupted simulate "scan_${level}_description_$fault" scan_shift_tb "$ram" "FAIL chain $chain:" \
+          "${netlists[@]}"
+      else
+        echo "FAIL scan_${level}_description_$fault: no corrupted description"
+        runs=$((runs + 1))
+        failures=$((failures + 1))
+      fi
+    done
     ;;
 
   xcheck)

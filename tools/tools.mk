@@ -28,6 +28,9 @@ EQUIV = eqcheck
 SIM_NETLIST_WRITER = $(PNR) $(PROJECT_DIR)/tools/sim_netlist.tcl
 NETLIST_TESTS = $(PROJECT_DIR)/tools/run_netlist_tests.sh
 
+# TAP bench: Poppy runs it on the RTL against the hand-off's TAP description
+TAP_TESTS = $(PROJECT_DIR)/tools/run_tap_check.sh
+
 # Settings of laypnr's own for the top's flow, sourced by its first hook
 TOP_ROUTER_SETTINGS = $(PROJECT_DIR)/tools/top_router_settings.tcl
 
