@@ -273,26 +273,157 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	done
 
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
-# level, with the scan chain listings
+# level, with the scan and TAP descriptions. Every file names the run and
+# commit that made it, and the manifest lists each with its checksum.
 HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_RUN ?= local
+HANDOFF_COMMIT := $(shell git -C $(PROJECT_DIR) describe --always --dirty 2>/dev/null)
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES = func shift capture mbist
 
-.PHONY: top-views handoff
+.PHONY: top-views handoff handoff-package handoff-check
 top-views: $(TOP_VIEWS)/mrg_top.lef
 
-handoff: $(SLICE_VIEWS)/mrg_slice.lef $(TOP_VIEWS)/mrg_top.lef
-	@mkdir -p $(HANDOFF)
-	cp $(SLICE_FINAL)/mrg_slice.gds $(SLICE_FINAL)/mrg_slice.v $(SLICE_FINAL)/mrg_slice.spef $(HANDOFF)/
-	cp $(SLICE_VIEWS)/mrg_slice.lef $(SLICE_VIEWS)/mrg_slice_slow.lib $(SLICE_VIEWS)/mrg_slice_fast.lib \
-	  $(SLICE_VIEWS)/mrg_slice_typical.lib $(HANDOFF)/
-	cp constraints/mrg_slice/func.sdc $(HANDOFF)/mrg_slice_func.sdc
-	cp $(TOP_FINAL)/mrg_top.gds $(TOP_FINAL)/mrg_top.v $(TOP_FINAL)/mrg_top.spef $(HANDOFF)/
-	cp $(TOP_VIEWS)/mrg_top.lef $(TOP_VIEWS)/mrg_top_slow.lib $(TOP_VIEWS)/mrg_top_fast.lib \
-	  $(TOP_VIEWS)/mrg_top_typical.lib $(HANDOFF)/
-	for mode in func shift capture mbist; do cp constraints/mrg_top/$$mode.sdc $(HANDOFF)/mrg_top_$$mode.sdc; done
-	cp constraints/mrg_top/common.sdc $(HANDOFF)/common.sdc
-	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF)/mrg_slice_scan_chains.txt
-	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF)/mrg_top_scan_chains.txt
-	@echo "handoff: views of both levels in $(HANDOFF)"
+# Run name and commit, rewritten only when either changes
+HANDOFF_ID = $(HANDOFF_WORK)/identity.txt
+$(HANDOFF_ID): FORCE
+	$(if $(HANDOFF_COMMIT),,$(error hand-off: git describe gave no commit))
+	$(if $(filter 1,$(words $(HANDOFF_RUN))),,$(error hand-off: HANDOFF_RUN must be one word))
+	@mkdir -p $(dir $@)
+	@echo "run $(HANDOFF_RUN) commit $(HANDOFF_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "hand-off: run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)"; fi
+
+# Scan descriptions, traced from a layout by the router and written as JSON.
+# A top's description takes in its slices' descriptions.
+SCAN_BUILD = $(BUILD_DIR)/scan
+scan_description = $(SCAN_BUILD)/$(1)_$(basename $(notdir $(2)))_scan.json
+HANDOFF_SLICE_SCAN = $(call scan_description,mrg_slice,$(SLICE_RESULTS)/6_final.odb)
+HANDOFF_TOP_SCAN = $(call scan_description,mrg_top,$(TOP_RESULTS)/6_final.odb)
+STAMP_FILES_scan_description = flow/handoff/scan_trace.tcl scripts/scan_description.py \
+  constraints/mrg_slice/shift.sdc constraints/mrg_slice/capture.sdc constraints/mrg_top/shift.sdc constraints/mrg_top/capture.sdc
+
+# $(1) level, $(2) layout, $(3) slice description for a top
+define describe_scan
+	@mkdir -p $(SCAN_BUILD)
+	@echo "Scan chains of $(1) in $(2)"
+	TRACE_LAYOUT=$(2) TRACE_OUT=$(basename $@).trace TRACE_LEFS="$(SLICE_VIEWS)/mrg_slice.lef" FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) flow/handoff/scan_trace.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@grep '^Scan trace' $(basename $@).log
+	$(PYTHON) scripts/scan_description.py --trace $(basename $@).trace --layout $(2) --constraints constraints/$(1) \
+	  $(if $(3),--block mrg_slice=$(3)) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --out $@
+endef
+
+$(HANDOFF_SLICE_SCAN): $(SLICE_RESULTS)/6_final.odb $(HANDOFF_ID) $(STAMPS)/scan_description.sum
+	$(call describe_scan,mrg_slice,$<)
+
+$(HANDOFF_TOP_SCAN): $(TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
+	$(call describe_scan,mrg_top,$<,$(HANDOFF_SLICE_SCAN))
+
+# TAP description from the RTL package
+HANDOFF_TAP = $(HANDOFF_WORK)/tap
+$(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: rtl/mrg_pkg.sv scripts/tap_description.py $(HANDOFF_ID)
+	@mkdir -p $(HANDOFF_TAP)
+	$(PYTHON) scripts/tap_description.py write --package rtl/mrg_pkg.sv --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
+	  --bsdl $(HANDOFF_TAP)/mrg_top.bsd --json $(HANDOFF_TAP)/mrg_top_tap.json
+
+# Constraints of each mode with the common file inlined. The port delays
+# count from a register clock pin that the signoff helper picks on the
+# routed layout; the hand-off names that pin, so that the file stands alone.
+HANDOFF_SDC = $(HANDOFF_WORK)/sdc
+mean_arrival_clocks = $$(sed -n 's/^set [a-z_]* \[at_mean_arrival \([a-z_]*\)\]$$/\1/p' $(1))
+
+# $(1) level, $(2) its flow command, $(3) its results
+define sdc_references
+	@mkdir -p $(HANDOFF_SDC)
+	@echo "Port delay references of $(1) in mode $*, log in $(basename $@).log"
+	@REFERENCE_LIBS_SLOW="$$($(2) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  REFERENCE_LIBS_FAST="$$($(2) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	  REFERENCE_LAYOUT=$(3)/6_final.odb REFERENCE_SPEF=$(3)/6_final.spef REFERENCE_SDC=$(PROJECT_DIR)/$< \
+	  REFERENCE_CLOCKS="$(call mean_arrival_clocks,constraints/$(1)/common.sdc)" REFERENCE_OUT=$@ \
+	  $(PNR) -threads $(HANDOFF_THREADS) flow/handoff/sdc_references.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	@grep '^SDC references' $(basename $@).log
+endef
+
+.PRECIOUS: $(HANDOFF_SDC)/%.ref
+$(HANDOFF_SDC)/mrg_slice_%.ref: constraints/mrg_slice/%.sdc constraints/mrg_slice/common.sdc \
+  $(SLICE_RESULTS)/6_final.odb flow/handoff/sdc_references.tcl
+	$(call sdc_references,mrg_slice,$(SLICE_FLOW),$(SLICE_RESULTS))
+
+$(HANDOFF_SDC)/mrg_top_%.ref: constraints/mrg_top/%.sdc constraints/mrg_top/common.sdc \
+  $(TOP_RESULTS)/6_final.odb $(SLICE_VIEWS)/mrg_slice.lef flow/handoff/sdc_references.tcl
+	$(call sdc_references,mrg_top,$(TOP_FLOW),$(TOP_RESULTS))
+
+$(HANDOFF_SDC)/mrg_slice_%.sdc: $(HANDOFF_SDC)/mrg_slice_%.ref scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --mode-sdc constraints/mrg_slice/$*.sdc --references $< --out $@
+
+$(HANDOFF_SDC)/mrg_top_%.sdc: $(HANDOFF_SDC)/mrg_top_%.ref scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --mode-sdc constraints/mrg_top/$*.sdc --references $< --out $@
+
+# The package, as name:source pairs
+HANDOFF_FILES = \
+  mrg_slice.gds:$(SLICE_FINAL)/mrg_slice.gds mrg_slice.lef:$(SLICE_VIEWS)/mrg_slice.lef \
+  $(foreach corner,slow fast typical,mrg_slice_$(corner).lib:$(SLICE_VIEWS)/mrg_slice_$(corner).lib) \
+  mrg_slice.v:$(SLICE_FINAL)/mrg_slice.v mrg_slice.spef:$(SLICE_FINAL)/mrg_slice.spef \
+  $(foreach mode,$(HANDOFF_MODES),mrg_slice_$(mode).sdc:$(HANDOFF_SDC)/mrg_slice_$(mode).sdc) \
+  mrg_slice_scan.json:$(HANDOFF_SLICE_SCAN) \
+  mrg_top.gds:$(TOP_FINAL)/mrg_top.gds mrg_top.lef:$(TOP_VIEWS)/mrg_top.lef \
+  $(foreach corner,slow fast typical,mrg_top_$(corner).lib:$(TOP_VIEWS)/mrg_top_$(corner).lib) \
+  mrg_top.v:$(TOP_FINAL)/mrg_top.v mrg_top.spef:$(TOP_FINAL)/mrg_top.spef \
+  $(foreach mode,$(HANDOFF_MODES),mrg_top_$(mode).sdc:$(HANDOFF_SDC)/mrg_top_$(mode).sdc) \
+  mrg_top_scan.json:$(HANDOFF_TOP_SCAN) mrg_top.bsd:$(HANDOFF_TAP)/mrg_top.bsd mrg_top_tap.json:$(HANDOFF_TAP)/mrg_top_tap.json
+handoff_source = $(word 2,$(subst :, ,$(1)))
+
+handoff: handoff-package
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-package: $(foreach pair,$(HANDOFF_FILES),$(call handoff_source,$(pair))) $(HANDOFF_ID)
+	$(PYTHON) scripts/handoff_package.py --out $(HANDOFF) --build $(BUILD_DIR) --run $(HANDOFF_RUN) \
+	  --commit $(HANDOFF_COMMIT) $(foreach pair,$(HANDOFF_FILES),--file $(subst :, ,$(pair)))
+
+# Read the package back: abstracts and timing views in OpenROAD, each
+# mode's constraints alone in OpenSTA with the level's netlist (and its
+# parasitics in the functional mode), and the TAP bench on the RTL. Every
+# check runs, and the target fails at the end if any did.
+HANDOFF_CHECKS = $(HANDOFF_WORK)/check
+HANDOFF_SPEF_MODE = func
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	echo "Hand-off views, log in $(HANDOFF_CHECKS)/views.log"; \
+	CHECK_LEFS="$(HANDOFF)/mrg_slice.lef $(HANDOFF)/mrg_top.lef" \
+	  CHECK_LIBS="$(foreach level,mrg_slice mrg_top,$(foreach corner,slow fast typical,$(HANDOFF)/$(level)_$(corner).lib))" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 1 flow/handoff/views_check.tcl > $(HANDOFF_CHECKS)/views.log 2>&1 \
+	  || status=1; \
+	grep '^Views check' $(HANDOFF_CHECKS)/views.log || status=1; \
+	libs="$$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	for level in mrg_slice mrg_top; do \
+	  level_libs="$$libs"; \
+	  [ $$level = mrg_top ] && level_libs="$$libs $(HANDOFF)/mrg_slice_slow.lib"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_CHECKS)/$${level}_$$mode.log; \
+	    spef=; \
+	    [ $$mode = $(HANDOFF_SPEF_MODE) ] && spef=CHECK_SPEF=$(HANDOFF)/$$level.spef; \
+	    env CHECK_SDC=$(HANDOFF)/$${level}_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/$$level.v CHECK_TOP=$$level \
+	      CHECK_LIBS="$$level_libs" $$spef sta -no_init -exit $(PROJECT_DIR)/flow/handoff/sdc_check.tcl > $$log 2>&1 \
+	      || status=1; \
+	    grep -E '^SDC check: (read|.* constrains|FAIL)' $$log || { echo "SDC check: FAIL no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	echo "SDC check of a bad input: the slice's func.sdc copied without its common file"; \
+	mkdir -p $(HANDOFF_CHECKS)/alone; \
+	cp constraints/mrg_slice/func.sdc $(HANDOFF_CHECKS)/alone/; \
+	log=$(HANDOFF_CHECKS)/alone/func.log; \
+	if CHECK_SDC=$(HANDOFF_CHECKS)/alone/func.sdc CHECK_NETLIST=$(HANDOFF)/mrg_slice.v CHECK_TOP=mrg_slice CHECK_LIBS="$$libs" \
+	  sta -no_init -exit $(PROJECT_DIR)/flow/handoff/sdc_check.tcl > $$log 2>&1; then \
+	  echo "SDC check: FAIL it passed the bad input (see $$log)"; status=1; \
+	else grep '^SDC check: FAIL' $$log; fi; \
+	THREADS=$(HANDOFF_THREADS) $(TAP_TESTS) $(HANDOFF)/mrg_top.bsd $(HANDOFF)/mrg_top_tap.json $(HANDOFF_CHECKS)/tap \
+	  || status=1; \
+	if [ $$status -ne 0 ]; then echo "handoff: a check of the package failed"; exit 1; fi; \
+	echo "handoff: every check of the package in $(HANDOFF) passed"
 
 top-final-image: $(TOP_FINAL)/mrg_top.gds
 	IMAGE_DEF=$(TOP_FINAL)/mrg_top.def IMAGE_FILE=$(TOP_BUILD)/mrg_top_final.png \
@@ -339,7 +470,6 @@ SLICE_SIM_NETLIST = $(NETLIST_BUILD)/mrg_slice_$(basename $(notdir $(SLICE_SIM_L
 TOP_SIM_NETLIST = $(NETLIST_BUILD)/mrg_top_$(basename $(notdir $(TOP_SIM_LAYOUT))).v
 NETLIST_FILES_mrg_slice = $(SLICE_SIM_NETLIST)
 NETLIST_FILES_mrg_top = $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST)
-NETLIST_TEST_scan-sim = scan
 NETLIST_TEST_xcheck = xcheck
 NETLIST_TEST_mbist-sim = mbist
 
@@ -357,8 +487,30 @@ $(TOP_SIM_NETLIST): $(TOP_SIM_LAYOUT) $(STAMPS)/sim_netlist.sum
 	SIM_LAYOUT=$< SIM_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(SIM_NETLIST_WRITER) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	@grep '^Simulation netlist' $@.log
 
+# The scan test reads the scan description of its layout, the hand-off's
+# own for the final layouts. Set both layouts together: a top description
+# holds the cells of the slice layout that it was written with.
+SCAN_DESCRIPTION_mrg_slice = $(call scan_description,mrg_slice,$(SLICE_SIM_LAYOUT))
+SCAN_DESCRIPTION_mrg_top = $(call scan_description,mrg_top,$(TOP_SIM_LAYOUT))
+
+ifneq ($(SCAN_DESCRIPTION_mrg_slice),$(HANDOFF_SLICE_SCAN))
+$(SCAN_DESCRIPTION_mrg_slice): $(SLICE_SIM_LAYOUT) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
+	$(call describe_scan,mrg_slice,$<)
+endif
+
+ifneq ($(SCAN_DESCRIPTION_mrg_top),$(HANDOFF_TOP_SCAN))
+$(SCAN_DESCRIPTION_mrg_top): $(TOP_SIM_LAYOUT) $(SCAN_DESCRIPTION_mrg_slice) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
+	$(call describe_scan,mrg_top,$<,$(SCAN_DESCRIPTION_mrg_slice))
+endif
+
 # Each level runs even when another failed, and the target fails if any did
-scan-sim xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level))))
+scan-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level)) $(SCAN_DESCRIPTION_$(level))))
+	@status=0; \
+	$(foreach level,$(NETLIST_LEVELS),NETLIST_BUILD=$(NETLIST_BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(NETLIST_THREADS) \
+	  SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_$(level)) $(NETLIST_TESTS) scan $(level) $(NETLIST_FILES_$(level)) || status=1;) \
+	exit $$status
+
+xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level))))
 	@status=0; \
 	$(foreach level,$(NETLIST_LEVELS),NETLIST_BUILD=$(NETLIST_BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(NETLIST_THREADS) \
 	  $(NETLIST_TESTS) $(NETLIST_TEST_$@) $(level) $(NETLIST_FILES_$(level)) || status=1;) \
