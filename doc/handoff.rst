@@ -1,0 +1,313 @@
+===========================================
+Partial-write merge block hand-off package
+===========================================
+
+The merge block goes to chip integration as two hardened levels, the slice
+``mrg_slice`` and the top ``mrg_top`` that places eight slices. For each
+level you receive its layout, abstract, timing models, netlist,
+parasitics, constraints of every mode and scan description, and for the
+top the description of its TAP. ``make handoff`` writes them all into
+``build/handoff`` from the routed databases and then reads the package
+back. The package is built, never committed.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - File
+     - Format
+     - Contents
+   * - ``mrg_slice.gds``, ``mrg_top.gds``
+     - GDSII
+     - Layout. The top's GDS contains the slice's.
+   * - ``mrg_slice.lef``, ``mrg_top.lef``
+     - LEF 5.8
+     - Abstract: outline, pins and blockages
+   * - ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``
+     - Liberty
+     - Timing model at SS, FF and TT
+   * - ``mrg_slice.v``, ``mrg_top.v``
+     - Verilog
+     - Final netlist of the routed layout. The top's netlist instantiates
+       ``mrg_slice`` as a cell.
+   * - ``mrg_slice.spef``, ``mrg_top.spef``
+     - SPEF
+     - Parasitics extracted from the routed layout
+   * - ``<level>_<mode>.sdc``, modes ``func``, ``shift``, ``capture`` and
+       ``mbist``
+     - SDC
+     - Constraints of one mode, complete in one file
+   * - ``mrg_slice_scan.json``, ``mrg_top_scan.json``
+     - JSON
+     - Scan chains in shift order, with lockup latches, inversions and
+       the shift and capture settings
+   * - ``mrg_top.bsd``
+     - BSDL
+     - The TAP: instruction register, opcodes, IDCODE and register lengths
+   * - ``mrg_top_tap.json``
+     - JSON
+     - The TAP's register fields, capture values, resets and the MBIST
+       procedure with its cycle counts
+   * - ``MANIFEST.sha256``
+     - text
+     - SHA-256 of every file, with the run name and commit
+
+Making the package
+==================
+
+Run ``make handoff HANDOFF_RUN=<name>`` once both levels are routed and
+their views are written. The run name is one word and defaults to
+``local``. The commit is what ``git describe --always --dirty`` gives, so
+a package made from a changed checkout says ``-dirty``. The package folder
+is emptied first, so every file in it comes from one run.
+
+Each text file begins with a header comment in its own syntax (``//`` in
+Verilog and SPEF, ``#`` in SDC and LEF, ``/* */`` in Liberty and ``--`` in
+BSDL) that names the file, the run, the commit and the build file it was
+made from. The JSON files carry the same facts in their ``generated``
+entry, and the packaging step refuses a JSON file made at another run or
+commit. GDSII has no comment, so the GDS files are identified by the
+manifest alone. To check a package you have received, run
+``sha256sum -c MANIFEST.sha256`` in its folder.
+
+Timing models
+=============
+
+Each Liberty file is written in a router session of its own with one
+corner loaded, from the level's constraints with the ``set_driving_cell``
+lines removed. With several corners in one session the fast model would
+take the slow clock-to-output, and a driving cell on the clock port would
+add its delay to every arc. The SRAM inside each slice has a typical-only
+timing view, so every figure that rests on it is an estimate.
+
+Constraints
+===========
+
+Each mode's SDC is the project's mode file with the level's common
+constraints written into it, so you read it alone. The project's
+constraints take the port budgets from the register clock pin whose
+arrival lies nearest the mean of the routed tree, which a helper of the
+sign-off command finds in the timing session. The hand-off file names that
+pin instead. ``flow/handoff/sdc_references.tcl`` loads the routed layout
+with its parasitics at the slow and fast corners, reads the mode's
+constraints and records the pin that the helper picks for each clock.
+``scripts/handoff_sdc.py`` then writes the mode file with the common part
+inlined, the helper's calls replaced by those pins and
+``set_propagated_clock [all_clocks]`` added, because the helper propagates
+every clock of a built tree. The files therefore belong to the netlist and
+parasitics of the same package.
+
+In run h1 the helper picked the same pins in every mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Level
+     - Clock
+     - Reference pin
+   * - ``mrg_slice``
+     - ``clk``
+     - ``u_merge_buffer.g_macro[1].u_port.rdata_q[115]$_DFF_P_/CLK``
+   * - ``mrg_top``
+     - ``clk``
+     - ``u_return_arbiter.held_beat_q[1282]$_DFFE_PP_/CLK``
+   * - ``mrg_top``
+     - ``tck``
+     - ``u_tap.dr_shift_q[8]$_DFFE_PP_/CLK``
+
+The reference pin of a later layout will differ. Take the SDC, netlist and
+SPEF of one package together.
+
+Scan description
+================
+
+The scan description of a level is written from its routed database.
+``flow/handoff/scan_trace.tcl`` runs in the router and follows each chain
+back from its ``scan_out`` port to its ``scan_in`` port, through buffers,
+inverters, lockup latches and scan flops, and follows every clock pin back
+to its port. At the top a chain passes through a slice from its
+``scan_out[i]`` pin back to its ``scan_in[i]`` pin, and
+``scripts/scan_description.py`` fills in that stretch from the slice's own
+description. The script fails on a chain that is open, loops, ends at
+another port or passes through any other cell, and the trace fails on a
+scan flop that is on no chain.
+
+The file holds one JSON object. Its ``shift`` and ``capture`` entries give
+the clock, its active edge, the period and the values that the mode's
+constraints hold on ``scan_en`` and ``test_mode``. Shift runs at 100 MHz
+with both at 1, and capture at 1.0 GHz with ``scan_en`` at 0 and
+``test_mode`` at 1. Each entry of ``chains`` has these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Meaning
+   * - ``index``, ``scan_in``, ``scan_out``
+     - Chain number and its ports
+   * - ``length``
+     - Scan flops on the chain, the shift cycles that a bit takes from
+       ``scan_in`` to ``scan_out``
+   * - ``scan_out_inverted``
+     - True if ``scan_out`` gives the complement of the bit applied at
+       ``scan_in`` ``length`` cycles before
+   * - ``cells``
+     - Every scan flop and lockup latch in shift order from ``scan_in``
+   * - ``inverters``
+     - Each inverter on the scan path, after the flop ``after_bit``
+       (-1 for one ahead of the first flop)
+   * - ``block_segments``
+     - At the top, the stretch of bits that each slice chain holds
+
+Each cell gives its ``instance`` (a slice's cells as ``u_slice_<n>/<name>``),
+its library ``cell``, its ``type`` (``flop`` or ``lockup_latch``), ``bit``,
+``inverted``, the ``output`` pin that drives the chain on, its ``clock``
+and its ``edge``, or for a latch the clock level at which it is
+``transparent``. After a shift edge, flop ``bit`` *b* holds the bit that
+``scan_in`` had *b* edges earlier, and ``inverted`` says whether it holds
+that bit's complement. ASAP7's scan flop has only a QN output, so ``inverted``
+alternates from flop to flop except where an inverter on the path changes
+it. A lockup latch passes on the bit of the flop ahead of it, so its
+``bit`` is that flop's. ``off_chain`` lists every flop and latch that is on
+no chain.
+
+Run h1 gave these chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latches
+     - Inverting end to end
+   * - ``mrg_slice``
+     - 16
+     - 477 to 478
+     - 0
+     - 14
+   * - ``mrg_top``
+     - 70
+     - 811 to 956
+     - 88
+     - 1
+
+At the top, chains 0 to 63 each run through one chain of two slices with a
+lockup latch between them, and chains 64 to 69 hold the top's own 4,871
+flops with four latches each where they change clock tap. The top's 140
+cells on no chain are the TAP's 54 registers, on ``tck``, and the two-flop
+synchronizers of the MBIST handshake (84 flops) and of the core reset (2).
+
+TAP description
+===============
+
+The TAP's behaviour is specified in the interface document, section TAP.
+``scripts/tap_description.py`` writes its two files from the RTL package,
+which gives the opcodes and the IDCODE. ``mrg_top.bsd`` holds what BSDL can
+express: the TAP ports, the 4-bit instruction register and its capture
+value 0001, every opcode (the 13 codes other than those of IDCODE,
+MBIST_CTRL and MBIST_STATUS select BYPASS, 1111 among them), the IDCODE and the length of each data register.
+``mrg_top_tap.json`` adds the fields and capture values of MBIST_CTRL and
+MBIST_STATUS, with the macro behind each fail bit, the reset behaviour of
+``trst_n``, Test-Logic-Reset and ``rst_n``, and the MBIST procedure.
+
+MBIST takes 649 ``clk`` cycles from the start pulse at the slices to done,
+with every slice idle: one for the slice's start register, one from idle
+to pending, one from pending to run, 640 March C- operations and six for
+the read pipeline to drain. The request crosses into ``clk`` within four
+cycles and done crosses back in three ``tck`` cycles, so at 50 MHz and
+1.0 GHz you read MBIST_STATUS at least 36 ``tck`` edges after the
+Update-DR of the start command. The JSON gives the procedure step by step.
+
+The block has no pads, so it does not have these parts of IEEE 1149.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Missing
+     - Reason
+   * - Boundary-scan register, and with it EXTEST and SAMPLE/PRELOAD
+     - The ports are inside the die and drive no pads. The BSDL has no
+       BOUNDARY_LENGTH or BOUNDARY_REGISTER, so a checker that requires
+       them rejects it.
+   * - High impedance on ``tdo`` outside Shift-IR and Shift-DR
+     - ``tdo`` drives a wire inside the die, so it is driven low instead
+   * - A manufacturer code in IDCODE
+     - Bits 11 to 1 are zero for the integrator to set
+
+Checks
+======
+
+``make handoff`` reads every file of the package back after writing it.
+``make scan-sim`` tests the scan descriptions where they are used. Each
+check was also run on a bad input and failed there. The results below are
+from run h1 (commit f27255c) on the routed layouts of run R08 (top die
+716.256 x 413.910 um), whose slice and top databases have SHA-256
+``df0fcd5d...`` and ``e6b0ddb3...``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Result of run h1
+     - Bad input, result
+   * - Abstracts and timing views load in OpenROAD and define their block
+     - 2 LEF and 6 Liberty files pass
+     - A LEF whose macro is renamed and a Liberty file cut short both
+       fail
+   * - Each SDC alone in OpenSTA with the package's netlist, and the SPEF
+       in ``func``
+     - All 8 pass with no error. The slice constrains 17,021 of 17,021
+       endpoints in ``func``, 13,018 of 17,022 in ``shift``; the top
+       19,816 of 20,014 in ``func`` and 20,013 of 20,014 in ``shift``
+     - The slice's ``func.sdc`` copied alone, as the earlier package did,
+       fails on the missing common file
+   * - Scan test on the slice netlist from its description
+     - 16 chains pass: 7,918 unload bits and 122,144 cell states, every
+       cell at 16 stops
+     - A netlist with one flop bypassed, and descriptions with two flops
+       swapped or one inversion flipped, each fail on chain 15
+   * - Scan test on the top netlist, with the slices' netlists, from its
+       description
+     - 70 chains pass: 69,017 unload bits and 1,056,496 cell states, every
+       cell at 16 stops
+     - The same three bad inputs each fail on chain 69
+   * - TAP bench on the RTL from the BSDL and JSON
+     - 61 checks pass. Done reached the TAP 35 ``tck`` edges after
+       Update-DR, and MBIST took 649 ``clk`` cycles
+     - A BSDL with the IDCODE version changed fails
+
+The scan test stops the shift clock low at 16 consecutive cycles once
+every chain is full, and reads each cell's output by its hierarchical name
+from the description. A swapped pair of flops leaves the unload intact
+(0 of 495 unload bits wrong on the slice, 0 of 1,117 on the top) and shows
+only in these cell comparisons (18 and 16 wrong), so the unload alone
+would not test the order. The slice runs take seconds each and the top
+runs about eight minutes.
+
+Open points
+===========
+
+* The top's ``func``, ``capture`` and ``mbist`` constraints give 128
+  warnings each (STA-1554): ``set_false_path -from`` on the slices'
+  ``scan_out`` pins names no valid start point, because the slice's timing
+  model starts those paths at its clock pin. The false path therefore has
+  no effect at the top, and the paths from the slices' last flops to the
+  lockup latches stay timed at speed. Sign-off's timing logs show the same
+  warnings. The check counts these warnings and does not fail on them.
+* In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose
+  test enable is held at 1, so 4,004 of the slice's endpoints have no
+  required time in that mode.
+* The TAP bench runs with one phase between ``tck`` and ``clk``. The wait of
+  36 ``tck`` edges is derived for any phase, and the bench saw done arrive
+  at the 35th.
+* The scan test swaps and flips cells in the last chain of each level
+  only.
