@@ -2,65 +2,658 @@
 Partial-write merge block integration notes
 ============================================
 
-These notes are for the team that places ``mrg_top`` in the memory
-controller. The ports, packets and ordering rules are in the interface
-document, and the sizes and budgets in the specification. What follows is
-what you must provide around the block, and what you receive from it.
+You receive ``mrg_top`` as one hard block of 716.256 x 413.910 um. It holds
+eight copies of the hardened slice ``mrg_slice`` in two rows of four, with
+the top's own logic in a column along the west edge and in the spine
+between the rows. The fabric and test ports are on the west edge, channels
+0 to 3 on the north edge and channels 4 to 7 on the south edge, and the
+clock enters at the southwest corner. What you see at the ports is given in
+*Partial-write merge block interface*, and the sizes and budgets are
+derived in *Partial-write merge block specification*.
+
+Every figure below names the run that measured it. Run R07 is the slice's
+last sign-off run and run R08 the top's, made with the slice of run R07.
+Figures that rest on the SRAM's typical-only timing view are estimates, and
+the section `Estimates from the SRAM's typical view`_ lists them.
 
 State
 =====
 
-Both levels are routed to GDS from the frozen RTL, and ``make handoff``
-writes their views. The README's table gives the state of sign-off at each
-level and of the project's own checks, with the run that measured each
-figure. Figures that rest on the SRAM's typical-only timing view are
-estimates.
+The slice is signed off (SIGNOFF PASS, run R07). The top's whole sign-off
+run (R08) passed 27 checks and failed two on bookkeeping. ``ir`` failed on a
+pending row for a drop that the final grid no longer has, and a run of
+``power`` and ``ir`` alone then passed. ``levels`` failed because the
+slice's GDS had been streamed again with a new header date after its own
+run. The project's own checks and the netlist benches passed in run R08.
+The block is not signed off until both levels pass one more whole run.
 
-What the block needs
-====================
+Placing the block
+=================
+
+Module
+------
+
+Instantiate ``mrg_top``. It has no parameters. Its sizes are constants of
+the package ``mrg_pkg``, fixed at RTL freeze, and the delivered layout is
+built from them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 20 50
+
+   * - Constant
+     - Value
+     - Effect
+   * - ``LANES``
+     - 8
+     - A slice finishes a partial write every 191 cycles in the workload
+       run (1,528 against the limit of 1,600 for write interval x LANES,
+       run R08)
+   * - ``ENTRIES``
+     - 16
+     - Hazard entries a slice
+   * - ``FWD_SLOTS``
+     - 4
+     - Forward-queue slots a slice
+   * - ``SLICE_CHAINS``, ``TOP_OWN_CHAINS``
+     - 16, 6
+     - 70 scan chains at the top
+   * - ``IDCODE``
+     - 32'h1D5A0001
+     - The manufacturer field (bits 11:1) is zero
+
+To set the manufacturer field you change ``IDCODE`` in the package. That
+changes the top's netlist, so it needs a new run of the top through the
+whole sign-off.
+
+Die and slices
+--------------
+
+The figures come from the routed DEF of run R08. Coordinates are in um from
+the block's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
 
    * - Item
-     - Requirement
-   * - Core clock
-     - ``clk`` at 1.0 GHz, entering at the southwest corner of the die. A
-       quarter of the DRAM clock. In scan shift the tester drives it at
-       100 MHz.
-   * - Test clock
-     - ``tck`` up to 50 MHz, asynchronous to ``clk``.
-   * - Core reset
-     - ``rst_n`` low for at least 32 ``clk`` cycles. It may be asserted
-       asynchronously. The block leaves reset on the fourth rising ``clk``
-       edge after ``rst_n`` rises.
-   * - TAP reset
-     - ``trst_n`` low for at least 2 ``tck`` cycles, with ``tck`` running.
-   * - Supplies
-     - VDD and VSS bumps on a 50 um pitch over the die, on M9. The top's
-       grid uses M7 to M9; the slices end at M6.
-   * - Channel scheduler
-     - Must keep the obligations in the section Channel scheduler
-       obligations of the interface document. In short, old-line data must
-       be no older than every write accepted before the read left the
-       slice, an access answered HOLD counts as not issued, and the channel
-       is reset with ``rst_n`` and drops outstanding reads.
-   * - Key load
-     - Every key ID that will be used must be written after each core
-       reset and after each MBIST run, because both clear the key-valid
-       flags and MBIST overwrites the key table. The two hash keys H and H'
-       of each key write must be random, nonzero and different.
+     - Figure
+     - Run
+   * - Die
+     - 716.256 x 413.910 um (296,466 um2)
+     - R08
+   * - Slice outline
+     - 162.432 x 172.800 um
+     - R07
+   * - ``u_slice_0`` to ``u_slice_3``
+     - x = 30.240, 203.040, 375.840, 548.640, y = 235.980, R0
+     - R08
+   * - ``u_slice_4`` to ``u_slice_7``
+     - the same x, y = 5.130, MX
+     - R08
+   * - West column (fabric ports, TAP, reset, distributor head)
+     - 30.240 um
+     - R08
+   * - Channels between slices
+     - 10.368 um
+     - R08
+   * - Spine between the rows
+     - 58.05 um (y = 177.930 to 235.980)
+     - R08
+   * - North and south bands (port buffers)
+     - 5.130 um
+     - R08
+   * - East band
+     - 5.184 um
+     - R08
+
+Inside the block, standard cells are kept out of the three channels of each
+row and out of the east band beside each row (eight placement blockages),
+because rows that short beside a macro get no taps. The block's rows, rails
+and power mesh run to the die edge, so give it the halo that your flow
+keeps around a hard macro. No halo has been checked against a chip.
+
+Orientation and grid
+--------------------
+
+Place the block in R0, as it was built and signed off. A mirrored placement
+(MX, MY or R180) keeps every layer in its preferred direction but moves the
+pin edges, the clock corner and the bump points with it. A rotation by 90
+degrees is not possible, because the edge pins and the mesh would then run
+across their layers' directions.
+
+The edge pins sit on the M4 and M5 tracks (0.048 um pitch) counted from the
+block's origin, so place the origin on a multiple of 0.048 um. The bump
+points in `Bumps and supply feed`_ are also counted from the origin, and
+your bump grid must land on them.
+
+Metal layers
+------------
+
+The block uses every metal layer of the kit over its whole die. The slices
+route signals up to M6 and the top up to M7, and M8 and M9 carry the
+supply mesh. No layer is left free above the block, so your own wires must
+go around it. Only the bumps lie above M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 15 15
+
+   * - Layer
+     - Slice
+     - Top
+     - Slice signal wire (um, R07)
+     - Top signal wire (um, R08)
+   * - M1
+     - cell rails
+     - cell rails
+     - 0
+     - 0
+   * - M2
+     - cell rails, signals
+     - cell rails, signals
+     - 74,943
+     - 271,368
+   * - M3
+     - signals
+     - signals
+     - 156,851
+     - 110,086
+   * - M4
+     - signals, SRAM supply stripes
+     - signals, west-edge pins
+     - 131,510
+     - 275,154
+   * - M5
+     - signals, straps, edge pins
+     - signals, straps under the top's cells, north and south pins
+     - 184,337
+     - 107,859
+   * - M6
+     - signals, straps, supply pins
+     - signals, straps under the top's cells
+     - 63,548
+     - 217,423
+   * - M7
+     - not used
+     - signals, supply straps joined to the slices' M6 pins
+     - 0
+     - 54,485
+   * - M8
+     - not used
+     - supply mesh
+     - 0
+     - 0
+   * - M9
+     - not used
+     - supply mesh, bump points
+     - 0
+     - 0
+
+Pin map
+=======
+
+The block has 7,587 signal pins and no pin on the east edge. Every pin is
+0.3 um long into the die and 0.024 um wide. Each channel and hazard port
+lies straight over the slice pin that it drives or reads, with its port
+buffer in the 5.130 um band. Within a slice's span the channel and hazard
+pins are interleaved in the order of the slice's own pins, not grouped by
+bus, so take each pin's place from the abstract. The figures come from the
+routed DEF of run R08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 51 8 17 15
+
+   * - Edge
+     - Pin groups, from south to north or from west to east
+     - Layer
+     - Pitch
+     - Count
+   * - West
+     - ``clk``, at y = 0.492 um
+     - M4
+     -
+     - 1
+   * - West
+     - ``scan_in`` and ``scan_out`` of chains 32 to 69 (the south row and
+       the top's own chains), y = 1.980 to 23.868 um
+     - M4
+     - 0.288 um
+     - 76
+   * - West
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``trst_n``, ``tck``,
+       ``tms``, ``tdi``, ``tdo``, y = 108.540 to 116.556 um
+     - M4
+     - about 1.15 um
+     - 8
+   * - West
+     - ``fab_rsp_*``, y = 118.524 to 197.292 um
+     - M4
+     - 0.288 um
+     - 274
+   * - West
+     - ``fab_req_*``, y = 197.580 to 295.356 um
+     - M4
+     - 0.288 um
+     - 340
+   * - West
+     - ``scan_in`` and ``scan_out`` of chains 0 to 31 (the north row),
+       y = 393.468 to 411.900 um
+     - M4
+     - 0.288 um
+     - 64
+   * - North
+     - ``ch0_*`` and ``hz0_*``, x = 34.572 to 147.468 um
+     - M5
+     - 0.096 um
+     - 853
+   * - North
+     - ``ch1_*`` and ``hz1_*``, x = 207.372 to 320.268 um
+     - M5
+     - 0.096 um
+     - 853
+   * - North
+     - ``ch2_*`` and ``hz2_*``, x = 380.172 to 493.068 um
+     - M5
+     - 0.096 um
+     - 853
+   * - North
+     - ``ch3_*`` and ``hz3_*``, x = 552.972 to 665.868 um
+     - M5
+     - 0.096 um
+     - 853
+   * - South
+     - ``ch4_*`` to ``ch7_*`` and ``hz4_*`` to ``hz7_*``, at the same x as
+       channels 0 to 3
+     - M5
+     - 0.096 um
+     - 4 x 853
+
+Each channel has 724 ``ch<c>_`` pins and 129 ``hz<c>_`` pins. Of the 853
+pins of a slice, 845 stand at the 0.096 um pitch (every second M5 track),
+and a few ``hz<c>_`` pins at the east end stand further apart. The fabric
+pins are centred on the spine.
+
+Power
+=====
+
+Bumps and supply feed
+---------------------
+
+VDD and VSS bumps stand on a 25 um grid centred on the die, VDD where both
+indexes are even and VSS where both are odd, so each rail has a pitch of
+50 um in x and in y. Under each 16 um bump every M9 strap of the bump's
+rail is a feed point where it crosses an M8 strap of the same rail. These
+points are listed in ``signoff/mrg_top.bumps.toml``, which the floorplan
+generator writes from the die. The IR figures below hold only if your bumps
+feed these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 15 15
+
+   * - Rail
+     - Bumps
+     - Bump centres (um)
+     - Feed points on M9
+     - Run
+   * - VDD
+     - 120 (15 x 8)
+     - x = 8.128 + 50i (i = 0 to 14), y = 19.455 + 50j (j = 0 to 7)
+     - 200
+     - R08
+   * - VSS
+     - 112 (14 x 8)
+     - x = 33.128 + 50i (i = 0 to 13), y = 44.455 + 50j (j = 0 to 7)
+     - 209
+     - R08
+
+Power grid
+----------
+
+A slice has M1 and M2 rails, vertical M5 and horizontal M6 straps (a VDD and
+VSS pair every 5.4 um), and a grid over each SRAM onto its M4 stripes. Its
+supply pins are 32 horizontal M6 shapes a rail. The top has its own rails
+and M5 and M6 straps under its cells, and a mesh over the whole die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 24 24
+
+   * - Layer
+     - Direction
+     - Strap width
+     - VDD and VSS pair every
+     - Joins
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - the slices' M6 pins and the top's M6 straps
+   * - M8
+     - horizontal
+     - 1.600 um
+     - 10.8 um
+     - M7 and M9
+   * - M9
+     - vertical
+     - 1.600 um
+     - 10.8 um
+     - the bumps
+
+With an M7 pair every 10.8 um the top's VSS drop was 1.70% against its
+1.6% limit (run R08), which is why the M7 pitch is 5.4 um.
+
+Power by level
+--------------
+
+The workload power comes from each level's sign-off, at the typical corner
+on the testbench's workload run. The slices' timing views carry no power,
+so the top's sign-off gives each slice the 34.85 mW of its own run. The
+shift power comes from the project's own IR check, in one flat session at
+the typical corner with ``clk`` at 100 MHz, every scan flop toggling in half
+the cycles and each SRAM at 2 mW, as *Checks beyond sign-off* describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Workload (mW)
+     - Shift (mW)
+     - Run
+   * - Slice, each
+     - 34.85
+     - 21.44 (13.44 of cells in the heaviest slice and 8 for its four
+       SRAMs)
+     - R07 (workload), R08 (shift)
+   * - Top's own cells
+     - 10.39
+     - 5.46
+     - R08
+   * - Whole die
+     - 289.2
+     - 176.9
+     - R08
+
+Full-load power is higher than shift power at both levels, so the IR limit
+applies at 1.25 times the workload power (361.5 mW for the die, 43.6 mW for
+a slice). No IR analysis has been run in shift itself.
+
+IR drop between the levels
+--------------------------
+
+The drops of the two levels add, so the 3% limit is shared out as 2.0% to
+the top (from the bumps to the slices' M6 pins) and 1.0% to the slice (from
+its pins to its cells). Sign-off measures each level at its workload power,
+where the limits are 1.6% and 0.8%. The project's IR check scales each
+level's drop by 1.25 and adds them. Percentages are of the 0.7 V typical
+supply, and the drops are static, with ideal supplies at the feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Top at workload power (sign-off)
+     - 1.51% (10.5 mV, at ``u_slice_3``)
+     - 1.35% (9.5 mV, at ``u_slice_2``)
+     - 1.6%
+     - R08
+   * - Slice at workload power (sign-off)
+     - 0.41% (2.9 mV)
+     - 0.37% (2.6 mV)
+     - 0.8%
+     - R07
+   * - Top share at 1.25 times
+     - 1.88%
+     - 1.69%
+     - 2.0%
+     - R08
+   * - Slice share at 1.25 times
+     - 0.51%
+     - 0.46%
+     - 1.0%
+     - R07
+   * - Both levels at 1.25 times (own check)
+     - 2.40%
+     - 2.15%
+     - 3%
+     - R08
+
+The drop from your supply to the bumps, the dynamic drop and
+electromigration are not analysed. Every slice draws the same 34.85 mW in
+the top's analysis, so a difference between the slices' loads is not
+modelled.
+
+Clock
+=====
+
+The clock enters at ``clk`` on the west edge, 0.492 um above the southwest
+corner. A trunk runs up the west column and east along the spine to an
+H-tree that feeds the clock pin at the middle of each slice's inner edge.
+The top's registers hang on four taps with SLVT delay buffers ahead of them,
+balanced at the fast corner against the slices' registers. Arrivals are
+measured from the ideal edge at the ``clk`` port, with the port's driving
+cell (BUFx4) and 5% OCV included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Insertion delay, latest arrival at any flop, latch or SRAM clock pin
+       (limit 590 ps)
+     - 562.7 ps
+     - 401.9 ps
+     - R08, own clock check
+   * - Earliest arrival at a flop or latch
+     - 520.0 ps
+     - 373.8 ps
+     - R08, own clock check
+   * - Skew over every flop and latch of the die (limit 100 ps)
+     - 42.7 ps
+     - 28.1 ps
+     - R08, own clock check
+   * - Mean arrival at the top's registers, from which the port budgets
+       are counted
+     - 516.1 ps
+     - 368.8 ps
+     - R08, sign-off
+   * - Spread of the port registers about that mean (limit 50 ps at
+       speed)
+     - 15.5 ps
+     - 9.6 ps
+     - R08, sign-off
+   * - Slice's own tree, clock pin to registers, mean arrival
+     - 185 ps (skew 19 ps)
+     - 114 ps
+     - R07, sign-off
+
+Your neighbours are built to the same targets, at most 590 ps from the
+corner pin and within 100 ps of skew. Balance your tree so that the
+registers that exchange data with the block see the clock at the block's
+mean arrival. Any difference counts against the port budgets below. The
+clock slew at the tree's pins is measured at the typical corner only, at
+25.9 ps at most against the sign-off command's 60 ps (run R08). No mode
+sets a clock-path slew limit, so it is not measured at SS or FF.
+
+``tck`` runs at up to 50 MHz, asynchronous to ``clk``. Its mean arrival at
+the TAP's registers is 298.8 ps at SS and 210.9 ps at FF (run R08,
+sign-off).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Minimum length
+     - What you must provide
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - Assert and release it at any time relative to ``clk``, with ``clk``
+       running. The core enters and leaves reset 3 or 4 ``clk`` edges
+       after the pin changes, and no port accepts a transfer in reset or in
+       the first cycle after it. Your channel scheduler resets on the same
+       signal. With ``test_mode`` high the pin bypasses the synchronizer,
+       so in scan capture you change it only while ``clk`` is stopped.
+   * - ``trst_n``
+     - 2 ``tck`` cycles, with ``tck`` running
+     - Hold ``tms`` high for the first rising edge of ``tck`` after
+       ``trst_n`` rises. The TAP then stays in Test-Logic-Reset whether or
+       not that edge saw the release.
+
+Both pins are bounded to 1.0 ns from the pin to their first register and
+have no hold or removal check. What each reset clears, and what happens to
+traffic in flight, is given in the sections Resets and rst_n in mid-packet
+of *Partial-write merge block interface*.
 
 Port budgets
 ============
 
-The specification's external delays, measured from the mean clock arrival
-at the block's registers, are 450 ps in and out on the fabric ports,
-400 ps on the channel links, 500 ps on the hazard interfaces, and 40% of
-the ``tck`` period on the TAP. Scan ports take half the ``clk`` period.
-The constraints of every mode are in ``constraints/mrg_top/``, and
-``signoff/mrg_top.limits.toml`` holds the limits they are judged against.
+Each budget is the external delay outside the block, counted from the mean
+``clk`` arrival at the block's registers (or the mean ``tck`` arrival for
+the TAP). The minimum external delay is 0 ps for every port, so an input
+must not change before the mean arrival, and an output changes no earlier
+than the mean arrival. The budgets hold in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+   * - Fabric (``fab_*``)
+     - 450
+     - 450
+   * - Channel links (``ch<c>_*``)
+     - 400
+     - 400
+   * - Hazard interfaces (``hz<c>_*``)
+     - 500
+     - 500
+   * - TAP (``tms``, ``tdi``, ``tdo``)
+     - 40% of ``tck``, 8,000 at 50 MHz
+     - 40% of ``tck``, 8,000 (``tdo`` leaves on the falling edge)
+   * - Scan and test (``scan_in``, ``scan_out``, ``scan_en``,
+       ``test_mode``)
+     - half the ``clk`` period, 5,000 in shift
+     - half the ``clk`` period, 5,000 in shift
+   * - ``rst_n``, ``trst_n``
+     - asynchronous, bounded to 1,000
+     -
+
+The worst margins at the ports follow. Sign-off reports only the worst path
+of each kind, so the margin of each port group is not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 30 18
+
+   * - Check
+     - Margin
+     - Path
+     - Run
+   * - Output setup, SS
+     - +77.7 ps
+     - to ``fab_rsp_data[188]``
+     - R08, sign-off
+   * - Input hold, FF
+     - +10.7 ps
+     - ``hz0_vic_addr[4]`` into ``u_slice_0``
+     - R08, sign-off
+   * - Output hold, FF
+     - +65.3 ps
+     - to ``hz4_vic_reply[1]``
+     - R08, sign-off
+   * - Flat setup, SS
+     - +30.9 ps
+     - to ``fab_rsp_data[188]``
+     - R08, own check
+   * - Flat hold, FF
+     - +3.1 ps
+     - a channel input into ``u_slice_0``
+     - R08, own check
+
+The flat figures take the budget from the mean arrival over every register
+of the die, where sign-off takes only the top's registers. That mean is not
+recorded.
+
+What you must guarantee
+=======================
+
+The slice's correctness rests on the channel scheduler that serves
+``ch<c>_`` and on the main controller that uses ``hz<c>_``. The rules are
+those of the section Channel scheduler obligations of *Partial-write merge
+block interface*, with the ordering rule that the protocol models settled.
+The table names the review case behind each rule where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - You must guarantee
+     - Source
+     - What goes wrong otherwise
+   * - Data returned for an old-line read is no older than every
+       write-back accepted on the slice's write link, and every full-line
+       write answered CLEAR, before the read was issued. The read is issued
+       in the cycle in which its request transfers.
+     - DR1
+     - The old line misses a write, and the write-back erases it.
+   * - An access answered HOLD counts as not issued. It is invisible to
+       your read-after-write checks and same-address order, and the
+       slice's reads and write-backs never wait behind it.
+     - DR3
+     - The old-line read stalls behind the held write and deadlocks, or
+       is given the held write's data, which the retried write later
+       overwrites.
+   * - An access answered FORWARD is not issued. Its data comes on the
+       response link under the read's tag.
+     - interface
+     - The read also fetches the line from memory, where the merge has not
+       yet been written back.
+   * - Writes to one address take effect in the order in which they were
+       accepted.
+     - interface
+     - Write-backs of one line leave in allocation order, and a newer line
+       could be overwritten by an older one.
+   * - Cleared accesses are issued in the order of their replies.
+     - protocol model
+     - A cleared full-line write is ordered at its sampling cycle and a
+       partial write at its allocation cycle, so a write issued out of
+       order can pass a partial write or fall behind it.
+   * - The channel resets with ``rst_n``. By the end of a reset of 32
+       cycles it has dropped every outstanding read and partial packet and
+       sends no read data from before the reset.
+     - S5
+     - Old data returns under an entry number given to a new write, which
+       merges onto another line.
+
+The rest of the system has these duties:
+
+* The key writer gives H and H' as two random, nonzero, different values,
+  and writes every key ID in use again after each core reset and each
+  MBIST run, because both clear the key-valid flags. Keys should be changed
+  well before 2^63 write-backs under one key.
+* The main controller presents lookups only while ``hz<c>_ready`` is high,
+  and presents a held access again later. After a reset it presents the
+  accesses that got no reply again.
+* The fabric does not resume a request packet across a core reset, and
+  drops a forward whose second beat never comes. Requests in flight at a
+  core reset get no response.
 
 Test
 ====
@@ -68,15 +661,97 @@ Test
 The block has 70 scan chains at the top level. Chains 0 to 63 run through
 two slices of one row (slices 0 and 1, 2 and 3, 4 and 5, 6 and 7, 16 chains
 a pair) with a lockup latch between the slices, and chains 64 to 69 hold the
-top's own flops. Each chain holds at most 1,000 flops, and the hand-off
-lists every chain's flops in order. ASAP7's scan flops
-have an inverted output only, so data inverts at every flop; the shift
-pattern must allow for it.
+top's own flops. Each chain holds at most 1,000 flops. In run R08 the top
+chains held 811 to 956 flops with 88 lockup latches, and the slice chains
+477 and 478. The hand-off lists every chain's flops in order. ASAP7's scan
+flops have an inverted output only, so data inverts at every flop, and the
+shift pattern must allow for it. Shift runs ``clk`` at 100 MHz with
+``scan_en`` and ``test_mode`` high.
 
 MBIST is started from the TAP by writing 1 into MBIST_CTRL. Each slice
 starts when it is idle, runs March C- on its four SRAMs at speed, and
 reports done and a fail bit for each SRAM in MBIST_STATUS. The TAP's
-instructions and registers are in the interface document.
+instructions and registers are in the interface document. The netlist bench
+saw every slice done within 20 status polls (run R08), and the run time in
+cycles is not recorded.
+
+Estimates from the SRAM's typical view
+======================================
+
+The SRAM (``fakeram7_64x256``) has a timing view at the typical corner only.
+The slice's constraints derate its delays by 10% each way at every corner.
+These figures rest on it and are estimates:
+
+* every path into or out of an SRAM in the slice's sign-off (run R07), and
+  the same paths in the flat timing of the die (run R08)
+* the slice's timing views at SS and FF, which carry those paths into the
+  top's sign-off (run R08)
+* the slice's workload power of 34.85 mW (run R07), and with it the die's
+  289.2 mW (run R08)
+* both levels' IR drops and their sum (runs R07 and R08)
+* the timing of MBIST at speed
+
+The slack of the SRAM paths alone is not recorded. The slice's worst setup
+path (+37.1 ps at SS, run R07) runs inside the round unit and touches no
+SRAM.
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - What it means for you
+     - Source
+   * - Responses not merged (review case C5)
+     - The eight 270-bit response links run to the west column separately,
+       about 2,000 wires along the spine, which only M2, M4 and M6 can
+       carry east and west. The spine is 58 um wide instead of 30 um, so
+       the die is 28 um taller (about 20,000 um2, 7% of its area). At
+       50 um, 2,138 nets crossed the middle of the die on 2,273 tracks and
+       the route overflowed once the slices had 16 chains. M2, M4 and M6
+       carry 74% of the top's signal wire.
+     - design review, R08
+   * - Not signed off
+     - Both levels need one more whole sign-off run. The two failed items
+       of run R08 are bookkeeping, and no check of the design failed.
+     - R08
+   * - Held read retried every cycle (review case C11, open)
+     - A read of one line that stays held and is presented every cycle
+       keeps a matching lookup in the pipeline, so no entry of the line is
+       freed while writes keep chaining to it, and the table can fill.
+       Avoid retrying a held read of one line in every cycle for long. No
+       test covers the case.
+     - design review
+   * - Entry reuse after an invalid key (review case C1)
+     - The rule that prevents it is in the RTL and covered by
+       ``+test=mac_fail``, but no directed test drives the exact sequence.
+     - design review
+   * - Flat hold margin
+     - A channel input into ``u_slice_0`` holds by 3.1 ps at FF, with the
+       budget taken from the mean arrival over the die. An input that
+       changes more than 3.1 ps before that mean fails hold there.
+     - R08
+   * - Clock slew at SS and FF
+     - Not measured, as described under `Clock`_.
+     - R08
+   * - Mutants that survive
+     - Three in the slice (two on the hash enable's reset term, one on a
+       round-unit phase bit) and one at the top (a hazard entry's
+       ``pred_failed``).
+       No test has been added for them.
+     - R07, R08
+   * - Sign-off views
+     - The project's checks do not prove that a sign-off view belongs to
+       the same slice GDS as the flow's netlist.
+     - *Checks beyond sign-off*
+
+The interface's own limitations (no replay protection, the 2^63 bound of the
+MAC, no response for requests in flight at a core reset, a key write at an
+MBIST start, and a key write stalling all traffic) are listed in the
+section Known limitations of *Partial-write merge block interface*.
 
 Hand-off views
 ==============
@@ -92,3 +767,5 @@ view is written in a session of its own, from the constraints without
 their driving cells, so the fast view carries the fast clock-to-output and
 no driver delay on the clock port. The SRAM inside each slice has a
 typical-only timing view, so every figure that rests on it is an estimate.
+Each view, with its corners and its use, is described in the `hand-off
+document <handoff.rst>`_.
