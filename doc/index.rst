@@ -19,3 +19,5 @@ Documents:
 - `Checks beyond sign-off <checks.rst>`_: how the project's own scripts
   measure flat timing, the die's clock, the layout targets and the total IR
   drop.
+- `Hand-off package <handoff.rst>`_: the views, constraints, scan and TAP
+  descriptions that ``make handoff`` writes, and how each is checked.

@@ -758,14 +758,13 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels in ``build/handoff``
 from the routed databases: GDS, LEF abstract, Liberty at the slow, fast and
-typical corners, netlist and SPEF of ``mrg_slice`` and ``mrg_top``, the
-top's constraints of every mode, and the listing of every scan chain. The
-constraints source the sign-off command's helper ``/opt/signoff/sdc.tcl``,
-which takes the port budgets from the mean clock arrival; outside that
-machine you give the same delays against your own reference. Each Liberty
-view is written in a session of its own, from the constraints without
-their driving cells, so the fast view carries the fast clock-to-output and
-no driver delay on the clock port. The SRAM inside each slice has a
-typical-only timing view, so every figure that rests on it is an estimate.
-Each view, with its corners and its use, is described in the `hand-off
-document <handoff.rst>`_.
+typical corners, netlist, SPEF and the constraints of every mode of
+``mrg_slice`` and ``mrg_top``, the scan description of every chain, and the
+TAP description. Each mode's constraints load on their own, with the port
+delays written out against the clock reference pins of the routed layout.
+Each Liberty view is written in a session of its own, from the constraints
+without their driving cells, so the fast view carries the fast
+clock-to-output and no driver delay on the clock port. The SRAM inside
+each slice has a typical-only timing view, so every figure that rests on it
+is an estimate. Each file, its format and the check that reads it back are
+described in the `hand-off document <handoff.rst>`_.
