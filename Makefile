@@ -370,9 +370,10 @@ scan-sim xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FI
 
 SIGNOFF = signoff
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_THREADS ?= $(THREADS)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model bench-signoff early ci signoff
+.PHONY: test model bench-signoff bench-top bench-slice early early-slice early-top ci signoff
 
 # Reference model against the published vectors
 test:
@@ -383,17 +384,108 @@ model:
 	BUILD_DIR=$(BUILD_DIR)/protocol bash protocol/run_models.sh
 
 # Bench, design and lock checks at both levels, each in its own folder
-bench-signoff:
-	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
-	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice
+bench-signoff: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
+
+bench-slice:
+	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice
 
 # Constraints and taps before routing: the placed slice, the synthesized top
-early: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/mrg_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_mrg_slice
-	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_mrg_top
+early: early-slice early-top
 
-# Everything CI runs, in order
-ci: test bench-signoff slice-check slice-equiv early
+early-slice: $(SLICE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/mrg_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/early_mrg_slice
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
+
+# Continuous integration
+# CI runs its steps two at a time with four threads each, so that it keeps
+# to the eight threads that it is given. The top's bench run is the longest
+# step. The slice's flow, its equivalence check, both early runs and the
+# slice's bench run share the other slot.
+CI_JOBS = 2
+CI_THREADS = 4
+CI_LOGS = $(BUILD_DIR)/ci
+CI_STEPS = test slice-place bench-top slice-check slice-equiv slice-views top-synth early-slice bench-slice early-top
+CI_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS)
+CI_SIGNOFF = $(MAKE) --no-print-directory -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
+  SIGNOFF_THREADS=$(CI_THREADS)
+
+# Command of each step
+CI_RUN_test = $(CI_MAKE) test
+CI_RUN_slice-place = $(CI_MAKE) slice-place
+CI_RUN_slice-check = $(CI_MAKE) slice-check
+CI_RUN_slice-equiv = $(CI_MAKE) slice-equiv
+CI_RUN_slice-views = $(CI_MAKE) slice-views
+CI_RUN_top-synth = $(CI_MAKE) top-synth
+CI_RUN_bench-top = $(CI_SIGNOFF) bench-top
+CI_RUN_bench-slice = $(CI_SIGNOFF) bench-slice
+CI_RUN_early-slice = $(CI_SIGNOFF) early-slice
+CI_RUN_early-top = $(CI_SIGNOFF) early-top
+
+# Steps whose inputs another step builds
+CI_NEEDS_slice-check = slice-place
+CI_NEEDS_slice-equiv = slice-place
+CI_NEEDS_slice-views = slice-place
+CI_NEEDS_top-synth = slice-views
+CI_NEEDS_early-slice = slice-place
+CI_NEEDS_early-top = top-synth
+
+# Every step that runs the flow waits for the one before it, because two
+# flow runs at once would race on the same content stamps. A step runs
+# after a failed one too, unless it needs that step's output.
+ci-slice-check: ci-slice-place
+ci-slice-equiv: ci-slice-check
+ci-slice-views: ci-slice-equiv
+ci-top-synth: ci-slice-views
+ci-early-slice: ci-slice-place
+ci-early-top: ci-top-synth
+
+CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
+.PHONY: $(CI_TARGETS)
+
+# Run one step with its output in its own log. The recipe always succeeds,
+# so that make goes on with the other steps. The step's result stands in
+# its .passed file, and ci judges them all at the end.
+$(CI_TARGETS): ci-%:
+	@log=$(CI_LOGS)/$*.log; \
+	for need in $(CI_NEEDS_$*); do \
+	  if [ ! -f $(CI_LOGS)/$$need.passed ]; then \
+	    echo "ci: $* not run, since $$need did not pass" | tee $$log; exit 0; \
+	  fi; \
+	done; \
+	echo "ci: $* started"; \
+	start=$$(date +%s); \
+	if $(CI_RUN_$*) > $$log 2>&1; then touch $(CI_LOGS)/$*.passed; result=passed; else result=FAILED; fi; \
+	echo "ci: $* $$result in $$(( $$(date +%s) - start )) s"
+
+# Every step must leave a .passed file. A failed step's log is printed
+# whole, and a step without a log did not run.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time with $(CI_THREADS) threads each, logs in $(CI_LOGS)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) $(CI_TARGETS); \
+	echo "ci: steps took $$(( $$(date +%s) - start )) s"
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_LOGS)/$$step.passed ]; then continue; fi; \
+	  failed="$$failed $$step"; \
+	  if [ -f $(CI_LOGS)/$$step.log ]; then \
+	    echo "ci: ---- log of $$step ----"; cat $(CI_LOGS)/$$step.log; echo "ci: ---- end of $$step ----"; \
+	  else \
+	    echo "ci: $$step did not run"; \
+	  fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; fi; \
+	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
+	test -z "$$failed"
 
 # Whole sign-off, outside CI. Each level is built to GDS and signed off,
 # the slice first, since the top's run needs its report. The netlist benches
