@@ -403,16 +403,17 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
 
 # Continuous integration
-# CI runs its steps two at a time with four threads each, so that it keeps
-# to the eight threads that it is given. The top's bench run is the longest
-# step. The slice's flow, its equivalence check, both early runs and the
-# slice's bench run share the other slot.
+# CI runs its steps in two lanes of four threads each, so that it keeps to
+# the eight threads that it is given. The first lane runs the top's bench
+# run, the longest step, and then the top's early run. The second runs the
+# slice's flow, its equivalence check, the slice's early run and its bench
+# run, in an order that finishes the top's netlist early.
 CI_JOBS = 2
 CI_THREADS = 4
 CI_LOGS = $(BUILD_DIR)/ci
-CI_STEPS = test slice-place bench-top slice-check slice-equiv slice-views top-synth early-slice bench-slice early-top
-CI_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS)
-CI_SIGNOFF = $(MAKE) --no-print-directory -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
+CI_STEPS = bench-top early-top test slice-place slice-check slice-equiv slice-views top-synth early-slice bench-slice
+CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_THREADS)
+CI_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
   SIGNOFF_THREADS=$(CI_THREADS)
 
 # Command of each step
@@ -435,15 +436,17 @@ CI_NEEDS_top-synth = slice-views
 CI_NEEDS_early-slice = slice-place
 CI_NEEDS_early-top = top-synth
 
-# Every step that runs the flow waits for the one before it, because two
-# flow runs at once would race on the same content stamps. A step runs
-# after a failed one too, unless it needs that step's output.
+# Order of the steps in each lane. Two flow runs at once would race on the
+# same content stamps, so the flow's steps never overlap. A step runs after
+# a failed one too, unless it needs that step's output.
+ci-early-top: ci-bench-top ci-top-synth
+ci-slice-place: ci-test
 ci-slice-check: ci-slice-place
 ci-slice-equiv: ci-slice-check
 ci-slice-views: ci-slice-equiv
 ci-top-synth: ci-slice-views
-ci-early-slice: ci-slice-place
-ci-early-top: ci-top-synth
+ci-early-slice: ci-top-synth
+ci-bench-slice: ci-early-slice
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 .PHONY: $(CI_TARGETS)
@@ -470,7 +473,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time with $(CI_THREADS) threads each, logs in $(CI_LOGS)"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j$(CI_JOBS) $(CI_TARGETS); \
+	$(MAKE) --no-print-directory -s -j$(CI_JOBS) $(CI_TARGETS); \
 	echo "ci: steps took $$(( $$(date +%s) - start )) s"
 	@failed=""; \
 	for step in $(CI_STEPS); do \
