@@ -92,10 +92,38 @@ named in `tools/README.rst`.
 It runs the reference-model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice's flow through
 placement with its placement and scan checks, the equivalence check of the
-placed slice against the RTL, and `signoff run --early` at both levels.
-It took 25 minutes on a loaded machine, over the 20-minute aim, since
-the mutant and coverage runs of both levels are most of it. `make model`
-runs the protocol models. `make signoff` rebuilds both levels
+placed slice against the RTL, and `signoff run --early` on the placed slice
+and on the top's synthesized netlist. The top is synthesized against the
+views of the routed slice, so CI also takes the slice through routing.
+
+The steps run in two lanes of four threads each, eight threads in all. Each
+step writes its own log in `build/ci/`. A step that fails, or that can't run
+because the step that builds its input failed, fails CI, and its log is
+printed at the end. The other steps still run. You can run any step alone
+through its make target, for example `make bench-top` or `make early-slice`.
+
+| Lane | Step | Make target | Time |
+|---|---|---|---|
+| 1 | bench, coverage and mutants of the top | `bench-top` | 866 s |
+| 1 | early run of the top | `early-top` | 172 s |
+| 2 | reference-model tests | `test` | 3 s |
+| 2 | slice synthesis, floorplan and placement | `slice-place` | 86 s |
+| 2 | placement and scan checks | `slice-check` | 3 s |
+| 2 | equivalence of the placed slice | `slice-equiv` | 17 s |
+| 2 | slice clock tree, routing and views | `slice-views` | 156 s |
+| 2 | top synthesis | `top-synth` | 2 s |
+| 2 | early run of the slice | `early-slice` | 325 s |
+| 2 | bench, coverage and mutants of the slice | `bench-slice` | 436 s |
+
+The times come from one run of `.ci/run` on a fresh clone at commit b3f5758,
+with an empty build folder and an empty home folder. It took 17 minutes
+21 seconds (1,041 s), within the 20-minute aim. The machine has 15 cores and
+was shared with other work: its 1-minute load was 7.2 before the run and
+4.7 after it, and reached 14.4 during it, CI's own eight threads included.
+Run in sequence with eight threads, the same checks had taken 25 minutes on
+a loaded machine.
+
+`make model` runs the protocol models. `make signoff` rebuilds both levels
 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
 (`make handoff`), and runs the netlist benches and the project's own checks
 (`make own-checks`), which `doc/checks.rst` describes. It runs outside CI
