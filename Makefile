@@ -39,7 +39,7 @@ SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
 SLICE_RTL = rtl/mrg_pkg.sv $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = $(wildcard constraints/mrg_slice/*.sdc)
 SLICE_HOOKS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_place.tcl $(SLICE_CONFIG) \
-  flow/port_buffers.tcl $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
+  flow/port_buffers.tcl flow/spare_cells.tcl $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
     global_place_skip_io_done.tcl global_place_done.tcl place_done.tcl)
 SLICE_CTS_HOOKS = flow/stage_report.tcl flow/mrg_slice/cts_start.tcl flow/mrg_slice/cts_done.tcl
 
