@@ -169,7 +169,7 @@ TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_RTL = $(SLICE_RTL)
 TOP_SDC = $(wildcard constraints/mrg_top/*.sdc)
-TOP_HOOKS = flow/check_place.tcl flow/port_buffers.tcl $(TOP_CONFIG) $(addprefix flow/mrg_top/,floorplan_start.tcl floorplan.tcl tapcell.tcl \
+TOP_HOOKS = flow/check_place.tcl flow/port_buffers.tcl flow/spare_cells.tcl $(TOP_CONFIG) $(addprefix flow/mrg_top/,floorplan_start.tcl floorplan.tcl tapcell.tcl \
   pdn.tcl floorplan_done.tcl scan_chains.tcl global_place_done.tcl place_done.tcl)
 TOP_CTS_HOOKS = flow/stage_report.tcl $(addprefix flow/mrg_top/,clock_tree.tcl cts_done.tcl clock_report.tcl)
 TOP_ROUTE_HOOKS = $(addprefix flow/mrg_top/,global_route_done.tcl detail_route_done.tcl fill_done.tcl)
