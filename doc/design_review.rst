@@ -13,8 +13,10 @@ the test or run that covers it. Where a row names a testbench run, that run
 passes at the commit that added the row, unless the row says otherwise. A
 row marked open is listed in the pending list or in the known limitations.
 
-Test names are runs of the top-level testbench (``+test=NAME``). The two
-Murphi models check the ordering rules at two lines and three entries.
+Test names are tests of the top-level testbench (``+test=NAME``). A bench
+run may join two tests (``+test=A+B``), so a name can share its run with
+another. The two Murphi models check the ordering rules at two lines and
+three entries.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +273,10 @@ Murphi models check the ordering rules at two lines and three entries.
      - The spine is 58 um wide instead of 30, which makes the die 28 um
        taller, and the responses are not merged in the RTL. At 50 um the
        middle of the die had 2,273 tracks for 2,138 crossing nets, and the
-       route overflowed once the slices had 16 chains (run R08).
+       route overflowed once the slices had 16 chains (run R08). Decided:
+       the responses stay separate. The cost is 28 um of die height, about
+       20,000 um2 or 7% of the die, and the spine's M2, M4 and M6 carry 74%
+       of the top's signal wire (run R08).
      - Top placement, global and detailed route runs.
    * - C6
      - Two top-level chains of the top's own flops would hold about 2,500
