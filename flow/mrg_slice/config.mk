@@ -33,6 +33,7 @@ export POST_PDN_TCL = $(SLICE_FLOW_DIR)/floorplan_done.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/global_place_skip_io_done.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_done.tcl
 export PLACE_DENSITY = 0.60

@@ -1,5 +1,13 @@
 # Slice global placement database
 
+# Buffer every port here, after the timed placement, and keep the buffers.
+# Buffered before it, as the flow does, the timed placement rebuilt one
+# port's buffer into an inverter that the later repairs folded into logic,
+# which left link_rd_rsp_data[81] on an AO22 with no buffer.
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_SL
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+keep_port_buffers
+
 # Spread the spare cells
 source $::env(PROJECT_DIR)/flow/spare_cells.tcl
 place_spare_cells 20.0 20.0
