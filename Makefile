@@ -75,9 +75,11 @@ $(SLICE_NETLIST): $(STAMPS)/slice_synth.sum
 	  -dont_use "$(SLICE_DONT_USE)" $(SLICE_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
 	@tail -4 $(dir $@)log.txt
 
+# The slice's outline, fixed at RTL freeze (specification, section RTL freeze)
+SLICE_OUTLINE = 162.432 172.800
 STAMP_FILES_slice_plan = flow/floorplan.py
 $(SLICE_PLAN): $(SLICE_NETLIST) $(STAMPS)/slice_plan.sum
-	$(PYTHON) flow/floorplan.py --netlist $(SLICE_NETLIST) --top mrg_slice \
+	$(PYTHON) flow/floorplan.py --netlist $(SLICE_NETLIST) --top mrg_slice --die $(SLICE_OUTLINE) \
 	  $(addprefix --lef ,$(SLICE_LEFS)) --out $@ --summary $(SLICE_SUMMARY)
 
 # Each stage runs anew once its inputs change; the flow's own rules would

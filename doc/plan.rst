@@ -892,7 +892,10 @@ RTL freeze
 The RTL is frozen at the commit that records run R08. Both levels are
 routed and run through sign-off from it, and the outlines above are fixed: the slice
 at 162.432 x 172.800 um and the die at 716.256 x 413.910 um. Their sign-off
-configurations hold the outlines as goals. A later RTL change needs a
+configurations hold the outlines as goals, and the slice's floorplan takes
+its outline as given and reports the utilization that follows, since a
+netlist a few cells smaller would otherwise snap it one grid step narrower.
+A later RTL change needs a
 reason from a report, a review case or a failing test, and goes through the
 whole sign-off of both levels again.
 

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--repair-growth", type=float, default=0.04,
                         help="share of standard-cell area that placement repair adds")
     parser.add_argument("--halo", type=float, default=2.16, help="keep-out round each macro stack, um")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="outline fixed at RTL freeze, um; the utilization follows from it")
     parser.add_argument("--out", required=True, help="Tcl file for the flow hooks")
     parser.add_argument("--summary", help="JSON file with the figures, for the checks")
     args = parser.parse_args()
@@ -133,6 +135,20 @@ def main():
         core_width = die_width - 2 * CORE_MARGIN
         rows = round(core_height / ROW_HEIGHT)
         tap_area = rows * (core_width / TAP_DISTANCE + 2) * tap_width * tap_height
+
+    # Keep the frozen outline, on the same grid
+    if args.die:
+        die_width, die_height = args.die
+        for value, grid in ((die_width, X_GRID), (die_height, Y_GRID)):
+            if abs(value / grid - round(value / grid)) > 1e-6:
+                fail(f"frozen outline {value} um is off the {grid} um grid")
+        print(f"floorplan: outline {die_width:.3f} x {die_height:.3f} um as frozen; derived "
+              f"{core_width + 2 * CORE_MARGIN:.3f} x {core_height + 2 * CORE_MARGIN:.3f} um")
+        core_width = die_width - 2 * CORE_MARGIN
+        core_height = die_height - 2 * CORE_MARGIN
+        rows = round(core_height / ROW_HEIGHT)
+        tap_area = rows * (core_width / TAP_DISTANCE + 2) * tap_width * tap_height
+
     core_area = core_width * core_height
     utilization = (placed_area + tap_area + macro_area) / core_area
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
