@@ -91,6 +91,16 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - 4,840 um2 of cells
 
+   * - `R09 <r09_slice_ports_outline.rst>`_
+     - slice
+     - whole sign-off after the C11 change, SIGNOFF FAIL (electrical, goals); stopped before the top
+     - as slack check, all 72 items passed
+     - 0
+     - as slack check
+     - not recorded
+     - 0
+     - 8,265 um2 of cells
+
 ``signoff.csv`` holds the figures of the recorded sign-off runs of the
 slice (run R07) and the top (run R08), which the sign-off command's record
 check compares later runs against.
