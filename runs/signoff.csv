@@ -3,34 +3,34 @@ mrg_slice,bench_lanes,8
 mrg_slice,bench_workload_end_ns,7553
 mrg_slice,bench_workload_start_ns,1715
 mrg_slice,bench_write_interval_cycles,191
-mrg_slice,cell_area_um2,8145.98
+mrg_slice,cell_area_um2,8289.82
 mrg_slice,core_area_um2,26638.7
 mrg_slice,die_area_um2,28068.2
 mrg_slice,excepted_endpoints,0
 mrg_slice,exceptions,8
-mrg_slice,hold_slack_ns,0.014629
+mrg_slice,hold_slack_ns,0.018729
 mrg_slice,period_ns,1
-mrg_slice,power_mw,34.8524
-mrg_slice,setup_slack_ns,0.03705
-mrg_slice,synth_cells,49727
+mrg_slice,power_mw,34.8569
+mrg_slice,setup_slack_ns,0.033725
+mrg_slice,synth_cells,49759
 mrg_slice,timed_endpoints,68082
-mrg_slice,wire_length_um,611190
+mrg_slice,wire_length_um,617127
 mrg_slice,write_interval_x_lanes,1528
 mrg_top,bench_lanes,8
 mrg_top,bench_workload_end_ns,7553
 mrg_top,bench_workload_start_ns,1715
 mrg_top,bench_write_interval_cycles,191
-mrg_top,cell_area_um2,4840.3
+mrg_top,cell_area_um2,4801.98
 mrg_top,core_area_um2,296466
 mrg_top,die_area_um2,296466
 mrg_top,excepted_endpoints,1442
 mrg_top,exceptions,23
-mrg_top,hold_slack_ns,0.01074
+mrg_top,hold_slack_ns,0.012306
 mrg_top,max_delays_ns,1
 mrg_top,period_ns,1
-mrg_top,power_mw,289.195
-mrg_top,setup_slack_ns,0.036384
-mrg_top,synth_cells,17601
+mrg_top,power_mw,288.863
+mrg_top,setup_slack_ns,0.075056
+mrg_top,synth_cells,17585
 mrg_top,timed_endpoints,79460
-mrg_top,wire_length_um,1.03638e+06
+mrg_top,wire_length_um,1.03168e+06
 mrg_top,write_interval_x_lanes,1528
