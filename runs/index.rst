@@ -101,6 +101,16 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - 8,265 um2 of cells
 
-``signoff.csv`` holds the figures of the recorded sign-off runs of the
-slice (run R07) and the top (run R08), which the sign-off command's record
+   * - `R10 <r10_closure.rst>`_
+     - slice and top
+     - both levels from a fresh clone, SIGNOFF PASS at each, netlist benches, hand-off and own checks pass
+     - slice +33.7 ps, top +75.1 ps, flat +27.3 ps
+     - 0
+     - slice +18.7 ps, top +12.3 ps, flat +9.8 ps
+     - slice 26 and top 1,460 edges over their adjusted capacity, none short of tracks
+     - 0
+     - slice 8,290 um2, top 4,802 um2
+
+``signoff.csv`` holds the figures of the recorded sign-off runs of both
+levels (run R10), which the sign-off command's record
 check compares later runs against.
