@@ -9,55 +9,90 @@ hardened slice (`mrg_slice`, one per DDR5 channel) sit under a top level
 return arbiter and an IEEE 1149.1 TAP. The kit is ASAP7 and the core clock
 is 1.0 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/img/r08_top_route.png" width="420" alt="Routed top">
+<img src="runs/img/r10_top_route.png" width="420" alt="Routed top">
 
-*The routed top (run R08) as a density map: eight slices in two rows
+*The routed top (run R10) as a density map: eight slices in two rows
 either side of the spine, the west column with the fabric ports, the TAP
 and the reset, and the port bands along the north and south edges.*
 
 ## Status
 
-The slice (`mrg_slice`) is signed off: its whole `signoff` run gives
-SIGNOFF PASS (run R07). The top (`mrg_top`) is routed to GDS, and its whole
-`signoff` run (run R08) ends in SIGNOFF FAIL on two items of bookkeeping,
-with every other check passed. `ir` failed only because the pending list
-still held a row for a VSS drop that the final power grid no longer has; a
-run of `power` and `ir` alone, with the row removed, passes. `levels`
-failed because the slice's GDS was streamed again after the slice's own
-run, with the same DEF but a new date in its header, so that run no longer
-names this GDS. The block is therefore not yet signed off: both levels
-need one more whole run. The project's own checks (flat timing of the die,
-insertion delay and skew, layout targets, IR drop of both levels) and the
-netlist benches pass.
+Both levels are signed off. One `make signoff` on a fresh clone of commit
+7a2ea2b, with an empty build folder, built the slice and the top from the
+RTL to GDS and ran the machine's `signoff` on each: SIGNOFF PASS at
+`mrg_slice` and at `mrg_top` (run R10, `runs/r10_closure.rst`). In the same
+command the hand-off package, the netlist benches (scan load and unload of
+every chain, four-state reset check, MBIST with a fault) and the project's
+own checks passed. The pending list (`signoff/pending`) is empty.
 
-The RTL is frozen (see the specification, section RTL freeze). The figures
-below come from runs R07 (slice) and R08 (top and the project's own checks)
-at commit a92b5b2 (the layout sources; later commits change documents only); each record under `runs/` names its commit.
+The RTL was frozen at run R08 and changed once after freeze, for review
+case C11 (see the specification, section RTL freeze). The figures below
+come from run R10 at commit 7a2ea2b unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice timing, every mode | WNS >= 0 at SS and FF | +37.1 ps setup (SS), +14.6 ps hold (FF) | R07, sign-off |
-| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +36.4 ps setup (SS), +10.7 ps hold (FF) | R08, sign-off |
-| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +30.9 ps setup (SS), +3.1 ps hold (FF) | R08, own check |
-| Insertion delay from the corner pin | at most 590 ps | 562.7 ps (SS), 401.9 ps (FF) | R08, own check |
-| Skew over every register of the die | within 100 ps | 42.7 ps (SS), 28.1 ps (FF) | R08, own check |
-| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | testbench workload |
-| Slice cells after synthesis | at most 1.5 x 54,000 | 49,727 | R07, sign-off |
-| Top cells after synthesis | at most 1.5 x 24,000 | 17,601 | R08, sign-off |
-| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 54.2% routed | R07, sign-off |
-| Die | from the slice outline | 716.256 x 413.910 um | R08 |
-| Channels between slices | at most 12 um | 10.368 um | R08, own check |
-| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R07, R08, sign-off |
-| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 477 to 478, top 70 of at most 956 | R08, own check |
-| SLVT share | at most 28% | slice 3.9%, top 9.7% | R08, own check |
-| Hold buffers | under 8% of cell area | slice 1.9%, top 4.0% | R08, own check |
-| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.40%, VSS 2.15% (top 1.51% and slice 0.41% at workload power) | R08, own check |
+| Slice timing, every mode | WNS >= 0 at SS and FF | +33.7 ps setup (SS), +18.7 ps hold (FF) | R10, sign-off |
+| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +75.1 ps setup (SS), +12.3 ps hold (FF) | R10, sign-off |
+| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +27.3 ps setup (SS), +9.8 ps hold (FF) | R10, own check |
+| Insertion delay from the corner pin | at most 590 ps | 576.4 ps (SS), 409.1 ps (FF) | R10, own check |
+| Skew over every register and SRAM clock pin of the die | within 100 ps | 49.1 ps (SS), 33.9 ps (FF) | R10, own check |
+| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R10, sign-off bench |
+| Slice cells after synthesis | at most 1.5 x 54,000 | 49,759 | R10, sign-off |
+| Top cells after synthesis | at most 1.5 x 24,000 | 17,585 | R10, sign-off |
+| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 54.5% routed | R10, sign-off and own check |
+| Die | from the slice outline | 716.256 x 413.910 um | R10, sign-off |
+| Channels between slices | at most 12 um | 10.368 um | R10, own check |
+| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R10, sign-off |
+| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 477 to 478, top 70 of 811 to 956 | R10, own check |
+| SLVT share | at most 28% | slice 4.4%, top 10.3% | R10, own check |
+| Hold buffers | under 8% of cell area | slice 2.5%, top 4.6% | R10, own check |
+| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.40%, VSS 2.22% (top 1.51% and slice 0.42% at workload power) | R10, own check |
+| Power at the workload | none | slice 34.86 mW, die 288.86 mW | R10, sign-off |
+| Spare cells | about 1% of cell area | slice 440 (0.42%), top 420 (0.72%) | R10, flow |
 | Hazard reply | 4 cycles | checked by assertion in every run | testbench |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.4% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | slice 93% and 95%, top 100% and 95% | sign-off |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.4% | R10, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93% and 95%, top 100% and 95% | R10, sign-off |
 
-What is open is listed in `signoff/pending`, in the run records under
-`runs/`, and in `doc/design_review.rst`.
+What is still open or only noted:
+
+- Four mutants survive (slice 21, 27 and 99, top 105). No run can see
+  them; the argument for each is in the specification, section
+  Verification.
+- Review case C5 stays as decided: the responses are not merged, and the
+  spine is 58 um wide, which costs 28 um of die height (about 7% of the
+  die).
+- On a slice whose line is polled while writes keep chaining to it, a write
+  to another line waited up to 4,130 cycles in the test `poll_chain`,
+  because waiting entries get a line processor lowest entry number first.
+  The specification sets no bound on this.
+- The insertion delay at SS has 13.6 ps to spare, and flat hold at FF
+  9.8 ps.
+- The top's false paths from the slices' `scan_out` pins match no start
+  point in the slice's timing model, so those paths are timed at speed;
+  they pass.
+- Paths and power that touch the SRAM rest on its typical-only timing
+  view and are estimates.
+
+The run records under `runs/`, `doc/design_review.rst` and the integration
+notes (`doc/integration.rst`) give the details.
+
+## Release 1.0
+
+Release 1.0 contains both levels' GDS, LEF abstracts, Liberty at SS, FF
+and TT, netlists, SPEF and constraints of every mode, the scan description
+of every chain, the TAP description in BSDL and JSON, and the documents
+under `doc/`. `make handoff` writes the package (see `doc/handoff.rst`); it
+is built, never committed.
+
+`make release`, from a clean checkout with an empty build folder, rebuilds
+both levels and runs `signoff run --release` at each, then the hand-off
+package, the netlist benches and the own checks. The release build of
+commit 357f133 (run R11) was still running when this README was written,
+so release 1.0 is not yet confirmed; its record will be `runs/r11_release.rst`.
+
+What was not run for the release: dynamic IR drop and electromigration,
+timing of the SRAM from anything but its typical view, an independent
+BSDL parser, and any check on silicon.
 
 ## Layout of the repository
 
@@ -127,4 +162,6 @@ a loaded machine.
 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
 (`make handoff`), and runs the netlist benches and the project's own checks
 (`make own-checks`), which `doc/checks.rst` describes. It runs outside CI
-and takes about two hours on 10 threads.
+and took 108 minutes in run R10 with eight threads for sign-off and six
+beside it. `make release` does the same under the release bars, from an
+empty build folder and a clean checkout.
