@@ -252,6 +252,11 @@ from run h1 (commit f27255c) on the routed layouts of run R08 (top die
 716.256 x 413.910 um), whose slice and top databases have SHA-256
 ``df0fcd5d...`` and ``e6b0ddb3...``.
 
+In run R10 (see its record) the same checks ran inside ``make signoff`` on
+that run's layouts, with spare cells and the changed RTL: every check of the
+package passed, and the scan, reset and MBIST benches gave the expected
+result on every good and bad input at both levels.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
