@@ -11,21 +11,28 @@ clock enters at the southwest corner. What you see at the ports is given in
 *Partial-write merge block interface*, and the sizes and budgets are
 derived in *Partial-write merge block specification*.
 
-Every figure below names the run that measured it. Run R07 is the slice's
-last sign-off run and run R08 the top's, made with the slice of run R07.
-Figures that rest on the SRAM's typical-only timing view are estimates, and
-the section `Estimates from the SRAM's typical view`_ lists them.
+Every figure below names the run that measured it. Run R10 is the run of
+record for both levels. It built the slice and the top from a clean
+checkout of commit 7a2ea2b to GDS and signed both off in one ``make
+signoff``. A figure that run R10 did not measure keeps the earlier run that
+did (R07 for the slice, R08 for the top), and the text says so. Figures
+that rest on the SRAM's typical-only timing view are estimates, and the
+section `Estimates from the SRAM's typical view`_ lists them.
 
 State
 =====
 
-The slice is signed off (SIGNOFF PASS, run R07). The top's whole sign-off
-run (R08) passed 27 checks and failed two on bookkeeping. ``ir`` failed on a
-pending row for a drop that the final grid no longer has, and a run of
-``power`` and ``ir`` alone then passed. ``levels`` failed because the
-slice's GDS had been streamed again with a new header date after its own
-run. The project's own checks and the netlist benches passed in run R08.
-The block is not signed off until both levels pass one more whole run.
+Both levels are signed off. In run R10 the sign-off command gave SIGNOFF
+PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top`` (29 passed).
+The netlist benches (scan shift, four-state and MBIST), the checks of the
+hand-off package and the project's own checks (flat timing, clock, layout,
+scan chains and IR drop) passed in the same run. The command skipped the
+checks that do not apply here: antenna, because the kit has no antenna
+rules, the ECO and record items (frozen, rebuilt, faults, record), and at
+the slice the level check, because the slice holds no hardened block. Its
+DRC deck ran on a sample of windows (62 of 306 in the slice, 605 of 3,024
+at the top), and its LVS traced metal and vias to the cells' pins without
+extracting devices, because the kit has no LVS deck.
 
 Placing the block
 =================
@@ -48,7 +55,7 @@ built from them.
      - 8
      - A slice finishes a partial write every 191 cycles in the workload
        run (1,528 against the limit of 1,600 for write interval x LANES,
-       run R08)
+       run R10)
    * - ``ENTRIES``
      - 16
      - Hazard entries a slice
@@ -69,7 +76,7 @@ whole sign-off.
 Die and slices
 --------------
 
-The figures come from the routed DEF of run R08. Coordinates are in um from
+The figures come from the routed DEF of run R10. Coordinates are in um from
 the block's lower-left corner.
 
 .. list-table::
@@ -81,31 +88,31 @@ the block's lower-left corner.
      - Run
    * - Die
      - 716.256 x 413.910 um (296,466 um2)
-     - R08
+     - R10
    * - Slice outline
      - 162.432 x 172.800 um
-     - R07
+     - R10
    * - ``u_slice_0`` to ``u_slice_3``
      - x = 30.240, 203.040, 375.840, 548.640, y = 235.980, R0
-     - R08
+     - R10
    * - ``u_slice_4`` to ``u_slice_7``
      - the same x, y = 5.130, MX
-     - R08
+     - R10
    * - West column (fabric ports, TAP, reset, distributor head)
      - 30.240 um
-     - R08
+     - R10
    * - Channels between slices
      - 10.368 um
-     - R08
+     - R10
    * - Spine between the rows
      - 58.05 um (y = 177.930 to 235.980)
-     - R08
+     - R10
    * - North and south bands (port buffers)
      - 5.130 um
-     - R08
+     - R10
    * - East band
      - 5.184 um
-     - R08
+     - R10
 
 Inside the block, standard cells are kept out of the three channels of each
 row and out of the east band beside each row (eight placement blockages),
@@ -142,8 +149,8 @@ go around it. Only the bumps lie above M9.
    * - Layer
      - Slice
      - Top
-     - Slice signal wire (um, R07)
-     - Top signal wire (um, R08)
+     - Slice signal wire (um, R10)
+     - Top signal wire (um, R10)
    * - M1
      - cell rails
      - cell rails
@@ -152,33 +159,33 @@ go around it. Only the bumps lie above M9.
    * - M2
      - cell rails, signals
      - cell rails, signals
-     - 74,943
-     - 271,368
+     - 77,134
+     - 272,203
    * - M3
      - signals
      - signals
-     - 156,851
-     - 110,086
+     - 167,718
+     - 106,568
    * - M4
      - signals, SRAM supply stripes
      - signals, west-edge pins
-     - 131,510
-     - 275,154
+     - 124,469
+     - 274,683
    * - M5
      - signals, straps, edge pins
      - signals, straps under the top's cells, north and south pins
-     - 184,337
-     - 107,859
+     - 174,946
+     - 108,095
    * - M6
      - signals, straps, supply pins
      - signals, straps under the top's cells
-     - 63,548
-     - 217,423
+     - 72,860
+     - 217,381
    * - M7
      - not used
      - signals, supply straps joined to the slices' M6 pins
      - 0
-     - 54,485
+     - 52,754
    * - M8
      - not used
      - supply mesh
@@ -199,7 +206,7 @@ lies straight over the slice pin that it drives or reads, with its port
 buffer in the 5.130 um band. Within a slice's span the channel and hazard
 pins are interleaved in the order of the slice's own pins, not grouped by
 bus, so take each pin's place from the abstract. The figures come from the
-routed DEF of run R08.
+routed DEF of run R10.
 
 .. list-table::
    :header-rows: 1
@@ -244,22 +251,22 @@ routed DEF of run R08.
      - 0.288 um
      - 64
    * - North
-     - ``ch0_*`` and ``hz0_*``, x = 34.572 to 147.468 um
+     - ``ch0_*`` and ``hz0_*``, x = 34.572 to 125.196 um
      - M5
      - 0.096 um
      - 853
    * - North
-     - ``ch1_*`` and ``hz1_*``, x = 207.372 to 320.268 um
+     - ``ch1_*`` and ``hz1_*``, x = 207.372 to 297.996 um
      - M5
      - 0.096 um
      - 853
    * - North
-     - ``ch2_*`` and ``hz2_*``, x = 380.172 to 493.068 um
+     - ``ch2_*`` and ``hz2_*``, x = 380.172 to 470.796 um
      - M5
      - 0.096 um
      - 853
    * - North
-     - ``ch3_*`` and ``hz3_*``, x = 552.972 to 665.868 um
+     - ``ch3_*`` and ``hz3_*``, x = 552.972 to 643.596 um
      - M5
      - 0.096 um
      - 853
@@ -271,9 +278,10 @@ routed DEF of run R08.
      - 4 x 853
 
 Each channel has 724 ``ch<c>_`` pins and 129 ``hz<c>_`` pins. Of the 853
-pins of a slice, 845 stand at the 0.096 um pitch (every second M5 track),
-and a few ``hz<c>_`` pins at the east end stand further apart. The fabric
-pins are centred on the spine.
+pins of a slice, the 828 from the west end stand at the 0.096 um pitch
+(every second M5 track). The last 25, a few ``ch<c>_wr_data`` pins and the
+eight ``hz<c>_rd_tag`` pins, stand further apart in small groups up to the
+east end. The fabric pins are centred on the spine.
 
 Power
 =====
@@ -302,12 +310,12 @@ feed these points.
      - 120 (15 x 8)
      - x = 8.128 + 50i (i = 0 to 14), y = 19.455 + 50j (j = 0 to 7)
      - 200
-     - R08
+     - R10
    * - VSS
      - 112 (14 x 8)
      - x = 33.128 + 50i (i = 0 to 13), y = 44.455 + 50j (j = 0 to 7)
      - 209
-     - R08
+     - R10
 
 Power grid
 ----------
@@ -343,17 +351,20 @@ and M5 and M6 straps under its cells, and a mesh over the whole die.
      - the bumps
 
 With an M7 pair every 10.8 um the top's VSS drop was 1.70% against its
-1.6% limit (run R08), which is why the M7 pitch is 5.4 um.
+1.6% limit in run R08, which is why the M7 pitch is 5.4 um. Run R10
+measured only the final grid.
 
 Power by level
 --------------
 
 The workload power comes from each level's sign-off, at the typical corner
 on the testbench's workload run. The slices' timing views carry no power,
-so the top's sign-off gives each slice the 34.85 mW of its own run. The
-shift power comes from the project's own IR check, in one flat session at
-the typical corner with ``clk`` at 100 MHz, every scan flop toggling in half
-the cycles and each SRAM at 2 mW, as *Checks beyond sign-off* describes.
+so the top's sign-off gives each slice a fixed 34.85 mW, the slice's
+figure from run R07. The slice drew 34.86 mW in run R10, so the die's
+figure is low by less than 0.1 mW. The shift power comes from the
+project's own IR check, in one flat session at the typical corner with
+``clk`` at 100 MHz, every scan flop toggling in half the cycles and each
+SRAM at 2 mW, as *Checks beyond sign-off* describes.
 
 .. list-table::
    :header-rows: 1
@@ -364,21 +375,21 @@ the cycles and each SRAM at 2 mW, as *Checks beyond sign-off* describes.
      - Shift (mW)
      - Run
    * - Slice, each
-     - 34.85
-     - 21.44 (13.44 of cells in the heaviest slice and 8 for its four
+     - 34.86
+     - 21.51 (13.51 of cells in the heaviest slice and 8 for its four
        SRAMs)
-     - R07 (workload), R08 (shift)
+     - R10
    * - Top's own cells
-     - 10.39
-     - 5.46
-     - R08
+     - 10.06
+     - 5.02
+     - R10
    * - Whole die
-     - 289.2
-     - 176.9
-     - R08
+     - 288.9
+     - 177.0
+     - R10
 
 Full-load power is higher than shift power at both levels, so the IR limit
-applies at 1.25 times the workload power (361.5 mW for the die, 43.6 mW for
+applies at 1.25 times the workload power (361.1 mW for the die, 43.6 mW for
 a slice). No IR analysis has been run in shift itself.
 
 IR drop between the levels
@@ -404,27 +415,27 @@ supply, and the drops are static, with ideal supplies at the feed points.
      - 1.51% (10.5 mV, at ``u_slice_3``)
      - 1.35% (9.5 mV, at ``u_slice_2``)
      - 1.6%
-     - R08
+     - R10
    * - Slice at workload power (sign-off)
-     - 0.41% (2.9 mV)
-     - 0.37% (2.6 mV)
+     - 0.42% (2.9 mV)
+     - 0.42% (2.9 mV)
      - 0.8%
-     - R07
+     - R10
    * - Top share at 1.25 times
      - 1.88%
      - 1.69%
      - 2.0%
-     - R08
+     - R10
    * - Slice share at 1.25 times
-     - 0.51%
-     - 0.46%
+     - 0.52%
+     - 0.52%
      - 1.0%
-     - R07
+     - R10
    * - Both levels at 1.25 times (own check)
      - 2.40%
-     - 2.15%
+     - 2.22%
      - 3%
-     - R08
+     - R10
 
 The drop from your supply to the bumps, the dynamic drop and
 electromigration are not analysed. Every slice draws the same 34.85 mW in
@@ -452,42 +463,42 @@ cell (BUFx4) and 5% OCV included.
      - Run
    * - Insertion delay, latest arrival at any flop, latch or SRAM clock pin
        (limit 590 ps)
-     - 562.7 ps
-     - 401.9 ps
-     - R08, own clock check
+     - 576.4 ps
+     - 409.1 ps
+     - R10, own clock check
    * - Earliest arrival at a flop or latch
-     - 520.0 ps
-     - 373.8 ps
-     - R08, own clock check
+     - 527.2 ps
+     - 375.2 ps
+     - R10, own clock check
    * - Skew over every flop and latch of the die (limit 100 ps)
-     - 42.7 ps
-     - 28.1 ps
-     - R08, own clock check
+     - 49.1 ps
+     - 33.9 ps
+     - R10, own clock check
    * - Mean arrival at the top's registers, from which the port budgets
        are counted
-     - 516.1 ps
-     - 368.8 ps
-     - R08, sign-off
+     - 528.7 ps
+     - 372.8 ps
+     - R10, sign-off
    * - Spread of the port registers about that mean (limit 50 ps at
        speed)
-     - 15.5 ps
-     - 9.6 ps
-     - R08, sign-off
+     - 8.0 ps
+     - 6.6 ps
+     - R10, sign-off
    * - Slice's own tree, clock pin to registers, mean arrival
-     - 185 ps (skew 19 ps)
-     - 114 ps
-     - R07, sign-off
+     - 197 ps (skew 22 ps)
+     - 127 ps
+     - R10, sign-off
 
 Your neighbours are built to the same targets, at most 590 ps from the
 corner pin and within 100 ps of skew. Balance your tree so that the
 registers that exchange data with the block see the clock at the block's
 mean arrival. Any difference counts against the port budgets below. The
 clock slew at the tree's pins is measured at the typical corner only, at
-25.9 ps at most against the sign-off command's 60 ps (run R08). No mode
+25.6 ps at most against the sign-off command's 60 ps (run R10). No mode
 sets a clock-path slew limit, so it is not measured at SS or FF.
 
 ``tck`` runs at up to 50 MHz, asynchronous to ``clk``. Its mean arrival at
-the TAP's registers is 298.8 ps at SS and 210.9 ps at FF (run R08,
+the TAP's registers is 311.6 ps at SS and 222.5 ps at FF (run R10,
 sign-off).
 
 Resets
@@ -555,8 +566,8 @@ than the mean arrival. The budgets hold in every mode.
      - asynchronous, bounded to 1,000
      -
 
-The worst margins at the ports follow. Sign-off reports only the worst path
-of each kind, so the margin of each port group is not recorded.
+The worst margins at the ports in run R10 follow. The margin of each port
+group is not listed here.
 
 .. list-table::
    :header-rows: 1
@@ -567,25 +578,25 @@ of each kind, so the margin of each port group is not recorded.
      - Path
      - Run
    * - Output setup, SS
-     - +77.7 ps
-     - to ``fab_rsp_data[188]``
-     - R08, sign-off
+     - +75.1 ps
+     - to ``fab_rsp_tag[4]``
+     - R10, sign-off
    * - Input hold, FF
-     - +10.7 ps
-     - ``hz0_vic_addr[4]`` into ``u_slice_0``
-     - R08, sign-off
+     - +16.0 ps
+     - ``ch6_rd_rsp_valid`` into ``u_slice_6``
+     - R10, sign-off
    * - Output hold, FF
-     - +65.3 ps
-     - to ``hz4_vic_reply[1]``
-     - R08, sign-off
+     - +64.5 ps
+     - to ``hz0_rd_reply[1]``
+     - R10, sign-off
    * - Flat setup, SS
-     - +30.9 ps
-     - to ``fab_rsp_data[188]``
-     - R08, own check
+     - +27.3 ps
+     - to ``fab_rsp_tag[4]``
+     - R10, own check
    * - Flat hold, FF
-     - +3.1 ps
-     - a channel input into ``u_slice_0``
-     - R08, own check
+     - +9.8 ps
+     - ``ch6_rd_rsp_valid`` into ``u_slice_6``
+     - R10, own check
 
 The flat figures take the budget from the mean arrival over every register
 of the die, where sign-off takes only the top's registers. That mean is not
@@ -661,7 +672,7 @@ Test
 The block has 70 scan chains at the top level. Chains 0 to 63 run through
 two slices of one row (slices 0 and 1, 2 and 3, 4 and 5, 6 and 7, 16 chains
 a pair) with a lockup latch between the slices, and chains 64 to 69 hold the
-top's own flops. Each chain holds at most 1,000 flops. In run R08 the top
+top's own flops. Each chain holds at most 1,000 flops. In run R10 the top
 chains held 811 to 956 flops with 88 lockup latches, and the slice chains
 477 and 478. The hand-off lists every chain's flops in order. ASAP7's scan
 flops have an inverted output only, so data inverts at every flop, and the
@@ -671,9 +682,12 @@ shift pattern must allow for it. Shift runs ``clk`` at 100 MHz with
 MBIST is started from the TAP by writing 1 into MBIST_CTRL. Each slice
 starts when it is idle, runs March C- on its four SRAMs at speed, and
 reports done and a fail bit for each SRAM in MBIST_STATUS. The TAP's
-instructions and registers are in the interface document. The netlist bench
-saw every slice done within 20 status polls (run R08), and the run time in
-cycles is not recorded.
+instructions and registers are in the interface document. In run R10 the
+slice's netlist bench saw done 649 ``clk`` cycles after the start, and at
+the top every slice was done by the second status poll. The hand-off's TAP
+description has the tester wait 36 ``tck`` edges at 50 MHz before it
+captures MBIST_STATUS. Its check in run R10 saw done reach the TAP after
+35 of them, so do not shorten that wait.
 
 Estimates from the SRAM's typical view
 ======================================
@@ -682,17 +696,17 @@ The SRAM (``fakeram7_64x256``) has a timing view at the typical corner only.
 The slice's constraints derate its delays by 10% each way at every corner.
 These figures rest on it and are estimates:
 
-* every path into or out of an SRAM in the slice's sign-off (run R07), and
-  the same paths in the flat timing of the die (run R08)
+* every path into or out of an SRAM in the slice's sign-off, and the same
+  paths in the flat timing of the die (run R10)
 * the slice's timing views at SS and FF, which carry those paths into the
-  top's sign-off (run R08)
-* the slice's workload power of 34.85 mW (run R07), and with it the die's
-  289.2 mW (run R08)
-* both levels' IR drops and their sum (runs R07 and R08)
+  top's sign-off (run R10)
+* the slice's workload power of 34.86 mW, and the die's 288.9 mW, which
+  counts 34.85 mW a slice (run R10)
+* both levels' IR drops and their sum (run R10)
 * the timing of MBIST at speed
 
 The slack of the SRAM paths alone is not recorded. The slice's worst setup
-path (+37.1 ps at SS, run R07) runs inside the round unit and touches no
+path (+33.7 ps at SS, run R10) runs inside the round unit and touches no
 SRAM.
 
 Known limitations
@@ -711,38 +725,50 @@ Known limitations
        carry east and west. The spine is 58 um wide instead of 30 um, so
        the die is 28 um taller (about 20,000 um2, 7% of its area). At
        50 um, 2,138 nets crossed the middle of the die on 2,273 tracks and
-       the route overflowed once the slices had 16 chains. M2, M4 and M6
-       carry 74% of the top's signal wire.
-     - design review, R08
-   * - Not signed off
-     - Both levels need one more whole sign-off run. The two failed items
-       of run R08 are bookkeeping, and no check of the design failed.
-     - R08
-   * - Held read retried every cycle (review case C11, open)
-     - A read of one line that stays held and is presented every cycle
-       keeps a matching lookup in the pipeline, so no entry of the line is
-       freed while writes keep chaining to it, and the table can fill.
-       Avoid retrying a held read of one line in every cycle for long. No
-       test covers the case.
-     - design review
-   * - Entry reuse after an invalid key (review case C1)
-     - The rule that prevents it is in the RTL and covered by
-       ``+test=mac_fail``, but no directed test drives the exact sequence.
-     - design review
+       the route overflowed once the slices had 16 chains (run R08, not
+       repeated). M2, M4 and M6 carry 74% of the top's signal wire (run
+       R10).
+     - design review, R08, R10
+   * - Writes wait behind a polled line
+     - On a slice whose line is polled in every cycle while writes keep
+       chaining to it, a write to another line waited 2,766 to 4,130
+       cycles, because waiting entries get a line processor in order of
+       entry number, lowest first. The specification sets no bound on this
+       wait, and the test passes. Avoid polling one line in every cycle
+       for long.
+     - ``+test=poll_chain`` (review case C11), R10
+   * - False paths from the slices' ``scan_out`` pins
+     - In the functional, capture and MBIST modes the top declares the
+       paths from ``u_slice_*/scan_out*`` false, but no path in the
+       slice's timing model starts at these pins, so the exception matches
+       nothing. Sign-off warns 128 times in each of these modes
+       (STA-1554), and the top's hand-off constraints give the same
+       warnings when they are read. The 64 paths from a slice's
+       ``scan_out`` to its lockup latch are therefore timed at speed, and
+       they pass with at least 145.3 ps of setup at SS and 42.6 ps of hold
+       at FF. The project's flat timing restates the exception with
+       ``-through`` and leaves these paths out.
+     - R10, sign-off
+   * - Insertion delay near its limit
+     - The latest clock arrival at SS is 576.4 ps against the 590 ps
+       limit, so 13.6 ps are left. A change to the top's clock tree or to
+       the slices' trees must keep within that.
+     - R10, own clock check
    * - Flat hold margin
-     - A channel input into ``u_slice_0`` holds by 3.1 ps at FF, with the
-       budget taken from the mean arrival over the die. An input that
-       changes more than 3.1 ps before that mean fails hold there.
-     - R08
+     - A channel input (``ch6_rd_rsp_valid`` into ``u_slice_6``) holds by
+       9.8 ps at FF, with the budget taken from the mean arrival over the
+       die. An input that changes more than 9.8 ps before that mean fails
+       hold there.
+     - R10
    * - Clock slew at SS and FF
      - Not measured, as described under `Clock`_.
-     - R08
+     - R10
    * - Mutants that survive
      - Three in the slice (two on the hash enable's reset term, one on a
        round-unit phase bit) and one at the top (a hazard entry's
        ``pred_failed``).
        No test has been added for them.
-     - R07, R08
+     - R10
    * - Sign-off views
      - The project's checks do not prove that a sign-off view belongs to
        the same slice GDS as the flow's netlist.
@@ -767,7 +793,8 @@ without their driving cells, so the fast view carries the fast
 clock-to-output and no driver delay on the clock port. The SRAM inside
 each slice has a typical-only timing view, so every figure that rests on it
 is an estimate. Each file, its format and the check that reads it back are
-described in the `hand-off document <handoff.rst>`_.
+described in *Partial-write merge block hand-off package*. The package of
+run R10 passed every one of these checks.
 
 Spare cells
 ===========
@@ -854,12 +881,11 @@ The kit has no two-input multiplexer. The group's AO22 stands in for one
 with a spare inverter on the select: data 0 on A1, the inverted select on
 A2, data 1 on B1 and the select on B2.
 
-The spares take 0.42% of the slice's standard-cell area and 0.72% of the
-top's when they are placed (of 7,924 and 4,444 um2, taps left out), and
-0.40% and 0.65% of the area after global routing. The script stops the
-flow if they would take more than 1%. These figures, and the places
-below, are from the first flow runs with spares (commit 30187e7 for the
-slice, 9521d21 for the top).
+The spares take 0.42% of the slice's standard-cell area and 0.73% of the
+top's when they are placed (of 8,020.7 and 4,351.0 um2, taps left out),
+and 0.40% and 0.66% of the final cell area (8,289.8 and 4,802.0 um2). The
+script stops the flow if they would take more than 1%. These figures, the
+counts above and the places below are from run R10.
 
 Where they sit
 --------------
@@ -876,9 +902,10 @@ all of the spine within about 30 um.
 
 Each flow run lists its spares in ``spare_cells.rpt`` in the level's
 reports folder, with the group, the cell, the place before legalisation
-and the tied inputs. Legalisation moved the spares by 0.6 um on average,
-and by at most 3.3 um in the slice and 1.6 um in the top. The final DEF
-gives the exact places.
+and the tied inputs. Between that list and the final DEF of run R10 the
+spares moved by 0.5 um on average in the slice and 0.6 um in the top, and
+by at most 1.4 um and 1.6 um (straight-line distance of the lower-left
+corner). The final DEF gives the exact places.
 
 Names
 -----
@@ -894,7 +921,7 @@ names the spares that it uses, or all of them as ``spare_*``, in the
 The sign-off configurations have no entry for the spares, because none is
 needed. With the spares in place, the structure check found no constant
 output, unread input or undriven net at either level, and the equivalence
-check passed at both.
+check passed at both (run R10).
 
 Spare flops
 -----------
