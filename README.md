@@ -156,7 +156,11 @@ with an empty build folder and an empty home folder. It took 17 minutes
 was shared with other work: its 1-minute load was 7.2 before the run and
 4.7 after it, and reached 14.4 during it, CI's own eight threads included.
 Run in sequence with eight threads, the same checks had taken 25 minutes on
-a loaded machine.
+a loaded machine. The testbench has gained the runs `poll_chain` and
+`entry_reuse` since; at commit e6d1377, `make bench-top` alone took
+13 minutes 22 seconds (801 s, four threads, beside a sign-off run on eight
+threads), against 866 s in the measured CI run, so the lanes are expected to
+stay within the aim.
 
 `make model` runs the protocol models. `make signoff` rebuilds both levels
 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
