@@ -111,6 +111,16 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - slice 8,290 um2, top 4,802 um2
 
+   * - `R11 <r11_release.rst>`_
+     - slice and top
+     - release 1.0: make release from a fresh clone, SIGNOFF PASS under --release at each, record judged; GDS identical to R10
+     - as R10
+     - 0
+     - as R10
+     - as R10
+     - 0
+     - as R10
+
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels (run R10), which the sign-off command's record
 check compares later runs against.

@@ -17,7 +17,8 @@ and the reset, and the port bands along the north and south edges.*
 
 ## Status
 
-Both levels are signed off. One `make signoff` on a fresh clone of commit
+Both levels are signed off, and release 1.0 (commit 357f133, run R11)
+passed `signoff run --release` at both. One `make signoff` on a fresh clone of commit
 7a2ea2b, with an empty build folder, built the slice and the top from the
 RTL to GDS and ran the machine's `signoff` on each: SIGNOFF PASS at
 `mrg_slice` and at `mrg_top` (run R10, `runs/r10_closure.rst`). In the same
@@ -86,9 +87,12 @@ is built, never committed.
 
 `make release`, from a clean checkout with an empty build folder, rebuilds
 both levels and runs `signoff run --release` at each, then the hand-off
-package, the netlist benches and the own checks. The release build of
-commit 357f133 (run R11) was still running when this README was written,
-so release 1.0 is not yet confirmed; its record will be `runs/r11_release.rst`.
+package, the netlist benches and the own checks. Release 1.0 is commit
+357f133: its release build (run R11, `runs/r11_release.rst`) gave SIGNOFF
+PASS under `--release` at `mrg_slice` and at `mrg_top`, with the record
+check judged at both, and every other step passed. It rebuilt both GDS
+files byte for byte as run R10 had, so the figures above hold for the
+release. Later commits change documents only.
 
 What was not run for the release: dynamic IR drop and electromigration,
 timing of the SRAM from anything but its typical view, an independent
