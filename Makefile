@@ -277,6 +277,146 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	  grep "^Top views" $(TOP_VIEWS)/$$corner.log; \
 	done
 
+# Release 1.1: functional ECO on the routed 1.0 layouts
+
+# The 1.0 sources stay as they are. The change stands as patches in eco/,
+# applied here to a copy of the RTL and testbench.
+ECO_BUILD = $(BUILD_DIR)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SLICE_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
+ECO_SLICE_BUILD = $(ECO_BUILD)/mrg_slice
+ECO_SLICE_NETLIST = $(ECO_SLICE_BUILD)/synth/mrg_slice.v
+ECO_SLICE_PATCH = $(ECO_SLICE_BUILD)/patch.tcl
+ECO_SLICE_FINAL = $(ECO_SLICE_BUILD)/final
+ECO_SLICE_VIEWS = $(ECO_SLICE_BUILD)/views
+ECO_TOP_BUILD = $(ECO_BUILD)/mrg_top
+ECO_TOP_FINAL = $(ECO_TOP_BUILD)/final
+ECO_TOP_VIEWS = $(ECO_TOP_BUILD)/views
+
+.PHONY: eco-src eco-synth eco-patch eco-slice eco-slice-views eco-slice-image eco-top eco-top-views eco
+eco-src: $(ECO_SRC)/applied.txt
+eco-synth: $(ECO_SLICE_NETLIST)
+eco-patch: $(ECO_SLICE_PATCH)
+eco-slice: $(ECO_SLICE_FINAL)/mrg_slice.gds
+eco-slice-views: $(ECO_SLICE_VIEWS)/mrg_slice.lef
+eco-top: $(ECO_TOP_FINAL)/mrg_top.gds
+eco-top-views: $(ECO_TOP_VIEWS)/mrg_top.lef
+eco: eco-slice eco-slice-views eco-top eco-top-views
+
+# Copy the RTL and testbench and apply the patches
+STAMP_FILES_eco_src = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+$(ECO_SRC)/applied.txt: $(STAMPS)/eco_src.sum
+	$(if $(ECO_PATCHES),,$(error eco: no patches in eco/))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; patch -p1 --forward --batch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sha256sum $(ECO_PATCHES) > $@
+
+# Synthesis of the patched slice, with the script and settings of 1.0
+$(ECO_SLICE_NETLIST): $(ECO_SRC)/applied.txt $(STAMPS)/slice_synth.sum
+	@mkdir -p $(dir $@)
+	@echo "Synthesis of the patched mrg_slice, log in $(dir $@)log.txt"
+	$(SYNTH) -top mrg_slice -sdc constraints/mrg_slice/common.sdc -out $(dir $@) \
+	  -dont_use "$(SLICE_DONT_USE)" $(ECO_SLICE_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
+	@tail -4 $(dir $@)log.txt
+
+# The functional patch: new cells, new scan flops and changed pins, found by
+# simulating the routed 1.0 netlist against the patched one
+STAMP_FILES_eco_patch = scripts/eco_patch.py
+$(ECO_SLICE_PATCH): $(ECO_SLICE_NETLIST) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_patch.py --routed $(SLICE_RESULTS)/6_final.v --new $(ECO_SLICE_NETLIST) \
+	  $$(for lib in $$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); do echo --lib $$lib; done) \
+	  --hold scan_en=0 --hold test_mode=0 --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	@grep -v 'first needed' $(basename $@).log
+
+# The slice's layout ECO, as a variant of the flow beside the 1.0 results:
+# the patch and its placement, then routing of the changed nets, then the
+# flow's own finishing stage and GDS
+SLICE_ECO_RESULTS = $(SLICE_BUILD)/results/asap7/mrg_slice/eco
+SLICE_ECO_FLOW = $(SLICE_FLOW) FLOW_VARIANT=eco
+ECO_PLACE_DENSITY = 0.7
+
+STAMP_FILES_eco_slice_patch = flow/eco/slice_patch.tcl
+$(SLICE_ECO_RESULTS)/eco_1_patch.odb: $(ECO_SLICE_PATCH) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_slice_patch.sum
+	@mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/eco_0_start.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/eco_0_start.sdc
+	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
+	  ECO_PATCH=$(ECO_SLICE_PATCH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) START_RESULTS=$(SLICE_RESULTS) > /dev/null
+	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_1_patch.log
+
+STAMP_FILES_eco_slice_route = flow/eco/slice_route.tcl
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_RESULTS)/eco_1_patch.odb $(STAMPS)/eco_slice_route.sum
+	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route > /dev/null
+	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_2_route.log
+	cp $(SLICE_ECO_RESULTS)/eco_0_start.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
+
+$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/5_route.odb $(STAMPS)/slice_final.sum
+	$(SLICE_ECO_FLOW) clean_finish
+	$(SLICE_ECO_FLOW) do-finish
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SLICE_ECO_FLOW) do-gds
+
+$(ECO_SLICE_FINAL)/mrg_slice.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
+	@mkdir -p $(ECO_SLICE_FINAL)
+	cp $(SLICE_ECO_RESULTS)/6_final.def $(ECO_SLICE_FINAL)/mrg_slice.def
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(ECO_SLICE_FINAL)/mrg_slice.v
+	cp $(SLICE_ECO_RESULTS)/6_final.spef $(ECO_SLICE_FINAL)/mrg_slice.spef
+	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(ECO_SLICE_FINAL)/mrg_slice.sdc
+	cp $(SLICE_ECO_RESULTS)/scan_chains.txt $(ECO_SLICE_FINAL)/scan_chains.txt
+	$(PYTHON) scripts/gds_fixed_date.py $(SLICE_ECO_RESULTS)/6_final.gds $@
+
+$(ECO_SLICE_VIEWS)/mrg_slice.lef: $(ECO_SLICE_FINAL)/mrg_slice.gds $(SLICE_VIEWS)/mrg_slice.sdc $(STAMPS)/slice_views.sum
+	@mkdir -p $(ECO_SLICE_VIEWS)
+	for corner in slow fast typical; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_SLICE_VIEWS) \
+	  VIEW_SDC=$(SLICE_VIEWS)/mrg_slice.sdc SLICE_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef \
+	  $(PNR) flow/mrg_slice/views.tcl > $(ECO_SLICE_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -20 $(ECO_SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	  grep "^Slice views" $(ECO_SLICE_VIEWS)/$$corner.log; \
+	done
+
+# Picture of the patched slice with the new cells marked
+eco-slice-image: $(ECO_SLICE_FINAL)/mrg_slice.gds
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(SLICE_FINAL)/mrg_slice.def --final $(ECO_SLICE_FINAL)/mrg_slice.def \
+	  $(addprefix --lef ,$(SLICE_LEFS)) --out $(ECO_SLICE_BUILD)/mrg_slice_eco.png
+
+# The top keeps its 1.0 layout and takes the patched slice: its GDS is
+# merged again with the new slice, and its views are written again
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco
+TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
+  SLICE_VIEWS=$(ECO_SLICE_VIEWS) SLICE_FINAL=$(ECO_SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
+  ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco
+
+$(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds $(ECO_SLICE_FINAL)/mrg_slice.gds $(ECO_SLICE_VIEWS)/mrg_slice.lef \
+  $(STAMPS)/gds_date.sum
+	@mkdir -p $(TOP_ECO_RESULTS) $(ECO_TOP_FINAL)
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc; do \
+	  cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$file; done
+	$(TOP_ECO_FLOW) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(ECO_TOP_FINAL)/mrg_top.def
+	cp $(TOP_ECO_RESULTS)/6_final.v $(ECO_TOP_FINAL)/mrg_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(ECO_TOP_FINAL)/mrg_top.spef
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/mrg_top.sdc
+	$(PYTHON) scripts/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds $@
+
+$(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
+	@mkdir -p $(ECO_TOP_VIEWS)
+	for corner in slow fast typical; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_TOP_VIEWS) \
+	  VIEW_SDC=$(TOP_VIEWS)/mrg_top.sdc TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
+	  $(PNR) flow/mrg_top/views.tcl > $(ECO_TOP_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_VIEWS)/$$corner.log; exit 1; }; \
+	  grep "^Top views" $(ECO_TOP_VIEWS)/$$corner.log; \
+	done
+
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
 # level, with the scan and TAP descriptions. Every file names the run and
 # commit that made it, and the manifest lists each with its checksum.
@@ -301,10 +441,31 @@ $(HANDOFF_ID): FORCE
 
 # Scan descriptions, traced from a layout by the router and written as JSON.
 # A top's description takes in its slices' descriptions.
-SCAN_BUILD = $(BUILD_DIR)/scan
+SCAN_BUILD ?= $(BUILD_DIR)/scan
 scan_description = $(SCAN_BUILD)/$(1)_$(basename $(notdir $(2)))_scan.json
-HANDOFF_SLICE_SCAN = $(call scan_description,mrg_slice,$(SLICE_RESULTS)/6_final.odb)
-HANDOFF_TOP_SCAN = $(call scan_description,mrg_top,$(TOP_RESULTS)/6_final.odb)
+
+# The layouts that the package and the netlist benches take: 1.0's by
+# default, the ECO's with HANDOFF_LEVELS=eco
+HANDOFF_LEVELS ?= base
+ifeq ($(HANDOFF_LEVELS),eco)
+HANDOFF_SLICE_RESULTS = $(SLICE_ECO_RESULTS)
+HANDOFF_SLICE_FINAL = $(ECO_SLICE_FINAL)
+HANDOFF_SLICE_VIEWS = $(ECO_SLICE_VIEWS)
+HANDOFF_TOP_RESULTS = $(TOP_ECO_RESULTS)
+HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
+HANDOFF_TOP_VIEWS = $(ECO_TOP_VIEWS)
+SCAN_BUILD = $(ECO_BUILD)/scan
+NETLIST_BUILD = $(ECO_BUILD)/netlist
+else
+HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
+HANDOFF_SLICE_FINAL = $(SLICE_FINAL)
+HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
+HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
+HANDOFF_TOP_FINAL = $(TOP_FINAL)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+endif
+HANDOFF_SLICE_SCAN = $(call scan_description,mrg_slice,$(HANDOFF_SLICE_RESULTS)/6_final.odb)
+HANDOFF_TOP_SCAN = $(call scan_description,mrg_top,$(HANDOFF_TOP_RESULTS)/6_final.odb)
 STAMP_FILES_scan_description = flow/handoff/scan_trace.tcl scripts/scan_description.py \
   constraints/mrg_slice/shift.sdc constraints/mrg_slice/capture.sdc constraints/mrg_top/shift.sdc constraints/mrg_top/capture.sdc
 
@@ -312,17 +473,17 @@ STAMP_FILES_scan_description = flow/handoff/scan_trace.tcl scripts/scan_descript
 define describe_scan
 	@mkdir -p $(SCAN_BUILD)
 	@echo "Scan chains of $(1) in $(2)"
-	TRACE_LAYOUT=$(2) TRACE_OUT=$(basename $@).trace TRACE_LEFS="$(SLICE_VIEWS)/mrg_slice.lef" FLOW_HOME=$(FLOW_HOME) \
+	TRACE_LAYOUT=$(2) TRACE_OUT=$(basename $@).trace TRACE_LEFS="$(HANDOFF_SLICE_VIEWS)/mrg_slice.lef" FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR) flow/handoff/scan_trace.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	@grep '^Scan trace' $(basename $@).log
 	$(PYTHON) scripts/scan_description.py --trace $(basename $@).trace --layout $(2) --constraints constraints/$(1) \
 	  $(if $(3),--block mrg_slice=$(3)) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --out $@
 endef
 
-$(HANDOFF_SLICE_SCAN): $(SLICE_RESULTS)/6_final.odb $(HANDOFF_ID) $(STAMPS)/scan_description.sum
+$(HANDOFF_SLICE_SCAN): $(HANDOFF_SLICE_RESULTS)/6_final.odb $(HANDOFF_ID) $(STAMPS)/scan_description.sum
 	$(call describe_scan,mrg_slice,$<)
 
-$(HANDOFF_TOP_SCAN): $(TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
+$(HANDOFF_TOP_SCAN): $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
 	$(call describe_scan,mrg_top,$<,$(HANDOFF_SLICE_SCAN))
 
 # TAP description from the RTL package
@@ -337,6 +498,8 @@ $(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: rtl/mrg_pkg.sv scr
 # routed layout; the hand-off names that pin, so that the file stands alone.
 HANDOFF_SDC = $(HANDOFF_WORK)/sdc
 mean_arrival_clocks = $$(sed -n 's/^set [a-z_]* \[at_mean_arrival \([a-z_]*\)\]$$/\1/p' $(1))
+
+HANDOFF_TOP_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS)
 
 # $(1) level, $(2) its flow command, $(3) its results
 define sdc_references
@@ -353,12 +516,12 @@ endef
 
 .PRECIOUS: $(HANDOFF_SDC)/%.ref
 $(HANDOFF_SDC)/mrg_slice_%.ref: constraints/mrg_slice/%.sdc constraints/mrg_slice/common.sdc \
-  $(SLICE_RESULTS)/6_final.odb flow/handoff/sdc_references.tcl
-	$(call sdc_references,mrg_slice,$(SLICE_FLOW),$(SLICE_RESULTS))
+  $(HANDOFF_SLICE_RESULTS)/6_final.odb flow/handoff/sdc_references.tcl
+	$(call sdc_references,mrg_slice,$(SLICE_FLOW),$(HANDOFF_SLICE_RESULTS))
 
 $(HANDOFF_SDC)/mrg_top_%.ref: constraints/mrg_top/%.sdc constraints/mrg_top/common.sdc \
-  $(TOP_RESULTS)/6_final.odb $(SLICE_VIEWS)/mrg_slice.lef flow/handoff/sdc_references.tcl
-	$(call sdc_references,mrg_top,$(TOP_FLOW),$(TOP_RESULTS))
+  $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_VIEWS)/mrg_slice.lef flow/handoff/sdc_references.tcl
+	$(call sdc_references,mrg_top,$(HANDOFF_TOP_FLOW),$(HANDOFF_TOP_RESULTS))
 
 $(HANDOFF_SDC)/mrg_slice_%.sdc: $(HANDOFF_SDC)/mrg_slice_%.ref scripts/handoff_sdc.py
 	$(PYTHON) scripts/handoff_sdc.py --mode-sdc constraints/mrg_slice/$*.sdc --references $< --out $@
@@ -368,14 +531,14 @@ $(HANDOFF_SDC)/mrg_top_%.sdc: $(HANDOFF_SDC)/mrg_top_%.ref scripts/handoff_sdc.p
 
 # The package, as name:source pairs
 HANDOFF_FILES = \
-  mrg_slice.gds:$(SLICE_FINAL)/mrg_slice.gds mrg_slice.lef:$(SLICE_VIEWS)/mrg_slice.lef \
-  $(foreach corner,slow fast typical,mrg_slice_$(corner).lib:$(SLICE_VIEWS)/mrg_slice_$(corner).lib) \
-  mrg_slice.v:$(SLICE_FINAL)/mrg_slice.v mrg_slice.spef:$(SLICE_FINAL)/mrg_slice.spef \
+  mrg_slice.gds:$(HANDOFF_SLICE_FINAL)/mrg_slice.gds mrg_slice.lef:$(HANDOFF_SLICE_VIEWS)/mrg_slice.lef \
+  $(foreach corner,slow fast typical,mrg_slice_$(corner).lib:$(HANDOFF_SLICE_VIEWS)/mrg_slice_$(corner).lib) \
+  mrg_slice.v:$(HANDOFF_SLICE_FINAL)/mrg_slice.v mrg_slice.spef:$(HANDOFF_SLICE_FINAL)/mrg_slice.spef \
   $(foreach mode,$(HANDOFF_MODES),mrg_slice_$(mode).sdc:$(HANDOFF_SDC)/mrg_slice_$(mode).sdc) \
   mrg_slice_scan.json:$(HANDOFF_SLICE_SCAN) \
-  mrg_top.gds:$(TOP_FINAL)/mrg_top.gds mrg_top.lef:$(TOP_VIEWS)/mrg_top.lef \
-  $(foreach corner,slow fast typical,mrg_top_$(corner).lib:$(TOP_VIEWS)/mrg_top_$(corner).lib) \
-  mrg_top.v:$(TOP_FINAL)/mrg_top.v mrg_top.spef:$(TOP_FINAL)/mrg_top.spef \
+  mrg_top.gds:$(HANDOFF_TOP_FINAL)/mrg_top.gds mrg_top.lef:$(HANDOFF_TOP_VIEWS)/mrg_top.lef \
+  $(foreach corner,slow fast typical,mrg_top_$(corner).lib:$(HANDOFF_TOP_VIEWS)/mrg_top_$(corner).lib) \
+  mrg_top.v:$(HANDOFF_TOP_FINAL)/mrg_top.v mrg_top.spef:$(HANDOFF_TOP_FINAL)/mrg_top.spef \
   $(foreach mode,$(HANDOFF_MODES),mrg_top_$(mode).sdc:$(HANDOFF_SDC)/mrg_top_$(mode).sdc) \
   mrg_top_scan.json:$(HANDOFF_TOP_SCAN) mrg_top.bsd:$(HANDOFF_TAP)/mrg_top.bsd mrg_top_tap.json:$(HANDOFF_TAP)/mrg_top_tap.json
 handoff_source = $(word 2,$(subst :, ,$(1)))
@@ -466,11 +629,11 @@ top-clean:
 
 # The routed layouts by default. Each netlist is named after its layout, so
 # that a run on another layout writes its own.
-NETLIST_BUILD = $(BUILD_DIR)/netlist
+NETLIST_BUILD ?= $(BUILD_DIR)/netlist
 NETLIST_THREADS ?= 4
 NETLIST_LEVELS ?= mrg_slice mrg_top
-SLICE_SIM_LAYOUT ?= $(SLICE_RESULTS)/6_final.odb
-TOP_SIM_LAYOUT ?= $(TOP_RESULTS)/6_final.odb
+SLICE_SIM_LAYOUT ?= $(HANDOFF_SLICE_RESULTS)/6_final.odb
+TOP_SIM_LAYOUT ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 SLICE_SIM_NETLIST = $(NETLIST_BUILD)/mrg_slice_$(basename $(notdir $(SLICE_SIM_LAYOUT))).v
 TOP_SIM_NETLIST = $(NETLIST_BUILD)/mrg_top_$(basename $(notdir $(TOP_SIM_LAYOUT))).v
 NETLIST_FILES_mrg_slice = $(SLICE_SIM_NETLIST)
@@ -647,18 +810,48 @@ ci:
 	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
 	test -z "$$failed"
 
-# Whole sign-off, outside CI. Each level is built to GDS and signed off,
+# Whole sign-off of release 1.1, outside CI. The 1.0 layouts are built as
+# at 1.0, the ECO is applied to them, and both ECO levels are signed off, the
+# slice first, since the top's run needs its report. The top's 1.0 layout and
+# GDS merge are built beside the slice's run, and the hand-off views and
+# netlist benches beside the top's. The project's own checks come last.
+# Every step runs even when an earlier one failed, and the target fails at
+# the end if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
+SIGNOFF_FLAGS ?=
+SIDE_THREADS ?= 6
+ECO_LEVELS = HANDOFF_LEVELS=eco
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout (1.0)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-slice eco-slice-views || echo "slice ECO" >> $(SIGNOFF_FAILED)
+	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice-eco.log, beside the top's layout"
+	@( $(SIGNOFF) run signoff/mrg_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice-eco.log 2>&1 \
+	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
+	( $(MAKE) --no-print-directory top-final eco-top eco-top-views THREADS=$(SIDE_THREADS) \
+	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_slice-eco.log
+	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off views and netlist benches"
+	@( $(SIGNOFF) run signoff/mrg_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top-eco.log 2>&1 \
+	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
+	( $(MAKE) --no-print-directory handoff $(ECO_LEVELS) THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory netlist-tests $(ECO_LEVELS) NETLIST_THREADS=$(SIDE_THREADS) \
+	    || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_top-eco.log
+	$(MAKE) --no-print-directory own-checks CHECK_LEVELS=eco || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
+
+# Sign-off of release 1.0, outside CI. Each level is built to GDS and signed off,
 # the slice first, since the top's run needs its report. The top's layout
 # needs only the slice's views, so it is built beside the slice's run, and
 # the hand-off views and netlist benches run beside the top's. The project's
 # own checks come last, since they read the top's sign-off parasitics. Every
 # step runs even when an earlier one failed, and the target fails at the end
 # if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
-SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
-SIGNOFF_FLAGS ?=
-SIDE_THREADS ?= 6
-
-signoff:
+signoff-base:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
@@ -679,7 +872,7 @@ signoff:
 	@echo "signoff: every step passed"
 
 # Release: the same from an empty build folder, under the release bars
-.PHONY: release
+.PHONY: release signoff-base
 release:
 	@if [ -n "$$(ls -A $(BUILD_DIR) 2>/dev/null)" ]; then echo "release: $(BUILD_DIR) is not empty"; exit 1; fi
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "release: the checkout has changes"; exit 1; fi

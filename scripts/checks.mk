@@ -5,8 +5,26 @@ CHECK_THREADS ?= 4
 CHECK_TARGETS = $(PYTHON) $(PROJECT_DIR)/scripts/check_targets.py
 CHECK_MODES = func shift capture mbist
 CHECK_CORNERS = SS FF
-CHECK_LEFS = $(SLICE_LEFS) $(SLICE_VIEWS)/mrg_slice.lef
 CHECK_SIGNOFF = $(SIGNOFF_OUT)
+
+# The layouts under check: 1.0's by default, the ECO's with CHECK_LEVELS=eco
+CHECK_LEVELS ?= base
+ifeq ($(CHECK_LEVELS),eco)
+CHECK_SLICE_NAME = mrg_slice-eco
+CHECK_TOP_NAME = mrg_top-eco
+CHECK_SLICE_FINAL = $(ECO_SLICE_FINAL)
+CHECK_SLICE_VIEWS = $(ECO_SLICE_VIEWS)
+CHECK_TOP_FINAL = $(ECO_TOP_FINAL)
+CHECK_SLICE_CHAINS = $(ECO_SLICE_FINAL)/scan_chains.txt
+else
+CHECK_SLICE_NAME = mrg_slice
+CHECK_TOP_NAME = mrg_top
+CHECK_SLICE_FINAL = $(SLICE_FINAL)
+CHECK_SLICE_VIEWS = $(SLICE_VIEWS)
+CHECK_TOP_FINAL = $(TOP_FINAL)
+CHECK_SLICE_CHAINS = $(SLICE_RESULTS)/scan_chains.txt
+endif
+CHECK_LEFS = $(SLICE_LEFS) $(CHECK_SLICE_VIEWS)/mrg_slice.lef
 
 # Inputs: the views that sign-off extracted, else the flow's final files.
 # The flow writes one SPEF, which then serves every corner. A sign-off view
@@ -14,19 +32,19 @@ CHECK_SIGNOFF = $(SIGNOFF_OUT)
 # passed over.
 signoff_view = $(shell if [ -f $(CHECK_SIGNOFF)/$(1) ] && [ $(CHECK_SIGNOFF)/$(1) -nt $(3) ]; \
   then echo $(CHECK_SIGNOFF)/$(1); else echo $(2); fi)
-FLAT_SLICE_NETLIST ?= $(call signoff_view,mrg_slice/layout/final.v,$(SLICE_FINAL)/mrg_slice.v,$(SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_SS ?= $(call signoff_view,mrg_slice/parasitics/SS.spef,$(SLICE_FINAL)/mrg_slice.spef,$(SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_FF ?= $(call signoff_view,mrg_slice/parasitics/FF.spef,$(SLICE_FINAL)/mrg_slice.spef,$(SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_TT ?= $(call signoff_view,mrg_slice/parasitics/TT.spef,$(SLICE_FINAL)/mrg_slice.spef,$(SLICE_FINAL)/mrg_slice.v)
-FLAT_TOP_NETLIST ?= $(call signoff_view,mrg_top/layout/final.v,$(TOP_FINAL)/mrg_top.v,$(TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_SS ?= $(call signoff_view,mrg_top/parasitics/SS.spef,$(TOP_FINAL)/mrg_top.spef,$(TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_FF ?= $(call signoff_view,mrg_top/parasitics/FF.spef,$(TOP_FINAL)/mrg_top.spef,$(TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_TT ?= $(call signoff_view,mrg_top/parasitics/TT.spef,$(TOP_FINAL)/mrg_top.spef,$(TOP_FINAL)/mrg_top.v)
-SLICE_CHECK_DEF ?= $(SLICE_FINAL)/mrg_slice.def
-TOP_CHECK_DEF ?= $(TOP_FINAL)/mrg_top.def
-SLICE_REPORT ?= $(CHECK_SIGNOFF)/mrg_slice/report.json
-TOP_REPORT ?= $(CHECK_SIGNOFF)/mrg_top/report.json
-SLICE_CHAIN_LIST ?= $(SLICE_RESULTS)/scan_chains.txt
+FLAT_SLICE_NETLIST ?= $(call signoff_view,$(CHECK_SLICE_NAME)/layout/final.v,$(CHECK_SLICE_FINAL)/mrg_slice.v,$(CHECK_SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_SS ?= $(call signoff_view,$(CHECK_SLICE_NAME)/parasitics/SS.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef,$(CHECK_SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_FF ?= $(call signoff_view,$(CHECK_SLICE_NAME)/parasitics/FF.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef,$(CHECK_SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_TT ?= $(call signoff_view,$(CHECK_SLICE_NAME)/parasitics/TT.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef,$(CHECK_SLICE_FINAL)/mrg_slice.v)
+FLAT_TOP_NETLIST ?= $(call signoff_view,$(CHECK_TOP_NAME)/layout/final.v,$(CHECK_TOP_FINAL)/mrg_top.v,$(CHECK_TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_SS ?= $(call signoff_view,$(CHECK_TOP_NAME)/parasitics/SS.spef,$(CHECK_TOP_FINAL)/mrg_top.spef,$(CHECK_TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_FF ?= $(call signoff_view,$(CHECK_TOP_NAME)/parasitics/FF.spef,$(CHECK_TOP_FINAL)/mrg_top.spef,$(CHECK_TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_TT ?= $(call signoff_view,$(CHECK_TOP_NAME)/parasitics/TT.spef,$(CHECK_TOP_FINAL)/mrg_top.spef,$(CHECK_TOP_FINAL)/mrg_top.v)
+SLICE_CHECK_DEF ?= $(CHECK_SLICE_FINAL)/mrg_slice.def
+TOP_CHECK_DEF ?= $(CHECK_TOP_FINAL)/mrg_top.def
+SLICE_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_SLICE_NAME)/report.json
+TOP_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_NAME)/report.json
+SLICE_CHAIN_LIST ?= $(CHECK_SLICE_CHAINS)
 TOP_CHAIN_LIST ?= $(TOP_RESULTS)/scan_chains.txt
 FLAT_CLOCKS ?= propagated
 
@@ -43,7 +61,7 @@ TOP_CHECK_DEF = $(TOP_RESULTS)/3_place.def
 $(PLACED_CHECKS)/mrg_top.v $(PLACED_CHECKS)/mrg_top.spef &: $(TOP_CHECK_DEF) flow/flat_timing.tcl
 	@mkdir -p $(PLACED_CHECKS)
 	FLOW_HOME=$(FLOW_HOME) FLAT_PLACED_DEF=$< FLAT_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
-	  FLAT_LIBS="$$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') $(SLICE_VIEWS)/mrg_slice_slow.lib" \
+	  FLAT_LIBS="$$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') $(CHECK_SLICE_VIEWS)/mrg_slice_slow.lib" \
 	  FLAT_TOP_NETLIST=$(PLACED_CHECKS)/mrg_top.v FLAT_TOP_SPEF=$(PLACED_CHECKS)/mrg_top.spef \
 	  $(PNR) -threads $(CHECK_THREADS) flow/flat_timing.tcl > $(PLACED_CHECKS)/placed.log 2>&1 \
 	  || { tail -20 $(PLACED_CHECKS)/placed.log; exit 1; }

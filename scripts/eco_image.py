@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Picture of an ECO layout with the cells that it added marked
+
+Reads the start and the final DEF, draws the die, the macros, every cell of
+the final layout in grey and the cells that the start lacks in red, and
+writes a PNG through KLayout.
+"""
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def components(path):
+    """Instance name -> (master, x, y) in database units, and the die box"""
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    cells = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", match.group(3))
+        if place:
+            cells[match.group(1).replace("\\", "")] = (match.group(2), int(place.group(1)), int(place.group(2)))
+    return cells, die, units
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="DEF of the start layout")
+    parser.add_argument("--final", required=True, help="DEF of the ECO layout")
+    parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for the cell sizes")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=800)
+    args = parser.parse_args()
+
+    sizes = {}
+    for path in args.lef:
+        with open(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+            if size:
+                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+
+    start, _, _ = components(args.start)
+    final, die, units = components(args.final)
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("eco")
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "new"])}
+    top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
+    added = 0
+    for name, (master, x, y) in final.items():
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        box = db.Box(x, y, x + int(width * units), y + int(height * units))
+        if master.startswith("fakeram"):
+            top.shapes(layers["macro"]).insert(box)
+        elif name in start:
+            top.shapes(layers["cell"]).insert(box)
+        else:
+            top.shapes(layers["new"]).insert(box)
+            added += 1
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, True)
+    view.max_hier()
+    colours = {"die": 0xffffff, "macro": 0x6a7fb5, "cell": 0xc8c8c8, "new": 0xd62020}
+    for name, layer in layers.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(layer).layer}/0@1"
+        properties.fill_color = colours[name]
+        properties.frame_color = 0x000000 if name == "die" else colours[name]
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    view.zoom_fit()
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.out, args.width, height)
+    print(f"ECO picture: {added} new cells marked in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
