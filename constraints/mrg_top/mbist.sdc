@@ -14,11 +14,15 @@ source [file join [file dirname [info script]] common.sdc]
 # the pins carry no data that anything samples, so their paths are not timed.
 set_false_path -to [get_ports scan_out*]
 
-# Scan paths through the slices
+# Scan paths into the slices
 # With scan_en low every scan flop takes its functional input, so nothing
-# that enters a slice's scan_in, or leaves its scan_out for the lockup latch,
-# is captured at speed. These paths are timed in shift mode. The slice's
-# equivalence check holds scan_en low and leaves scan_in free, which proves
-# that scan_in reaches no functional output or register.
+# that enters a slice's scan_in is captured at speed. These paths are timed
+# in shift mode. The slice's equivalence check holds scan_en low and leaves
+# scan_in free, which proves that scan_in reaches no functional output or
+# register.
 set_false_path -to [get_pins u_slice_*/scan_in*]
-set_false_path -from [get_pins u_slice_*/scan_out*]
+
+# The paths from a slice's scan_out to its lockup latch stay timed at speed.
+# The slice's timing model starts them at its clock pin, so a false path
+# from scan_out would match no start point, and they meet the clk period
+# without one.
