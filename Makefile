@@ -425,6 +425,17 @@ handoff-check:
 	  sta -no_init -exit $(PROJECT_DIR)/flow/handoff/sdc_check.tcl > $$log 2>&1; then \
 	  echo "SDC check: FAIL it passed the bad input (see $$log)"; status=1; \
 	else grep '^SDC check: FAIL' $$log; fi; \
+	echo "SDC check of a bad input: the top's func.sdc with a false path from the slices' scan_out pins"; \
+	mkdir -p $(HANDOFF_CHECKS)/unmatched; \
+	{ cat $(HANDOFF)/mrg_top_func.sdc; echo 'set_false_path -from [get_pins u_slice_*/scan_out*]'; } \
+	  > $(HANDOFF_CHECKS)/unmatched/mrg_top_func.sdc; \
+	log=$(HANDOFF_CHECKS)/unmatched/mrg_top_func.log; \
+	if CHECK_SDC=$(HANDOFF_CHECKS)/unmatched/mrg_top_func.sdc CHECK_NETLIST=$(HANDOFF)/mrg_top.v CHECK_TOP=mrg_top \
+	  CHECK_LIBS="$$libs $(HANDOFF)/mrg_slice_slow.lib" sta -no_init -exit $(PROJECT_DIR)/flow/handoff/sdc_check.tcl > $$log 2>&1; then \
+	  echo "SDC check: FAIL it passed the bad input (see $$log)"; status=1; \
+	elif grep -q "^SDC check: Warning .*'u_slice_.*/scan_out.*' is not a valid start point" $$log; then \
+	  grep '^SDC check: FAIL' $$log; \
+	else echo "SDC check: FAIL the bad input failed on something else (see $$log)"; status=1; fi; \
 	THREADS=$(HANDOFF_THREADS) $(TAP_TESTS) $(HANDOFF)/mrg_top.bsd $(HANDOFF)/mrg_top_tap.json $(HANDOFF_CHECKS)/tap \
 	  || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff: a check of the package failed"; exit 1; fi; \

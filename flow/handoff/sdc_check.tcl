@@ -37,10 +37,12 @@ if {$failed} {
   exit 1
 }
 
-# An error, or an object that matches nothing, fails. Other warnings are
+# An error, or an object that matches nothing, fails. So does a pin in a
+# -from or -to list that starts or ends no path, because the timer only
+# warns and the exception then holds nothing there. Other warnings are
 # counted by their code.
 set lines [split $messages "\n"]
-set fatal [lsearch -all -inline -regexp $lines {^Error|not found|no valid objects}]
+set fatal [lsearch -all -inline -regexp $lines {^Error|not found|no valid objects|is not a valid (start point|endpoint)}]
 set warnings [dict create]
 foreach line [lsearch -all -inline -regexp $lines {^Warning [0-9]+:}] {
   dict incr warnings [lindex [split $line :] 0]
