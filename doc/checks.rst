@@ -33,13 +33,16 @@ and at FF in a session of its own, eight sessions in all, and a negative
 setup or hold slack in any of them fails.
 
 The top's at-speed modes false-path the paths into the slices' ``scan_in``
-pins and out of their ``scan_out`` pins. In the flat design these are
-hierarchical pins, and the timer takes no hierarchical pin as a start or end
-point: it warns that no path can end (or start) at them and drops the
-exception. The script therefore gives each such ``-to`` or ``-from`` list
-again as ``-through`` on the same pins, which holds the same paths. Without
-this, the scan paths through the slices are timed at 1.0 GHz in func mode,
-and setup fails by 718 ps at SS.
+pins. In the flat design these are hierarchical pins, and the timer takes
+no hierarchical pin as a start or end point: it warns that no path can end
+(or start) at them and drops the exception. The script therefore gives each
+such ``-to`` or ``-from`` list again as ``-through`` on the same pins, which
+holds the same paths. Without this, the scan paths through the slices are
+timed at 1.0 GHz in func mode, and setup fails by 718 ps at SS. The paths
+from the slices' ``scan_out`` pins to the lockup latches have no exception
+and are timed here as in sign-off. With them timed, the func, capture and
+mbist sessions on run R11's layouts (commit c5aeb47) gave the same worst
+slacks as run R11.
 
 The slice's own constraints are not read whole. Its derate of the SRAM's
 typical-only timing view is applied to every SRAM of the die as written. Its

@@ -257,6 +257,19 @@ that run's layouts, with spare cells and the changed RTL: every check of the
 package passed, and the scan, reset and MBIST benches gave the expected
 result on every good and bad input at both levels.
 
+The SDC read-back fails on an error and on every object that matches
+nothing: a name that is not found, a list left empty, and a pin in a
+``-from`` or ``-to`` list that starts or ends no path. OpenSTA only warns
+of the last (warning 1554 or 1551), and the top's constraints of release
+1.0 had one such line, a false path from the slices' ``scan_out`` pins,
+which gave 128 warnings in each of ``func``, ``capture`` and ``mbist``.
+The line is gone, and a second bad input now puts it back into the top's
+``func.sdc``. The read-back was run on run R11's package with the top's
+four SDC files written again from commit c5aeb47 on R11's routed
+database. All eight files passed with no warning while they were read, and
+with the same endpoint counts as in run R11. The bad input failed on its
+128 pins.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
@@ -274,7 +287,9 @@ result on every good and bad input at both levels.
        endpoints in ``func``, 13,018 of 17,022 in ``shift``; the top
        19,816 of 20,014 in ``func`` and 20,013 of 20,014 in ``shift``
      - The slice's ``func.sdc`` copied alone, as the earlier package did,
-       fails on the missing common file
+       fails on the missing common file. The top's ``func.sdc`` with a
+       false path from the slices' ``scan_out`` pins fails on those pins
+       (added after run h1)
    * - Scan test on the slice netlist from its description
      - 16 chains pass: 7,918 unload bits and 122,144 cell states, every
        cell at 16 stops
@@ -301,13 +316,9 @@ runs about eight minutes.
 Open points
 ===========
 
-* The top's ``func``, ``capture`` and ``mbist`` constraints give 128
-  warnings each (STA-1554): ``set_false_path -from`` on the slices'
-  ``scan_out`` pins names no valid start point, because the slice's timing
-  model starts those paths at its clock pin. The false path therefore has
-  no effect at the top, and the paths from the slices' last flops to the
-  lockup latches stay timed at speed. Sign-off's timing logs show the same
-  warnings. The check counts these warnings and does not fail on them.
+* The SDC read-back cannot tell when the pins of a ``-through`` list lie
+  on no timed path, because OpenSTA reads such a list without a warning. A
+  ``-through`` exception that holds nothing therefore passes.
 * In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose
   test enable is held at 1, so 4,004 of the slice's endpoints have no
   required time in that mode.

@@ -679,6 +679,14 @@ flops have an inverted output only, so data inverts at every flop, and the
 shift pattern must allow for it. Shift runs ``clk`` at 100 MHz with
 ``scan_en`` and ``test_mode`` high.
 
+At speed, in the functional, capture and MBIST modes, the paths into the
+slices' ``scan_in`` pins and out to the ``scan_out`` ports are false,
+because with ``scan_en`` low no flop captures them. The 64 paths from a
+slice's ``scan_out`` to its lockup latch are timed at speed like any other
+path, although the latch feeds only the next slice's ``scan_in``. In the
+sign-off of run R10 they pass with at least 145.3 ps of setup at SS and
+42.6 ps of hold at FF, so you need no exception for them.
+
 MBIST is started from the TAP by writing 1 into MBIST_CTRL. Each slice
 starts when it is idle, runs March C- on its four SRAMs at speed, and
 reports done and a fail bit for each SRAM in MBIST_STATUS. The TAP's
@@ -737,17 +745,14 @@ Known limitations
        wait, and the test passes. Avoid polling one line in every cycle
        for long.
      - ``+test=poll_chain`` (review case C11), R10
-   * - False paths from the slices' ``scan_out`` pins
-     - In the functional, capture and MBIST modes the top declares the
-       paths from ``u_slice_*/scan_out*`` false, but no path in the
-       slice's timing model starts at these pins, so the exception matches
-       nothing. Sign-off warns 128 times in each of these modes
-       (STA-1554), and the top's hand-off constraints give the same
-       warnings when they are read. The 64 paths from a slice's
-       ``scan_out`` to its lockup latch are therefore timed at speed, and
-       they pass with at least 145.3 ps of setup at SS and 42.6 ps of hold
-       at FF. The project's flat timing restates the exception with
-       ``-through`` and leaves these paths out.
+   * - Release 1.0 constraints warn on the slices' ``scan_out`` pins
+     - The top's constraints of release 1.0 declare the paths from
+       ``u_slice_*/scan_out*`` false in the functional, capture and MBIST
+       modes. No path of the slice's timing model starts at these pins, so
+       the line matches nothing and gives 128 warnings in each of these
+       modes (STA-1554), in sign-off and when you read that package's
+       constraints. It has no effect, and you can ignore the warnings.
+       Later constraints leave the line out (see `Test`_).
      - R10, sign-off
    * - Insertion delay near its limit
      - The latest clock arrival at SS is 576.4 ps against the 590 ps

@@ -68,9 +68,12 @@ What is still open or only noted:
   The specification sets no bound on this.
 - The insertion delay at SS has 13.6 ps to spare, and flat hold at FF
   9.8 ps.
-- The top's false paths from the slices' `scan_out` pins match no start
-  point in the slice's timing model, so those paths are timed at speed;
-  they pass.
+- Release 1.0's top constraints hold a false path from the slices'
+  `scan_out` pins that matches no start point of the slice's timing model
+  and gives 128 warnings in each at-speed mode. It has no effect. The
+  constraints now leave it out, the top rebuilt with them from run R11's
+  slice views gives R11's GDS byte for byte, and the hand-off read-back
+  fails on such a line.
 - Paths and power that touch the SRAM rest on its typical-only timing
   view and are estimates.
 
