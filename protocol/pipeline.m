@@ -9,8 +9,16 @@ const
   HOLD_LIMIT: 4;
   NO_LINE: LINES;
 
+  -- lookup sources that are sampled
+  READ_LOOKUPS: true;
+  WRITE_LOOKUPS: true;
+
   -- Clearing CHECK_HOLD_CAUSE lets a broken S6 run on until held lookups pile up.
   CHECK_HOLD_CAUSE: true;
+
+  -- Setting LOWEST_FIRST gives ready entries to the line processors lowest entry
+  -- number first, as in release 1.0, instead of in rotating order.
+  LOWEST_FIRST: false;
 
   -- broken rules, set one at a time to see the checks fail
   BUG_S1: false;
@@ -22,11 +30,15 @@ const
 type
   Line: 0..LINES-1;
   LineChoice: 0..LINES;
-  Entry: scalarset(ENTRIES);
+  -- entry numbers set the line-processor order, so entries are not a scalarset
+  Entry: 0..ENTRIES-1;
   SlotIndex: 0..FORWARD_SLOTS-1;
   SlotCount: 0..FORWARD_SLOTS;
   HoldCount: 0..HOLD_LIMIT;
   Depth: 1..4;
+
+  -- other assignments while an entry is ready, saturating one above the bound
+  OvertakeCount: 0..ENTRIES;
 
   Source: enum { READ, WRITE };
   Reply: enum { REPLY_CLEAR, REPLY_HOLD, REPLY_FORWARD };
@@ -38,6 +50,7 @@ type
     youngest: boolean;
     chained: boolean;
     predecessor: Entry;
+    ready: boolean;
     merged: boolean;
     failed: boolean;
     written: boolean;
@@ -74,9 +87,10 @@ type
 
   Event: enum {
     NO_EVENT,
-    PASS,          -- old line checked and merged
+    PASS,          -- old line passed its check, entry ready for a line processor
     FAIL,          -- old line failed its check
-    TAKE,          -- chained entry takes its predecessor's plaintext or status
+    TAKE,          -- chained entry takes its predecessor's status or becomes ready
+    ASSIGN,        -- ready entry given to a line processor, which merges it
     WRITE_BACK,    -- write-back accepted
     COMPLETE,      -- completion sent and the entry freed
     FORWARD        -- oldest forward sent
@@ -89,6 +103,8 @@ var
   forward_queue: array[SlotIndex] of Slot;
   forward_count: SlotCount;
   kept_alive: array[Entry] of HoldCount;
+  assign_last: Entry;
+  overtaken: array[Entry] of OvertakeCount;
 
 -- table state
 
@@ -139,6 +155,26 @@ begin
          & (!in_flight_hit(e) | BUG_DR2);
 end;
 
+function ready(e: Entry): boolean;
+begin
+  return entries[e].live & entries[e].ready;
+end;
+
+-- The lowest ready entry above the last one assigned wins, else the lowest of all.
+function assign_pick(e: Entry): boolean;
+begin
+  if !ready(e) then
+    return false;
+  endif;
+  if LOWEST_FIRST then
+    return forall j: Entry do j < e -> !ready(j) endforall;
+  endif;
+  if e > assign_last then
+    return forall j: Entry do (j > assign_last & j < e) -> !ready(j) endforall;
+  endif;
+  return forall j: Entry do (j > assign_last | j < e) -> !ready(j) endforall;
+end;
+
 -- slice events that the channel, the line processors and the return path allow
 
 function event_allowed(event: Event; e: Entry): boolean;
@@ -148,14 +184,17 @@ begin
   case NO_EVENT:
     return true;
   case PASS, FAIL:
-    return entries[e].live & !entries[e].chained & !entries[e].merged & !entries[e].failed
-           & older_resolved(e);
+    return entries[e].live & !entries[e].chained & !entries[e].ready & !entries[e].merged
+           & !entries[e].failed & older_resolved(e);
   case TAKE:
-    if !entries[e].live | !entries[e].chained | entries[e].merged | entries[e].failed then
+    if !entries[e].live | !entries[e].chained | entries[e].ready | entries[e].merged
+       | entries[e].failed then
       return false;
     endif;
     p := entries[e].predecessor;
     return !entries[p].live | entries[p].merged | entries[p].failed;
+  case ASSIGN:
+    return assign_pick(e);
   case WRITE_BACK:
     return entries[e].live & entries[e].merged & !entries[e].written & older_resolved(e);
   case COMPLETE:
@@ -187,6 +226,7 @@ begin
   endfor;
   undefine entries[e];
   entries[e].live := false;
+  overtaken[e] := 0;
   for j: Entry do
     older[e][j] := false;
     older[j][e] := false;
@@ -213,7 +253,9 @@ begin
   endfor;
   for e: Entry do
     kept_alive[e] := 0;
+    overtaken[e] := 0;
   endfor;
+  assign_last := ENTRIES - 1;
   undefine forward_queue;
   forward_count := 0;
 end;
@@ -222,8 +264,13 @@ end;
 
 ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
         event: Event; event_entry: Entry do
+  -- A cycle without a lookup or without an entry event fires once, not once a
+  -- parameter value, to save exploration time.
   rule "clock"
-    (allocate_line = NO_LINE | exists e: Entry do !entries[e].live endexists)
+    (sample_line = NO_LINE -> source = READ)
+    & (sample_line != NO_LINE -> (source = READ & READ_LOOKUPS) | (source = WRITE & WRITE_LOOKUPS))
+    & (event_entry = 0 | (event != NO_EVENT & event != FORWARD))
+    & (allocate_line = NO_LINE | exists e: Entry do !entries[e].live endexists)
     & event_allowed(event, event_entry)
   ==>
   var hits: Hits;
@@ -342,7 +389,7 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
     switch event
     case NO_EVENT:
     case PASS:
-      entries[event_entry].merged := true;
+      entries[event_entry].ready := true;
     case FAIL:
       entries[event_entry].failed := true;
     case TAKE:
@@ -352,10 +399,29 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
       endif;
       if entries[p].failed then
         entries[event_entry].failed := true;
+        entries[p].successor_took := true;
       else
-        entries[event_entry].merged := true;
+        entries[event_entry].ready := true;
       endif;
-      entries[p].successor_took := true;
+    case ASSIGN:
+      -- count the assignment against every other ready entry
+      for j: Entry do
+        if j != event_entry & ready(j) & overtaken[j] < ENTRIES then
+          overtaken[j] := overtaken[j] + 1;
+        endif;
+      endfor;
+      overtaken[event_entry] := 0;
+      assign_last := event_entry;
+      entries[event_entry].ready := false;
+      entries[event_entry].merged := true;
+      -- A chained entry's line processor reads the predecessor's plaintext now.
+      if entries[event_entry].chained then
+        p := entries[event_entry].predecessor;
+        if !entries[p].live | entries[p].line != entries[event_entry].line then
+          error "chained entry merges onto a freed or reused entry";
+        endif;
+        entries[p].successor_took := true;
+      endif;
     case WRITE_BACK:
       entries[event_entry].written := true;
     case COMPLETE:
@@ -397,6 +463,7 @@ ruleset source: Source; sample_line: LineChoice; allocate_line: LineChoice;
       entries[new_entry].line := allocate_line;
       entries[new_entry].youngest := true;
       entries[new_entry].chained := chain;
+      entries[new_entry].ready := false;
       entries[new_entry].merged := false;
       entries[new_entry].failed := false;
       entries[new_entry].written := false;
@@ -480,3 +547,8 @@ invariant "one youngest entry a line"
     (i != j & entries[i].live & entries[j].live & entries[i].youngest & entries[j].youngest)
     -> entries[i].line != entries[j].line
   endforall endforall;
+
+invariant "a ready entry is assigned after at most ENTRIES - 1 other assignments"
+  forall e: Entry do
+    overtaken[e] <= ENTRIES - 1
+  endforall;
