@@ -2,6 +2,7 @@
 # Protocol model checks
 #
 #   run_models.sh                 check every model configuration, fail on any counterexample
+#                                 and on a release 1.0 order run that gives none
 #   run_models.sh --expect-fail   run every broken-rule switch, fail unless each gives a counterexample
 
 set -u
@@ -31,7 +32,15 @@ mkdir -p "$build" || exit 1
 checks=(
   "messages|messages.m|"
   "messages_keys|messages.m|ENTRIES=2 KEY_WRITES=true"
-  "pipeline|pipeline.m|"
+  "pipeline_reads|pipeline.m|WRITE_LOOKUPS=false"
+  "pipeline_writes|pipeline.m|READ_LOOKUPS=false"
+  "pipeline_order|pipeline.m|ENTRIES=3 READ_LOOKUPS=false WRITE_LOOKUPS=false"
+)
+# Runs that must fail, with the text of the check that must fail.
+bound="a ready entry is assigned after at most ENTRIES - 1 other assignments"
+refuted=(
+  "pipeline_lowest_first|pipeline.m|READ_LOOKUPS=false WRITE_LOOKUPS=false LOWEST_FIRST=true|$bound"
+  "pipeline_order_lowest_first|pipeline.m|ENTRIES=3 READ_LOOKUPS=false WRITE_LOOKUPS=false LOWEST_FIRST=true|$bound"
 )
 bugs=(
   "messages_bug_s1|messages.m|BUG_S1=true"
@@ -116,6 +125,23 @@ if [ "$mode" = check ]; then
     fi
   done
   total=${#checks[@]}
+
+  # one thread gives the same shortest counterexample on every run
+  threads=1
+  for run in "${refuted[@]}"; do
+    IFS='|' read -r name model overrides expected <<< "$run"
+    echo "expect a counterexample to \"$expected\" from $name"
+    run_model "$name" "$model" "$overrides"
+    result=$?
+    if [ "$result" -ne 1 ]; then
+      echo "FAIL $name gave no counterexample (see $build/$name.log)"
+      failures=$((failures + 1))
+    elif ! grep -A2 'error trace for the error' "$build/$name.log" | grep -qF "\"$expected\" failed"; then
+      echo "FAIL $name failed another check (see $build/$name.log)"
+      failures=$((failures + 1))
+    fi
+  done
+  total=$((total + ${#refuted[@]}))
 else
   # one thread gives the same shortest counterexample on every run
   threads=1
