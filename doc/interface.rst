@@ -64,6 +64,10 @@ These are the numbers that verification needs.
      - cycle a + 4
    * - Hazard entries in a slice
      - 16
+   * - Wait of an entry at a pick of its slice
+     - at most 15 other services, as `Waits in services`_ states
+   * - Write latency
+     - B1 and B2 of `Write latency`_
    * - Forward-queue slots in a slice
      - 4
    * - Hold on an entry by lookups
@@ -589,6 +593,255 @@ writes nothing. A partial write that may not chain waits as rule 1 says and
 then reads the old line itself. If the line was last written under another
 key ID, its MAC check fails unless the two key IDs hold the same keys.
 
+Line processors and entry arbiters
+==================================
+
+Each entry of a slice passes through a short series of shared units: the
+old-line read, the MAC check, one of the two line processors, the new MAC,
+the write-back and the completion. Where several entries wait for one unit,
+the unit chooses one of them by entry number. Each of the six picks below
+keeps the number of the entry it served last. It serves the lowest waiting
+entry number above that one, or the lowest waiting number when none is
+above, and then stores the number it served. Reset sets every stored number
+to 15, so the first pick after a reset serves the lowest waiting entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 36 28
+
+   * - Pick
+     - Unit
+     - An entry waits from
+     - until
+   * - Line processor assignment
+     - hazard table
+     - its MAC check has passed, or for a chained entry its predecessor has
+       merged
+     - a line processor is given the entry
+   * - Old-line read
+     - read link
+     - its read may leave (rule 1 of `Partial writes`_)
+     - its request is loaded into the link's output register
+   * - MAC check
+     - hash unit
+     - its old data and MAC have arrived
+     - the hash unit takes the check
+   * - New MAC
+     - hash unit
+     - its line has been encrypted
+     - the hash unit takes the MAC
+   * - Write-back
+     - write link
+     - its new MAC is stored and every older entry of its line has been
+       accepted or has failed
+     - the write link starts the write-back
+   * - Completion
+     - return link
+     - its write-back has been accepted or it has failed
+     - its completion is loaded into the response register
+
+The fixed preferences between units are those of release 1.0:
+
+* The hazard table assigns at most one entry a cycle. When both line
+  processors want a line in one cycle, the one that was not served last
+  gets it, and the other is served in a later cycle. Which entry is
+  assigned is decided by the pick alone.
+* The hash unit takes a waiting MAC before a waiting check.
+* The return link alternates forwards and completions while both wait.
+  Forwards leave in the order in which they were promised.
+* A new partial write takes the lowest free entry. Any free entry serves
+  it, so this is not a wait.
+
+Chaining, failed entries, key writes, the reuse of entry numbers and every
+rule of `Ordering`_ keep their outcomes. The picks change only which of
+several waiting entries goes first, and that order was already free.
+
+Waits in services
+-----------------
+
+An entry that waits in a pick is served before the pick serves any entry
+number twice. If the pick last served number L and the waiting entry has
+number e, at most (e - L - 1) mod 16 other entries are served first when e
+differs from L, and at most 15 when e equals L. This holds whether a number
+keeps one write throughout or is freed and given to a new write. A number
+that starts to wait after the pick has passed it waits for the next round.
+For each pick:
+
+* An entry ready for a line processor is assigned after at most 15 other
+  assignments on its slice.
+* An entry whose read may leave issues it after at most 15 other old-line
+  reads of its slice.
+* A waiting check is taken after at most 15 other checks. The MACs taken
+  in between are bounded by the rate of the line processors (see
+  *Partial-write merge block specification*, section Changes after freeze).
+* A waiting MAC is taken after at most 15 other MACs and at most one check
+  that the hash unit had taken before the MAC arrived.
+* A write-back that may start starts after at most 15 other write-backs.
+* A completion is sent after at most 15 other completions of its slice and
+  at most 16 forwards.
+
+Write latency
+-------------
+
+The write latency runs from the allocation cycle a to the cycle in which
+the write's completion transfers on ``fab_rsp``. It does not include the
+time a request spends at the top before it reaches its slice. That time is
+2 or 3 cycles when nothing is ahead of it, but the distributor keeps fabric
+order, so a request can wait there behind a request to a slice with no free
+entry or behind a key write.
+
+The bound rests on four latencies that you must meet at each slice's ports.
+The reference values are those of a channel that takes every request and
+write-back beat at once and offers read data at most 60 cycles after the
+request, serving the due responses earliest first, and of a fabric that
+takes every response beat at once. A slice has at most 16 reads
+outstanding and takes a response within 14 cycles, so L_rd is then
+60 + 16 x 14 = 284 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Name
+     - Meaning (cycles, at most)
+     - Reference value
+   * - Q_rd
+     - ``ch<c>_rd_req_valid`` is high before its request transfers
+     - 0
+   * - L_rd
+     - from the transfer of an old-line read request to the transfer of
+       the last beat of its data, including any wait behind other
+       responses to the slice and any cycle in which the slice holds
+       ``ch<c>_rd_rsp_ready`` low
+     - 284
+   * - Q_wb
+     - ``ch<c>_wr_valid`` is high before each write-back beat transfers
+     - 0
+   * - Q_rsp
+     - ``fab_rsp_valid`` is high before each response beat transfers
+     - 0
+
+The bound has two tiers. B1 holds for a write that has no older open entry
+of its line at its allocation, and so for one with no older live entry.
+This is the case of a write to a quiet line while other lines of the slice
+are busy. B2 holds for every write, with its
+older entries of the line, chained or not, counted. Older entries of the
+line and entries of other lines share the 16 entries, so the longest case
+is a write behind 15 older entries of its line, each under a key ID other
+than the one before, since each of them must then read the line and
+be written back before the next can start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Bound
+     - Cycles
+     - At the reference values
+   * - B1
+     - 11,304 + L_rd + 16 Q_rd + 32 Q_wb + 561 Q_rsp
+     - 11,588
+   * - B2
+     - 99,819 + 16 L_rd + 151 Q_rd + 302 Q_wb + 561 Q_rsp
+     - 104,363
+
+A write with k older open entries of its line at its allocation (write-back
+not accepted and not failed) has a bound B2(k) between the two. With A(c)
+the time of one pass from allocation to write-back acceptance against c
+competing entries::
+
+  A(c)  = 1,674 + L_rd + (c + 1)(23 + Q_rd + 2 Q_wb) + 150 (c + 3)
+          + 450 ceil((c + 1) / 2)
+  B1    = A(15) + 2,962 + 561 Q_rsp
+  B2(k) = A(15) + 6,562 + 561 Q_rsp + (sum of A(c) for c = 16 - k to 15)
+
+for k of 1 or more. Any count that is not less than k gives a valid bound,
+for example the number of older writes of the line not yet completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - k
+     - B2(k)
+     - k
+     - B2(k)
+   * - 0
+     - 11,588
+     - 8
+     - 73,952
+   * - 1
+     - 23,814
+     - 9
+     - 79,394
+   * - 2
+     - 32,267
+     - 10
+     - 84,663
+   * - 3
+     - 40,097
+     - 11
+     - 89,309
+   * - 4
+     - 47,754
+     - 12
+     - 93,782
+   * - 5
+     - 54,788
+     - 13
+     - 97,632
+   * - 6
+     - 61,649
+     - 14
+     - 101,309
+   * - 7
+     - 67,887
+     - 15
+     - 104,363
+
+The figures hold after the slice has left reset. A channel that still
+sends data of reads from before a reset breaks rule 5 of `Channel scheduler
+obligations`_, and each such response ahead of a read adds up to 14 cycles
+to that read's L_rd.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A line is looked up every cycle while partial writes keep chaining
+       to it, and a write to another line arrives
+     - The write to the other line has no older entry of its line, so B1
+       holds. The lookups take part in no pick, and the chained entries of
+       the polled line count only as competitors.
+   * - A chained entry behind a passing one, and a write under another key
+       behind both
+     - The chained entry is not checked and cannot fail. The write under
+       the other key waits until the older entries of its line have been
+       accepted, then reads the line and may fail its check. A failed
+       entry leaves every pick except the completion, and no later write
+       chains to it. Its completion waits at most as `Waits in services`_
+       says.
+   * - A chained entry whose predecessor fails
+     - It takes the failure without a line processor, a MAC or a
+       write-back, and waits only in the completion pick.
+   * - An entry is freed and its number reallocated while a pick passes it
+     - If the pick has already passed the number, the new write waits for
+       the next round. If not, the number is served in this round. Either
+       way it is served at most once before any entry that waited when it
+       was reallocated.
+   * - Both line processors want a line in one cycle
+     - One is given the entry that the pick chooses, and the stored number
+       moves to it. The other is given the next pick in a later cycle.
+   * - ``rst_n`` reaches the slice in the cycle of an assignment
+     - The entries, the line processors and every stored number are
+       cleared, and the assignment is lost with its entry. The first
+       assignment after the reset goes to the lowest ready entry.
+
 Hazard lookups
 ==============
 
@@ -1076,3 +1329,9 @@ Known limitations
 * A key write in flight at an MBIST start can leave that key valid in some
   slices and not in others. Write every key again after MBIST.
 * A key write stalls all request traffic until each slice has drained.
+* The write latency bound covers partial writes only. A full-line write or
+  victim gets HOLD while any open entry of its line exists, and a read gets
+  HOLD while its key ID differs from the youngest open entry's. Partial
+  writes that keep chaining to the line keep it open, so such an access
+  waits for as long as they arrive. The main controller must stop sending
+  partial writes to a line on which it holds an access.
