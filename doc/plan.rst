@@ -2,7 +2,7 @@
 Partial-write merge block specification
 =======================================
 
-State: RTL frozen at run R08, with one change after freeze (see `RTL freeze`_).
+State: RTL frozen at run R08, with two changes after freeze (see `RTL freeze`_).
 Figures measured by runs are in the run records; the sizes here are the plan's.
 Sizes are taken from the kit's LEF, delays from its SS Liberty, and cell
 counts from the estimates in `Sizing`_. The SRAM has a typical-only Liberty
@@ -902,9 +902,9 @@ whole sign-off of both levels again.
 Changes after freeze
 --------------------
 
-One change has been made after freeze, for review case C11. A read held
-on one line and presented every cycle kept every entry of that line in the
-table, because a lookup in the last three stages of the hazard pipeline
+Two changes have been made after freeze. The first is for review case
+C11. A read held on one line and presented every cycle kept every entry of
+that line in the table, because a lookup in the last three stages of the hazard pipeline
 held each entry whose address it matched, written and failed entries
 included. With partial writes chaining to the line, no entry of the line
 was freed and the table filled, so writes to every other line stalled for
@@ -931,6 +931,173 @@ victim lookups across freeing and reuse, failed and chained entries, and
 key writes through the new rule; the wording of the rule above comes from
 that review. The whole sign-off of both levels is run again on the changed
 RTL.
+
+Bounded wait in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second change after freeze is the functional change of release 1.1.
+In release 1.0 every pick of an entry number in the slice served the lowest
+waiting number. In the testbench run ``+test=poll_chain`` a write to
+another line then waited 2,766 to 4,130 cycles for a line processor,
+because the entries of the polled line were freed, reallocated and served
+first again and again. The specification set no bound. Each of the six
+picks now rotates from the number it served last, as *Partial-write merge
+block interface*, section Line processors and entry arbiters, states. The
+preferences between units, the allocation of the lowest free entry and
+every ordering rule are unchanged. That section gives the bound as
+formulas and figures, and this section derives them.
+
+Stage times
+^^^^^^^^^^^
+
+The times are for LANES = 8. Those marked as read are taken from the RTL.
+Those marked as measured come from the testbench runs ``workload``,
+``backpressure``, ``forward_stall``, ``chain``, ``poll_chain``,
+``mac_fail+entry_reuse`` and ``hazard``, each at seeds 1 and 2, on the
+release 1.1 RTL, with a log of entry phases bound into the hazard table for the
+purpose. The log is not part of the repository. Where a stage uses the
+merge buffer, each access is allowed 3 cycles of port wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Stage
+     - Time (cycles)
+     - Source
+   * - Round-unit slot, one block
+     - 44
+     - read, twice the 22 cycles at 16 lanes
+   * - Line processor, from an assignment until it asks for the next line
+       (S_want)
+     - at most 450
+     - read, the previous line's last block and eight blocks with their
+       key loads and buffer accesses
+   * - Line processor, from an assignment until the line is encrypted
+       (S_lp)
+     - at most 500
+     - measured 399 to 440, and 223 to 265 for a chained line
+   * - One line processor, between two encrypted lines (S_min)
+     - at least 200
+     - read, the five blocks of a chained line (220) less the port wait of
+       the last write of the line before. Measured at least 218
+   * - Hash unit, from one take to the next while jobs wait (T_h)
+     - at most 60
+     - read, 44 with no port wait. Measured 44 to 50
+   * - Hash unit and tag cipher, from a take until the check or MAC is done
+       (C_h)
+     - at most 100
+     - measured 69 to 79
+   * - Read link, one request from load to the next load
+     - 2 + Q_rd
+     - read
+   * - Read link, taking one response with its MAC
+     - at most 14
+     - read, 5 and three buffer writes
+   * - Write link, one write-back from start to the next start (u_wb)
+     - at most 21 + 2 Q_wb
+     - read, 12 with no stall (also measured) and three buffer reads
+   * - Return link and top arbiter, one completion (P_c)
+     - at most 85 + 17 Q_rsp
+     - read, at most eight other packets at the top, each of up to two
+       beats and up to 8 cycles spent waiting for a slice's second beat
+   * - Return link and top arbiter, one forward (P_f)
+     - at most 100 + 18 Q_rsp
+     - read, as a completion with two buffer reads and two beats
+
+Waits at each stage
+^^^^^^^^^^^^^^^^^^^
+
+A write W passes its stages in turn, and at each stage it waits for at
+most c other entries of its slice, where c is 15 at most. The pass from
+allocation to write-back acceptance is the sum of these terms:
+
+* The write is allocated and reaches the old-line read in 4 cycles.
+* The read waits for at most c + 1 loads of 2 + Q_rd cycles. Its data
+  takes L_rd, and the last beat and the MAC are stored 9 cycles later.
+* The check waits at most (c + 3) x 150 cycles, as shown below, and takes
+  C_h.
+* W is assigned after at most c other assignments. Each processor asks
+  again within S_want of its own assignment, and whenever it asks with W
+  ready it is given an entry. After j x S_want cycles each processor has
+  therefore made at least j assignments, so W waits at most
+  ceil((c + 1) / 2) x 450 cycles. The line then takes S_lp.
+* The new MAC waits for the job in the hash unit and up to 15 other MACs,
+  16 x T_h = 960 cycles, and takes C_h. Checks never go ahead of a waiting
+  MAC.
+* The write-back takes at most (c + 1) x u_wb, and the completion waits
+  one cycle later.
+
+The completion then waits for at most 15 other completions and 16
+forwards, because the return link alternates while both wait. With 2
+cycles and Q_rsp for the response port this gives
+16 x (P_c + P_f) + 2 + Q_rsp = 2,962 + 561 Q_rsp.
+
+The hash unit takes a MAC before a check, so a waiting check is bounded
+only because MACs arrive more slowly than the unit takes them. While the
+check waits, the unit never idles. It takes the job in progress, the
+checks and MACs of other entries that wait when the check starts (at most
+c together, one each, since each belongs to a different entry), and the
+MACs that arrive meanwhile. A line processor encrypts at most one line in
+S_min cycles, so in a wait of w cycles at most 2 (w / S_min + 1) MACs
+arrive. Then w is at most T_h (c + 3) + 2 T_h w / S_min, which gives
+w at most (c + 3) T_h / (1 - 2 T_h / S_min) = 150 (c + 3). The bound needs
+2 T_h below S_min. A hash unit slower than 100 cycles a job would let two
+line processors that run chained lines hold a check back without limit.
+
+Totals
+^^^^^^
+
+B1 is one pass with c = 15 and the completion, 11,304 + L_rd + 16 Q_rd +
+32 Q_wb + 561 Q_rsp cycles. A write whose older entries of its line are
+accepted or failed does not wait for them, so B1 also holds for it.
+
+For B2, let X be an entry and P the youngest older open entry of its line
+at X's allocation. If X waits for P, its pass starts once P is accepted or
+has failed. If X is chained to P, its line processor wait starts once P
+has merged, which is no later than P's acceptance, and its write-back
+waits for P's acceptance. If P fails, a chained X fails with it. Either way
+X is accepted or fails at most one pass after P. A write with k older open
+entries is therefore accepted or fails within k + 1 passes, and its
+completion follows.
+
+Older entries of the line and entries of other lines share the 16
+entries. An entry younger than X, of X's line, keeps its number until
+after X's acceptance and does not wait for the read link, the hash unit's
+checks, a line processor or the write link while X waits there. A pass
+that starts after W's allocation therefore meets at most 15 - (k - i)
+competitors, where i is the entry's place in the line, counted from 0 for
+the oldest open entry to k for W. Two waits can have started before W's
+allocation and are counted with c = 15: the pass of the oldest open entry,
+and the line processor wait of at most one chained entry, since a chained
+entry becomes ready only after the one before it has been assigned. The
+MAC wait is always counted in full, because a chained entry can wait for
+the hash unit beside its predecessor. This gives B2(k) as the interface
+states it. The sum grows with k, so B2 is B2(15), a write behind 15 older
+entries that each use another key ID than the one before and so must
+each read the line and be written back in turn.
+
+At the reference latencies of the interface (Q_rd = Q_wb = Q_rsp = 0,
+L_rd = 284) B1 is 11,588 cycles and B2 is 104,363. In the release 1.1 runs
+``workload``, ``poll_chain``, ``chain``, ``mac_fail+entry_reuse``,
+``forward_stall+backpressure`` and ``hazard`` at seed 5, with a log of the
+slices' request links and the fabric response port, no write took more
+than 3,752 cycles from its allocation to its completion at the fabric
+port, some of them under random link stalls beyond the reference
+latencies. In the runs of the stage table no entry lived longer than 3,737
+cycles from allocation to freeing. In ``poll_chain`` the writes to other
+lines were answered within 1,270 cycles of being queued, against 2,766 to
+4,130 in release 1.0.
+
+The bound is derived by hand. The runs stay far inside it and do not reach
+its worst cases. The port wait of 3 cycles a merge-buffer access is an
+allowance, not a proof, because the port is round robin over eight clients
+and also gives way to the intake's writes, up to two for each write
+allocated. The rotating picks do not bound the main controller's held
+accesses to a line that partial writes keep chaining to, nor the wait of a
+request in the distributor behind a slice with no free entry. The
+interface lists the first as a known limitation, and the second is bounded
+only through B2 of the slice that holds the request back.
 
 Verification
 ============
