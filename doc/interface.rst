@@ -550,7 +550,10 @@ The slice allocates an entry for a partial write when beat 0 transfers.
 It takes beat 0 of a packet only while an entry is free, no key write
 waits, no MBIST start is pending or running, and it is neither in reset
 nor in the first cycle after it. Beat 1 of a packet whose beat 0 was taken
-is held back by the reset rule alone.
+is held back by the reset rule alone. The slice does not wait for beat 1
+before it reads the entry's byte enables and bytes 32 to 63, so beat 1 must
+follow beat 0 as `Write latency`_ requires of Q_req (see `Known
+limitations`_).
 
 1. If the new entry does not chain (see `Chaining`_), it issues an
    old-line read with ``id`` = entry no earlier than cycle a + 4. It also
@@ -588,10 +591,11 @@ when all of the following hold in its allocation cycle:
 The chained entry reads no old line, and it is not given a line processor
 before E has merged. Once E has merged, the chained entry takes E's merged
 plaintext, merges its own bytes, encrypts and writes back
-after E. If E fails, the chained entry completes with E's status and
-writes nothing. A partial write that may not chain waits as rule 1 says and
-then reads the old line itself. If the line was last written under another
-key ID, its MAC check fails unless the two key IDs hold the same keys.
+after E. If E fails, the chained entry fails in the next cycle, completes
+with E's status and writes nothing. A partial write that may not chain
+waits as rule 1 says and then reads the old line itself. If the line was
+last written under another key ID, its MAC check fails unless the two key
+IDs hold the same keys.
 
 Line processors and entry arbiters
 ==================================
@@ -668,12 +672,16 @@ that starts to wait after the pick has passed it waits for the next round.
 For each pick:
 
 * An entry ready for a line processor is assigned after at most 15 other
-  assignments on its slice.
+  assignments on its slice. When both line processors want a line in one
+  cycle, the one not served is given the next ready entry, no earlier than
+  the next cycle.
 * An entry whose read may leave issues it after at most 15 other old-line
   reads of its slice.
-* A waiting check is taken after at most 15 other checks. The MACs taken
-  in between are bounded by the rate of the line processors (see
-  *Partial-write merge block specification*, section Changes after freeze).
+* A waiting check is taken after at most 15 other checks. A number served
+  as a MAC and then reused by a new write can also be served as a check.
+  The MACs taken in between are bounded by the rate of the line processors
+  (see *Partial-write merge block specification*, section Changes after
+  freeze).
 * A waiting MAC is taken after at most 15 other MACs and at most one check
   that the hash unit had taken before the MAC arrived.
 * A write-back that may start starts after at most 15 other write-backs.
@@ -690,13 +698,13 @@ time a request spends at the top before it reaches its slice. That time is
 order, so a request can wait there behind a request to a slice with no free
 entry or behind a key write.
 
-The bound rests on four latencies that you must meet at each slice's ports.
-The reference values are those of a channel that takes every request and
-write-back beat at once and offers read data at most 60 cycles after the
-request, serving the due responses earliest first, and of a fabric that
-takes every response beat at once. A slice has at most 16 reads
-outstanding and takes a response within 14 cycles, so L_rd is then
-60 + 16 x 14 = 284 cycles.
+The bound rests on five latencies that you must meet at the ports. The
+reference values are those of a fabric that sends the two beats of a
+packet back to back and takes every response beat at once, and of a
+channel that takes every request and write-back beat at once, has the
+data of a read ready at most 60 cycles after the request, and sends ready
+data earliest first with no idle cycle between responses. A slice has at
+most 16 reads outstanding, so such a channel gives L_ch = 60 + 16 x 2.
 
 .. list-table::
    :header-rows: 1
@@ -705,15 +713,17 @@ outstanding and takes a response within 14 cycles, so L_rd is then
    * - Name
      - Meaning (cycles, at most)
      - Reference value
+   * - Q_req
+     - ``fab_req_valid`` is low between the two beats of a partial write
+     - 0
    * - Q_rd
      - ``ch<c>_rd_req_valid`` is high before its request transfers
      - 0
-   * - L_rd
+   * - L_ch
      - from the transfer of an old-line read request to the transfer of
-       the last beat of its data, including any wait behind other
-       responses to the slice and any cycle in which the slice holds
-       ``ch<c>_rd_rsp_ready`` low
-     - 284
+       the last beat of its data, not counting the cycles in which
+       ``ch<c>_rd_rsp_ready`` is low
+     - 92
    * - Q_wb
      - ``ch<c>_wr_valid`` is high before each write-back beat transfers
      - 0
@@ -721,15 +731,22 @@ outstanding and takes a response within 14 cycles, so L_rd is then
      - ``fab_rsp_valid`` is high before each response beat transfers
      - 0
 
+The slice holds ``ch<c>_rd_rsp_ready`` low for at most 20 cycles for each
+response that it takes and 2 for each response that it drops, plus the
+cycles in which the intake takes the merge buffer. L_ch counts the
+channel's own delay and the beats of other responses sent first, and the
+cycles in which the slice holds ready low are part of the bound. In
+releases 1.0 and 1.1 you must also keep Q_req at 3 or less, because the
+slice does not wait for beat 1 (see `Known limitations`_).
+
 The bound has two tiers. B1 holds for a write that has no older open entry
 of its line at its allocation, and so for one with no older live entry.
 This is the case of a write to a quiet line while other lines of the slice
-are busy. B2 holds for every write, with its
-older entries of the line, chained or not, counted. Older entries of the
-line and entries of other lines share the 16 entries, so the longest case
-is a write behind 15 older entries of its line, each under a key ID other
-than the one before, since each of them must then read the line and
-be written back before the next can start.
+are busy. B2 holds for every write, with its older entries of the line,
+chained or not, counted. Both hold while no entry of any slice fails. Each
+entry of any slice that fails while the write is live adds at most 3 cycles
+to either bound. Checks that fail while the write's own check waits are
+already counted.
 
 .. list-table::
    :header-rows: 1
@@ -739,21 +756,25 @@ be written back before the next can start.
      - Cycles
      - At the reference values
    * - B1
-     - 11,304 + L_rd + 16 Q_rd + 32 Q_wb + 561 Q_rsp
-     - 11,588
+     - 22,634 + 1.02 (L_ch + Q_req) + 16.3 Q_rd + 32.6 Q_wb + 657 Q_rsp
+     - 22,728
    * - B2
-     - 99,819 + 16 L_rd + 151 Q_rd + 302 Q_wb + 561 Q_rsp
-     - 104,363
+     - 204,513 + 16.3 L_ch + 1.02 Q_req + 153.8 Q_rd + 307.6 Q_wb
+       + 657 Q_rsp
+     - 206,013
 
 A write with k older open entries of its line at its allocation (write-back
 not accepted and not failed) has a bound B2(k) between the two. With A(c)
 the time of one pass from allocation to write-back acceptance against c
-competing entries::
+competing entries, and W(c) the wait of its MAC check::
 
-  A(c)  = 1,674 + L_rd + (c + 1)(23 + Q_rd + 2 Q_wb) + 150 (c + 3)
-          + 450 ceil((c + 1) / 2)
-  B1    = A(15) + 2,962 + 561 Q_rsp
-  B2(k) = A(15) + 6,562 + 561 Q_rsp + (sum of A(c) for c = 16 - k to 15)
+  W(c)  = (117 c + 538) x 110 / 21
+  A(c)  = 1,030 + W(c) + 118 (c + 1) + 397 ceil((c + 1) / 2)
+          + L_ch + (c + 1)(Q_rd + 2 Q_wb)
+  T     = (55 / 47) (3,546 + 561 Q_rsp)
+  B1    = (55 / 54) (A(15) + 43 + Q_req) + T
+  B2(k) = (55 / 54) (A(15) + 43 + Q_req + k + 3,176
+          + (sum of A(c) for c = 16 - k to 15)) + T
 
 for k of 1 or more. Any count that is not less than k gives a valid bound,
 for example the number of older writes of the line not yet completed.
@@ -767,42 +788,42 @@ for example the number of older writes of the line not yet completed.
      - k
      - B2(k)
    * - 0
-     - 11,588
+     - 22,728
      - 8
-     - 73,952
+     - 148,547
    * - 1
-     - 23,814
+     - 44,498
      - 9
-     - 79,394
+     - 159,509
    * - 2
-     - 32,267
+     - 62,288
      - 10
-     - 84,663
+     - 169,727
    * - 3
-     - 40,097
+     - 78,930
      - 11
-     - 89,309
+     - 178,797
    * - 4
-     - 47,754
+     - 94,827
      - 12
-     - 93,782
+     - 187,122
    * - 5
-     - 54,788
+     - 109,576
      - 13
-     - 97,632
+     - 194,298
    * - 6
-     - 61,649
+     - 123,580
      - 14
-     - 101,309
+     - 200,730
    * - 7
-     - 67,887
+     - 136,436
      - 15
-     - 104,363
+     - 206,013
 
 The figures hold after the slice has left reset. A channel that still
 sends data of reads from before a reset breaks rule 5 of `Channel scheduler
-obligations`_, and each such response ahead of a read adds up to 14 cycles
-to that read's L_rd.
+obligations`_. The slice drops each such response, and each one ahead of a
+read adds up to 4 cycles to that read.
 
 Cases
 -----
@@ -817,18 +838,22 @@ Cases
        to it, and a write to another line arrives
      - The write to the other line has no older entry of its line, so B1
        holds. The lookups take part in no pick, and the chained entries of
-       the polled line count only as competitors.
+       the polled line count only as competitors. Their forwards are
+       counted as the 16 forwards of the completion wait, and their
+       merge-buffer reads as other clients of the ports.
    * - A chained entry behind a passing one, and a write under another key
        behind both
      - The chained entry is not checked and cannot fail. The write under
        the other key waits until the older entries of its line have been
-       accepted, then reads the line and may fail its check. A failed
-       entry leaves every pick except the completion, and no later write
-       chains to it. Its completion waits at most as `Waits in services`_
-       says.
+       accepted, then reads the line and fails its check unless the two
+       key IDs hold the same keys. A failed entry leaves every pick except
+       the completion, and no later write chains to it. Its completion
+       waits at most as `Waits in services`_ says.
    * - A chained entry whose predecessor fails
-     - It takes the failure without a line processor, a MAC or a
-       write-back, and waits only in the completion pick.
+     - It fails in the next cycle, with the predecessor's status, and from
+       then on waits only in the completion pick. It has no line processor,
+       MAC or write-back. A chain of n entries behind the failed one has
+       failed n cycles later.
    * - An entry is freed and its number reallocated while a pick passes it
      - If the pick has already passed the number, the new write waits for
        the next round. If not, the number is served in this round. Either
@@ -836,7 +861,15 @@ Cases
        was reallocated.
    * - Both line processors want a line in one cycle
      - One is given the entry that the pick chooses, and the stored number
-       moves to it. The other is given the next pick in a later cycle.
+       moves to it. The other is given the next ready entry, no earlier
+       than the next cycle.
+   * - The fabric sends partial writes to one slice back to back while an
+       entry's access waits for a merge-buffer port
+     - Each allocation writes the merge buffer in two cycles, ahead of
+       every client. With 15 entries free, an access to macro 0 can wait
+       for 5 grants and 31 intake cycles. Later bursts need freed entries,
+       and the bound counts them by the rate at which entries can be
+       freed.
    * - ``rst_n`` reaches the slice in the cycle of an assignment
      - The entries, the line processors and every stored number are
        cleared, and the assignment is lost with its entry. The first
@@ -1329,6 +1362,16 @@ Known limitations
 * A key write in flight at an MBIST start can leave that key valid in some
   slices and not in others. Write every key again after MBIST.
 * A key write stalls all request traffic until each slice has drained.
+* In releases 1.0 and 1.1 an entry can be given a line processor before
+  its beat 1 is stored. The line processor first reads the entry's byte
+  enables, which are stored with beat 1, and later bytes 32 to 63. A
+  chained entry whose predecessor has merged can reach that read 5 cycles
+  after its beat 0 transfers at the slice, and any other entry after its
+  old-line read and check. The write then merges enables and data left by
+  an earlier write of that entry number and writes back a wrong line with
+  a valid MAC. Keep ``fab_req_valid`` low for at most 3 cycles between the
+  two beats of a partial write (Q_req of `Write latency`_), and the fault
+  cannot occur.
 * The write latency bound covers partial writes only. A full-line write or
   victim gets HOLD while any open entry of its line exists, and a read gets
   HOLD while its key ID differs from the youngest open entry's. Partial
