@@ -938,72 +938,130 @@ Bounded wait in release 1.1
 The second change after freeze is the functional change of release 1.1.
 In release 1.0 every pick of an entry number in the slice served the lowest
 waiting number. In the testbench run ``+test=poll_chain`` a write to
-another line then waited 2,766 to 4,130 cycles for a line processor,
-because the entries of the polled line were freed, reallocated and served
-first again and again. The specification set no bound. Each of the six
-picks now rotates from the number it served last, as *Partial-write merge
-block interface*, section Line processors and entry arbiters, states. The
-preferences between units, the allocation of the lowest free entry and
-every ordering rule are unchanged. That section gives the bound as
-formulas and figures, and this section derives them.
+another line was then answered up to 4,130 cycles after the fabric queued
+it (seeds 1 and 2, and 2,766 at seed 3), because the entries of the polled
+line were freed, reallocated and served first again and again. The
+specification set no bound. Each of the six picks now rotates from the
+number it served last, as *Partial-write merge block interface*, section
+Line processors and entry arbiters, states. The preferences between units,
+the allocation of the lowest free entry and every ordering rule are
+unchanged. That section gives the bound as formulas and figures, and this
+section derives them for LANES = 8 from the release 1.1 RTL. Every stage
+time below is read from the RTL, and none rests on a measurement.
+
+Port waits
+^^^^^^^^^^
+
+Each macro of the merge buffer and each table of the key table has its own
+round-robin arbiter, which serves the first requester after the one granted
+last. A client that asks is therefore granted before any other client is
+granted twice. The key-write client and the key table's own writes are
+active only while the slice holds no partial write, so they never compete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Port
+     - Clients that can ask while partial writes are live
+     - Grants before one access
+   * - Merge buffer, macro 0
+     - read link, two line processors, hash-word reads, return link,
+       write link
+     - at most 5
+   * - Merge buffer, macro 1
+     - the same and the tag stage, once for each hash job
+     - at most 6
+   * - Key table A
+     - two line processors, tag stage
+     - at most 2
+   * - Key table B
+     - two line processors, hash stage
+     - at most 2
+
+The intake writes the merge buffer ahead of every client and takes no
+grant. A partial write costs two cycles, one when beat 0 is allocated
+(macro 0) and one when beat 1 arrives (macro 1, and its byte enables to
+macro 0 in the same cycle). In any interval of L cycles the intake can
+allocate the entries that are free at its start or freed from entries live
+then (16 at most), one key write, and entries that are both allocated and
+freed inside the interval. Such an entry is freed only after its write-back
+has been accepted, which needs an encrypted line, or after it has failed.
+A line processor encrypts a line at most once in 220 cycles (the five
+blocks of a chained line), so two of them encrypt at most L / 110 + 4 lines
+in L cycles. The intake therefore takes the merge buffer in at most
+43 + L / 55 + 2 F cycles of any L, where F counts the entries that fail in
+the interval. An intake cycle delays a waiting access by one cycle. The
+stage times below count the arbiter waits alone, and the intake's cycles
+are added once for the whole pass.
+
+In a burst with 15 entries free, one access to macro 0 can wait for 5
+grants and 31 intake cycles, against the 3 cycles allowed before review
+case E2. Counting that worst case at every access would make
+the hash unit slower than the MACs arrive, which is why the intake is
+counted by its rate.
 
 Stage times
 ^^^^^^^^^^^
 
-The times are for LANES = 8. Those marked as read are taken from the RTL.
-Those marked as measured come from the testbench runs ``workload``,
-``backpressure``, ``forward_stall``, ``chain``, ``poll_chain``,
-``mac_fail+entry_reuse`` and ``hazard``, each at seeds 1 and 2, on the
-release 1.1 RTL, with a log of entry phases bound into the hazard table for the
-purpose. The log is not part of the repository. Where a stage uses the
-merge buffer, each access is allowed 3 cycles of port wait.
-
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 44 18 38
 
    * - Stage
      - Time (cycles)
-     - Source
-   * - Round-unit slot, one block
+     - How it is read
+   * - Round-unit slot, one block, start to next start
      - 44
-     - read, twice the 22 cycles at 16 lanes
+     - twice the 22 cycles at 16 lanes
    * - Line processor, from an assignment until it asks for the next line
        (S_want)
-     - at most 450
-     - read, the previous line's last block and eight blocks with their
-       key loads and buffer accesses
+     - at most 396
+     - the previous line's last block (43) and eight blocks. Its block,
+       merge and key accesses overlap the blocks with at least 18 cycles
+       to spare at the arbiter waits above
    * - Line processor, from an assignment until the line is encrypted
        (S_lp)
-     - at most 500
-     - measured 399 to 440, and 223 to 265 for a chained line
-   * - One line processor, between two encrypted lines (S_min)
-     - at least 200
-     - read, the five blocks of a chained line (220) less the port wait of
-       the last write of the line before. Measured at least 218
+     - at most 446
+     - S_want, the last block and the write of the second cipher pair
+       (1 + 6)
+   * - One line processor, between two encrypted lines
+     - at least 220 less one write's wait
+     - the five blocks of a chained line
    * - Hash unit, from one take to the next while jobs wait (T_h)
-     - at most 60
-     - read, 44 with no port wait. Measured 44 to 50
-   * - Hash unit and tag cipher, from a take until the check or MAC is done
+     - at most 87
+     - 44 with no wait, the key read (2) and eight word reads (20 on
+       macro 0, 21 on macro 1), which follow the 4-cycle digits with no
+       slack
+   * - Hash unit and tag stage, from a take until the check or MAC is done
        (C_h)
-     - at most 100
-     - measured 69 to 79
+     - at most 122
+     - 71 with no wait, the hash unit's 43, the tag key (2) and the stored
+       MAC (6)
    * - Read link, one request from load to the next load
      - 2 + Q_rd
-     - read
-   * - Read link, taking one response with its MAC
-     - at most 14
-     - read, 5 and three buffer writes
+     - request register
+   * - Read link, cycles with ``rd_rsp_ready`` low for one response
+     - at most 20
+     - 3, and three buffer writes (5 + 6 + 6)
+   * - Read link, from the last beat until the check waits
+     - at most 15
+     - 3, and the writes of beat 1 and the MAC (6 + 6)
    * - Write link, one write-back from start to the next start (u_wb)
-     - at most 21 + 2 Q_wb
-     - read, 12 with no stall (also measured) and three buffer reads
+     - at most 29 + 2 Q_wb
+     - 12 with no wait, and three buffer reads (6 + 5 + 6)
    * - Return link and top arbiter, one completion (P_c)
-     - at most 85 + 17 Q_rsp
-     - read, at most eight other packets at the top, each of up to two
-       beats and up to 8 cycles spent waiting for a slice's second beat
+     - at most 91 + 17 Q_rsp
+     - 2, then up to eight other packets of up to 11 + 2 Q_rsp each, then
+       its own beat
    * - Return link and top arbiter, one forward (P_f)
-     - at most 100 + 18 Q_rsp
-     - read, as a completion with two buffer reads and two beats
+     - at most 109 + 18 Q_rsp
+     - as a completion, with the read of beat 0 (4 + 5), and the wait for
+       beat 1 (3 + 6) and its beat
+
+A forward of another slice holds the top's grant between its two beats for
+at most 3 + 6 cycles, plus that slice's intake cycles. That is where the 11
+cycles of another packet come from.
 
 Waits at each stage
 ^^^^^^^^^^^^^^^^^^^
@@ -1014,52 +1072,74 @@ allocation to write-back acceptance is the sum of these terms:
 
 * The write is allocated and reaches the old-line read in 4 cycles.
 * The read waits for at most c + 1 loads of 2 + Q_rd cycles. Its data
-  takes L_rd, and the last beat and the MAC are stored 9 cycles later.
-* The check waits at most (c + 3) x 150 cycles, as shown below, and takes
-  C_h.
+  takes L_ch, plus at most 20 cycles for each of the 16 responses that the
+  slice may take first, and the check waits 15 cycles after the last beat.
+* The check waits at most W(c), derived below, and takes C_h.
 * W is assigned after at most c other assignments. Each processor asks
-  again within S_want of its own assignment, and whenever it asks with W
-  ready it is given an entry. After j x S_want cycles each processor has
-  therefore made at least j assignments, so W waits at most
-  ceil((c + 1) / 2) x 450 cycles. The line then takes S_lp.
-* The new MAC waits for the job in the hash unit and up to 15 other MACs,
-  16 x T_h = 960 cycles, and takes C_h. Checks never go ahead of a waiting
+  again within S_want of its own assignment, and one that asks while an
+  entry is ready is given one in that cycle or, if the other processor is
+  served in that cycle, in the next. After j (S_want + 1) cycles each
+  processor has made at least j assignments, so W waits at most
+  ceil((c + 1) / 2) x 397 cycles. The line then takes S_lp.
+* The new MAC waits for the job in the hash unit and up to c other MACs,
+  (c + 1) T_h cycles, and takes C_h. Checks never go ahead of a waiting
   MAC.
-* The write-back takes at most (c + 1) x u_wb, and the completion waits
-  one cycle later.
+* The write-back takes at most (c + 1) u_wb, and the completion waits one
+  cycle later.
+
+This gives A(c) = 1,030 + W(c) + 118 (c + 1) + 397 ceil((c + 1) / 2) +
+L_ch + (c + 1)(Q_rd + 2 Q_wb). With the intake's cycles the pass takes at
+most (55 / 54)(A(c) + 43).
 
 The completion then waits for at most 15 other completions and 16
-forwards, because the return link alternates while both wait. With 2
-cycles and Q_rsp for the response port this gives
-16 x (P_c + P_f) + 2 + Q_rsp = 2,962 + 561 Q_rsp.
+forwards, because the return link alternates while both wait, which gives
+16 (P_c + P_f) + 2 + Q_rsp = 3,202 + 561 Q_rsp. The top's grant also
+waits for the intake cycles of the slice whose forward it holds, at most
+43 + L / 55 for each of the eight slices, so the completion stage takes at
+most T = (55 / 47) (3,546 + 561 Q_rsp).
+
+Check wait
+^^^^^^^^^^
 
 The hash unit takes a MAC before a check, so a waiting check is bounded
-only because MACs arrive more slowly than the unit takes them. While the
-check waits, the unit never idles. It takes the job in progress, the
-checks and MACs of other entries that wait when the check starts (at most
-c together, one each, since each belongs to a different entry), and the
-MACs that arrive meanwhile. A line processor encrypts at most one line in
-S_min cycles, so in a wait of w cycles at most 2 (w / S_min + 1) MACs
-arrive. Then w is at most T_h (c + 3) + 2 T_h w / S_min, which gives
-w at most (c + 3) T_h / (1 - 2 T_h / S_min) = 150 (c + 3). The bound needs
-2 T_h below S_min. A hash unit slower than 100 cycles a job would let two
-line processors that run chained lines hold a check back without limit.
+only because MACs arrive more slowly than the unit takes them. Count from
+the last cycle before W's check wait in which no MAC waited. From then on
+the hash unit never idles. Until W's check waits it takes MACs alone, and
+after that it takes at most c other checks before W's. The pick counts
+entry numbers, so a number that was served as a MAC and then reused by a
+new write can come back as a check, and that check is one of the c. The
+unit also takes the job in progress at the start and every MAC that
+arrives. In a window of w cycles the line processors encrypt at most
+w / 110 + 4 lines, so the unit takes at most c + 5 + w / 110 jobs. Each job
+takes at most T_h plus the intake's cycles. The checks taken in the window
+may fail and free their entries and the entries chained to them, at most
+15 (c + 2) in all. Then::
+
+  w <= 87 (c + 5 + w / 110) + 43 + w / 55 + 30 (c + 2)
+
+which gives W(c) = (117 c + 538) x 110 / 21. The bound needs T_h below 110,
+the spacing of the MACs of two line processors that run chained lines.
+T_h = 87 leaves 23 of those 110 cycles and the intake takes 2 more, so
+each cycle of a job weighs 110 / 21 in W(c). A slower hash unit, or more
+clients on the merge buffer, would lose the bound. The check wait
+dominates B1.
 
 Totals
 ^^^^^^
 
-B1 is one pass with c = 15 and the completion, 11,304 + L_rd + 16 Q_rd +
-32 Q_wb + 561 Q_rsp cycles. A write whose older entries of its line are
-accepted or failed does not wait for them, so B1 also holds for it.
+B1 is one pass with c = 15 and the completion, (55 / 54)(A(15) + 43 +
+Q_req) + T. A write whose older entries of its line are accepted or failed
+does not wait for them, so B1 also holds for it.
 
 For B2, let X be an entry and P the youngest older open entry of its line
 at X's allocation. If X waits for P, its pass starts once P is accepted or
 has failed. If X is chained to P, its line processor wait starts once P
 has merged, which is no later than P's acceptance, and its write-back
-waits for P's acceptance. If P fails, a chained X fails with it. Either way
-X is accepted or fails at most one pass after P. A write with k older open
-entries is therefore accepted or fails within k + 1 passes, and its
-completion follows.
+waits for P's acceptance. If P fails, a chained X fails in the next cycle
+(the hazard table copies the failure in the cycle after it is set). Either
+way X is accepted or fails at most one pass and one cycle after P. A write
+with k older open entries is therefore accepted or fails within k + 1
+passes and k cycles, and its completion follows.
 
 Older entries of the line and entries of other lines share the 16
 entries. An entry younger than X, of X's line, keeps its number until
@@ -1074,30 +1154,58 @@ entry becomes ready only after the one before it has been assigned. The
 MAC wait is always counted in full, because a chained entry can wait for
 the hash unit beside its predecessor. This gives B2(k) as the interface
 states it. The sum grows with k, so B2 is B2(15), a write behind 15 older
-entries that each use another key ID than the one before and so must
-each read the line and be written back in turn.
+entries that each read the line and are written back in turn. That needs
+each to use another key ID than the one before, with the key IDs holding
+the same keys. Under different keys each of them fails its check, and a
+failed pass is shorter, so B2(15) bounds that case as well.
 
-At the reference latencies of the interface (Q_rd = Q_wb = Q_rsp = 0,
-L_rd = 284) B1 is 11,588 cycles and B2 is 104,363. In the release 1.1 runs
-``workload``, ``poll_chain``, ``chain``, ``mac_fail+entry_reuse``,
-``forward_stall+backpressure`` and ``hazard`` at seed 5, with a log of the
-slices' request links and the fabric response port, no write took more
-than 3,752 cycles from its allocation to its completion at the fabric
-port, some of them under random link stalls beyond the reference
-latencies. In the runs of the stage table no entry lived longer than 3,737
-cycles from allocation to freeing. In ``poll_chain`` the writes to other
-lines were answered within 1,270 cycles of being queued, against 2,766 to
-4,130 in release 1.0.
+Every failed entry outside W's check wait adds 2 intake cycles, 3 with the
+factor 55 / 54. At the reference latencies of the interface (Q_req = Q_rd
+= Q_wb = Q_rsp = 0, L_ch = 92) B1 is 22,728 cycles and B2 is 206,013.
+Before review case E2 the derivation allowed 3 cycles for each
+merge-buffer access and used measured stage times. It gave 11,588 and
+104,363, and its hash unit took 60 cycles a job, where the arbiters allow
+87.
 
-The bound is derived by hand. The runs stay far inside it and do not reach
-its worst cases. The port wait of 3 cycles a merge-buffer access is an
-allowance, not a proof, because the port is round robin over eight clients
-and also gives way to the intake's writes, up to two for each write
-allocated. The rotating picks do not bound the main controller's held
-accesses to a line that partial writes keep chaining to, nor the wait of a
-request in the distributor behind a slice with no free entry. The
-interface lists the first as a known limitation, and the second is bounded
-only through B2 of the slice that holds the request back.
+Beat 1 of a partial write
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bound starts when beat 0 transfers at the slice. The slice allocates
+the entry then and does not wait for beat 1. A line processor reads the
+entry's byte enables, which the intake stores with beat 1, as its first
+access, and reads bytes 32 to 63 later. A chained entry whose predecessor
+has merged is ready 3 cycles after its beat 0 transfers, and an idle line
+processor reads its enables 2 cycles later. Beat 1 is stored in the cycle
+after it transfers and goes ahead of that read, so it must transfer within
+4 cycles of beat 0. If it arrives later, the write merges the enables and
+data of an earlier write of that entry number, and its write-back carries
+a wrong line with a valid MAC. This is a fault of releases 1.0 and 1.1,
+which the interface lists as a known limitation, with Q_req at 3 cycles as
+the condition under which it cannot occur. In a slice that keeps an entry from its line processor until beat 1
+is stored, W's own pass would wait at most Q_req longer. The older entries
+of its line sent their beat 1 before W's beat 0, since the beats of a
+packet are not split on the link, so Q_req enters the bound once.
+
+Runs and models
+^^^^^^^^^^^^^^^
+
+In ``+test=poll_chain`` at seeds 1, 2 and 3 the writes to other lines of
+release 1.1 were answered within 1,270 cycles of being queued at the
+fabric port, against 4,130, 4,130 and 2,766 cycles in release 1.0. That
+time includes the fabric port and the distributor, so the time from
+allocation, which B1 bounds, is shorter. Both are far inside B1. No run
+reaches the bound's worst cases, and the bound is derived by hand.
+
+The Murphi pipeline model checks the line-processor order of the rotating
+pick and its bound of 15 other assignments. *Hazard protocol models*,
+section Pipeline model, says what it leaves out. The whole sign-off of
+both levels has not been run on the release 1.1 RTL.
+
+The rotating picks do not bound the main controller's held accesses to a
+line that partial writes keep chaining to, nor the wait of a request in
+the distributor behind a slice with no free entry. The interface lists
+the first as a known limitation, and the second is bounded only through
+B2 of the slice that holds the request back.
 
 Verification
 ============
