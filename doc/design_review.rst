@@ -7,11 +7,14 @@ working concrete cases through it. Findings DR1 to DR12 come from the
 review of the first plan, and S1 to S6 from the review of the revised plan.
 C1 to C12 come from a review of the plan as changed by S2 and by the choice
 of 8 lanes, made by a reviewer who read only the requirements, the
-specification and the interface. Each row gives the failing case, its
-severity, the fix now in the specification (or the reason for none), and
-the test or run that covers it. Where a row names a testbench run, that run
-passes at the commit that added the row, unless the row says otherwise. A
-row marked open is listed in the pending list or in the known limitations.
+specification and the interface. E1 to E9 come from the review of the
+bounded wait of release 1.1, which worked cases through the rotating
+picks and recomputed the write latency bounds. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for
+none), and the test or run that covers it. Where a row names a testbench
+run, that run passes at the commit that added the row, unless the row says
+otherwise. A row marked open is listed in the pending list or in the known
+limitations.
 
 Test names are tests of the top-level testbench (``+test=NAME``). A bench
 run may join two tests (``+test=A+B``), so a name can share its run with
@@ -345,3 +348,89 @@ three entries.
      - Fixed. The figures say which lane count they are for, and the
        interface defines the workload (distinct lines on every slice).
      - ``+test=workload``.
+   * - E1
+     - The bound starts at beat 0, and valid may drop before beat 1 for
+       any time. A chained entry whose predecessor has merged is ready 3
+       cycles after beat 0, and any entry is ready after its check,
+       whether or not its beat 1 has arrived.
+     - high
+     - Open fault of releases 1.0 and 1.1. The slice does not wait for
+       beat 1, so the line processor merges the byte enables and bytes 32
+       to 63 of an earlier write. The interface lists it and adds Q_req,
+       at most 3 cycles while the fault stands. The bound adds Q_req once,
+       for a slice that waits.
+     - No test yet. In a directed run with beat 1 held 4 cycles or more
+       behind a chained entry, both releases wrote back a wrong line.
+   * - E2
+     - The 3-cycle port wait was an allowance. Each macro is round robin
+       over several clients, and the intake writes first: 15 writes sent
+       back to back hold macro 0 for 30 cycles. At 7 cycles a wait, u_wb
+       and the response take alone exceed B1.
+     - high
+     - Port waits derived from the arbiters: 5 grants on macro 0, 6 on
+       macro 1, 2 on each key table. The intake is counted by its rate,
+       at most 43 + L / 55 + 2 F cycles in any L, because a new entry is
+       freed only through an encrypted line or a failure. Every stage time
+       is read from the RTL. B1 rises to 22,728 and B2 to 206,013.
+     - Derivation only.
+   * - E3
+     - The check wait counted one job for each waiting entry, but the pick
+       counts numbers. Two MACs waiting at the start and a number reused
+       as a check put more jobs ahead of W than counted.
+     - medium
+     - The window starts at the last cycle in which no MAC waited, so the
+       MACs waiting at the start count as arrivals, and a reused number is
+       one of the c checks. W(c) = (117 c + 538) x 110 / 21. The margin is
+       small: a hash job takes up to 87 cycles, and MACs can come every
+       110.
+     - Derivation only.
+   * - E4
+     - When a chained entry takes its predecessor's failure was bounded
+       only by the predecessor's completion, so the completion pick and
+       B2 rested on each other.
+     - medium
+     - A chained entry fails in the cycle after its predecessor, as the
+       hazard table does, and its completion wait starts then. B2(k) adds
+       one cycle for each older entry.
+     - Derivation only.
+   * - E5
+     - L_rd counted the cycles in which the slice holds read ready low,
+       and its reference value assumed a 14-cycle take, which rested on
+       the port allowance.
+     - medium
+     - L_rd is replaced by L_ch, the channel's part, which leaves out the
+       cycles with ready low. The slice's part, 20 cycles for each
+       response taken, is derived and counted in the bound.
+     - Derivation only.
+   * - E6
+     - When both line processors ask in one cycle, one is served a cycle
+       later, so 16 assignments can take 8 x 451 cycles, not 8 x 450.
+     - medium
+     - The wait is ceil((c + 1) / 2) x (S_want + 1). The interface says
+       that the other processor gets the next ready entry, no earlier
+       than the next cycle.
+     - Derivation only, and the Murphi pipeline model's bound check.
+   * - E7
+     - The poll_chain figures compared a release 1.0 wait that was called
+       a line-processor wait with a release 1.1 time from queueing.
+     - low
+     - Both releases give the time from queueing to the answer at seeds
+       1 to 3: 1,270 cycles in release 1.1 against 4,130, 4,130 and 2,766
+       in release 1.0. The time from allocation is shorter, far inside B1.
+     - ``+test=poll_chain``.
+   * - E8
+     - The B2 case of 15 older entries under alternating key IDs fails its
+       checks unless the key IDs hold the same keys.
+     - low
+     - The case now states equal keys. Under different keys each pass
+       fails early and is shorter, so B2(15) still bounds it.
+     - Derivation only.
+   * - E9
+     - The stage times came from a phase log outside the repository, and
+       the plan did not say whether the Murphi model or the sign-off had
+       been run on the rotating picks.
+     - low
+     - Stage times are read from the RTL alone. The Murphi pipeline model
+       checks the rotating line-processor order and its bound. The whole
+       sign-off of both levels has not been run on the release 1.1 RTL.
+     - The Murphi model's bound check.
