@@ -325,13 +325,18 @@ $(ECO_SLICE_NETLIST): $(ECO_SRC)/applied.txt $(STAMPS)/slice_synth.sum
 	@tail -4 $(dir $@)log.txt
 
 # The functional patch: new cells, new scan flops and changed pins, found by
-# simulating the routed 1.0 netlist against the patched one
+# simulating the routed 1.0 netlist against the patched one. Every pair of
+# nets that the patch uses is proved equal, and so is every unchanged
+# register of the modules that the patch touches.
+ECO_PROVED_UNCHANGED = 'u_hazard_table.*' 'u_intake.*' 'u_link_read.*' 'u_link_write.*' 'u_mac_ctrl.*' \
+  'u_return_link.*' 'g_line*.u_line_proc.*' 
 STAMP_FILES_eco_patch = scripts/eco_patch.py
 $(ECO_SLICE_PATCH): $(ECO_SLICE_NETLIST) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/eco_patch.py --routed $(SLICE_RESULTS)/6_final.v --new $(ECO_SLICE_NETLIST) \
 	  $$(for lib in $$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); do echo --lib $$lib; done) \
-	  --hold scan_en=0 --hold test_mode=0 --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
+	  --hold scan_en=0 --hold test_mode=0 $(addprefix --prove-unchanged ,$(ECO_PROVED_UNCHANGED)) --prove-seconds 10 \
+	  --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; exit 1; }
 	@grep -v 'first needed' $(basename $@).log
 
@@ -351,9 +356,10 @@ $(SLICE_ECO_RESULTS)/eco_1_patch.odb: $(ECO_SLICE_PATCH) $(SLICE_RESULTS)/6_fina
 	  ECO_PATCH=$(ECO_SLICE_PATCH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) START_RESULTS=$(SLICE_RESULTS) > /dev/null
 	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_1_patch.log
 
-STAMP_FILES_eco_slice_route = flow/eco/slice_route.tcl
+STAMP_FILES_eco_slice_route = flow/eco/slice_route.tcl $(SLICE_ECO_ROUTED_REPAIR)
 $(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_RESULTS)/eco_1_patch.odb $(STAMPS)/eco_slice_route.sum
-	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route > /dev/null
+	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  ECO_ROUTED_REPAIR=$(SLICE_ECO_ROUTED_REPAIR) > /dev/null
 	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_2_route.log
 	cp $(SLICE_ECO_RESULTS)/eco_0_start.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
 

@@ -10,6 +10,7 @@ the new netlist's unpaired cells. New registers become scan flops.
 """
 
 import argparse
+import fnmatch
 import gzip
 import json
 import random
@@ -81,7 +82,9 @@ def liberty_cells(path):
 
 def compile_function(expression, inputs):
     text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
-    text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", text)
+    # a constant 1 is every pattern's 1, not the integer
+    text = re.sub(r"\b1\b", "M", text)
+    text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: m.group(1) if m.group(1) == "M" else f"v['{m.group(1)}']", text)
     for name in re.findall(r"v\['(\w+)'\]", text):
         if name not in inputs:
             raise ValueError(f"function {expression} names {name}, not an input")
@@ -286,6 +289,128 @@ def compare_points(netlist):
 # ---------------------------------------------------------------------------
 
 
+class Prover:
+    """Proves with a SAT solver that paired nets are equal for every value of
+    the registers, inputs and macro outputs, so that the patch rests on no
+    pair that simulation alone matched"""
+
+    def __init__(self, routed, new, library, constants, reset, seconds):
+        import z3
+        self.z3 = z3
+        self.netlists = {"routed": routed, "new": new}
+        self.library = library
+        self.constants = constants
+        self.reset = reset
+        self.milliseconds = int(seconds * 1000)
+        self.one = z3.BitVecVal(1, 1)
+        self.zero = z3.BitVecVal(0, 1)
+        self.cache = {}
+        self.proved = set()
+
+    def source(self, name):
+        return self.z3.BitVec(name, 1)
+
+    def expression(self, which, net, forced=None):
+        key = (which, net, tuple(sorted((forced or {}).items())))
+        if key in self.cache:
+            return self.cache[key]
+        netlist = self.netlists[which]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            current_key = (which, current, key[2])
+            if current_key in self.cache:
+                stack.pop()
+                continue
+            if forced and current in forced:
+                self.cache[current_key] = self.one if forced[current] else self.zero
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None:
+                raise SystemExit(f"eco_patch: proof meets undriven net {current}")
+            instance, pin = driver
+            if not instance:
+                if current in self.constants:
+                    value = self.one if self.constants[current] else self.zero
+                else:
+                    value = self.source("port:" + current)
+                self.cache[current_key] = value
+                stack.pop()
+                continue
+            master, pins = netlist.instances[instance]
+            cell = self.library[master]
+            if cell["sequential"] or master not in COMBINATIONAL:
+                if master.startswith(("DFFHQN", "SDFH")) and pin == "QN":
+                    value = ~self.source("reg:" + register_key(instance))
+                elif master.startswith(("DFFHQN", "SDFH")) and pin == "Q":
+                    value = self.source("reg:" + register_key(instance))
+                else:
+                    value = self.source(f"pin:{instance}/{pin}")
+                self.cache[current_key] = value
+                stack.pop()
+                continue
+            inputs = {p: n for p, n in pins.items() if pin_info(cell, p)["direction"] != "output"}
+            missing = [n for n in inputs.values() if (which, n, key[2]) not in self.cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            local = {p: self.cache[(which, n, key[2])] for p, n in inputs.items()}
+            self.cache[current_key] = COMBINATIONAL[master][pin](local, self.one)
+            stack.pop()
+        return self.cache[key]
+
+    def equal(self, first, second):
+        solver = self.z3.Solver()
+        solver.set("timeout", self.milliseconds)
+        solver.add(first != second)
+        return solver.check() == self.z3.unsat
+
+    def check_pairs(self, used, pair):
+        unproved = []
+        for new_net, old_net in used.items():
+            if (new_net, old_net) in self.proved:
+                continue
+            if self.equal(self.expression("new", new_net), self.expression("routed", old_net)):
+                self.proved.add((new_net, old_net))
+            else:
+                unproved.append(new_net)
+        print(f"ECO patch: {len(self.proved)} pairs proved, {len(unproved)} not", flush=True)
+        return unproved
+
+    def check_unchanged(self, routed_points, new_points, changed, patterns):
+        # compare points of the named registers that simulation found unchanged
+        moved = []
+        checked = 0
+        for key, old_net in routed_points.items():
+            if key in changed or ("same", key) in self.proved:
+                continue
+            name = key[1] if key[0] != "pin" else f"{key[1]}/{key[2]}"
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                continue
+            checked += 1
+            if self.equal(self.expression("routed", old_net), self.expression("new", new_points[key])):
+                self.proved.add(("same", key))
+            else:
+                moved.append(key)
+        print(f"ECO patch: {checked} compare points proved or moved, {len(moved)} moved", flush=True)
+        return moved
+
+    def check_resets(self, gated_nets, reset_value):
+        # the reset gate stands only where the reset alone sets the register
+        unproved = []
+        for net in sorted(gated_nets):
+            kind = reset_value(net)
+            if ("reset", net) in self.proved:
+                continue
+            value = self.expression("new", net, {self.reset: 0})
+            if self.equal(value, self.one if kind else self.zero):
+                self.proved.add(("reset", net))
+            else:
+                raise SystemExit(f"eco_patch: the register at {net} is not set by the reset alone")
+        return unproved
+
+
 def function_key(library, master):
     pins = library[master]["pins"]
     outputs = tuple(sorted((pin, info["function"]) for pin, info in pins.items() if info["direction"] == "output"))
@@ -302,6 +427,9 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--reset", default="rst_n", help="synchronous reset, active low")
+    parser.add_argument("--prove-seconds", type=float, default=20.0, help="time for each proof")
+    parser.add_argument("--prove-unchanged", action="append", default=[], metavar="PATTERN",
+                        help="registers, pins or ports whose sameness is proved, not only simulated")
     parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_R")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
     parser.add_argument("--inv-cell", default="INVx1_ASAP7_75t_R")
@@ -512,9 +640,30 @@ def main():
             return 1
         return None
 
+    def used_pairs(cells, registers_list, rewire_list):
+        used = {}
+        reverse = {}
+        for net, old in pair.items():
+            reverse.setdefault(old, []).append(net)
+        for master, connections in cells.values():
+            for p, n in connections.items():
+                if pin_info(library[master], p)["direction"] != "output" and not n.startswith("eco_"):
+                    for new_net in reverse.get(n, []):
+                        used[new_net] = n
+        for _, target, _ in registers_list:
+            for new_net in reverse.get(target, []):
+                used[new_net] = target
+        for _, _, target in rewire_list:
+            for new_net in reverse.get(target, []):
+                used[new_net] = target
+        return used
+
+    prover = Prover(routed, new, library, constants, args.reset, args.prove_seconds)
+    gated_nets = set()
+
     sys.setrecursionlimit(100000)
     check_constants = None
-    for attempt in range(12):
+    for attempt in range(24):
         # Copy the cones behind changed points and new registers
         new_cells = {}
         new_nets = set()
@@ -569,6 +718,7 @@ def main():
             kind = reset_value(net)
             if kind is None:
                 return need(net)
+            gated_nets.add(net)
             data = need_active(net)
             name = f"eco_{net}_gated"
             new_nets.add(name)
@@ -665,7 +815,19 @@ def main():
         print(f"ECO patch: check {attempt + 1} on {check_patterns} fresh patterns: {len(failures)} compare points differ",
               flush=True)
         if not failures:
-            break
+            moved = prover.check_unchanged(routed_points, new_points, changed, args.prove_unchanged)
+            if moved:
+                changed.update(moved)
+                print(f"ECO patch: {len(moved)} compare points not proved unchanged, now patched", flush=True)
+                continue
+            unproved = prover.check_pairs(used_pairs(new_cells, registers, rewires), pair)
+            unproved += prover.check_resets(gated_nets, reset_value)
+            if not unproved:
+                break
+            for net in unproved:
+                pair.pop(net, None)
+            print(f"ECO patch: {len(unproved)} pairs or resets not proved, dropped", flush=True)
+            continue
         wrong = [net for net, old in pair.items()
                  if net in new_check.value and new_check.value[net] != old_check.value.get(old)]
         for net in wrong:
@@ -676,7 +838,7 @@ def main():
     else:
         for key in failures[:20]:
             print(f"ECO patch: FAIL {key}")
-        raise SystemExit("eco_patch: the patch still differs after twelve checks")
+        raise SystemExit("eco_patch: the patch still differs or is unproved after 24 rounds")
 
     # Write the patch for the router
     def tcl(word):

@@ -17,8 +17,7 @@ gds = "build/eco/mrg_slice/final/mrg_slice.gds"
 [frozen]
 start = "build/mrg_slice/final/mrg_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells give their sites to the new cells and are placed again after routing"
+reason = "the ECO adds cells in free sites and keeps every cell, pin and edge of the signed-off slice"
 
 # SRAM macro: kit LEF and Liberty, the project's model
 [[macro]]

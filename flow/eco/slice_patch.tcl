@@ -105,6 +105,8 @@ set flop_master_name [lindex $eco_registers 1]
 set new_flops {}
 foreach {name master_name d_net qn_net} $eco_registers {
   set master [$db findMaster $master_name]
+  # register names keep the escaped brackets of the start database's flops
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm D] connect [net_of $d_net]
   dict set touched $d_net 1
@@ -401,7 +403,7 @@ set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach {chain flops} $chains {
   puts $listing "chain $chain [llength $flops] [join [dict get $chain_ports $chain]]"
   foreach flop $flops {
-    puts $listing "  [string map {[ \\[ ] \\]} $flop]"
+    puts $listing "  [string map {[ \\[ ] \\]} [string map {\\ ""} $flop]]"
   }
 }
 close $listing
@@ -488,6 +490,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -format end -group_path_count 10
+
+# Start cells with their masters and places, for the checks after routing
+set file [open $::env(RESULTS_DIR)/eco_start_cells.txt w]
+dict for {name master} $start_cells {
+  if {![string match FILLER_* $name]} {
+    puts $file [list $name $master {*}[dict get $start_places $name]]
+  }
+}
+close $file
 
 # Start nets whose pins changed, for the router
 set rerouted {}

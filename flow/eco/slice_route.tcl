@@ -37,15 +37,16 @@ write_db $::env(RESULTS_DIR)/eco_2_grt.odb
 # Route in detail what has no wires
 set_propagated_clock [all_clocks]
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-proc route_in_detail {} {
+proc route_in_detail {iterations} {
   file delete -force $::drc_report
   detailed_route -output_drc $::drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $iterations -verbose 1
 }
-route_in_detail
+route_in_detail 24
 
 # Where the router leaves faults, route the nets that meet there again from
-# their guides, up to three times
+# their guides, up to five times. The router's own passes stall on the last
+# few faults, which a fresh route of the nets involved clears.
 proc faulty_nets {} {
   set nets {}
   if {![file exists $::drc_report]} {
@@ -63,7 +64,7 @@ proc faulty_nets {} {
   return [dict keys $nets]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set names [faulty_nets]
   if {![llength $names]} {
     break
@@ -81,7 +82,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   puts "Slice ECO: round $round routes again $destroyed nets that meet at router faults"
-  route_in_detail
+  route_in_detail 64
 }
 set faults [llength [faulty_nets]]
 puts "Slice ECO: router faults left on $faults nets"
@@ -89,6 +90,44 @@ write_db $::env(RESULTS_DIR)/eco_3_route.odb
 if {$faults} {
   error "Slice ECO: the router left faults on $faults nets, see $::drc_report"
 }
+
+# Repair the timing that routing moved, with the start cells locked and
+# untouchable, then check that none of them changed
+set start_cells {}
+set file [open $::env(RESULTS_DIR)/eco_start_cells.txt]
+while {[gets $file line] >= 0} {
+  lassign $line name master x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "Slice ECO: start cell $name is gone"
+  }
+  dict set start_cells $name [list $master $x $y [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] ni {FIXED COVER}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+close $file
+set_dont_touch [get_cells [dict keys $start_cells]]
+if {![info exists ::env(ECO_ROUTED_REPAIR)] || $::env(ECO_ROUTED_REPAIR) eq ""} {
+  error "Slice ECO: no repair script for the routed design"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ECO_ROUTED_REPAIR)
+unset_dont_touch [get_cells [dict keys $start_cells]]
+set changed 0
+dict for {name place} $start_cells {
+  lassign $place master x y status
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} {
+    incr changed
+  } else {
+    $inst setPlacementStatus $status
+  }
+}
+if {$changed} {
+  error "Slice ECO: the repair removed, resized or moved $changed start cells"
+}
+write_db $::env(RESULTS_DIR)/eco_4_repair.odb
 
 # Fill again and join the supplies
 filler_placement $::env(FILL_CELLS)
