@@ -14,6 +14,11 @@ Inside, channel c is served by slice ``u_slice_<c>``. Its ``ch<c>_`` and
 ``hz<c>_`` ports connect straight to the slice, with no top register, so
 the cycle counts given for a slice port also hold at the top port.
 
+This document describes release 1.1. Release 1.0 has the same ports,
+packets and ordering rules, but each of its entry picks serves the lowest
+waiting entry number, so the bounds of `Write latency`_ do not hold for
+it, and it has the beat 1 fault listed in `Known limitations`_.
+
 Links and cycles
 ================
 
@@ -550,10 +555,11 @@ The slice allocates an entry for a partial write when beat 0 transfers.
 It takes beat 0 of a packet only while an entry is free, no key write
 waits, no MBIST start is pending or running, and it is neither in reset
 nor in the first cycle after it. Beat 1 of a packet whose beat 0 was taken
-is held back by the reset rule alone. The slice does not wait for beat 1
-before it reads the entry's byte enables and bytes 32 to 63, so beat 1 must
-follow beat 0 as `Write latency`_ requires of Q_req (see `Known
-limitations`_).
+is held back by the reset rule alone. Beat 1 may follow beat 0 after any
+number of cycles. The entry's old-line read and MAC check go ahead without
+it, but the entry is not given a line processor before beat 1 has been
+written to the merge buffer, because the line processor reads the byte
+enables and bytes 32 to 63 that come with beat 1.
 
 1. If the new entry does not chain (see `Chaining`_), it issues an
    old-line read with ``id`` = entry no earlier than cycle a + 4. It also
@@ -619,8 +625,8 @@ to 15, so the first pick after a reset serves the lowest waiting entry.
      - until
    * - Line processor assignment
      - hazard table
-     - its MAC check has passed, or for a chained entry its predecessor has
-       merged
+     - its MAC check has passed (for a chained entry, its predecessor has
+       merged) and its beat 1 is in the merge buffer
      - a line processor is given the entry
    * - Old-line read
      - read link
@@ -674,7 +680,10 @@ For each pick:
 * An entry ready for a line processor is assigned after at most 15 other
   assignments on its slice. When both line processors want a line in one
   cycle, the one not served is given the next ready entry, no earlier than
-  the next cycle.
+  the next cycle. An entry whose beat 1 is not yet in the merge buffer is
+  not ready, and the pick serves other entries meanwhile. It becomes ready
+  at most Q_req cycles later than with beat 1 sent right after beat 0 (see
+  `Write latency`_).
 * An entry whose read may leave issues it after at most 15 other old-line
   reads of its slice.
 * A waiting check is taken after at most 15 other checks. A number served
@@ -735,9 +744,11 @@ The slice holds ``ch<c>_rd_rsp_ready`` low for at most 20 cycles for each
 response that it takes and 2 for each response that it drops, plus the
 cycles in which the intake takes the merge buffer. L_ch counts the
 channel's own delay and the beats of other responses sent first, and the
-cycles in which the slice holds ready low are part of the bound. In
-releases 1.0 and 1.1 you must also keep Q_req at 3 or less, because the
-slice does not wait for beat 1 (see `Known limitations`_).
+cycles in which the slice holds ready low are part of the bound. Q_req
+counts once, for the write's own wait for its beat 1, since the older
+entries of its line had their beat 1 before the write's beat 0. With
+release 1.0 you must keep Q_req at 3 or less, or a write can be merged
+wrongly (see `Known limitations`_).
 
 The bound has two tiers. B1 holds for a write that has no older open entry
 of its line at its allocation, and so for one with no older live entry.
@@ -870,6 +881,11 @@ Cases
        for 5 grants and 31 intake cycles. Later bursts need freed entries,
        and the bound counts them by the rate at which entries can be
        freed.
+   * - Beat 1 of a partial write comes many cycles after beat 0
+     - The entry reads the old line and is checked as usual, and then
+       waits for beat 1 to be written to the merge buffer before it takes
+       part in the line-processor pick. The write's bounds grow with
+       Q_req, and the bounds of other writes do not change.
    * - ``rst_n`` reaches the slice in the cycle of an assignment
      - The entries, the line processors and every stored number are
        cleared, and the assignment is lost with its entry. The first
@@ -1362,16 +1378,17 @@ Known limitations
 * A key write in flight at an MBIST start can leave that key valid in some
   slices and not in others. Write every key again after MBIST.
 * A key write stalls all request traffic until each slice has drained.
-* In releases 1.0 and 1.1 an entry can be given a line processor before
-  its beat 1 is stored. The line processor first reads the entry's byte
+* In release 1.0 an entry can be given a line processor before its
+  beat 1 is stored. The line processor first reads the entry's byte
   enables, which are stored with beat 1, and later bytes 32 to 63. A
   chained entry whose predecessor has merged can reach that read 5 cycles
   after its beat 0 transfers at the slice, and any other entry after its
   old-line read and check. The write then merges enables and data left by
   an earlier write of that entry number and writes back a wrong line with
-  a valid MAC. Keep ``fab_req_valid`` low for at most 3 cycles between the
-  two beats of a partial write (Q_req of `Write latency`_), and the fault
-  cannot occur.
+  a valid MAC. With release 1.0, keep ``fab_req_valid`` low for at most 3
+  cycles between the two beats of a partial write (Q_req of `Write
+  latency`_), and the fault cannot occur. Release 1.1 waits for beat 1,
+  as `Partial writes`_ states.
 * The write latency bound covers partial writes only. A full-line write or
   victim gets HOLD while any open entry of its line exists, and a read gets
   HOLD while its key ID differs from the youngest open entry's. Partial
