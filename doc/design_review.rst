@@ -354,13 +354,22 @@ three entries.
        cycles after beat 0, and any entry is ready after its check,
        whether or not its beat 1 has arrived.
      - high
-     - Open fault of releases 1.0 and 1.1. The slice does not wait for
-       beat 1, so the line processor merges the byte enables and bytes 32
-       to 63 of an earlier write. The interface lists it and adds Q_req,
-       at most 3 cycles while the fault stands. The bound adds Q_req once,
-       for a slice that waits.
-     - No test yet. In a directed run with beat 1 held 4 cycles or more
-       behind a chained entry, both releases wrote back a wrong line.
+     - Closed in release 1.1, open in release 1.0. The release 1.1 RTL
+       change keeps the entry of a packet out of the line-processor pick
+       from the transfer of beat 0 until the cycle that writes beat 1 to
+       the merge buffer (``beat1_pending`` and ``beat1_entry`` from the
+       intake to the hazard table). Its old-line read and check go ahead.
+       The wait adds Q_req once to the bound. Release 1.0 merges the byte
+       enables and bytes 32 to 63 of an earlier write, and the interface
+       lists that as a known limitation of release 1.0 with Q_req at
+       most 3.
+     - ``+test=late_beat``, a test of the release 1.1 testbench patch
+       that had not run when this row was written. In a directed run with
+       beat 1 held 4 cycles or more behind a chained entry, release 1.0
+       and the release 1.1 RTL before the change wrote back a wrong line
+       with a valid MAC. With the change, a directed run with beat 1 held
+       1,500 cycles completed the write correctly, and gaps of 0 to 4
+       cycles passed.
    * - E2
      - The 3-cycle port wait was an allowance. Each macro is round robin
        over several clients, and the intake writes first: 15 writes sent
