@@ -3,6 +3,8 @@ Partial-write merge block specification
 =======================================
 
 State: RTL frozen at run R08, with two changes after freeze (see `RTL freeze`_).
+Release 1.1 is built as an ECO on the routed layouts of release 1.0 (see
+`Release 1.1 as an ECO`_).
 Figures measured by runs are in the run records; the sizes here are the plan's.
 Sizes are taken from the kit's LEF, delays from its SS Liberty, and cell
 counts from the estimates in `Sizing`_. The SRAM has a typical-only Liberty
@@ -947,7 +949,9 @@ Line processors and entry arbiters, states. The preferences between units,
 the allocation of the lowest free entry and every ordering rule are
 unchanged. That section gives the bound as formulas and figures, and this
 section derives them for LANES = 8 from the release 1.1 RTL. Every stage
-time below is read from the RTL, and none rests on a measurement.
+time below is read from the RTL, and none rests on a measurement. Release
+1.1 also keeps an entry from the line processors until its beat 1 is
+stored, the fix of review case E1 (see `Beat 1 of a partial write`_).
 
 Port waits
 ^^^^^^^^^^
@@ -1170,21 +1174,30 @@ merge-buffer access and used measured stage times. It gave 11,588 and
 Beat 1 of a partial write
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The bound starts when beat 0 transfers at the slice. The slice allocates
-the entry then and does not wait for beat 1. A line processor reads the
-entry's byte enables, which the intake stores with beat 1, as its first
-access, and reads bytes 32 to 63 later. A chained entry whose predecessor
-has merged is ready 3 cycles after its beat 0 transfers, and an idle line
-processor reads its enables 2 cycles later. Beat 1 is stored in the cycle
-after it transfers and goes ahead of that read, so it must transfer within
-4 cycles of beat 0. If it arrives later, the write merges the enables and
+The bound starts when beat 0 transfers at the slice, and the slice
+allocates the entry then. A line processor reads the entry's byte enables,
+which the intake stores with beat 1, as its first access, and reads bytes
+32 to 63 later. A chained entry whose predecessor has merged is ready 3
+cycles after its beat 0 transfers, and an idle line processor reads its
+enables 2 cycles later.
+
+Release 1.0 does not wait for beat 1. Beat 1 is stored in the cycle after
+it transfers and goes ahead of that read, so it must transfer within 4
+cycles of beat 0. If it arrives later, the write merges the enables and
 data of an earlier write of that entry number, and its write-back carries
-a wrong line with a valid MAC. This is a fault of releases 1.0 and 1.1,
-which the interface lists as a known limitation, with Q_req at 3 cycles as
-the condition under which it cannot occur. In a slice that keeps an entry from its line processor until beat 1
-is stored, W's own pass would wait at most Q_req longer. The older entries
-of its line sent their beat 1 before W's beat 0, since the beats of a
-packet are not split on the link, so Q_req enters the bound once.
+a wrong line with a valid MAC. The interface lists this as a known
+limitation of release 1.0, with Q_req at 3 cycles as the condition under
+which it cannot occur.
+
+In release 1.1 the intake marks the entry of its open packet
+(``beat1_pending`` and ``beat1_entry``) from the transfer of beat 0 until
+the cycle in which it writes beat 1 to the merge buffer, and the hazard
+table leaves that entry out of the line-processor pick. The intake holds
+one packet at a time, so at most one entry is held, and its old-line read
+and check are not held. W's own pass waits at most Q_req longer. The older
+entries of its line sent their beat 1 before W's beat 0, since the beats
+of a packet are not split on the link, so Q_req enters the bound once.
+``+test=late_beat`` covers the hold (see *Design review*, case E1).
 
 Runs and models
 ^^^^^^^^^^^^^^^
@@ -1198,14 +1211,169 @@ reaches the bound's worst cases, and the bound is derived by hand.
 
 The Murphi pipeline model checks the line-processor order of the rotating
 pick and its bound of 15 other assignments. *Hazard protocol models*,
-section Pipeline model, says what it leaves out. The whole sign-off of
-both levels has not been run on the release 1.1 RTL.
+section Pipeline model, says what it leaves out. Neither model has the two
+beats of a packet, so the beat 1 hold rests on the testbench and on the
+derivation above. The whole sign-off of both levels has not been run on
+the release 1.1 RTL.
 
 The rotating picks do not bound the main controller's held accesses to a
 line that partial writes keep chaining to, nor the wait of a request in
 the distributor behind a slice with no free entry. The interface lists
 the first as a known limitation, and the second is bounded only through
 B2 of the slice that holds the request back.
+
+Release 1.1 as an ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is made as a functional ECO on the routed layouts of release
+1.0, so that the floorplan, power grid, clock tree and wiring that passed
+sign-off in run R11 are kept. Only the slice changes. The top keeps its
+1.0 layout and netlist, and its GDS is merged again with the new slice.
+
+What stays frozen
+^^^^^^^^^^^^^^^^^
+
+The RTL, testbench, layout scripts and flow settings of release 1.0 are
+not edited, and make still rebuilds the 1.0 layouts from them byte for
+byte. Run R11 rebuilt both GDS files exactly as run R10 had. The one later
+change to a 1.0 input drops the top's false path from the slices'
+``scan_out`` pins, and the top rebuilt with it from the slice views of run
+R11 gives R11's GDS, netlist, DEF and SPEF unchanged.
+
+The changes of release 1.1 stand as patches in ``eco/``, the RTL change in
+``eco/rtl.patch`` and any test change in a patch beside it. Make applies
+them to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``, and the
+designs and sign-off configurations of the ECO levels read that copy.
+
+Steps
+^^^^^
+
+Each step runs from ``make eco`` and stops the build when it fails.
+
+1. Synthesis. The patched slice RTL is synthesized with the script and
+   settings of release 1.0.
+2. Functional patch. ``scripts/eco_patch.py`` simulates the routed 1.0
+   slice netlist and the new netlist from the same random register and
+   input values, and pairs nets of equal function, first by structure and
+   then by their simulated signatures. Every compare point whose function
+   has changed (a register D pin, a macro or clock-gate input, an output)
+   is driven from copies of the new netlist's unpaired cells. A register
+   with a synchronous reset gets the reset as the last gate of its new
+   cone, so that the late reset does not pass through the copied logic.
+   The stored numbers of the six picks, 24 new registers, are added as
+   scan flops.
+3. Proof of the patch. A SAT solver (z3) proves every pair of nets that the
+   patch uses and every unchanged register of the modules that the patch
+   touches (hazard table, intake, read and write links, MAC control,
+   return link and line processors). A pair that it cannot prove in its
+   time is dropped, and its net is copied from the new netlist instead. A
+   register that it cannot prove unchanged is patched like a changed one.
+   The patch is checked again on fresh patterns after each change, and the
+   step fails if it still differs or is unproved after 24 rounds. The
+   proofs are needed because signature pairing alone paired nets of
+   different function, and an early routed ECO built on such pairs failed
+   the equivalence check of sign-off.
+4. Layout patch (``flow/eco/slice_patch.tcl``). On a copy of the routed
+   1.0 database the fill is removed, the new cells and flops are created,
+   and the changed pins are rewired. A new load on a start net is taken
+   from the branch of its buffer tree nearest to it, and a pin held at a
+   constant is tied to the nearest spare tie cell. Each new flop is clocked
+   from the nearest leaf of the clock tree and joins a shortest scan chain
+   after its nearest flop, so the chains stay within one flop of each
+   other. The new cells are spread by density among the start cells, which
+   are locked, and legalized. Timing is repaired on the new cells alone,
+   with every start cell dont_touch and locked. The step fails if a start
+   cell was removed, resized or moved.
+5. Routing (``flow/eco/slice_route.tcl``). The nets whose pins changed lose
+   their wires and are routed again by an incremental global route and a
+   detailed route. Where the router leaves faults, the nets that meet there
+   are routed again, up to five rounds, because the router's own passes
+   stall on the last few faults. The step fails if a fault is left. Timing
+   is then repaired on extracted parasitics with the start cells locked
+   again, and with no layer, cell or clock moves, so that no start net is
+   rerouted. The start cells are checked once more, the fill is placed
+   again, and the flow's own finishing stage writes the final database and
+   the GDS. The slice's abstract and timing views are written again.
+6. Top. The top's routed 1.0 database is taken as it is, its GDS is merged
+   again with the new slice GDS, and its views are written again with the
+   new slice views.
+
+You can see the patched slice with its new cells marked with ``make
+eco-slice-image``.
+
+Sign-off of the ECO levels
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each ECO level has its own sign-off configuration, with the limits of
+release 1.0, its outline goals and a ``[frozen]`` table that compares the
+final layout with the signed-off 1.0 DEF of that level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Configuration
+     - ``[frozen]`` keeps
+     - What else differs from release 1.0
+   * - ``signoff/mrg_slice_eco.toml``
+     - ports, pins (shapes), pin order, outline (die and core), and
+       placement (no start cell moved or removed)
+     - Equivalence compares the final netlist with the synthesis of the
+       patched RTL. The RTL check, the testbench, coverage and mutants run
+       on the patched copy.
+   * - ``signoff/mrg_top_eco.toml``
+     - ports, netlist, clock tree, placement, base layers, pins, pin order
+       and outline, with the wires, vias and fill on M1 to M9 and V1 to V8
+     - The top's synthesis netlist is that of release 1.0, and its
+       testbench runs on the patched copy. The slices are the ECO slice's
+       abstract, timing views and GDS, and the levels check needs the
+       slice's ECO run to pass on that GDS and RTL.
+
+The slice may thus gain cells and wires but keeps every start cell in its
+place, and the top must come out as at release 1.0 in every cell, net and
+shape of its own.
+
+Make targets
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``make signoff``
+     - Builds the 1.0 layouts, applies the ECO and signs off the ECO levels
+       (``mrg_slice-eco``, then ``mrg_top-eco``), with the hand-off
+       package, the netlist benches and the own checks on the ECO layouts
+   * - ``make release``
+     - ``make signoff`` from an empty build folder and a clean checkout,
+       under the release bars, which now makes release 1.1
+   * - ``make signoff-base``
+     - Signs off release 1.0 (``mrg_slice`` and ``mrg_top``) with the steps
+       that run R11 ran
+   * - ``make eco``
+     - Builds the ECO layouts and views alone
+
+Figures from the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No run of ``make signoff`` on release 1.1 is recorded yet, so this section
+gives no figure for the ECO. The record of the release run will give these:
+
+* the size of the patch (new cells, new registers, rewired pins) and the
+  pairs dropped as unproved
+* the frozen check's counts at each level (cells added, removed, resized
+  and moved, and nets rerouted)
+* the farthest move of a new cell in legalization, and the distance from
+  each new flop to its clock leaf
+* the router faults after the first detailed route and the rounds needed
+  to clear them
+* the slice's worst setup and hold slack in every mode and corner, against
+  release 1.0
+* the slice's power at the workload, which the top's configuration still
+  takes as 34.85 mW from run R07
+* the verdict of each ECO level and the result of the own checks
 
 Verification
 ============
