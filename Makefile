@@ -345,7 +345,12 @@ $(ECO_SLICE_PATCH): $(ECO_SLICE_NETLIST) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/
 # flow's own finishing stage and GDS
 SLICE_ECO_RESULTS = $(SLICE_BUILD)/results/asap7/mrg_slice/eco
 SLICE_ECO_FLOW = $(SLICE_FLOW) FLOW_VARIANT=eco
-ECO_PLACE_DENSITY = 0.7
+
+# The new cells spread to a density of 0.6 among the start cells, and their
+# repair keeps 50 ps in hand, since routing around the start wires took 40
+# to 65 ps from the placed slack of the new paths
+ECO_PLACE_DENSITY = 0.6
+ECO_SETUP_MARGIN = 50
 
 STAMP_FILES_eco_slice_patch = flow/eco/slice_patch.tcl
 $(SLICE_ECO_RESULTS)/eco_1_patch.odb: $(ECO_SLICE_PATCH) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_slice_patch.sum
@@ -353,7 +358,8 @@ $(SLICE_ECO_RESULTS)/eco_1_patch.odb: $(ECO_SLICE_PATCH) $(SLICE_RESULTS)/6_fina
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/eco_0_start.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/eco_0_start.sdc
 	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
-	  ECO_PATCH=$(ECO_SLICE_PATCH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) START_RESULTS=$(SLICE_RESULTS) > /dev/null
+	  ECO_PATCH=$(ECO_SLICE_PATCH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  START_RESULTS=$(SLICE_RESULTS) > /dev/null
 	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_1_patch.log
 
 STAMP_FILES_eco_slice_route = flow/eco/slice_route.tcl $(SLICE_ECO_ROUTED_REPAIR)
@@ -834,6 +840,8 @@ ci:
 # netlist benches beside the top's. The project's own checks come last.
 # Every step runs even when an earlier one failed, and the target fails at
 # the end if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
+# SIGNOFF_THREADS sets the sign-off runs' threads apart from the layout's,
+# whose results depend on THREADS.
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
 SIGNOFF_FLAGS ?=
 SIDE_THREADS ?= 6
@@ -845,13 +853,13 @@ signoff:
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout (1.0)" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-slice eco-slice-views || echo "slice ECO" >> $(SIGNOFF_FAILED)
 	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice-eco.log, beside the top's layout"
-	@( $(SIGNOFF) run signoff/mrg_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice-eco.log 2>&1 \
+	@( $(SIGNOFF) run signoff/mrg_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice-eco.log 2>&1 \
 	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
 	( $(MAKE) --no-print-directory top-final eco-top eco-top-views THREADS=$(SIDE_THREADS) \
 	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_slice-eco.log
 	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off views and netlist benches"
-	@( $(SIGNOFF) run signoff/mrg_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top-eco.log 2>&1 \
+	@( $(SIGNOFF) run signoff/mrg_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top-eco.log 2>&1 \
 	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
 	( $(MAKE) --no-print-directory handoff $(ECO_LEVELS) THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
 	  $(MAKE) --no-print-directory netlist-tests $(ECO_LEVELS) NETLIST_THREADS=$(SIDE_THREADS) \

@@ -123,3 +123,15 @@ max = 162.44
 figure = "die_height_um"
 min = 172.79
 max = 172.81
+
+# The ECO's own targets: the worst wait of a partial write in any testbench
+# run against the bound that the interface specification derives (section
+# Write latency) for the testbench's channel, B1 for a write with no older
+# write of its line and B2 for any write
+[[goal]]
+figure = "bench_max_wait_cycles"
+max = 22744
+
+[[goal]]
+figure = "bench_max_chain_wait_cycles"
+max = 206273

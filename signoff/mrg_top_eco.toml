@@ -156,3 +156,15 @@ max = 413.92
 # (34.85 mW, run R07), which its Liberty view does not state
 [power]
 macro_mw.mrg_slice = 34.85
+
+# The ECO's own targets: the worst wait of a partial write in any testbench
+# run against the bound that the interface specification derives (section
+# Write latency) for the testbench's channel, B1 for a write with no older
+# write of its line and B2 for any write
+[[goal]]
+figure = "bench_max_wait_cycles"
+max = 22744
+
+[[goal]]
+figure = "bench_max_chain_wait_cycles"
+max = 206273
