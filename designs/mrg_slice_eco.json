@@ -69,9 +69,9 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=hazard",
+      "+test=hazard+late_beat",
       "+test=chain",
-      "+test=poll_chain",
+      "+test=poll_chain+starve",
       "+test=forward_stall+backpressure",
       "+test=mac_fail+entry_reuse",
       "+test=hash_collision",

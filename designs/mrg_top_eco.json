@@ -80,9 +80,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=hazard",
+      "+test=hazard+late_beat",
       "+test=chain",
-      "+test=poll_chain",
+      "+test=poll_chain+starve",
       "+test=forward_stall+backpressure",
       "+test=mac_fail+entry_reuse",
       "+test=hash_collision",
