@@ -710,7 +710,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= $(THREADS)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model bench-signoff bench-top bench-slice early early-slice early-top ci signoff
+.PHONY: test model bench-signoff bench-top bench-slice bench-top-eco bench-slice-eco early early-slice early-top ci signoff
 
 # Reference model against the published vectors
 test:
@@ -720,14 +720,21 @@ test:
 model:
 	BUILD_DIR=$(BUILD_DIR)/protocol bash protocol/run_models.sh
 
-# Bench, design and lock checks at both levels, each in its own folder
-bench-signoff: bench-top bench-slice
+# Bench, design and lock checks at both levels of both releases, each in its own folder
+bench-signoff: bench-top bench-slice bench-top-eco bench-slice-eco
 
 bench-top:
 	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
 
 bench-slice:
 	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice
+
+# The same on the patched sources of release 1.1
+bench-top-eco: $(ECO_SRC)/applied.txt
+	$(SIGNOFF) run signoff/mrg_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top_eco
+
+bench-slice-eco: $(ECO_SRC)/applied.txt
+	$(SIGNOFF) run signoff/mrg_slice_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice_eco
 
 # Constraints and taps before routing: the placed slice, the synthesized top
 early: early-slice early-top
@@ -740,30 +747,42 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
 
 # Continuous integration
-# CI runs its steps in two lanes of four threads each, so that it keeps to
-# the eight threads that it is given. The first lane runs the top's bench
-# run, the longest step, and then the top's early run. The second runs the
-# slice's flow, its equivalence check, the slice's early run and its bench
-# run, in an order that finishes the top's netlist early.
-CI_JOBS = 2
-CI_THREADS = 4
+# CI checks release 1.0 and the patched sources of release 1.1. The four
+# bench runs, with their coverage and mutants, hold most of its work, and
+# each of the two at the top level takes about 18 minutes with four threads,
+# so two lanes would need over 30 minutes. CI runs four lanes instead. The
+# first two run the top's bench runs, the third the slice's flow, its
+# equivalence check and both early runs, and the fourth the slice's bench
+# runs. The bench lanes take four threads each and the flow lane three, which
+# has time to spare, so that CI uses 15 threads, one for each core of the
+# machine. A longer testbench lengthens the top's lanes first, since their
+# mutant runs repeat it.
+CI_JOBS = 4
+CI_BENCH_THREADS = 4
+CI_FLOW_THREADS = 3
 CI_LOGS = $(BUILD_DIR)/ci
-CI_STEPS = bench-top early-top test slice-place slice-check slice-equiv slice-views top-synth early-slice bench-slice
-CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_THREADS)
+CI_STEPS = bench-top eco-src bench-top-eco test slice-place slice-check slice-equiv slice-views top-synth \
+  early-slice early-top bench-slice bench-slice-eco
+CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_FLOW_THREADS)
 CI_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
-  SIGNOFF_THREADS=$(CI_THREADS)
+  -o $(ECO_SRC)/applied.txt
+CI_BENCH = $(CI_SIGNOFF) SIGNOFF_THREADS=$(CI_BENCH_THREADS)
+CI_EARLY = $(CI_SIGNOFF) SIGNOFF_THREADS=$(CI_FLOW_THREADS)
 
 # Command of each step
 CI_RUN_test = $(CI_MAKE) test
+CI_RUN_eco-src = $(CI_MAKE) eco-src
 CI_RUN_slice-place = $(CI_MAKE) slice-place
 CI_RUN_slice-check = $(CI_MAKE) slice-check
 CI_RUN_slice-equiv = $(CI_MAKE) slice-equiv
 CI_RUN_slice-views = $(CI_MAKE) slice-views
 CI_RUN_top-synth = $(CI_MAKE) top-synth
-CI_RUN_bench-top = $(CI_SIGNOFF) bench-top
-CI_RUN_bench-slice = $(CI_SIGNOFF) bench-slice
-CI_RUN_early-slice = $(CI_SIGNOFF) early-slice
-CI_RUN_early-top = $(CI_SIGNOFF) early-top
+CI_RUN_bench-top = $(CI_BENCH) bench-top
+CI_RUN_bench-slice = $(CI_BENCH) bench-slice
+CI_RUN_bench-top-eco = $(CI_BENCH) bench-top-eco
+CI_RUN_bench-slice-eco = $(CI_BENCH) bench-slice-eco
+CI_RUN_early-slice = $(CI_EARLY) early-slice
+CI_RUN_early-top = $(CI_EARLY) early-top
 
 # Steps whose inputs another step builds
 CI_NEEDS_slice-check = slice-place
@@ -772,18 +791,21 @@ CI_NEEDS_slice-views = slice-place
 CI_NEEDS_top-synth = slice-views
 CI_NEEDS_early-slice = slice-place
 CI_NEEDS_early-top = top-synth
+CI_NEEDS_bench-top-eco = eco-src
+CI_NEEDS_bench-slice-eco = eco-src
 
 # Order of the steps in each lane. Two flow runs at once would race on the
 # same content stamps, so the flow's steps never overlap. A step runs after
 # a failed one too, unless it needs that step's output.
-ci-early-top: ci-bench-top ci-top-synth
+ci-bench-top-eco: ci-eco-src
 ci-slice-place: ci-test
 ci-slice-check: ci-slice-place
 ci-slice-equiv: ci-slice-check
 ci-slice-views: ci-slice-equiv
 ci-top-synth: ci-slice-views
 ci-early-slice: ci-top-synth
-ci-bench-slice: ci-early-slice
+ci-early-top: ci-early-slice
+ci-bench-slice-eco: ci-bench-slice ci-eco-src
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 .PHONY: $(CI_TARGETS)
@@ -808,7 +830,7 @@ $(CI_TARGETS): ci-%:
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time with $(CI_THREADS) threads each, logs in $(CI_LOGS)"
+	@echo "ci: $(words $(CI_STEPS)) steps in $(CI_JOBS) lanes, $(CI_BENCH_THREADS) threads for each bench lane and $(CI_FLOW_THREADS) for the flow's, logs in $(CI_LOGS)"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -s -j$(CI_JOBS) $(CI_TARGETS); \
 	echo "ci: steps took $$(( $$(date +%s) - start )) s"
