@@ -747,27 +747,27 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
 
 # Continuous integration
-# CI checks release 1.0 and the patched sources of release 1.1. The four
-# bench runs, with their coverage and mutants, hold most of its work, and
-# each of the two at the top level takes about 18 minutes with four threads,
-# so two lanes would need over 30 minutes. CI runs four lanes instead. The
-# first two run the top's bench runs, the third the slice's flow, its
-# equivalence check and both early runs, and the fourth the slice's bench
-# runs. The bench lanes take four threads each and the flow lane three, which
-# has time to spare, so that CI uses 15 threads, one for each core of the
-# machine. A longer testbench lengthens the top's lanes first, since their
-# mutant runs repeat it.
+# CI checks release 1.0 and the patched sources of release 1.1 in four lanes:
+# the top's two bench runs, with their coverage and mutants, one lane each,
+# then the slice's flow with its equivalence check and both early runs, and
+# the slice's two bench runs. Two lanes of four threads would take over 30
+# minutes. The top's lanes take five threads and the others four, 18 in all
+# on the machine's 15 cores. This is safe because each top bench run spends
+# about 8 minutes on one thread, reading the design and proving survivors.
+# A CI run of commit 0dc0d09, with 15 threads, kept 7.7 cores busy on average.
+# A longer testbench lengthens the top's lanes first, since their mutant runs
+# repeat it.
 CI_JOBS = 4
-CI_BENCH_THREADS = 4
-CI_FLOW_THREADS = 3
+CI_THREADS = 4
+CI_TOP_THREADS = 5
 CI_LOGS = $(BUILD_DIR)/ci
 CI_STEPS = bench-top eco-src bench-top-eco test slice-place slice-check slice-equiv slice-views top-synth \
   early-slice early-top bench-slice bench-slice-eco
-CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_FLOW_THREADS)
-CI_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
+CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_THREADS)
+CI_RUN_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
   -o $(ECO_SRC)/applied.txt
-CI_BENCH = $(CI_SIGNOFF) SIGNOFF_THREADS=$(CI_BENCH_THREADS)
-CI_EARLY = $(CI_SIGNOFF) SIGNOFF_THREADS=$(CI_FLOW_THREADS)
+CI_SIGNOFF = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_THREADS)
+CI_SIGNOFF_TOP = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_TOP_THREADS)
 
 # Command of each step
 CI_RUN_test = $(CI_MAKE) test
@@ -777,12 +777,12 @@ CI_RUN_slice-check = $(CI_MAKE) slice-check
 CI_RUN_slice-equiv = $(CI_MAKE) slice-equiv
 CI_RUN_slice-views = $(CI_MAKE) slice-views
 CI_RUN_top-synth = $(CI_MAKE) top-synth
-CI_RUN_bench-top = $(CI_BENCH) bench-top
-CI_RUN_bench-slice = $(CI_BENCH) bench-slice
-CI_RUN_bench-top-eco = $(CI_BENCH) bench-top-eco
-CI_RUN_bench-slice-eco = $(CI_BENCH) bench-slice-eco
-CI_RUN_early-slice = $(CI_EARLY) early-slice
-CI_RUN_early-top = $(CI_EARLY) early-top
+CI_RUN_bench-top = $(CI_SIGNOFF_TOP) bench-top
+CI_RUN_bench-top-eco = $(CI_SIGNOFF_TOP) bench-top-eco
+CI_RUN_bench-slice = $(CI_SIGNOFF) bench-slice
+CI_RUN_bench-slice-eco = $(CI_SIGNOFF) bench-slice-eco
+CI_RUN_early-slice = $(CI_SIGNOFF) early-slice
+CI_RUN_early-top = $(CI_SIGNOFF) early-top
 
 # Steps whose inputs another step builds
 CI_NEEDS_slice-check = slice-place
@@ -830,7 +830,7 @@ $(CI_TARGETS): ci-%:
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@echo "ci: $(words $(CI_STEPS)) steps in $(CI_JOBS) lanes, $(CI_BENCH_THREADS) threads for each bench lane and $(CI_FLOW_THREADS) for the flow's, logs in $(CI_LOGS)"
+	@echo "ci: $(words $(CI_STEPS)) steps in $(CI_JOBS) lanes, $(CI_TOP_THREADS) threads for each of the top's bench runs and $(CI_THREADS) for the rest, logs in $(CI_LOGS)"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -s -j$(CI_JOBS) $(CI_TARGETS); \
 	echo "ci: steps took $$(( $$(date +%s) - start )) s"
