@@ -456,7 +456,7 @@ report_worst_slack -max
 repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_cell_moves -skip_placing_again
 report_worst_slack -max
 report_tns
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_cell_moves -skip_placing_again
 report_worst_slack -max
 report_tns
 repair_timing -hold -hold_margin 20 -skip_cell_moves -skip_placing_again

@@ -107,26 +107,43 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-set_dont_touch [get_cells [dict keys $start_cells]]
+set ::eco_start_names [dict keys $start_cells]
+set_dont_touch [get_cells $::eco_start_names]
 if {![info exists ::env(ECO_ROUTED_REPAIR)] || $::env(ECO_ROUTED_REPAIR) eq ""} {
   error "Slice ECO: no repair script for the routed design"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ECO_ROUTED_REPAIR)
-unset_dont_touch [get_cells [dict keys $start_cells]]
+unset_dont_touch [get_cells $::eco_start_names]
+
+# A start cell may have changed its threshold voltage, and nothing else
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set changed 0
+set swapped 0
 dict for {name place} $start_cells {
   lassign $place master x y status
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} {
+  if {$inst eq "NULL" || [$inst getLocation] ne [list $x $y]} {
     incr changed
-  } else {
-    $inst setPlacementStatus $status
+    continue
   }
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
+    if {[footprint $now] ne [footprint $master]} {
+      incr changed
+      continue
+    }
+    incr swapped
+  }
+  $inst setPlacementStatus $status
 }
 if {$changed} {
   error "Slice ECO: the repair removed, resized or moved $changed start cells"
 }
+puts "Slice ECO: the repair changed the threshold voltage of $swapped start cells"
 write_db $::env(RESULTS_DIR)/eco_4_repair.odb
 
 # Fill again and join the supplies
