@@ -11,19 +11,31 @@ clock enters at the southwest corner. What you see at the ports is given in
 *Partial-write merge block interface*, and the sizes and budgets are
 derived in *Partial-write merge block specification*.
 
+These notes describe release 1.1. It differs from release 1.0 inside the
+slice alone, where each entry pick rotates so that every partial write
+completes within the bound given in `Write latency`_.
+
 Every figure below names the run that measured it. Run R10 is the run of
-record for both levels. It built the slice and the top from a clean
-checkout of commit 7a2ea2b to GDS and signed both off in one ``make
-signoff``. A figure that run R10 did not measure keeps the earlier run that
-did (R07 for the slice, R08 for the top), and the text says so. Figures
-that rest on the SRAM's typical-only timing view are estimates, and the
-section `Estimates from the SRAM's typical view`_ lists them.
+record for both levels of release 1.0. It built the slice and the top from
+a clean checkout of commit 7a2ea2b to GDS and signed both off in one
+``make signoff``. A figure that run R10 did not measure keeps the earlier
+run that did (R07 for the slice, R08 for the top), and the text says so.
+Figures that rest on the SRAM's typical-only timing view are estimates, and
+the section `Estimates from the SRAM's typical view`_ lists them.
+
+Release 1.1 keeps the die, the pins, the bumps and the top's own cells
+and wires of release 1.0, so the R10 figures for these hold for it
+unchanged. Where the ECO can change a figure (the slice's timing, power,
+clock arrivals, wire lengths and scan chains, the IR drop and the margins
+at the ports), the R10 figure below is that of release 1.0, and the figure
+of release 1.1 is given in the run record of release 1.1 (see *Runs*).
 
 State
 =====
 
-Both levels are signed off. In run R10 the sign-off command gave SIGNOFF
-PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top`` (29 passed).
+Release 1.0 is signed off at both levels. In run R10 the sign-off command
+gave SIGNOFF PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top``
+(29 passed).
 The netlist benches (scan shift, four-state and MBIST), the checks of the
 hand-off package and the project's own checks (flat timing, clock, layout,
 scan chains and IR drop) passed in the same run. The command skipped the
@@ -33,6 +45,26 @@ the slice the level check, because the slice holds no hardened block. Its
 DRC deck ran on a sample of windows (62 of 306 in the slice, 605 of 3,024
 at the top), and its LVS traced metal and vias to the cells' pins without
 extracting devices, because the kit has no LVS deck.
+
+Release 1.1 is built as a functional ECO on the routed layouts of release
+1.0, as *Partial-write merge block specification*, section Release 1.1 as
+an ECO, describes. The slice's 24 new registers and their logic are placed
+in free sites among the locked cells of its 1.0 layout and wired on the
+changed nets alone. The timing repair after routing may give a cell of
+release 1.0 another threshold voltage, but it moves, resizes or removes
+none. The top keeps its 1.0 layout and netlist, and its GDS is merged
+again with the new slice. The slice keeps its pins and outline, and its
+timing views keep their pins, clock and modes, so you integrate the top of
+release 1.1 as you would that of release 1.0. Only the values in the
+timing views change.
+
+``make signoff`` signs off release 1.1 at both ECO levels (``mrg_slice-eco``
+and ``mrg_top-eco``). Their configurations check that the slice has kept
+every cell of its signed-off 1.0 layout in its place, with the same pins
+and edges, and that the top has kept every cell, net and shape of its own.
+``make signoff-base`` signs off release 1.0 with the steps of run R11, the
+release 1.0 build. The verdicts and figures of release 1.1 are in its run
+record.
 
 Placing the block
 =================
@@ -360,7 +392,8 @@ Power by level
 The workload power comes from each level's sign-off, at the typical corner
 on the testbench's workload run. The slices' timing views carry no power,
 so the top's sign-off gives each slice a fixed 34.85 mW, the slice's
-figure from run R07. The slice drew 34.86 mW in run R10, so the die's
+figure from run R07. The top's sign-off of release 1.1 keeps that figure
+for the new slice. The slice drew 34.86 mW in run R10, so the die's
 figure is low by less than 0.1 mW. The shift power comes from the
 project's own IR check, in one flat session at the typical corner with
 ``clk`` at 100 MHz, every scan flop toggling in half the cycles and each
@@ -662,9 +695,105 @@ The rest of the system has these duties:
 * The main controller presents lookups only while ``hz<c>_ready`` is high,
   and presents a held access again later. After a reset it presents the
   accesses that got no reply again.
+* The main controller stops sending partial writes to a line on which it
+  holds an access. A full-line write, victim or read on that line gets
+  HOLD for as long as partial writes keep chaining to it, because the
+  bound in `Write latency`_ covers partial writes only.
 * The fabric does not resume a request packet across a core reset, and
   drops a forward whose second beat never comes. Requests in flight at a
   core reset get no response.
+
+Write latency
+=============
+
+In release 1.1 every partial write completes within a bound. It runs from
+the cycle in which beat 0 transfers at the slice, where the entry is
+allocated, to the cycle in which the write's completion transfers on
+``fab_rsp``. It leaves out the 2 or 3 cycles that a request spends at the
+top before it reaches its slice. A request can also wait there behind a key
+write, or behind a request to a slice with no free entry, because the
+distributor keeps fabric order, and that wait is bounded only through the
+bound of the slice that holds it back.
+
+The bound rests on five latencies at the ports, which your fabric and
+channel scheduler must keep to. If any of them has no maximum in your
+system, neither bound holds. The names and the reference values are those
+of *Partial-write merge block interface*, section Write latency, which
+also derives the formulas below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Name
+     - What you must bound (cycles, at most)
+     - Reference value
+   * - Q_req
+     - cycles with ``fab_req_valid`` low between the two beats of a
+       partial write
+     - 0
+   * - Q_rd
+     - cycles in which ``ch<c>_rd_req_valid`` is high before its request
+       transfers
+     - 0
+   * - L_ch
+     - from the transfer of an old-line read request to the transfer of
+       the last beat of its data, less the cycles in which
+       ``ch<c>_rd_rsp_ready`` is low
+     - 92
+   * - Q_wb
+     - cycles in which ``ch<c>_wr_valid`` is high before each write-back
+       beat transfers
+     - 0
+   * - Q_rsp
+     - cycles in which ``fab_rsp_valid`` is high before each response beat
+       transfers
+     - 0
+
+The reference values are those of a fabric that sends the two beats of a
+packet back to back and takes every response beat at once, and of a
+channel that takes every request and write-back beat at once, has a read's
+data ready at most 60 cycles after the request and returns ready data
+earliest first with no idle cycle between responses. A slice has at most
+16 reads outstanding, so such a channel gives L_ch = 60 + 16 x 2. The
+cycles in which the slice holds ``ch<c>_rd_rsp_ready`` low are counted in
+the bound and not in L_ch.
+
+The bound has two tiers. B1 holds for a write that has no older open entry
+of its line when it is allocated, such as a write to a quiet line while
+other lines of the slice are busy, or to another line while one line is
+looked up in every cycle and partial writes keep chaining to it. B2 holds
+for every write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Bound
+     - Cycles
+     - At the reference values
+   * - B1
+     - 22,634 + 1.02 (L_ch + Q_req) + 16.3 Q_rd + 32.6 Q_wb + 657 Q_rsp
+     - 22,728
+   * - B2
+     - 204,513 + 16.3 L_ch + 1.02 Q_req + 153.8 Q_rd + 307.6 Q_wb
+       + 657 Q_rsp
+     - 206,013
+
+Both bounds hold after the slice has left reset and while no entry fails.
+Each entry of any slice that fails while the write is live adds at most 3
+cycles to either bound. A write with k older open entries of its line has
+a bound B2(k) between the two, which the interface gives as a formula and
+a table. The bounds are derived by hand from the RTL in *Partial-write
+merge block specification*, section Bounded wait in release 1.1, and no
+testbench run reaches their worst cases. The sign-off of release 1.1
+compares the longest wait of a partial write in every testbench run with
+B1 and B2 at the latencies of the testbench's channel, and the run record
+of release 1.1 gives the result.
+
+Release 1.0 has no such bound and has the beat 1 fault listed in the
+interface's known limitations, so with release 1.0 you must keep the gap
+between the two beats of a partial write (Q_req) at 3 cycles or less.
 
 Test
 ====
@@ -678,6 +807,15 @@ chains held 811 to 956 flops with 88 lockup latches, and the slice chains
 flops have an inverted output only, so data inverts at every flop, and the
 shift pattern must allow for it. Shift runs ``clk`` at 100 MHz with
 ``scan_en`` and ``test_mode`` high.
+
+Release 1.1 adds 24 scan flops to each slice, the stored numbers of its six
+entry picks. Each is stitched into one of the shortest slice chains, after
+the flop of that chain nearest to it, so the 16 slice chains stay within
+one flop of each other. From the slice's
+7,634 scan flops of release 1.0 this gives slice chains of 478 and 479
+flops, and top chains 0 to 63 of at most 958, below the 1,000 limit. These
+lengths are derived, not measured. The hand-off's scan descriptions of
+release 1.1 give every chain as built.
 
 At speed, in the functional, capture and MBIST modes, the paths into the
 slices' ``scan_in`` pins and out to the ``scan_out`` ports are false,
@@ -737,14 +875,13 @@ Known limitations
        repeated). M2, M4 and M6 carry 74% of the top's signal wire (run
        R10).
      - design review, R08, R10
-   * - Writes wait behind a polled line
-     - On a slice whose line is polled in every cycle while writes keep
-       chaining to it, a write to another line waited 2,766 to 4,130
-       cycles, because waiting entries get a line processor in order of
-       entry number, lowest first. The specification sets no bound on this
-       wait, and the test passes. Avoid polling one line in every cycle
-       for long.
-     - ``+test=poll_chain`` (review case C11), R10
+   * - Write latency bound not measured at its worst
+     - B1 and B2 are derived by hand from the RTL. No run reaches their
+       worst cases, and the protocol models check the line-processor order
+       alone. The bound needs the hash unit to take a job faster than the
+       line processors can deliver MACs, so a slower hash unit or more
+       clients on the merge buffer would lose it.
+     - specification, section Bounded wait in release 1.1
    * - Release 1.0 constraints warn on the slices' ``scan_out`` pins
      - The top's constraints of release 1.0 declare the paths from
        ``u_slice_*/scan_out*`` false in the functional, capture and MBIST
@@ -757,7 +894,9 @@ Known limitations
    * - Insertion delay near its limit
      - The latest clock arrival at SS is 576.4 ps against the 590 ps
        limit, so 13.6 ps are left. A change to the top's clock tree or to
-       the slices' trees must keep within that.
+       the slices' trees must keep within that. Release 1.1 clocks its new
+       flops from the nearest leaves of the slice's tree, and its run
+       record gives the arrivals.
      - R10, own clock check
    * - Flat hold margin
      - A channel input (``ch6_rd_rsp_valid`` into ``u_slice_6``) holds by
@@ -771,8 +910,8 @@ Known limitations
    * - Mutants that survive
      - Three in the slice (two on the hash enable's reset term, one on a
        round-unit phase bit) and one at the top (a hazard entry's
-       ``pred_failed``).
-       No test has been added for them.
+       ``pred_failed``), in release 1.0. No test has been added for them.
+       The mutant runs of release 1.1 are in its run record.
      - R10
    * - Sign-off views
      - The project's checks do not prove that a sign-off view belongs to
@@ -781,8 +920,10 @@ Known limitations
 
 The interface's own limitations (no replay protection, the 2^63 bound of the
 MAC, no response for requests in flight at a core reset, a key write at an
-MBIST start, and a key write stalling all traffic) are listed in the
-section Known limitations of *Partial-write merge block interface*.
+MBIST start, a key write stalling all traffic, the beat 1 fault of release
+1.0, and held accesses that the write latency bound does not cover) are
+listed in the section Known limitations of *Partial-write merge block
+interface*.
 
 Hand-off views
 ==============
@@ -800,6 +941,14 @@ each slice has a typical-only timing view, so every figure that rests on it
 is an estimate. Each file, its format and the check that reads it back are
 described in *Partial-write merge block hand-off package*. The package of
 run R10 passed every one of these checks.
+
+The package of release 1.1 is built from the ECO databases: the slice's ECO
+layout, and the top's 1.0 layout merged with the new slice. ``make
+signoff`` and ``make release`` build it with ``HANDOFF_LEVELS=eco``.
+``make handoff`` on its own builds the package of release 1.0 unless you
+give it ``HANDOFF_LEVELS=eco``. Both packages hold the same files in the
+same form, and the results of the checks on release 1.1's package are in
+its run record.
 
 Spare cells
 ===========
@@ -935,6 +1084,11 @@ Neither level has spare flops. A flop marked dont_touch stops the clock
 tree builder, which must connect its clock pin, and a flop left free can
 be removed or resized by the repairs like any other cell that was added by
 hand. A change that needs a new register is an ECO on the base layers.
+
+Release 1.1 is such an ECO. Its new cells and registers stand in free sites
+of the routed slice, with every cell of release 1.0 kept in its place, and
+each of their pins that is held at a constant is connected to the tie net
+of the nearest spare group. The spare gates themselves are not used.
 
 Taking a spare in an ECO
 ------------------------
