@@ -8,7 +8,8 @@ level you receive its layout, abstract, timing models, netlist,
 parasitics, constraints of every mode and scan description, and for the
 top the description of its TAP. ``make handoff`` writes them all into
 ``build/handoff`` from the routed databases and then reads the package
-back. The package is built, never committed.
+back. The package is built, never committed. The package of release 1.1
+comes from the ECO layouts, as `Release 1.1`_ describes.
 
 Contents
 ========
@@ -72,6 +73,28 @@ entry, and the packaging step refuses a JSON file made at another run or
 commit. GDSII has no comment, so the GDS files are identified by the
 manifest alone. To check a package you have received, run
 ``sha256sum -c MANIFEST.sha256`` in its folder.
+
+Release 1.1
+===========
+
+The package of release 1.1 is made from the ECO layouts: the slice's ECO
+database, and the top's 1.0 layout with its GDS merged again with the new
+slice. ``make handoff HANDOFF_LEVELS=eco`` builds it, and the ECO layouts
+first where they are not yet built. ``make signoff`` and ``make release``
+build it the same way. Without ``HANDOFF_LEVELS``, ``make handoff`` builds
+the package of release 1.0 from the 1.0 layouts. The scan descriptions and the
+netlist benches of release 1.1 work in their own folders under
+``build/eco``, and the package is written to ``build/handoff`` as before.
+
+The slice's scan description has 24 more flops, the stored numbers of the
+six entry picks, spread over its 16 chains so that the chains stay within
+one flop of each other. The top's chains 0 to 63 take in the longer slice
+chains. Nothing else changes in the package's form: it holds the same
+files, formats, headers and fields, and the same checks read it back.
+
+Nothing in the package names its release, and the packages of both
+releases can be made from one commit. Give the package of each release its
+own run name (``HANDOFF_RUN``) to tell them apart.
 
 Timing models
 =============
@@ -176,7 +199,7 @@ it. A lockup latch passes on the bit of the flop ahead of it, so its
 ``bit`` is that flop's. ``off_chain`` lists every flop and latch that is on
 no chain.
 
-Run h1 gave these chains:
+Run h1 gave these chains on the layouts of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +273,8 @@ Checks
 check was also run on a bad input and failed there. The results below are
 from run h1 (commit f27255c) on the routed layouts of run R08 (top die
 716.256 x 413.910 um), whose slice and top databases have SHA-256
-``df0fcd5d...`` and ``e6b0ddb3...``.
+``df0fcd5d...`` and ``e6b0ddb3...``. The results on the package of release
+1.1 are given in the run record of release 1.1.
 
 In run R10 (see its record) the same checks ran inside ``make signoff`` on
 that run's layouts, with spare cells and the changed RTL: every check of the
@@ -327,3 +351,11 @@ Open points
   at the 35th.
 * The scan test swaps and flips cells in the last chain of each level
   only.
+* Both releases write their SDC references to ``build/handoff_work/sdc``,
+  and make writes a reference again only when the level's layout is newer
+  than it. A package of release 1.0 made after one of release 1.1 in the
+  same build folder therefore keeps the references of the ECO layouts.
+  Remove that folder before you change ``HANDOFF_LEVELS``.
+* The IDCODE is that of release 1.0 (version 1) in both releases, because
+  the top's netlist is kept, so the TAP cannot tell a release 1.1 block
+  from a release 1.0 one.
