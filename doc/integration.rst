@@ -913,6 +913,11 @@ Known limitations
        ``pred_failed``), in release 1.0. No test has been added for them.
        The mutant runs of release 1.1 are in its run record.
      - R10
+   * - Release not visible at the TAP
+     - IDCODE reads 32'h1D5A0001 in both releases, because release 1.1
+       keeps the top's netlist. Nothing in the block tells you whether it
+       is of release 1.0, which needs Q_req of 3 or less, or of release 1.1.
+     - `Write latency`_
    * - Sign-off views
      - The project's checks do not prove that a sign-off view belongs to
        the same slice GDS as the flow's netlist.
