@@ -10,6 +10,7 @@ CHECK_SIGNOFF = $(SIGNOFF_OUT)
 # The layouts under check: 1.0's by default, the ECO's with CHECK_LEVELS=eco
 CHECK_LEVELS ?= base
 ifeq ($(CHECK_LEVELS),eco)
+CHECKS_BUILD = $(ECO_BUILD)/checks
 CHECK_SLICE_NAME = mrg_slice-eco
 CHECK_TOP_NAME = mrg_top-eco
 CHECK_SLICE_FINAL = $(ECO_SLICE_FINAL)
