@@ -294,10 +294,12 @@ foreach {iterm level} $tied {
 }
 puts "Slice ECO: [llength [dict keys $tie_uses]] spare tie cells hold [expr {[llength $tied] / 2}] pins of the new cells"
 
-# Clock the new flops from the nearest leaf of the tree
+# Clock the new flops from the nearest leaf of the free-running tree. Leaves
+# behind a clock gate are named after the gate's output net, not after clk,
+# and would make the new registers hold whenever that gate is off.
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[string match clknet_leaf_*_clk [$net getName]]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend leaves [list $net {*}[inst_center [$iterm getInst]]]
