@@ -120,6 +120,15 @@ mode's worst figure, hold at FF. Each record names its commit.
      - as R10
      - 0
      - as R10
+   * - `R12 <r12_eco.rst>`_
+     - slice ECO (release 1.1)
+     - ECO routed, sign-off stopped after FAIL (equiv, rtl: four new flops on gated clock leaves)
+     - +6.8 ps by the router's extraction; sign-off's slack check passed in every mode
+     - 0
+     - +17.7 ps by the router's extraction; passed at sign-off
+     - 0 router faults after two rounds of rerouting
+     - not reached
+     - 5,772 cells added
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels (run R10), which the sign-off command's record

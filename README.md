@@ -17,18 +17,46 @@ and the reset, and the port bands along the north and south edges.*
 
 ## Status
 
-Both levels are signed off, and release 1.0 (commit 357f133, run R11)
-passed `signoff run --release` at both. One `make signoff` on a fresh clone of commit
-7a2ea2b, with an empty build folder, built the slice and the top from the
-RTL to GDS and ran the machine's `signoff` on each: SIGNOFF PASS at
-`mrg_slice` and at `mrg_top` (run R10, `runs/r10_closure.rst`). In the same
-command the hand-off package, the netlist benches (scan load and unload of
-every chain, four-state reset check, MBIST with a fault) and the project's
-own checks passed. The pending list (`signoff/pending`) is empty.
+Release 1.0 (commit 357f133, run R11) is signed off: `signoff run --release`
+passed at `mrg_slice` and `mrg_top`. One `make signoff` on a fresh clone of
+commit 7a2ea2b had built both levels from the RTL to GDS and given SIGNOFF
+PASS at each (run R10, `runs/r10_closure.rst`), with the hand-off package,
+the netlist benches and the project's own checks passing.
 
-The RTL was frozen at run R08 and changed once after freeze, for review
-case C11 (see the specification, section RTL freeze). The figures below
-come from run R10 at commit 7a2ea2b unless the row says otherwise.
+Release 1.1 is being built as an ECO on the routed 1.0 layouts and is **not
+signed off yet**. It changes two things in the slice (see the
+specification, section Release 1.1 as an ECO, and the interface
+specification, sections on the entry picks and write latency):
+
+- every pick of an entry number (line processor, old-line read, MAC check,
+  new MAC, write-back, completion) rotates, so that each waits for at most
+  15 others, and a partial write completes within the bound B1 (22,728
+  cycles at the reference latencies, no older write of its line) or B2
+  (206,013) of the interface specification;
+- an entry gets no line processor before its packet's second beat is in the
+  merge buffer. Release 1.0 merged the buffer's old bytes, with a valid MAC,
+  when the fabric paused more than three cycles between the two beats
+  (review case E1), so users of 1.0 must keep that gap to three cycles.
+
+The frozen RTL, testbench and scripts of 1.0 stay as they are; the RTL and
+testbench changes are the patches in `eco/`, which make applies to a copy.
+Make still rebuilds release 1.0 byte for byte (run R12 rebuilt the slice's
+GDS identical to R11's). The testbench asserts the wait bound in every run;
+its new tests `starve` and `late_beat` fail on the 1.0 RTL and pass on the
+patched RTL.
+
+Run R12 (`runs/r12_eco.rst`, commit cf0e2b5), the first whole run of 1.1,
+built the slice ECO (3,609 patch cells, 24 new scan flops, 5,772 cells added
+with the repair's buffers, no start cell moved or removed) and routed it
+with setup and hold met in every mode at sign-off, but sign-off's
+equivalence checks failed on four new flops that the layout script had
+clocked from leaves behind a clock gate. The script was fixed (commit
+4f7ebca) and run R13 was started on a fresh clone of that commit; at the
+time of this commit it had not finished, so no 1.1 figure below is signed
+off. The top of 1.1 has not been signed off in any run.
+
+The figures below are release 1.0's, from run R10 at commit 7a2ea2b unless
+the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,10 +90,15 @@ What is still open or only noted:
 - Review case C5 stays as decided: the responses are not merged, and the
   spine is 58 um wide, which costs 28 um of die height (about 7% of the
   die).
-- On a slice whose line is polled while writes keep chaining to it, a write
-  to another line waited up to 4,130 cycles in the test `poll_chain`,
-  because waiting entries get a line processor lowest entry number first.
-  The specification sets no bound on this.
+- Release 1.0: on a slice whose line is polled while writes keep chaining
+  to it, a write to another line waited up to 4,130 cycles in the test
+  `poll_chain`, and a pause of more than three cycles between a packet's
+  two beats corrupts the line (review case E1). Release 1.1 removes both;
+  it is not signed off yet.
+- Release 1.1: not signed off (see Status). CI now takes 22 minutes
+  48 seconds (measured on a loaded machine), over the 20-minute aim. A
+  mutant of the completion pointer's update (top 9) survives, and no test
+  starves the write-back or new-MAC pick.
 - The insertion delay at SS has 13.6 ps to spare, and flat hold at FF
   9.8 ps.
 - Release 1.0's top constraints hold a false path from the slices'
@@ -95,7 +128,21 @@ package, the netlist benches and the own checks. Release 1.0 is commit
 PASS under `--release` at `mrg_slice` and at `mrg_top`, with the record
 check judged at both, and every other step passed. It rebuilt both GDS
 files byte for byte as run R10 had, so the figures above hold for the
-release. Later commits change documents only.
+release. The tag `v1.0` marks it, and later commits leave its sources,
+constraints' effect and scripts as they were (the top's dropped false path
+gives the same GDS). `make signoff-base` signs off release 1.0 from the
+current tree.
+
+## Release 1.1
+
+`make signoff` now rebuilds release 1.0, applies the ECO (`make eco`: the
+patched sources, their synthesis, the functional patch, the slice's layout
+ECO and the top merged again with the new slice) and signs off the ECO
+levels with `signoff/mrg_slice_eco.toml` and `signoff/mrg_top_eco.toml`
+(names `mrg_slice-eco` and `mrg_top-eco`). Their `[frozen]` tables hold the
+slice's ports, pins, pin order, outline and the place of every 1.0 cell,
+and at the top everything of its own, wires included. `make release` does
+the same under the release bars. Neither has passed yet (see Status).
 
 What was not run for the release: dynamic IR drop and electromigration,
 timing of the SRAM from anything but its typical view, an independent
@@ -121,7 +168,9 @@ BSDL parser, and any check on silicon.
 ## Tools
 
 The build needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
-KLayout, Verilator, Python 3 with pytest, rumur for the protocol models,
+KLayout, Verilator, Python 3 with pytest, `patch`, the z3 solver from PyPI
+(`pip install z3-solver`, used only by the ECO's functional patch), rumur
+for the protocol models,
 and the machine's `signoff` command, which is the project's sign-off. Only
 a run of `signoff` that ends in SIGNOFF PASS counts as signed off. The
 synthesis, layout, simulation and equivalence tools and their versions are
@@ -132,47 +181,39 @@ named in `tools/README.rst`.
     make ci
 
 It runs the reference-model tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the slice's flow through
-placement with its placement and scan checks, the equivalence check of the
-placed slice against the RTL, and `signoff run --early` on the placed slice
-and on the top's synthesized netlist. The top is synthesized against the
-views of the routed slice, so CI also takes the slice through routing.
+lock,design,bench,coverage,mutants` at both levels of release 1.0 and of
+release 1.1 (the patched RTL and testbench, after `make eco-src`), the
+slice's flow through placement with its placement and scan checks, the
+equivalence check of the placed slice against the RTL, and `signoff run
+--early` on the placed slice and on the top's synthesized netlist. The top
+is synthesized against the views of the routed slice, so CI also takes the
+slice through routing.
 
-The steps run in two lanes of four threads each, eight threads in all. Each
-step writes its own log in `build/ci/`. A step that fails, or that can't run
+The steps run in four lanes: the two top bench runs with five threads
+each, the flow lane and the two slice bench runs with four each. Each step
+writes its own log in `build/ci/`. A step that fails, or that can't run
 because the step that builds its input failed, fails CI, and its log is
 printed at the end. The other steps still run. You can run any step alone
-through its make target, for example `make bench-top` or `make early-slice`.
+through its make target, for example `make bench-top-eco`.
 
 | Lane | Step | Make target | Time |
 |---|---|---|---|
-| 1 | bench, coverage and mutants of the top | `bench-top` | 866 s |
-| 1 | early run of the top | `early-top` | 172 s |
-| 2 | reference-model tests | `test` | 3 s |
-| 2 | slice synthesis, floorplan and placement | `slice-place` | 86 s |
-| 2 | placement and scan checks | `slice-check` | 3 s |
-| 2 | equivalence of the placed slice | `slice-equiv` | 17 s |
-| 2 | slice clock tree, routing and views | `slice-views` | 156 s |
-| 2 | top synthesis | `top-synth` | 2 s |
-| 2 | early run of the slice | `early-slice` | 325 s |
-| 2 | bench, coverage and mutants of the slice | `bench-slice` | 436 s |
+| 1 | bench, coverage and mutants of the 1.0 top | `bench-top` | 1,178 s |
+| 2 | patched sources, then bench, coverage and mutants of the 1.1 top | `eco-src`, `bench-top-eco` | 1,357 s |
+| 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,322 s in all |
+| 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 764 s and 604 s |
 
-The times come from one run of `.ci/run` on a fresh clone at commit b3f5758,
-with an empty build folder and an empty home folder. It took 17 minutes
-21 seconds (1,041 s), within the 20-minute aim. The machine has 15 cores and
-was shared with other work: its 1-minute load was 7.2 before the run and
-4.7 after it, and reached 14.4 during it, CI's own eight threads included.
-Run in sequence with eight threads, the same checks had taken 25 minutes on
-a loaded machine. The testbench has gained the runs `poll_chain` and
-`entry_reuse` since; at commit e6d1377, `make bench-top` alone took
-13 minutes 22 seconds (801 s, four threads, beside a sign-off run on eight
-threads), against 866 s in the measured CI run, so the lanes are expected to
-stay within the aim.
+The times come from one run of `.ci/run` on a fresh clone of commit 598501c
+(the CI layout of this tree, before the testbench patch landed), with an empty build folder and an empty home folder.
+It took 22 minutes 48 seconds, over the 20-minute aim. The machine was
+shared with place-and-route and sign-off runs at the time; a run on a
+machine of its own has not been measured.
 
-`make model` runs the protocol models. `make signoff` rebuilds both levels
-from the RTL to GDS, runs `signoff` on each, writes the hand-off views
+`make model` runs the protocol models. `make signoff-base` rebuilds both
+levels of release 1.0 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
 (`make handoff`), and runs the netlist benches and the project's own checks
 (`make own-checks`), which `doc/checks.rst` describes. It runs outside CI
 and took 108 minutes in run R10 with eight threads for sign-off and six
-beside it. `make release` does the same under the release bars, from an
-empty build folder and a clean checkout.
+beside it. `make signoff` does the same for release 1.1 (see Release 1.1),
+and `make release` adds the release bars, from an empty build folder and a
+clean checkout.
