@@ -13,7 +13,8 @@ figure is missing or can't be read.
 
 You run them all with ``make own-checks`` (or ``make check-targets``)
 once both levels have a sign-off run, and ``make signoff`` runs them last. ``make check-timing``, ``check-clock``, ``check-layout`` and
-``check-ir`` run one group each, and the output goes to ``build/checks``.
+``check-ir`` run one group each, and the output goes to ``build/checks``
+(``build/eco/checks`` for release 1.1).
 They check the layouts of release 1.0 unless you add ``CHECK_LEVELS=eco``,
 which takes the ECO layouts of release 1.1 and their sign-off runs
 (``mrg_slice-eco`` and ``mrg_top-eco``). ``make signoff`` runs them that
@@ -206,8 +207,5 @@ What the checks leave out
   every clock gate open, and the SRAMs count 2 mW each.
 * Arrivals are late arrivals with 5% OCV, and include the clock port's
   driving cell.
-* Both releases write their flat figures to ``build/checks/flat``, and a
-  figure is made again only when an input is newer than it. Checks of
-  release 1.0 run after those of release 1.1 in the same build folder
-  therefore judge the figures of the ECO layouts. Remove that folder before
-  you change ``CHECK_LEVELS``.
+* Release 1.0 writes its figures to ``build/checks`` and release 1.1 to
+  ``build/eco/checks``, so neither judges the other's figures.
