@@ -409,7 +409,7 @@ TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) T
 
 $(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds $(ECO_SLICE_FINAL)/mrg_slice.gds $(ECO_SLICE_VIEWS)/mrg_slice.lef \
   $(STAMPS)/gds_date.sum
-	@mkdir -p $(TOP_ECO_RESULTS) $(ECO_TOP_FINAL)
+	@mkdir -p $(TOP_ECO_RESULTS) $(ECO_TOP_FINAL) $(TOP_BUILD)/logs/asap7/mrg_top/eco $(TOP_BUILD)/reports/asap7/mrg_top/eco
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$file; done
 	$(TOP_ECO_FLOW) do-gds
