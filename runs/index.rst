@@ -129,6 +129,15 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0 router faults after two rounds of rerouting
      - not reached
      - 5,772 cells added
+   * - `R13 <r13_eco.rst>`_
+     - slice ECO (release 1.1)
+     - whole sign-off, SIGNOFF PASS (recording run)
+     - +24.9 ps
+     - 0
+     - +18.8 ps
+     - 0 router faults after two rounds of rerouting
+     - 0
+     - 8,821.9 um2 of cells, 5,425 cells added
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels (run R10), which the sign-off command's record

@@ -16,6 +16,25 @@ mrg_slice,synth_cells,49759
 mrg_slice,timed_endpoints,68082
 mrg_slice,wire_length_um,617127
 mrg_slice,write_interval_x_lanes,1528
+mrg_slice-eco,bench_chain_wait_cycles,3124
+mrg_slice-eco,bench_lanes,8
+mrg_slice-eco,bench_wait_cycles,3517
+mrg_slice-eco,bench_workload_end_ns,7553
+mrg_slice-eco,bench_workload_start_ns,1715
+mrg_slice-eco,bench_write_interval_cycles,191
+mrg_slice-eco,cell_area_um2,8821.95
+mrg_slice-eco,core_area_um2,26638.7
+mrg_slice-eco,die_area_um2,28068.2
+mrg_slice-eco,excepted_endpoints,0
+mrg_slice-eco,exceptions,8
+mrg_slice-eco,hold_slack_ns,0.018825
+mrg_slice-eco,period_ns,1
+mrg_slice-eco,power_mw,35.1915
+mrg_slice-eco,setup_slack_ns,0.024875
+mrg_slice-eco,synth_cells,50145
+mrg_slice-eco,timed_endpoints,68274
+mrg_slice-eco,wire_length_um,664348
+mrg_slice-eco,write_interval_x_lanes,1528
 mrg_top,bench_lanes,8
 mrg_top,bench_workload_end_ns,7553
 mrg_top,bench_workload_start_ns,1715
@@ -34,3 +53,11 @@ mrg_top,synth_cells,17585
 mrg_top,timed_endpoints,79460
 mrg_top,wire_length_um,1.03168e+06
 mrg_top,write_interval_x_lanes,1528
+mrg_top-eco,bench_chain_wait_cycles,3124
+mrg_top-eco,bench_lanes,8
+mrg_top-eco,bench_wait_cycles,3517
+mrg_top-eco,bench_workload_end_ns,7553
+mrg_top-eco,bench_workload_start_ns,1715
+mrg_top-eco,bench_write_interval_cycles,191
+mrg_top-eco,synth_cells,17585
+mrg_top-eco,write_interval_x_lanes,1528

@@ -23,8 +23,8 @@ commit 7a2ea2b had built both levels from the RTL to GDS and given SIGNOFF
 PASS at each (run R10, `runs/r10_closure.rst`), with the hand-off package,
 the netlist benches and the project's own checks passing.
 
-Release 1.1 is being built as an ECO on the routed 1.0 layouts and is **not
-signed off yet**. It changes two things in the slice (see the
+Release 1.1 is built as an ECO on the routed 1.0 layouts. Its slice is
+signed off; its top and its release build are not yet. It changes two things in the slice (see the
 specification, section Release 1.1 as an ECO, and the interface
 specification, sections on the entry picks and write latency):
 
@@ -46,14 +46,17 @@ its new tests `starve` and `late_beat` fail on the 1.0 RTL and pass on the
 patched RTL.
 
 Run R12 (`runs/r12_eco.rst`, commit cf0e2b5), the first whole run of 1.1,
-built the slice ECO (3,609 patch cells, 24 new scan flops, 5,772 cells added
-with the repair's buffers, no start cell moved or removed) and routed it
-with setup and hold met in every mode at sign-off, but sign-off's
-equivalence checks failed on four new flops that the layout script had
-clocked from leaves behind a clock gate. The script was fixed (commit
-4f7ebca) and run R13 was started on a fresh clone of that commit; at the
-time of this commit it had not finished, so no 1.1 figure below is signed
-off. The top of 1.1 has not been signed off in any run.
+built and routed the slice ECO, but sign-off's equivalence checks failed on
+four new flops that the layout script had clocked from leaves behind a
+clock gate. With that fixed, run R13 (`runs/r13_eco.rst`, fresh clone of
+commit 4f7ebca) rebuilt release 1.0 to the same GDS and gave **SIGNOFF PASS
+at `mrg_slice-eco`** (recording run): 5,425 cells added and none removed,
+resized or moved, setup +24.9 ps at SS and hold +18.8 ps at FF in every
+mode, skew 41 ps, IR 0.43%, equivalence with the patched RTL proved. The
+top's merge with the new slice then failed on a missing log folder (fixed
+in commit 601c748); the top's sign-off was run by hand in the same build
+folder and had not finished at the time of this commit. `make release` of
+1.1 has not been run.
 
 The figures below are release 1.0's, from run R10 at commit 7a2ea2b unless
 the row says otherwise.
