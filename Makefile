@@ -419,6 +419,15 @@ $(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds $(ECO_SLICE_FINAL)/mrg_
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/mrg_top.sdc
 	$(PYTHON) scripts/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds $@
 
+# The top's own layout must be release 1.0's, byte for byte. Sign-off's
+# frozen check refuses a start that equals the final layout, so this stands
+# in for it at the top.
+.PHONY: eco-top-frozen
+eco-top-frozen: $(ECO_TOP_FINAL)/mrg_top.gds
+	cmp $(TOP_FINAL)/mrg_top.def $(ECO_TOP_FINAL)/mrg_top.def
+	cmp $(TOP_FINAL)/mrg_top.v $(ECO_TOP_FINAL)/mrg_top.v
+	@echo "eco-top-frozen: the top's DEF and netlist are release 1.0's"
+
 $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
 	@mkdir -p $(ECO_TOP_VIEWS)
 	for corner in slow fast typical; do \
