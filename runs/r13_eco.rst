@@ -125,3 +125,58 @@ the top again with the new slice and wrote its views, and the top's
 sign-off (``signoff run signoff/mrg_top_eco.toml -j 12 --record``), the
 hand-off package and the netlist benches (``HANDOFF_LEVELS=eco``) were run
 by hand.
+
+Results of the top and the checks beyond sign-off, from that continuation:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   PASS  equiv, rtl, slack (84 items), gatesim, coverage, mutants, crossings,
+         routing, lvs, power, ir, clocks, sdc, constrained, exceptions
+
+The top's own layout is release 1.0's byte for byte, so the frozen check
+has nothing to compare and refuses to run. It stands in the pending list
+with a 'tool:' reason, and ``make eco-top-frozen`` (the top's DEF and
+netlist compared with release 1.0's, seen to fail on a changed netlist)
+passed in its place. The hand-off package of release 1.1 was built and read
+back with every check passing, and the netlist benches passed: scan load and
+unload of all 16 slice chains and 70 top chains, the four-state reset check
+and MBIST with a fault, each with its bad input rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Release 1.0 (R10)
+     - Release 1.1 (R13)
+   * - Flat setup WNS at SS (func)
+     - +27.3 ps
+     - +20.0 ps
+   * - Flat hold WNS at FF
+     - +9.8 ps
+     - +3.3 ps
+   * - Insertion delay at SS, FF (limit 590 ps)
+     - 576.4 ps, 409.1 ps
+     - 588.4 ps, 421.2 ps
+   * - Skew at SS, FF (limit 100 ps)
+     - 49.1 ps, 33.9 ps
+     - 61.2 ps, 46.0 ps
+   * - Top scan chains
+     - 811 to 956 flops
+     - 811 to 958 flops
+   * - Slice utilization (target 53% within 2 points)
+     - 54.5%
+     - 56.48%, missed
+
+The latest clock pin of the die is now a new flop of the slice
+(``u_slice_1/u_mac_ctrl.check_last_q[0]``), whose leaf is a few microns
+longer; it leaves 1.6 ps of the insertion limit. The slice's utilization
+misses its target because the ECO adds cells inside a frozen outline; it
+stands in the pending list with its figure. The DRC of the top and the
+total IR check had not finished when this record was written; the README
+says what they gave if they finished before the session ended.
+
+Not run: ``make release`` of release 1.1, which needs a run that starts
+from a clean checkout of a commit holding the recorded figures of both ECO
+levels.

@@ -54,9 +54,17 @@ at `mrg_slice-eco`** (recording run): 5,425 cells added and none removed,
 resized or moved, setup +24.9 ps at SS and hold +18.8 ps at FF in every
 mode, skew 41 ps, IR 0.43%, equivalence with the patched RTL proved. The
 top's merge with the new slice then failed on a missing log folder (fixed
-in commit 601c748); the top's sign-off was run by hand in the same build
-folder and had not finished at the time of this commit. `make release` of
-1.1 has not been run.
+in commit 601c748) and was finished by hand in the same build folder. The
+top's sign-off passed every check it finished (equivalence, timing in every
+mode, LVS, power, IR, gate-level simulation, coverage, mutants) except
+`frozen`, which refuses to compare a layout that did not change; that item
+stands in `signoff/pending` with a 'tool:' reason and `make eco-top-frozen`
+in its place. Its DRC had not finished at this commit. The hand-off package
+and the netlist benches of 1.1 passed. Flat timing of the die passed (setup
++20.0 ps, hold +3.3 ps), insertion delay is 588.4 ps against the limit of
+590, and the slice's utilization, 56.48%, misses the 53% target by 1.5
+points beyond its tolerance (pending). `make release` of 1.1 has not been
+run, so release 1.1 is not signed off.
 
 The figures below are release 1.0's, from run R10 at commit 7a2ea2b unless
 the row says otherwise.
