@@ -59,5 +59,17 @@ mrg_top-eco,bench_wait_cycles,3517
 mrg_top-eco,bench_workload_end_ns,7553
 mrg_top-eco,bench_workload_start_ns,1715
 mrg_top-eco,bench_write_interval_cycles,191
+mrg_top-eco,cell_area_um2,4801.98
+mrg_top-eco,core_area_um2,296466
+mrg_top-eco,die_area_um2,296466
+mrg_top-eco,excepted_endpoints,1058
+mrg_top-eco,exceptions,20
+mrg_top-eco,hold_slack_ns,0.007985
+mrg_top-eco,max_delays_ns,1
+mrg_top-eco,period_ns,1
+mrg_top-eco,power_mw,288.839
+mrg_top-eco,setup_slack_ns,0.066496
 mrg_top-eco,synth_cells,17585
+mrg_top-eco,timed_endpoints,79460
+mrg_top-eco,wire_length_um,1.03168e+06
 mrg_top-eco,write_interval_x_lanes,1528

@@ -59,7 +59,8 @@ top's sign-off passed every check it finished (equivalence, timing in every
 mode, LVS, power, IR, gate-level simulation, coverage, mutants) except
 `frozen`, which refuses to compare a layout that did not change; that item
 stands in `signoff/pending` with a 'tool:' reason and `make eco-top-frozen`
-in its place. Its DRC had not finished at this commit. The hand-off package
+in its place. DRC, levels and goals passed too: the verdict is SIGNOFF FAIL
+with 29 passed and only `frozen` failed (`runs/excerpts/r13_top_signoff.txt`). The hand-off package
 and the netlist benches of 1.1 passed. Flat timing of the die passed (setup
 +20.0 ps, hold +3.3 ps), insertion delay is 588.4 ps against the limit of
 590, and the slice's utilization, 56.48%, misses the 53% target by 1.5
