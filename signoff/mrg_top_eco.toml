@@ -153,9 +153,10 @@ min = 413.90
 max = 413.92
 
 # Each slice draws the power of its own sign-off run at the workload
-# (34.85 mW, run R07), which its Liberty view does not state
+# (35.19 mW for the slice of release 1.1, run R13), which its Liberty view
+# does not state
 [power]
-macro_mw.mrg_slice = 34.85
+macro_mw.mrg_slice = 35.19
 
 # The ECO's own targets: the worst wait of a partial write in any testbench
 # run against the bound that the interface specification derives (section
