@@ -85,7 +85,7 @@
       "+test=poll_chain+starve",
       "+test=forward_stall+backpressure",
       "+test=mac_fail+entry_reuse",
-      "+test=hash_collision",
+      "+test=hash_collision+completion_order",
       "+test=keys",
       "+test=reset_core",
       "+test=reset_all",

@@ -1,10 +1,10 @@
-Release 1.1: testbench of the rotating picks' wait bound and the late second beat
+Release 1.1: testbench of the rotating picks' wait bound and completion order, and the late second beat
 
 diff --git a/tb/mrg_tb_bench.sv b/tb/mrg_tb_bench.sv
-index 6d433b9..e260d1e 100644
+index 6d433b9..47a84c1 100644
 --- a/tb/mrg_tb_bench.sv
 +++ b/tb/mrg_tb_bench.sv
-@@ -34,6 +34,78 @@ package mrg_tb_bench;
+@@ -34,6 +34,88 @@ package mrg_tb_bench;
    localparam int STALL_LIMIT = 16;
    localparam int OTHER_TAKE_BOUND = 1000;
  
@@ -29,6 +29,13 @@ index 6d433b9..e260d1e 100644
 +  localparam int COMPLETION_NUM = 55;
 +  localparam int COMPLETION_DEN = 47;
 +  localparam int FAILURE_CYCLES = 3;
++
++  // A slice picks a completion no earlier than the cycle after its response beat RETURN_BEATS places ahead has left
++  // on fab_rsp. The slice's response register and the top's register for the slice hold one beat each, and the
++  // two-entry buffer at the response port holds two. An entry waits for the completion pick within
++  // WRITEBACK_ALLOWANCE cycles of its write-back acceptance.
++  localparam int RETURN_BEATS = 4;
++  localparam int WRITEBACK_ALLOWANCE = 8;
 +
 +  // The channel model sends the due response that fell due first, at most READ_SPACING cycles apart.
 +  localparam int READ_SPACING = 3;
@@ -80,18 +87,22 @@ index 6d433b9..e260d1e 100644
 +  localparam int STARVE_READ_EVERY = 64;
 +  localparam int STARVE_GROUP = 4;
 +
++  // completion_order: extra latency of the old-line reads that come late
++  localparam int ORDER_READ_DELAY = 400;
++
    // entry_reuse: extra latency of the failing write's old-line read
    localparam int REUSE_READ_DELAY = 300;
  
-@@ -175,6 +247,7 @@ package mrg_tb_bench;
+@@ -175,6 +257,8 @@ package mrg_tb_bench;
  
      // Print the verdict as the very last line and stop.
      function automatic void finish_run();
 +      report_waits();
++      report_order();
        $display("[%0d] %s: %0d checks, %0d errors", cyc, test_name, checks, errors);
        if (errors == 0 && checks > 0) begin
          $display("BENCH PASS");
-@@ -302,6 +375,12 @@ package mrg_tb_bench;
+@@ -302,6 +386,12 @@ package mrg_tb_bench;
        bit done;
        int done_cycle;
        bit [1:0] status;
@@ -104,7 +115,7 @@ index 6d433b9..e260d1e 100644
      } request_t;
  
      request_t requests [$];
-@@ -436,6 +515,12 @@ package mrg_tb_bench;
+@@ -436,6 +526,12 @@ package mrg_tb_bench;
        req.done = 1'b0;
        req.done_cycle = NO_CYCLE;
        req.status = STATUS_OK;
@@ -117,13 +128,14 @@ index 6d433b9..e260d1e 100644
        requests.push_back(req);
        return requests.size() - 1;
      endfunction
-@@ -797,6 +882,182 @@ package mrg_tb_bench;
+@@ -797,6 +893,281 @@ package mrg_tb_bench;
        requests[r].status = status;
        tag_owner[requests[r].tag] = -1;
        remove_open(r);
 +      if (requests[r].op == OP_PWRITE) begin
 +        failure_count = failure_count + (status != STATUS_OK);
 +        judge_wait(r);
++        check_completion_order(r, chan);
 +      end
 +    endfunction
 +
@@ -297,10 +309,108 @@ index 6d433b9..e260d1e 100644
 +      if (wait_held > 0 && mrg_pkg::LANES != 8) begin
 +        fail($sformatf("the wait bound holds slice figures for 8 lanes, but LANES is %0d", mrg_pkg::LANES));
 +      end
++    endfunction
++
++    // Order of the completions of a slice
++
++    int completion_last [CHANNELS] = '{default: ENTRY_COUNT - 1};
++    int completion_wb_latest [CHANNELS] = '{default: -1};
++    int slice_beats [CHANNELS][$];
++    int read_entries [int];
++    int order_judged;
++    int order_contested;
++
++    // Note the entry number of the write that issued an old-line read, where no other write of the line could have
++    // issued it.
++    function automatic void note_read_entry(int r, bit [33:0] addr, bit [3:0] id);
++      foreach (line_reqs[addr][i]) begin
++        int q;
++        q = line_reqs[addr][i];
++        if (q != r && !requests[q].dropped && !requests[q].done && !requests[q].wb_seen && !requests[q].read_seen) begin
++          return;
++        end
++      end
++      read_entries[r] = id;
++    endfunction
++
++    // Entry number of a partial write, or -1 where no old-line read tells it.
++    function automatic int entry_of(int r);
++      return read_entries.exists(r) ? read_entries[r] : -1;
++    endfunction
++
++    // Note a response beat of the slice on fab_rsp.
++    function automatic void note_slice_beat(bit [2:0] chan);
++      slice_beats[chan].push_back(cyc);
++      if (slice_beats[chan].size() > RETURN_BEATS) begin
++        void'(slice_beats[chan].pop_front());
++      end
++    endfunction
++
++    // The completion pick serves the lowest waiting entry number above the one it served last, or the lowest one.
++    // A write was waiting when this completion was picked if its write-back was accepted before that of a write
++    // answered earlier on the slice, or WRITEBACK_ALLOWANCE cycles before the slice's beat RETURN_BEATS places ahead
++    // of this one left on fab_rsp. Its number must then not lie between the last number and this one. The check
++    // follows the slice from its reset and skips a write whose number is unknown.
++    function automatic void check_completion_order(int r, bit [2:0] chan);
++      int entry;
++      int last;
++      int span;
++      int since;
++      bit contested;
++      entry = entry_of(r);
++      last = completion_last[chan];
++      completion_last[chan] = entry;
++      if (requests[r].wb_seen && requests[r].wb_cycle > completion_wb_latest[chan]) begin
++        completion_wb_latest[chan] = requests[r].wb_cycle;
++      end
++      since = completion_wb_latest[chan];
++      if (slice_beats[chan].size() == RETURN_BEATS && slice_beats[chan][0] - WRITEBACK_ALLOWANCE > since) begin
++        since = slice_beats[chan][0] - WRITEBACK_ALLOWANCE;
++      end
++      note_slice_beat(chan);
++      if (entry < 0 || last < 0) begin
++        return;
++      end
++      span = (entry - last + ENTRY_COUNT - 1) % ENTRY_COUNT + 1;
++      contested = 1'b0;
++      foreach (open_list[i]) begin
++        int q;
++        int other;
++        int ahead;
++        q = open_list[i];
++        if (q == r || requests[q].op != OP_PWRITE || requests[q].dropped || requests[q].addr[2:0] != chan
++            || !requests[q].wb_seen || requests[q].wb_cycle >= since || entry_of(q) < 0) begin
++          continue;
++        end
++        other = entry_of(q);
++        contested = 1'b1;
++        ahead = (other - last + ENTRY_COUNT) % ENTRY_COUNT;
++        if (ahead > 0 && ahead < span) begin
++          fail($sformatf("slice %0d: completion of entry %0d (tag %h) left after entry %0d while entry %0d (tag %h) waited, written back in cycle %0d",
++                         chan, entry, requests[r].tag, last, other, requests[q].tag, requests[q].wb_cycle));
++          break;
++        end
++      end
++      order_judged = order_judged + 1;
++      order_contested = order_contested + contested;
++      pass();
++    endfunction
++
++    function automatic void restart_completion_order();
++      for (int chan = 0; chan < CHANNELS; chan++) begin
++        completion_last[chan] = ENTRY_COUNT - 1;
++        completion_wb_latest[chan] = -1;
++        slice_beats[chan].delete();
++      end
++    endfunction
++
++    function automatic void report_order();
++      note($sformatf("%0d completions checked for the rotating order, %0d of them picked among several waiting entries",
++                     order_judged, order_contested));
      endfunction
  
      // Fabric driver and response monitor
-@@ -824,9 +1085,15 @@ package mrg_tb_bench;
+@@ -824,9 +1195,15 @@ package mrg_tb_bench;
                if (!requests[q].dropped) begin
                  p = q;
                end
@@ -316,7 +426,7 @@ index 6d433b9..e260d1e 100644
            line_reqs[requests[r].addr].push_back(r);
          end
          OP_KEYWRITE: begin
-@@ -901,6 +1168,8 @@ package mrg_tb_bench;
+@@ -901,6 +1278,8 @@ package mrg_tb_bench;
        lookups[id].forward_data = data;
        promise[chan][tag] = -1;
        promise_count[chan] = promise_count[chan] - 1;
@@ -325,7 +435,25 @@ index 6d433b9..e260d1e 100644
        tag_busy[chan][tag] = 1'b0;
        pass();
      endfunction
-@@ -1010,6 +1279,7 @@ package mrg_tb_bench;
+@@ -918,6 +1297,9 @@ package mrg_tb_bench;
+         rsp_in_forward = 1'b0;
+         return;
+       end
++      if (rsp_in_forward || ports.fab_rsp_kind === KIND_FORWARD) begin
++        note_slice_beat(rsp_in_forward ? rsp_forward_chan : ports.fab_rsp_chan);
++      end
+       if (rsp_in_forward) begin
+         rsp_in_forward = 1'b0;
+         if (ports.fab_rsp_kind !== KIND_FORWARD || ports.fab_rsp_chan !== rsp_forward_chan || ports.fab_rsp_tag !== rsp_forward_tag
+@@ -999,6 +1381,7 @@ package mrg_tb_bench;
+         item.request = attribute_read(chan, item.addr);
+         if (item.request >= 0) begin
+           requests[item.request].read_id = item.id;
++          note_read_entry(item.request, item.addr, item.id);
+         end
+       end
+       if (reads_of_line.exists(item.addr)) begin
+@@ -1010,6 +1393,7 @@ package mrg_tb_bench;
        if (read_delay.exists(item.addr)) begin
          item.due = item.due + read_delay[item.addr];
          read_delay.delete(item.addr);
@@ -333,7 +461,7 @@ index 6d433b9..e260d1e 100644
        end
        item.stale = 1'b0;
        line_read_id[item.addr] = item.id;
-@@ -1076,7 +1346,7 @@ package mrg_tb_bench;
+@@ -1076,7 +1460,7 @@ package mrg_tb_bench;
          drive_ch_rd_rsp_valid[chan] = 1'b0;
          return;
        end
@@ -342,7 +470,7 @@ index 6d433b9..e260d1e 100644
        case (write_block[chan])
          1: drive_ch_wr_ready[chan] = 1'b0;
          2: drive_ch_wr_ready[chan] = !write_open[chan];
-@@ -1195,6 +1465,7 @@ package mrg_tb_bench;
+@@ -1195,6 +1579,7 @@ package mrg_tb_bench;
            end
            promise[chan][lookups[id].tag] = id;
            promise_count[chan] = promise_count[chan] + 1;
@@ -350,15 +478,16 @@ index 6d433b9..e260d1e 100644
            if (promise_count[chan] > promise_peak[chan]) begin
              promise_peak[chan] = promise_count[chan];
            end
-@@ -1352,6 +1623,7 @@ package mrg_tb_bench;
+@@ -1352,6 +1737,8 @@ package mrg_tb_bench;
        end
        fab_showing = 1'b0;
        rsp_in_forward = 1'b0;
 +      line_promises.delete();
++      restart_completion_order();
        for (int k = 0; k < 64; k++) begin
          key_current[k] = -1;
        end
-@@ -1365,6 +1637,7 @@ package mrg_tb_bench;
+@@ -1365,6 +1752,7 @@ package mrg_tb_bench;
            tag_busy[chan][t] = 1'b0;
          end
          promise_count[chan] = 0;
@@ -366,7 +495,7 @@ index 6d433b9..e260d1e 100644
          for (int source = 0; source < 3; source++) begin
            for (int i = 0; i < hz_flight[3 * chan + source].size(); i++) begin
              lookups[hz_flight[3 * chan + source][i]].affected = 1'b1;
-@@ -1468,12 +1741,15 @@ package mrg_tb_bench;
+@@ -1468,12 +1856,15 @@ package mrg_tb_bench;
            monitor_hazard(chan);
          end
        end
@@ -383,7 +512,7 @@ index 6d433b9..e260d1e 100644
        for (int chan = 0; chan < CHANNELS; chan++) begin
          drive_channel(chan);
          drive_hazard(chan);
-@@ -2206,6 +2482,7 @@ package mrg_tb_bench;
+@@ -2206,6 +2597,7 @@ package mrg_tb_bench;
        for (int chan = 0; chan < CHANNELS; chan++) begin
          channel_lines[chan] = {};
          completion_cycles[chan] = {};
@@ -391,7 +520,7 @@ index 6d433b9..e260d1e 100644
          read_wait[chan] = {};
          for (int source = 0; source < 3; source++) begin
            hz_pending[3 * chan + source] = {};
-@@ -2265,6 +2542,15 @@ package mrg_tb_bench;
+@@ -2265,6 +2657,15 @@ package mrg_tb_bench;
        reset_rise = 0;
        ready_rise_fab = NO_CYCLE;
        stale_sent = 0;
@@ -407,7 +536,7 @@ index 6d433b9..e260d1e 100644
        traffic_remaining = 0;
        traffic_channel = 0;
        status_expect = '0;
-@@ -2287,6 +2573,8 @@ package mrg_tb_bench;
+@@ -2287,6 +2688,8 @@ package mrg_tb_bench;
        hz_other_key_percent = 10;
        fab_hold_beat1 = 1'b0;
        rsp_hold = 1'b0;
@@ -416,16 +545,18 @@ index 6d433b9..e260d1e 100644
        for (int chan = 0; chan < CHANNELS; chan++) begin
          write_block[chan] = 0;
        end
-@@ -2334,6 +2622,8 @@ package mrg_tb_bench;
+@@ -2334,7 +2737,10 @@ package mrg_tb_bench;
            "hazard": test_hazard();
            "chain": test_chain();
            "poll_chain": test_poll_chain();
 +          "starve": test_starve();
 +          "late_beat": test_late_beat();
            "forward_stall": test_forward_stall();
++          "completion_order": test_completion_order();
            "mac_fail": test_mac_fail();
            "entry_reuse": test_entry_reuse();
-@@ -3293,6 +3583,167 @@ package mrg_tb_bench;
+           "hash_collision": test_hash_collision();
+@@ -3293,6 +3699,167 @@ package mrg_tb_bench;
                         taken, answered, entries_allowed(), stall, state);
      endfunction
  
@@ -593,7 +724,7 @@ index 6d433b9..e260d1e 100644
      // forward_stall: DR4 and DR2
  
      // Reads in the four cycles around a write-back acceptance, return path stalled.
-@@ -3351,6 +3802,98 @@ package mrg_tb_bench;
+@@ -3351,6 +3918,169 @@ package mrg_tb_bench;
        end
      endtask
  
@@ -687,6 +818,77 @@ index 6d433b9..e260d1e 100644
 +        expect_reads(addr, 1, "the chained write reads no old line");
 +        wait_idle(4000);
 +      end
++    endtask
++
++    // completion_order: completions queued behind a held response port
++
++    // Each round starts with every entry free, so a slice's writes take entries 0 and up. The response port is held
++    // until every write of the round has been written back, and the completions then leave in the order of the
++    // completion pick. In every second round the old lines of entries 0 to 2 come late, so that these entries wait
++    // below the pick's last number and the pick wraps round to them.
++    task automatic test_completion_order();
++      int writes [$];
++      int rounds [$];
++      int r;
++      int start;
++      int contested;
++      bit [33:0] addr;
++      bit written;
++      watchdog_cycles = 40000;
++      start_run();
++      latency_min = 10;
++      latency_max = 60;
++      rounds = '{10, 6, 16, 8, 13};
++      foreach (rounds[n]) begin
++        wait_idle(6000);
++        wait_cycles(FREE_BOUND + 20);
++        if (n % 2 == 0) begin
++          note($sformatf("response port held while %0d writes a slice are written back, the first three read late", rounds[n]));
++        end else begin
++          note($sformatf("response port held while %0d writes a slice are written back", rounds[n]));
++        end
++        rsp_hold = 1'b1;
++        writes.delete();
++        for (int i = 0; i < rounds[n]; i++) begin
++          for (int chan = 0; chan < CHANNELS; chan++) begin
++            addr = fresh_line(chan);
++            init_line(addr, standard_keys[chan]);
++            if (n % 2 == 0 && i < 3) begin
++              read_delay[addr] = ORDER_READ_DELAY;
++            end
++            send_pwrite(addr, standard_keys[chan], r);
++            writes.push_back(r);
++          end
++        end
++
++        // release the port once the last write-back is in
++        start = cyc;
++        written = 1'b0;
++        while (!written && cyc - start < 8000) begin
++          @(negedge ports.clk);
++          written = 1'b1;
++          foreach (writes[i]) begin
++            written = written && requests[writes[i]].wb_seen;
++          end
++        end
++        if (!written) begin
++          fail("writes of the round not written back within 8000 cycles of a held response port");
++        end
++        wait_cycles(20);
++        contested = order_contested;
++        rsp_hold = 1'b0;
++        foreach (writes[i]) begin
++          wait_done(writes[i], 4000);
++          expect_status(writes[i], STATUS_OK);
++        end
++        if (order_contested - contested < CHANNELS) begin
++          fail($sformatf("only %0d completions of the round were picked among several waiting entries",
++                         order_contested - contested));
++        end else begin
++          pass();
++        end
++      end
++      wait_idle(4000);
 +    endtask
 +
      task automatic test_forward_stall();
