@@ -86,7 +86,7 @@
       "+test=forward_stall+backpressure",
       "+test=mac_fail+entry_reuse",
       "+test=hash_collision+completion_order",
-      "+test=keys",
+      "+test=keys+key_reads",
       "+test=reset_core",
       "+test=reset_all",
       "+test=mbist",

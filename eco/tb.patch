@@ -1,10 +1,10 @@
-Release 1.1: testbench of the rotating picks' wait bound and completion order, and the late second beat
+Release 1.1: testbench of the rotating picks' wait bound and completion order, the key table's shared ports and the late second beat
 
 diff --git a/tb/mrg_tb_bench.sv b/tb/mrg_tb_bench.sv
-index 6d433b9..47a84c1 100644
+index 6d433b9..6d690e1 100644
 --- a/tb/mrg_tb_bench.sv
 +++ b/tb/mrg_tb_bench.sv
-@@ -34,6 +34,88 @@ package mrg_tb_bench;
+@@ -34,6 +34,93 @@ package mrg_tb_bench;
    localparam int STALL_LIMIT = 16;
    localparam int OTHER_TAKE_BOUND = 1000;
  
@@ -90,10 +90,15 @@ index 6d433b9..47a84c1 100644
 +  // completion_order: extra latency of the old-line reads that come late
 +  localparam int ORDER_READ_DELAY = 400;
 +
++  // key_reads: range of the delay of the second write's old line. On the patched RTL the second MAC check meets the
++  // first write's decryption key read at a delay of 75 cycles, and the range leaves 30 cycles either side.
++  localparam int KEY_OFFSET_FIRST = 45;
++  localparam int KEY_OFFSET_LAST = 105;
++
    // entry_reuse: extra latency of the failing write's old-line read
    localparam int REUSE_READ_DELAY = 300;
  
-@@ -175,6 +257,8 @@ package mrg_tb_bench;
+@@ -175,6 +262,8 @@ package mrg_tb_bench;
  
      // Print the verdict as the very last line and stop.
      function automatic void finish_run();
@@ -102,7 +107,7 @@ index 6d433b9..47a84c1 100644
        $display("[%0d] %s: %0d checks, %0d errors", cyc, test_name, checks, errors);
        if (errors == 0 && checks > 0) begin
          $display("BENCH PASS");
-@@ -302,6 +386,12 @@ package mrg_tb_bench;
+@@ -302,6 +391,12 @@ package mrg_tb_bench;
        bit done;
        int done_cycle;
        bit [1:0] status;
@@ -115,7 +120,7 @@ index 6d433b9..47a84c1 100644
      } request_t;
  
      request_t requests [$];
-@@ -436,6 +526,12 @@ package mrg_tb_bench;
+@@ -436,6 +531,12 @@ package mrg_tb_bench;
        req.done = 1'b0;
        req.done_cycle = NO_CYCLE;
        req.status = STATUS_OK;
@@ -128,7 +133,7 @@ index 6d433b9..47a84c1 100644
        requests.push_back(req);
        return requests.size() - 1;
      endfunction
-@@ -797,6 +893,281 @@ package mrg_tb_bench;
+@@ -797,6 +898,281 @@ package mrg_tb_bench;
        requests[r].status = status;
        tag_owner[requests[r].tag] = -1;
        remove_open(r);
@@ -410,7 +415,7 @@ index 6d433b9..47a84c1 100644
      endfunction
  
      // Fabric driver and response monitor
-@@ -824,9 +1195,15 @@ package mrg_tb_bench;
+@@ -824,9 +1200,15 @@ package mrg_tb_bench;
                if (!requests[q].dropped) begin
                  p = q;
                end
@@ -426,7 +431,7 @@ index 6d433b9..47a84c1 100644
            line_reqs[requests[r].addr].push_back(r);
          end
          OP_KEYWRITE: begin
-@@ -901,6 +1278,8 @@ package mrg_tb_bench;
+@@ -901,6 +1283,8 @@ package mrg_tb_bench;
        lookups[id].forward_data = data;
        promise[chan][tag] = -1;
        promise_count[chan] = promise_count[chan] - 1;
@@ -435,7 +440,7 @@ index 6d433b9..47a84c1 100644
        tag_busy[chan][tag] = 1'b0;
        pass();
      endfunction
-@@ -918,6 +1297,9 @@ package mrg_tb_bench;
+@@ -918,6 +1302,9 @@ package mrg_tb_bench;
          rsp_in_forward = 1'b0;
          return;
        end
@@ -445,7 +450,7 @@ index 6d433b9..47a84c1 100644
        if (rsp_in_forward) begin
          rsp_in_forward = 1'b0;
          if (ports.fab_rsp_kind !== KIND_FORWARD || ports.fab_rsp_chan !== rsp_forward_chan || ports.fab_rsp_tag !== rsp_forward_tag
-@@ -999,6 +1381,7 @@ package mrg_tb_bench;
+@@ -999,6 +1386,7 @@ package mrg_tb_bench;
          item.request = attribute_read(chan, item.addr);
          if (item.request >= 0) begin
            requests[item.request].read_id = item.id;
@@ -453,7 +458,7 @@ index 6d433b9..47a84c1 100644
          end
        end
        if (reads_of_line.exists(item.addr)) begin
-@@ -1010,6 +1393,7 @@ package mrg_tb_bench;
+@@ -1010,6 +1398,7 @@ package mrg_tb_bench;
        if (read_delay.exists(item.addr)) begin
          item.due = item.due + read_delay[item.addr];
          read_delay.delete(item.addr);
@@ -461,7 +466,7 @@ index 6d433b9..47a84c1 100644
        end
        item.stale = 1'b0;
        line_read_id[item.addr] = item.id;
-@@ -1076,7 +1460,7 @@ package mrg_tb_bench;
+@@ -1076,7 +1465,7 @@ package mrg_tb_bench;
          drive_ch_rd_rsp_valid[chan] = 1'b0;
          return;
        end
@@ -470,7 +475,7 @@ index 6d433b9..47a84c1 100644
        case (write_block[chan])
          1: drive_ch_wr_ready[chan] = 1'b0;
          2: drive_ch_wr_ready[chan] = !write_open[chan];
-@@ -1195,6 +1579,7 @@ package mrg_tb_bench;
+@@ -1195,6 +1584,7 @@ package mrg_tb_bench;
            end
            promise[chan][lookups[id].tag] = id;
            promise_count[chan] = promise_count[chan] + 1;
@@ -478,7 +483,7 @@ index 6d433b9..47a84c1 100644
            if (promise_count[chan] > promise_peak[chan]) begin
              promise_peak[chan] = promise_count[chan];
            end
-@@ -1352,6 +1737,8 @@ package mrg_tb_bench;
+@@ -1352,6 +1742,8 @@ package mrg_tb_bench;
        end
        fab_showing = 1'b0;
        rsp_in_forward = 1'b0;
@@ -487,7 +492,7 @@ index 6d433b9..47a84c1 100644
        for (int k = 0; k < 64; k++) begin
          key_current[k] = -1;
        end
-@@ -1365,6 +1752,7 @@ package mrg_tb_bench;
+@@ -1365,6 +1757,7 @@ package mrg_tb_bench;
            tag_busy[chan][t] = 1'b0;
          end
          promise_count[chan] = 0;
@@ -495,7 +500,7 @@ index 6d433b9..47a84c1 100644
          for (int source = 0; source < 3; source++) begin
            for (int i = 0; i < hz_flight[3 * chan + source].size(); i++) begin
              lookups[hz_flight[3 * chan + source][i]].affected = 1'b1;
-@@ -1468,12 +1856,15 @@ package mrg_tb_bench;
+@@ -1468,12 +1861,15 @@ package mrg_tb_bench;
            monitor_hazard(chan);
          end
        end
@@ -512,7 +517,7 @@ index 6d433b9..47a84c1 100644
        for (int chan = 0; chan < CHANNELS; chan++) begin
          drive_channel(chan);
          drive_hazard(chan);
-@@ -2206,6 +2597,7 @@ package mrg_tb_bench;
+@@ -2206,6 +2602,7 @@ package mrg_tb_bench;
        for (int chan = 0; chan < CHANNELS; chan++) begin
          channel_lines[chan] = {};
          completion_cycles[chan] = {};
@@ -520,7 +525,7 @@ index 6d433b9..47a84c1 100644
          read_wait[chan] = {};
          for (int source = 0; source < 3; source++) begin
            hz_pending[3 * chan + source] = {};
-@@ -2265,6 +2657,15 @@ package mrg_tb_bench;
+@@ -2265,6 +2662,15 @@ package mrg_tb_bench;
        reset_rise = 0;
        ready_rise_fab = NO_CYCLE;
        stale_sent = 0;
@@ -536,7 +541,7 @@ index 6d433b9..47a84c1 100644
        traffic_remaining = 0;
        traffic_channel = 0;
        status_expect = '0;
-@@ -2287,6 +2688,8 @@ package mrg_tb_bench;
+@@ -2287,6 +2693,8 @@ package mrg_tb_bench;
        hz_other_key_percent = 10;
        fab_hold_beat1 = 1'b0;
        rsp_hold = 1'b0;
@@ -545,7 +550,7 @@ index 6d433b9..47a84c1 100644
        for (int chan = 0; chan < CHANNELS; chan++) begin
          write_block[chan] = 0;
        end
-@@ -2334,7 +2737,10 @@ package mrg_tb_bench;
+@@ -2334,7 +2742,11 @@ package mrg_tb_bench;
            "hazard": test_hazard();
            "chain": test_chain();
            "poll_chain": test_poll_chain();
@@ -553,10 +558,11 @@ index 6d433b9..47a84c1 100644
 +          "late_beat": test_late_beat();
            "forward_stall": test_forward_stall();
 +          "completion_order": test_completion_order();
++          "key_reads": test_key_reads();
            "mac_fail": test_mac_fail();
            "entry_reuse": test_entry_reuse();
            "hash_collision": test_hash_collision();
-@@ -3293,6 +3699,167 @@ package mrg_tb_bench;
+@@ -3293,6 +3705,167 @@ package mrg_tb_bench;
                         taken, answered, entries_allowed(), stall, state);
      endfunction
  
@@ -724,7 +730,7 @@ index 6d433b9..47a84c1 100644
      // forward_stall: DR4 and DR2
  
      // Reads in the four cycles around a write-back acceptance, return path stalled.
-@@ -3351,6 +3918,169 @@ package mrg_tb_bench;
+@@ -3351,6 +3924,208 @@ package mrg_tb_bench;
        end
      endtask
  
@@ -886,6 +892,45 @@ index 6d433b9..47a84c1 100644
 +                         order_contested - contested));
 +        end else begin
 +          pass();
++        end
++      end
++      wait_idle(4000);
++    endtask
++
++    // key_reads: MAC checks and line processors of writes under two key IDs
++
++    // Each trial sends two writes a slice under different key IDs. The second write's old line comes back a set
++    // number of cycles after the first's, one more in each trial, so that its MAC check meets every step of the
++    // first write's line processing and new MAC in turn.
++    task automatic test_key_reads();
++      int writes [$];
++      int r;
++      bit [33:0] addr;
++      bit [5:0] key;
++      watchdog_cycles = 400000;
++      start_run();
++      latency_min = 10;
++      latency_max = 10;
++      note($sformatf("two writes a slice under two key IDs, the second old line %0d to %0d cycles after the first",
++                     KEY_OFFSET_FIRST, KEY_OFFSET_LAST));
++      for (int offset = KEY_OFFSET_FIRST; offset <= KEY_OFFSET_LAST; offset++) begin
++        wait_idle(4000);
++        writes.delete();
++        for (int chan = 0; chan < CHANNELS; chan++) begin
++          for (int second = 0; second < 2; second++) begin
++            key = standard_keys[(chan + 3 * second) % CHANNELS];
++            addr = fresh_line(chan);
++            init_line(addr, key);
++            if (second == 1) begin
++              read_delay[addr] = offset;
++            end
++            send_pwrite(addr, key, r);
++            writes.push_back(r);
++          end
++        end
++        foreach (writes[i]) begin
++          wait_done(writes[i], 4000);
++          expect_status(writes[i], STATUS_OK);
 +        end
 +      end
 +      wait_idle(4000);
