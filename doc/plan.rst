@@ -1397,9 +1397,11 @@ Mutants that no run can catch
 -----------------------------
 
 The mutant check of the sign-off command draws its mutants from the RTL, and
-the testbench runs catch all but the four below, which stay listed as
+the testbench runs catch all but those below, which stay listed as
 survivors. None of them can change a value at a port in any run, for the
-reasons given. The numbers are those of the default draw at each level.
+reasons given. The numbers are those of the default draw at each level on
+the RTL of release 1.1 (run R13). Where the draw of release 1.0 gave
+another number, it is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -1408,7 +1410,7 @@ reasons given. The numbers are those of the default draw at each level.
    * - Mutant
      - Change
      - Why no run can see it
-   * - slice 21 and 99
+   * - slice 22 and 99 (21 and 99)
      - The enable of the hash units' clock gate (``hash_enable``) is
        stuck at 1, through its reset term or through the term
        ``~rst_n | hash_start``.
@@ -1419,7 +1421,7 @@ reasons given. The numbers are those of the default draw at each level.
        clock enabled through ``hash_word_valid`` and loads ``partial_q``
        before it is read, so every output and every other register keeps
        the design's value. The mutant costs power only.
-   * - slice 27
+   * - slice 27, release 1.0 only
      - Bit 0 of the round unit's phase (``phase_q[0]``) is stuck at 1
        where a decryption round chooses the state bytes that stage 2
        writes.
@@ -1440,3 +1442,47 @@ reasons given. The numbers are those of the default draw at each level.
        ``STATUS_OK`` whenever the design would keep its own ``STATUS_OK``.
        The chain run puts a chained entry behind a passing one on every
        entry of every slice, and the mutant survives it.
+
+Two more mutants of the release 1.1 draw survived run R13 and can change a
+port. The testbench now catches both, and each was seen to fail its run
+with the change made by hand in a copy of the patched RTL and to pass
+without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mutant
+     - Change
+     - What catches it
+   * - top 9
+     - In slice 1, the completion pick stores the entry number it served
+       in every cycle in which it does not start a completion, instead of
+       in the cycle in which it does.
+     - While the response port holds a completion back, the stored number
+       moves on through the waiting entries, so the next completion is
+       not the lowest waiting number above the last one served. Every
+       run now checks each slice's completions against the rotating
+       pick, and the test ``completion_order`` (in the run
+       ``hash_collision``) holds the response port while up to 16 writes
+       a slice are written back.
+   * - top 27
+     - In slice 0, the hash unit's request for H and H' also goes to key
+       table A.
+     - Where table B serves a line processor's decryption key in the same
+       cycle, the grant from table A lets the hash unit take table B's
+       data for the other key ID, and the MAC check of a passing write
+       fails. The test ``key_reads`` (in the run ``keys``) sends two
+       writes a slice under different key IDs and steps the delay of the
+       second old line from 45 to 105 cycles. On the patched RTL the two
+       reads meet at 75 cycles.
+
+Both checks have limits that you should know. The completion order is
+judged only for writes whose entry number an old-line read gives without
+doubt, so chained writes are skipped. An entry counts as waiting at a pick
+only if its write-back was accepted before that of a write already answered
+on the slice, or 8 cycles before the slice's response four beats earlier
+left the port, which assumes the four beat registers between the slice's
+pick and ``fab_rsp``. The test ``key_reads`` catches mutant 27 at one delay
+alone, so an RTL change that moves the meeting point of the two key reads
+by more than 30 cycles leaves it uncaught.
