@@ -81,10 +81,10 @@
     "plusargs": [
       "+test=workload",
       "+test=hazard+late_beat",
-      "+test=chain",
+      "+test=chain+writeback_order",
       "+test=poll_chain+starve",
       "+test=forward_stall+backpressure",
-      "+test=mac_fail+entry_reuse",
+      "+test=mac_fail+entry_reuse+mac_order",
       "+test=hash_collision+completion_order",
       "+test=keys+key_reads",
       "+test=reset_core",
