@@ -1486,3 +1486,29 @@ left the port, which assumes the four beat registers between the slice's
 pick and ``fab_rsp``. The test ``key_reads`` catches mutant 27 at one delay
 alone, so an RTL change that moves the meeting point of the two key reads
 by more than 30 cycles leaves it uncaught.
+
+Two directed tests check the write-back and new-MAC picks, which no run
+had shown to rotate. The test ``writeback_order`` (in the run ``chain``)
+holds every write port while 10, 16 and then 6 writes a slice pass their
+new MAC, with the old lines of entries 0 to 2 late, so that a higher entry
+is held at the port. The port stays held for the bound of one pass with the
+round's writes as competitors (see `Waits at each stage`_), and the
+write-backs that follow must leave in rotating order and wrap round to
+entries 0 to 2. The test ``mac_order`` (in the run ``mac_fail``) chains two
+writes a slice, in entries 0 and 3, behind heads in entries 1 and 2 whose
+write-backs are held, so that both lines are encrypted within two cycles of
+each other while the checks of four later writes keep the hash unit busy.
+The new-MAC pick served a head last and must take entry 3 first. The write
+port is released before the two lines are encrypted, so their write-backs
+show the order of their MACs. With the write-back pick or the new-MAC pick
+made lowest-first by hand in a copy of the patched RTL, its test failed on
+every slice, and both tests pass on the patched RTL.
+
+These checks are narrower than the completion order. Neither pick is
+checked in any other run. The write-back order assumes that every write of
+a round waits at the pick when the port is released, which rests on the
+derived pass bound and not on a port. The test ``mac_order`` cannot see
+whether both chained entries waited at the pick, so it requires entry 3
+first in only one of its four trials on each slice (on the patched RTL it
+comes first in all four). A timing change that no longer lines the two
+lines up behind a check would leave a lowest-first new-MAC pick uncaught.
