@@ -1511,8 +1511,11 @@ derived pass bound and not on a port. The test ``mac_order`` cannot see
 whether both chained entries waited at the pick, so it requires entry 3
 first in only one of its four trials on each slice (on the patched RTL it
 comes first in all four). A timing change that no longer lines the two
-lines up behind a check would leave a lowest-first new-MAC pick uncaught. Note
-also that the held port of ``writeback_order`` gives the longest wait of
-all the bench runs, and so the figure that the goal on the worst wait
-compares with B1, although the bound is not judged for a write that meets
-a held port.
+lines up behind a check would leave a lowest-first new-MAC pick uncaught.
+
+The held port of ``writeback_order`` gives the longest waits of all the
+bench runs (19,164 cycles in the slice's run), although the bound does not
+cover a write that meets a held port. The figures ``wait_cycles`` and
+``chain_wait_cycles``, which the goals on the worst wait compare with B1
+and B2, therefore count only the writes that the testbench holds to the
+bound. The note of each run gives the worst wait of all writes too.

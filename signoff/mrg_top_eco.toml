@@ -158,10 +158,12 @@ max = 413.92
 [power]
 macro_mw.mrg_slice = 35.19
 
-# The ECO's own targets: the worst wait of a partial write in any testbench
-# run against the bound that the interface specification derives (section
-# Write latency) for the testbench's channel, B1 for a write with no older
-# write of its line and B2 for any write
+# The ECO's own targets: the worst wait of a partial write held to the bound
+# in any testbench run, against the bound that the interface specification
+# derives (section Write latency) for the testbench's channel, B1 for a
+# write with no older write of its line and B2 for any write. Writes that
+# meet a held port or a link stalled beyond the stated latencies are left
+# out, since the bound does not cover them
 [[goal]]
 figure = "bench_max_wait_cycles"
 max = 22744
