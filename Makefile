@@ -869,8 +869,8 @@ ci:
 # slice first, since the top's run needs its report. The top's 1.0 layout and
 # GDS merge are built beside the slice's run, and the hand-off views and
 # netlist benches beside the top's. The project's own checks come last.
-# Every step runs even when an earlier one failed, and the target fails at
-# the end if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
+# Every step runs even when an earlier one failed, each own check too, and
+# the target fails at the end if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
 # SIGNOFF_THREADS sets the sign-off runs' threads apart from the layout's,
 # whose results depend on THREADS.
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
@@ -896,7 +896,7 @@ signoff:
 	  $(MAKE) --no-print-directory netlist-tests $(ECO_LEVELS) NETLIST_THREADS=$(SIDE_THREADS) \
 	    || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_top-eco.log
-	$(MAKE) --no-print-directory own-checks CHECK_LEVELS=eco || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k own-checks CHECK_LEVELS=eco || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 
@@ -923,7 +923,7 @@ signoff-base:
 	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
 	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top.log || tail -5 $(SIGNOFF_OUT)/mrg_top.log
-	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 
