@@ -886,7 +886,7 @@ signoff:
 	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice-eco.log, beside the top's layout"
 	@( $(SIGNOFF) run signoff/mrg_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice-eco.log 2>&1 \
 	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory top-final eco-top eco-top-views THREADS=$(SIDE_THREADS) \
+	( $(MAKE) --no-print-directory top-final eco-top eco-top-views eco-top-frozen THREADS=$(SIDE_THREADS) \
 	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_slice-eco.log
 	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off views and netlist benches"
