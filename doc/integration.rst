@@ -28,7 +28,8 @@ and wires of release 1.0, so the R10 figures for these hold for it
 unchanged. Where the ECO can change a figure (the slice's timing, power,
 clock arrivals, wire lengths and scan chains, the IR drop and the margins
 at the ports), the R10 figure below is that of release 1.0, and the figure
-of release 1.1 is given in the run record of release 1.1 (see *Runs*).
+of release 1.1 is given in the record of its release build, run R14 (see
+*Runs*). The two tables of weaknesses at the end give both.
 
 State
 =====
@@ -892,27 +893,31 @@ Known limitations
        Later constraints leave the line out (see `Test`_).
      - R10, sign-off
    * - Insertion delay near its limit
-     - The latest clock arrival at SS is 576.4 ps against the 590 ps
-       limit, so 13.6 ps are left. A change to the top's clock tree or to
-       the slices' trees must keep within that. Release 1.1 clocks its new
-       flops from the nearest leaves of the slice's tree, and its run
-       record gives the arrivals.
-     - R10, own clock check
+     - The latest clock arrival at SS is 576.4 ps in release 1.0 and
+       588.4 ps in release 1.1 against the 590 ps limit, so 13.6 ps and
+       1.6 ps are left. In release 1.1 the latest pin is a new flop of the
+       patch (``u_slice_1/u_mac_ctrl.check_last_q[0]``). A change to the
+       top's clock tree or to the slices' trees must keep within that.
+     - R10 and R14, own clock check
    * - Flat hold margin
-     - A channel input (``ch6_rd_rsp_valid`` into ``u_slice_6``) holds by
-       9.8 ps at FF, with the budget taken from the mean arrival over the
-       die. An input that changes more than 9.8 ps before that mean fails
-       hold there.
-     - R10
+     - In release 1.0 a channel input (``ch6_rd_rsp_valid`` into
+       ``u_slice_6``) holds by 9.8 ps at FF, with the budget taken from the
+       mean arrival over the die. In release 1.1 the worst flat hold is
+       3.3 ps at FF, from the channel input ``ch0_rd_rsp_mac[8]`` into
+       ``u_slice_0``. An input that changes more than that before the mean
+       arrival fails hold there.
+     - R10 and R14
    * - Clock slew at SS and FF
      - Not measured, as described under `Clock`_.
      - R10
    * - Mutants that survive
      - Three in the slice (two on the hash enable's reset term, one on a
        round-unit phase bit) and one at the top (a hazard entry's
-       ``pred_failed``), in release 1.0. No test has been added for them.
-       The mutant runs of release 1.1 are in its run record.
-     - R10
+       ``pred_failed``), in release 1.0. In release 1.1 the slice's two
+       on the hash enable and the top's on ``pred_failed`` survive. None
+       of them can change a port (specification, section Mutants that no
+       run can catch).
+     - R10, R14 and R15
    * - Release not visible at the TAP
      - IDCODE reads 32'h1D5A0001 in both releases, because release 1.1
        keeps the top's netlist. Nothing in the block tells you whether it

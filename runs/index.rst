@@ -138,7 +138,26 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0 router faults after two rounds of rerouting
      - 0
      - 8,821.9 um2 of cells, 5,425 cells added
+   * - `R14 <r14_release.rst>`_
+     - release build of release 1.1, both ECO levels
+     - slice SIGNOFF PASS under the release bars; top SIGNOFF FAIL on frozen alone (a tool row); own checks failed on the slice's utilization
+     - slice +24.9 ps, top +66.5 ps, flat +20.0 ps
+     - 0
+     - slice +18.8 ps, top +8.0 ps, flat +3.3 ps
+     - 0
+     - 0
+     - as R13, GDS of every level the same
+   * - R15
+     - function checks of release 1.1 with the new order tests (commit 0a3ddba)
+     - bench, coverage and mutants at both ECO levels (recording run, see the README)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
-levels (run R10), which the sign-off command's record
-check compares later runs against.
+levels (run R10) and of the ECO levels (run R13, the bench figures renewed
+by run R15), which the sign-off command's record check compares later runs
+against.

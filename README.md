@@ -17,16 +17,33 @@ and the reset, and the port bands along the north and south edges.*
 
 ## Status
 
-Release 1.0 (commit 357f133, run R11) is signed off: `signoff run --release`
-passed at `mrg_slice` and `mrg_top`. One `make signoff` on a fresh clone of
-commit 7a2ea2b had built both levels from the RTL to GDS and given SIGNOFF
-PASS at each (run R10, `runs/r10_closure.rst`), with the hand-off package,
-the netlist benches and the project's own checks passing.
+Release 1.0 (commit 357f133, run R11, tag `v1.0`) is signed off:
+`signoff run --release` passed at `mrg_slice` and `mrg_top`.
 
-Release 1.1 is built as an ECO on the routed 1.0 layouts. Its slice is
-signed off; its top and its release build are not yet. It changes two things in the slice (see the
-specification, section Release 1.1 as an ECO, and the interface
-specification, sections on the entry picks and write latency):
+Release 1.1 is an ECO on the routed 1.0 layouts. Its release build, run R14
+(`make release` on a fresh clone of commit 22d5bc0, `runs/r14_release.rst`),
+rebuilt release 1.0 to the GDS of R11 byte for byte, applied the ECO and
+gave:
+
+- `mrg_slice-eco`: **SIGNOFF PASS** under the release bars, with `frozen`,
+  `goals` and `record` judged. The ECO added 5,425 cells and removed,
+  resized or moved none (14,450 nets rerouted).
+- `mrg_top-eco`: **SIGNOFF FAIL**, with 30 checks passed (`levels`,
+  `goals` and `record` among them) and only `frozen` failed. The top's own
+  layout is release 1.0's byte for byte, and the frozen check refuses a
+  start that equals the final layout. Its row in `signoff/pending` starts
+  with 'tool:', and `make eco-top-frozen` (the top's DEF and netlist
+  compared with release 1.0's) stands in for it and passed. Under
+  `--release` an open row fails, so release 1.1 is **not signed off** at
+  the top.
+- The hand-off package built from the ECO databases and the netlist
+  benches passed. Of the own checks, all passed but the slice's
+  utilization, which is 56.48% against 53% within 2 points, because the ECO
+  adds cells inside the frozen outline (second row of `signoff/pending`).
+
+Release 1.1 changes two things in the slice (see the specification,
+section Release 1.1 as an ECO, and the interface specification, sections
+on the entry picks and write latency):
 
 - every pick of an entry number (line processor, old-line read, MAC check,
   new MAC, write-back, completion) rotates, so that each waits for at most
@@ -40,85 +57,63 @@ specification, sections on the entry picks and write latency):
 
 The frozen RTL, testbench and scripts of 1.0 stay as they are; the RTL and
 testbench changes are the patches in `eco/`, which make applies to a copy.
-Make still rebuilds release 1.0 byte for byte (run R12 rebuilt the slice's
-GDS identical to R11's). The testbench asserts the wait bound in every run;
-its new tests `starve` and `late_beat` fail on the 1.0 RTL and pass on the
-patched RTL.
+The testbench asserts the wait bound in every run. Its test `starve` fails
+on the 1.0 RTL (25,608 cycles against a bound of 22,793) and `late_beat`
+fails there too, and both pass on the patched RTL. After run R14 the 1.1
+testbench gained a check of every slice's completion order and the tests
+`completion_order`, `key_reads`, `writeback_order` and `mac_order`, which
+catch the two top mutants that survived R14 and show that the write-back
+and new-MAC picks rotate. Run R15 (commit 0a3ddba, bench, coverage and
+mutants only) gives their figures below.
 
-Run R12 (`runs/r12_eco.rst`, commit cf0e2b5), the first whole run of 1.1,
-built and routed the slice ECO, but sign-off's equivalence checks failed on
-four new flops that the layout script had clocked from leaves behind a
-clock gate. With that fixed, run R13 (`runs/r13_eco.rst`, fresh clone of
-commit 4f7ebca) rebuilt release 1.0 to the same GDS and gave **SIGNOFF PASS
-at `mrg_slice-eco`** (recording run): 5,425 cells added and none removed,
-resized or moved, setup +24.9 ps at SS and hold +18.8 ps at FF in every
-mode, skew 41 ps, IR 0.43%, equivalence with the patched RTL proved. The
-top's merge with the new slice then failed on a missing log folder (fixed
-in commit 601c748) and was finished by hand in the same build folder. The
-top's sign-off passed every check it finished (equivalence, timing in every
-mode, LVS, power, IR, gate-level simulation, coverage, mutants) except
-`frozen`, which refuses to compare a layout that did not change; that item
-stands in `signoff/pending` with a 'tool:' reason and `make eco-top-frozen`
-in its place. DRC, levels and goals passed too: the verdict is SIGNOFF FAIL
-with 29 passed and only `frozen` failed (`runs/excerpts/r13_top_signoff.txt`). The hand-off package
-and the netlist benches of 1.1 passed. Flat timing of the die passed (setup
-+20.0 ps, hold +3.3 ps), insertion delay is 588.4 ps against the limit of
-590, and the slice's utilization, 56.48%, misses the 53% target by 1.5
-points beyond its tolerance (pending). `make release` of 1.1 has not been
-run, so release 1.1 is not signed off.
+The figures below are release 1.1's, from run R14 at commit 22d5bc0,
+unless the row names another run. Release 1.0's are in the run record of
+R14, beside them.
 
-The figures below are release 1.0's, from run R10 at commit 7a2ea2b unless
-the row says otherwise.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (release 1.1) | Run |
 |---|---|---|---|
-| Slice timing, every mode | WNS >= 0 at SS and FF | +33.7 ps setup (SS), +18.7 ps hold (FF) | R10, sign-off |
-| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +75.1 ps setup (SS), +12.3 ps hold (FF) | R10, sign-off |
-| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +27.3 ps setup (SS), +9.8 ps hold (FF) | R10, own check |
-| Insertion delay from the corner pin | at most 590 ps | 576.4 ps (SS), 409.1 ps (FF) | R10, own check |
-| Skew over every register and SRAM clock pin of the die | within 100 ps | 49.1 ps (SS), 33.9 ps (FF) | R10, own check |
-| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R10, sign-off bench |
-| Slice cells after synthesis | at most 1.5 x 54,000 | 49,759 | R10, sign-off |
-| Top cells after synthesis | at most 1.5 x 24,000 | 17,585 | R10, sign-off |
-| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 54.5% routed | R10, sign-off and own check |
-| Die | from the slice outline | 716.256 x 413.910 um | R10, sign-off |
-| Channels between slices | at most 12 um | 10.368 um | R10, own check |
-| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R10, sign-off |
-| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 477 to 478, top 70 of 811 to 956 | R10, own check |
-| SLVT share | at most 28% | slice 4.4%, top 10.3% | R10, own check |
-| Hold buffers | under 8% of cell area | slice 2.5%, top 4.6% | R10, own check |
-| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.40%, VSS 2.22% (top 1.51% and slice 0.42% at workload power) | R10, own check |
-| Power at the workload | none | slice 34.86 mW, die 288.86 mW | R10, sign-off |
-| Spare cells | about 1% of cell area | slice 440 (0.42%), top 420 (0.72%) | R10, flow |
+| Slice timing, every mode | WNS >= 0 at SS and FF | +24.9 ps setup (SS), +18.8 ps hold (FF) | R14, sign-off |
+| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +66.5 ps setup (SS), +8.0 ps hold (FF) | R14, sign-off |
+| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +20.0 ps setup (SS), +3.3 ps hold (FF) | R14, own check |
+| Insertion delay from the corner pin | at most 590 ps | 588.4 ps (SS), 421.2 ps (FF) | R14, own check |
+| Skew over every register and SRAM clock pin of the die | within 100 ps | 61.2 ps (SS), 46.0 ps (FF) | R14, own check |
+| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R14, sign-off bench |
+| Worst wait of a partial write held to the bound, any run | B1 22,744 and B2 206,273 cycles for the testbench's channel | 3,740 and 4,011 cycles | R14 and R15, sign-off bench |
+| Slice cells after synthesis | at most 1.5 x 54,000 | 50,145 | R14, sign-off |
+| Top cells after synthesis | at most 1.5 x 24,000 | 17,585 | R14, sign-off |
+| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 56.48% routed (missed; 1.0: 54.5%) | R14, sign-off and own check |
+| Die | from the slice outline | 716.256 x 413.910 um | R14, sign-off |
+| Channels between slices | at most 12 um | 10.368 um | R14, own check |
+| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R14, sign-off |
+| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 478 to 479, top 70 of 811 to 958 | R14, own check |
+| SLVT share | at most 28% | slice 7.6%, top 10.3% | R14, own check |
+| Hold buffers | under 8% of cell area | slice 2.5%, top 4.6% | R14, own check |
+| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.44%, VSS 2.23% (top 1.52% and slice 0.43% at workload power) | R14, own check (run by hand in its build) |
+| Power at the workload | none | slice 35.19 mW, die 291.56 mW | R14, sign-off |
+| Spare cells | about 1% of cell area | slice 440 (20 tie cells of them hold inputs of the patch), top 420 | R14, flow |
 | Hazard reply | 4 cycles | checked by assertion in every run | testbench |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.4% | R10, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | slice 93% and 95%, top 100% and 95% | R10, sign-off |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.5% | R14, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 93.3% and 95% (R14); see R15 | R14 and R15, sign-off |
 
 What is still open or only noted:
 
-- Four mutants survive (slice 21, 27 and 99, top 105). No run can see
-  them; the argument for each is in the specification, section
-  Verification.
+- The top of release 1.1 is not signed off: its frozen check cannot judge
+  an unchanged layout (a 'tool:' row, with `make eco-top-frozen` in its
+  place).
+- The slice's utilization in release 1.1 is 56.48%, over the 53% target
+  and its 2-point tolerance, since the ECO keeps the 1.0 outline and
+  removes no dead 1.0 cell.
+- Three mutants survive in release 1.1 (slice 22 and 99, top 105). No run
+  can see them; the argument for each is in the specification, section
+  Mutants that no run can catch. The checks that catch top mutants 9 and
+  27 have limits, given there too.
+- The insertion delay at SS has 1.6 ps to spare, and flat hold at FF
+  3.3 ps, in release 1.1.
+- Nothing in the block tells release 1.0 from 1.1: IDCODE reads the same,
+  since the top's netlist is unchanged.
 - Review case C5 stays as decided: the responses are not merged, and the
   spine is 58 um wide, which costs 28 um of die height (about 7% of the
   die).
-- Release 1.0: on a slice whose line is polled while writes keep chaining
-  to it, a write to another line waited up to 4,130 cycles in the test
-  `poll_chain`, and a pause of more than three cycles between a packet's
-  two beats corrupts the line (review case E1). Release 1.1 removes both;
-  it is not signed off yet.
-- Release 1.1: not signed off (see Status). CI now takes 22 minutes
-  48 seconds (measured on a loaded machine), over the 20-minute aim. A
-  mutant of the completion pointer's update (top 9) survives, and no test
-  starves the write-back or new-MAC pick.
-- The insertion delay at SS has 13.6 ps to spare, and flat hold at FF
-  9.8 ps.
-- Release 1.0's top constraints hold a false path from the slices'
-  `scan_out` pins that matches no start point of the slice's timing model
-  and gives 128 warnings in each at-speed mode. It has no effect. The
-  constraints now leave it out, the top rebuilt with them from run R11's
-  slice views gives R11's GDS byte for byte, and the hand-off read-back
-  fails on such a line.
 - Paths and power that touch the SRAM rest on its typical-only timing
   view and are estimates.
 
@@ -139,8 +134,8 @@ package, the netlist benches and the own checks. Release 1.0 is commit
 357f133: its release build (run R11, `runs/r11_release.rst`) gave SIGNOFF
 PASS under `--release` at `mrg_slice` and at `mrg_top`, with the record
 check judged at both, and every other step passed. It rebuilt both GDS
-files byte for byte as run R10 had, so the figures above hold for the
-release. The tag `v1.0` marks it, and later commits leave its sources,
+files byte for byte as run R10 had, so R10's figures hold for the release
+(`runs/r10_closure.rst`, and beside 1.1's in `runs/r14_release.rst`). The tag `v1.0` marks it, and later commits leave its sources,
 constraints' effect and scripts as they were (the top's dropped false path
 gives the same GDS). `make signoff-base` signs off release 1.0 from the
 current tree.
@@ -154,7 +149,17 @@ levels with `signoff/mrg_slice_eco.toml` and `signoff/mrg_top_eco.toml`
 (names `mrg_slice-eco` and `mrg_top-eco`). Their `[frozen]` tables hold the
 slice's ports, pins, pin order, outline and the place of every 1.0 cell,
 and at the top everything of its own, wires included. `make release` does
-the same under the release bars. Neither has passed yet (see Status).
+the same under the release bars.
+
+The release build of 1.1 is commit 22d5bc0 (run R14). Against release 1.0
+it changes the slice's RTL (rotating entry picks and the hold for the
+second beat), adds 5,425 cells to the slice's layout and 24 scan flops to
+its chains, and leaves the slice's ports, pins and outline and the top's
+layout as they were. The hand-off package of 1.1 takes the new slice's
+GDS, views and netlist, and its integration notes state the write-latency
+bound (`doc/integration.rst`). The slice passed the release bars and the
+top did not, on its frozen check alone (see Status), so 1.1 carries no
+release tag.
 
 What was not run for the release: dynamic IR drop and electromigration,
 timing of the SRAM from anything but its typical view, an independent
@@ -215,11 +220,13 @@ through its make target, for example `make bench-top-eco`.
 | 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,322 s in all |
 | 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 764 s and 604 s |
 
-The times come from one run of `.ci/run` on a fresh clone of commit 598501c
-(the CI layout of this tree, before the testbench patch landed), with an empty build folder and an empty home folder.
-It took 22 minutes 48 seconds, over the 20-minute aim. The machine was
-shared with place-and-route and sign-off runs at the time; a run on a
-machine of its own has not been measured.
+The lane times come from one run of `.ci/run` on a fresh clone of commit
+598501c (the CI layout of this tree, before the testbench patch landed),
+with an empty build folder and an empty home folder, on a machine shared
+with place-and-route and sign-off runs; it took 22 minutes 48 seconds. The
+CI service ran the test command of commit d20756d in 960 seconds. The order
+tests added after run R14 add about 5 seconds to each 1.1 bench run, and
+CI has not been timed with them.
 
 `make model` runs the protocol models. `make signoff-base` rebuilds both
 levels of release 1.0 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
@@ -228,4 +235,4 @@ levels of release 1.0 from the RTL to GDS, runs `signoff` on each, writes the ha
 and took 108 minutes in run R10 with eight threads for sign-off and six
 beside it. `make signoff` does the same for release 1.1 (see Release 1.1),
 and `make release` adds the release bars, from an empty build folder and a
-clean checkout.
+clean checkout; for release 1.1 it took 147 minutes in run R14.
