@@ -147,9 +147,9 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - 0
      - as R13, GDS of every level the same
-   * - R15
+   * - `R15 <r15_function.rst>`_
      - function checks of release 1.1 with the new order tests (commit 0a3ddba)
-     - bench, coverage and mutants at both ECO levels (recording run, see the README)
+     - bench, coverage and mutants at both ECO levels passed (recording run); top mutants 100% and 95%
      - not run
      - not run
      - not run

@@ -16,9 +16,9 @@ mrg_slice,synth_cells,49759
 mrg_slice,timed_endpoints,68082
 mrg_slice,wire_length_um,617127
 mrg_slice,write_interval_x_lanes,1528
-mrg_slice-eco,bench_chain_wait_cycles,3124
+mrg_slice-eco,bench_chain_wait_cycles,647
 mrg_slice-eco,bench_lanes,8
-mrg_slice-eco,bench_wait_cycles,3517
+mrg_slice-eco,bench_wait_cycles,594
 mrg_slice-eco,bench_workload_end_ns,7553
 mrg_slice-eco,bench_workload_start_ns,1715
 mrg_slice-eco,bench_write_interval_cycles,191
@@ -53,9 +53,9 @@ mrg_top,synth_cells,17585
 mrg_top,timed_endpoints,79460
 mrg_top,wire_length_um,1.03168e+06
 mrg_top,write_interval_x_lanes,1528
-mrg_top-eco,bench_chain_wait_cycles,3124
+mrg_top-eco,bench_chain_wait_cycles,647
 mrg_top-eco,bench_lanes,8
-mrg_top-eco,bench_wait_cycles,3517
+mrg_top-eco,bench_wait_cycles,594
 mrg_top-eco,bench_workload_end_ns,7553
 mrg_top-eco,bench_workload_start_ns,1715
 mrg_top-eco,bench_write_interval_cycles,191

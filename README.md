@@ -93,7 +93,7 @@ R14, beside them.
 | Spare cells | about 1% of cell area | slice 440 (20 tie cells of them hold inputs of the patch), top 420 | R14, flow |
 | Hazard reply | 4 cycles | checked by assertion in every run | testbench |
 | Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.5% | R14, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 93.3% and 95% (R14); see R15 | R14 and R15, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 93.3% and 95% (R14); top 100% and 95% with the order tests (R15, commit 0a3ddba) | R14 and R15, sign-off |
 
 What is still open or only noted:
 
