@@ -215,18 +215,14 @@ through its make target, for example `make bench-top-eco`.
 
 | Lane | Step | Make target | Time |
 |---|---|---|---|
-| 1 | bench, coverage and mutants of the 1.0 top | `bench-top` | 1,178 s |
-| 2 | patched sources, then bench, coverage and mutants of the 1.1 top | `eco-src`, `bench-top-eco` | 1,357 s |
-| 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,322 s in all |
-| 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 764 s and 604 s |
+| 1 | bench, coverage and mutants of the 1.0 top | `bench-top` | 884 s |
+| 2 | patched sources, then bench, coverage and mutants of the 1.1 top | `eco-src`, `bench-top-eco` | 915 s |
+| 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,017 s in all |
+| 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 534 s and 574 s |
 
-The lane times come from one run of `.ci/run` on a fresh clone of commit
-598501c (the CI layout of this tree, before the testbench patch landed),
-with an empty build folder and an empty home folder, on a machine shared
-with place-and-route and sign-off runs; it took 22 minutes 48 seconds. The
-CI service ran the test command of commit d20756d in 960 seconds. The order
-tests added after run R14 add about 5 seconds to each 1.1 bench run, and
-CI has not been timed with them.
+The times come from one run of `.ci/run` on a fresh clone of commit
+6ba5d15, with an empty build folder and an empty home folder, on a machine
+with no other load. It passed every step and took 18 minutes 28 seconds.
 
 `make model` runs the protocol models. `make signoff-base` rebuilds both
 levels of release 1.0 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
