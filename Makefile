@@ -316,8 +316,12 @@ $(ECO_SRC)/applied.txt: $(STAMPS)/eco_src.sum
 	done
 	sha256sum $(ECO_PATCHES) > $@
 
-# Synthesis of the patched slice, with the script and settings of 1.0
-$(ECO_SLICE_NETLIST): $(ECO_SRC)/applied.txt $(STAMPS)/slice_synth.sum
+# Synthesis of the patched slice, with the script and settings of 1.0. It
+# follows the patched RTL's content, so that a change to the testbench patch
+# alone leaves the ECO's layout as it is
+STAMP_FILES_eco_rtl = $(ECO_SLICE_RTL)
+$(STAMPS)/eco_rtl.sum: $(ECO_SRC)/applied.txt
+$(ECO_SLICE_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/slice_synth.sum
 	@mkdir -p $(dir $@)
 	@echo "Synthesis of the patched mrg_slice, log in $(dir $@)log.txt"
 	$(SYNTH) -top mrg_slice -sdc constraints/mrg_slice/common.sdc -out $(dir $@) \
