@@ -291,13 +291,19 @@ ECO_SLICE_PATCH = $(ECO_SLICE_BUILD)/patch.tcl
 ECO_SLICE_FINAL = $(ECO_SLICE_BUILD)/final
 ECO_SLICE_VIEWS = $(ECO_SLICE_BUILD)/views
 ECO_TOP_BUILD = $(ECO_BUILD)/mrg_top
+ECO_TOP_NETLIST = $(ECO_TOP_BUILD)/synth/mrg_top.v
+ECO_TOP_PATCH = $(ECO_TOP_BUILD)/patch.tcl
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_TOP_FINAL = $(ECO_TOP_BUILD)/final
 ECO_TOP_VIEWS = $(ECO_TOP_BUILD)/views
 
 .PHONY: eco-src eco-synth eco-patch eco-slice eco-slice-views eco-slice-image eco-top eco-top-views eco
+.PHONY: eco-top-synth eco-top-patch
 eco-src: $(ECO_SRC)/applied.txt
 eco-synth: $(ECO_SLICE_NETLIST)
 eco-patch: $(ECO_SLICE_PATCH)
+eco-top-synth: $(ECO_TOP_NETLIST)
+eco-top-patch: $(ECO_TOP_PATCH)
 eco-slice: $(ECO_SLICE_FINAL)/mrg_slice.gds
 eco-slice-views: $(ECO_SLICE_VIEWS)/mrg_slice.lef
 eco-top: $(ECO_TOP_FINAL)/mrg_top.gds
@@ -335,7 +341,11 @@ $(ECO_SLICE_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/slice_synth.sum
 ECO_PROVED_UNCHANGED = 'u_hazard_table.*' 'u_intake.*' 'u_link_read.*' 'u_link_write.*' 'u_mac_ctrl.*' \
   'u_return_link.*' 'g_line*.u_line_proc.*' 
 STAMP_FILES_eco_patch = scripts/eco_patch.py
-$(ECO_SLICE_PATCH): $(ECO_SLICE_NETLIST) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
+# The patch follows the content of the patched netlist, so that a change of
+# the RTL that leaves the slice's netlist as it was keeps its layout
+STAMP_FILES_eco_slice_netlist = $(ECO_SLICE_NETLIST)
+$(STAMPS)/eco_slice_netlist.sum: $(ECO_SLICE_NETLIST)
+$(ECO_SLICE_PATCH): $(STAMPS)/eco_slice_netlist.sum $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/eco_patch.py --routed $(SLICE_RESULTS)/6_final.v --new $(ECO_SLICE_NETLIST) \
 	  $$(for lib in $$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); do echo --lib $$lib; done) \
@@ -404,33 +414,69 @@ eco-slice-image: $(ECO_SLICE_FINAL)/mrg_slice.gds
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(SLICE_FINAL)/mrg_slice.def --final $(ECO_SLICE_FINAL)/mrg_slice.def \
 	  $(addprefix --lef ,$(SLICE_LEFS)) --out $(ECO_SLICE_BUILD)/mrg_slice_eco.png
 
-# The top keeps its 1.0 layout and takes the patched slice: its GDS is
-# merged again with the new slice, and its views are written again
+# The top's ECO: release 1.1 changes the IDCODE's version field, which the
+# TAP's capture logic holds. The patch is found and placed as the slice's
+# is, on the routed 1.0 top; the top then takes the patched slice's views
+# and GDS. Its synthesis uses the script, settings and slice views of 1.0.
+$(ECO_TOP_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/top_synth.sum $(SLICE_VIEWS)/mrg_slice.lef
+	@mkdir -p $(dir $@)
+	@echo "Synthesis of the patched mrg_top, log in $(dir $@)log.txt"
+	$(SYNTH) -top mrg_top -sdc constraints/mrg_top/common.sdc -out $(dir $@) \
+	  -dont_use "$(TOP_DONT_USE)" -lib $(SLICE_VIEWS)/mrg_slice_slow.lib -lef $(SLICE_VIEWS)/mrg_slice.lef \
+	  $(ECO_TOP_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
+	@tail -4 $(dir $@)log.txt
+
+# The top's patch. Lockup latches serve only the scan path, which the
+# patch compares in functional mode, so their inputs are no compare points.
+ECO_TOP_PROVED_UNCHANGED = 'u_tap.*'
+STAMP_FILES_eco_top_netlist = $(ECO_TOP_NETLIST)
+$(STAMPS)/eco_top_netlist.sum: $(ECO_TOP_NETLIST)
+$(ECO_TOP_PATCH): $(STAMPS)/eco_top_netlist.sum $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_patch.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) \
+	  $$(for lib in $$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); do echo --lib $$lib; done) \
+	  --hold scan_en=0 --hold test_mode=0 --scan-only 'scan_lockup_*' \
+	  $(addprefix --prove-unchanged ,$(ECO_TOP_PROVED_UNCHANGED)) --prove-seconds 10 \
+	  --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	@grep -v 'first needed' $(basename $@).log
+
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco
 TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
   SLICE_VIEWS=$(ECO_SLICE_VIEWS) SLICE_FINAL=$(ECO_SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco
 
-$(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds $(ECO_SLICE_FINAL)/mrg_slice.gds $(ECO_SLICE_VIEWS)/mrg_slice.lef \
-  $(STAMPS)/gds_date.sum
-	@mkdir -p $(TOP_ECO_RESULTS) $(ECO_TOP_FINAL) $(TOP_BUILD)/logs/asap7/mrg_top/eco $(TOP_BUILD)/reports/asap7/mrg_top/eco
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc; do \
-	  cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$file; done
+STAMP_FILES_eco_top_patch = flow/eco/top_patch.tcl
+$(TOP_ECO_RESULTS)/eco_1_patch.odb: $(ECO_TOP_PATCH) $(TOP_RESULTS)/6_final.odb $(ECO_SLICE_VIEWS)/mrg_slice.lef \
+  $(STAMPS)/eco_top_patch.sum
+	@mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_0_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_0_start.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
+	  ECO_PATCH=$(ECO_TOP_PATCH) > /dev/null
+	@grep '^Top ECO' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_1_patch.log
+
+STAMP_FILES_eco_top_route = flow/eco/top_route.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/eco_1_patch.odb $(STAMPS)/eco_top_route.sum
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_route.tcl RUN_LOG_NAME_STEM=eco_2_route > /dev/null
+	@grep '^Top ECO' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_2_route.log
+	cp $(TOP_ECO_RESULTS)/eco_0_start.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb $(ECO_SLICE_FINAL)/mrg_slice.gds $(STAMPS)/top_final.sum
+	$(TOP_ECO_FLOW) clean_finish
+	$(TOP_ECO_FLOW) do-finish
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
 	$(TOP_ECO_FLOW) do-gds
+
+$(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_ECO_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
+	@mkdir -p $(ECO_TOP_FINAL)
 	cp $(TOP_ECO_RESULTS)/6_final.def $(ECO_TOP_FINAL)/mrg_top.def
 	cp $(TOP_ECO_RESULTS)/6_final.v $(ECO_TOP_FINAL)/mrg_top.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(ECO_TOP_FINAL)/mrg_top.spef
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/mrg_top.sdc
 	$(PYTHON) scripts/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds $@
-
-# The top's own layout must be release 1.0's, byte for byte. Sign-off's
-# frozen check refuses a start that equals the final layout, so this stands
-# in for it at the top.
-.PHONY: eco-top-frozen
-eco-top-frozen: $(ECO_TOP_FINAL)/mrg_top.gds
-	cmp $(TOP_FINAL)/mrg_top.def $(ECO_TOP_FINAL)/mrg_top.def
-	cmp $(TOP_FINAL)/mrg_top.v $(ECO_TOP_FINAL)/mrg_top.v
-	@echo "eco-top-frozen: the top's DEF and netlist are release 1.0's"
 
 $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
 	@mkdir -p $(ECO_TOP_VIEWS)
@@ -481,7 +527,11 @@ HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
 HANDOFF_TOP_VIEWS = $(ECO_TOP_VIEWS)
 SCAN_BUILD = $(ECO_BUILD)/scan
 NETLIST_BUILD = $(ECO_BUILD)/netlist
+HANDOFF_PACKAGE = $(ECO_SRC)/rtl/mrg_pkg.sv
+HANDOFF_DESIGN = designs/mrg_top_eco.json
 else
+HANDOFF_PACKAGE = rtl/mrg_pkg.sv
+HANDOFF_DESIGN = designs/mrg_top.json
 HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
 HANDOFF_SLICE_FINAL = $(SLICE_FINAL)
 HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
@@ -511,11 +561,13 @@ $(HANDOFF_SLICE_SCAN): $(HANDOFF_SLICE_RESULTS)/6_final.odb $(HANDOFF_ID) $(STAM
 $(HANDOFF_TOP_SCAN): $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
 	$(call describe_scan,mrg_top,$<,$(HANDOFF_SLICE_SCAN))
 
-# TAP description from the RTL package
-HANDOFF_TAP = $(HANDOFF_WORK)/tap
-$(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: rtl/mrg_pkg.sv scripts/tap_description.py $(HANDOFF_ID)
+# TAP description from the RTL package of the release, in a folder of each
+# release, since their IDCODEs differ
+$(ECO_SRC)/rtl/mrg_pkg.sv: $(ECO_SRC)/applied.txt
+HANDOFF_TAP = $(HANDOFF_WORK)/tap_$(HANDOFF_LEVELS)
+$(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: $(HANDOFF_PACKAGE) scripts/tap_description.py $(HANDOFF_ID)
 	@mkdir -p $(HANDOFF_TAP)
-	$(PYTHON) scripts/tap_description.py write --package rtl/mrg_pkg.sv --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
+	$(PYTHON) scripts/tap_description.py write --package $(HANDOFF_PACKAGE) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
 	  --bsdl $(HANDOFF_TAP)/mrg_top.bsd --json $(HANDOFF_TAP)/mrg_top_tap.json
 
 # Constraints of each mode with the common file inlined. The port delays
@@ -624,7 +676,7 @@ handoff-check:
 	elif grep -q "^SDC check: Warning .*'u_slice_.*/scan_out.*' is not a valid start point" $$log; then \
 	  grep '^SDC check: FAIL' $$log; \
 	else echo "SDC check: FAIL the bad input failed on something else (see $$log)"; status=1; fi; \
-	THREADS=$(HANDOFF_THREADS) $(TAP_TESTS) $(HANDOFF)/mrg_top.bsd $(HANDOFF)/mrg_top_tap.json $(HANDOFF_CHECKS)/tap \
+	THREADS=$(HANDOFF_THREADS) TAP_DESIGN=$(HANDOFF_DESIGN) $(TAP_TESTS) $(HANDOFF)/mrg_top.bsd $(HANDOFF)/mrg_top_tap.json $(HANDOFF_CHECKS)/tap \
 	  || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff: a check of the package failed"; exit 1; fi; \
 	echo "handoff: every check of the package in $(HANDOFF) passed"
@@ -717,7 +769,7 @@ scan-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level)) $(S
 xcheck mbist-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level))))
 	@status=0; \
 	$(foreach level,$(NETLIST_LEVELS),NETLIST_BUILD=$(NETLIST_BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(NETLIST_THREADS) \
-	  $(NETLIST_TESTS) $(NETLIST_TEST_$@) $(level) $(NETLIST_FILES_$(level)) || status=1;) \
+	  NETLIST_PACKAGE=$(HANDOFF_PACKAGE) $(NETLIST_TESTS) $(NETLIST_TEST_$@) $(level) $(NETLIST_FILES_$(level)) || status=1;) \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -890,7 +942,7 @@ signoff:
 	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice-eco.log, beside the top's layout"
 	@( $(SIGNOFF) run signoff/mrg_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice-eco.log 2>&1 \
 	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory top-final eco-top eco-top-views eco-top-frozen THREADS=$(SIDE_THREADS) \
+	( $(MAKE) --no-print-directory top-final eco-top eco-top-views THREADS=$(SIDE_THREADS) \
 	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_slice-eco.log
 	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off views and netlist benches"

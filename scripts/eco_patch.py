@@ -430,6 +430,9 @@ def main():
     parser.add_argument("--prove-seconds", type=float, default=20.0, help="time for each proof")
     parser.add_argument("--prove-unchanged", action="append", default=[], metavar="PATTERN",
                         help="registers, pins or ports whose sameness is proved, not only simulated")
+    parser.add_argument("--scan-only", action="append", default=[], metavar="PATTERN",
+                        help="cells of the routed netlist that serve only the scan path, such as lockup "
+                             "latches, and are no compare points")
     parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_R")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
     parser.add_argument("--inv-cell", default="INVx1_ASAP7_75t_R")
@@ -472,6 +475,12 @@ def main():
     new_sim = Simulation(new, values, mask, constants)
 
     routed_points = compare_points(routed)
+    scan_only = [key for key in routed_points
+                 if key[0] == "pin" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.scan_only)]
+    for key in scan_only:
+        del routed_points[key]
+    if args.scan_only:
+        print(f"ECO patch: {len(scan_only)} inputs of scan-only cells are no compare points", flush=True)
     new_points = compare_points(new)
     missing = [key for key in routed_points if key not in new_points]
     if missing:

@@ -338,6 +338,9 @@ def main():
     writer.add_argument("--bsdl", required=True)
     writer.add_argument("--json", required=True)
 
+    reader = commands.add_parser("idcode", help="the IDCODE of the RTL package, in hexadecimal")
+    reader.add_argument("--package", required=True, help="rtl/mrg_pkg.sv")
+
     checker = commands.add_parser("bench", help="expectations and harness for the TAP bench")
     checker.add_argument("--bsdl", required=True)
     checker.add_argument("--json", required=True)
@@ -347,7 +350,12 @@ def main():
 
     args = parser.parse_args()
     try:
-        write(args) if args.command == "write" else bench(args)
+        if args.command == "write":
+            write(args)
+        elif args.command == "idcode":
+            print(format(int(package_values(args.package)[1], 2), "08X"))
+        else:
+            bench(args)
     except (TapError, OSError, KeyError, ValueError, StopIteration) as error:
         sys.exit(f"tap_description: FAIL {error}")
 

@@ -1,7 +1,9 @@
 # Merge block top sign-off, release 1.1 ECO
 
-# The top keeps its 1.0 layout and takes the patched slice of release 1.1.
-# The limits are the same as at 1.0.
+# The top takes the patched slice of release 1.1, and its own ECO sets the
+# IDCODE's version field to 2: four cells placed in free sites beside the
+# TAP, two register inputs rewired and the changed nets routed again, on the
+# routed 1.0 top. The limits are the same as at 1.0.
 
 include = ["signoff/mrg_top.limits.toml", "signoff/mrg_top.bumps.toml"]
 name = "mrg_top-eco"
@@ -9,16 +11,16 @@ design = "designs/mrg_top_eco.json"
 patience = 4
 
 [files]
-synth = "build/mrg_top/synth/mrg_top.v"
+synth = "build/eco/mrg_top/synth/mrg_top.v"
 def = "build/eco/mrg_top/final/mrg_top.def"
 gds = "build/eco/mrg_top/final/mrg_top.gds"
 
-# The top's own cells, wires and pins stay as signed off at 1.0
+# The top's cells, clock tree, pins and outline stay as signed off at 1.0;
+# only the ECO's new cells and the nets that they join change
 [frozen]
 start = "build/mrg_top/final/mrg_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "only the slices change, behind the same pins and outline"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO adds four cells in free sites beside the TAP and keeps every cell, the clock tree, the pins and the edges of the signed-off top"
 
 # SRAM macro inside the slices
 [[macro]]

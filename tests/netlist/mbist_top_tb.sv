@@ -15,7 +15,8 @@ module mbist_top_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1D5A0001;
+  // the release's IDCODE, from +idcode=HEX
+  logic [31:0] idcode_value;
 
   // slice ports inside the netlist
   logic [SLICES-1:0] slice_start;
@@ -122,6 +123,10 @@ module mbist_top_tb;
     logic [39:0] unused;
     logic [39:0] idcode;
 
+    if (!$value$plusargs("idcode=%h", idcode_value)) begin
+      check(1'b0, "no +idcode=HEX, the release's IDCODE, was given");
+      idcode_value = 'x;
+    end
     if (!$value$plusargs("expect_fail=%d", expect_fail)) begin
       expect_fail = -1;
     end
@@ -152,7 +157,7 @@ module mbist_top_tb;
     // identify the part
     tap_moves("111110");
     tap_shift(1'b0, 32, '0, idcode);
-    check(idcode[31:0] === IDCODE_VALUE, $sformatf("IDCODE reads %h", idcode[31:0]));
+    check(idcode[31:0] === idcode_value, $sformatf("IDCODE reads %h, expected %h", idcode[31:0], idcode_value));
 
     // one start command to every slice
     $display("mbist: MBIST_CTRL update at %0t, expecting status %h", $time, expected);
