@@ -169,6 +169,7 @@ case $test_name in
   mbist)
     if [[ $level == mrg_slice ]]; then
       bench=mbist_slice_tb
+      bench_args=()
       prefix=""
       # fail bit of each macro: 0 and 1 merge buffer, 2 and 3 key tables A and B
       merge0=0 merge1=1 key_b=3
@@ -176,21 +177,29 @@ case $test_name in
     else
       bench=mbist_top_tb
       prefix=u_slice_5.
+      # the IDCODE that the release's RTL package gives
+      package=${NETLIST_PACKAGE:-}
+      if [[ -z $package ]] || ! idcode=$(python3 "$repo/scripts/tap_description.py" idcode --package "$package"); then
+        echo "FAIL mbist $level: no IDCODE from the RTL package '$package' (NETLIST_PACKAGE)"
+        echo "0 passed, 1 failed"
+        exit 1
+      fi
+      bench_args=("+idcode=$idcode")
       # fail field of slice 5, four bits a slice
       merge0=20 merge1=21 key_b=23
       missed="FAIL MBIST_STATUS"
     fi
-    simulate "mbist_${level}_clean" "$bench" "$fault_ram" good "${netlists[@]}"
-    simulate "mbist_${level}_stuck_bit" "$bench" "$fault_ram" good "${netlists[@]}" \
+    simulate "mbist_${level}_clean" "$bench" "$fault_ram" good "${netlists[@]}" ${bench_args[@]+"${bench_args[@]}"}
+    simulate "mbist_${level}_stuck_bit" "$bench" "$fault_ram" good "${netlists[@]}" ${bench_args[@]+"${bench_args[@]}"} \
       "+fault_macro=${prefix}u_key_table.g_table[1]" +fault_bit=37 +fault_value=0 "+expect_fail=$key_b"
 
     # the fault shows only at the last read of the last element, so fail changes just before done
-    simulate "mbist_${level}_last_read" "$bench" "$fault_ram" good "${netlists[@]}" \
+    simulate "mbist_${level}_last_read" "$bench" "$fault_ram" good "${netlists[@]}" ${bench_args[@]+"${bench_args[@]}"} \
       "+fault_macro=${prefix}u_merge_buffer.g_macro[0]" +fault_word=63 +fault_read=5 +fault_bit=0 \
       +fault_value=0 "+expect_fail=$merge0"
 
     # March C- reads each word five times, so a fault from the sixth read on is never seen
-    simulate "mbist_${level}_unread_fault" "$bench" "$fault_ram" "$missed" "${netlists[@]}" \
+    simulate "mbist_${level}_unread_fault" "$bench" "$fault_ram" "$missed" "${netlists[@]}" ${bench_args[@]+"${bench_args[@]}"} \
       "+fault_macro=${prefix}u_merge_buffer.g_macro[1]" +fault_word=63 +fault_read=6 +fault_bit=0 \
       +fault_value=0 "+expect_fail=$merge1"
     ;;

@@ -20,10 +20,15 @@ if (( threads > 4 )); then
 fi
 mkdir -p "$out/logs"
 
-# RTL from the design entry, with the kit-cell models and the macro model that can carry a fault
-files=$(cd "$repo" && python3 -c '
-import json
-print(" ".join(json.load(open("designs/mrg_top.json"))["files"]))')
+# RTL from the design entry of the release (TAP_DESIGN), with the kit-cell
+# models and the macro model that can carry a fault
+design=${TAP_DESIGN:-designs/mrg_top.json}
+if ! files=$(cd "$repo" && python3 -c '
+import json, sys
+print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+  echo "FAIL tap: no RTL files from the design entry $design"
+  exit 1
+fi
 files="$files sim/ICGx1_ASAP7_75t_R.sv sim/DLLx1_ASAP7_75t_R.sv tests/netlist/fakeram7_64x256_fault.sv"
 (cd "$repo" && printf "$repo/%s\n" $files) > "$out/files.f"
 
