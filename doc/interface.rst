@@ -17,7 +17,8 @@ the cycle counts given for a slice port also hold at the top port.
 This document describes release 1.1. Release 1.0 has the same ports,
 packets and ordering rules, but each of its entry picks serves the lowest
 waiting entry number, so the bounds of `Write latency`_ do not hold for
-it, and it has the beat 1 fault listed in `Known limitations`_.
+it, and it has the beat 1 fault listed in `Known limitations`_. The
+version field of the IDCODE tells the two releases apart (see `TAP`_).
 
 Links and cycles
 ================
@@ -1257,7 +1258,7 @@ block has no boundary-scan register, because its ports are inside the die.
      - 0001
      - identification
      - 32
-     - 32'h1D5A0001
+     - the IDCODE below
    * - MBIST_CTRL
      - 0100
      - start
@@ -1298,7 +1299,7 @@ of MBIST_STATUS has no effect.
      - Value
      - Field
    * - 31:28
-     - 1
+     - 1 in release 1.0, 2 in release 1.1
      - version
    * - 27:12
      - 0xD5A0
@@ -1310,6 +1311,8 @@ of MBIST_STATUS has no effect.
    * - 0
      - 1
      - fixed by IEEE 1149.1
+
+Release 1.0 thus reads 32'h1D5A0001 and release 1.1 reads 32'h2D5A0001.
 
 The done and fail bits reach the TAP through two-flop synchronizers. Each
 fail bit is stable at least three ``clk`` cycles before done rises, so a
