@@ -12,8 +12,9 @@ clock enters at the southwest corner. What you see at the ports is given in
 derived in *Partial-write merge block specification*.
 
 These notes describe release 1.1. It differs from release 1.0 inside the
-slice alone, where each entry pick rotates so that every partial write
-completes within the bound given in `Write latency`_.
+slice, where each entry pick rotates so that every partial write completes
+within the bound given in `Write latency`_, and in the version field of
+the IDCODE, by which you tell the two releases apart.
 
 Every figure below names the run that measured it. Run R10 is the run of
 record for both levels of release 1.0. It built the slice and the top from
@@ -23,13 +24,18 @@ run that did (R07 for the slice, R08 for the top), and the text says so.
 Figures that rest on the SRAM's typical-only timing view are estimates, and
 the section `Estimates from the SRAM's typical view`_ lists them.
 
-Release 1.1 keeps the die, the pins, the bumps and the top's own cells
-and wires of release 1.0, so the R10 figures for these hold for it
-unchanged. Where the ECO can change a figure (the slice's timing, power,
-clock arrivals, wire lengths and scan chains, the IR drop and the margins
-at the ports), the R10 figure below is that of release 1.0, and the figure
-of release 1.1 is given in the record of its release build, run R14 (see
-*Runs*). The two tables of weaknesses at the end give both.
+Release 1.1 keeps the die, the pins, the bumps and the clock tree of
+release 1.0, and every cell of the top's own logic in its place, so the
+R10 figures for these hold for it unchanged. Where the ECO can change a
+figure (the slice's timing, power, clock arrivals, wire lengths and scan
+chains, the IR drop and the margins at the ports), the R10 figure below is
+that of release 1.0, and the figure of release 1.1 is given in the record
+of its release build, run R14 (see *Runs*). The two tables of weaknesses at
+the end give both. Run R14 built the top of release 1.1 before it had its
+own ECO (see `State`_). That ECO changes only the logic in front of two
+bits of the TAP's data shift register, but the R14 figures of the top were
+not measured with it. The run record of release 1.1 gives the figures of
+the top as it is now built.
 
 State
 =====
@@ -53,16 +59,20 @@ an ECO, describes. The slice's 24 new registers and their logic are placed
 in free sites among the locked cells of its 1.0 layout and wired on the
 changed nets alone. The timing repair after routing may give a cell of
 release 1.0 another threshold voltage, but it moves, resizes or removes
-none. The top keeps its 1.0 layout and netlist, and its GDS is merged
-again with the new slice. The slice keeps its pins and outline, and its
-timing views keep their pins, clock and modes, so you integrate the top of
-release 1.1 as you would that of release 1.0. Only the values in the
-timing views change.
+none. The top has a small ECO of its own beside the TAP, which sets the
+version field of the IDCODE to 2. Its four new cells are placed in free
+sites with every cell of the 1.0 top locked, two register inputs of the
+TAP are rewired to them, and the 13 nets whose pins changed are routed
+again. The top's GDS is then merged with the new slice. Both levels keep
+their pins and outline, and the slice's timing views keep their pins,
+clock and modes, so you integrate the top of release 1.1 as you would that
+of release 1.0. Only the values in the timing views change.
 
 ``make signoff`` signs off release 1.1 at both ECO levels (``mrg_slice-eco``
 and ``mrg_top-eco``). Their configurations check that the slice has kept
 every cell of its signed-off 1.0 layout in its place, with the same pins
-and edges, and that the top has kept every cell, net and shape of its own.
+and edges, and that the top has kept every cell in its place, its clock
+tree, its pins and its outline.
 ``make signoff-base`` signs off release 1.0 with the steps of run R11, the
 release 1.0 build. The verdicts and figures of release 1.1 are in its run
 record.
@@ -99,12 +109,14 @@ built from them.
      - 16, 6
      - 70 scan chains at the top
    * - ``IDCODE``
-     - 32'h1D5A0001
-     - The manufacturer field (bits 11:1) is zero
+     - 32'h1D5A0001 in release 1.0, 32'h2D5A0001 in release 1.1
+     - The version field (bits 31:28) gives the release. The manufacturer
+       field (bits 11:1) is zero.
 
-To set the manufacturer field you change ``IDCODE`` in the package. That
-changes the top's netlist, so it needs a new run of the top through the
-whole sign-off.
+To set the manufacturer field you change ``IDCODE`` in the package, and
+for release 1.1 in the ECO's patch that sets it (``eco/rtl_idcode.patch``).
+That changes the top's netlist, so it needs a new run of the top through
+the whole sign-off.
 
 Die and slices
 --------------
@@ -795,6 +807,8 @@ of release 1.1 gives the result.
 Release 1.0 has no such bound and has the beat 1 fault listed in the
 interface's known limitations, so with release 1.0 you must keep the gap
 between the two beats of a partial write (Q_req) at 3 cycles or less.
+Read the IDCODE to find out which release a block is. Version 1 is
+release 1.0 and needs this limit, and version 2 is release 1.1.
 
 Test
 ====
@@ -918,11 +932,6 @@ Known limitations
        of them can change a port (specification, section Mutants that no
        run can catch).
      - R10, R14 and R15
-   * - Release not visible at the TAP
-     - IDCODE reads 32'h1D5A0001 in both releases, because release 1.1
-       keeps the top's netlist. Nothing in the block tells you whether it
-       is of release 1.0, which needs Q_req of 3 or less, or of release 1.1.
-     - `Write latency`_
    * - Sign-off views
      - The project's checks do not prove that a sign-off view belongs to
        the same slice GDS as the flow's netlist.
@@ -952,13 +961,13 @@ is an estimate. Each file, its format and the check that reads it back are
 described in *Partial-write merge block hand-off package*. The package of
 run R10 passed every one of these checks.
 
-The package of release 1.1 is built from the ECO databases: the slice's ECO
-layout, and the top's 1.0 layout merged with the new slice. ``make
-signoff`` and ``make release`` build it with ``HANDOFF_LEVELS=eco``.
-``make handoff`` on its own builds the package of release 1.0 unless you
-give it ``HANDOFF_LEVELS=eco``. Both packages hold the same files in the
-same form, and the results of the checks on release 1.1's package are in
-its run record.
+The package of release 1.1 is built from the ECO layouts of both levels,
+with the top's GDS merged with the new slice. ``make signoff`` and ``make
+release`` build it with ``HANDOFF_LEVELS=eco``. ``make handoff`` on its
+own builds the package of release 1.0 unless you give it
+``HANDOFF_LEVELS=eco``. Both packages hold the same files in the same
+form, and the BSDL of each gives its own release's IDCODE. The results of
+the checks on release 1.1's package are in its run record.
 
 Spare cells
 ===========
@@ -1098,7 +1107,9 @@ hand. A change that needs a new register is an ECO on the base layers.
 Release 1.1 is such an ECO. Its new cells and registers stand in free sites
 of the routed slice, with every cell of release 1.0 kept in its place, and
 each of their pins that is held at a constant is connected to the tie net
-of the nearest spare group. The spare gates themselves are not used.
+of the nearest spare group. The top's ECO of release 1.1 adds no register,
+and its four cells also stand in free sites. The spare gates themselves
+are not used at either level.
 
 Taking a spare in an ECO
 ------------------------
