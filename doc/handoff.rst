@@ -77,9 +77,9 @@ manifest alone. To check a package you have received, run
 Release 1.1
 ===========
 
-The package of release 1.1 is made from the ECO layouts: the slice's ECO
-database, and the top's 1.0 layout with its GDS merged again with the new
-slice. ``make handoff HANDOFF_LEVELS=eco`` builds it, and the ECO layouts
+The package of release 1.1 is made from the ECO layouts of both levels,
+with the top's GDS merged with the new slice. ``make handoff
+HANDOFF_LEVELS=eco`` builds it, and the ECO layouts
 first where they are not yet built. ``make signoff`` and ``make release``
 build it the same way. Without ``HANDOFF_LEVELS``, ``make handoff`` builds
 the package of release 1.0 from the 1.0 layouts. The scan descriptions and the
@@ -89,12 +89,14 @@ netlist benches of release 1.1 work in their own folders under
 The slice's scan description has 24 more flops, the stored numbers of the
 six entry picks, spread over its 16 chains so that the chains stay within
 one flop of each other. The top's chains 0 to 63 take in the longer slice
-chains. Nothing else changes in the package's form: it holds the same
-files, formats, headers and fields, and the same checks read it back.
+chains. The TAP description gives the release's own IDCODE, as `TAP
+description`_ describes. Nothing else changes in the package's form: it
+holds the same files, formats, headers and fields, and the same checks
+read it back.
 
-Nothing in the package names its release, and the packages of both
-releases can be made from one commit. Give the package of each release its
-own run name (``HANDOFF_RUN``) to tell them apart.
+The package names its release only through that IDCODE, and the packages
+of both releases can be made from one commit. Give the package of each
+release its own run name (``HANDOFF_RUN``) to tell the files apart.
 
 Timing models
 =============
@@ -231,14 +233,24 @@ TAP description
 ===============
 
 The TAP's behaviour is specified in the interface document, section TAP.
-``scripts/tap_description.py`` writes its two files from the RTL package,
-which gives the opcodes and the IDCODE. ``mrg_top.bsd`` holds what BSDL can
-express: the TAP ports, the 4-bit instruction register and its capture
-value 0001, every opcode (the 13 codes other than those of IDCODE,
-MBIST_CTRL and MBIST_STATUS select BYPASS, 1111 among them), the IDCODE and the length of each data register.
+``scripts/tap_description.py`` writes its two files from the RTL package
+of the release, which gives the opcodes and the IDCODE. Release 1.0 reads
+``rtl/mrg_pkg.sv`` and release 1.1 the patched copy under
+``build/eco/src``, and the files of each release are written to a folder
+of their own (``build/handoff_work/tap_base`` and ``tap_eco``).
+``mrg_top.bsd`` holds what BSDL can express: the TAP ports, the 4-bit
+instruction register and its capture value 0001, every opcode (the 13
+codes other than those of IDCODE, MBIST_CTRL and MBIST_STATUS select
+BYPASS, 1111 among them), the IDCODE and the length of each data register.
 ``mrg_top_tap.json`` adds the fields and capture values of MBIST_CTRL and
 MBIST_STATUS, with the macro behind each fail bit, the reset behaviour of
 ``trst_n``, Test-Logic-Reset and ``rst_n``, and the MBIST procedure.
+
+The TAP bench runs on the RTL of the same release (design entry
+``designs/mrg_top.json`` or ``designs/mrg_top_eco.json``), so the IDCODE
+that it shifts out must be the one that the BSDL gives. The MBIST bench of
+the top's netlist takes the IDCODE that it expects from the release's
+package.
 
 MBIST takes 649 ``clk`` cycles from the start pulse at the slices to done,
 with every slice idle: one for the slice's start register, one from idle
@@ -324,7 +336,7 @@ with the same endpoint counts as in run R11. The bad input failed on its
      - 70 chains pass: 69,017 unload bits and 1,056,496 cell states, every
        cell at 16 stops
      - The same three bad inputs each fail on chain 69
-   * - TAP bench on the RTL from the BSDL and JSON
+   * - TAP bench on the release's RTL from the BSDL and JSON
      - 61 checks pass. Done reached the TAP 35 ``tck`` edges after
        Update-DR, and MBIST took 649 ``clk`` cycles
      - A BSDL with the IDCODE version changed fails
@@ -356,6 +368,3 @@ Open points
   than it. A package of release 1.0 made after one of release 1.1 in the
   same build folder therefore keeps the references of the ECO layouts.
   Remove that folder before you change ``HANDOFF_LEVELS``.
-* The IDCODE is that of release 1.0 (version 1) in both releases, because
-  the top's netlist is kept, so the TAP cannot tell a release 1.1 block
-  from a release 1.0 one.
