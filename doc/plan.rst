@@ -951,7 +951,8 @@ unchanged. That section gives the bound as formulas and figures, and this
 section derives them for LANES = 8 from the release 1.1 RTL. Every stage
 time below is read from the RTL, and none rests on a measurement. Release
 1.1 also keeps an entry from the line processors until its beat 1 is
-stored, the fix of review case E1 (see `Beat 1 of a partial write`_).
+stored, the fix of review case E1 (see `Beat 1 of a partial write`_), and
+reads version 2 in its IDCODE (see `The top's ECO`_).
 
 Port waits
 ^^^^^^^^^^
@@ -1227,8 +1228,10 @@ Release 1.1 as an ECO
 
 Release 1.1 is made as a functional ECO on the routed layouts of release
 1.0, so that the floorplan, power grid, clock tree and wiring that passed
-sign-off in run R11 are kept. Only the slice changes. The top keeps its
-1.0 layout and netlist, and its GDS is merged again with the new slice.
+sign-off in run R11 are kept. The slice takes the rotating picks and the
+beat 1 hold. The top takes a small ECO of its own beside the TAP, which
+sets the version field of the IDCODE to 2 (see `The top's ECO`_), and its
+GDS is merged with the new slice.
 
 What stays frozen
 ^^^^^^^^^^^^^^^^^
@@ -1240,10 +1243,11 @@ change to a 1.0 input drops the top's false path from the slices'
 ``scan_out`` pins, and the top rebuilt with it from the slice views of run
 R11 gives R11's GDS, netlist, DEF and SPEF unchanged.
 
-The changes of release 1.1 stand as patches in ``eco/``, the RTL change in
-``eco/rtl.patch`` and any test change in a patch beside it. Make applies
-them to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``, and the
-designs and sign-off configurations of the ECO levels read that copy.
+The changes of release 1.1 stand as patches in ``eco/``: the slice's RTL
+change in ``eco/rtl.patch``, the IDCODE in ``eco/rtl_idcode.patch`` and
+the test changes in ``eco/tb.patch``. Make applies them to a copy of
+``rtl/`` and ``tb/`` under ``build/eco/src``, and the designs and sign-off
+configurations of the ECO levels read that copy.
 
 Steps
 ^^^^^
@@ -1294,12 +1298,63 @@ Each step runs from ``make eco`` and stops the build when it fails.
    rerouted. The start cells are checked once more, the fill is placed
    again, and the flow's own finishing stage writes the final database and
    the GDS. The slice's abstract and timing views are written again.
-6. Top. The top's routed 1.0 database is taken as it is, its GDS is merged
-   again with the new slice GDS, and its views are written again with the
-   new slice views.
+6. Top. The top's own ECO is made on its routed 1.0 database, as `The
+   top's ECO`_ describes. Its GDS is merged with the new slice GDS, and its
+   views are written again with the new slice views.
 
 You can see the patched slice with its new cells marked with ``make
 eco-slice-image``.
+
+The top's ECO
+^^^^^^^^^^^^^
+
+Without a change to the top, nothing in the block would tell release 1.0
+from release 1.1, although only release 1.0 needs Q_req of 3 cycles or
+less (see `Beat 1 of a partial write`_). IEEE 1149.1 provides the version
+field of the IDCODE (bits 31:28) for this, so release 1.1 reads version 2
+where release 1.0 reads version 1. ``eco/rtl_idcode.patch`` changes the
+package parameter ``IDCODE``, and the testbench patch expects the new
+value.
+
+The change is made on the routed 1.0 top in the same way as the slice's,
+with these steps:
+
+1. Synthesis. The patched top RTL is synthesized with the script, settings
+   and slice views of release 1.0, so that only the RTL differs from the
+   synthesis of the routed top.
+2. Functional patch. ``scripts/eco_patch.py`` compares the routed 1.0 top
+   netlist with the new one, with ``scan_en`` and ``test_mode`` held at 0.
+   The lockup latches serve the scan path alone, so their inputs are no
+   compare points (``--scan-only``). Every unchanged register of the TAP
+   is proved unchanged. The patch has two changed register inputs, the
+   capture values of ``u_tap.dr_shift_q[28]`` and ``[29]``, and four new
+   cells. It must add no register, because the top's steps give a new
+   register neither a clock leaf nor a place in a scan chain.
+3. Layout patch (``flow/eco/top_patch.tcl``). On a copy of the routed 1.0
+   database the fill is removed, the four cells are created and the two
+   register inputs are rewired. Each new cell is placed at the middle of
+   the start cells that it joins, a new load on a start net is taken from
+   the branch of its buffer tree nearest to it, and the new cells are
+   legalized with every start cell locked. Timing is not repaired here.
+   On placement estimates the routed top reads misses that its extracted
+   wires do not have, and a repair would add buffers to start nets. The
+   step fails if a start cell was removed, resized or moved, and it lists
+   the 13 start nets whose pins changed.
+4. Routing (``flow/eco/top_route.tcl``). The changed nets lose their wires
+   and are routed again incrementally, with the same rounds on router
+   faults as in the slice's routing. The paths through the new cells are
+   then timed on extracted wires at both corners, and a setup or hold
+   miss stops the step, since there is no repair. The fill is placed
+   again.
+5. Finish. The flow's finishing stage writes the final database, and the
+   GDS is merged with the patched slice's.
+
+Every start cell other than fill keeps its master and place, and the clock
+tree, the pins and the outline stay as signed off at 1.0. The netlist, the
+base layers and the wires change by the four cells and the nets that they
+join. The sizes above are those of the patch as it is built from
+``eco/rtl_idcode.patch``, and the run record of release 1.1 gives the
+figures of the top's ECO.
 
 Sign-off of the ECO levels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1322,16 +1377,15 @@ final layout with the signed-off 1.0 DEF of that level.
        patched RTL. The RTL check, the testbench, coverage and mutants run
        on the patched copy.
    * - ``signoff/mrg_top_eco.toml``
-     - ports, netlist, clock tree, placement, base layers, pins, pin order
-       and outline, with the wires, vias and fill on M1 to M9 and V1 to V8
-     - The top's synthesis netlist is that of release 1.0, and its
-       testbench runs on the patched copy. The slices are the ECO slice's
-       abstract, timing views and GDS, and the levels check needs the
-       slice's ECO run to pass on that GDS and RTL.
+     - ports, clock tree, placement (no start cell moved or removed), pins,
+       pin order and outline
+     - Equivalence compares the final netlist with the synthesis of the
+       patched top RTL, and the testbench runs on the patched copy. The
+       slices are the ECO slice's abstract, timing views and GDS, and the
+       levels check needs the slice's ECO run to pass on that GDS and RTL.
 
-The slice may thus gain cells and wires but keeps every start cell in its
-place, and the top must come out as at release 1.0 in every cell, net and
-shape of its own.
+Both levels may thus gain cells and wires but keep every start cell in its
+place, and the top keeps its clock tree as well.
 
 Make targets
 ^^^^^^^^^^^^
@@ -1354,12 +1408,19 @@ Make targets
        that run R11 ran
    * - ``make eco``
      - Builds the ECO layouts and views alone
+   * - ``make eco-top-synth``
+     - Synthesizes the patched top RTL as at release 1.0
+   * - ``make eco-top-patch``
+     - Finds the top's functional patch
+   * - ``make eco-top``
+     - Places and routes the top's patch on the routed 1.0 top, finishes
+       it and merges its GDS with the patched slice
 
 Figures from the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-No run of ``make signoff`` on release 1.1 is recorded yet, so this section
-gives no figure for the ECO. The record of the release run will give these:
+This section gives no figure of the ECO. The run record of release 1.1
+gives these:
 
 * the size of the patch (new cells, new registers, rewired pins) and the
   pairs dropped as unproved
@@ -1367,6 +1428,7 @@ gives no figure for the ECO. The record of the release run will give these:
   and moved, and nets rerouted)
 * the farthest move of a new cell in legalization, and the distance from
   each new flop to its clock leaf
+* the worst setup and hold slack through the top's new cells
 * the router faults after the first detailed route and the rounds needed
   to clear them
 * the slice's worst setup and hold slack in every mode and corner, against
