@@ -81,7 +81,13 @@ run tap_description "$bsdl" good
 
 # the version field of IDCODE one higher
 wrong=$out/wrong_version.bsd
-sed 's/^\(    "\)0001\(" &  -- version\)$/\10010\2/' "$bsdl" > "$wrong"
+version=$(sed -n 's/^    "\([01]\{4\}\)" &  -- version$/\1/p' "$bsdl")
+if [[ $version =~ ^[01]{4}$ ]]; then
+  higher=$(python3 -c 'import sys; print(format((int(sys.argv[1], 2) + 1) % 16, "04b"))' "$version")
+  sed "s/^\(    \"\)$version\(\" &  -- version\)\$/\1$higher\2/" "$bsdl" > "$wrong"
+else
+  cp "$bsdl" "$wrong"
+fi
 if cmp -s "$bsdl" "$wrong"; then
   echo "FAIL tap_wrong_version: the IDCODE version line was not found"
   runs=$((runs + 1))
