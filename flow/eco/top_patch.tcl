@@ -346,7 +346,7 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -format end -group_path_count 10
 
-# Start cells with their masters and places, for the checks after routing
+# Start cells with their masters and places, for the record
 set file [open $::env(RESULTS_DIR)/eco_start_cells.txt w]
 dict for {name master} $start_cells {
   if {![string match FILLER_* $name]} {

@@ -91,7 +91,7 @@ if {$faults} {
   error "Top ECO: the router left faults on $faults nets, see $::drc_report"
 }
 
-# The new cells' paths on extracted wires, at every corner. No repair
+# The new cells' paths on extracted wires, at both corners. No repair
 # follows: a miss here stops the stage.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set new_pins [get_pins -quiet eco_cell_*/Y]
