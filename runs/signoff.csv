@@ -69,7 +69,7 @@ mrg_top-eco,max_delays_ns,1
 mrg_top-eco,period_ns,1
 mrg_top-eco,power_mw,288.839
 mrg_top-eco,setup_slack_ns,0.066496
-mrg_top-eco,synth_cells,17585
+mrg_top-eco,synth_cells,17076
 mrg_top-eco,timed_endpoints,79460
 mrg_top-eco,wire_length_um,1.03168e+06
 mrg_top-eco,write_interval_x_lanes,1528
