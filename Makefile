@@ -478,6 +478,12 @@ $(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_ECO_RESULTS)/6_final.gds $(STAMPS)/gds_date.
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/mrg_top.sdc
 	$(PYTHON) scripts/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds $@
 
+# Picture of the patched top with the new cells marked, drawn 5 um wide
+.PHONY: eco-top-image
+eco-top-image: $(ECO_TOP_FINAL)/mrg_top.gds
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(TOP_FINAL)/mrg_top.def --final $(ECO_TOP_FINAL)/mrg_top.def \
+	  $(addprefix --lef ,$(SLICE_LEFS)) --lef $(ECO_SLICE_VIEWS)/mrg_slice.lef --mark 5 --out $(ECO_TOP_BUILD)/mrg_top_eco.png
+
 $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
 	@mkdir -p $(ECO_TOP_VIEWS)
 	for corner in slow fast typical; do \

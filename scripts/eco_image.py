@@ -35,9 +35,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for the cell sizes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", type=float, default=0.0,
+                        help="draw each new cell at least this many um wide and high, so that a few stay visible")
     args = parser.parse_args()
 
     sizes = {}
+    blocks = set()
     for path in args.lef:
         with open(path) as handle:
             text = handle.read()
@@ -45,6 +48,8 @@ def main():
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
             if size:
                 sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+            if re.search(r"^\s*CLASS BLOCK\b", macro.group(2), re.M):
+                blocks.add(macro.group(1))
 
     start, _, _ = components(args.start)
     final, die, units = components(args.final)
@@ -59,12 +64,13 @@ def main():
             continue
         width, height = sizes.get(master, (0.0, 0.0))
         box = db.Box(x, y, x + int(width * units), y + int(height * units))
-        if master.startswith("fakeram"):
+        if master in blocks:
             top.shapes(layers["macro"]).insert(box)
         elif name in start:
             top.shapes(layers["cell"]).insert(box)
         else:
-            top.shapes(layers["new"]).insert(box)
+            grow = max(0, int(args.mark * units) - min(box.width(), box.height())) // 2
+            top.shapes(layers["new"]).insert(box.enlarged(grow, grow))
             added += 1
 
     view = lay.LayoutView()
