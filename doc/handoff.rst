@@ -286,7 +286,7 @@ check was also run on a bad input and failed there. The results below are
 from run h1 (commit f27255c) on the routed layouts of run R08 (top die
 716.256 x 413.910 um), whose slice and top databases have SHA-256
 ``df0fcd5d...`` and ``e6b0ddb3...``. The results on the package of release
-1.1 are given in the run record of release 1.1.
+1.1 are given in the record of run R16, the release build of 1.1.
 
 In run R10 (see its record) the same checks ran inside ``make signoff`` on
 that run's layouts, with spare cells and the changed RTL: every check of the

@@ -30,12 +30,8 @@ R10 figures for these hold for it unchanged. Where the ECO can change a
 figure (the slice's timing, power, clock arrivals, wire lengths and scan
 chains, the IR drop and the margins at the ports), the R10 figure below is
 that of release 1.0, and the figure of release 1.1 is given in the record
-of its release build, run R14 (see *Runs*). The two tables of weaknesses at
-the end give both. Run R14 built the top of release 1.1 before it had its
-own ECO (see `State`_). That ECO changes only the logic in front of two
-bits of the TAP's data shift register, but the R14 figures of the top were
-not measured with it. The run record of release 1.1 gives the figures of
-the top as it is now built.
+of its release build, run R16 (see *Runs*), which includes the top's own
+ECO (see `State`_). The two tables of weaknesses at the end give both.
 
 State
 =====
@@ -908,11 +904,11 @@ Known limitations
      - R10, sign-off
    * - Insertion delay near its limit
      - The latest clock arrival at SS is 576.4 ps in release 1.0 and
-       588.4 ps in release 1.1 against the 590 ps limit, so 13.6 ps and
-       1.6 ps are left. In release 1.1 the latest pin is a new flop of the
+       588.5 ps in release 1.1 against the 590 ps limit, so 13.6 ps and
+       1.5 ps are left. In release 1.1 the latest pin is a new flop of the
        patch (``u_slice_1/u_mac_ctrl.check_last_q[0]``). A change to the
        top's clock tree or to the slices' trees must keep within that.
-     - R10 and R14, own clock check
+     - R10 and R16, own clock check
    * - Flat hold margin
      - In release 1.0 a channel input (``ch6_rd_rsp_valid`` into
        ``u_slice_6``) holds by 9.8 ps at FF, with the budget taken from the
@@ -920,7 +916,7 @@ Known limitations
        3.3 ps at FF, from the channel input ``ch0_rd_rsp_mac[8]`` into
        ``u_slice_0``. An input that changes more than that before the mean
        arrival fails hold there.
-     - R10 and R14
+     - R10 and R16
    * - Clock slew at SS and FF
      - Not measured, as described under `Clock`_.
      - R10
@@ -931,7 +927,7 @@ Known limitations
        on the hash enable and the top's on ``pred_failed`` survive. None
        of them can change a port (specification, section Mutants that no
        run can catch).
-     - R10, R14 and R15
+     - R10, R14, R15 and R16
    * - Sign-off views
      - The project's checks do not prove that a sign-off view belongs to
        the same slice GDS as the flow's netlist.

@@ -1353,8 +1353,8 @@ Every start cell other than fill keeps its master and place, and the clock
 tree, the pins and the outline stay as signed off at 1.0. The netlist, the
 base layers and the wires change by the four cells and the nets that they
 join. The sizes above are those of the patch as it is built from
-``eco/rtl_idcode.patch``, and the run record of release 1.1 gives the
-figures of the top's ECO.
+``eco/rtl_idcode.patch``, and the record of run R16, the release build of
+1.1, gives the figures of the top's ECO.
 
 Sign-off of the ECO levels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1419,8 +1419,8 @@ Make targets
 Figures from the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-This section gives no figure of the ECO. The run record of release 1.1
-gives these:
+This section gives no figure of the ECO. The record of run R16, the
+release build of 1.1, gives these:
 
 * the size of the patch (new cells, new registers, rewired pins) and the
   pairs dropped as unproved

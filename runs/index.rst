@@ -156,8 +156,17 @@ mode's worst figure, hold at FF. Each record names its commit.
      - not run
      - not run
      - not run
+   * - `R16 <r16_release.rst>`_
+     - release build of release 1.1 with the top's own ECO (commit f78e281)
+     - SIGNOFF PASS under the release bars at both ECO levels; own checks failed on the slice's utilization
+     - slice +24.9 ps, top +66.5 ps, flat +20.0 ps
+     - 0
+     - slice +18.8 ps, top +8.0 ps, flat +3.3 ps
+     - 0
+     - 0
+     - slice as R13; top 4,802.5 um2, 4 cells added
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels (run R10) and of the ECO levels (run R13, the bench figures renewed
-by run R15), which the sign-off command's record check compares later runs
+by run R15 and the top's synthesis cell count by a sizing run before R16), which the sign-off command's record check compares later runs
 against.

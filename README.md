@@ -20,40 +20,39 @@ and the reset, and the port bands along the north and south edges.*
 Release 1.0 (commit 357f133, run R11, tag `v1.0`) is signed off:
 `signoff run --release` passed at `mrg_slice` and `mrg_top`.
 
-Release 1.1 is an ECO on the routed 1.0 layouts. Its release build, run R14
-(`make release` on a fresh clone of commit 22d5bc0, `runs/r14_release.rst`),
-rebuilt release 1.0 to the GDS of R11 byte for byte, applied the ECO and
-gave:
+Release 1.1 (commit f78e281, run R16, tag `v1.1`) is signed off. It is an
+ECO on the routed 1.0 layouts. Its release build, run R16 (`make release`
+on a fresh clone of commit f78e281, `runs/r16_release.rst`), rebuilt
+release 1.0 to the GDS of R11 byte for byte, applied the ECO at both levels
+and gave:
 
 - `mrg_slice-eco`: **SIGNOFF PASS** under the release bars, with `frozen`,
   `goals` and `record` judged. The ECO added 5,425 cells and removed,
   resized or moved none (14,450 nets rerouted).
-- `mrg_top-eco`: **SIGNOFF FAIL**, with 30 checks passed (`levels`,
-  `goals` and `record` among them) and only `frozen` failed. The top's own
-  layout is release 1.0's byte for byte, and the frozen check refuses a
-  start that equals the final layout. Its row in `signoff/pending` starts
-  with 'tool:', and `make eco-top-frozen` (the top's DEF and netlist
-  compared with release 1.0's) stands in for it and passed. Under
-  `--release` an open row fails, so release 1.1 is **not signed off** at
-  the top.
+- `mrg_top-eco`: **SIGNOFF PASS** under the release bars, with `frozen`,
+  `levels`, `goals` and `record` judged. The top's own ECO added 4 cells
+  beside the TAP for the new IDCODE and removed, resized or moved none
+  (19 nets rerouted).
 - The hand-off package built from the ECO databases and the netlist
   benches passed. Of the own checks, all passed but the slice's
   utilization, which is 56.48% against 53% within 2 points, because the ECO
-  adds cells inside the frozen outline (second row of `signoff/pending`).
+  adds cells inside the frozen outline (the row in `signoff/pending`).
 
-Release 1.1 changes two things in the slice (see the specification,
-section Release 1.1 as an ECO, and the interface specification, sections
-on the entry picks and write latency):
+Release 1.1 changes two things in the slice and one at the top (see the
+specification, section Release 1.1 as an ECO, and the interface
+specification, sections on the entry picks, write latency and the TAP):
 
-- every pick of an entry number (line processor, old-line read, MAC check,
+- Every pick of an entry number (line processor, old-line read, MAC check,
   new MAC, write-back, completion) rotates, so that each waits for at most
   15 others, and a partial write completes within the bound B1 (22,728
   cycles at the reference latencies, no older write of its line) or B2
-  (206,013) of the interface specification;
-- an entry gets no line processor before its packet's second beat is in the
+  (206,013) of the interface specification.
+- An entry gets no line processor before its packet's second beat is in the
   merge buffer. Release 1.0 merged the buffer's old bytes, with a valid MAC,
   when the fabric paused more than three cycles between the two beats
   (review case E1), so users of 1.0 must keep that gap to three cycles.
+- The IDCODE reads 32'h2D5A0001 (version 2), so that the TAP tells release
+  1.1 from 1.0 (version 1).
 
 The frozen RTL, testbench and scripts of 1.0 stay as they are; the RTL and
 testbench changes are the patches in `eco/`, which make applies to a copy.
@@ -66,40 +65,38 @@ catch the two top mutants that survived R14 and show that the write-back
 and new-MAC picks rotate. Run R15 (commit 0a3ddba, bench, coverage and
 mutants only) gives their figures below.
 
-The figures below are release 1.1's, from run R14 at commit 22d5bc0,
+The figures below are release 1.1's, from run R16 at commit f78e281,
 unless the row names another run. Release 1.0's are in the run record of
-R14, beside them.
+R16, beside them.
 
 | Target | Limit | Measured (release 1.1) | Run |
 |---|---|---|---|
-| Slice timing, every mode | WNS >= 0 at SS and FF | +24.9 ps setup (SS), +18.8 ps hold (FF) | R14, sign-off |
-| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +66.5 ps setup (SS), +8.0 ps hold (FF) | R14, sign-off |
-| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +20.0 ps setup (SS), +3.3 ps hold (FF) | R14, own check |
-| Insertion delay from the corner pin | at most 590 ps | 588.4 ps (SS), 421.2 ps (FF) | R14, own check |
-| Skew over every register and SRAM clock pin of the die | within 100 ps | 61.2 ps (SS), 46.0 ps (FF) | R14, own check |
-| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R14, sign-off bench |
-| Worst wait of a partial write held to the bound, any run | B1 22,744 and B2 206,273 cycles for the testbench's channel | 3,740 and 4,011 cycles | R14 and R15, sign-off bench |
-| Slice cells after synthesis | at most 1.5 x 54,000 | 50,145 | R14, sign-off |
-| Top cells after synthesis | at most 1.5 x 24,000 | 17,585 | R14, sign-off |
-| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 56.48% routed (missed; 1.0: 54.5%) | R14, sign-off and own check |
-| Die | from the slice outline | 716.256 x 413.910 um | R14, sign-off |
-| Channels between slices | at most 12 um | 10.368 um | R14, own check |
-| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R14, sign-off |
-| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 478 to 479, top 70 of 811 to 958 | R14, own check |
-| SLVT share | at most 28% | slice 7.6%, top 10.3% | R14, own check |
-| Hold buffers | under 8% of cell area | slice 2.5%, top 4.6% | R14, own check |
-| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.44%, VSS 2.23% (top 1.52% and slice 0.43% at workload power) | R14, own check (run by hand in its build) |
-| Power at the workload | none | slice 35.19 mW, die 291.56 mW | R14, sign-off |
-| Spare cells | about 1% of cell area | slice 440 (20 tie cells of them hold inputs of the patch), top 420 | R14, flow |
+| Slice timing, every mode | WNS >= 0 at SS and FF | +24.9 ps setup (SS), +18.8 ps hold (FF) | R16, sign-off |
+| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +66.5 ps setup (SS), +8.0 ps hold (FF) | R16, sign-off |
+| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +20.0 ps setup (SS), +3.3 ps hold (FF) | R16, own check |
+| Insertion delay from the corner pin | at most 590 ps | 588.5 ps (SS), 421.2 ps (FF) | R16, own check |
+| Skew over every register and SRAM clock pin of the die | within 100 ps | 61.2 ps (SS), 46.0 ps (FF) | R16, own check |
+| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R16, sign-off bench |
+| Worst wait of a partial write held to the bound, any run | B1 22,744 and B2 206,273 cycles for the testbench's channel | 3,740 and 4,011 cycles | R16, sign-off bench |
+| Slice cells after synthesis | at most 1.5 x 54,000 | 50,145 | R16, sign-off |
+| Top cells after synthesis | at most 1.5 x 24,000 | 17,076 (the patched top) | R16, sign-off |
+| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 56.48% routed (missed; 1.0: 54.5%) | R16, sign-off and own check |
+| Die | from the slice outline | 716.256 x 413.910 um | R16, sign-off |
+| Channels between slices | at most 12 um | 10.368 um | R16, own check |
+| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R16, sign-off |
+| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 478 to 479, top 70 of 811 to 958 | R16, own check |
+| SLVT share | at most 28% | slice 7.6%, top 10.3% | R16, own check |
+| Hold buffers | under 8% of cell area | slice 2.5%, top 4.6% | R16, own check |
+| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.44%, VSS 2.23% (top 1.52% and slice 0.43% at workload power) | R16, own check |
+| Power at the workload | none | slice 35.19 mW, die 291.56 mW | R16, sign-off |
+| Spare cells | about 1% of cell area | slice 440 (20 tie cells of them hold inputs of the patch), top 420 | R16, flow |
+| IDCODE | IEEE 1149.1 | 32'h2D5A0001, version 2 (1.0: 32'h1D5A0001) | R16, hand-off TAP bench and netlist MBIST bench |
 | Hazard reply | 4 cycles | checked by assertion in every run | testbench |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.5% | R14, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 93.3% and 95% (R14); top 100% and 95% with the order tests (R15, commit 0a3ddba) | R14 and R15, sign-off |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.5% | R16, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 100% and 95% | R16, sign-off |
 
 What is still open or only noted:
 
-- The top of release 1.1 is not signed off: its frozen check cannot judge
-  an unchanged layout (a 'tool:' row, with `make eco-top-frozen` in its
-  place).
 - The slice's utilization in release 1.1 is 56.48%, over the 53% target
   and its 2-point tolerance, since the ECO keeps the 1.0 outline and
   removes no dead 1.0 cell.
@@ -107,10 +104,8 @@ What is still open or only noted:
   can see them; the argument for each is in the specification, section
   Mutants that no run can catch. The checks that catch top mutants 9 and
   27 have limits, given there too.
-- The insertion delay at SS has 1.6 ps to spare, and flat hold at FF
+- The insertion delay at SS has 1.5 ps to spare, and flat hold at FF
   3.3 ps, in release 1.1.
-- Nothing in the block tells release 1.0 from 1.1: IDCODE reads the same,
-  since the top's netlist is unchanged.
 - Review case C5 stays as decided: the responses are not merged, and the
   spine is 58 um wide, which costs 28 um of die height (about 7% of the
   die).
@@ -143,23 +138,24 @@ current tree.
 ## Release 1.1
 
 `make signoff` now rebuilds release 1.0, applies the ECO (`make eco`: the
-patched sources, their synthesis, the functional patch, the slice's layout
-ECO and the top merged again with the new slice) and signs off the ECO
-levels with `signoff/mrg_slice_eco.toml` and `signoff/mrg_top_eco.toml`
-(names `mrg_slice-eco` and `mrg_top-eco`). Their `[frozen]` tables hold the
-slice's ports, pins, pin order, outline and the place of every 1.0 cell,
-and at the top everything of its own, wires included. `make release` does
-the same under the release bars.
+patched sources, their synthesis at both levels, the functional patches,
+the slice's layout ECO and the top's, and the top merged again with the new
+slice) and signs off the ECO levels with `signoff/mrg_slice_eco.toml` and
+`signoff/mrg_top_eco.toml` (names `mrg_slice-eco` and `mrg_top-eco`).
+Their `[frozen]` tables hold the ports, pins, pin order, outline and the
+place of every 1.0 cell at both levels, and the clock tree at the top.
+`make release` does the same under the release bars.
 
-The release build of 1.1 is commit 22d5bc0 (run R14). Against release 1.0
-it changes the slice's RTL (rotating entry picks and the hold for the
-second beat), adds 5,425 cells to the slice's layout and 24 scan flops to
-its chains, and leaves the slice's ports, pins and outline and the top's
-layout as they were. The hand-off package of 1.1 takes the new slice's
-GDS, views and netlist, and its integration notes state the write-latency
-bound (`doc/integration.rst`). The slice passed the release bars and the
-top did not, on its frozen check alone (see Status), so 1.1 carries no
-release tag.
+The release build of 1.1 is commit f78e281 (run R16), tagged `v1.1`.
+Against release 1.0 it changes the slice's RTL (rotating entry picks and
+the hold for the second beat) and the IDCODE's version field, adds 5,425
+cells to the slice's layout and 24 scan flops to its chains, and 4 cells to
+the top's layout beside the TAP. The slice's ports, pins and outline and
+the top's pins, outline, clock tree and cell places stay as they were. The
+hand-off package of 1.1 takes the ECO layouts' GDS, views and netlists and
+a TAP description with the new IDCODE, and its integration notes state the
+write-latency bound (`doc/integration.rst`). Both ECO levels passed the
+release bars (see Status).
 
 What was not run for the release: dynamic IR drop and electromigration,
 timing of the SRAM from anything but its typical view, an independent
