@@ -211,14 +211,15 @@ through its make target, for example `make bench-top-eco`.
 
 | Lane | Step | Make target | Time |
 |---|---|---|---|
-| 1 | bench, coverage and mutants of the 1.0 top | `bench-top` | 884 s |
-| 2 | patched sources, then bench, coverage and mutants of the 1.1 top | `eco-src`, `bench-top-eco` | 915 s |
-| 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,017 s in all |
-| 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 534 s and 574 s |
+| 1 | bench, coverage and mutants of the 1.0 top | `bench-top` | 929 s |
+| 2 | patched sources, then bench, coverage and mutants of the 1.1 top | `eco-src`, `bench-top-eco` | 975 s |
+| 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,165 s in all |
+| 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 565 s and 621 s |
 
 The times come from one run of `.ci/run` on a fresh clone of commit
-6ba5d15, with an empty build folder and an empty home folder, on a machine
-with no other load. It passed every step and took 18 minutes 28 seconds.
+309bc43, with an empty build folder and an empty home folder, on a machine
+with no other load. It passed every step and took 19 minutes 46 seconds,
+14 seconds inside the 20-minute aim. The flow lane is now the longest.
 
 `make model` runs the protocol models. `make signoff-base` rebuilds both
 levels of release 1.0 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
