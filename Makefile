@@ -277,10 +277,13 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	  grep "^Top views" $(TOP_VIEWS)/$$corner.log; \
 	done
 
-# Release 1.1: functional ECO on the routed 1.0 layouts
+# Functional ECO on the routed layouts
 
-# The 1.0 sources stay as they are. The change stands as patches in eco/,
-# applied here to a copy of the RTL and testbench.
+# A later change of function can be made on the routed slice and top
+# without a new layout. The change stands as patches in eco/, applied here
+# to a copy of the RTL and testbench. Release 1.1 was made this way on the
+# 1.0 layouts (commit f78e281); release 1.2 folded its patches into rtl/ and
+# tb/, so eco/ holds none and these targets stop at eco-src until it does.
 ECO_BUILD = $(BUILD_DIR)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -322,7 +325,8 @@ $(ECO_SRC)/applied.txt: $(STAMPS)/eco_src.sum
 	done
 	sha256sum $(ECO_PATCHES) > $@
 
-# Synthesis of the patched slice, with the script and settings of 1.0. It
+# Synthesis of the patched slice, with the script and settings of the
+# start layout. It
 # follows the patched RTL's content, so that a change to the testbench patch
 # alone leaves the ECO's layout as it is
 STAMP_FILES_eco_rtl = $(ECO_SLICE_RTL)
@@ -338,8 +342,10 @@ $(ECO_SLICE_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/slice_synth.sum
 # simulating the routed 1.0 netlist against the patched one. Every pair of
 # nets that the patch uses is proved equal, and so is every unchanged
 # register of the modules that the patch touches.
-ECO_PROVED_UNCHANGED = 'u_hazard_table.*' 'u_intake.*' 'u_link_read.*' 'u_link_write.*' 'u_mac_ctrl.*' \
-  'u_return_link.*' 'g_line*.u_line_proc.*' 
+# Name the modules that the patch touches in ECO_PROVED_UNCHANGED (1.1 named
+# u_hazard_table, u_intake, u_link_read, u_link_write, u_mac_ctrl,
+# u_return_link and g_line*.u_line_proc, each as 'name.*').
+ECO_PROVED_UNCHANGED ?=
 STAMP_FILES_eco_patch = scripts/eco_patch.py
 # The patch follows the content of the patched netlist, so that a change of
 # the RTL that leaves the slice's netlist as it was keeps its layout
@@ -354,7 +360,7 @@ $(ECO_SLICE_PATCH): $(STAMPS)/eco_slice_netlist.sum $(SLICE_RESULTS)/6_final.odb
 	  || { tail -20 $(basename $@).log; exit 1; }
 	@grep -v 'first needed' $(basename $@).log
 
-# The slice's layout ECO, as a variant of the flow beside the 1.0 results:
+# The slice's layout ECO, as a variant of the flow beside the start results:
 # the patch and its placement, then routing of the changed nets, then the
 # flow's own finishing stage and GDS
 SLICE_ECO_RESULTS = $(SLICE_BUILD)/results/asap7/mrg_slice/eco
@@ -414,10 +420,10 @@ eco-slice-image: $(ECO_SLICE_FINAL)/mrg_slice.gds
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(SLICE_FINAL)/mrg_slice.def --final $(ECO_SLICE_FINAL)/mrg_slice.def \
 	  $(addprefix --lef ,$(SLICE_LEFS)) --out $(ECO_SLICE_BUILD)/mrg_slice_eco.png
 
-# The top's ECO: release 1.1 changes the IDCODE's version field, which the
-# TAP's capture logic holds. The patch is found and placed as the slice's
-# is, on the routed 1.0 top; the top then takes the patched slice's views
-# and GDS. Its synthesis uses the script, settings and slice views of 1.0.
+# The top's ECO. The patch is found and placed as the slice's is, on the
+# routed top, which then takes the patched slice's views and GDS. Its
+# synthesis uses the script, settings and slice views of the start layout.
+# Release 1.1 changed the IDCODE's version field here.
 $(ECO_TOP_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/top_synth.sum $(SLICE_VIEWS)/mrg_slice.lef
 	@mkdir -p $(dir $@)
 	@echo "Synthesis of the patched mrg_top, log in $(dir $@)log.txt"
@@ -428,7 +434,7 @@ $(ECO_TOP_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/top_synth.sum $(SLICE_VIEWS)
 
 # The top's patch. Lockup latches serve only the scan path, which the
 # patch compares in functional mode, so their inputs are no compare points.
-ECO_TOP_PROVED_UNCHANGED = 'u_tap.*'
+ECO_TOP_PROVED_UNCHANGED ?=
 STAMP_FILES_eco_top_netlist = $(ECO_TOP_NETLIST)
 $(STAMPS)/eco_top_netlist.sum: $(ECO_TOP_NETLIST)
 $(ECO_TOP_PATCH): $(STAMPS)/eco_top_netlist.sum $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
@@ -521,21 +527,7 @@ $(HANDOFF_ID): FORCE
 SCAN_BUILD ?= $(BUILD_DIR)/scan
 scan_description = $(SCAN_BUILD)/$(1)_$(basename $(notdir $(2)))_scan.json
 
-# The layouts that the package and the netlist benches take: 1.0's by
-# default, the ECO's with HANDOFF_LEVELS=eco
-HANDOFF_LEVELS ?= base
-ifeq ($(HANDOFF_LEVELS),eco)
-HANDOFF_SLICE_RESULTS = $(SLICE_ECO_RESULTS)
-HANDOFF_SLICE_FINAL = $(ECO_SLICE_FINAL)
-HANDOFF_SLICE_VIEWS = $(ECO_SLICE_VIEWS)
-HANDOFF_TOP_RESULTS = $(TOP_ECO_RESULTS)
-HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
-HANDOFF_TOP_VIEWS = $(ECO_TOP_VIEWS)
-SCAN_BUILD = $(ECO_BUILD)/scan
-NETLIST_BUILD = $(ECO_BUILD)/netlist
-HANDOFF_PACKAGE = $(ECO_SRC)/rtl/mrg_pkg.sv
-HANDOFF_DESIGN = designs/mrg_top_eco.json
-else
+# The layouts that the package and the netlist benches take
 HANDOFF_PACKAGE = rtl/mrg_pkg.sv
 HANDOFF_DESIGN = designs/mrg_top.json
 HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
@@ -544,7 +536,6 @@ HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
 HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
 HANDOFF_TOP_FINAL = $(TOP_FINAL)
 HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
-endif
 HANDOFF_SLICE_SCAN = $(call scan_description,mrg_slice,$(HANDOFF_SLICE_RESULTS)/6_final.odb)
 HANDOFF_TOP_SCAN = $(call scan_description,mrg_top,$(HANDOFF_TOP_RESULTS)/6_final.odb)
 STAMP_FILES_scan_description = flow/handoff/scan_trace.tcl scripts/scan_description.py \
@@ -567,10 +558,8 @@ $(HANDOFF_SLICE_SCAN): $(HANDOFF_SLICE_RESULTS)/6_final.odb $(HANDOFF_ID) $(STAM
 $(HANDOFF_TOP_SCAN): $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(HANDOFF_ID) $(STAMPS)/scan_description.sum
 	$(call describe_scan,mrg_top,$<,$(HANDOFF_SLICE_SCAN))
 
-# TAP description from the RTL package of the release, in a folder of each
-# release, since their IDCODEs differ
-$(ECO_SRC)/rtl/mrg_pkg.sv: $(ECO_SRC)/applied.txt
-HANDOFF_TAP = $(HANDOFF_WORK)/tap_$(HANDOFF_LEVELS)
+# TAP description from the RTL package of the release
+HANDOFF_TAP = $(HANDOFF_WORK)/tap
 $(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: $(HANDOFF_PACKAGE) scripts/tap_description.py $(HANDOFF_ID)
 	@mkdir -p $(HANDOFF_TAP)
 	$(PYTHON) scripts/tap_description.py write --package $(HANDOFF_PACKAGE) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
@@ -787,7 +776,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= $(THREADS)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model bench-signoff bench-top bench-slice bench-top-eco bench-slice-eco early early-slice early-top ci signoff
+.PHONY: test model bench-signoff bench-top bench-slice early early-slice early-top ci signoff
 
 # Reference model against the published vectors
 test:
@@ -797,21 +786,14 @@ test:
 model:
 	BUILD_DIR=$(BUILD_DIR)/protocol bash protocol/run_models.sh
 
-# Bench, design and lock checks at both levels of both releases, each in its own folder
-bench-signoff: bench-top bench-slice bench-top-eco bench-slice-eco
+# Bench, design and lock checks at both levels, each in its own folder
+bench-signoff: bench-top bench-slice
 
 bench-top:
 	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
 
 bench-slice:
 	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice
-
-# The same on the patched sources of release 1.1
-bench-top-eco: $(ECO_SRC)/applied.txt
-	$(SIGNOFF) run signoff/mrg_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top_eco
-
-bench-slice-eco: $(ECO_SRC)/applied.txt
-	$(SIGNOFF) run signoff/mrg_slice_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice_eco
 
 # Constraints and taps before routing: the placed slice, the synthesized top
 early: early-slice early-top
@@ -824,40 +806,34 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
 
 # Continuous integration
-# CI checks release 1.0 and the patched sources of release 1.1 in four lanes:
-# the top's two bench runs, with their coverage and mutants, one lane each,
-# then the slice's flow with its equivalence check and both early runs, and
-# the slice's two bench runs. Two lanes of four threads would take over 30
-# minutes. The top's lanes take five threads and the others four, 18 in all
-# on the machine's 15 cores. This is safe because each top bench run spends
-# about 8 minutes on one thread, reading the design and proving survivors.
-# A CI run of commit 0dc0d09, with 15 threads, kept 7.7 cores busy on average.
-# A longer testbench lengthens the top's lanes first, since their mutant runs
-# repeat it.
-CI_JOBS = 4
+# CI checks the RTL at both levels and the slice's flow through placement in
+# three lanes: the top's bench run with its coverage and mutants, the
+# slice's flow with its equivalence check and both early runs, then the
+# slice's bench run. The top's lane takes five threads and the others four,
+# 13 in all on the machine's 15 cores. The top's bench run spends about 8
+# minutes on one thread, reading the design and proving survivors, so its
+# lane is the longest. A longer testbench lengthens it first, since its
+# mutant runs repeat it.
+CI_JOBS = 3
 CI_THREADS = 4
 CI_TOP_THREADS = 5
 CI_LOGS = $(BUILD_DIR)/ci
-CI_STEPS = bench-top eco-src bench-top-eco test slice-place slice-check slice-equiv slice-views top-synth \
-  early-slice early-top bench-slice bench-slice-eco
+CI_STEPS = bench-top test slice-place slice-check slice-equiv slice-views top-synth \
+  early-slice early-top bench-slice
 CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_THREADS)
-CI_RUN_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST) \
-  -o $(ECO_SRC)/applied.txt
+CI_RUN_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST)
 CI_SIGNOFF = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_THREADS)
 CI_SIGNOFF_TOP = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_TOP_THREADS)
 
 # Command of each step
 CI_RUN_test = $(CI_MAKE) test
-CI_RUN_eco-src = $(CI_MAKE) eco-src
 CI_RUN_slice-place = $(CI_MAKE) slice-place
 CI_RUN_slice-check = $(CI_MAKE) slice-check
 CI_RUN_slice-equiv = $(CI_MAKE) slice-equiv
 CI_RUN_slice-views = $(CI_MAKE) slice-views
 CI_RUN_top-synth = $(CI_MAKE) top-synth
 CI_RUN_bench-top = $(CI_SIGNOFF_TOP) bench-top
-CI_RUN_bench-top-eco = $(CI_SIGNOFF_TOP) bench-top-eco
 CI_RUN_bench-slice = $(CI_SIGNOFF) bench-slice
-CI_RUN_bench-slice-eco = $(CI_SIGNOFF) bench-slice-eco
 CI_RUN_early-slice = $(CI_SIGNOFF) early-slice
 CI_RUN_early-top = $(CI_SIGNOFF) early-top
 
@@ -868,13 +844,10 @@ CI_NEEDS_slice-views = slice-place
 CI_NEEDS_top-synth = slice-views
 CI_NEEDS_early-slice = slice-place
 CI_NEEDS_early-top = top-synth
-CI_NEEDS_bench-top-eco = eco-src
-CI_NEEDS_bench-slice-eco = eco-src
 
 # Order of the steps in each lane. Two flow runs at once would race on the
 # same content stamps, so the flow's steps never overlap. A step runs after
 # a failed one too, unless it needs that step's output.
-ci-bench-top-eco: ci-eco-src
 ci-slice-place: ci-test
 ci-slice-check: ci-slice-place
 ci-slice-equiv: ci-slice-check
@@ -882,7 +855,6 @@ ci-slice-views: ci-slice-equiv
 ci-top-synth: ci-slice-views
 ci-early-slice: ci-top-synth
 ci-early-top: ci-early-slice
-ci-bench-slice-eco: ci-bench-slice ci-eco-src
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 .PHONY: $(CI_TARGETS)
@@ -926,61 +898,31 @@ ci:
 	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
 	test -z "$$failed"
 
-# Whole sign-off of release 1.1, outside CI. The 1.0 layouts are built as
-# at 1.0, the ECO is applied to them, and both ECO levels are signed off, the
-# slice first, since the top's run needs its report. The top's 1.0 layout and
-# GDS merge are built beside the slice's run, and the hand-off views and
-# netlist benches beside the top's. The project's own checks come last.
-# Every step runs even when an earlier one failed, each own check too, and
-# the target fails at the end if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
-# SIGNOFF_THREADS sets the sign-off runs' threads apart from the layout's,
-# whose results depend on THREADS.
-SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
-SIGNOFF_FLAGS ?=
-SIDE_THREADS ?= 6
-ECO_LEVELS = HANDOFF_LEVELS=eco
-
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout (1.0)" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-slice eco-slice-views || echo "slice ECO" >> $(SIGNOFF_FAILED)
-	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice-eco.log, beside the top's layout"
-	@( $(SIGNOFF) run signoff/mrg_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice-eco.log 2>&1 \
-	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory top-final eco-top eco-top-views THREADS=$(SIDE_THREADS) \
-	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
-	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_slice-eco.log
-	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off views and netlist benches"
-	@( $(SIGNOFF) run signoff/mrg_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top-eco.log 2>&1 \
-	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory handoff $(ECO_LEVELS) THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory netlist-tests $(ECO_LEVELS) NETLIST_THREADS=$(SIDE_THREADS) \
-	    || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
-	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_top-eco.log
-	$(MAKE) --no-print-directory -k own-checks CHECK_LEVELS=eco || echo "own checks" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "signoff: every step passed"
-
-# Sign-off of release 1.0, outside CI. Each level is built to GDS and signed off,
+# Whole sign-off, outside CI. Each level is built to GDS and signed off,
 # the slice first, since the top's run needs its report. The top's layout
 # needs only the slice's views, so it is built beside the slice's run, and
 # the hand-off views and netlist benches run beside the top's. The project's
 # own checks come last, since they read the top's sign-off parasitics. Every
 # step runs even when an earlier one failed, and the target fails at the end
 # if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
-signoff-base:
+# SIGNOFF_THREADS sets the sign-off runs' threads apart from the layout's,
+# whose results depend on THREADS.
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
+SIGNOFF_FLAGS ?=
+SIDE_THREADS ?= 6
+
+signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
 	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice.log, beside the top's layout"
-	@( $(SIGNOFF) run signoff/mrg_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice.log 2>&1 \
+	@( $(SIGNOFF) run signoff/mrg_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice.log 2>&1 \
 	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
 	( $(MAKE) --no-print-directory top-final top-final-image THREADS=$(SIDE_THREADS) \
 	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice.log || tail -5 $(SIGNOFF_OUT)/mrg_slice.log
 	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top.log, beside the hand-off views and netlist benches"
-	@( $(SIGNOFF) run signoff/mrg_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top.log 2>&1 \
+	@( $(SIGNOFF) run signoff/mrg_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top.log 2>&1 \
 	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
 	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
 	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
@@ -990,7 +932,7 @@ signoff-base:
 	@echo "signoff: every step passed"
 
 # Release: the same from an empty build folder, under the release bars
-.PHONY: release signoff-base
+.PHONY: release
 release:
 	@if [ -n "$$(ls -A $(BUILD_DIR) 2>/dev/null)" ]; then echo "release: $(BUILD_DIR) is not empty"; exit 1; fi
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "release: the checkout has changes"; exit 1; fi

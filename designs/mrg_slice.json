@@ -69,13 +69,13 @@
   "instance": "dut.u_slice_0",
   "plusargs": [
    "+test=workload",
-   "+test=hazard",
-   "+test=chain",
-   "+test=poll_chain",
+   "+test=hazard+late_beat",
+   "+test=chain+writeback_order",
+   "+test=poll_chain+starve",
    "+test=forward_stall+backpressure",
-   "+test=mac_fail+entry_reuse",
-   "+test=hash_collision",
-   "+test=keys",
+   "+test=mac_fail+entry_reuse+mac_order",
+   "+test=hash_collision+completion_order",
+   "+test=keys+key_reads",
    "+test=reset_core",
    "+test=reset_all",
    "+test=mbist",

@@ -63,6 +63,10 @@ module mrg_hazard_table
   input  logic                              mac_done_valid,
   input  logic [ENTRY_W-1:0]                mac_done_id,
 
+  // second beats not yet stored
+  input  logic                              beat1_pending,
+  input  logic [ENTRY_W-1:0]                beat1_entry,
+
   // line processors
   input  logic [1:0]                        line_want,
   output logic [1:0]                        line_assign,
@@ -413,10 +417,11 @@ module mrg_hazard_table
   // assign ready entries to the line processors
 
   logic               prefer_second_q;
+  logic [ENTRY_W-1:0] assign_last_q;
   logic [ENTRIES-1:0] ready_pick;
   logic               assign_any;
 
-  assign ready_pick = ready_vec & (~ready_vec + 1'b1);
+  assign ready_pick = rotating_pick(ready_vec, assign_last_q);
   assign line_assign_id = entry_number(ready_pick);
   assign assign_any = |ready_vec;
 
@@ -436,8 +441,10 @@ module mrg_hazard_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_second_q <= 1'b0;
+      assign_last_q <= ENTRY_W'(ENTRIES - 1);
     end else if (|line_assign) begin
       prefer_second_q <= line_assign[0];
+      assign_last_q <= line_assign_id;
     end
   end
 
@@ -628,7 +635,7 @@ module mrg_hazard_table
     assign data_wait_vec[e] = (phase_q[e] == PH_DATA);
     assign check_vec[e] = (phase_q[e] == PH_CHECK);
     assign mac_vec[e] = (phase_q[e] == PH_MAC);
-    assign ready_vec[e] = (phase_q[e] == PH_READY);
+    assign ready_vec[e] = (phase_q[e] == PH_READY) & ~(beat1_pending & (beat1_entry == e));
     assign write_vec[e] = (phase_q[e] == PH_WB) & ~pred_valid_q[e];
     assign completion_vec[e] = (phase_q[e] == PH_DONE) & ~completed_q[e];
   end

@@ -31,7 +31,9 @@ module mrg_intake
   output logic                keywrite_ready,
   input  logic                keywrite_done,
   input  logic                mbist_hold,
-  output logic                intake_idle
+  output logic                intake_idle,
+  output logic                beat1_pending,
+  output logic [ENTRY_W-1:0]  beat1_entry
 );
 
   localparam logic [1:0] FIELD_WDATA = 2'd0;
@@ -162,6 +164,11 @@ module mrg_intake
   end
 
   assign intake_idle = ~in_valid_q & ~expect_beat1_q & ~keywrite_open_q;
+
+  // The entry of a packet whose second beat is not yet in the buffer must
+  // not reach a line processor, which would merge the buffer's old bytes.
+  assign beat1_pending = expect_beat1_q | (in_valid_q & in_beat1_q);
+  assign beat1_entry = packet_entry_q;
 
   // check that a first beat finds a free entry
   always_ff @(posedge clk) begin

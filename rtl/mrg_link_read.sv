@@ -49,9 +49,10 @@ module mrg_link_read
 
   logic                request_valid_q;
   logic [ENTRIES-1:0]  read_pick;
+  logic [ENTRY_W-1:0]  read_last_q;
   logic                request_load;
 
-  assign read_pick = read_vec & (~read_vec + 1'b1);
+  assign read_pick = rotating_pick(read_vec, read_last_q);
   assign request_load = ~request_valid_q & (|read_vec);
   assign read_issue_valid = request_load;
   assign read_issue_id = entry_number(read_pick);
@@ -59,8 +60,12 @@ module mrg_link_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
+      read_last_q <= ENTRY_W'(ENTRIES - 1);
     end else begin
       request_valid_q <= request_load | (request_valid_q & ~link_rd_req_ready);
+      if (request_load) begin
+        read_last_q <= read_issue_id;
+      end
     end
   end
 

@@ -56,11 +56,12 @@ module mrg_link_write
   logic                accept_q;
   logic [ENTRY_W-1:0]  accept_id_q;
   logic [ENTRIES-1:0]  write_pick;
+  logic [ENTRY_W-1:0]  write_last_q;
   logic                read_state;
   logic                read_back;
   logic                sent;
 
-  assign write_pick = write_vec & (~write_vec + 1'b1);
+  assign write_pick = rotating_pick(write_vec, write_last_q);
   assign write_start_valid = (state_q == WRITE_IDLE) & (|write_vec);
   assign write_start_id = entry_number(write_pick);
 
@@ -79,8 +80,12 @@ module mrg_link_write
       wait_q <= 1'b0;
       out_valid_q <= 1'b0;
       accept_q <= 1'b0;
+      write_last_q <= ENTRY_W'(ENTRIES - 1);
     end else begin
       accept_q <= sent & link_wr_last;
+      if (write_start_valid) begin
+        write_last_q <= write_start_id;
+      end
       out_valid_q <= out_valid_q & ~link_wr_ready;
       if (buffer_req && buffer_grant) begin
         wait_q <= 1'b1;

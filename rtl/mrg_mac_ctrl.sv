@@ -132,8 +132,11 @@ module mrg_mac_ctrl
   logic               take_check;
   logic               handoff;
 
-  assign mac_pick = mac_vec & (~mac_vec + 1'b1);
-  assign check_pick = check_vec & (~check_vec + 1'b1);
+  logic [ENTRY_W-1:0] mac_last_q;
+  logic [ENTRY_W-1:0] check_last_q;
+
+  assign mac_pick = rotating_pick(mac_vec, mac_last_q);
+  assign check_pick = rotating_pick(check_vec, check_last_q);
   assign take_mac = (hash_state_q == HASH_IDLE) & (|mac_vec);
   assign take_check = (hash_state_q == HASH_IDLE) & ~(|mac_vec) & (|check_vec);
 
@@ -141,6 +144,20 @@ module mrg_mac_ctrl
   assign mac_take_id = entry_number(mac_pick);
   assign check_take_valid = take_check;
   assign check_take_id = entry_number(check_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_last_q <= ENTRY_W'(ENTRIES - 1);
+      check_last_q <= ENTRY_W'(ENTRIES - 1);
+    end else begin
+      if (take_mac) begin
+        mac_last_q <= mac_take_id;
+      end
+      if (take_check) begin
+        check_last_q <= check_take_id;
+      end
+    end
+  end
 
   // read H and H' from table B, bits 191:128 and 255:192
   assign hkey_req = (hash_state_q == HASH_KEY) & ~key_wait_q;

@@ -19,6 +19,21 @@ package mrg_pkg;
   localparam int TOP_OWN_CHAINS = 6;
   localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_OWN_CHAINS;
 
+  // rotating pick
+  // The lowest requester above the one served last wins, else the lowest of
+  // all, so that every requester is served after at most ENTRIES - 1 others.
+  function automatic logic [ENTRIES-1:0] rotating_pick(input logic [ENTRIES-1:0] request,
+                                                       input logic [ENTRY_W-1:0] last);
+    logic [ENTRIES-1:0] above;
+    logic [ENTRIES-1:0] upper;
+    above = ~((ENTRIES'(2) << last) - 1'b1);
+    upper = request & above;
+    if (|upper) begin
+      return upper & (~upper + 1'b1);
+    end
+    return request & (~request + 1'b1);
+  endfunction
+
   // hazard replies
   localparam logic [1:0] REPLY_CLEAR = 2'd0;
   localparam logic [1:0] REPLY_HOLD = 2'd1;
@@ -43,6 +58,8 @@ package mrg_pkg;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1D5A0001;
+  // version 2 (bits 31:28) for release 1.1, so that the TAP tells it from
+  // release 1.0, which read version 1
+  localparam logic [31:0] IDCODE = 32'h2D5A0001;
 
 endpackage

@@ -110,6 +110,7 @@ module mrg_return_link
   logic [ENTRY_W-1:0]  sent_id_q;
   logic [ENTRIES-1:0]  completion_open;
   logic [ENTRIES-1:0]  completion_pick;
+  logic [ENTRY_W-1:0]  completion_last_q;
   logic [ENTRY_W-1:0]  completion_id;
   logic                forward_waiting;
   logic                completion_waiting;
@@ -122,7 +123,7 @@ module mrg_return_link
 
   // skip a sent completion, which the table sees one cycle late
   assign completion_open = completion_vec & ~((sent_completion_q ? (ENTRIES'(1) << sent_id_q) : '0));
-  assign completion_pick = completion_open & (~completion_open + 1'b1);
+  assign completion_pick = rotating_pick(completion_open, completion_last_q);
   assign completion_id = entry_number(completion_pick);
   assign completion_waiting = |completion_open;
   assign forward_waiting = slot_valid_q[pop_index_q];
@@ -148,6 +149,7 @@ module mrg_return_link
       prefer_forward_q <= 1'b0;
       out_valid_q <= 1'b0;
       sent_completion_q <= 1'b0;
+      completion_last_q <= ENTRY_W'(ENTRIES - 1);
     end else begin
       out_valid_q <= out_valid_q & ~rsp_ready;
       sent_completion_q <= sent & (state_q == RETURN_COMPLETION);
@@ -159,6 +161,9 @@ module mrg_return_link
       end
       if (start_forward || start_completion) begin
         prefer_forward_q <= start_completion;
+      end
+      if (start_completion) begin
+        completion_last_q <= completion_id;
       end
       case (state_q)
         RETURN_IDLE: begin

@@ -167,6 +167,8 @@ module mrg_slice
   logic                             keywrite_ready;
   logic                             table_empty;
   logic                             intake_idle;
+  logic                             beat1_pending;
+  logic [ENTRY_W-1:0]               beat1_entry;
 
   // merge buffer
   logic [1:0]                               intake_we;
@@ -259,7 +261,9 @@ module mrg_slice
     .keywrite_ready (keywrite_ready),
     .keywrite_done  (keywrite_done),
     .mbist_hold     (mbist_hold),
-    .intake_idle    (intake_idle)
+    .intake_idle    (intake_idle),
+    .beat1_pending  (beat1_pending),
+    .beat1_entry    (beat1_entry)
   );
 
   // hazard table
@@ -314,6 +318,8 @@ module mrg_slice
     .mac_take_id           (mac_take_id),
     .mac_done_valid        (mac_done_valid),
     .mac_done_id           (mac_done_id),
+    .beat1_pending         (beat1_pending),
+    .beat1_entry           (beat1_entry),
     .line_want             (line_want),
     .line_assign           (line_assign),
     .line_assign_id        (line_assign_id),

@@ -7,24 +7,13 @@ CHECK_MODES = func shift capture mbist
 CHECK_CORNERS = SS FF
 CHECK_SIGNOFF = $(SIGNOFF_OUT)
 
-# The layouts under check: 1.0's by default, the ECO's with CHECK_LEVELS=eco
-CHECK_LEVELS ?= base
-ifeq ($(CHECK_LEVELS),eco)
-CHECKS_BUILD = $(ECO_BUILD)/checks
-CHECK_SLICE_NAME = mrg_slice-eco
-CHECK_TOP_NAME = mrg_top-eco
-CHECK_SLICE_FINAL = $(ECO_SLICE_FINAL)
-CHECK_SLICE_VIEWS = $(ECO_SLICE_VIEWS)
-CHECK_TOP_FINAL = $(ECO_TOP_FINAL)
-CHECK_SLICE_CHAINS = $(ECO_SLICE_FINAL)/scan_chains.txt
-else
+# The layouts under check
 CHECK_SLICE_NAME = mrg_slice
 CHECK_TOP_NAME = mrg_top
 CHECK_SLICE_FINAL = $(SLICE_FINAL)
 CHECK_SLICE_VIEWS = $(SLICE_VIEWS)
 CHECK_TOP_FINAL = $(TOP_FINAL)
 CHECK_SLICE_CHAINS = $(SLICE_RESULTS)/scan_chains.txt
-endif
 CHECK_LEFS = $(SLICE_LEFS) $(CHECK_SLICE_VIEWS)/mrg_slice.lef
 
 # Inputs: the views that sign-off extracted, else the flow's final files.

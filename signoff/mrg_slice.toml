@@ -113,3 +113,17 @@ max = 162.44
 figure = "die_height_um"
 min = 172.79
 max = 172.81
+
+# The worst wait of a partial write held to the bound in any testbench run,
+# against the bound that the interface specification derives (section Write
+# latency) for the testbench's channel, B1 for a write with no older write of
+# its line and B2 for any write. Writes that meet a held port or a link
+# stalled beyond the stated latencies are left out, since the bound does not
+# cover them
+[[goal]]
+figure = "bench_max_wait_cycles"
+max = 22744
+
+[[goal]]
+figure = "bench_max_chain_wait_cycles"
+max = 206273

@@ -145,3 +145,17 @@ max = 413.92
 # (34.85 mW, run R07), which its Liberty view does not state
 [power]
 macro_mw.mrg_slice = 34.85
+
+# The worst wait of a partial write held to the bound in any testbench run,
+# against the bound that the interface specification derives (section Write
+# latency) for the testbench's channel, B1 for a write with no older write of
+# its line and B2 for any write. Writes that meet a held port or a link
+# stalled beyond the stated latencies are left out, since the bound does not
+# cover them
+[[goal]]
+figure = "bench_max_wait_cycles"
+max = 22744
+
+[[goal]]
+figure = "bench_max_chain_wait_cycles"
+max = 206273
