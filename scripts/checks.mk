@@ -131,3 +131,16 @@ check-layout: $(if $(PLACED_CHECKS),$(FLAT_TOP_NETLIST))
 
 check-ir: $(FLAT_DIR)/shift_power_TT.figures
 	$(CHECK_TARGETS) ir --power $< --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT)
+
+# Cell area by class of the routed slice, outside CI and sign-off
+AREA_JSON = $(SLICE_BUILD)/area.json
+AREA_TABLE = $(SLICE_BUILD)/area.rst
+AREA_COLUMN ?= Routed slice
+
+.PHONY: area-table
+area-table:
+	$(PYTHON) scripts/area_classes.py measure --def $(SLICE_RESULTS)/6_final.def --netlist $(SLICE_RESULTS)/6_final.v \
+	  --synth $(SLICE_NETLIST) --lef $(SLICE_LEFS) --json $(AREA_JSON)
+	$(PYTHON) scripts/area_classes.py table --column "$(AREA_COLUMN)" $(AREA_JSON) --command "make area-table" \
+	  --source "Measured from $(SLICE_RESULTS)/6_final.def and 6_final.v against the synthesized netlist $(SLICE_NETLIST)." \
+	  --out $(AREA_TABLE)
