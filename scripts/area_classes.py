@@ -300,7 +300,7 @@ def measure(options):
         "eco_synth": str(options.eco_synth or ""),
         "area": {label: round(area[label], 4) for label, _ in CLASSES + PHYSICAL + [("sram", "")]},
         "count": {label: count[label] for label, _ in CLASSES + PHYSICAL + [("sram", "")]},
-        "cell_area": round(cell_area, 4), "core_area": round(core_area, 4), "utilization_pct": round(utilization, 3),
+        "cell_area": round(cell_area, 4), "core_area": round(core_area, 4), "utilization_pct": round(utilization, 2),
         "resized_logic": dict(resized),
         "removed_by_repair": {"count": len(removed), "area": round(removed_area, 4)},
         "vt": {vt: {"count": vt_count[vt], "area": round(vt_area[vt], 4)} for vt in ("R", "L", "SL")},
