@@ -17,8 +17,10 @@ set ::spare_group {
 }
 set ::spare_ties {low TIELOx1_ASAP7_75t_R L high TIEHIx1_ASAP7_75t_R H}
 
-# Spares may take at most this share of the level's standard-cell area
-set ::spare_max_area_pct 1.0
+# Spares may take at most this share of the level's standard-cell area as
+# placed. The aim is about 1% of the routed cell area, which the repairs,
+# the tree and hold buffers make up to 12% larger than the placed area.
+set ::spare_max_area_pct 1.5
 
 # Place one group at each point of a grid of the given pitch (um) over the
 # core, in the row under the point, in the nearest gap between fixed cells

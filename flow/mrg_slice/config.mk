@@ -38,6 +38,11 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_done.tcl
 export PLACE_DENSITY = 0.60
 
+# Timed placement keeps none of its own repairs. Sized on wires before the
+# tree, they had added 7,263 buffers (6.5% of cell area) at release 1.0, and
+# the repair after the tree took 1,372 of them out again.
+export GPL_KEEP_OVERFLOW = 0
+
 # Clock tree
 # The tree takes SLVT buffers. With RVT buffers, the platform's first Vt,
 # it reached 265 to 281 ps against the planned 210.

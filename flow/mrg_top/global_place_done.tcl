@@ -17,10 +17,10 @@ buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
 source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 keep_port_buffers
 
-# Spread the spare cells over the spine and the west column. At 29 um two
-# grid lines cross the spine, and the 48 um columns start inside the west
-# column, so both get groups.
+# Spread the spare cells over the spine and the west column. At 19.33 um
+# (a third of the spine) three grid lines cross the spine, and the 48 um
+# columns start inside the west column, so both get groups.
 source $::env(PROJECT_DIR)/flow/spare_cells.tcl
-place_spare_cells 48.0 29.0
+place_spare_cells 48.0 19.33
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
