@@ -4,4 +4,7 @@
 # changes again, in rounds. The flow's own figures left 6 ps of hold at the
 # fast corner where sign-off's extraction read a miss of 0.2 ps on an input
 # port, so the repair keeps 10 ps in hand.
-repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Setup keeps 25 ps in hand, because the slice's worst path reads 5 to 7 ps
+# worse in the flat die and the die must keep 20 ps. Where more is left, the
+# first round gives it back for area.
+repair_routed_timing -setup_margin 25 -recover -hold_margin 10 -extract_args [list -ext_model_file $::env(RCX_RULES)]
