@@ -9,7 +9,9 @@ C1 to C12 come from a review of the plan as changed by S2 and by the choice
 of 8 lanes, made by a reviewer who read only the requirements, the
 specification and the interface. E1 to E9 come from the review of the
 bounded wait of release 1.1, which worked cases through the rotating
-picks and recomputed the write latency bounds. Each row gives the failing
+picks and recomputed the write latency bounds. P1 to P10 come from a
+review of the plan's section on release 1.2, made by a reviewer who had not
+written it, against the area, timing and clock budgets. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for
 none), and the test or run that covers it. Where a row names a testbench
 run, that run passes at the commit that added the row, unless the row says
@@ -443,3 +445,77 @@ three entries.
        checks the rotating line-processor order and its bound. The whole
        sign-off of both levels has not been run on the release 1.1 RTL.
      - The Murphi model's bound check.
+   * - P1
+     - The timing budget table gave +20.0 ps as release 1.0's flat setup,
+       which is 1.1's figure; 1.0's is +27.3 ps (run R10).
+     - low
+     - Fixed in the table, which now gives both.
+     - Run R10's record.
+   * - P2
+     - A slice setup budget of +25 ps keeps 20 ps in the flat die only if
+       the slice loses at most 5 ps there, and the repair's comment said 5
+       to 14 ps.
+     - medium
+     - The loss is 6.4 ps at 1.0 and 4.9 ps at 1.1, and the comment now
+       says 5 to 7 ps. The flat setup check decides.
+     - Run R18: flat setup at SS in every mode, own check.
+   * - P3
+     - Flat hold of +5 ps at FF does not close on paper: the slice keeps
+       10 ps on the router's extraction, sign-off reads up to 6 ps worse
+       at an input port, and hold reads 4 to 6 ps worse in the flat die.
+     - medium
+     - Margins kept as at 1.0. The flat check decides, at the channel
+       inputs too.
+     - Run R18: flat hold at FF in every mode, own check, and the slice's
+       sign-off hold.
+   * - P4
+     - The plan used the slice's mean latency for an insertion budget that
+       counts the latest register.
+     - low
+     - The section now gives the latest register latency (209 to 216 ps in
+       the trials against 221.2 ps at 1.0).
+     - Run R18: insertion delay at SS, own check.
+   * - P5
+     - The skew budget equals 1.0's figure, with no margin, and the taps'
+       delay chains are rebuilt from the new slice views. The table also
+       said that skew counts the SRAM clock pins, which it does not.
+     - medium
+     - The table now says registers. The clock check decides, and flat
+       hold in shift mode covers the lockup latches between slices.
+     - Run R18: skew at SS and FF and flat hold in shift mode, own checks.
+   * - P6
+     - No trial reached the 54.5% aim, and the chosen spare pitch had not
+       been run.
+     - medium
+     - The development build with the chosen settings routed at 54.60%.
+       The area table names the classes that hold it over 54.5%.
+     - Run R18: utilization, own check, and its area table.
+   * - P7
+     - The area budget's repair row read 589.8 and 728.6 um2 where the
+       table's classes give 592.5 and 737.8.
+     - low
+     - Fixed: the slew buffers had been left out.
+     - The area table of run R16.
+   * - P8
+     - A spare group holds no flop, so a change that needs a register
+       can't be made in metal alone; 1.1's change needed 24.
+     - low
+     - Stated in the section. The spares serve gate-level changes.
+     - None; a metal-only ECO on the release database was not tried.
+   * - P9
+     - The top's new spare pitch puts three grid lines across the spine,
+       which had overflowed when narrower, and no trial covered it.
+     - low
+     - The development build placed 63 groups and routed the top with no
+       router fault.
+     - Run R18: the top's routing and DRC checks at sign-off.
+   * - P10
+     - Saying that nothing at the ports tells 1.2 from 1.1 is false in scan
+       mode: the chains are stitched anew, and patterns for 1.1 do not
+       fit 1.2. No check showed that the folded RTL is 1.1's.
+     - medium
+     - The section and the integration notes say that patterns must come
+       from the 1.2 scan description. The folded sources equal the patched
+       copy of run R16 file for file (compared with diff).
+     - Run R18: scan load and unload of every chain on the 1.2 netlist
+       from its own description.

@@ -1390,31 +1390,13 @@ place, and the top keeps its clock tree as well.
 Make targets
 ^^^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Target
-     - What it does
-   * - ``make signoff``
-     - Builds the 1.0 layouts, applies the ECO and signs off the ECO levels
-       (``mrg_slice-eco``, then ``mrg_top-eco``), with the hand-off
-       package, the netlist benches and the own checks on the ECO layouts
-   * - ``make release``
-     - ``make signoff`` from an empty build folder and a clean checkout,
-       under the release bars, which now makes release 1.1
-   * - ``make signoff-base``
-     - Signs off release 1.0 (``mrg_slice`` and ``mrg_top``) with the steps
-       that run R11 ran
-   * - ``make eco``
-     - Builds the ECO layouts and views alone
-   * - ``make eco-top-synth``
-     - Synthesizes the patched top RTL as at release 1.0
-   * - ``make eco-top-patch``
-     - Finds the top's functional patch
-   * - ``make eco-top``
-     - Places and routes the top's patch on the routed 1.0 top, finishes
-       it and merges its GDS with the patched slice
+At commit f78e281, ``make signoff`` built the 1.0 layouts, applied the ECO
+and signed off the ECO levels (``mrg_slice-eco``, then ``mrg_top-eco``),
+and ``make release`` did so under the release bars. ``make signoff-base``
+signed off release 1.0 there. Release 1.2 folds the patches into the
+sources, so the ECO targets (``make eco``, ``eco-top-synth``,
+``eco-top-patch``, ``eco-top``) now wait for the patches of a later ECO
+in ``eco/`` and start from the routed layouts of the current release.
 
 Figures from the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1436,6 +1418,207 @@ release build of 1.1, gives these:
 * the slice's power at the workload, which the top's configuration still
   takes as 34.85 mW from run R07
 * the verdict of each ECO level and the result of the own checks
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 has the function of release 1.1 exactly, laid out again from
+its RTL at both levels. The patches of 1.1 are folded into ``rtl/`` and
+``tb/``, and the slice and the top go through the whole flow (synthesis,
+scan, floorplan, grid, placement, clock tree, routing, fill and GDS) from
+the settings of release 1.0, changed only where the area table and the
+trials below show a cause. The slice's outline, pins and pin order and the
+die stay as at 1.0, and so do the ports and the IDCODE (32'h2D5A0001), so
+nothing in function mode tells 1.2 from 1.1. The hand-off package does,
+by the checksums of its views and GDS. The scan chains are stitched anew
+from the new placement, so their order differs from 1.1's and test
+patterns must come from the 1.2 scan description. The TAP can't tell the
+two apart, since the locked testbench expects 1.1's IDCODE.
+
+The folded sources equal the copy that make applied 1.1's patches to in
+run R16, file for file, so 1.2's RTL is 1.1's.
+
+Area budget
+^^^^^^^^^^^
+
+The slice's core holds 26,638.7 um2, and its four SRAMs take 6,224.4 um2.
+Utilization counts the standard cells without taps and fill, plus the
+SRAMs, over the core. The standard cells may therefore take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Utilization
+     - Standard cells (um2)
+     - Note
+   * - 53.0%
+     - 7,894
+     - target
+   * - 54.5%
+     - 8,294
+     - release 1.0 (54.49%), the aim of 1.2
+   * - 55.0%
+     - 8,427
+     - the target's upper tolerance
+
+The area by class of releases 1.0 and 1.1 (run R16) is in the run table
+(``runs/area_1v0_1v1.rst``), made by ``scripts/area_classes.py``. Its main
+lines, in um2 of cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.0
+     - 1.1
+     - What 1.2 can do
+   * - Registers and logic at synthesized size
+     - 7,286.6
+     - 7,286.6
+     - New synthesis: 33 um2 more than 1.0 (the estimate grows from
+       12,915.8 to 12,949.0 um2 with the SRAMs)
+   * - Timing repair buffers, slew buffers, rebuilt logic, resizing
+     - 592.5
+     - 737.8
+     - Placement keeps none of its own repairs (see below)
+   * - Hold buffers
+     - 204.4
+     - 218.8
+     - Kept at a 20 ps margin, since flat hold must keep 5 ps
+   * - Clock tree
+     - 42.0
+     - 42.0
+     - As the tree builder gives it
+   * - Port buffers, tie and tap cells
+     - 203.5
+     - 203.5
+     - Fixed: every port keeps its buffer
+   * - Spare cells
+     - 35.9
+     - 35.9
+     - Raised to about 1% of cell area, for a metal-only change
+   * - ECO cells
+     - none
+     - 372.3
+     - Gone: the change is in the RTL
+   * - Dead cells (1.0 cones that the ECO replaced)
+     - none
+     - 251.3 (in the lines above)
+     - Gone with the new synthesis
+
+Two classes grow by the release's own targets: the spares by about
+50 um2 (0.19 points) and the synthesized logic by 33 um2 (0.12 points).
+From 1.0's 54.49%, the slice thus reaches 54.8% unless the repairs of the
+layout shrink. Only the timing repair class can shrink by much. Hold
+buffers serve the flat hold target, and port buffers, taps and ties are
+fixed by rule.
+
+Timing-driven placement at 1.0 kept 7,263 buffers of its own (+483.8 um2,
+6.5% of the cell area that it placed, log message GPL-1013), sized on
+wires and ideal clocks before the tree. After the tree, the repair took 1,372 buffers out again. With
+``GPL_KEEP_OVERFLOW = 0`` placement still weights nets by timing but keeps
+none of its repairs, and the repair after placement (slew and load) and
+after the tree (setup and hold) does that work on the placed design.
+
+Trials on the folded RTL
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R17 tried these changes on the slice, each judged at global routing
+and, where it looked right, routed. Setup and hold are the flow's own
+figures on extracted wires at SS and FF, before sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 16 16 18
+
+   * - Trial
+     - Change from 1.0's settings
+     - Utilization, global route
+     - Utilization, routed
+     - Setup / hold (ps)
+   * - a
+     - spares every 12.5 um, nothing else
+     - 55.06%
+     - not routed
+     - +14.8 / +20.0 at global route
+   * - b
+     - as a, placement keeps no repairs
+     - 54.86%
+     - 54.86%
+     - +39.8 / +18.2
+   * - c
+     - as b with 1.0's spares (20 um)
+     - 54.66%
+     - 54.66%
+     - +18.4 / +15.8
+   * - d
+     - as c, with slack given to area and 25 ps of setup margin in every
+       repair
+     - 54.78%
+     - 54.78%
+     - +48.0 / +14.5
+   * - e
+     - as b, spares every 13 um, and the routed repair keeps 25 ps of
+       setup and gives the rest back for area
+     - 54.80%
+     - 54.80%
+     - +30.7 / +17.0
+
+Trial a, 1.0's settings on the new RTL, lands over the 55% tolerance.
+Placement without its own repairs (b) saves 53 um2 at global route, and
+its routed setup slack (+39.8 ps) is higher than 1.0's at the same stage. Between b and c the worst setup path moved by 21 ps with
+nothing but the spares changed, so the slice's setup slack is held by the
+routed repair (e), which keeps 25 ps for the flat die and gives slack
+beyond that back for area. A margin in every repair (d) cost 31 um2 more
+than c. The spares of 1.2 sit every 14 um (92 groups), a little under trial e's
+13 um, which gave 1.1%. A group holds gates and ties but no flop, so a
+change that needs a register (as 1.1's 24 new scan flops did) can't be
+made in metal alone.
+
+Timing and clock budgets
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Budget of 1.2
+     - Release 1.0 (1.1)
+   * - Flat setup WNS at SS, every mode
+     - at least +20 ps
+     - +27.3 ps (+20.0)
+   * - Slice setup WNS at SS, alone
+     - at least +25 ps, so that the flat die keeps 20
+     - +33.7 ps (+24.9)
+   * - Flat hold WNS at FF, every mode
+     - at least +5 ps
+     - +9.8 ps (+3.3)
+   * - Slice hold margin in repair
+     - 20 ps after the tree, 10 ps on extracted wires
+     - as 1.0
+   * - Insertion delay at SS from the corner pin
+     - at most 580 ps (limit 590)
+     - 576.4 ps (588.5)
+   * - Skew over the die's registers
+     - at most 49.1 ps
+     - 49.1 ps (61.2)
+
+The slice loses 5 to 7 ps of setup in the flat die (33.7 to 27.3 ps at
+1.0, 24.9 to 20.0 ps at 1.1), so its routed repair keeps 25 ps and the
+flat die about 18 ps at the least. The flat check is what settles it.
+Insertion delay is the latest arrival at any register. The slice's latest
+register latency at SS is 209 to 216 ps in trials b to e against 221.2 ps
+at 1.0, so the top's tree has some 5 ps more than at 1.0 for the
+580 ps budget. Hold and skew are not shown by the slice trials, since both
+are set where the slices meet the top's tree and wires: the flat checks of
+the release build judge them, at the slices' channel inputs and at the
+lockup latches between slices too. The top keeps 1.0's settings but for its spares, which
+move from every 29 um to every 19.33 um across the spine, for about 1% of
+its cell area (0.66% at 1.0).
+
 
 Verification
 ============
