@@ -8,8 +8,9 @@ level you receive its layout, abstract, timing models, netlist,
 parasitics, constraints of every mode and scan description, and for the
 top the description of its TAP. ``make handoff`` writes them all into
 ``build/handoff`` from the routed databases and then reads the package
-back. The package is built, never committed. The package of release 1.1
-comes from the ECO layouts, as `Release 1.1`_ describes.
+back. The package is built, never committed. The package of release 1.2
+comes from the layouts of release 1.2 at both levels, as `Release 1.2`_
+describes.
 
 Contents
 ========
@@ -74,29 +75,26 @@ commit. GDSII has no comment, so the GDS files are identified by the
 manifest alone. To check a package you have received, run
 ``sha256sum -c MANIFEST.sha256`` in its folder.
 
-Release 1.1
+Release 1.2
 ===========
 
-The package of release 1.1 is made from the ECO layouts of both levels,
-with the top's GDS merged with the new slice. ``make handoff
-HANDOFF_LEVELS=eco`` builds it, and the ECO layouts
-first where they are not yet built. ``make signoff`` and ``make release``
-build it the same way. Without ``HANDOFF_LEVELS``, ``make handoff`` builds
-the package of release 1.0 from the 1.0 layouts. The scan descriptions and the
-netlist benches of release 1.1 work in their own folders under
-``build/eco``, and the package is written to ``build/handoff`` as before.
+``make handoff`` builds the package of release 1.2 from the routed layouts
+of ``mrg_slice`` and ``mrg_top``, and ``make signoff`` and ``make release``
+build it the same way. It holds the same files, formats, headers and fields
+as the packages of releases 1.0 and 1.1, and the same checks read it back.
+The package of release 1.1 was built from the ECO layouts at commit
+f78e281, and a checkout of that commit still builds it.
 
-The slice's scan description has 24 more flops, the stored numbers of the
-six entry picks, spread over its 16 chains so that the chains stay within
-one flop of each other. The top's chains 0 to 63 take in the longer slice
-chains. The TAP description gives the release's own IDCODE, as `TAP
-description`_ describes. Nothing else changes in the package's form: it
-holds the same files, formats, headers and fields, and the same checks
-read it back.
+The TAP description of release 1.2 gives IDCODE 32'h2D5A0001, as that of
+release 1.1 does, so the TAP does not tell the two releases apart. The
+package names its release through the checksums of its views and GDS in
+``MANIFEST.sha256`` and through the run and commit that each file names.
+Give the package of each build its own run name (``HANDOFF_RUN``).
 
-The package names its release only through that IDCODE, and the packages
-of both releases can be made from one commit. Give the package of each
-release its own run name (``HANDOFF_RUN``) to tell the files apart.
+The scan chains of release 1.2 are stitched from its own placement, so
+their order differs from that of release 1.1. Test patterns must be
+generated from the scan descriptions of the release 1.2 package, because
+patterns made for release 1.1 do not apply.
 
 Timing models
 =============
@@ -201,27 +199,48 @@ it. A lockup latch passes on the bit of the flop ahead of it, so its
 ``bit`` is that flop's. ``off_chain`` lists every flop and latch that is on
 no chain.
 
-Run h1 gave these chains on the layouts of release 1.0:
+Run h1 gave these chains on the layouts of release 1.0, and run R17 on
+those of release 1.2:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 12 12 18 14 16 12
 
    * - Level
+     - Release
      - Chains
      - Flops a chain
      - Lockup latches
      - Inverting end to end
+     - Run
    * - ``mrg_slice``
+     - 1.0
      - 16
      - 477 to 478
      - 0
      - 14
+     - h1
+   * - ``mrg_slice``
+     - 1.2
+     - 16
+     - 478 to 479
+     - 0
+     - not recorded
+     - R17
    * - ``mrg_top``
+     - 1.0
      - 70
      - 811 to 956
      - 88
      - 1
+     - h1
+   * - ``mrg_top``
+     - 1.2
+     - 70
+     - 811 to 958
+     - 88
+     - not recorded
+     - R17
 
 At the top, chains 0 to 63 each run through one chain of two slices with a
 lockup latch between them, and chains 64 to 69 hold the top's own 4,871
@@ -233,11 +252,9 @@ TAP description
 ===============
 
 The TAP's behaviour is specified in the interface document, section TAP.
-``scripts/tap_description.py`` writes its two files from the RTL package
-of the release, which gives the opcodes and the IDCODE. Release 1.0 reads
-``rtl/mrg_pkg.sv`` and release 1.1 the patched copy under
-``build/eco/src``, and the files of each release are written to a folder
-of their own (``build/handoff_work/tap_base`` and ``tap_eco``).
+``scripts/tap_description.py`` writes its two files into
+``build/handoff_work/tap`` from the RTL package ``rtl/mrg_pkg.sv``, which
+gives the opcodes and the IDCODE.
 ``mrg_top.bsd`` holds what BSDL can express: the TAP ports, the 4-bit
 instruction register and its capture value 0001, every opcode (the 13
 codes other than those of IDCODE, MBIST_CTRL and MBIST_STATUS select
@@ -246,9 +263,9 @@ BYPASS, 1111 among them), the IDCODE and the length of each data register.
 MBIST_STATUS, with the macro behind each fail bit, the reset behaviour of
 ``trst_n``, Test-Logic-Reset and ``rst_n``, and the MBIST procedure.
 
-The TAP bench runs on the RTL of the same release (design entry
-``designs/mrg_top.json`` or ``designs/mrg_top_eco.json``), so the IDCODE
-that it shifts out must be the one that the BSDL gives. The MBIST bench of
+The TAP bench runs on the RTL of the same checkout (design entry
+``designs/mrg_top.json``), so the IDCODE that it shifts out must be the
+one that the BSDL gives. The MBIST bench of
 the top's netlist takes the IDCODE that it expects from the release's
 package.
 
@@ -286,7 +303,8 @@ check was also run on a bad input and failed there. The results below are
 from run h1 (commit f27255c) on the routed layouts of run R08 (top die
 716.256 x 413.910 um), whose slice and top databases have SHA-256
 ``df0fcd5d...`` and ``e6b0ddb3...``. The results on the package of release
-1.1 are given in the record of run R16, the release build of 1.1.
+1.1 are given in the record of run R16, the release build of 1.1. The
+checks on the package of release 1.2 have no recorded result yet.
 
 In run R10 (see its record) the same checks ran inside ``make signoff`` on
 that run's layouts, with spare cells and the changed RTL: every check of the
@@ -363,8 +381,3 @@ Open points
   at the 35th.
 * The scan test swaps and flips cells in the last chain of each level
   only.
-* Both releases write their SDC references to ``build/handoff_work/sdc``,
-  and make writes a reference again only when the level's layout is newer
-  than it. A package of release 1.0 made after one of release 1.1 in the
-  same build folder therefore keeps the references of the ECO layouts.
-  Remove that folder before you change ``HANDOFF_LEVELS``.
