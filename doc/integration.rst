@@ -11,67 +11,76 @@ clock enters at the southwest corner. What you see at the ports is given in
 *Partial-write merge block interface*, and the sizes and budgets are
 derived in *Partial-write merge block specification*.
 
-These notes describe release 1.1. It differs from release 1.0 inside the
-slice, where each entry pick rotates so that every partial write completes
-within the bound given in `Write latency`_, and in the version field of
-the IDCODE, by which you tell the two releases apart.
+These notes describe release 1.2. It replaces release 1.1 with the same
+ports, pins, outline and function, laid out anew at both levels. Release
+1.1 differs from release 1.0 inside the slice, where each entry pick
+rotates so that every partial write completes within the bound given in
+`Write latency`_, and in the version field of the IDCODE. Release 1.2
+keeps that IDCODE, so the TAP cannot tell it from release 1.1. Only the
+hand-off package tells them apart, by the checksums of the views and GDS
+in its manifest and by the run and commit that each file names.
 
-Every figure below names the run that measured it. Run R10 is the run of
-record for both levels of release 1.0. It built the slice and the top from
-a clean checkout of commit 7a2ea2b to GDS and signed both off in one
-``make signoff``. A figure that run R10 did not measure keeps the earlier
-run that did (R07 for the slice, R08 for the top), and the text says so.
-Figures that rest on the SRAM's typical-only timing view are estimates, and
-the section `Estimates from the SRAM's typical view`_ lists them.
-
-Release 1.1 keeps the die, the pins, the bumps and the clock tree of
-release 1.0, and every cell of the top's own logic in its place, so the
-R10 figures for these hold for it unchanged. Where the ECO can change a
-figure (the slice's timing, power, clock arrivals, wire lengths and scan
-chains, the IR drop and the margins at the ports), the R10 figure below is
-that of release 1.0, and the figure of release 1.1 is given in the record
-of its release build, run R16 (see *Runs*), which includes the top's own
-ECO (see `State`_). The two tables of weaknesses at the end give both.
+Every figure below names the run that measured it. Items that release 1.2
+keeps from release 1.0 (the die, the slices' places, the pins and the
+bumps) keep the figures of run R10, the run of record of release 1.0. It
+built the slice and the top from a clean checkout of commit 7a2ea2b to GDS
+and signed both off in one ``make signoff``. A figure that run R10 did not
+measure keeps the earlier run that did (R07 for the slice, R08 for the
+top), and the text says so. Figures that depend on the layout (timing,
+clock arrivals, margins, power, IR drop, wire lengths, scan chains and
+spares) are those of release 1.2 from run R17, its development build.
+Where run R17 has no such figure, the text gives that of release 1.1 from
+run R16, or of release 1.0 from run R10, and names the release. Figures
+that rest on the SRAM's typical-only timing view are estimates, and the
+section `Estimates from the SRAM's typical view`_ lists them.
 
 State
 =====
 
-Release 1.0 is signed off at both levels. In run R10 the sign-off command
-gave SIGNOFF PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top``
-(29 passed).
-The netlist benches (scan shift, four-state and MBIST), the checks of the
-hand-off package and the project's own checks (flat timing, clock, layout,
-scan chains and IR drop) passed in the same run. The command skipped the
-checks that do not apply here: antenna, because the kit has no antenna
-rules, the ECO and record items (frozen, rebuilt, faults, record), and at
-the slice the level check, because the slice holds no hardened block. Its
-DRC deck ran on a sample of windows (62 of 306 in the slice, 605 of 3,024
-at the top), and its LVS traced metal and vias to the cells' pins without
+Release 1.2 has the function of release 1.1 exactly. The patches of
+release 1.1 are folded into the RTL and the testbench, and the folded files
+equal, file for file, the patched copy that run R16 built. Both levels are
+laid out anew through the whole flow (synthesis, scan, floorplan, power
+grid, placement, clock tree, routing, fill and GDS), first the slice and
+then the top with the new slice's views. The flow keeps the settings of
+release 1.0 except in three places:
+
+* The slice's timing-driven placement keeps none of its own repairs.
+* The slice's repair after routing keeps 25 ps of setup slack for the flat
+  die and gives slack beyond that back for area.
+* Both levels carry more spare cells, as `Spare cells`_ describes.
+
+*Partial-write merge block specification*, section Release 1.2, gives the
+reasons and the trials behind them.
+
+``make signoff`` builds both levels from the RTL, signs off release 1.2 at
+``mrg_slice`` and ``mrg_top``, builds the hand-off package and runs the
+netlist benches and the project's own checks. ``make release`` does the
+same from an empty build folder under the release bars.
+
+Run R17, the development build of release 1.2, laid out both levels from
+commit 0b4a704. Its sign-off gave SIGNOFF PASS at ``mrg_slice`` (28 checks
+passed, without the release bars), with a worst setup slack of +34.1 ps at
+SS and a worst hold slack of +18.8 ps at FF in every mode. The top's
+sign-off of release 1.2 has no result yet. On the flow's own parasitics
+the flat timing of the die meets its targets in every mode, and so do the
+clock figures (see `Clock`_ and `Port budgets`_).
+
+The sign-off command skips the checks that do not apply here: antenna,
+because the kit has no antenna rules, the ECO and record items (frozen,
+rebuilt, faults and record), and at the slice the level check, because the
+slice holds no hardened block. Its DRC deck runs on a sample of windows
+(62 of 306 in the slice in run R17, and 605 of 3,024 at the top in run
+R10), and its LVS traces metal and vias to the cells' pins without
 extracting devices, because the kit has no LVS deck.
 
-Release 1.1 is built as a functional ECO on the routed layouts of release
-1.0, as *Partial-write merge block specification*, section Release 1.1 as
-an ECO, describes. The slice's 24 new registers and their logic are placed
-in free sites among the locked cells of its 1.0 layout and wired on the
-changed nets alone. The timing repair after routing may give a cell of
-release 1.0 another threshold voltage, but it moves, resizes or removes
-none. The top has a small ECO of its own beside the TAP, which sets the
-version field of the IDCODE to 2. Its four new cells are placed in free
-sites with every cell of the 1.0 top locked, two register inputs of the
-TAP are rewired to them, and the 13 nets whose pins changed are routed
-again. The top's GDS is then merged with the new slice. Both levels keep
-their pins and outline, and the slice's timing views keep their pins,
-clock and modes, so you integrate the top of release 1.1 as you would that
-of release 1.0. Only the values in the timing views change.
-
-``make signoff`` signs off release 1.1 at both ECO levels (``mrg_slice-eco``
-and ``mrg_top-eco``). Their configurations check that the slice has kept
-every cell of its signed-off 1.0 layout in its place, with the same pins
-and edges, and that the top has kept every cell in its place, its clock
-tree, its pins and its outline.
-``make signoff-base`` signs off release 1.0 with the steps of run R11, the
-release 1.0 build. The verdicts and figures of release 1.1 are in its run
-record.
+Release 1.0 was signed off at both levels in run R10, with SIGNOFF PASS at
+``mrg_slice`` (28 checks passed) and at ``mrg_top`` (29 passed). Release
+1.1 was built as a functional ECO on the routed layouts of release 1.0 and
+signed off at its two ECO levels in run R16, whose record gives its
+verdicts and figures. To rebuild an earlier release, run ``make release``
+on a checkout of its commit, 357f133 for release 1.0 and f78e281 for
+release 1.1.
 
 Placing the block
 =================
@@ -94,7 +103,7 @@ built from them.
      - 8
      - A slice finishes a partial write every 191 cycles in the workload
        run (1,528 against the limit of 1,600 for write interval x LANES,
-       run R10)
+       run R17)
    * - ``ENTRIES``
      - 16
      - Hazard entries a slice
@@ -105,14 +114,13 @@ built from them.
      - 16, 6
      - 70 scan chains at the top
    * - ``IDCODE``
-     - 32'h1D5A0001 in release 1.0, 32'h2D5A0001 in release 1.1
+     - 32'h1D5A0001 in release 1.0, 32'h2D5A0001 in releases 1.1 and 1.2
      - The version field (bits 31:28) gives the release. The manufacturer
        field (bits 11:1) is zero.
 
-To set the manufacturer field you change ``IDCODE`` in the package, and
-for release 1.1 in the ECO's patch that sets it (``eco/rtl_idcode.patch``).
-That changes the top's netlist, so it needs a new run of the top through
-the whole sign-off.
+To set the manufacturer field you change ``IDCODE`` in the package. That
+changes the top's netlist, so it needs a new run of the top through the
+whole sign-off.
 
 Die and slices
 --------------
@@ -190,8 +198,8 @@ go around it. Only the bumps lie above M9.
    * - Layer
      - Slice
      - Top
-     - Slice signal wire (um, R10)
-     - Top signal wire (um, R10)
+     - Slice signal wire (um, R17)
+     - Top signal wire (um, R10, release 1.0)
    * - M1
      - cell rails
      - cell rails
@@ -200,27 +208,27 @@ go around it. Only the bumps lie above M9.
    * - M2
      - cell rails, signals
      - cell rails, signals
-     - 77,134
+     - 74,881
      - 272,203
    * - M3
      - signals
      - signals
-     - 167,718
+     - 173,419
      - 106,568
    * - M4
      - signals, SRAM supply stripes
      - signals, west-edge pins
-     - 124,469
+     - 131,238
      - 274,683
    * - M5
      - signals, straps, edge pins
      - signals, straps under the top's cells, north and south pins
-     - 174,946
+     - 192,978
      - 108,095
    * - M6
      - signals, straps, supply pins
      - signals, straps under the top's cells
-     - 72,860
+     - 74,332
      - 217,381
    * - M7
      - not used
@@ -237,6 +245,8 @@ go around it. Only the bumps lie above M9.
      - supply mesh, bump points
      - 0
      - 0
+
+The top's wire lengths of release 1.2 are not yet measured.
 
 Pin map
 =======
@@ -401,38 +411,35 @@ Power by level
 The workload power comes from each level's sign-off, at the typical corner
 on the testbench's workload run. The slices' timing views carry no power,
 so the top's sign-off gives each slice a fixed 34.85 mW, the slice's
-figure from run R07. The top's sign-off of release 1.1 keeps that figure
-for the new slice. The slice drew 34.86 mW in run R10, so the die's
-figure is low by less than 0.1 mW. The shift power comes from the
-project's own IR check, in one flat session at the typical corner with
-``clk`` at 100 MHz, every scan flop toggling in half the cycles and each
-SRAM at 2 mW, as *Checks beyond sign-off* describes.
+figure from run R07. The shift power comes from the project's own IR
+check, in one flat session at the typical corner with ``clk`` at 100 MHz,
+every scan flop toggling in half the cycles and each SRAM at 2 mW, as
+*Checks beyond sign-off* describes. Neither has yet been measured at the
+top of release 1.2, so the table names the release and run of each figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 38 38
 
    * - Level
      - Workload (mW)
      - Shift (mW)
-     - Run
    * - Slice, each
-     - 34.86
-     - 21.51 (13.51 of cells in the heaviest slice and 8 for its four
-       SRAMs)
-     - R10
+     - 35.50 (run R17)
+     - 21.51, of which 13.51 for the cells of the heaviest slice and 8 for
+       its four SRAMs (release 1.0, run R10)
    * - Top's own cells
-     - 10.06
-     - 5.02
-     - R10
+     - 10.06 (release 1.0, run R10)
+     - 5.02 (release 1.0, run R10)
    * - Whole die
-     - 288.9
-     - 177.0
-     - R10
+     - 288.84 (release 1.1, run R16)
+     - 177.0 (release 1.0, run R10)
 
+The die's figure counts 34.85 mW a slice. Each slice of release 1.1 drew
+35.19 mW in its own sign-off (run R16), so that die drew 291.56 mW.
 Full-load power is higher than shift power at both levels, so the IR limit
-applies at 1.25 times the workload power (361.1 mW for the die, 43.6 mW for
-a slice). No IR analysis has been run in shift itself.
+applies at 1.25 times the workload power. No IR analysis has been run in
+shift itself.
 
 IR drop between the levels
 --------------------------
@@ -454,30 +461,35 @@ supply, and the drops are static, with ideal supplies at the feed points.
      - Limit
      - Run
    * - Top at workload power (sign-off)
-     - 1.51% (10.5 mV, at ``u_slice_3``)
-     - 1.35% (9.5 mV, at ``u_slice_2``)
+     - 1.52%
+     - not recorded
      - 1.6%
-     - R10
+     - R16 (release 1.1)
    * - Slice at workload power (sign-off)
-     - 0.42% (2.9 mV)
-     - 0.42% (2.9 mV)
+     - 0.36% (2.5 mV)
+     - 0.50% (3.5 mV)
      - 0.8%
-     - R10
+     - R17
    * - Top share at 1.25 times
-     - 1.88%
-     - 1.69%
+     - 1.90%
+     - not recorded
      - 2.0%
-     - R10
+     - R16 (release 1.1)
    * - Slice share at 1.25 times
-     - 0.52%
-     - 0.52%
+     - 0.45%
+     - 0.62%
      - 1.0%
-     - R10
+     - R17
    * - Both levels at 1.25 times (own check)
-     - 2.40%
-     - 2.22%
+     - 2.44%
+     - 2.23%
      - 3%
-     - R10
+     - R16 (release 1.1)
+
+The top's figures of release 1.2 are not yet measured, so the table gives
+those of release 1.1, and the own check has not yet summed the two levels
+of release 1.2. The slice's worst rail in release 1.1 was 0.43% at the
+workload (run R16).
 
 The drop from your supply to the bumps, the dynamic drop and
 electromigration are not analysed. Every slice draws the same 34.85 mW in
@@ -505,43 +517,51 @@ cell (BUFx4) and 5% OCV included.
      - Run
    * - Insertion delay, latest arrival at any flop, latch or SRAM clock pin
        (limit 590 ps)
-     - 576.4 ps
-     - 409.1 ps
-     - R10, own clock check
-   * - Earliest arrival at a flop or latch
-     - 527.2 ps
-     - 375.2 ps
-     - R10, own clock check
+     - 534.7 ps
+     - 383.7 ps
+     - R17, own clock check
+   * - Earliest arrival at a flop or latch (insertion delay less skew)
+     - 493.6 ps
+     - 341.8 ps
+     - R17, own clock check
    * - Skew over every flop and latch of the die (limit 100 ps)
-     - 49.1 ps
-     - 33.9 ps
-     - R10, own clock check
+     - 41.1 ps
+     - 41.9 ps
+     - R17, own clock check
    * - Mean arrival at the top's registers, from which the port budgets
        are counted
      - 528.7 ps
      - 372.8 ps
-     - R10, sign-off
+     - R10 (release 1.0), sign-off
    * - Spread of the port registers about that mean (limit 50 ps at
        speed)
      - 8.0 ps
      - 6.6 ps
-     - R10, sign-off
+     - R10 (release 1.0), sign-off
    * - Slice's own tree, clock pin to registers, mean arrival
-     - 197 ps (skew 22 ps)
-     - 127 ps
-     - R10, sign-off
+     - 184 ps (skew 25 ps)
+     - 120 ps
+     - R17, sign-off
+
+The latest pin is a flop of the hazard table in a far slice
+(``u_slice_5/u_hazard_table.key_q[58]``). The own clock check of run R17
+reads the flow's parasitics. The top's sign-off figures of release 1.2 are
+not yet available, so the top's rows from sign-off give those of release
+1.0. In release 1.1 the sign-off gave a mean arrival of 529 ps at the
+top's registers at SS (run R16).
 
 Your neighbours are built to the same targets, at most 590 ps from the
 corner pin and within 100 ps of skew. Balance your tree so that the
 registers that exchange data with the block see the clock at the block's
 mean arrival. Any difference counts against the port budgets below. The
-clock slew at the tree's pins is measured at the typical corner only, at
-25.6 ps at most against the sign-off command's 60 ps (run R10). No mode
-sets a clock-path slew limit, so it is not measured at SS or FF.
+clock slew at the tree's pins is measured at the typical corner only,
+against the sign-off command's 60 ps. It is at most 23.9 ps in the slice
+(run R17) and 25.6 ps at the top (release 1.0, run R10). No mode sets a
+clock-path slew limit, so it is not measured at SS or FF.
 
 ``tck`` runs at up to 50 MHz, asynchronous to ``clk``. Its mean arrival at
-the TAP's registers is 311.6 ps at SS and 222.5 ps at FF (run R10,
-sign-off).
+the TAP's registers is 311.6 ps at SS and 222.5 ps at FF (release 1.0,
+run R10, sign-off).
 
 Resets
 ======
@@ -608,8 +628,10 @@ than the mean arrival. The budgets hold in every mode.
      - asynchronous, bounded to 1,000
      -
 
-The worst margins at the ports in run R10 follow. The margin of each port
-group is not listed here.
+The worst margins at the ports follow. The top's sign-off of release 1.2
+has no result yet, so the sign-off rows are those of release 1.0. In
+release 1.1 the top's sign-off gave a worst setup slack of +66.5 ps at SS
+and a worst hold slack of +8.0 ps at FF over all its paths (run R16).
 
 .. list-table::
    :header-rows: 1
@@ -622,27 +644,28 @@ group is not listed here.
    * - Output setup, SS
      - +75.1 ps
      - to ``fab_rsp_tag[4]``
-     - R10, sign-off
+     - R10 (release 1.0), sign-off
    * - Input hold, FF
      - +16.0 ps
      - ``ch6_rd_rsp_valid`` into ``u_slice_6``
-     - R10, sign-off
+     - R10 (release 1.0), sign-off
    * - Output hold, FF
      - +64.5 ps
      - to ``hz0_rd_reply[1]``
-     - R10, sign-off
-   * - Flat setup, SS
-     - +27.3 ps
-     - to ``fab_rsp_tag[4]``
-     - R10, own check
-   * - Flat hold, FF
-     - +9.8 ps
-     - ``ch6_rd_rsp_valid`` into ``u_slice_6``
-     - R10, own check
+     - R10 (release 1.0), sign-off
+   * - Flat setup of the die, SS, every mode
+     - +29.7 ps
+     - to ``u_slice_5/u_mac_ctrl.hash_key_id_q[2]``
+     - R17, own check
+   * - Flat hold of the die, FF, every mode
+     - +12.3 ps
+     - to ``u_slice_0/u_hazard_table.vic_addr_q[2]``
+     - R17, own check
 
 The flat figures take the budget from the mean arrival over every register
 of the die, where sign-off takes only the top's registers. That mean is not
-recorded.
+recorded. The flat rows give the worst path of the whole die, which in run
+R17 ends inside a slice, so every port path has at least that margin.
 
 What you must guarantee
 =======================
@@ -715,7 +738,7 @@ The rest of the system has these duties:
 Write latency
 =============
 
-In release 1.1 every partial write completes within a bound. It runs from
+In releases 1.1 and 1.2 every partial write completes within a bound. It runs from
 the cycle in which beat 0 transfers at the slice, where the entry is
 allocated, to the cycle in which the write's completion transfers on
 ``fab_rsp``. It leaves out the 2 or 3 cycles that a request spends at the
@@ -795,16 +818,18 @@ cycles to either bound. A write with k older open entries of its line has
 a bound B2(k) between the two, which the interface gives as a formula and
 a table. The bounds are derived by hand from the RTL in *Partial-write
 merge block specification*, section Bounded wait in release 1.1, and no
-testbench run reaches their worst cases. The sign-off of release 1.1
-compares the longest wait of a partial write in every testbench run with
-B1 and B2 at the latencies of the testbench's channel, and the run record
-of release 1.1 gives the result.
+testbench run reaches their worst cases. The sign-off compares the
+longest wait of a partial write in every testbench run with B1 and B2 at
+the latencies of the testbench's channel (22,744 and 206,273 cycles).
+In the slice's sign-off of run R17 the longest waits were 3,740 cycles at
+the first tier and 4,011 cycles at the second, as in release 1.1.
 
 Release 1.0 has no such bound and has the beat 1 fault listed in the
 interface's known limitations, so with release 1.0 you must keep the gap
 between the two beats of a partial write (Q_req) at 3 cycles or less.
-Read the IDCODE to find out which release a block is. Version 1 is
-release 1.0 and needs this limit, and version 2 is release 1.1.
+Read the IDCODE to find out whether a block is release 1.0. Version 1 is
+release 1.0 and needs this limit. Version 2 is release 1.1 or 1.2, which
+both keep the bound.
 
 Test
 ====
@@ -812,35 +837,50 @@ Test
 The block has 70 scan chains at the top level. Chains 0 to 63 run through
 two slices of one row (slices 0 and 1, 2 and 3, 4 and 5, 6 and 7, 16 chains
 a pair) with a lockup latch between the slices, and chains 64 to 69 hold the
-top's own flops. Each chain holds at most 1,000 flops. In run R10 the top
-chains held 811 to 956 flops with 88 lockup latches, and the slice chains
-477 and 478. The hand-off lists every chain's flops in order. ASAP7's scan
-flops have an inverted output only, so data inverts at every flop, and the
-shift pattern must allow for it. Shift runs ``clk`` at 100 MHz with
-``scan_en`` and ``test_mode`` high.
+top's own flops. Each chain holds at most 1,000 flops. ASAP7's scan flops
+have an inverted output only, so data inverts at every flop, and the shift
+pattern must allow for it. Shift runs ``clk`` at 100 MHz with ``scan_en``
+and ``test_mode`` high.
 
-Release 1.1 adds 24 scan flops to each slice, the stored numbers of its six
-entry picks. Each is stitched into one of the shortest slice chains, after
-the flop of that chain nearest to it, so the 16 slice chains stay within
-one flop of each other. From the slice's
-7,634 scan flops of release 1.0 this gives slice chains of 478 and 479
-flops, and top chains 0 to 63 of at most 958, below the 1,000 limit. These
-lengths are derived, not measured. The hand-off's scan descriptions of
-release 1.1 give every chain as built.
+The chains are stitched from the placement of each build, so their order
+in release 1.2 differs from that of release 1.1. Generate your test
+patterns from the scan descriptions in the hand-off package of release
+1.2, because patterns made for release 1.1 do not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 24 16 14
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latches
+     - Run
+   * - Slice
+     - 16
+     - 478 to 479 (7,658 scan flops)
+     - 0
+     - R17
+   * - Top
+     - 70
+     - 811 to 958
+     - 88
+     - R17
 
 At speed, in the functional, capture and MBIST modes, the paths into the
 slices' ``scan_in`` pins and out to the ``scan_out`` ports are false,
 because with ``scan_en`` low no flop captures them. The 64 paths from a
 slice's ``scan_out`` to its lockup latch are timed at speed like any other
 path, although the latch feeds only the next slice's ``scan_in``. In the
-sign-off of run R10 they pass with at least 145.3 ps of setup at SS and
-42.6 ps of hold at FF, so you need no exception for them.
+sign-off of release 1.0 they pass with at least 145.3 ps of setup at SS and
+42.6 ps of hold at FF (run R10), so you need no exception for them. The
+paths have not yet been timed in a sign-off of release 1.2.
 
 MBIST is started from the TAP by writing 1 into MBIST_CTRL. Each slice
 starts when it is idle, runs March C- on its four SRAMs at speed, and
 reports done and a fail bit for each SRAM in MBIST_STATUS. The TAP's
-instructions and registers are in the interface document. In run R10 the
-slice's netlist bench saw done 649 ``clk`` cycles after the start, and at
+instructions and registers are in the interface document. In release 1.0
+(run R10) the slice's netlist bench saw done 649 ``clk`` cycles after the start, and at
 the top every slice was done by the second status poll. The hand-off's TAP
 description has the tester wait 36 ``tck`` edges at 50 MHz before it
 captures MBIST_STATUS. Its check in run R10 saw done reach the TAP after
@@ -854,17 +894,17 @@ The slice's constraints derate its delays by 10% each way at every corner.
 These figures rest on it and are estimates:
 
 * every path into or out of an SRAM in the slice's sign-off, and the same
-  paths in the flat timing of the die (run R10)
+  paths in the flat timing of the die (run R17)
 * the slice's timing views at SS and FF, which carry those paths into the
-  top's sign-off (run R10)
-* the slice's workload power of 34.86 mW, and the die's 288.9 mW, which
-  counts 34.85 mW a slice (run R10)
-* both levels' IR drops and their sum (run R10)
+  top's sign-off
+* the slice's workload power of 35.50 mW (run R17), and the die's, which
+  counts 34.85 mW a slice
+* both levels' IR drops and their sum
 * the timing of MBIST at speed
 
 The slack of the SRAM paths alone is not recorded. The slice's worst setup
-path (+33.7 ps at SS, run R10) runs inside the round unit and touches no
-SRAM.
+path in sign-off (+34.1 ps at SS, run R17) runs from ``rst_n`` to a phase
+register of the hazard table and touches no SRAM.
 
 Known limitations
 =================
@@ -902,32 +942,34 @@ Known limitations
        constraints. It has no effect, and you can ignore the warnings.
        Later constraints leave the line out (see `Test`_).
      - R10, sign-off
-   * - Insertion delay near its limit
-     - The latest clock arrival at SS is 576.4 ps in release 1.0 and
-       588.5 ps in release 1.1 against the 590 ps limit, so 13.6 ps and
-       1.5 ps are left. In release 1.1 the latest pin is a new flop of the
-       patch (``u_slice_1/u_mac_ctrl.check_last_q[0]``). A change to the
-       top's clock tree or to the slices' trees must keep within that.
-     - R10 and R16, own clock check
-   * - Flat hold margin
-     - In release 1.0 a channel input (``ch6_rd_rsp_valid`` into
-       ``u_slice_6``) holds by 9.8 ps at FF, with the budget taken from the
-       mean arrival over the die. In release 1.1 the worst flat hold is
-       3.3 ps at FF, from the channel input ``ch0_rd_rsp_mac[8]`` into
-       ``u_slice_0``. An input that changes more than that before the mean
-       arrival fails hold there.
-     - R10 and R16
    * - Clock slew at SS and FF
      - Not measured, as described under `Clock`_.
      - R10
    * - Mutants that survive
      - Three in the slice (two on the hash enable's reset term, one on a
        round-unit phase bit) and one at the top (a hazard entry's
-       ``pred_failed``), in release 1.0. In release 1.1 the slice's two
-       on the hash enable and the top's on ``pred_failed`` survive. None
-       of them can change a port (specification, section Mutants that no
-       run can catch).
-     - R10, R14, R15 and R16
+       ``pred_failed``), in release 1.0. On the RTL of release 1.1, which
+       release 1.2 keeps, the slice's two on the hash enable and the top's
+       on ``pred_failed`` survive, and the slice's two survived again in
+       run R17. None of them can change a port (specification, section
+       Mutants that no run can catch).
+     - R10, R14, R15, R16 and R17
+   * - Release 1.2 not visible at the TAP
+     - Releases 1.1 and 1.2 both read IDCODE 32'h2D5A0001, because the
+       testbench of release 1.2 expects the IDCODE of release 1.1. Only the
+       hand-off package tells them apart, by the checksums in its manifest
+       and the run and commit in each file.
+     - specification, section Release 1.2
+   * - Scan patterns of release 1.1
+     - The chains of release 1.2 are stitched anew from its placement, so
+       patterns made for release 1.1 do not apply. Generate them from the
+       scan descriptions of the release 1.2 package.
+     - R17
+   * - Spare cells hold no flop
+     - The spare groups hold gates and ties only. A change that needs a new
+       register cannot be made in the metal layers alone and needs an ECO
+       on the base layers.
+     - `Spare cells`_
    * - Sign-off views
      - The project's checks do not prove that a sign-off view belongs to
        the same slice GDS as the flow's netlist.
@@ -954,16 +996,16 @@ without their driving cells, so the fast view carries the fast
 clock-to-output and no driver delay on the clock port. The SRAM inside
 each slice has a typical-only timing view, so every figure that rests on it
 is an estimate. Each file, its format and the check that reads it back are
-described in *Partial-write merge block hand-off package*. The package of
-run R10 passed every one of these checks.
+described in *Partial-write merge block hand-off package*.
 
-The package of release 1.1 is built from the ECO layouts of both levels,
-with the top's GDS merged with the new slice. ``make signoff`` and ``make
-release`` build it with ``HANDOFF_LEVELS=eco``. ``make handoff`` on its
-own builds the package of release 1.0 unless you give it
-``HANDOFF_LEVELS=eco``. Both packages hold the same files in the same
-form, and the BSDL of each gives its own release's IDCODE. The results of
-the checks on release 1.1's package are in its run record.
+The package of release 1.2 is built from the layouts of release 1.2 at
+both levels, by ``make handoff`` and within ``make signoff`` and ``make
+release``. It holds the same files in the same form as the packages of
+releases 1.0 and 1.1. Its TAP description gives IDCODE 32'h2D5A0001, as in
+release 1.1, so the manifest's checksums and the run and commit that each
+file names are what identify the release. The packages of runs R10 and R16
+passed every check that reads them back.
+The checks on the package of release 1.2 have no recorded result yet.
 
 Spare cells
 ===========
@@ -991,56 +1033,56 @@ the kit's RVT cells.
      - INVx2
      - A low
      - 2
-     - 88
-     - 84
+     - 184
+     - 126
    * - ``buf``
      - BUFx2
      - A low
      - 1
-     - 44
-     - 42
+     - 92
+     - 63
    * - ``nand2``
      - NAND2x1
      - A and B high
      - 1
-     - 44
-     - 42
+     - 92
+     - 63
    * - ``nor2``
      - NOR2x1
      - A and B low
      - 1
-     - 44
-     - 42
+     - 92
+     - 63
    * - ``aoi21``
      - AOI21x1
      - A1 and A2 high, B low
      - 1
-     - 44
-     - 42
+     - 92
+     - 63
    * - ``oai21``
      - OAI21x1
      - A1 and A2 low, B high
      - 1
-     - 44
-     - 42
+     - 92
+     - 63
    * - ``ao22``
      - AO22x1
      - all four low
      - 1
-     - 44
-     - 42
+     - 92
+     - 63
    * - ``tie``
      - TIELOx1, TIEHIx1
      - drive the others
      - 2
-     - 88
-     - 84
+     - 184
+     - 126
    * - All
      -
      -
-     - 10 (0.758 um2)
-     - 440 (33.4 um2)
-     - 420 (31.8 um2)
+     - 10 (0.816 um2)
+     - 920 (75.1 um2)
+     - 630 (51.4 um2)
 
 The inputs on the AND side of a gate are tied high and those on its OR
 side low, so a gate still works with only some of its inputs reconnected.
@@ -1050,31 +1092,32 @@ The kit has no two-input multiplexer. The group's AO22 stands in for one
 with a spare inverter on the select: data 0 on A1, the inverted select on
 A2, data 1 on B1 and the select on B2.
 
-The spares take 0.42% of the slice's standard-cell area and 0.73% of the
-top's when they are placed (of 8,020.7 and 4,351.0 um2, taps left out),
-and 0.40% and 0.66% of the final cell area (8,289.8 and 4,802.0 um2). The
-script stops the flow if they would take more than 1%. These figures, the
-counts above and the places below are from run R10.
+The slice has 92 groups and the top 63. In the routed layouts of run R17
+they take 0.90% of the slice's standard-cell area (8,320.5 um2) and 1.10%
+of the top's (4,676.8 um2). The
+script stops the flow if they would take more than 1.5% of the cell area
+as placed, since the repairs, the clock tree and the hold buffers add up
+to 12% to that area.
 
 Where they sit
 --------------
 
-In the slice the grid has a pitch of 20 um over the core. Its 64 points
-give 44 groups, because the 20 points over the two SRAM stacks have no
-row. In the top the pitch is 48 um by 29 um over the die. Two grid lines
-cross the spine (y = 188.5 and 217.4 um), with 15 groups on each, and the
-first column lies in the west column (x = 22 um), with 12 more groups
-above and below the spine. The slices, the channels and the east band have
-no rows and get no group, and the north and south bands fall between grid
-lines. Most of the slice's core is thus within about 15 um of a group, and
-all of the spine within about 30 um.
+In the slice the grid has a pitch of 14 um over the core, and the points
+over the two SRAM stacks have no row. In the top the pitch is 48 um by
+19.33 um, a third of the spine's height. Three grid lines cross the spine
+(near y = 184, 203 and 222 um), with 15 groups on each, and the first
+column lies in the west column (x = 22 um), with 18 more groups above and
+below the spine. The slices, the channels and the east band have no rows
+and get no group, and the north and south bands fall between grid lines.
+Most of the slice's core is thus within about 10 um of a group, and all
+of the spine within about 28 um.
 
 Each flow run lists its spares in ``spare_cells.rpt`` in the level's
 reports folder, with the group, the cell, the place before legalisation
-and the tied inputs. Between that list and the final DEF of run R10 the
-spares moved by 0.5 um on average in the slice and 0.6 um in the top, and
-by at most 1.4 um and 1.6 um (straight-line distance of the lower-left
-corner). The final DEF gives the exact places.
+and the tied inputs. The final DEF gives the exact places. In release 1.0
+(run R10) legalisation moved the spares by 0.5 um on average in the slice
+and 0.6 um in the top, and by at most 1.4 um and 1.6 um (straight-line
+distance of the lower-left corner).
 
 Names
 -----
@@ -1088,9 +1131,10 @@ names the spares that it uses, or all of them as ``spare_*``, in the
 ``except`` list of its ``[frozen]`` table.
 
 The sign-off configurations have no entry for the spares, because none is
-needed. With the spares in place, the structure check found no constant
-output, unread input or undriven net at either level, and the equivalence
-check passed at both (run R10).
+needed. With the spares of release 1.0 in place, the structure check found
+no constant output, unread input or undriven net at either level, and the
+equivalence check passed at both (run R10). With the spares of release
+1.2, both checks passed at the slice in run R17.
 
 Spare flops
 -----------
@@ -1098,14 +1142,11 @@ Spare flops
 Neither level has spare flops. A flop marked dont_touch stops the clock
 tree builder, which must connect its clock pin, and a flop left free can
 be removed or resized by the repairs like any other cell that was added by
-hand. A change that needs a new register is an ECO on the base layers.
-
-Release 1.1 is such an ECO. Its new cells and registers stand in free sites
-of the routed slice, with every cell of release 1.0 kept in its place, and
-each of their pins that is held at a constant is connected to the tie net
-of the nearest spare group. The top's ECO of release 1.1 adds no register,
-and its four cells also stand in free sites. The spare gates themselves
-are not used at either level.
+hand. A change that needs a new register is therefore an ECO on the base
+layers, as release 1.1 was on the layouts of release 1.0.
+The ECO targets (``make eco``, ``eco-top-synth``, ``eco-top-patch`` and
+``eco-top``) take such a change as patches in ``eco/`` and start from the
+routed layouts of the current release.
 
 Taking a spare in an ECO
 ------------------------
