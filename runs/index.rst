@@ -165,8 +165,16 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - 0
      - slice as R13; top 4,802.5 um2, 4 cells added
+   * - `R17 <r17_respin_trials.rst>`_
+     - trials and development build of release 1.2, the folded RTL laid out anew (layout of commit 0b4a704)
+     - both levels SIGNOFF PASS without the release bars (recording run); hand-off, netlist benches and flat checks passed
+     - slice +34.1 ps, top +101.7 ps
+     - 0
+     - slice +18.8 ps, top +11.1 ps
+     - slice 296
+     - 0
+     - slice 8,320.5 um2 (54.60%), top 4,676.8 um2
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
-levels (run R10) and of the ECO levels (run R13, the bench figures renewed
-by run R15 and the top's synthesis cell count by a sizing run before R16), which the sign-off command's record check compares later runs
-against.
+levels of release 1.2 (run R17, development build), which the sign-off
+command's record check compares later runs against.

@@ -1,75 +1,40 @@
 name,figure,value
+mrg_slice,bench_chain_wait_cycles,647
 mrg_slice,bench_lanes,8
+mrg_slice,bench_wait_cycles,594
 mrg_slice,bench_workload_end_ns,7553
 mrg_slice,bench_workload_start_ns,1715
 mrg_slice,bench_write_interval_cycles,191
-mrg_slice,cell_area_um2,8289.82
+mrg_slice,cell_area_um2,8320.54
 mrg_slice,core_area_um2,26638.7
 mrg_slice,die_area_um2,28068.2
 mrg_slice,excepted_endpoints,0
 mrg_slice,exceptions,8
-mrg_slice,hold_slack_ns,0.018729
+mrg_slice,hold_slack_ns,0.018761
 mrg_slice,period_ns,1
-mrg_slice,power_mw,34.8569
-mrg_slice,setup_slack_ns,0.033725
-mrg_slice,synth_cells,49759
-mrg_slice,timed_endpoints,68082
-mrg_slice,wire_length_um,617127
+mrg_slice,power_mw,35.4994
+mrg_slice,setup_slack_ns,0.034111
+mrg_slice,synth_cells,50145
+mrg_slice,timed_endpoints,68274
+mrg_slice,wire_length_um,646847
 mrg_slice,write_interval_x_lanes,1528
-mrg_slice-eco,bench_chain_wait_cycles,647
-mrg_slice-eco,bench_lanes,8
-mrg_slice-eco,bench_wait_cycles,594
-mrg_slice-eco,bench_workload_end_ns,7553
-mrg_slice-eco,bench_workload_start_ns,1715
-mrg_slice-eco,bench_write_interval_cycles,191
-mrg_slice-eco,cell_area_um2,8821.95
-mrg_slice-eco,core_area_um2,26638.7
-mrg_slice-eco,die_area_um2,28068.2
-mrg_slice-eco,excepted_endpoints,0
-mrg_slice-eco,exceptions,8
-mrg_slice-eco,hold_slack_ns,0.018825
-mrg_slice-eco,period_ns,1
-mrg_slice-eco,power_mw,35.1915
-mrg_slice-eco,setup_slack_ns,0.024875
-mrg_slice-eco,synth_cells,50145
-mrg_slice-eco,timed_endpoints,68274
-mrg_slice-eco,wire_length_um,664348
-mrg_slice-eco,write_interval_x_lanes,1528
+mrg_top,bench_chain_wait_cycles,647
 mrg_top,bench_lanes,8
+mrg_top,bench_wait_cycles,594
 mrg_top,bench_workload_end_ns,7553
 mrg_top,bench_workload_start_ns,1715
 mrg_top,bench_write_interval_cycles,191
-mrg_top,cell_area_um2,4801.98
+mrg_top,cell_area_um2,4676.84
 mrg_top,core_area_um2,296466
 mrg_top,die_area_um2,296466
-mrg_top,excepted_endpoints,1442
-mrg_top,exceptions,23
-mrg_top,hold_slack_ns,0.012306
+mrg_top,excepted_endpoints,1058
+mrg_top,exceptions,20
+mrg_top,hold_slack_ns,0.011147
 mrg_top,max_delays_ns,1
 mrg_top,period_ns,1
-mrg_top,power_mw,288.863
-mrg_top,setup_slack_ns,0.075056
-mrg_top,synth_cells,17585
+mrg_top,power_mw,294.046
+mrg_top,setup_slack_ns,0.101688
+mrg_top,synth_cells,17081
 mrg_top,timed_endpoints,79460
-mrg_top,wire_length_um,1.03168e+06
+mrg_top,wire_length_um,993500
 mrg_top,write_interval_x_lanes,1528
-mrg_top-eco,bench_chain_wait_cycles,647
-mrg_top-eco,bench_lanes,8
-mrg_top-eco,bench_wait_cycles,594
-mrg_top-eco,bench_workload_end_ns,7553
-mrg_top-eco,bench_workload_start_ns,1715
-mrg_top-eco,bench_write_interval_cycles,191
-mrg_top-eco,cell_area_um2,4801.98
-mrg_top-eco,core_area_um2,296466
-mrg_top-eco,die_area_um2,296466
-mrg_top-eco,excepted_endpoints,1058
-mrg_top-eco,exceptions,20
-mrg_top-eco,hold_slack_ns,0.007985
-mrg_top-eco,max_delays_ns,1
-mrg_top-eco,period_ns,1
-mrg_top-eco,power_mw,288.839
-mrg_top-eco,setup_slack_ns,0.066496
-mrg_top-eco,synth_cells,17076
-mrg_top-eco,timed_endpoints,79460
-mrg_top-eco,wire_length_um,1.03168e+06
-mrg_top-eco,write_interval_x_lanes,1528
