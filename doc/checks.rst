@@ -13,12 +13,9 @@ figure is missing or can't be read.
 
 You run them all with ``make own-checks`` (or ``make check-targets``)
 once both levels have a sign-off run, and ``make signoff`` runs them last. ``make check-timing``, ``check-clock``, ``check-layout`` and
-``check-ir`` run one group each, and the output goes to ``build/checks``
-(``build/eco/checks`` for release 1.1).
-They check the layouts of release 1.0 unless you add ``CHECK_LEVELS=eco``,
-which takes the ECO layouts of release 1.1 and their sign-off runs
-(``mrg_slice-eco`` and ``mrg_top-eco``). ``make signoff`` runs them that
-way, and ``make signoff-base`` on release 1.0.
+``check-ir`` run one group each, and the output goes to ``build/checks``.
+They check the layouts of ``mrg_slice`` and ``mrg_top`` and their sign-off
+runs.
 The checks read the netlists and the SPEF of each corner that sign-off
 extracted. Where a level has no sign-off run yet, they read the flow's final
 netlist and SPEF, and that one SPEF then serves every corner. Every input can
@@ -207,5 +204,3 @@ What the checks leave out
   every clock gate open, and the SRAMs count 2 mW each.
 * Arrivals are late arrivals with 5% OCV, and include the clock port's
   driving cell.
-* Release 1.0 writes its figures to ``build/checks`` and release 1.1 to
-  ``build/eco/checks``, so neither judges the other's figures.
