@@ -24,15 +24,12 @@ Every figure below names the run that measured it. Items that release 1.2
 keeps from release 1.0 (the die, the slices' places, the pins and the
 bumps) keep the figures of run R10, the run of record of release 1.0. It
 built the slice and the top from a clean checkout of commit 7a2ea2b to GDS
-and signed both off in one ``make signoff``. A figure that run R10 did not
-measure keeps the earlier run that did (R07 for the slice, R08 for the
-top), and the text says so. Figures that depend on the layout (timing,
-clock arrivals, margins, power, IR drop, wire lengths, scan chains and
-spares) are those of release 1.2 from run R17, its development build.
-Where run R17 has no such figure, the text gives that of release 1.1 from
-run R16, or of release 1.0 from run R10, and names the release. Figures
-that rest on the SRAM's typical-only timing view are estimates, and the
-section `Estimates from the SRAM's typical view`_ lists them.
+and signed both off in one ``make signoff``. Figures that depend on the
+layout (timing, clock arrivals, margins, power, IR drop, wire lengths,
+scan chains and spares) are those of release 1.2 from run R17, its
+development build, at both levels. Figures that rest on the SRAM's
+typical-only timing view are estimates, and the section `Estimates from
+the SRAM's typical view`_ lists them.
 
 State
 =====
@@ -59,20 +56,37 @@ netlist benches and the project's own checks. ``make release`` does the
 same from an empty build folder under the release bars.
 
 Run R17, the development build of release 1.2, laid out both levels from
-commit 0b4a704. Its sign-off gave SIGNOFF PASS at ``mrg_slice`` (28 checks
-passed, without the release bars), with a worst setup slack of +34.1 ps at
-SS and a worst hold slack of +18.8 ps at FF in every mode. The top's
-sign-off of release 1.2 has no result yet. On the flow's own parasitics
-the flat timing of the die meets its targets in every mode, and so do the
-clock figures (see `Clock`_ and `Port budgets`_).
+commit 0b4a704 and signed both off without the release bars. The sign-off
+gave SIGNOFF PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top``
+(29 passed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run R17, sign-off)
+     - ``mrg_slice``
+     - ``mrg_top``
+   * - Worst setup slack over every mode, at SS
+     - +34.1 ps
+     - +101.7 ps
+   * - Worst hold slack over every mode, at FF
+     - +18.8 ps
+     - +11.1 ps
+
+The flat timing of the die and the clock figures of the own checks meet
+their targets in every mode (see `Clock`_ and `Port budgets`_), and the
+hand-off package and the netlist benches passed. The release build of
+release 1.2 is run R18, from commit 40571ff, and its record gives its
+verdicts.
 
 The sign-off command skips the checks that do not apply here: antenna,
 because the kit has no antenna rules, the ECO and record items (frozen,
 rebuilt, faults and record), and at the slice the level check, because the
 slice holds no hardened block. Its DRC deck runs on a sample of windows
-(62 of 306 in the slice in run R17, and 605 of 3,024 at the top in run
-R10), and its LVS traces metal and vias to the cells' pins without
-extracting devices, because the kit has no LVS deck.
+(62 of 306 in the slice and 605 of 3,024 at the top in run R17), and its
+LVS traces metal and vias to the cells' pins without extracting devices,
+because the kit has no LVS deck.
 
 Release 1.0 was signed off at both levels in run R10, with SIGNOFF PASS at
 ``mrg_slice`` (28 checks passed) and at ``mrg_top`` (29 passed). Release
@@ -199,7 +213,7 @@ go around it. Only the bumps lie above M9.
      - Slice
      - Top
      - Slice signal wire (um, R17)
-     - Top signal wire (um, R10, release 1.0)
+     - Top signal wire (um, R17)
    * - M1
      - cell rails
      - cell rails
@@ -209,32 +223,32 @@ go around it. Only the bumps lie above M9.
      - cell rails, signals
      - cell rails, signals
      - 74,881
-     - 272,203
+     - 261,282
    * - M3
      - signals
      - signals
      - 173,419
-     - 106,568
+     - 113,409
    * - M4
      - signals, SRAM supply stripes
      - signals, west-edge pins
      - 131,238
-     - 274,683
+     - 263,157
    * - M5
      - signals, straps, edge pins
      - signals, straps under the top's cells, north and south pins
      - 192,978
-     - 108,095
+     - 104,413
    * - M6
      - signals, straps, supply pins
      - signals, straps under the top's cells
      - 74,332
-     - 217,381
+     - 201,313
    * - M7
      - not used
      - signals, supply straps joined to the slices' M6 pins
      - 0
-     - 52,754
+     - 49,926
    * - M8
      - not used
      - supply mesh
@@ -245,8 +259,6 @@ go around it. Only the bumps lie above M9.
      - supply mesh, bump points
      - 0
      - 0
-
-The top's wire lengths of release 1.2 are not yet measured.
 
 Pin map
 =======
@@ -402,7 +414,7 @@ and M5 and M6 straps under its cells, and a mesh over the whole die.
      - the bumps
 
 With an M7 pair every 10.8 um the top's VSS drop was 1.70% against its
-1.6% limit in run R08, which is why the M7 pitch is 5.4 um. Run R10
+1.6% limit in run R08, which is why the M7 pitch is 5.4 um. Later runs
 measured only the final grid.
 
 Power by level
@@ -410,12 +422,12 @@ Power by level
 
 The workload power comes from each level's sign-off, at the typical corner
 on the testbench's workload run. The slices' timing views carry no power,
-so the top's sign-off gives each slice a fixed 34.85 mW, the slice's
-figure from run R07. The shift power comes from the project's own IR
-check, in one flat session at the typical corner with ``clk`` at 100 MHz,
-every scan flop toggling in half the cycles and each SRAM at 2 mW, as
-*Checks beyond sign-off* describes. Neither has yet been measured at the
-top of release 1.2, so the table names the release and run of each figure.
+so the top's sign-off gives each slice a fixed 35.50 mW, the figure of the
+slice's own sign-off in run R17. The shift power comes from the project's
+own IR check, in one flat session at the typical corner with ``clk`` at
+100 MHz, every scan flop toggling in half the cycles and each SRAM at
+2 mW, as *Checks beyond sign-off* describes. Every figure in the table is
+from run R17.
 
 .. list-table::
    :header-rows: 1
@@ -425,18 +437,16 @@ top of release 1.2, so the table names the release and run of each figure.
      - Workload (mW)
      - Shift (mW)
    * - Slice, each
-     - 35.50 (run R17)
-     - 21.51, of which 13.51 for the cells of the heaviest slice and 8 for
-       its four SRAMs (release 1.0, run R10)
+     - 35.50
+     - 21.85, of which 13.85 for the cells of the heaviest slice
+       (``u_slice_3``) and 8 for its four SRAMs
    * - Top's own cells
-     - 10.06 (release 1.0, run R10)
-     - 5.02 (release 1.0, run R10)
+     - 10.05
+     - 4.86
    * - Whole die
-     - 288.84 (release 1.1, run R16)
-     - 177.0 (release 1.0, run R10)
+     - 294.05, of which 284.00 for the eight slices
+     - 179.51
 
-The die's figure counts 34.85 mW a slice. Each slice of release 1.1 drew
-35.19 mW in its own sign-off (run R16), so that die drew 291.56 mW.
 Full-load power is higher than shift power at both levels, so the IR limit
 applies at 1.25 times the workload power. No IR analysis has been run in
 shift itself.
@@ -461,38 +471,37 @@ supply, and the drops are static, with ideal supplies at the feed points.
      - Limit
      - Run
    * - Top at workload power (sign-off)
-     - 1.52%
-     - not recorded
+     - 1.53% (10.7 mV)
+     - 1.38% (9.7 mV)
      - 1.6%
-     - R16 (release 1.1)
+     - R17
    * - Slice at workload power (sign-off)
      - 0.36% (2.5 mV)
      - 0.50% (3.5 mV)
      - 0.8%
      - R17
    * - Top share at 1.25 times
-     - 1.90%
-     - not recorded
+     - 1.92%
+     - 1.73%
      - 2.0%
-     - R16 (release 1.1)
+     - R17
    * - Slice share at 1.25 times
      - 0.45%
      - 0.62%
      - 1.0%
      - R17
    * - Both levels at 1.25 times (own check)
-     - 2.44%
-     - 2.23%
+     - 2.37%
+     - 2.35%
      - 3%
-     - R16 (release 1.1)
+     - R17
 
-The top's figures of release 1.2 are not yet measured, so the table gives
-those of release 1.1, and the own check has not yet summed the two levels
-of release 1.2. The slice's worst rail in release 1.1 was 0.43% at the
-workload (run R16).
+The top's worst VDD drop lies in ``u_slice_3`` and its worst VSS drop in
+``u_slice_2``, both in the north row. The own check adds the slice's worst
+drop to the top's worst, wherever each lies.
 
 The drop from your supply to the bumps, the dynamic drop and
-electromigration are not analysed. Every slice draws the same 34.85 mW in
+electromigration are not analysed. Every slice draws the same 35.50 mW in
 the top's analysis, so a difference between the slices' loads is not
 modelled.
 
@@ -517,38 +526,39 @@ cell (BUFx4) and 5% OCV included.
      - Run
    * - Insertion delay, latest arrival at any flop, latch or SRAM clock pin
        (limit 590 ps)
-     - 534.7 ps
-     - 383.7 ps
+     - 549.7 ps
+     - 398.7 ps
      - R17, own clock check
    * - Earliest arrival at a flop or latch (insertion delay less skew)
-     - 493.6 ps
-     - 341.8 ps
+     - 506.6 ps
+     - 354.4 ps
      - R17, own clock check
    * - Skew over every flop and latch of the die (limit 100 ps)
-     - 41.1 ps
-     - 41.9 ps
+     - 43.1 ps
+     - 44.3 ps
      - R17, own clock check
    * - Mean arrival at the top's registers, from which the port budgets
        are counted
-     - 528.7 ps
-     - 372.8 ps
-     - R10 (release 1.0), sign-off
+     - 503.2 ps
+     - 356.1 ps
+     - R17, sign-off
    * - Spread of the port registers about that mean (limit 50 ps at
        speed)
-     - 8.0 ps
-     - 6.6 ps
-     - R10 (release 1.0), sign-off
+     - 7.3 ps
+     - 5.5 ps
+     - R17, sign-off
    * - Slice's own tree, clock pin to registers, mean arrival
      - 184 ps (skew 25 ps)
      - 120 ps
      - R17, sign-off
 
 The latest pin is a flop of the hazard table in a far slice
-(``u_slice_5/u_hazard_table.key_q[58]``). The own clock check of run R17
-reads the flow's parasitics. The top's sign-off figures of release 1.2 are
-not yet available, so the top's rows from sign-off give those of release
-1.0. In release 1.1 the sign-off gave a mean arrival of 529 ps at the
-top's registers at SS (run R16).
+(``u_slice_5/u_hazard_table.key_q[58]``) at both corners. The earliest is
+a flop of the hash unit in ``u_slice_7`` at SS and the lockup latch
+``u_lockup_1[5].u_latch`` at FF. The own clock check times the whole die
+in one session. It reads the top's parasitics from the top's sign-off and
+the slices' from the SPEF that the flow wrote for the slice, which is the
+one in the hand-off package.
 
 Your neighbours are built to the same targets, at most 590 ps from the
 corner pin and within 100 ps of skew. Balance your tree so that the
@@ -556,12 +566,12 @@ registers that exchange data with the block see the clock at the block's
 mean arrival. Any difference counts against the port budgets below. The
 clock slew at the tree's pins is measured at the typical corner only,
 against the sign-off command's 60 ps. It is at most 23.9 ps in the slice
-(run R17) and 25.6 ps at the top (release 1.0, run R10). No mode sets a
-clock-path slew limit, so it is not measured at SS or FF.
+and 25.9 ps at the top (run R17). No mode sets a clock-path slew limit, so
+it is not measured at SS or FF.
 
 ``tck`` runs at up to 50 MHz, asynchronous to ``clk``. Its mean arrival at
-the TAP's registers is 311.6 ps at SS and 222.5 ps at FF (release 1.0,
-run R10, sign-off).
+the TAP's registers is 288.0 ps at SS and 203.4 ps at FF (run R17,
+sign-off).
 
 Resets
 ======
@@ -628,10 +638,9 @@ than the mean arrival. The budgets hold in every mode.
      - asynchronous, bounded to 1,000
      -
 
-The worst margins at the ports follow. The top's sign-off of release 1.2
-has no result yet, so the sign-off rows are those of release 1.0. In
-release 1.1 the top's sign-off gave a worst setup slack of +66.5 ps at SS
-and a worst hold slack of +8.0 ps at FF over all its paths (run R16).
+The worst margins at the ports follow. In the top's sign-off of run R17
+the worst setup path and the worst hold path over every mode are both port
+paths (the output setup and the input hold rows).
 
 .. list-table::
    :header-rows: 1
@@ -641,31 +650,38 @@ and a worst hold slack of +8.0 ps at FF over all its paths (run R16).
      - Margin
      - Path
      - Run
+   * - Input setup, SS
+     - +102.0 ps
+     - ``ch3_rd_rsp_data[88]`` into ``u_slice_3``
+     - R17, sign-off
    * - Output setup, SS
-     - +75.1 ps
-     - to ``fab_rsp_tag[4]``
-     - R10 (release 1.0), sign-off
+     - +101.7 ps
+     - to ``fab_rsp_data[193]``
+     - R17, sign-off
    * - Input hold, FF
-     - +16.0 ps
-     - ``ch6_rd_rsp_valid`` into ``u_slice_6``
-     - R10 (release 1.0), sign-off
+     - +11.1 ps
+     - ``fab_req_data[199]`` into ``u_fabric_if.u_req_buffer.entry0_q[267]``
+     - R17, sign-off
    * - Output hold, FF
-     - +64.5 ps
-     - to ``hz0_rd_reply[1]``
-     - R10 (release 1.0), sign-off
+     - +62.8 ps
+     - to ``hz7_rd_reply[1]``
+     - R17, sign-off
    * - Flat setup of the die, SS, every mode
      - +29.7 ps
-     - to ``u_slice_5/u_mac_ctrl.hash_key_id_q[2]``
+     - to ``u_slice_4/u_mac_ctrl.hash_key_id_q[2]``
      - R17, own check
    * - Flat hold of the die, FF, every mode
-     - +12.3 ps
-     - to ``u_slice_0/u_hazard_table.vic_addr_q[2]``
+     - +8.2 ps
+     - ``fab_req_data[199]`` into ``u_fabric_if.u_req_buffer.entry0_q[267]``
      - R17, own check
 
 The flat figures take the budget from the mean arrival over every register
 of the die, where sign-off takes only the top's registers. That mean is not
-recorded. The flat rows give the worst path of the whole die, which in run
-R17 ends inside a slice, so every port path has at least that margin.
+recorded. The flat rows give the worst path of the whole die, so every port
+path has at least that margin in the flat timing. In run R17 the flat
+setup path lies inside ``u_slice_4``, and the flat hold path is the input
+path that is also the worst hold path of the top's sign-off. The flat
+session reads the same parasitics as the own clock check (see `Clock`_).
 
 What you must guarantee
 =======================
@@ -872,18 +888,17 @@ slices' ``scan_in`` pins and out to the ``scan_out`` ports are false,
 because with ``scan_en`` low no flop captures them. The 64 paths from a
 slice's ``scan_out`` to its lockup latch are timed at speed like any other
 path, although the latch feeds only the next slice's ``scan_in``. In the
-sign-off of release 1.0 they pass with at least 145.3 ps of setup at SS and
-42.6 ps of hold at FF (run R10), so you need no exception for them. The
-paths have not yet been timed in a sign-off of release 1.2.
+top's sign-off of run R17 they pass in every mode with at least 185.7 ps of
+setup at SS and 37.7 ps of hold at FF, so you need no exception for them.
 
 MBIST is started from the TAP by writing 1 into MBIST_CTRL. Each slice
 starts when it is idle, runs March C- on its four SRAMs at speed, and
 reports done and a fail bit for each SRAM in MBIST_STATUS. The TAP's
-instructions and registers are in the interface document. In release 1.0
-(run R10) the slice's netlist bench saw done 649 ``clk`` cycles after the start, and at
+instructions and registers are in the interface document. In run R17 the
+slice's netlist bench saw done 649 ``clk`` cycles after the start, and at
 the top every slice was done by the second status poll. The hand-off's TAP
 description has the tester wait 36 ``tck`` edges at 50 MHz before it
-captures MBIST_STATUS. Its check in run R10 saw done reach the TAP after
+captures MBIST_STATUS. Its check in run R17 saw done reach the TAP after
 35 of them, so do not shorten that wait.
 
 Estimates from the SRAM's typical view
@@ -897,8 +912,8 @@ These figures rest on it and are estimates:
   paths in the flat timing of the die (run R17)
 * the slice's timing views at SS and FF, which carry those paths into the
   top's sign-off
-* the slice's workload power of 35.50 mW (run R17), and the die's, which
-  counts 34.85 mW a slice
+* the slice's workload power of 35.50 mW and the die's 294.05 mW, which
+  counts the slice's figure eight times (run R17)
 * both levels' IR drops and their sum
 * the timing of MBIST at speed
 
@@ -923,9 +938,9 @@ Known limitations
        the die is 28 um taller (about 20,000 um2, 7% of its area). At
        50 um, 2,138 nets crossed the middle of the die on 2,273 tracks and
        the route overflowed once the slices had 16 chains (run R08, not
-       repeated). M2, M4 and M6 carry 74% of the top's signal wire (run
-       R10).
-     - design review, R08, R10
+       repeated). M2, M4 and M6 carry 73% of the top's signal wire (run
+       R17).
+     - design review, R08, R17
    * - Write latency bound not measured at its worst
      - B1 and B2 are derived by hand from the RTL. No run reaches their
        worst cases, and the protocol models check the line-processor order
@@ -944,14 +959,14 @@ Known limitations
      - R10, sign-off
    * - Clock slew at SS and FF
      - Not measured, as described under `Clock`_.
-     - R10
+     - R17
    * - Mutants that survive
      - Three in the slice (two on the hash enable's reset term, one on a
        round-unit phase bit) and one at the top (a hazard entry's
        ``pred_failed``), in release 1.0. On the RTL of release 1.1, which
        release 1.2 keeps, the slice's two on the hash enable and the top's
-       on ``pred_failed`` survive, and the slice's two survived again in
-       run R17. None of them can change a port (specification, section
+       on ``pred_failed`` survive, and all three survived again in run
+       R17. None of them can change a port (specification, section
        Mutants that no run can catch).
      - R10, R14, R15, R16 and R17
    * - Release 1.2 not visible at the TAP
@@ -1003,9 +1018,8 @@ both levels, by ``make handoff`` and within ``make signoff`` and ``make
 release``. It holds the same files in the same form as the packages of
 releases 1.0 and 1.1. Its TAP description gives IDCODE 32'h2D5A0001, as in
 release 1.1, so the manifest's checksums and the run and commit that each
-file names are what identify the release. The packages of runs R10 and R16
-passed every check that reads them back.
-The checks on the package of release 1.2 have no recorded result yet.
+file names are what identify the release. The packages of runs R10, R16
+and R17 passed every check that reads them back.
 
 Spare cells
 ===========
@@ -1114,9 +1128,9 @@ of the spine within about 28 um.
 
 Each flow run lists its spares in ``spare_cells.rpt`` in the level's
 reports folder, with the group, the cell, the place before legalisation
-and the tied inputs. The final DEF gives the exact places. In release 1.0
-(run R10) legalisation moved the spares by 0.5 um on average in the slice
-and 0.6 um in the top, and by at most 1.4 um and 1.6 um (straight-line
+and the tied inputs. The final DEF gives the exact places. In run R17
+legalisation moved the spares by 0.5 um on average in the slice and
+0.6 um in the top, and by at most 2.0 um and 1.5 um (straight-line
 distance of the lower-left corner).
 
 Names
@@ -1134,7 +1148,7 @@ The sign-off configurations have no entry for the spares, because none is
 needed. With the spares of release 1.0 in place, the structure check found
 no constant output, unread input or undriven net at either level, and the
 equivalence check passed at both (run R10). With the spares of release
-1.2, both checks passed at the slice in run R17.
+1.2, both checks passed at both levels in run R17.
 
 Spare flops
 -----------
