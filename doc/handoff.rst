@@ -123,27 +123,32 @@ inlined, the helper's calls replaced by those pins and
 every clock of a built tree. The files therefore belong to the netlist and
 parasitics of the same package.
 
-In run h1 the helper picked the same pins in every mode:
+In runs h1 and R17 the helper picked these pins, the same in every mode of
+a run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 12 8 40 40
 
    * - Level
      - Clock
-     - Reference pin
+     - Reference pin, run h1
+     - Reference pin, run R17
    * - ``mrg_slice``
      - ``clk``
      - ``u_merge_buffer.g_macro[1].u_port.rdata_q[115]$_DFF_P_/CLK``
+     - ``u_link_write.link_wr_data[162]$_DFFE_PP_/CLK``
    * - ``mrg_top``
      - ``clk``
      - ``u_return_arbiter.held_beat_q[1282]$_DFFE_PP_/CLK``
+     - ``u_distributor.u_head.entry0_q[342]$_DFFE_PP_/CLK``
    * - ``mrg_top``
      - ``tck``
      - ``u_tap.dr_shift_q[8]$_DFFE_PP_/CLK``
+     - ``u_mbist_sync.u_fail_sync[2].stage2_q$_DFF_P_/CLK``
 
-The reference pin of a later layout will differ. Take the SDC, netlist and
-SPEF of one package together.
+The reference pin changes with the layout. Take the SDC, netlist and SPEF
+of one package together.
 
 Scan description
 ================
@@ -225,7 +230,7 @@ those of release 1.2:
      - 16
      - 478 to 479
      - 0
-     - not recorded
+     - 10
      - R17
    * - ``mrg_top``
      - 1.0
@@ -239,13 +244,13 @@ those of release 1.2:
      - 70
      - 811 to 958
      - 88
-     - not recorded
+     - 1 (chain 69)
      - R17
 
 At the top, chains 0 to 63 each run through one chain of two slices with a
 lockup latch between them, and chains 64 to 69 hold the top's own 4,871
-flops with four latches each where they change clock tap. The top's 140
-cells on no chain are the TAP's 54 registers, on ``tck``, and the two-flop
+flops (run R17) with four latches each where they change clock tap. The
+top's 140 cells on no chain are the TAP's 54 registers, on ``tck``, and the two-flop
 synchronizers of the MBIST handshake (84 flops) and of the core reset (2).
 
 TAP description
@@ -299,12 +304,15 @@ Checks
 
 ``make handoff`` reads every file of the package back after writing it.
 ``make scan-sim`` tests the scan descriptions where they are used. Each
-check was also run on a bad input and failed there. The results below are
-from run h1 (commit f27255c) on the routed layouts of run R08 (top die
-716.256 x 413.910 um), whose slice and top databases have SHA-256
-``df0fcd5d...`` and ``e6b0ddb3...``. The results on the package of release
-1.1 are given in the record of run R16, the release build of 1.1. The
-checks on the package of release 1.2 have no recorded result yet.
+check was also run on a bad input and failed there. The table gives the
+results of run h1 (commit f27255c) on the routed layouts of run R08 (top
+die 716.256 x 413.910 um), whose slice and top databases have SHA-256
+``df0fcd5d...`` and ``e6b0ddb3...``, and those of run R17 on the package
+of release 1.2 (commit 90a6626), built from the layouts of that run, whose
+slice and top databases have SHA-256 ``60370504...`` and ``a21c10e7...``.
+Every check passed on the package of run R17, and every bad input failed. The
+results on the package of release 1.1 are given in the record of run R16,
+the release build of 1.1.
 
 In run R10 (see its record) the same checks ran inside ``make signoff`` on
 that run's layouts, with spare cells and the changed RTL: every check of the
@@ -326,12 +334,14 @@ with the same endpoint counts as in run R11. The bad input failed on its
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 19 27 27 27
 
    * - Check
      - Result of run h1
+     - Result of run R17
      - Bad input, result
    * - Abstracts and timing views load in OpenROAD and define their block
+     - 2 LEF and 6 Liberty files pass
      - 2 LEF and 6 Liberty files pass
      - A LEF whose macro is renamed and a Liberty file cut short both
        fail
@@ -340,6 +350,10 @@ with the same endpoint counts as in run R11. The bad input failed on its
      - All 8 pass with no error. The slice constrains 17,021 of 17,021
        endpoints in ``func``, 13,018 of 17,022 in ``shift``; the top
        19,816 of 20,014 in ``func`` and 20,013 of 20,014 in ``shift``
+     - All 8 pass with no error or warning. The slice constrains 17,069
+       of 17,069 endpoints in ``func`` and 13,082 of 17,070 in
+       ``shift``, the top 19,816 of 20,014 in ``func`` and 20,013 of
+       20,014 in ``shift``
      - The slice's ``func.sdc`` copied alone, as the earlier package did,
        fails on the missing common file. The top's ``func.sdc`` with a
        false path from the slices' ``scan_out`` pins fails on those pins
@@ -347,25 +361,31 @@ with the same endpoint counts as in run R11. The bad input failed on its
    * - Scan test on the slice netlist from its description
      - 16 chains pass: 7,918 unload bits and 122,144 cell states, every
        cell at 16 stops
+     - 16 chains pass: 7,926 unload bits and 122,528 cell states, every
+       cell at 16 stops
      - A netlist with one flop bypassed, and descriptions with two flops
        swapped or one inversion flipped, each fail on chain 15
    * - Scan test on the top netlist, with the slices' netlists, from its
        description
      - 70 chains pass: 69,017 unload bits and 1,056,496 cell states, every
        cell at 16 stops
+     - 70 chains pass: 69,105 unload bits and 1,059,568 cell states, every
+       cell at 16 stops
      - The same three bad inputs each fail on chain 69
    * - TAP bench on the release's RTL from the BSDL and JSON
      - 61 checks pass. Done reached the TAP 35 ``tck`` edges after
        Update-DR, and MBIST took 649 ``clk`` cycles
+     - 61 checks pass, with the same counts
      - A BSDL with the IDCODE version changed fails
 
 The scan test stops the shift clock low at 16 consecutive cycles once
 every chain is full, and reads each cell's output by its hierarchical name
 from the description. A swapped pair of flops leaves the unload intact
-(0 of 495 unload bits wrong on the slice, 0 of 1,117 on the top) and shows
-only in these cell comparisons (18 and 16 wrong), so the unload alone
-would not test the order. The slice runs take seconds each and the top
-runs about eight minutes.
+(0 of 495 unload bits wrong on the slice and 0 of 1,117 on the top in run
+h1, 0 of 496 and 0 of 1,121 in run R17) and shows only in these cell
+comparisons (18 and 16 wrong in run h1, 16 and 16 in run R17), so the
+unload alone would not test the order. In run R17 each slice run took 2
+to 3 seconds and each top run 8 to 9 seconds.
 
 Open points
 ===========
@@ -374,8 +394,8 @@ Open points
   on no timed path, because OpenSTA reads such a list without a warning. A
   ``-through`` exception that holds nothing therefore passes.
 * In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose
-  test enable is held at 1, so 4,004 of the slice's endpoints have no
-  required time in that mode.
+  test enable is held at 1, so 3,988 of the slice's endpoints have no
+  required time in that mode (run R17).
 * The TAP bench runs with one phase between ``tck`` and ``clk``. The wait of
   36 ``tck`` edges is derived for any phase, and the bench saw done arrive
   at the 35th.
