@@ -250,8 +250,9 @@ those of release 1.2:
 At the top, chains 0 to 63 each run through one chain of two slices with a
 lockup latch between them, and chains 64 to 69 hold the top's own 4,871
 flops (run R17) with four latches each where they change clock tap. The
-top's 140 cells on no chain are the TAP's 54 registers, on ``tck``, and the two-flop
-synchronizers of the MBIST handshake (84 flops) and of the core reset (2).
+top's 140 cells on no chain are the TAP's 54 registers, on ``tck``, and the
+two-flop synchronizers of the MBIST handshake (84 flops) and of the core
+reset (2).
 
 TAP description
 ===============
@@ -310,9 +311,10 @@ die 716.256 x 413.910 um), whose slice and top databases have SHA-256
 ``df0fcd5d...`` and ``e6b0ddb3...``, and those of run R17 on the package
 of release 1.2 (commit 90a6626), built from the layouts of that run, whose
 slice and top databases have SHA-256 ``60370504...`` and ``a21c10e7...``.
-Every check passed on the package of run R17, and every bad input failed. The
-results on the package of release 1.1 are given in the record of run R16,
-the release build of 1.1.
+Every check passed on the package of run R17, and every bad input that it
+ran failed. Run R17 did not run the bad abstract and the bad timing view
+again. The results on the package of release 1.1 are given in the record
+of run R16, the release build of 1.1.
 
 In run R10 (see its record) the same checks ran inside ``make signoff`` on
 that run's layouts, with spare cells and the changed RTL: every check of the
@@ -344,7 +346,7 @@ with the same endpoint counts as in run R11. The bad input failed on its
      - 2 LEF and 6 Liberty files pass
      - 2 LEF and 6 Liberty files pass
      - A LEF whose macro is renamed and a Liberty file cut short both
-       fail
+       fail (run h1 only)
    * - Each SDC alone in OpenSTA with the package's netlist, and the SPEF
        in ``func``
      - All 8 pass with no error. The slice constrains 17,021 of 17,021
