@@ -458,7 +458,8 @@ three entries.
      - medium
      - The loss is 6.4 ps at 1.0 and 4.9 ps at 1.1, and the comment now
        says 5 to 7 ps. The flat setup check decides.
-     - Run R18: flat setup at SS in every mode, own check.
+     - Run R18: flat setup at SS in every mode, own check (+39.0 ps;
+       the slice alone +34.1 ps).
    * - P3
      - Flat hold of +5 ps at FF does not close on paper: the slice keeps
        10 ps on the router's extraction, sign-off reads up to 6 ps worse
@@ -466,15 +467,15 @@ three entries.
      - medium
      - Margins kept as at 1.0. The flat check decides, at the channel
        inputs too.
-     - Run R18: flat hold at FF in every mode, own check, and the slice's
-       sign-off hold.
+     - Run R18: flat hold at FF in every mode, own check (+7.7 ps), and
+       the slice's sign-off hold (+18.8 ps).
    * - P4
      - The plan used the slice's mean latency for an insertion budget that
        counts the latest register.
      - low
      - The section now gives the latest register latency (209 to 216 ps in
        the trials against 221.2 ps at 1.0).
-     - Run R18: insertion delay at SS, own check.
+     - Run R18: insertion delay at SS, own check (549.0 ps).
    * - P5
      - The skew budget equals 1.0's figure, with no margin, and the taps'
        delay chains are rebuilt from the new slice views. The table also
@@ -482,14 +483,15 @@ three entries.
      - medium
      - The table now says registers. The clock check decides, and flat
        hold in shift mode covers the lockup latches between slices.
-     - Run R18: skew at SS and FF and flat hold in shift mode, own checks.
+     - Run R18: skew at SS and FF (43.4 and 44.7 ps) and flat hold in
+       shift mode (+7.7 ps), own checks.
    * - P6
      - No trial reached the 54.5% aim, and the chosen spare pitch had not
        been run.
      - medium
      - The development build with the chosen settings routed at 54.60%.
        The area table names the classes that hold it over 54.5%.
-     - Run R18: utilization, own check, and its area table.
+     - Run R18: utilization, own check (54.60%), and its area table.
    * - P7
      - The area budget's repair row read 589.8 and 728.6 um2 where the
        table's classes give 592.5 and 737.8.
@@ -508,7 +510,7 @@ three entries.
      - low
      - The development build placed 63 groups and routed the top with no
        router fault.
-     - Run R18: the top's routing and DRC checks at sign-off.
+     - Run R18: the top's routing and DRC checks at sign-off (passed).
    * - P10
      - Saying that nothing at the ports tells 1.2 from 1.1 is false in scan
        mode: the chains are stitched anew, and patterns for 1.1 do not
@@ -518,4 +520,4 @@ three entries.
        from the 1.2 scan description. The folded sources equal the patched
        copy of run R16 file for file (compared with diff).
      - Run R18: scan load and unload of every chain on the 1.2 netlist
-       from its own description.
+       from its own description (passed).

@@ -313,7 +313,9 @@ of release 1.2 (commit 90a6626), built from the layouts of that run, whose
 slice and top databases have SHA-256 ``60370504...`` and ``a21c10e7...``.
 Every check passed on the package of run R17, and every bad input that it
 ran failed. Run R17 did not run the bad abstract and the bad timing view
-again. The results on the package of release 1.1 are given in the record
+again. Run R18, the release build of 1.2 (commit 40571ff), built the
+package again from databases with the same checksums and ran the same
+checks, and every check passed and every bad input failed there too. The results on the package of release 1.1 are given in the record
 of run R16, the release build of 1.1.
 
 In run R10 (see its record) the same checks ran inside ``make signoff`` on

@@ -26,8 +26,11 @@ bumps) keep the figures of run R10, the run of record of release 1.0. It
 built the slice and the top from a clean checkout of commit 7a2ea2b to GDS
 and signed both off in one ``make signoff``. Figures that depend on the
 layout (timing, clock arrivals, margins, power, IR drop, wire lengths,
-scan chains and spares) are those of release 1.2 from run R17, its
-development build, at both levels. Figures that rest on the SRAM's
+scan chains and spares) are those of release 1.2, from its development
+build (run R17) or its release build (run R18). R18 rebuilt both GDS files
+of R17 byte for byte, and its sign-off figures equal R17's. The own checks
+(flat timing, clock, total IR drop) are R18's, which read both levels'
+sign-off parasitics. Figures that rest on the SRAM's
 typical-only timing view are estimates, and the section `Estimates from
 the SRAM's typical view`_ lists them.
 
@@ -55,16 +58,19 @@ reasons and the trials behind them.
 netlist benches and the project's own checks. ``make release`` does the
 same from an empty build folder under the release bars.
 
-Run R17, the development build of release 1.2, laid out both levels from
-commit 0b4a704 and signed both off without the release bars. The sign-off
-gave SIGNOFF PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top``
-(29 passed).
+Release 1.2 is signed off. Its release build, run R18 (``make release``
+on a fresh clone of commit 40571ff), gave SIGNOFF PASS under the release
+bars at ``mrg_slice`` (29 checks passed) and at ``mrg_top`` (30 passed),
+and every other step passed: the hand-off package and its read-back
+checks, the netlist benches and the own checks. The development build, run
+R17, had laid out both levels from the same settings and signed them off
+without the release bars.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R17, sign-off)
+   * - Figure (runs R17 and R18, sign-off)
      - ``mrg_slice``
      - ``mrg_top``
    * - Worst setup slack over every mode, at SS
@@ -75,10 +81,8 @@ gave SIGNOFF PASS at ``mrg_slice`` (28 checks passed) and at ``mrg_top``
      - +11.1 ps
 
 The flat timing of the die and the clock figures of the own checks meet
-their targets in every mode (see `Clock`_ and `Port budgets`_), and the
-hand-off package and the netlist benches passed. The release build of
-release 1.2 is run R18, from commit 40571ff, and its record gives its
-verdicts.
+their targets in every mode (see `Clock`_ and `Port budgets`_). The record
+of run R18 gives every verdict.
 
 The sign-off command skips the checks that do not apply here: antenna,
 because the kit has no antenna rules, the ECO and record items (frozen,
@@ -494,7 +498,7 @@ supply, and the drops are static, with ideal supplies at the feed points.
      - 2.37%
      - 2.35%
      - 3%
-     - R17
+     - R18
 
 The top's worst VDD drop lies in ``u_slice_3`` and its worst VSS drop in
 ``u_slice_2``, both in the north row. The own check adds the slice's worst
@@ -526,17 +530,17 @@ cell (BUFx4) and 5% OCV included.
      - Run
    * - Insertion delay, latest arrival at any flop, latch or SRAM clock pin
        (limit 590 ps)
-     - 549.7 ps
-     - 398.7 ps
-     - R17, own clock check
+     - 549.0 ps
+     - 399.1 ps
+     - R18, own clock check
    * - Earliest arrival at a flop or latch (insertion delay less skew)
-     - 506.6 ps
+     - 505.6 ps
      - 354.4 ps
-     - R17, own clock check
+     - R18, own clock check
    * - Skew over every flop and latch of the die (limit 100 ps)
-     - 43.1 ps
-     - 44.3 ps
-     - R17, own clock check
+     - 43.4 ps
+     - 44.7 ps
+     - R18, own clock check
    * - Mean arrival at the top's registers, from which the port budgets
        are counted
      - 503.2 ps
@@ -556,9 +560,7 @@ The latest pin is a flop of the hazard table in a far slice
 (``u_slice_5/u_hazard_table.key_q[58]``) at both corners. The earliest is
 a flop of the hash unit in ``u_slice_7`` at SS and the lockup latch
 ``u_lockup_1[5].u_latch`` at FF. The own clock check times the whole die
-in one session. It reads the top's parasitics from the top's sign-off and
-the slices' from the SPEF that the flow wrote for the slice, which is the
-one in the hand-off package.
+in one session. It reads both levels' parasitics from their sign-off runs.
 
 Your neighbours are built to the same targets, at most 590 ps from the
 corner pin and within 100 ps of skew. Balance your tree so that the
@@ -667,21 +669,21 @@ paths (the output setup and the input hold rows).
      - to ``hz7_rd_reply[1]``
      - R17, sign-off
    * - Flat setup of the die, SS, every mode
-     - +29.7 ps
-     - to ``u_slice_4/u_mac_ctrl.hash_key_id_q[2]``
-     - R17, own check
+     - +39.0 ps
+     - to ``u_slice_6/u_round_unit.state_q[137]``
+     - R18, own check
    * - Flat hold of the die, FF, every mode
-     - +8.2 ps
-     - ``fab_req_data[199]`` into ``u_fabric_if.u_req_buffer.entry0_q[267]``
-     - R17, own check
+     - +7.7 ps
+     - to ``u_slice_4/u_link_read.request_valid_q``
+     - R18, own check
 
 The flat figures take the budget from the mean arrival over every register
 of the die, where sign-off takes only the top's registers. That mean is not
 recorded. The flat rows give the worst path of the whole die, so every port
-path has at least that margin in the flat timing. In run R17 the flat
-setup path lies inside ``u_slice_4``, and the flat hold path is the input
-path that is also the worst hold path of the top's sign-off. The flat
-session reads the same parasitics as the own clock check (see `Clock`_).
+path has at least that margin in the flat timing. In run R18 the flat
+setup path lies inside ``u_slice_6``, and the flat hold path ends in the
+link read unit of ``u_slice_4``. The flat session reads the same
+parasitics as the own clock check (see `Clock`_).
 
 What you must guarantee
 =======================
@@ -909,7 +911,7 @@ The slice's constraints derate its delays by 10% each way at every corner.
 These figures rest on it and are estimates:
 
 * every path into or out of an SRAM in the slice's sign-off, and the same
-  paths in the flat timing of the die (run R17)
+  paths in the flat timing of the die (run R18)
 * the slice's timing views at SS and FF, which carry those paths into the
   top's sign-off
 * the slice's workload power of 35.50 mW and the die's 294.05 mW, which

@@ -174,6 +174,15 @@ mode's worst figure, hold at FF. Each record names its commit.
      - slice 296
      - 0
      - slice 8,320.5 um2 (54.60%), top 4,676.8 um2
+   * - `R18 <r18_release.rst>`_
+     - release build of release 1.2 (commit 40571ff)
+     - SIGNOFF PASS under the release bars at both levels; hand-off, netlist benches and every own check passed
+     - slice +34.1 ps, top +101.7 ps, flat +39.0 ps
+     - 0
+     - slice +18.8 ps, top +11.1 ps, flat +7.7 ps
+     - slice 296
+     - 0
+     - as R17, GDS of both levels the same
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels of release 1.2 (run R17, development build), which the sign-off

@@ -119,11 +119,13 @@ Development build
 
 The flat checks first ran on the flow's parasitics, before sign-off had
 extracted any: setup +29.7 ps at SS, hold +12.3 ps at FF, insertion delay
-534.7 ps at SS and skew 41.1 ps. With the slice's sign-off parasitics and
-the top's own, hold fell to +8.2 ps (at
-``u_fabric_if.u_req_buffer.entry0_q[267]``), insertion delay rose to
-549.7 ps and skew to 43.1 ps. Run R18 gives the figures on both levels'
-sign-off parasitics.
+534.7 ps at SS and skew 41.1 ps. With the top's sign-off parasitics, hold
+fell to +8.2 ps (at ``u_fabric_if.u_req_buffer.entry0_q[267]``), insertion
+delay rose to 549.7 ps and skew to 43.1 ps. The slice still read the
+flow's parasitics in that run: a rebuild of the slice's final files, after
+its sign-off had extracted them, had left sign-off's views older than the
+flow's netlist, and the checks pass over an older view. Run R18 gives the
+figures on both levels' sign-off parasitics.
 
 The top's sign-off of the development build ran with the slice's power of
 35.50 mW in its configuration, and both levels' figures went into
