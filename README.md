@@ -9,103 +9,80 @@ hardened slice (`mrg_slice`, one per DDR5 channel) sit under a top level
 return arbiter and an IEEE 1149.1 TAP. The kit is ASAP7 and the core clock
 is 1.0 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/img/r10_top_route.png" width="420" alt="Routed top">
+<img src="runs/img/r18_top_route.png" width="420" alt="Routed top">
 
-*The routed top (run R10) as a density map: eight slices in two rows
-either side of the spine, the west column with the fabric ports, the TAP
-and the reset, and the port bands along the north and south edges.*
+*The routed top of release 1.2 (run R18) as a density map: eight slices
+in two rows either side of the spine, the west column with the fabric
+ports, the TAP and the reset, and the port bands along the north and south
+edges.*
 
 ## Status
 
-Release 1.0 (commit 357f133, run R11, tag `v1.0`) is signed off:
-`signoff run --release` passed at `mrg_slice` and `mrg_top`.
+Release 1.2 (commit 40571ff, run R18) is signed off. It has the function
+of release 1.1 exactly, with both levels laid out again from the RTL.
+Its release build, run R18 (`make release` on a fresh clone of commit
+40571ff, `runs/r18_release.rst`), gave:
 
-Release 1.1 (commit f78e281, run R16, tag `v1.1`) is signed off. It is an
-ECO on the routed 1.0 layouts. Its release build, run R16 (`make release`
-on a fresh clone of commit f78e281, `runs/r16_release.rst`), rebuilt
-release 1.0 to the GDS of R11 byte for byte, applied the ECO at both levels
-and gave:
+- `mrg_slice`: **SIGNOFF PASS** under the release bars, with `goals` and
+  `record` judged.
+- `mrg_top`: **SIGNOFF PASS** under the release bars, with `levels`,
+  `goals` and `record` judged.
+- The hand-off package built from the 1.2 databases passed every read-back
+  check, the netlist benches (scan load and unload of every chain,
+  four-state reset, MBIST with faults) passed, and every own check passed.
+  The pending list (`tb/pending`) is empty.
 
-- `mrg_slice-eco`: **SIGNOFF PASS** under the release bars, with `frozen`,
-  `goals` and `record` judged. The ECO added 5,425 cells and removed,
-  resized or moved none (14,450 nets rerouted).
-- `mrg_top-eco`: **SIGNOFF PASS** under the release bars, with `frozen`,
-  `levels`, `goals` and `record` judged. The top's own ECO added 4 cells
-  beside the TAP for the new IDCODE and removed, resized or moved none
-  (19 nets rerouted).
-- The hand-off package built from the ECO databases and the netlist
-  benches passed. Of the own checks, all passed but the slice's
-  utilization, which is 56.48% against 53% within 2 points, because the ECO
-  adds cells inside the frozen outline (the row in `signoff/pending`).
+R18 rebuilt both GDS files byte for byte as the development build of run
+R17 had, and its sign-off figures equal R17's, from which `runs/signoff.csv`
+was recorded.
 
-Release 1.1 changes two things in the slice and one at the top (see the
-specification, section Release 1.1 as an ECO, and the interface
-specification, sections on the entry picks, write latency and the TAP):
+The figures below are release 1.2's, from run R18 at commit 40571ff,
+unless the row names another run. Releases 1.0's and 1.1's stand beside
+them in the run record of R18.
 
-- Every pick of an entry number (line processor, old-line read, MAC check,
-  new MAC, write-back, completion) rotates, so that each waits for at most
-  15 others, and a partial write completes within the bound B1 (22,728
-  cycles at the reference latencies, no older write of its line) or B2
-  (206,013) of the interface specification.
-- An entry gets no line processor before its packet's second beat is in the
-  merge buffer. Release 1.0 merged the buffer's old bytes, with a valid MAC,
-  when the fabric paused more than three cycles between the two beats
-  (review case E1), so users of 1.0 must keep that gap to three cycles.
-- The IDCODE reads 32'h2D5A0001 (version 2), so that the TAP tells release
-  1.1 from 1.0 (version 1).
-
-The frozen RTL, testbench and scripts of 1.0 stay as they are; the RTL and
-testbench changes are the patches in `eco/`, which make applies to a copy.
-The testbench asserts the wait bound in every run. Its test `starve` fails
-on the 1.0 RTL (25,608 cycles against a bound of 22,793) and `late_beat`
-fails there too, and both pass on the patched RTL. After run R14 the 1.1
-testbench gained a check of every slice's completion order and the tests
-`completion_order`, `key_reads`, `writeback_order` and `mac_order`, which
-catch the two top mutants that survived R14 and show that the write-back
-and new-MAC picks rotate. Run R15 (commit 0a3ddba, bench, coverage and
-mutants only) gives their figures below.
-
-The figures below are release 1.1's, from run R16 at commit f78e281,
-unless the row names another run. Release 1.0's are in the run record of
-R16, beside them.
-
-| Target | Limit | Measured (release 1.1) | Run |
+| Target | Limit | Measured (release 1.2) | Run |
 |---|---|---|---|
-| Slice timing, every mode | WNS >= 0 at SS and FF | +24.9 ps setup (SS), +18.8 ps hold (FF) | R16, sign-off |
-| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +66.5 ps setup (SS), +8.0 ps hold (FF) | R16, sign-off |
-| Flat timing of the die, every mode | WNS >= 0 at SS and FF | +20.0 ps setup (SS), +3.3 ps hold (FF) | R16, own check |
-| Insertion delay from the corner pin | at most 590 ps | 588.5 ps (SS), 421.2 ps (FF) | R16, own check |
-| Skew over every register and SRAM clock pin of the die | within 100 ps | 61.2 ps (SS), 46.0 ps (FF) | R16, own check |
-| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R16, sign-off bench |
-| Worst wait of a partial write held to the bound, any run | B1 22,744 and B2 206,273 cycles for the testbench's channel | 3,740 and 4,011 cycles | R16, sign-off bench |
-| Slice cells after synthesis | at most 1.5 x 54,000 | 50,145 | R16, sign-off |
-| Top cells after synthesis | at most 1.5 x 24,000 | 17,076 (the patched top) | R16, sign-off |
-| Slice outline and utilization | rectangle, 53% | 162.432 x 172.800 um, 56.48% routed (missed; 1.0: 54.5%) | R16, sign-off and own check |
-| Die | from the slice outline | 716.256 x 413.910 um | R16, sign-off |
-| Channels between slices | at most 12 um | 10.368 um | R16, own check |
-| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R16, sign-off |
-| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 478 to 479, top 70 of 811 to 958 | R16, own check |
-| SLVT share | at most 28% | slice 7.6%, top 10.3% | R16, own check |
-| Hold buffers | under 8% of cell area | slice 2.5%, top 4.6% | R16, own check |
-| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.44%, VSS 2.23% (top 1.52% and slice 0.43% at workload power) | R16, own check |
-| Power at the workload | none | slice 35.19 mW, die 291.56 mW | R16, sign-off |
-| Spare cells | about 1% of cell area | slice 440 (20 tie cells of them hold inputs of the patch), top 420 | R16, flow |
-| IDCODE | IEEE 1149.1 | 32'h2D5A0001, version 2 (1.0: 32'h1D5A0001) | R16, hand-off TAP bench and netlist MBIST bench |
+| Slice timing, every mode | WNS >= 0 at SS and FF | +34.1 ps setup (SS), +18.8 ps hold (FF) | R18, sign-off |
+| Top timing, every mode, slices by their Liberty views | WNS >= 0 at SS and FF | +101.7 ps setup (SS), +11.1 ps hold (FF) | R18, sign-off |
+| Flat timing of the die, every mode | WNS >= 0 at SS and FF (1.2 aims: +20 ps setup, +5 ps hold) | +39.0 ps setup (SS), +7.7 ps hold (FF) | R18, own check |
+| Insertion delay from the corner pin | at most 590 ps (1.2 aim: 580 ps) | 549.0 ps (SS), 399.1 ps (FF) | R18, own check |
+| Skew over every register clock pin of the die | within 100 ps (1.2 aim: 49.1 ps) | 43.4 ps (SS), 44.7 ps (FF) | R18, own check |
+| Write interval x LANES | at most 1,600 | 1,528 (191 cycles x 8 lanes) | R18, sign-off bench |
+| Worst wait of a partial write held to the bound, any run | B1 22,744 and B2 206,273 cycles for the testbench's channel | 3,740 and 4,011 cycles | R18, sign-off bench |
+| Slice cells after synthesis | at most 1.5 x 54,000 | 50,145 | R18, sign-off |
+| Top cells after synthesis | at most 1.5 x 24,000 | 17,081 | R18, sign-off |
+| Slice outline and utilization | rectangle, 53% within 2 points (1.2 aim: 54.5%) | 162.432 x 172.800 um, 54.60% routed | R18, sign-off and own check |
+| Die | from the slice outline | 716.256 x 413.910 um | R18, sign-off |
+| Channels between slices | at most 12 um | 10.368 um | R18, own check |
+| Routing layers | slice to M6, top to M7, M8 and M9 for power | as limited | R18, sign-off |
+| Scan chains | at most 1,000 flops, balanced within a slice | slice 16 of 478 to 479, top 70 of 811 to 958 | R18, own check |
+| SLVT share | at most 28% | slice 6.94%, top 7.06% | R18, own check |
+| Hold buffers | under 8% of cell area | slice 2.93%, top 4.09% | R18, own check |
+| Static IR drop, both levels | 3% at 1.25 x max(full load, shift) | VDD 2.37%, VSS 2.35% (top 1.53% and slice 0.50% at workload power) | R18, own check and sign-off |
+| Power at the workload | none | slice 35.50 mW, die 294.05 mW (1.0: 34.86 and 288.86, 1.1: 35.19 and 291.56) | R18, sign-off |
+| Spare cells | about 1% of cell area | slice 920 cells (0.90%), top 630 cells (1.10%) | R18, flow |
+| IDCODE | IEEE 1149.1 | 32'h2D5A0001, version 2, as release 1.1 (1.0: 32'h1D5A0001) | R18, hand-off TAP bench and netlist MBIST bench |
 | Hazard reply | 4 cycles | checked by assertion in every run | testbench |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.5% | R16, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 100% and 95% | R16, sign-off |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.3%, top 99.8% and 99.5% | R18, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 95%, top 100% and 95% | R18, sign-off |
 
 What is still open or only noted:
 
-- The slice's utilization in release 1.1 is 56.48%, over the 53% target
-  and its 2-point tolerance, since the ECO keeps the 1.0 outline and
-  removes no dead 1.0 cell.
-- Three mutants survive in release 1.1 (slice 22 and 99, top 105). No run
-  can see them; the argument for each is in the specification, section
-  Mutants that no run can catch. The checks that catch top mutants 9 and
-  27 have limits, given there too.
-- The insertion delay at SS has 1.5 ps to spare, and flat hold at FF
-  3.3 ps, in release 1.1.
+- The slice's utilization, 54.60%, is 0.1 points over the 54.5% of
+  release 1.0, within the target's tolerance. The area table of R18 names
+  the classes that hold it there: the spares raised to about 1% (+39 um2),
+  the hold buffers (+39 um2) and the synthesized logic of the folded RTL
+  (+60 um2), against 138 um2 less of setup repair.
+- The IDCODE of 1.2 equals 1.1's, because the locked testbench expects it,
+  so the TAP can't tell the two releases apart. The hand-off manifest can.
+  The scan chains are stitched anew, so 1.1's test patterns do not apply
+  to 1.2.
+- A spare group holds no flop, so a change that needs a register is an
+  ECO on the base layers.
+- Three mutants survive (slice 22 and 99, top 105). No run can see them;
+  the argument for each is in the specification, section Mutants that no
+  run can catch. The checks that catch top mutants 9 and 27 have limits,
+  given there too.
 - Review case C5 stays as decided: the responses are not merged, and the
   spine is 58 um wide, which costs 28 um of die height (about 7% of the
   die).
@@ -115,51 +92,49 @@ What is still open or only noted:
 The run records under `runs/`, `doc/design_review.rst` and the integration
 notes (`doc/integration.rst`) give the details.
 
-## Release 1.0
+## Release 1.2
 
-Release 1.0 contains both levels' GDS, LEF abstracts, Liberty at SS, FF
-and TT, netlists, SPEF and constraints of every mode, the scan description
-of every chain, the TAP description in BSDL and JSON, and the documents
-under `doc/`. `make handoff` writes the package (see `doc/handoff.rst`); it
-is built, never committed.
+Release 1.2 replaces release 1.1 with the same ports, pins, outline, die,
+clock, modes and function. Against 1.1 it changes only the layout:
 
-`make release`, from a clean checkout with an empty build folder, rebuilds
-both levels and runs `signoff run --release` at each, then the hand-off
-package, the netlist benches and the own checks. Release 1.0 is commit
-357f133: its release build (run R11, `runs/r11_release.rst`) gave SIGNOFF
-PASS under `--release` at `mrg_slice` and at `mrg_top`, with the record
-check judged at both, and every other step passed. It rebuilt both GDS
-files byte for byte as run R10 had, so R10's figures hold for the release
-(`runs/r10_closure.rst`, and beside 1.1's in `runs/r14_release.rst`). The tag `v1.0` marks it, and later commits leave its sources,
-constraints' effect and scripts as they were (the top's dropped false path
-gives the same GDS). `make signoff-base` signs off release 1.0 from the
-current tree.
+- The patches of 1.1 are folded into `rtl/` and `tb/`, and both levels go
+  through the whole flow from the RTL. The 1.0 logic that the ECO had
+  replaced but kept (2,244 cells) is gone, and so are the ECO's 3,345
+  patch cells.
+- The slice's timing-driven placement keeps none of its own repairs, and
+  its repair after routing keeps 25 ps of setup for the flat die and gives
+  slack beyond that back for area (specification, section Release 1.2).
+- The spares rise to about 1% of cell area at both levels.
+- The scan chains are stitched anew from the new placement.
 
-## Release 1.1
+The slice's utilization falls from 56.48% to 54.60%. The insertion delay
+at SS falls from 588.5 ps to 549.0 ps, flat hold at FF rises from +3.3 ps
+to +7.7 ps and flat setup at SS from +20.0 ps to +39.0 ps.
 
-`make signoff` now rebuilds release 1.0, applies the ECO (`make eco`: the
-patched sources, their synthesis at both levels, the functional patches,
-the slice's layout ECO and the top's, and the top merged again with the new
-slice) and signs off the ECO levels with `signoff/mrg_slice_eco.toml` and
-`signoff/mrg_top_eco.toml` (names `mrg_slice-eco` and `mrg_top-eco`).
-Their `[frozen]` tables hold the ports, pins, pin order, outline and the
-place of every 1.0 cell at both levels, and the clock tree at the top.
-`make release` does the same under the release bars.
+`make signoff` builds both levels from the RTL to GDS, runs `signoff` on
+each, writes the hand-off package (`make handoff`, see `doc/handoff.rst`)
+and runs the netlist benches and the project's own checks (`make
+own-checks`, see `doc/checks.rst`). `make release` does the same from an
+empty build folder and a clean checkout, under the release bars. The
+package is built, never committed.
 
-The release build of 1.1 is commit f78e281 (run R16), tagged `v1.1`.
-Against release 1.0 it changes the slice's RTL (rotating entry picks and
-the hold for the second beat) and the IDCODE's version field, adds 5,425
-cells to the slice's layout and 24 scan flops to its chains, and 4 cells to
-the top's layout beside the TAP. The slice's ports, pins and outline and
-the top's pins, outline, clock tree and cell places stay as they were. The
-hand-off package of 1.1 takes the ECO layouts' GDS, views and netlists and
-a TAP description with the new IDCODE, and its integration notes state the
-write-latency bound (`doc/integration.rst`). Both ECO levels passed the
-release bars (see Status).
+## Earlier releases
 
-What was not run for the release: dynamic IR drop and electromigration,
-timing of the SRAM from anything but its typical view, an independent
-BSDL parser, and any check on silicon.
+Releases are named by commit. To rebuild one, check out its commit into a
+fresh clone and run `make release` there:
+
+| Release | Commit | Release build | What it is |
+|---|---|---|---|
+| 1.0 | 357f133 | R11 (`runs/r11_release.rst`) | the first layout of both levels |
+| 1.1 | f78e281 | R16 (`runs/r16_release.rst`) | a functional ECO on the routed 1.0 layouts, IDCODE version 2 |
+| 1.2 | 40571ff | R18 (`runs/r18_release.rst`) | 1.1's function laid out again from its RTL |
+
+At 1.1's commit, `make release` rebuilds release 1.0 first and then applies
+the ECO, and `make signoff-base` signs off release 1.0 alone.
+
+The ECO targets (`make eco`, `eco-top-synth`, `eco-top-patch`, `eco-top`)
+stay for a later change on the routed layouts of release 1.2. They take the
+patches in `eco/`, which holds none now.
 
 ## Layout of the repository
 
@@ -167,65 +142,60 @@ BSDL parser, and any check on silicon.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the SRAM macro and the kit cells that the RTL instantiates |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, as the specification's lock holds it, and the pending list |
 | `tests/` | reference-model tests, unit and smoke benches, `cases/` (own vectors) and `fixtures/` |
 | `refmodel/` | Python reference model |
 | `protocol/` | Murphi models of the hazard protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan generator, layout hooks and flow settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, design review, integration, hand-off and check notes |
+| `runs/` | run table, run records, area tables and the recorded sign-off figures |
 
 ## Tools
 
 The build needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
-KLayout, Verilator, Python 3 with pytest, `patch`, the z3 solver from PyPI
-(`pip install z3-solver`, used only by the ECO's functional patch), rumur
-for the protocol models,
+KLayout, Verilator, Python 3 with pytest, rumur for the protocol models,
 and the machine's `signoff` command, which is the project's sign-off. Only
 a run of `signoff` that ends in SIGNOFF PASS counts as signed off. The
 synthesis, layout, simulation and equivalence tools and their versions are
-named in `tools/README.rst`.
+named in `tools/README.rst`. A later ECO also needs `patch` and the z3
+solver from PyPI (`pip install z3-solver`), which its functional patch
+uses.
 
 ## Test command
 
     make ci
 
 It runs the reference-model tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels of release 1.0 and of
-release 1.1 (the patched RTL and testbench, after `make eco-src`), the
-slice's flow through placement with its placement and scan checks, the
-equivalence check of the placed slice against the RTL, and `signoff run
---early` on the placed slice and on the top's synthesized netlist. The top
-is synthesized against the views of the routed slice, so CI also takes the
+lock,design,bench,coverage,mutants` at both levels, the slice's flow
+through placement with its placement and scan checks, the equivalence
+check of the placed slice against the RTL, and `signoff run --early` on
+the placed slice and on the top's synthesized netlist. The top is
+synthesized against the views of the routed slice, so CI also takes the
 slice through routing.
 
-The steps run in four lanes: the two top bench runs with five threads
-each, the flow lane and the two slice bench runs with four each. Each step
-writes its own log in `build/ci/`. A step that fails, or that can't run
-because the step that builds its input failed, fails CI, and its log is
-printed at the end. The other steps still run. You can run any step alone
-through its make target, for example `make bench-top-eco`.
+The steps run in three lanes: the top's bench run with five threads, the
+flow lane and the slice's bench run with four each. Each step writes its
+own log in `build/ci/`. A step that fails, or that can't run because the
+step that builds its input failed, fails CI, and its log is printed at
+the end. The other steps still run. You can run any step alone through its
+make target, for example `make bench-top`.
 
 | Lane | Step | Make target | Time |
 |---|---|---|---|
-| 1 | bench, coverage and mutants of the 1.0 top | `bench-top` | 929 s |
-| 2 | patched sources, then bench, coverage and mutants of the 1.1 top | `eco-src`, `bench-top-eco` | 975 s |
-| 3 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,165 s in all |
-| 4 | bench, coverage and mutants of the 1.0 and 1.1 slice | `bench-slice`, `bench-slice-eco` | 565 s and 621 s |
+| 1 | bench, coverage and mutants of the top | `bench-top` | 907 s |
+| 2 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,003 s in all |
+| 3 | bench, coverage and mutants of the slice | `bench-slice` | 588 s |
 
 The times come from one run of `.ci/run` on a fresh clone of commit
-309bc43, with an empty build folder and an empty home folder, on a machine
-with no other load. It passed every step and took 19 minutes 46 seconds,
-14 seconds inside the 20-minute aim. The flow lane is now the longest.
+b4645fc, which builds from the same sources as the release commit 40571ff,
+with an empty build folder and an empty home folder, on a machine with no
+other run. It passed every step and took 16 minutes 44 seconds, inside the
+20-minute aim. The flow lane is the longest.
 
-`make model` runs the protocol models. `make signoff-base` rebuilds both
-levels of release 1.0 from the RTL to GDS, runs `signoff` on each, writes the hand-off views
-(`make handoff`), and runs the netlist benches and the project's own checks
-(`make own-checks`), which `doc/checks.rst` describes. It runs outside CI
-and took 108 minutes in run R10 with eight threads for sign-off and six
-beside it. `make signoff` does the same for release 1.1 (see Release 1.1),
-and `make release` adds the release bars, from an empty build folder and a
-clean checkout; for release 1.1 it took 147 minutes in run R14.
+`make model` runs the protocol models, outside CI. `make signoff` and
+`make release` (see Release 1.2) run outside CI too; the release build of
+1.2 took 113 minutes in run R18, with eight threads for the
+slice's layout, six for the top's and twelve for sign-off.
