@@ -71,8 +71,13 @@ What is still open or only noted:
 - The slice's utilization, 54.60%, is 0.1 points over the 54.5% of
   release 1.0, within the target's tolerance. The area table of R18 names
   the classes that hold it there: the spares raised to about 1% (+39 um2),
-  the hold buffers (+39 um2) and the synthesized logic of the folded RTL
-  (+60 um2), against 138 um2 less of setup repair.
+  the hold buffers (+39 um2) and the synthesized logic (+60 um2, about
+  33 um2 of it the folded RTL's own), against 138 um2 less of setup
+  repair.
+- Flat hold at FF has 7.7 ps, inside the 1.2 aim of 5 ps but under 1.0's
+  9.8 ps. The hold margins of the flow are those of 1.0.
+- The testbench's runs take 43 to 45 s at each level, which the sign-off
+  command notes as over its 40 s.
 - The IDCODE of 1.2 equals 1.1's, because the locked testbench expects it,
   so the TAP can't tell the two releases apart. The hand-off manifest can.
   The scan chains are stitched anew, so 1.1's test patterns do not apply
