@@ -1620,6 +1620,160 @@ move from every 29 um to every 19.33 um across the spine, for about 1% of
 its cell area (0.66% at 1.0).
 
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the TAP's IDCODE version field set to 3,
+made as a metal-only ECO on the routed 1.2 top. Nothing else of the
+function changes, and the slice is release 1.2's, as built.
+
+Why
+^^^
+
+Release 1.2 reads the IDCODE of release 1.1, 32'h2D5A0001, but its scan
+chains are stitched anew, so 1.1's scan patterns do not apply to it. A
+tester that reads the IDCODE to choose its patterns cannot tell the two
+apart. The change comes after the base masks of 1.2, so it may use only
+the spare gates and ties that 1.2 already places, and new wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IDCODE
+     - Version field (bits 31:28)
+     - Releases
+   * - 32'h1D5A0001
+     - 1
+     - 1.0
+   * - 32'h2D5A0001
+     - 2
+     - 1.1 and 1.2
+   * - 32'h3D5A0001
+     - 3
+     - 1.3
+
+Only bit 28 changes, from 0 to 1. The manufacturer, part number and the
+fixed bit 0 stay.
+
+The change
+^^^^^^^^^^
+
+The patch ``eco/rtl_idcode.patch`` sets the IDCODE in the RTL package, and
+``eco/tb_idcode.patch`` sets the value that the testbench expects. Both are
+applied to a copy of the RTL and testbench; ``rtl/`` and ``tb/`` stay
+release 1.2's, so that ``make`` still builds 1.2 byte for byte.
+
+In the TAP, Capture-DR with IDCODE selected loads the shift register with
+the IDCODE (section TAP of the interface document). In the 1.2
+netlist, the D input of ``u_tap.dr_shift_q[28]`` is an inverter on an
+OA222 whose output is the complement of the bit's next value; in
+Capture-DR under IDCODE that next value is 0. The new function is the old
+next value OR'ed with "Capture-DR with IDCODE selected". The 1.2 netlist
+already has a net that is low exactly then (the OR2 output that enables
+the IDCODE capture of the neighbouring bits), so one gate makes the new
+value:
+
+* ``D = OAI21(A1 = capture net, A2 = tie low, B = OA222 output)``, that is
+  the old value, or 1 in Capture-DR under IDCODE.
+
+The register's D pin moves from the inverter's output to the gate's
+output. The inverter stays in place with no load.
+
+The ECO is found by script, not by hand (``make eco-top-spares``):
+
+#. The patched top is synthesized with 1.2's script and slice views, and
+   ``scripts/eco_patch.py`` finds the compare points (register inputs,
+   macro pins, outputs) whose function differs from the routed 1.2
+   netlist, by simulation, with the new netlist's cells behind them. It
+   finds one point, the D input above, behind two new cells (an OA332 and
+   an OAI21) that no spare group holds.
+#. ``scripts/eco_spares.py`` rebuilds each changed point from spare gates
+   and existing nets: it takes the nets up to three levels into the old
+   point's fan-in and the patch's inputs, tries each spare gate with its
+   unused inputs left on their ties, then a gate behind a spare inverter,
+   and keeps the realization with the fewest gates whose group is nearest
+   to the register. It then simulates the rewired netlist against the new
+   one at every compare point on fresh patterns, and proves each changed
+   point with a SAT solver. It fails if the patch needs a register (the
+   groups hold no flop), if no realization is found, or if no group within
+   40 um of the register holds the gates.
+
+Spares
+^^^^^^
+
+The top's 63 spare groups (``flow/spare_cells.tcl``, every 48 um across and
+19.33 um up the spine) each hold two inverters, a buffer, a NOR2, an AO22,
+an OAI21, an AOI21 and a NAND2, with one tie of each level. The ECO takes
+``spare_oai21_14`` of group 14, 19.9 um (Manhattan) from the register; its
+A1 leaves the group's low tie and B its high tie, and A2 stays on the low
+tie. The ties of group 14 stay, with one load less each. The other 503
+spare gates stay free for later changes: 62 OAI21, 126 inverters and 63 of
+each other kind.
+
+Nets and layers
+^^^^^^^^^^^^^^^
+
+Six nets change their pins and are routed again: the new net from the
+spare gate to the register, the capture net and the OA222 output (one
+load more each), the inverter's output (one load less), and the two ties of
+group 14 (one load less each). Every other net keeps its wires: for the
+route, each of them is held as a special net whose shapes are fixed, and
+gets its own wires back afterwards. The changed nets are routed on the
+signal layers M2 to M7 with vias V1 to V6, and may reach the cells' pins on
+M1. No cell, fill cell or base layer changes. M8, M9 and the vias V7 and
+V8 carry only the power grid and keep every shape, which the frozen check
+of ``mrg_top-eco`` compares; the GDS files of 1.2 and 1.3 are compared
+layer by layer as well, and that comparison fails on any change below M1
+or on M8, M9, V7 or V8.
+
+Timing
+^^^^^^
+
+The change is on tck (20 ns period in every mode). The new gate takes the
+place of the inverter in front of the register, behind the same OA222, so
+the capture path gains one gate's delay less an inverter's and about
+40 um of wire. Setup on tck has some 19 ns to spare. Hold on this register
+comes from its own output through the shift path, which the ECO does not
+change; the capture path starts at the TAP's state and instruction
+registers, as before. The layout stage times every path through the spare
+gate at both corners on extracted wires and stops on a miss; sign-off then
+times every mode at SS and FF.
+
+Scan and test
+^^^^^^^^^^^^^
+
+The TAP's flops are kept off the scan chains (``SCAN_EXCLUDE`` of the top's
+flow), and the ECO changes no flop, lockup latch or chain, so the scan
+description of 1.2 holds for 1.3 unchanged: ``make
+scan-sim-base-description`` loads and unloads every chain of the 1.3
+netlist with the description traced from the 1.2 layout. The MBIST bench on
+the final netlist reads the IDCODE through the TAP and must find the
+patched package's value, 32'h3D5A0001; a run with another version field
+must fail.
+
+The patch does not leave the version bits on ties of their own. Each
+IDCODE bit is a constant in the capture logic of its shift-register bit,
+which synthesis merged with the other data registers' capture, so bit 28
+now comes from the old logic and the spare gate. A later version change
+needs a spare gate for each bit that changes (version 4, for example,
+changes bits 28 to 30), not one connection.
+
+Sign-off
+^^^^^^^^
+
+``signoff/mrg_top_eco.toml`` (name ``mrg_top-eco``) includes the locked
+top limits, has the same modes, and a ``[frozen]`` table whose start is
+the routed 1.2 top (``build/mrg_top/final/mrg_top.def``), keeping the base
+layers, placement, clock tree, ports, pins, pin order and outline, and
+every shape on M8, M9, V7 and V8. Its equivalence check compares the final
+netlist with the synthesis of the patched RTL, and its testbench, coverage
+and mutants run on the patched copy. The slice is signed off as
+``mrg_slice``, whose report the top's levels check reads. ``make signoff``
+and ``make release`` build 1.2, apply the ECO and sign off ``mrg_slice``
+and ``mrg_top-eco``, and the hand-off package and netlist benches take the
+1.3 top; ``HANDOFF_LEVELS=base`` gives 1.2's package.
+
+
 Verification
 ============
 
