@@ -40,6 +40,3 @@ TOP_ROUTED_REPAIR = $(PROJECT_DIR)/tools/top_routed_repair.tcl
 
 # Repair of the slice's routed design on extracted parasitics
 SLICE_ROUTED_REPAIR = $(PROJECT_DIR)/tools/slice_routed_repair.tcl
-
-# Repair of the slice ECO's routed design on extracted parasitics
-SLICE_ECO_ROUTED_REPAIR = $(PROJECT_DIR)/tools/slice_eco_routed_repair.tcl
