@@ -277,41 +277,36 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	  grep "^Top views" $(TOP_VIEWS)/$$corner.log; \
 	done
 
-# Functional ECO on the routed layouts
+# Metal-only ECO on the routed top
 
-# A later change of function can be made on the routed slice and top
-# without a new layout. The change stands as patches in eco/, applied here
-# to a copy of the RTL and testbench. Release 1.1 was made this way on the
-# 1.0 layouts (commit f78e281); release 1.2 folded its patches into rtl/ and
-# tb/, so eco/ holds none and these targets stop at eco-src until it does.
+# Release 1.3 is release 1.2 with the IDCODE's version field set to 3, made
+# on the routed 1.2 top by rewiring spare gates and ties that are already
+# placed: no cell is added, removed, moved or resized, and only the changed
+# nets are routed again, on M2 to M7. The change stands as patches in eco/,
+# applied here to a copy of the RTL and testbench. The slice stays as built.
 ECO_BUILD = $(BUILD_DIR)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SLICE_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
-ECO_SLICE_BUILD = $(ECO_BUILD)/mrg_slice
-ECO_SLICE_NETLIST = $(ECO_SLICE_BUILD)/synth/mrg_slice.v
-ECO_SLICE_PATCH = $(ECO_SLICE_BUILD)/patch.tcl
-ECO_SLICE_FINAL = $(ECO_SLICE_BUILD)/final
-ECO_SLICE_VIEWS = $(ECO_SLICE_BUILD)/views
 ECO_TOP_BUILD = $(ECO_BUILD)/mrg_top
 ECO_TOP_NETLIST = $(ECO_TOP_BUILD)/synth/mrg_top.v
 ECO_TOP_PATCH = $(ECO_TOP_BUILD)/patch.tcl
+ECO_TOP_SPARES = $(ECO_TOP_BUILD)/spares.tcl
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_TOP_FINAL = $(ECO_TOP_BUILD)/final
 ECO_TOP_VIEWS = $(ECO_TOP_BUILD)/views
 
-.PHONY: eco-src eco-synth eco-patch eco-slice eco-slice-views eco-slice-image eco-top eco-top-views eco
-.PHONY: eco-top-synth eco-top-patch
+# A spare gate serves a changed register only within this distance (um,
+# Manhattan); the top's spare groups stand 48 x 19.33 um apart
+ECO_SPARE_REACH = 40
+
+.PHONY: eco-src eco-top-synth eco-top-patch eco-top-spares eco-top eco-top-views eco-top-image eco-top-layers eco
 eco-src: $(ECO_SRC)/applied.txt
-eco-synth: $(ECO_SLICE_NETLIST)
-eco-patch: $(ECO_SLICE_PATCH)
 eco-top-synth: $(ECO_TOP_NETLIST)
 eco-top-patch: $(ECO_TOP_PATCH)
-eco-slice: $(ECO_SLICE_FINAL)/mrg_slice.gds
-eco-slice-views: $(ECO_SLICE_VIEWS)/mrg_slice.lef
+eco-top-spares: $(ECO_TOP_SPARES)
 eco-top: $(ECO_TOP_FINAL)/mrg_top.gds
 eco-top-views: $(ECO_TOP_VIEWS)/mrg_top.lef
-eco: eco-slice eco-slice-views eco-top eco-top-views
+eco: eco-top eco-top-views eco-top-layers
 
 # Copy the RTL and testbench and apply the patches
 STAMP_FILES_eco_src = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
@@ -325,105 +320,11 @@ $(ECO_SRC)/applied.txt: $(STAMPS)/eco_src.sum
 	done
 	sha256sum $(ECO_PATCHES) > $@
 
-# Synthesis of the patched slice, with the script and settings of the
-# start layout. It
-# follows the patched RTL's content, so that a change to the testbench patch
-# alone leaves the ECO's layout as it is
-STAMP_FILES_eco_rtl = $(ECO_SLICE_RTL)
+# Synthesis of the patched top, with the script, settings and slice views of
+# the start layout. It follows the patched RTL's content, so that a change to
+# the testbench patch alone leaves the ECO's layout as it is.
+STAMP_FILES_eco_rtl = $(ECO_TOP_RTL)
 $(STAMPS)/eco_rtl.sum: $(ECO_SRC)/applied.txt
-$(ECO_SLICE_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/slice_synth.sum
-	@mkdir -p $(dir $@)
-	@echo "Synthesis of the patched mrg_slice, log in $(dir $@)log.txt"
-	$(SYNTH) -top mrg_slice -sdc constraints/mrg_slice/common.sdc -out $(dir $@) \
-	  -dont_use "$(SLICE_DONT_USE)" $(ECO_SLICE_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
-	@tail -4 $(dir $@)log.txt
-
-# The functional patch: new cells, new scan flops and changed pins, found by
-# simulating the routed 1.0 netlist against the patched one. Every pair of
-# nets that the patch uses is proved equal, and so is every unchanged
-# register of the modules that the patch touches.
-# Name the modules that the patch touches in ECO_PROVED_UNCHANGED (1.1 named
-# u_hazard_table, u_intake, u_link_read, u_link_write, u_mac_ctrl,
-# u_return_link and g_line*.u_line_proc, each as 'name.*').
-ECO_PROVED_UNCHANGED ?=
-STAMP_FILES_eco_patch = scripts/eco_patch.py
-# The patch follows the content of the patched netlist, so that a change of
-# the RTL that leaves the slice's netlist as it was keeps its layout
-STAMP_FILES_eco_slice_netlist = $(ECO_SLICE_NETLIST)
-$(STAMPS)/eco_slice_netlist.sum: $(ECO_SLICE_NETLIST)
-$(ECO_SLICE_PATCH): $(STAMPS)/eco_slice_netlist.sum $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/eco_patch.py --routed $(SLICE_RESULTS)/6_final.v --new $(ECO_SLICE_NETLIST) \
-	  $$(for lib in $$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); do echo --lib $$lib; done) \
-	  --hold scan_en=0 --hold test_mode=0 $(addprefix --prove-unchanged ,$(ECO_PROVED_UNCHANGED)) --prove-seconds 10 \
-	  --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
-	  || { tail -20 $(basename $@).log; exit 1; }
-	@grep -v 'first needed' $(basename $@).log
-
-# The slice's layout ECO, as a variant of the flow beside the start results:
-# the patch and its placement, then routing of the changed nets, then the
-# flow's own finishing stage and GDS
-SLICE_ECO_RESULTS = $(SLICE_BUILD)/results/asap7/mrg_slice/eco
-SLICE_ECO_FLOW = $(SLICE_FLOW) FLOW_VARIANT=eco
-
-# The new cells spread to a density of 0.6 among the start cells, and their
-# repair keeps 50 ps in hand, since routing around the start wires took 40
-# to 65 ps from the placed slack of the new paths
-ECO_PLACE_DENSITY = 0.6
-ECO_SETUP_MARGIN = 50
-
-STAMP_FILES_eco_slice_patch = flow/eco/slice_patch.tcl
-$(SLICE_ECO_RESULTS)/eco_1_patch.odb: $(ECO_SLICE_PATCH) $(SLICE_RESULTS)/6_final.odb $(STAMPS)/eco_slice_patch.sum
-	@mkdir -p $(SLICE_ECO_RESULTS)
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/eco_0_start.odb
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/eco_0_start.sdc
-	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
-	  ECO_PATCH=$(ECO_SLICE_PATCH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  START_RESULTS=$(SLICE_RESULTS) > /dev/null
-	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_1_patch.log
-
-STAMP_FILES_eco_slice_route = flow/eco/slice_route.tcl $(SLICE_ECO_ROUTED_REPAIR)
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_RESULTS)/eco_1_patch.odb $(STAMPS)/eco_slice_route.sum
-	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/slice_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  ECO_ROUTED_REPAIR=$(SLICE_ECO_ROUTED_REPAIR) > /dev/null
-	@grep '^Slice ECO' $(SLICE_BUILD)/logs/asap7/mrg_slice/eco/eco_2_route.log
-	cp $(SLICE_ECO_RESULTS)/eco_0_start.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
-
-$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/5_route.odb $(STAMPS)/slice_final.sum
-	$(SLICE_ECO_FLOW) clean_finish
-	$(SLICE_ECO_FLOW) do-finish
-
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.odb
-	$(SLICE_ECO_FLOW) do-gds
-
-$(ECO_SLICE_FINAL)/mrg_slice.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
-	@mkdir -p $(ECO_SLICE_FINAL)
-	cp $(SLICE_ECO_RESULTS)/6_final.def $(ECO_SLICE_FINAL)/mrg_slice.def
-	cp $(SLICE_ECO_RESULTS)/6_final.v $(ECO_SLICE_FINAL)/mrg_slice.v
-	cp $(SLICE_ECO_RESULTS)/6_final.spef $(ECO_SLICE_FINAL)/mrg_slice.spef
-	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(ECO_SLICE_FINAL)/mrg_slice.sdc
-	cp $(SLICE_ECO_RESULTS)/scan_chains.txt $(ECO_SLICE_FINAL)/scan_chains.txt
-	$(PYTHON) scripts/gds_fixed_date.py $(SLICE_ECO_RESULTS)/6_final.gds $@
-
-$(ECO_SLICE_VIEWS)/mrg_slice.lef: $(ECO_SLICE_FINAL)/mrg_slice.gds $(SLICE_VIEWS)/mrg_slice.sdc $(STAMPS)/slice_views.sum
-	@mkdir -p $(ECO_SLICE_VIEWS)
-	for corner in slow fast typical; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_SLICE_VIEWS) \
-	  VIEW_SDC=$(SLICE_VIEWS)/mrg_slice.sdc SLICE_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef \
-	  $(PNR) flow/mrg_slice/views.tcl > $(ECO_SLICE_VIEWS)/$$corner.log 2>&1 \
-	  || { tail -20 $(ECO_SLICE_VIEWS)/$$corner.log; exit 1; }; \
-	  grep "^Slice views" $(ECO_SLICE_VIEWS)/$$corner.log; \
-	done
-
-# Picture of the patched slice with the new cells marked
-eco-slice-image: $(ECO_SLICE_FINAL)/mrg_slice.gds
-	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(SLICE_FINAL)/mrg_slice.def --final $(ECO_SLICE_FINAL)/mrg_slice.def \
-	  $(addprefix --lef ,$(SLICE_LEFS)) --out $(ECO_SLICE_BUILD)/mrg_slice_eco.png
-
-# The top's ECO. The patch is found and placed as the slice's is, on the
-# routed top, which then takes the patched slice's views and GDS. Its
-# synthesis uses the script, settings and slice views of the start layout.
-# Release 1.1 changed the IDCODE's version field here.
 $(ECO_TOP_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/top_synth.sum $(SLICE_VIEWS)/mrg_slice.lef
 	@mkdir -p $(dir $@)
 	@echo "Synthesis of the patched mrg_top, log in $(dir $@)log.txt"
@@ -432,44 +333,55 @@ $(ECO_TOP_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/top_synth.sum $(SLICE_VIEWS)
 	  $(ECO_TOP_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
 	@tail -4 $(dir $@)log.txt
 
-# The top's patch. Lockup latches serve only the scan path, which the
-# patch compares in functional mode, so their inputs are no compare points.
-ECO_TOP_PROVED_UNCHANGED ?=
+# The functional difference: the compare points (register inputs, macro
+# pins, outputs) whose function changed, found by simulating the routed 1.2
+# netlist against the patched one, and the new netlist's cells behind them.
+# Lockup latches serve only the scan path, which is compared in functional
+# mode, so their inputs are no compare points.
+TOP_SLOW_LIBS = $$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+ECO_HOLD = --hold scan_en=0 --hold test_mode=0 --scan-only 'scan_lockup_*'
+STAMP_FILES_eco_patch = scripts/eco_patch.py
 STAMP_FILES_eco_top_netlist = $(ECO_TOP_NETLIST)
 $(STAMPS)/eco_top_netlist.sum: $(ECO_TOP_NETLIST)
 $(ECO_TOP_PATCH): $(STAMPS)/eco_top_netlist.sum $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/eco_patch.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) \
-	  $$(for lib in $$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); do echo --lib $$lib; done) \
-	  --hold scan_en=0 --hold test_mode=0 --scan-only 'scan_lockup_*' \
-	  $(addprefix --prove-unchanged ,$(ECO_TOP_PROVED_UNCHANGED)) --prove-seconds 10 \
+	  $$(for lib in $(TOP_SLOW_LIBS); do echo --lib $$lib; done) $(ECO_HOLD) --prove-seconds 10 \
 	  --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; exit 1; }
 	@grep -v 'first needed' $(basename $@).log
 
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco
-TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
-  SLICE_VIEWS=$(ECO_SLICE_VIEWS) SLICE_FINAL=$(ECO_SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
-  ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco
+# The difference mapped onto the spare gates and ties of the routed top:
+# which spare pins and register inputs join which nets. It fails if the
+# change needs a register or a function that the spare groups within reach
+# cannot make, and proves each rewired point equal to the patched netlist.
+STAMP_FILES_eco_spares = scripts/eco_spares.py
+$(ECO_TOP_SPARES): $(ECO_TOP_PATCH) $(STAMPS)/eco_spares.sum
+	$(PYTHON) scripts/eco_spares.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) --patch $(ECO_TOP_PATCH) \
+	  --def $(TOP_RESULTS)/6_final.def $$(for lib in $(TOP_SLOW_LIBS); do echo --lib $$lib; done) $(ECO_HOLD) \
+	  --reach $(ECO_SPARE_REACH) --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	@cat $(basename $@).log
 
-STAMP_FILES_eco_top_patch = flow/eco/top_patch.tcl
-$(TOP_ECO_RESULTS)/eco_1_patch.odb: $(ECO_TOP_PATCH) $(TOP_RESULTS)/6_final.odb $(ECO_SLICE_VIEWS)/mrg_slice.lef \
-  $(STAMPS)/eco_top_patch.sum
+# The rewiring and the routing of the changed nets, as a variant of the
+# top's flow beside the start results, then the flow's own finishing stage
+# and GDS merge with the 1.2 slice
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+
+STAMP_FILES_eco_top_route = flow/eco/top_spares.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(ECO_TOP_SPARES) $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_top_route.sum
 	@mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_0_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_0_start.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch \
-	  ECO_PATCH=$(ECO_TOP_PATCH) > /dev/null
-	@grep '^Top ECO' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_1_patch.log
-
-STAMP_FILES_eco_top_route = flow/eco/top_route.tcl
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/eco_1_patch.odb $(STAMPS)/eco_top_route.sum
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_route.tcl RUN_LOG_NAME_STEM=eco_2_route > /dev/null
-	@grep '^Top ECO' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_2_route.log
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
+	  ECO_SPARES=$(ECO_TOP_SPARES) > /dev/null \
+	  || { grep '^Top ECO\|ERROR' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_1_spares.log | tail -20; exit 1; }
+	@grep '^Top ECO' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_1_spares.log
 	cp $(TOP_ECO_RESULTS)/eco_0_start.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb $(ECO_SLICE_FINAL)/mrg_slice.gds $(STAMPS)/top_final.sum
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb $(SLICE_FINAL)/mrg_slice.gds $(STAMPS)/top_final.sum
 	$(TOP_ECO_FLOW) clean_finish
 	$(TOP_ECO_FLOW) do-finish
 
@@ -484,17 +396,57 @@ $(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_ECO_RESULTS)/6_final.gds $(STAMPS)/gds_date.
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/mrg_top.sdc
 	$(PYTHON) scripts/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds $@
 
-# Picture of the patched top with the new cells marked, drawn 5 um wide
-.PHONY: eco-top-image
+# Bad inputs that the ECO's scripts must refuse, each seen to fail with its
+# message: a patch that needs a register, spare groups out of reach, and a
+# rewiring that moves a cell, on a copy of the start database
+ECO_BAD = $(ECO_BUILD)/bad_inputs
+TOP_ECO_BAD_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco_bad
+.PHONY: eco-bad-inputs
+eco-bad-inputs: $(ECO_TOP_SPARES)
+	@mkdir -p $(ECO_BAD) $(TOP_ECO_BAD_RESULTS)
+	@status=0; \
+	spares="$(PYTHON) scripts/eco_spares.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) \
+	  --def $(TOP_RESULTS)/6_final.def $$(for lib in $(TOP_SLOW_LIBS); do echo --lib $$lib; done) $(ECO_HOLD)"; \
+	echo "ECO bad input: a patch that needs a new register"; \
+	sed 's/^set eco_registers {$$/set eco_registers {\n  {eco_reg_0} SDFHx1_ASAP7_75t_R {D {_eco_d_} QN {_eco_q_}}/' $(ECO_TOP_PATCH) \
+	  > $(ECO_BAD)/register_patch.tcl; \
+	if eval $$spares --patch $(ECO_BAD)/register_patch.tcl --reach $(ECO_SPARE_REACH) --out $(ECO_BAD)/register.tcl \
+	  --report $(ECO_BAD)/register.json > $(ECO_BAD)/register.log 2>&1; then \
+	  echo "ECO bad input: FAIL the register was accepted"; status=1; \
+	else grep -h 'eco_spares:' $(ECO_BAD)/register.log || status=1; fi; \
+	echo "ECO bad input: spare gates within 2 um only"; \
+	if eval $$spares --patch $(ECO_TOP_PATCH) --reach 2 --out $(ECO_BAD)/reach.tcl \
+	  --report $(ECO_BAD)/reach.json > $(ECO_BAD)/reach.log 2>&1; then \
+	  echo "ECO bad input: FAIL a gate out of reach was accepted"; status=1; \
+	else grep -h 'eco_spares:' $(ECO_BAD)/reach.log || status=1; fi; \
+	echo "ECO bad input: a rewiring that also moves one spare gate"; \
+	{ cat $(ECO_TOP_SPARES); echo 'set moved [[ord::get_db_block] findInst spare_inv_0]'; \
+	  echo 'lassign [$$moved getLocation] x y'; echo '$$moved setLocation [expr {$$x + 54}] $$y'; } > $(ECO_BAD)/moved.tcl; \
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_BAD_RESULTS)/eco_0_start.odb; \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_BAD_RESULTS)/eco_0_start.sdc; \
+	if $(TOP_FLOW) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
+	  ECO_SPARES=$(ECO_BAD)/moved.tcl > $(ECO_BAD)/moved.log 2>&1; then \
+	  echo "ECO bad input: FAIL the moved cell was accepted"; status=1; \
+	else grep -h 'Top ECO: after the rewiring' $(TOP_BUILD)/logs/asap7/mrg_top/eco_bad/eco_1_spares.log | tail -2 || status=1; fi; \
+	rm -rf $(TOP_ECO_BAD_RESULTS); \
+	if [ $$status -ne 0 ]; then echo "eco-bad-inputs: a bad input was not refused"; exit 1; fi; \
+	echo "eco-bad-inputs: every bad input was refused"
+
+# Pictures of the patched top with the rewired spare gates marked 5 um wide
+# and the rerouted nets' wires: the die, and 60 um around the gates
+ECO_IMAGE = $(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(TOP_FINAL)/mrg_top.def \
+  --final $(ECO_TOP_FINAL)/mrg_top.def $(addprefix --lef ,$(SLICE_LEFS)) --lef $(SLICE_VIEWS)/mrg_slice.lef \
+  $$($(PYTHON) scripts/eco_spares.py cells $(basename $(ECO_TOP_SPARES)).json) --nets $(TOP_ECO_RESULTS)/eco_touched_nets.txt
 eco-top-image: $(ECO_TOP_FINAL)/mrg_top.gds
-	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(TOP_FINAL)/mrg_top.def --final $(ECO_TOP_FINAL)/mrg_top.def \
-	  $(addprefix --lef ,$(SLICE_LEFS)) --lef $(ECO_SLICE_VIEWS)/mrg_slice.lef --mark 5 --out $(ECO_TOP_BUILD)/mrg_top_eco.png
+	$(ECO_IMAGE) --mark 5 --out $(ECO_TOP_BUILD)/mrg_top_eco.png
+	$(ECO_IMAGE) --mark 1.5 --window $$($(PYTHON) scripts/eco_spares.py window --margin 30 $(basename $(ECO_TOP_SPARES)).json) \
+	  --out $(ECO_TOP_BUILD)/mrg_top_eco_zoom.png
 
 $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
 	@mkdir -p $(ECO_TOP_VIEWS)
 	for corner in slow fast typical; do \
 	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_TOP_VIEWS) \
-	  VIEW_SDC=$(TOP_VIEWS)/mrg_top.sdc TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
+	  VIEW_SDC=$(TOP_VIEWS)/mrg_top.sdc TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef SLICE_VIEWS=$(SLICE_VIEWS) \
 	  $(PNR) flow/mrg_top/views.tcl > $(ECO_TOP_VIEWS)/$$corner.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Top views" $(ECO_TOP_VIEWS)/$$corner.log; \
@@ -503,8 +455,36 @@ $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
 # level, with the scan and TAP descriptions. Every file names the run and
 # commit that made it, and the manifest lists each with its checksum.
+
+# The layouts that the package and the netlist benches take: release 1.3's
+# (the slice as built and the top after its metal-only ECO) by default,
+# release 1.2's with HANDOFF_LEVELS=base, whose package, scan descriptions
+# and netlists go into a folder of their own.
+HANDOFF_LEVELS ?= eco
+ifeq ($(HANDOFF_LEVELS),eco)
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_PACKAGE = $(ECO_SRC)/rtl/mrg_pkg.sv
+HANDOFF_DESIGN = designs/mrg_top_eco.json
+HANDOFF_TOP_RESULTS = $(TOP_ECO_RESULTS)
+HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
+HANDOFF_TOP_VIEWS = $(ECO_TOP_VIEWS)
+else ifeq ($(HANDOFF_LEVELS),base)
+HANDOFF = $(BUILD_DIR)/base/handoff
+HANDOFF_WORK = $(BUILD_DIR)/base/handoff_work
+HANDOFF_PACKAGE = rtl/mrg_pkg.sv
+HANDOFF_DESIGN = designs/mrg_top.json
+HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
+HANDOFF_TOP_FINAL = $(TOP_FINAL)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+SCAN_BUILD = $(BUILD_DIR)/base/scan
+NETLIST_BUILD = $(BUILD_DIR)/base/netlist
+else
+$(error HANDOFF_LEVELS must be eco or base)
+endif
+HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
+HANDOFF_SLICE_FINAL = $(SLICE_FINAL)
+HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
 HANDOFF_RUN ?= local
 HANDOFF_COMMIT := $(shell git -C $(PROJECT_DIR) describe --always --dirty 2>/dev/null)
 HANDOFF_THREADS ?= 4
@@ -526,16 +506,6 @@ $(HANDOFF_ID): FORCE
 # A top's description takes in its slices' descriptions.
 SCAN_BUILD ?= $(BUILD_DIR)/scan
 scan_description = $(SCAN_BUILD)/$(1)_$(basename $(notdir $(2)))_scan.json
-
-# The layouts that the package and the netlist benches take
-HANDOFF_PACKAGE = rtl/mrg_pkg.sv
-HANDOFF_DESIGN = designs/mrg_top.json
-HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
-HANDOFF_SLICE_FINAL = $(SLICE_FINAL)
-HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
-HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
-HANDOFF_TOP_FINAL = $(TOP_FINAL)
-HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
 HANDOFF_SLICE_SCAN = $(call scan_description,mrg_slice,$(HANDOFF_SLICE_RESULTS)/6_final.odb)
 HANDOFF_TOP_SCAN = $(call scan_description,mrg_top,$(HANDOFF_TOP_RESULTS)/6_final.odb)
 STAMP_FILES_scan_description = flow/handoff/scan_trace.tcl scripts/scan_description.py \
@@ -559,6 +529,8 @@ $(HANDOFF_TOP_SCAN): $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(
 	$(call describe_scan,mrg_top,$<,$(HANDOFF_SLICE_SCAN))
 
 # TAP description from the RTL package of the release
+$(ECO_SRC)/rtl/mrg_pkg.sv: $(ECO_SRC)/applied.txt
+
 HANDOFF_TAP = $(HANDOFF_WORK)/tap
 $(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: $(HANDOFF_PACKAGE) scripts/tap_description.py $(HANDOFF_ID)
 	@mkdir -p $(HANDOFF_TAP)
@@ -754,6 +726,16 @@ $(SCAN_DESCRIPTION_mrg_top): $(TOP_SIM_LAYOUT) $(SCAN_DESCRIPTION_mrg_slice) $(H
 	$(call describe_scan,mrg_top,$<,$(SCAN_DESCRIPTION_mrg_slice))
 endif
 
+# The scan description of release 1.2 on the top netlist of release 1.3:
+# the ECO keeps every flop and chain, so 1.2's description must load and
+# unload every chain of 1.3
+BASE_TOP_SCAN = $(BUILD_DIR)/base/scan/mrg_top_6_final_scan.json
+.PHONY: scan-sim-base-description
+scan-sim-base-description: $(NETLIST_FILES_mrg_top)
+	$(MAKE) --no-print-directory HANDOFF_LEVELS=base $(BASE_TOP_SCAN)
+	NETLIST_BUILD=$(NETLIST_BUILD)/base_description FLOW_HOME=$(FLOW_HOME) THREADS=$(NETLIST_THREADS) \
+	  SCAN_DESCRIPTION=$(BASE_TOP_SCAN) $(NETLIST_TESTS) scan mrg_top $(NETLIST_FILES_mrg_top)
+
 # Each level runs even when another failed, and the target fails if any did
 scan-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level)) $(SCAN_DESCRIPTION_$(level))))
 	@status=0; \
@@ -786,10 +768,16 @@ test:
 model:
 	BUILD_DIR=$(BUILD_DIR)/protocol bash protocol/run_models.sh
 
-# Bench, design and lock checks at both levels, each in its own folder
+# Bench, design and lock checks at both levels, each in its own folder: the
+# slice, and the top of release 1.3 on the patched copy of the RTL and
+# testbench (bench-top-base runs them on the top of release 1.2)
+.PHONY: bench-top-base
 bench-signoff: bench-top bench-slice
 
-bench-top:
+bench-top: $(ECO_SRC)/applied.txt
+	$(SIGNOFF) run signoff/mrg_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top-eco
+
+bench-top-base:
 	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
 
 bench-slice:
@@ -806,10 +794,10 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
 
 # Continuous integration
-# CI checks the RTL at both levels and the slice's flow through placement in
-# three lanes: the top's bench run with its coverage and mutants, the
-# slice's flow with its equivalence check and both early runs, then the
-# slice's bench run. The top's lane takes five threads and the others four,
+# CI checks the RTL of release 1.3 at both levels and the slice's flow
+# through placement in three lanes: the patched top's bench run with its
+# coverage and mutants, the slice's flow with its equivalence check and
+# both early runs, then the slice's bench run. The top's lane takes five threads and the others four,
 # 13 in all on the machine's 15 cores. The top's bench run spends about 8
 # minutes on one thread, reading the design and proving survivors, so its
 # lane is the longest. A longer testbench lengthens it first, since its
@@ -898,11 +886,13 @@ ci:
 	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
 	test -z "$$failed"
 
-# Whole sign-off, outside CI. Each level is built to GDS and signed off,
-# the slice first, since the top's run needs its report. The top's layout
-# needs only the slice's views, so it is built beside the slice's run, and
-# the hand-off views and netlist benches run beside the top's. The project's
-# own checks come last, since they read the top's sign-off parasitics. Every
+# Whole sign-off of release 1.3, outside CI. The slice and the 1.2 top are
+# built to GDS, the top's metal-only ECO is made on the routed 1.2 top, and
+# the slice and the ECO's top are signed off, the slice first, since the
+# top's run needs its report. The top's layout and its ECO need only the
+# slice's views, so they are built beside the slice's run, and the hand-off
+# package and netlist benches of 1.3 run beside the top's. The project's own
+# checks come last, since they read the top's sign-off parasitics. Every
 # step runs even when an earlier one failed, and the target fails at the end
 # if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
 # SIGNOFF_THREADS sets the sign-off runs' threads apart from the layout's,
@@ -911,23 +901,32 @@ SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
 SIGNOFF_FLAGS ?=
 SIDE_THREADS ?= 6
 
+# The own checks on the ECO's top
+ECO_CHECK_VARS = CHECK_TOP_NAME=mrg_top-eco CHECK_TOP_FINAL=$(ECO_TOP_FINAL) \
+  TOP_CHAIN_LIST=$(TOP_ECO_RESULTS)/scan_chains.txt
+
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
-	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice.log, beside the top's layout"
+	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice.log, beside the top's layout and ECO"
 	@( $(SIGNOFF) run signoff/mrg_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice.log 2>&1 \
 	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
 	( $(MAKE) --no-print-directory top-final top-final-image THREADS=$(SIDE_THREADS) \
-	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
+	    || echo "top layout (1.2)" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory eco-top eco-top-views eco-top-image eco-top-layers THREADS=$(SIDE_THREADS) \
+	    || echo "top ECO (1.3)" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice.log || tail -5 $(SIGNOFF_OUT)/mrg_slice.log
-	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top.log, beside the hand-off views and netlist benches"
-	@( $(SIGNOFF) run signoff/mrg_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top.log 2>&1 \
+	@sha256sum $(SLICE_FINAL)/mrg_slice.gds $(TOP_FINAL)/mrg_top.gds $(ECO_TOP_FINAL)/mrg_top.gds 2>&1 || true
+	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off package and netlist benches"
+	@( $(SIGNOFF) run signoff/mrg_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top-eco.log 2>&1 \
 	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off views" >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
-	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top.log || tail -5 $(SIGNOFF_OUT)/mrg_top.log
-	$(MAKE) --no-print-directory -k own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off package" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory scan-sim-base-description NETLIST_THREADS=$(SIDE_THREADS) \
+	    || echo "1.2 scan description on 1.3" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_top-eco.log
+	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS) || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 

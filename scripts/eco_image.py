@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Picture of an ECO layout with the cells that it added marked
+"""Picture of an ECO layout with the cells that it added or rewired marked
 
 Reads the start and the final DEF, draws the die, the macros, every cell of
-the final layout in grey and the cells that the start lacks in red, and
-writes a PNG through KLayout.
+the final layout in grey, the cells that the start lacks and the cells
+named with --cell in red, the wires of the nets named in --nets in orange,
+and writes a PNG through KLayout.
 """
 
 import argparse
@@ -28,6 +29,35 @@ def components(path):
     return cells, die, units
 
 
+def draw_wires(path, names, shapes, half):
+    """Draw the routed segments of the named nets as lines; returns their count"""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    count = 0
+    found = set()
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section, re.S | re.M):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for statement in re.split(r"\+ ROUTED|NEW", match.group(2))[1:]:
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", statement)
+            last = None
+            for x, y in points:
+                x = int(x) if x != "*" else last[0]
+                y = int(y) if y != "*" else last[1]
+                if last is not None and "RECT" not in statement:
+                    box = db.Box(min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y))
+                    shapes.insert(box.enlarged(half, half))
+                    count += 1
+                last = (x, y)
+    missing = names - found
+    if missing:
+        raise SystemExit(f"eco_image: no net {sorted(missing)[0]} in {path}")
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the start layout")
@@ -37,6 +67,10 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--mark", type=float, default=0.0,
                         help="draw each new cell at least this many um wide and high, so that a few stay visible")
+    parser.add_argument("--cell", action="append", default=[], help="a start cell to mark, such as a rewired spare")
+    parser.add_argument("--nets", help="file of net names, one a line, whose wires are drawn")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die (um)")
     args = parser.parse_args()
 
     sizes = {}
@@ -56,7 +90,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("eco")
-    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "new"])}
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "new", "wire"])}
     top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
     added = 0
     for name, (master, x, y) in final.items():
@@ -66,19 +100,27 @@ def main():
         box = db.Box(x, y, x + int(width * units), y + int(height * units))
         if master in blocks:
             top.shapes(layers["macro"]).insert(box)
-        elif name in start:
+        elif name in start and name not in args.cell:
             top.shapes(layers["cell"]).insert(box)
         else:
             grow = max(0, int(args.mark * units) - min(box.width(), box.height())) // 2
             top.shapes(layers["new"]).insert(box.enlarged(grow, grow))
             added += 1
 
+    missing = [name for name in args.cell if name not in final]
+    if missing:
+        raise SystemExit(f"eco_image: no cell {missing[0]} in {args.final}")
+    wires = 0
+    if args.nets:
+        names = {line.strip() for line in open(args.nets) if line.strip()}
+        wires = draw_wires(args.final, names, top.shapes(layers["wire"]), max(1, int(args.mark * units / 8)))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, True)
     view.max_hier()
-    colours = {"die": 0xffffff, "macro": 0x6a7fb5, "cell": 0xc8c8c8, "new": 0xd62020}
+    colours = {"die": 0xffffff, "macro": 0x6a7fb5, "cell": 0xc8c8c8, "new": 0xd62020, "wire": 0xf08c00}
     for name, layer in layers.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layer).layer}/0@1"
@@ -86,10 +128,15 @@ def main():
         properties.frame_color = 0x000000 if name == "die" else colours[name]
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    if args.window:
+        x0, y0, x1, y1 = args.window
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+        height = int(args.width * (y1 - y0) / (x1 - x0))
+    else:
+        view.zoom_fit()
+        height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.out, args.width, height)
-    print(f"ECO picture: {added} new cells marked in {args.out}")
+    print(f"ECO picture: {added} new or named cells marked, {wires} wire segments drawn, in {args.out}")
 
 
 if __name__ == "__main__":
