@@ -2,7 +2,9 @@
 """Targets of the specification that the sign-off command does not measure."""
 
 import argparse
+import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -33,8 +35,9 @@ class Failure(Exception):
 
 
 class Result:
-    def __init__(self, name):
+    def __init__(self, name, met="every target met"):
         self.name = name
+        self.met = met
         self.missed = 0
 
     def judge(self, label, passed, detail):
@@ -46,7 +49,7 @@ class Result:
         if self.missed:
             print(f"{self.name}: {self.missed} miss{'es' if self.missed > 1 else ''}")
             return 1
-        print(f"{self.name}: every target met")
+        print(f"{self.name}: {self.met}")
         return 0
 
 
@@ -691,6 +694,306 @@ def check_ir(options):
 
 
 # ---------------------------------------------------------------------------
+# Inputs that belong to the layout under check
+# ---------------------------------------------------------------------------
+
+PHYSICAL_MASTER = re.compile(r"^(DECAP|FILLER|TAPCELL)")
+TIE_MASTER = re.compile(r"^TIE(HI|LO)")
+CONSTANT = re.compile(r"^\d*'[bdh][0-9a-fx]+$", re.I)
+SPEF_ESCAPE = re.compile(r"\\(.)")
+VIEW_ROLES = {".def": "def", ".v": "netlist", ".spef": "parasitics"}
+
+
+def checksum(path, checked):
+    """sha256 of a file, noted in checked under the path as given."""
+    path = str(path)
+    if path not in checked:
+        if not Path(path).is_file():
+            raise Failure(f"{path} is missing")
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        checked[path] = digest.hexdigest()
+    return checked[path]
+
+
+def signoff_inputs(path):
+    try:
+        report = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise Failure(f"{path} is not JSON: {error}")
+    inputs = report.get("inputs") if isinstance(report, dict) else None
+    if not isinstance(inputs, dict) or not inputs:
+        raise Failure(f"{path} has no inputs with their checksums")
+    for name, digest in inputs.items():
+        if not isinstance(digest, str) or not re.fullmatch(r"[0-9a-f]{64}", digest):
+            raise Failure(f"{path}: input {name} has no sha256 but '{digest}'")
+    return inputs
+
+
+def listed_input(inputs, path, report):
+    """The report's name for a file: the input whose path ends most like it, or None."""
+    parts = Path(os.path.abspath(path)).parts
+    best, best_length, tied = None, 0, False
+    for name in inputs:
+        name_parts = Path(name).parts
+        length = 0
+        while length < min(len(parts), len(name_parts)) and parts[-1 - length] == name_parts[-1 - length]:
+            length += 1
+        if length > best_length:
+            best, best_length, tied = name, length, False
+        elif length and length == best_length:
+            tied = True
+    if tied:
+        raise Failure(f"{report} lists more than one input that could be {path}")
+    return best
+
+
+def spef_connections(path):
+    """Design name and the pins of every net of a SPEF, its names unescaped."""
+    names = {}
+    nets = {}
+    design = None
+    section = None
+    pins = None
+    if not Path(path).is_file():
+        raise Failure(f"{path} is missing")
+    with open(path) as stream:
+        for line in stream:
+            if not line.startswith("*"):
+                continue
+            key = line.split(None, 1)[0]
+            if key == "*DESIGN":
+                design = line.split('"')[1]
+            elif key == "*NAME_MAP":
+                section = "map"
+            elif key == "*D_NET":
+                name = line.split()[1]
+                pins = nets[SPEF_ESCAPE.sub(r"\1", names.get(name, name))] = set()
+                section = "net"
+            elif key == "*CONN":
+                section = "conn"
+            elif key in ("*CAP", "*RES", "*END", "*PORTS"):
+                section = key
+            elif section == "map":
+                index, name = line.split(None, 1)
+                names[index] = name.strip()
+            elif section == "conn" and key in ("*I", "*P"):
+                node = line.split()[1]
+                instance, pin = node.rsplit(":", 1) if key == "*I" else ("", node)
+                pins.add((SPEF_ESCAPE.sub(r"\1", names.get(instance, instance)) if instance else "",
+                          pin if instance else SPEF_ESCAPE.sub(r"\1", names.get(pin, pin))))
+    if design is None or not nets:
+        raise Failure(f"{path} has no *DESIGN line or no net")
+    return design, nets
+
+
+def netlist_connections(module):
+    """Instance pins and ports of every net of a module, bus pins split by bit."""
+    nets = {}
+    for name, (master, pins) in module.instances.items():
+        for pin, connected in pins.items():
+            for index, net in enumerate(connected):
+                if CONSTANT.match(net):
+                    continue
+                label = pin if len(connected) == 1 else f"{pin}[{len(connected) - 1 - index}]"
+                nets.setdefault(module.aliases.get(net, net), set()).add((name, label))
+    for port, (_, bits) in module.ports.items():
+        for bit in bits:
+            label = port if bit is None else f"{port}[{bit}]"
+            nets.setdefault(module.aliases.get(label, label), set()).add(("", label))
+    return nets
+
+
+def def_components(path):
+    """Master of every component of a DEF, read up to the end of its COMPONENTS."""
+    components = {}
+    declared = None
+    if not Path(path).is_file():
+        raise Failure(f"{path} is missing")
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                declared = int(words[1])
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif declared is not None and words[:1] == ["-"]:
+                if len(words) < 3:
+                    raise Failure(f"{path}: unread component line '{line.strip()}'")
+                components[words[1].replace("\\", "")] = words[2]
+    if declared is None or len(components) != declared:
+        raise Failure(f"{path}: read {len(components)} components, its COMPONENTS line gives {declared}")
+    return components
+
+
+def top_module(path):
+    modules = read_netlist(path)
+    used = {master for module in modules.values() for master, _ in module.instances.values()}
+    tops = [module for name, module in modules.items() if name not in used]
+    if len(tops) != 1:
+        raise Failure(f"{path} holds {len(tops)} modules that no other instantiates, not one")
+    return tops[0]
+
+
+def first(names):
+    return f" (first {sorted(names)[0]})" if names else ""
+
+
+def check_signoff_run(result, options, checked):
+    folder = Path(options.report).parent
+    if not folder.exists() and not options.require_report:
+        print(f"note: {options.name} has no sign-off run in {folder}, so the flow's final files stand in")
+        return
+    inputs = signoff_inputs(options.report)
+    print(f"sign-off run {folder} lists {len(inputs)} inputs with their checksums")
+    for label, path in (("GDS", options.gds), ("DEF", options.def_file)):
+        if path is None:
+            raise Failure(f"the {label} under check is not given")
+        name = listed_input(inputs, path, options.report)
+        if name is None:
+            result.judge(f"sign-off {label}", False, f"{options.report} lists no input for {path}")
+            continue
+        on_disk = checksum(path, checked)
+        if on_disk == inputs[name]:
+            result.judge(f"sign-off {label}", True, f"{path} has sha256 {on_disk}, as sign-off judged it")
+        else:
+            result.judge(f"sign-off {label}", False, f"{path} has sha256 {on_disk}, but sign-off judged {name} "
+                         f"at {inputs[name]} ({options.report}), so {folder} belongs to another layout")
+    checksum(options.report, checked)
+    for path in options.also:
+        name = listed_input(inputs, path, options.report)
+        if name is None:
+            print(f"note: {options.report} lists no {Path(path).name}, so {path} is not compared with it")
+            continue
+        on_disk = checksum(path, checked)
+        result.judge(f"sign-off {Path(path).name}", on_disk == inputs[name],
+                     f"{path} has sha256 {on_disk}"
+                     + (", as sign-off read it" if on_disk == inputs[name] else f", but sign-off read {name} at {inputs[name]}"))
+
+
+def check_netlist(result, options, checked):
+    module = top_module(options.netlist)
+    checksum(options.netlist, checked)
+    components = def_components(options.def_file)
+    instances = {name: master for name, (master, _) in module.instances.items()}
+    absent = [name for name in instances if name not in components]
+    other = [name for name in instances if name in components and components[name] != instances[name]]
+    extra = [name for name, master in components.items() if name not in instances and not PHYSICAL_MASTER.match(master)]
+    result.judge("netlist and DEF", not absent and not other and not extra,
+                 f"{len(instances)} instances of {options.netlist} against {len(components)} components of {options.def_file}: "
+                 f"{len(absent)} missing{first(absent)}, {len(other)} of another cell{first(other)}, "
+                 f"{len(extra)} functional cells not in the netlist{first(extra)}")
+    nets = netlist_connections(module)
+
+    # Parasitics estimated from the placement leave out the nets of tie cells
+    tied = {net for net, pins in nets.items()
+            if any(instance and TIE_MASTER.match(module.instances[instance][0]) for instance, _ in pins)}
+    verdicts = {}
+    for path in options.spef:
+        digest = checksum(path, checked)
+        if digest in verdicts:
+            print(f"{path} holds the same bytes as {verdicts[digest]}")
+            continue
+        verdicts[digest] = path
+        design, parasitics = spef_connections(path)
+        if design != module.name:
+            result.judge(f"parasitics {Path(path).name}", False, f"{path} is of design {design}, the netlist's is {module.name}")
+            continue
+        unknown = [net for net in parasitics if net not in nets]
+        unextracted = [net for net, pins in nets.items() if len(pins) > 1 and net not in parasitics and net not in tied]
+        rewired = [net for net, pins in parasitics.items() if net in nets and pins != nets[net]]
+        result.judge(f"parasitics {Path(path).name}", not unknown and not unextracted and not rewired,
+                     f"{len(parasitics)} nets of {path} against {options.netlist}: {len(unknown)} not in the netlist"
+                     f"{first(unknown)}, {len(unextracted)} netlist nets of two or more pins missing{first(unextracted)} "
+                     f"({len(tied)} tie-cell nets need not be extracted), "
+                     f"{len(rewired)} joined to other pins{first(rewired)}")
+
+
+def check_views(result, options, checked):
+    folder = Path(options.views)
+    path = folder / "manifest.json"
+    try:
+        manifest = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise Failure(f"{path} is not JSON: {error}")
+    views = manifest.get("views") if isinstance(manifest, dict) else None
+    sources = manifest.get("written_from") if isinstance(manifest, dict) else None
+    if not isinstance(views, dict) or not views or not isinstance(sources, dict):
+        raise Failure(f"{path} lacks its views or the files that they were written from")
+    checksum(path, checked)
+    unlisted = sorted(view.name for view in list(folder.glob("*.lef")) + list(folder.glob("*.lib")) if view.name not in views)
+    result.judge("views listed", not unlisted, f"{len(views)} views in {path}"
+                 + (f", but {', '.join(unlisted)} not among them" if unlisted else ""))
+    for name, digest in sorted(views.items()):
+        on_disk = checksum(folder / name, checked)
+        result.judge(f"view {name}", on_disk == digest, f"sha256 {on_disk}"
+                     + (", as written" if on_disk == digest else f", but written as {digest}"))
+    for path in options.flow_final:
+        role = VIEW_ROLES.get(Path(path).suffix)
+        if role is None:
+            raise Failure(f"{path} is no DEF, netlist or SPEF")
+        source = sources.get(role)
+        if not isinstance(source, dict) or "sha256" not in source:
+            result.judge(f"views from {role}", False, f"{folder / 'manifest.json'} names no {role} that the views were written from")
+            continue
+        on_disk = checksum(path, checked)
+        result.judge(f"views from {role}", on_disk == source["sha256"], f"{path} has sha256 {on_disk}, "
+                     + ("as when the views were written" if on_disk == source["sha256"] else
+                        f"but the views were written beside {source.get('path')} at {source['sha256']}"))
+
+
+def check_belongs(options):
+    result = Result(f"{options.name} inputs", "every input belongs to the layout under check")
+    checked = {}
+    record = Path(options.record) if options.record else None
+    try:
+        if options.report:
+            check_signoff_run(result, options, checked)
+        else:
+            print(f"note: no sign-off run is named for {options.name}, so its layout is judged on the flow's files alone")
+        if options.netlist:
+            check_netlist(result, options, checked)
+        if options.views:
+            check_views(result, options, checked)
+    except Failure:
+        if record:
+            record.unlink(missing_ok=True)
+        raise
+    status = result.finish()
+    if record and status:
+        record.unlink(missing_ok=True)
+    elif record:
+        text = "".join(f"{digest}  {path}\n" for path, digest in sorted(checked.items()))
+        if not record.is_file() or record.read_text() != text:
+            record.parent.mkdir(parents=True, exist_ok=True)
+            record.write_text(text)
+            print(f"{options.name} inputs: checksums written to {record}")
+    return status
+
+
+def write_manifest(options):
+    checked = {}
+    sources = {}
+    for role, path in (("database", options.database), ("def", options.def_file), ("netlist", options.netlist),
+                       ("parasitics", options.parasitics)):
+        if path is None:
+            continue
+        if not Path(path).is_file():
+            print(f"view manifest: no {role} at {path}, so none is listed")
+            continue
+        sources[role] = {"path": str(path), "sha256": checksum(path, checked)}
+    out = Path(options.out)
+    if any(Path(path).parent.resolve() != out.parent.resolve() for path in options.views):
+        raise Failure(f"every view must stand in {out.parent}, beside its manifest")
+    views = {Path(path).name: checksum(path, checked) for path in options.views}
+    out.write_text(json.dumps({"written_from": sources, "views": views}, indent=1, sort_keys=True) + "\n")
+    print(f"view manifest: {len(views)} views written from {', '.join(sorted(sources))}, in {out}")
+    return 0
+
+
+# ---------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -750,16 +1053,44 @@ def main():
     ir.add_argument("--sram-mw", type=float, default=SRAM_MW)
     ir.add_argument("--max-ir", type=float, default=IR_DROP_PCT, help="percent of the supply, per rail")
 
+    belongs = commands.add_parser("belongs", help="prove by content that a level's sign-off run, netlist, parasitics "
+                                  "and views belong to the layout under check")
+    belongs.add_argument("name", help="the level, as its sign-off folder is named")
+    belongs.add_argument("--def", dest="def_file", required=True, help="the level's DEF under check")
+    belongs.add_argument("--gds", help="the level's GDS under check")
+    belongs.add_argument("--report", help="report.json of the level's sign-off run; where its folder is absent, "
+                         "the flow's files stand in")
+    belongs.add_argument("--require-report", action="store_true", help="fail where the sign-off run is absent")
+    belongs.add_argument("--also", nargs="+", default=[], help="other files, compared where the report lists them")
+    belongs.add_argument("--netlist", help="the netlist that the checks read")
+    belongs.add_argument("--spef", nargs="+", default=[], help="the parasitics that the checks read with the netlist")
+    belongs.add_argument("--views", help="views folder with its manifest.json")
+    belongs.add_argument("--flow-final", nargs="+", default=[], help="the flow's final DEF, netlist and SPEF of the level")
+    belongs.add_argument("--record", help="sha256 list of every file checked, rewritten only when it changes")
+
+    manifest = commands.add_parser("manifest", help="list views with the files that they were written from")
+    manifest.add_argument("views", nargs="+")
+    manifest.add_argument("--out", required=True)
+    manifest.add_argument("--database", required=True)
+    manifest.add_argument("--def", dest="def_file")
+    manifest.add_argument("--netlist")
+    manifest.add_argument("--parasitics")
+
     options = parser.parse_args()
     if options.command == "chains" and options.level == "top" and not options.netlist:
         parser.error("chains --level top needs --netlist")
+    if options.command == "belongs" and options.spef and not options.netlist:
+        parser.error("belongs --spef needs --netlist")
+    if options.command == "belongs" and bool(options.views) != bool(options.flow_final):
+        parser.error("belongs --views and --flow-final go together")
     try:
         if options.command == "slew-limit":
             limit = clock_slew_limit(options.sdc)
             print("" if limit is None else f"{limit:g}")
             return 0
         run = {"timing": check_timing, "clock": check_clock, "slice-area": check_slice_area,
-               "channels": check_channels, "cells": check_cells, "chains": check_chains, "ir": check_ir}
+               "channels": check_channels, "cells": check_cells, "chains": check_chains, "ir": check_ir,
+               "belongs": check_belongs, "manifest": write_manifest}
         return run[options.command](options)
     except Failure as error:
         print(f"FAIL {options.command}: {error}")
