@@ -144,6 +144,18 @@ slice-final-image: $(SLICE_FINAL)/mrg_slice.gds
 
 # Abstract and timing views of the routed slice, one session for each
 # corner, from the constraints without their driving cells
+SLICE_VIEW_FILES = mrg_slice.lef $(foreach corner,slow fast typical,mrg_slice_$(corner).lib mrg_slice_$(corner)_clock.tcl)
+
+# Manifest of a views folder: the checksums of its views and of the
+# database and SPEF that they were written from, with the DEF and netlist
+# that the same stage wrote. The own checks compare it with the layout under
+# check. The LEF is removed when no manifest can be written, so that the
+# views are written again.
+# $(1) views folder, $(2) database, $(3) SPEF, $(4) view files
+view_manifest = $(PYTHON) $(PROJECT_DIR)/scripts/check_targets.py manifest --out $(1)/manifest.json --database $(2) \
+  --def $(basename $(2)).def --netlist $(basename $(2)).v --parasitics $(3) $(addprefix $(1)/,$(4)) \
+  || { rm -f $@; exit 1; }
+
 STAMP_FILES_slice_view_sdc = constraints/mrg_slice/common.sdc
 $(SLICE_VIEWS)/mrg_slice.sdc: $(STAMPS)/slice_view_sdc.sum
 	@mkdir -p $(SLICE_VIEWS)
@@ -158,6 +170,7 @@ $(SLICE_VIEWS)/mrg_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEWS)/mrg_slice.sdc $(ST
 	  || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Slice views" $(SLICE_VIEWS)/$$corner.log; \
 	done
+	$(call view_manifest,$(SLICE_VIEWS),$(SLICE_VIEW_DB),$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEW_FILES))
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
@@ -261,6 +274,7 @@ $(TOP_FINAL)/mrg_top.gds: $(TOP_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
 # Abstract and timing views of the routed top, one session for each corner,
 # from the constraints without their driving cells
 TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_FILES = mrg_top.lef $(foreach corner,slow fast typical,mrg_top_$(corner).lib)
 
 $(TOP_VIEWS)/mrg_top.sdc: $(STAMPS)/top_view_sdc.sum
 	@mkdir -p $(TOP_VIEWS)
@@ -276,6 +290,7 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	  || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Top views" $(TOP_VIEWS)/$$corner.log; \
 	done
+	$(call view_manifest,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_VIEW_FILES))
 
 # Functional ECO on the routed layouts
 
@@ -414,6 +429,7 @@ $(ECO_SLICE_VIEWS)/mrg_slice.lef: $(ECO_SLICE_FINAL)/mrg_slice.gds $(SLICE_VIEWS
 	  || { tail -20 $(ECO_SLICE_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Slice views" $(ECO_SLICE_VIEWS)/$$corner.log; \
 	done
+	$(call view_manifest,$(ECO_SLICE_VIEWS),$(SLICE_ECO_RESULTS)/6_final.odb,$(SLICE_ECO_RESULTS)/6_final.spef,$(SLICE_VIEW_FILES))
 
 # Picture of the patched slice with the new cells marked
 eco-slice-image: $(ECO_SLICE_FINAL)/mrg_slice.gds
@@ -499,6 +515,7 @@ $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.
 	  || { tail -20 $(ECO_TOP_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Top views" $(ECO_TOP_VIEWS)/$$corner.log; \
 	done
+	$(call view_manifest,$(ECO_TOP_VIEWS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_VIEW_FILES))
 
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
 # level, with the scan and TAP descriptions. Every file names the run and
