@@ -8,28 +8,27 @@ CHECK_CORNERS = SS FF
 CHECK_SIGNOFF = $(SIGNOFF_OUT)
 
 # The layouts under check
-CHECK_SLICE_NAME = mrg_slice
-CHECK_TOP_NAME = mrg_top
-CHECK_SLICE_FINAL = $(SLICE_FINAL)
-CHECK_SLICE_VIEWS = $(SLICE_VIEWS)
-CHECK_TOP_FINAL = $(TOP_FINAL)
-CHECK_SLICE_CHAINS = $(SLICE_RESULTS)/scan_chains.txt
+CHECK_SLICE_NAME ?= mrg_slice
+CHECK_TOP_NAME ?= mrg_top
+CHECK_SLICE_FINAL ?= $(SLICE_FINAL)
+CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS)
+CHECK_TOP_FINAL ?= $(TOP_FINAL)
+CHECK_SLICE_CHAINS ?= $(SLICE_RESULTS)/scan_chains.txt
 CHECK_LEFS = $(SLICE_LEFS) $(CHECK_SLICE_VIEWS)/mrg_slice.lef
 
-# Inputs: the views that sign-off extracted, else the flow's final files.
-# The flow writes one SPEF, which then serves every corner. A sign-off view
-# older than the flow's final netlist belongs to an earlier layout and is
-# passed over.
-signoff_view = $(shell if [ -f $(CHECK_SIGNOFF)/$(1) ] && [ $(CHECK_SIGNOFF)/$(1) -nt $(3) ]; \
-  then echo $(CHECK_SIGNOFF)/$(1); else echo $(2); fi)
-FLAT_SLICE_NETLIST ?= $(call signoff_view,$(CHECK_SLICE_NAME)/layout/final.v,$(CHECK_SLICE_FINAL)/mrg_slice.v,$(CHECK_SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_SS ?= $(call signoff_view,$(CHECK_SLICE_NAME)/parasitics/SS.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef,$(CHECK_SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_FF ?= $(call signoff_view,$(CHECK_SLICE_NAME)/parasitics/FF.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef,$(CHECK_SLICE_FINAL)/mrg_slice.v)
-FLAT_SLICE_SPEF_TT ?= $(call signoff_view,$(CHECK_SLICE_NAME)/parasitics/TT.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef,$(CHECK_SLICE_FINAL)/mrg_slice.v)
-FLAT_TOP_NETLIST ?= $(call signoff_view,$(CHECK_TOP_NAME)/layout/final.v,$(CHECK_TOP_FINAL)/mrg_top.v,$(CHECK_TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_SS ?= $(call signoff_view,$(CHECK_TOP_NAME)/parasitics/SS.spef,$(CHECK_TOP_FINAL)/mrg_top.spef,$(CHECK_TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_FF ?= $(call signoff_view,$(CHECK_TOP_NAME)/parasitics/FF.spef,$(CHECK_TOP_FINAL)/mrg_top.spef,$(CHECK_TOP_FINAL)/mrg_top.v)
-FLAT_TOP_SPEF_TT ?= $(call signoff_view,$(CHECK_TOP_NAME)/parasitics/TT.spef,$(CHECK_TOP_FINAL)/mrg_top.spef,$(CHECK_TOP_FINAL)/mrg_top.v)
+# Inputs: the netlist and parasitics that sign-off extracted where the level
+# has a sign-off folder, else the flow's final files, whose one SPEF then
+# serves every corner. The records below prove that they belong to the
+# layout under check before any session reads them.
+signoff_view = $(if $(wildcard $(CHECK_SIGNOFF)/$(1)),$(CHECK_SIGNOFF)/$(1)/$(2),$(3))
+FLAT_SLICE_NETLIST ?= $(call signoff_view,$(CHECK_SLICE_NAME),layout/final.v,$(CHECK_SLICE_FINAL)/mrg_slice.v)
+FLAT_SLICE_SPEF_SS ?= $(call signoff_view,$(CHECK_SLICE_NAME),parasitics/SS.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef)
+FLAT_SLICE_SPEF_FF ?= $(call signoff_view,$(CHECK_SLICE_NAME),parasitics/FF.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef)
+FLAT_SLICE_SPEF_TT ?= $(call signoff_view,$(CHECK_SLICE_NAME),parasitics/TT.spef,$(CHECK_SLICE_FINAL)/mrg_slice.spef)
+FLAT_TOP_NETLIST ?= $(call signoff_view,$(CHECK_TOP_NAME),layout/final.v,$(CHECK_TOP_FINAL)/mrg_top.v)
+FLAT_TOP_SPEF_SS ?= $(call signoff_view,$(CHECK_TOP_NAME),parasitics/SS.spef,$(CHECK_TOP_FINAL)/mrg_top.spef)
+FLAT_TOP_SPEF_FF ?= $(call signoff_view,$(CHECK_TOP_NAME),parasitics/FF.spef,$(CHECK_TOP_FINAL)/mrg_top.spef)
+FLAT_TOP_SPEF_TT ?= $(call signoff_view,$(CHECK_TOP_NAME),parasitics/TT.spef,$(CHECK_TOP_FINAL)/mrg_top.spef)
 SLICE_CHECK_DEF ?= $(CHECK_SLICE_FINAL)/mrg_slice.def
 TOP_CHECK_DEF ?= $(CHECK_TOP_FINAL)/mrg_top.def
 SLICE_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_SLICE_NAME)/report.json
@@ -37,6 +36,26 @@ TOP_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_NAME)/report.json
 SLICE_CHAIN_LIST ?= $(CHECK_SLICE_CHAINS)
 TOP_CHAIN_LIST ?= $(TOP_RESULTS)/scan_chains.txt
 FLAT_CLOCKS ?= propagated
+
+# Proof that the inputs belong to the layouts under check, as Checks beyond
+# sign-off describes it (section Inputs under check). Each record lists the
+# checksums of the files checked and is rewritten only when they change, so
+# that the sessions run again on new inputs whatever their dates.
+INPUTS_BUILD = $(CHECKS_BUILD)/inputs
+INPUTS_RECORDS = $(INPUTS_BUILD)/slice.sum $(INPUTS_BUILD)/top.sum
+corner_spefs = $(sort $(foreach corner,SS FF TT,$(FLAT_$(1)_SPEF_$(corner))))
+BELONGS_slice = $(CHECK_SLICE_NAME) --gds $(CHECK_SLICE_FINAL)/mrg_slice.gds --def $(SLICE_CHECK_DEF) --report $(SLICE_REPORT) \
+  --netlist $(FLAT_SLICE_NETLIST) --spef $(call corner_spefs,SLICE) \
+  --views $(CHECK_SLICE_VIEWS) --flow-final $(addprefix $(CHECK_SLICE_FINAL)/mrg_slice.,def v spef)
+BELONGS_top = $(CHECK_TOP_NAME) --gds $(CHECK_TOP_FINAL)/mrg_top.gds --def $(TOP_CHECK_DEF) --report $(TOP_REPORT) \
+  --netlist $(FLAT_TOP_NETLIST) --spef $(call corner_spefs,TOP) \
+  --also $(CHECK_SLICE_FINAL)/mrg_slice.gds $(SLICE_REPORT) $(addprefix $(CHECK_SLICE_VIEWS)/,mrg_slice.lef \
+    mrg_slice_slow.lib mrg_slice_fast.lib mrg_slice_typical.lib)
+
+$(INPUTS_BUILD)/%.sum: FORCE
+	@mkdir -p $(INPUTS_BUILD)
+	@echo "Inputs of the $* under check"
+	@$(CHECK_TARGETS) belongs $(BELONGS_$*) --record $@
 
 # Before the top is routed, CHECK_TOP=placed times its placement, with the
 # top's wires estimated from where its cells stand
@@ -48,7 +67,12 @@ FLAT_TOP_SPEF_FF = $(PLACED_CHECKS)/mrg_top.spef
 FLAT_TOP_SPEF_TT = $(PLACED_CHECKS)/mrg_top.spef
 TOP_CHECK_DEF = $(TOP_RESULTS)/3_place.def
 
-$(PLACED_CHECKS)/mrg_top.v $(PLACED_CHECKS)/mrg_top.spef &: $(TOP_CHECK_DEF) flow/flat_timing.tcl
+# The placed top has no sign-off run, and it reads the slice's views
+BELONGS_top = $(CHECK_TOP_NAME) --def $(TOP_CHECK_DEF) --netlist $(FLAT_TOP_NETLIST) --spef $(FLAT_TOP_SPEF_SS)
+
+$(INPUTS_BUILD)/top.sum: $(PLACED_CHECKS)/mrg_top.v
+
+$(PLACED_CHECKS)/mrg_top.v $(PLACED_CHECKS)/mrg_top.spef &: $(TOP_CHECK_DEF) flow/flat_timing.tcl $(INPUTS_BUILD)/slice.sum
 	@mkdir -p $(PLACED_CHECKS)
 	FLOW_HOME=$(FLOW_HOME) FLAT_PLACED_DEF=$< FLAT_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
 	  FLAT_LIBS="$$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') $(CHECK_SLICE_VIEWS)/mrg_slice_slow.lib" \
@@ -80,7 +104,7 @@ flat_session = \
     FLAT_CLOCK_SLEW_PS="$$slew" FLAT_LIBS="$(FLAT_LIBS_$(2))" $(4) \
     $(PNR) -threads $(CHECK_THREADS) flow/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }
 
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) flow/flat_timing.tcl $(MODE_SDC) \
+FLAT_INPUTS = $(INPUTS_RECORDS) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) flow/flat_timing.tcl $(MODE_SDC) \
   $(wildcard constraints/mrg_slice/*.sdc) \
   $(sort $(foreach corner,$(CHECK_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_SLICE_SPEF_$(corner))))
 
@@ -106,7 +130,7 @@ check-clock: $(FLAT_FIGURES)
 	$(CHECK_TARGETS) clock $^ --sdc $(MODE_SDC)
 
 # Each layout check runs even when another failed, and the target fails if any did
-check-layout: $(if $(PLACED_CHECKS),$(FLAT_TOP_NETLIST))
+check-layout: $(INPUTS_RECORDS)
 	@status=0; \
 	$(CHECK_TARGETS) slice-area --def $(SLICE_CHECK_DEF) --lef $(SLICE_LEFS) || status=1; \
 	$(CHECK_TARGETS) cells --level slice --def $(SLICE_CHECK_DEF) --lef $(SLICE_LEFS) || status=1; \
@@ -118,7 +142,13 @@ check-layout: $(if $(PLACED_CHECKS),$(FLAT_TOP_NETLIST))
 	  --lef $(CHECK_LEFS) --listing $(TOP_CHAIN_LIST) || status=1; \
 	exit $$status
 
+# The sign-off reports must judge the final layouts, even where the top's
+# placement is timed
 check-ir: $(FLAT_DIR)/shift_power_TT.figures
+	$(CHECK_TARGETS) belongs $(CHECK_SLICE_NAME) --report $(SLICE_REPORT) --require-report \
+	  --gds $(CHECK_SLICE_FINAL)/mrg_slice.gds --def $(CHECK_SLICE_FINAL)/mrg_slice.def
+	$(CHECK_TARGETS) belongs $(CHECK_TOP_NAME) --report $(TOP_REPORT) --require-report \
+	  --gds $(CHECK_TOP_FINAL)/mrg_top.gds --def $(CHECK_TOP_FINAL)/mrg_top.def --also $(SLICE_REPORT)
 	$(CHECK_TARGETS) ir --power $< --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT)
 
 # Cell area by class of the routed slice, outside CI and sign-off
