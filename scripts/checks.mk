@@ -151,6 +151,16 @@ check-ir: $(FLAT_DIR)/shift_power_TT.figures
 	  --gds $(CHECK_TOP_FINAL)/mrg_top.gds --def $(CHECK_TOP_FINAL)/mrg_top.def --also $(SLICE_REPORT)
 	$(CHECK_TARGETS) ir --power $< --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT)
 
+# Stale copies of the files under check, each of which must fail
+.PHONY: check-inputs-test
+check-inputs-test:
+	STALE_WORK=$(CHECKS_BUILD)/stale CHECK_TARGETS="$(CHECK_TARGETS)" PYTHON=$(PYTHON) \
+	  SLICE_NAME=$(CHECK_SLICE_NAME) TOP_NAME=$(CHECK_TOP_NAME) SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
+	  SLICE_GDS=$(CHECK_SLICE_FINAL)/mrg_slice.gds SLICE_DEF=$(CHECK_SLICE_FINAL)/mrg_slice.def \
+	  SLICE_NETLIST=$(CHECK_SLICE_FINAL)/mrg_slice.v SLICE_SPEF=$(CHECK_SLICE_FINAL)/mrg_slice.spef SLICE_REPORT=$(SLICE_REPORT) \
+	  TOP_GDS=$(CHECK_TOP_FINAL)/mrg_top.gds TOP_DEF=$(CHECK_TOP_FINAL)/mrg_top.def TOP_REPORT=$(TOP_REPORT) \
+	  bash tests/checks/stale_inputs.sh
+
 # Cell area by class of the routed slice, outside CI and sign-off
 AREA_JSON = $(SLICE_BUILD)/area.json
 AREA_TABLE = $(SLICE_BUILD)/area.rst
