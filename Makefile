@@ -153,8 +153,18 @@ SLICE_VIEW_FILES = mrg_slice.lef $(foreach corner,slow fast typical,mrg_slice_$(
 # views are written again.
 # $(1) views folder, $(2) database, $(3) SPEF, $(4) view files
 view_manifest = $(PYTHON) $(PROJECT_DIR)/scripts/check_targets.py manifest --out $(1)/manifest.json --database $(2) \
-  --def $(basename $(2)).def --netlist $(basename $(2)).v --parasitics $(3) $(addprefix $(1)/,$(4)) \
-  || { rm -f $@; exit 1; }
+  --def $(basename $(2)).def --netlist $(basename $(2)).v --parasitics $(3) $(addprefix $(1)/,$(4))
+
+# $(1) views folder, $(2) database, $(3) SPEF
+define slice_views
+	for corner in slow fast typical; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(2) VIEW_DIR=$(1) \
+	  VIEW_SDC=$(SLICE_VIEWS)/mrg_slice.sdc SLICE_SPEF=$(3) \
+	  $(PNR) flow/mrg_slice/views.tcl > $(1)/$$corner.log 2>&1 \
+	  || { tail -20 $(1)/$$corner.log; exit 1; }; \
+	  grep "^Slice views" $(1)/$$corner.log; \
+	done
+endef
 
 STAMP_FILES_slice_view_sdc = constraints/mrg_slice/common.sdc
 $(SLICE_VIEWS)/mrg_slice.sdc: $(STAMPS)/slice_view_sdc.sum
@@ -163,14 +173,21 @@ $(SLICE_VIEWS)/mrg_slice.sdc: $(STAMPS)/slice_view_sdc.sum
 
 STAMP_FILES_slice_views = flow/mrg_slice/views.tcl
 $(SLICE_VIEWS)/mrg_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEWS)/mrg_slice.sdc $(STAMPS)/slice_views.sum
-	for corner in slow fast typical; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_VIEW_DB) VIEW_DIR=$(SLICE_VIEWS) \
-	  VIEW_SDC=$(SLICE_VIEWS)/mrg_slice.sdc SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
-	  $(PNR) flow/mrg_slice/views.tcl > $(SLICE_VIEWS)/$$corner.log 2>&1 \
-	  || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
-	  grep "^Slice views" $(SLICE_VIEWS)/$$corner.log; \
-	done
+	$(call slice_views,$(SLICE_VIEWS),$(SLICE_VIEW_DB),$(SLICE_RESULTS)/6_final.spef)
+	$(call view_manifest,$(SLICE_VIEWS),$(SLICE_VIEW_DB),$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEW_FILES)) \
+	  || { rm -f $@; exit 1; }
+
+# Views written before manifests were kept get theirs without being written
+# over, since a new LEF date would rebuild the top. They are written again
+# into a scratch folder and must come out the same, byte for byte.
+.PHONY: slice-view-manifest
+slice-view-manifest: $(SLICE_VIEWS)/mrg_slice.sdc
+	rm -rf $(SLICE_VIEWS)/again
+	mkdir -p $(SLICE_VIEWS)/again
+	$(call slice_views,$(SLICE_VIEWS)/again,$(SLICE_VIEW_DB),$(SLICE_RESULTS)/6_final.spef)
+	for file in $(SLICE_VIEW_FILES); do cmp $(SLICE_VIEWS)/$$file $(SLICE_VIEWS)/again/$$file || exit 1; done
 	$(call view_manifest,$(SLICE_VIEWS),$(SLICE_VIEW_DB),$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEW_FILES))
+	rm -rf $(SLICE_VIEWS)/again
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
@@ -290,7 +307,8 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	  || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Top views" $(TOP_VIEWS)/$$corner.log; \
 	done
-	$(call view_manifest,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_VIEW_FILES))
+	$(call view_manifest,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_VIEW_FILES)) \
+	  || { rm -f $@; exit 1; }
 
 # Functional ECO on the routed layouts
 
@@ -429,7 +447,8 @@ $(ECO_SLICE_VIEWS)/mrg_slice.lef: $(ECO_SLICE_FINAL)/mrg_slice.gds $(SLICE_VIEWS
 	  || { tail -20 $(ECO_SLICE_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Slice views" $(ECO_SLICE_VIEWS)/$$corner.log; \
 	done
-	$(call view_manifest,$(ECO_SLICE_VIEWS),$(SLICE_ECO_RESULTS)/6_final.odb,$(SLICE_ECO_RESULTS)/6_final.spef,$(SLICE_VIEW_FILES))
+	$(call view_manifest,$(ECO_SLICE_VIEWS),$(SLICE_ECO_RESULTS)/6_final.odb,$(SLICE_ECO_RESULTS)/6_final.spef,$(SLICE_VIEW_FILES)) \
+	  || { rm -f $@; exit 1; }
 
 # Picture of the patched slice with the new cells marked
 eco-slice-image: $(ECO_SLICE_FINAL)/mrg_slice.gds
@@ -515,7 +534,8 @@ $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.
 	  || { tail -20 $(ECO_TOP_VIEWS)/$$corner.log; exit 1; }; \
 	  grep "^Top views" $(ECO_TOP_VIEWS)/$$corner.log; \
 	done
-	$(call view_manifest,$(ECO_TOP_VIEWS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_VIEW_FILES))
+	$(call view_manifest,$(ECO_TOP_VIEWS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_VIEW_FILES)) \
+	  || { rm -f $@; exit 1; }
 
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
 # level, with the scan and TAP descriptions. Every file names the run and
