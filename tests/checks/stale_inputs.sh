@@ -1,17 +1,14 @@
 #!/bin/bash
 # Inputs of another layout
 
-# Each case runs the check on copies of the files under check, one of them
-# made stale, and must fail with the message given. The matching files must
-# pass. The locations come from the environment, as make check-inputs-test
-# sets them.
+# The files under check come from make check-inputs-test
 set -u
 work=${STALE_WORK:?}
 status=0
 rm -rf "$work"
 mkdir -p "$work"
 
-# Run one case: name, expected result (pass or the text of its failure), then the check's arguments
+# Run one case: name, pass or the text that its failure must show, the check's arguments
 run_case() {
   local name=$1 expect=$2
   shift 2
@@ -112,6 +109,8 @@ cp -r "$SLICE_VIEWS" "$work/views"
 echo "# changed" >> "$work/views/mrg_slice.lef"
 run_case "changed slice LEF" "FAIL $SLICE_NAME inputs view mrg_slice.lef: .* but written as" \
   $SLICE_NAME "${slice_layout[@]}" --views "$work/views" --flow-final "$SLICE_DEF" "$SLICE_NETLIST" "$SLICE_SPEF"
+run_case "slice LEF unlike the top's sign-off" "FAIL $TOP_NAME inputs sign-off mrg_slice.lef: .* but sign-off read" \
+  $TOP_NAME "${top_layout[@]}" --report "$TOP_REPORT" --also "$work/views/mrg_slice.lef"
 
 if [ $status -ne 0 ]; then
   echo "stale inputs: a case did not end as it should"
