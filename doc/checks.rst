@@ -17,12 +17,78 @@ once both levels have a sign-off run, and ``make signoff`` runs them last. ``mak
 They check the layouts of ``mrg_slice`` and ``mrg_top`` and their sign-off
 runs.
 The checks read the netlists and the SPEF of each corner that sign-off
-extracted. Where a level has no sign-off run yet, they read the flow's final
-netlist and SPEF, and that one SPEF then serves every corner. Every input can
-be set on the make command line (``FLAT_TOP_NETLIST``,
-``FLAT_TOP_SPEF_SS`` and so on). Before the top is routed,
-``CHECK_TOP=placed`` times the placed top, with the top's own wires estimated
-from the placement, and ``FLAT_CLOCKS=ideal`` times it with ideal clocks.
+extracted. Where a level has no sign-off folder yet, they read the flow's
+final netlist and SPEF, and that one SPEF then serves every corner. Either
+way, nothing is read before it has been shown to belong to the layout under
+check (see Inputs under check). Every input can be set on the make command
+line (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF_SS`` and so on), and so can the
+layouts under check (``CHECK_SLICE_NAME``, ``CHECK_TOP_NAME``,
+``CHECK_SLICE_FINAL``, ``CHECK_SLICE_VIEWS`` and ``CHECK_TOP_FINAL``). A
+level's sign-off folder is ``build/signoff/`` followed by its name. Before
+the top is routed, ``CHECK_TOP=placed`` times the placed top, with the top's
+own wires estimated from the placement, and ``FLAT_CLOCKS=ideal`` times it
+with ideal clocks.
+
+Inputs under check
+------------------
+
+Before any session or check reads them, ``check_targets.py belongs`` proves
+for each level that its files come from the layout under check, by their
+content and never by their dates. A level whose sign-off folder exists must
+have a sign-off run that judged the GDS and DEF now on disk. A folder that
+belongs to another layout fails, and the message names the file and both
+checksums. Only where a level has no sign-off folder at all do the flow's
+final netlist and SPEF stand in, and the check prints a note that says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Input
+     - Compared with
+     - Shows
+   * - Sign-off run (``report.json``)
+     - the sha256 that its ``inputs`` list for the level's final GDS and DEF,
+       against the files on disk
+     - that sign-off judged this layout
+   * - Netlist (sign-off's ``layout/final.v``, else the flow's final one)
+     - every instance and its cell against the components of the level's
+       DEF; only decaps, fillers and taps may stand in the DEF alone
+     - that the netlist holds the DEF's cells
+   * - SPEF of each corner
+     - every net with its instance pins and ports against the netlist; nets
+       of one pin and nets of tie cells need not be extracted
+     - that the parasitics are of the netlist's connections
+   * - Slice views (LEF, Liberty and clock latency of each corner)
+     - the ``manifest.json`` that the view rule writes beside them: the
+       checksum of each view, and those of the DEF, netlist and SPEF that
+       the routed stage wrote with the database that the views were written
+       from, against the slice's final copies
+     - that the views were written from the final slice and not changed
+       since
+   * - Slice files that the top's sign-off read
+     - the slice's GDS, its sign-off report and its views, wherever the
+       top's report lists them
+     - that the top was signed off on the same slice
+
+A missing or unreadable report, a report without ``inputs``, a missing
+manifest, a view that the manifest does not list, and a missing file all
+fail. Every pass writes ``build/checks/inputs/slice.sum`` and ``top.sum``,
+with the checksum of each file checked. These records are rewritten only
+when a checksum changes, and the flat sessions depend on them, so a session
+runs again when its inputs change in content, whatever their dates. A failed
+check deletes its record, so nothing that depends on it is made, and the
+sessions run again once the inputs pass. ``check-ir`` checks both sign-off
+reports against the final layouts once more and fails where either is
+missing. With ``CHECK_TOP=placed`` the top has no sign-off run, and its placed
+netlist and SPEF are checked against its placed DEF.
+
+The view rules of both levels write the manifest. Views written before
+manifests were kept have none, and the checks fail on them. ``make
+slice-view-manifest`` then writes the slice's views again into a scratch
+folder, compares them byte for byte with those in place, and writes the
+manifest only if they are equal. The views keep their dates, so the top is
+not rebuilt. On run R18's slice this took 48 s.
 
 Flat timing
 -----------
@@ -185,10 +251,69 @@ take their limit as an option, so that a tightened limit is the bad input.
    * - IR drop
      - no top report; a top report without ``power_mw``; ``--max-ir 1.5``
      - fails
+   * - Inputs
+     - see Inputs of another layout below
+     - fails, before any session
 
 The chain check also caught a real miss: once the second hash unit had
 raised the slice to 7,634 scan flops, top chains held up to 1,018 flops,
 and the slice went to 16 chains (run R08).
+
+Inputs of another layout
+------------------------
+
+These runs used the build files of run R18 (release 1.2, both levels signed
+off), linked into a build folder of their own, with the slice's views
+written there again by the view rule. They came out byte for byte equal to
+run R18's views. Each bad input was tried with ``make -k check-targets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bad input
+     - Result
+   * - The top's ``report.json`` with the first digit of the top GDS's
+       checksum changed
+     - fails at the top's record: ``sign-off GDS: .../mrg_top.gds has
+       sha256 0c44cc59..., but sign-off judged build/mrg_top/final/mrg_top.gds
+       at 1c44cc59... (build/signoff/mrg_top/report.json), so
+       build/signoff/mrg_top belongs to another layout``
+   * - The slice's sign-off folder replaced by that of release 1.1's ECO
+       slice (run R16)
+     - fails at both records, with 3 misses at the slice (GDS and DEF
+       checksums; 17,979 netlist cells missing from the DEF) and 1 at the
+       top, whose sign-off read another slice report
+   * - ``FLAT_SLICE_SPEF_SS`` set to release 1.0's flow SPEF of the slice
+       (run R16)
+     - fails at the slice's record: 11,198 of its 62,031 nets are not in the
+       netlist, 12,020 netlist nets are missing and 50,734 nets join other
+       pins
+   * - No sign-off folder at either level
+     - passes with a note at each level, on the flow's final netlist and
+       SPEF
+
+In each failing case make stopped at the record, and no session ran (the
+figures kept their dates). With the inputs as built, ``check-layout`` printed
+the same figures as run R18, and the func session at SS and the shift-power
+session gave figures equal to run R18's line for line, so ``check-ir`` gave
+2.368% on VDD and 2.348% on VSS as before. ``make check-inputs-test`` runs
+these cases on copies, without a layout run, in about 30 s:
+
+.. code-block:: text
+
+   stale inputs: matching slice files: passed, as it should
+   stale inputs: matching top report: passed, as it should
+   stale inputs: no sign-off folder: passed, as it should
+   stale inputs: report of another top layout: failed, as it should
+   stale inputs: report without inputs: failed, as it should
+   stale inputs: missing report: failed, as it should
+   stale inputs: parasitics of other nets: failed, as it should
+   stale inputs: netlist without one cell: failed, as it should
+   stale inputs: views of another slice: failed, as it should
+   stale inputs: changed slice LEF: failed, as it should
+   stale inputs: slice LEF unlike the top's sign-off: failed, as it should
+   stale inputs: every stale input failed and the matching files passed
 
 What the checks leave out
 -------------------------
@@ -197,9 +322,17 @@ What the checks leave out
   every register of the die. The top's own sign-off takes only the top's
   registers, so the two can differ by the skew between the top's taps and
   the slices.
-* The checks do not prove that a sign-off view belongs to the same
-  slice GDS as the flow's netlist. The make rules pass over a sign-off view
-  that is older than the flow's final netlist.
+* Sign-off's report lists the GDS and DEF that it judged, not the
+  netlist and SPEF that it wrote. These are tied to the DEF by their cells
+  and connections only, so a SPEF of another routing of the same netlist
+  would pass. The same holds for the flow's SPEF where it stands in, and
+  there the GDS is not compared at all, since nothing reads it.
+* Nets of one pin and nets of tie cells are not required in a SPEF, because
+  the placed estimate leaves out the tie cells' nets.
+* The views manifest names the database that the views were written from,
+  and the checks compare the DEF, netlist and SPEF that the same stage wrote
+  beside it. The database itself is not compared with them. The top's views
+  get a manifest too, but the own checks do not read them.
 * Shift power is propagated by the timer without glitches, at TT, with
   every clock gate open, and the SRAMs count 2 mW each.
 * Arrivals are late arrivals with 5% OCV, and include the clock port's
