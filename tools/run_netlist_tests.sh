@@ -190,6 +190,13 @@ case $test_name in
       missed="FAIL MBIST_STATUS"
     fi
     simulate "mbist_${level}_clean" "$bench" "$fault_ram" good "${netlists[@]}" ${bench_args[@]+"${bench_args[@]}"}
+    if [[ $level == mrg_top ]]; then
+      # the same netlist against the IDCODE with the version field's lowest
+      # bit flipped, the value of the release before or after: the bench must
+      # tell them apart
+      other=$(printf '%08x' $(( 0x$idcode ^ 0x10000000 )))
+      simulate "mbist_${level}_other_idcode" "$bench" "$fault_ram" "FAIL IDCODE reads" "${netlists[@]}" "+idcode=$other"
+    fi
     simulate "mbist_${level}_stuck_bit" "$bench" "$fault_ram" good "${netlists[@]}" ${bench_args[@]+"${bench_args[@]}"} \
       "+fault_macro=${prefix}u_key_table.g_table[1]" +fault_bit=37 +fault_value=0 "+expect_fail=$key_b"
 
