@@ -1731,13 +1731,18 @@ Timing
 
 The change is on tck (20 ns period in every mode). The new gate takes the
 place of the inverter in front of the register, behind the same OA222, so
-the capture path gains one gate's delay less an inverter's and about
-40 um of wire. Setup on tck has some 19 ns to spare. Hold on this register
-comes from its own output through the shift path, which the ECO does not
-change; the capture path starts at the TAP's state and instruction
-registers, as before. The layout stage times every path through the spare
-gate at both corners on extracted wires and stops on a miss; sign-off then
-times every mode at SS and FF.
+every path into the register (its own output for the hold, bit 29 for the
+shift, the synchronized fail bit 20 for MBIST_STATUS, and the capture net)
+ends in an OAI21 with about 40 um of new wire in place of an inverter.
+Setup on tck has some 19 ns to spare. The later last stage and the longer
+wire can only add delay to those paths, so hold on the register gains; its
+tightest hold path, from ``u_fail_sync[20]``, is the one to watch at FF.
+The two nets that gain a load (the capture net and the OA222 output) feed
+other TAP registers, whose paths grow by that load alone. The new wires run
+beside clk paths in the spine, which may shift their slack by a few
+picoseconds through coupling. The layout stage extracts the routed wires and
+times every path through the spare gate at both corners, and stops on a
+miss; sign-off then times every mode at SS and FF.
 
 Scan and test
 ^^^^^^^^^^^^^
@@ -1754,9 +1759,12 @@ must fail.
 The patch does not leave the version bits on ties of their own. Each
 IDCODE bit is a constant in the capture logic of its shift-register bit,
 which synthesis merged with the other data registers' capture, so bit 28
-now comes from the old logic and the spare gate. A later version change
-needs a spare gate for each bit that changes (version 4, for example,
-changes bits 28 to 30), not one connection.
+now comes from the old logic and the spare gate. A later version change is
+one ECO of this kind for each bit that changes: a bit that goes from 1 to 0
+takes a rewire or a tie (bit 28 back onto its unloaded inverter, or the
+capture input of bit 29's OA332 onto a high tie), and a bit that goes from
+0 to 1 takes a spare gate, as bit 28 does here. Version 4, for example,
+changes bits 28 to 30. None of them is a change of one connection.
 
 Sign-off
 ^^^^^^^^

@@ -191,7 +191,7 @@ if {$faults} {
 
 # The rewired paths on extracted wires, at both corners. No repair follows:
 # a miss stops the stage.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set pins {}
 foreach name $spare_nets {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -202,6 +202,9 @@ foreach name $spare_nets {
 }
 if {![llength $pins]} {
   error "Top ECO: no driver of a new net"
+}
+foreach name $spare_touched_nets {
+  report_net -digits 3 $name
 }
 foreach check {max min} {
   report_checks -path_delay $check -through $pins -format full_clock_expanded -fields {slew cap fanout}
