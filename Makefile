@@ -500,6 +500,40 @@ $(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.
 	  grep "^Top views" $(ECO_TOP_VIEWS)/$$corner.log; \
 	done
 
+# Mask layers that the top's ECO changed, from a comparison of the start
+# and patched top GDS layer by layer. A metal-only ECO may change the top's
+# routing layers and their vias only, and a change on any other layer, or a
+# layer that the platform's layer map does not name, fails the target.
+LAYER_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+LAYER_THREADS ?= 4
+ECO_TOP_ALLOWED_LAYERS = M1-M7,V1-V6
+ECO_LAYERS_BEFORE ?= $(TOP_FINAL)/mrg_top.gds
+ECO_LAYERS_AFTER ?= $(ECO_TOP_FINAL)/mrg_top.gds
+GDS_LAYERS = $(or $(PYTHON_EXE),$(PYTHON)) scripts/gds_layers.py compare --top mrg_top --tech $(LAYER_TECH) \
+  --allowed $(ECO_TOP_ALLOWED_LAYERS) --threads $(LAYER_THREADS)
+
+.PHONY: eco-top-layers eco-top-layers-test
+eco-top-layers: $(ECO_LAYERS_BEFORE) $(ECO_LAYERS_AFTER)
+	@mkdir -p $(ECO_TOP_BUILD)
+	$(GDS_LAYERS) --before $(ECO_LAYERS_BEFORE) --after $(ECO_LAYERS_AFTER) \
+	  --json $(ECO_TOP_BUILD)/layers.json --text $(ECO_TOP_BUILD)/layers.txt
+
+# The comparison on a bad input: a copy of the start top with one standard
+# cell moved by one site must fail on the base layers
+ECO_LAYERS_TEST = $(ECO_TOP_BUILD)/layers_test
+eco-top-layers-test: $(ECO_LAYERS_BEFORE)
+	@mkdir -p $(ECO_LAYERS_TEST)
+	$(or $(PYTHON_EXE),$(PYTHON)) tests/layout/top_variant.py --top mrg_top --case moved-cell \
+	  $(ECO_LAYERS_BEFORE) $(ECO_LAYERS_TEST)/moved_cell.gds
+	@log=$(ECO_LAYERS_TEST)/moved_cell.log; status=0; \
+	echo "Layer comparison of the moved cell, log in $$log"; \
+	$(GDS_LAYERS) --before $(ECO_LAYERS_BEFORE) --after $(ECO_LAYERS_TEST)/moved_cell.gds \
+	  --json $(ECO_LAYERS_TEST)/moved_cell.json --text $(ECO_LAYERS_TEST)/moved_cell.txt > $$log 2>&1 || status=$$?; \
+	grep '^gds_layers: \(PASS\|FAIL\)' $$log; \
+	if [ $$status -eq 1 ] && grep -q '^gds_layers: FAIL base layers changed: .*Active drawing' $$log; then \
+	  echo "Layer comparison test: PASS the moved cell failed on its base layers"; \
+	else echo "Layer comparison test: FAIL the moved cell gave exit $$status (see $$log)"; exit 1; fi
+
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
 # level, with the scan and TAP descriptions. Every file names the run and
 # commit that made it, and the manifest lists each with its checksum.
