@@ -6,8 +6,9 @@ The sign-off command judges each level on its own, with the slice as a
 hardened block under the top. The project's own checks cover the targets
 that it leaves out: flat timing of the whole die, the die's clock insertion
 delay and skew, the slice outline, the channels between slices, the SLVT
-share, the hold-buffer area, the scan chains, and the IR drop of both levels
-at the specification's power. Each check prints its figures as it runs and
+share, the hold-buffer area, the scan chains, the IR drop of both levels
+at the specification's power, and the mask layers that a metal-only ECO of
+the top changes. Each check prints its figures as it runs and
 exits non-zero on a miss, and also when an input, a report section or a
 figure is missing or can't be read.
 
@@ -146,6 +147,128 @@ the current is spread over the die in shift as at full load. The two drops
 are added as sign-off reports them, the top's from the bumps to the slices'
 supply pins and the slice's from its pins to its cells.
 
+Mask layers of a metal-only ECO
+-------------------------------
+
+A metal-only ECO of the top rewires spare cells that are already placed. No
+cell is added, removed, moved or resized, only M1 to M7 and the vias V1 to
+V6 may change, and M8, M9 and the power grid stay as they are. The hand-off
+notes list the mask layers that change. You get the list from
+``make eco-top-layers``, which compares the start and the patched top GDS
+layer by layer and writes ``layers.txt`` and ``layers.json`` to
+``build/eco/mrg_top``. ``ECO_LAYERS_BEFORE`` and ``ECO_LAYERS_AFTER`` name
+other files, and ``ECO_TOP_ALLOWED_LAYERS`` the layers that may change.
+
+Every layer and datatype in either file is named from the platform's KLayout
+technology file and the layer properties file that it names. The layers
+that the DEF reader creates by name alone get their numbers from a small DEF
+that the script reads with the technology's own options, as the flow's
+stream-out reads the top's DEF. On the release 1.2 top this gives
+``PLACEMENT_BLK`` as 31/0, which holds the placement blockages of the
+channels between the slices. A layer without a name fails the comparison,
+and so does a file that can't be read.
+
+The comparison walks the hierarchy, which is exact and takes under a
+minute on a top of 1,008,031 instances (235,675 standard cells with the
+fillers, decaps and taps, 8 slices and 772,348 vias). For every cell under
+the top in both files, the cell's own shapes are compared layer by layer,
+and its instances by cell name, transformation and array, each as a sorted
+list. A shape found in one file
+only changes its layer. An instance found in one file only changes every
+layer on which its cell has shapes at any depth, so a moved cell changes its
+base layers even where its neighbours would hide the move in the flat
+geometry. Net-name properties are left out, since they are no part of a
+mask. A flat XOR of each changed layer, within the boxes of its
+differences, then gives the changed area. With ``--xor all``, every layer is
+also XORed over the whole top in deep mode, and a difference there that the
+walk did not find fails the comparison.
+
+Routing layers are M1 to M9 and V1 to V9, with their pin, label, net and
+blockage datatypes. Every other layer is a base layer, V0, LIG and LISD
+included. The comparison fails on a changed base layer, and on a changed
+routing layer outside the allowed set (M8, M9, V7 and V8 for the top), and
+names the layers. For each layer the report gives its name and number,
+class, whether it changed, its shapes in the top cell and in the flattened
+top before and after, the flattened shapes that the differences add or
+remove, and the XOR area.
+
+Release 1.3 has no top GDS yet, so the comparison was run only on the
+release 1.2 top of run R18 and on copies of it, with the script of commit
+f679a12 and 4 threads. The bad copies come from ``tests/layout/top_variant.py``,
+and ``make eco-top-layers-test`` builds the moved-cell copy and checks that
+it fails (49 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 46 8 14
+
+   * - After
+     - Result
+     - Exit
+     - Time
+   * - the 1.2 top itself
+     - PASS, no layer changed
+     - 0
+     - 25.8 s
+   * - a copy written back unchanged
+     - PASS, no layer changed
+     - 0
+     - 27.9 s
+   * - ``BUFx3_ASAP7_75t_R`` at (34.830, 0) moved by one site to
+       (34.884, 0)
+     - FAIL base layers changed: well, well pin, fin, P_SUB pin, Gate,
+       GCut, Active, Nselect, Pselect, LIG, LISD, V0, SDT and BOUNDARY
+       (M1 and M1 pin changed too, as allowed)
+     - 1
+     - 43.0 s
+   * - one 0.072 x 0.576 um box added on M3
+     - PASS, M3 drawing (30/0) changed, 1 shape, 0.041472 um2
+     - 0
+     - 29.6 s
+   * - one 0.32 x 1.6 um box added on M8
+     - FAIL routing layers outside the allowed set changed: M8 drawing (80/0)
+     - 1
+     - 25.0 s
+   * - one box added on 200/0
+     - FAIL layer 200/0 is not in the layer map
+     - 1
+     - 23.9 s
+   * - a file that is missing, or cut off after 50 MB
+     - FAIL can't be read
+     - 1
+     - 7.5 s, 9.1 s
+   * - the moved cell, ``--xor all``
+     - FAIL on the same 14 base layers. Every one of the 49 layers was
+       XORed over the die, and the XOR is empty except on the 13 changed
+       layers that hold drawn shapes
+     - 1
+     - 413.8 s
+   * - the M3 box, ``--xor all``
+     - PASS, M3 drawing changed. Of the 49 layers only M3 has a
+       non-empty XOR
+     - 0
+     - 259.5 s
+
+Reading both files takes 13 s and the walk 12 s, or 30 s where the top's
+instances differ, since they are then listed one by one. On the moved cell,
+the pin datatypes of the well, the substrate and M1 hold only the cell's
+pin texts. They change, but their XOR is empty, and the report says so.
+
+The comparison leaves out the following:
+
+* Power grid shapes on M1 to M7 are not told apart from signal routing, so
+  a change to a rail or strap on an allowed layer passes.
+* A change of form alone, such as a path written as a polygon, counts as a
+  change although the mask is the same. The XOR then shows no area.
+* The XOR of the changed layers alone takes for granted that the walk found
+  every difference. Only ``--xor all`` checks this, in 4 to 7 minutes.
+* The numbers of the layers that the DEF reader names depend on its order
+  of creation and on the layers of the technology LEF. If the flow's
+  stream-out were to number them otherwise, the comparison would fail on an
+  unnamed layer.
+* Cells outside the top's hierarchy are not compared, and the report lists
+  them.
+
 Each check seen failing
 -----------------------
 
@@ -185,6 +308,11 @@ take their limit as an option, so that a tightened limit is the bad input.
    * - IR drop
      - no top report; a top report without ``power_mw``; ``--max-ir 1.5``
      - fails
+   * - Mask layers
+     - the 1.2 top with one standard cell moved by one site; with a box
+       added on M8; with a box on a layer that the map lacks; a missing and
+       a cut-off file
+     - fails, the first on 14 base layers
 
 The chain check also caught a real miss: once the second hash unit had
 raised the slice to 7,634 scan flops, top chains held up to 1,018 flops,

@@ -17,7 +17,7 @@ Documents:
 - `Integration notes <integration.rst>`_: what the block needs around it and
   what it delivers.
 - `Checks beyond sign-off <checks.rst>`_: how the project's own scripts
-  measure flat timing, the die's clock, the layout targets and the total IR
-  drop.
+  measure flat timing, the die's clock, the layout targets, the total IR
+  drop and the mask layers that an ECO of the top changes.
 - `Hand-off package <handoff.rst>`_: the views, constraints, scan and TAP
   descriptions that ``make handoff`` writes, and how each is checked.
