@@ -16,13 +16,15 @@ def = "build/eco/mrg_top/final/mrg_top.def"
 gds = "build/eco/mrg_top/final/mrg_top.gds"
 
 # Every cell, the base layers, the clock tree, the ports, pins and outline
-# stay as signed off at 1.2; M8, M9 and the vias V7 and V8, which only the
-# power grid uses, keep every wire and via
+# stay as signed off at 1.2, and every wire and via on every metal layer but
+# those of the six nets whose pins the ECO changes. M8, M9 and the vias V7
+# and V8 carry only the power grid.
 [frozen]
 start = "build/mrg_top/final/mrg_top.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal-only ECO: spare gates and ties placed in release 1.2 are rewired and only the changed nets are routed again, on the signal layers M2 to M7"
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+except = ["_18932_", "_18955_", "_18956_", "eco_spare_net_0_0", "spare_high_14", "spare_low_14"]
+reason = "a metal-only ECO: the spare OAI21 of group 14, placed in release 1.2, is joined to the IDCODE's bit 28, and only the six nets whose pins change (its three signal nets, the register's old input and the group's two ties, as run R19 found them) are routed again, on M2 to M7"
 
 # SRAM macro inside the slices
 [[macro]]
