@@ -983,7 +983,8 @@ signoff:
 	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
 	( $(MAKE) --no-print-directory top-final top-final-image THREADS=$(SIDE_THREADS) \
 	    || echo "top layout (1.2)" >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory eco-top eco-top-views eco-top-image eco-top-layers THREADS=$(SIDE_THREADS) \
+	  $(MAKE) --no-print-directory eco-top eco-top-views eco-top-image eco-top-layers eco-top-layers-test eco-bad-inputs \
+	    THREADS=$(SIDE_THREADS) \
 	    || echo "top ECO (1.3)" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice.log || tail -5 $(SIGNOFF_OUT)/mrg_slice.log
 	@sha256sum $(SLICE_FINAL)/mrg_slice.gds $(TOP_FINAL)/mrg_top.gds $(ECO_TOP_FINAL)/mrg_top.gds 2>&1 || true
