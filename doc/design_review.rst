@@ -11,7 +11,9 @@ specification and the interface. E1 to E9 come from the review of the
 bounded wait of release 1.1, which worked cases through the rotating
 picks and recomputed the write latency bounds. P1 to P10 come from a
 review of the plan's section on release 1.2, made by a reviewer who had not
-written it, against the area, timing and clock budgets. Each row gives the failing
+written it, against the area, timing and clock budgets, and T1 to T9 from
+a review of its section on release 1.3 in the same way, against the spare
+distance and wire, tck timing, hold and the TAP's capture and shift. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for
 none), and the test or run that covers it. Where a row names a testbench
 run, that run passes at the commit that added the row, unless the row says
@@ -521,3 +523,78 @@ three entries.
        copy of run R16 file for file (compared with diff).
      - Run R18: scan load and unload of every chain on the 1.2 netlist
        from its own description (passed).
+   * - T1
+     - The GDS comparison of 1.2 and 1.3 that the plan names had no make
+       rule, and make passes a phony target with no rule, so ``make
+       signoff`` would have compared nothing.
+     - medium
+     - ``scripts/gds_layers.py`` and ``make eco-top-layers`` compare the
+       two GDS files layer by layer and fail on a change of any base
+       layer, of M8, M9, V7 or V8, or on a file that can't be read.
+     - Run R20: ``make eco-top-layers``, and its bad inputs (one moved
+       cell, one M8 shape), in the check notes.
+   * - T2
+     - The ECO stage's own timing saw no wires: the router's extraction
+       reaches timing only with ``-for_timing``, so its 19.5 ns of setup
+       and 35.8 ps of hold were on pin loads alone.
+     - low
+     - The stage extracts with ``-for_timing`` and prints each touched
+       net's load.
+     - Run R20: the ECO stage's log, and the slack check of
+       ``mrg_top-eco`` (the register has +146.3 ps of hold at SS and
+       +63.2 ps at FF on sign-off's extraction in run R19).
+   * - T3
+     - The plan said the ECO leaves the register's hold path as it was;
+       the OAI21 and the new wire sit at the end of every path into the
+       register, and its tightest hold path starts at the synchronized
+       fail bit 20.
+     - low
+     - Reworded. Hold on the register can only gain (34.9 to 63.2 ps at
+       FF on that path, read from the sign-off runs of 1.2 and R19).
+     - Run R20: hold slack of ``mrg_top-eco`` in every mode at FF.
+   * - T4
+     - The netlist MBIST bench read the IDCODE but was never seen to fail
+       on a wrong one; the only wrong-version run was the RTL TAP bench.
+     - low
+     - A netlist run with the version field's lowest bit flipped must
+       fail with "IDCODE reads".
+     - Run R20: netlist benches (``mbist_mrg_top_other_idcode``).
+   * - T5
+     - The plan said a later version change needs a spare gate for each
+       changed bit; a bit that goes from 1 to 0 needs only a rewire or a
+       tie.
+     - low
+     - Reworded.
+     - None; no later change was tried.
+   * - T6
+     - Does the new bit 28 equal the RTL in every TAP state and for every
+       instruction? Worked through for Capture-DR and Shift-DR under each
+       instruction, Test-Logic-Reset and after ``trst_n``.
+     - none
+     - None needed: the capture net is low only in Capture-DR with IDCODE
+       selected.
+     - Run R20: ``equiv`` and ``rtl`` of ``mrg_top-eco``, and the netlist
+       MBIST bench reading 32'h3D5A0001.
+   * - T7
+     - Spare distance, added wire and loads against the limits: 19.9 um to
+       the register, 41.5 um of wire on the path, loads well inside the
+       drivers' limits, worst slew 241 ps against 320 ps.
+     - none
+     - None needed.
+     - Run R20: ``electrical`` and ``drc`` of ``mrg_top-eco``.
+   * - T8
+     - tck timing at both corners in every mode on the register and on the
+       other loads of the two nets that gain one; some 101 clk endpoints
+       near the new wires move by up to 3 ps.
+     - none
+     - One sentence in the plan on the clk paths nearby.
+     - Run R20: ``slack`` of ``mrg_top-eco`` and the own flat timing of
+       the die, against run R18.
+   * - T9
+     - Nothing in a rebuild enforces that every other net keeps its wires;
+       the frozen check names only M8, M9, V7 and V8.
+     - low
+     - The frozen check's rerouted-net count is recorded and judged by
+       ``record``, and the GDS comparison lists each changed layer.
+     - Run R20: ``frozen`` (6 nets rerouted) and ``record`` of
+       ``mrg_top-eco``.
