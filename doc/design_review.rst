@@ -594,7 +594,9 @@ three entries.
      - Nothing in a rebuild enforces that every other net keeps its wires;
        the frozen check names only M8, M9, V7 and V8.
      - low
-     - The frozen check's rerouted-net count is recorded and judged by
-       ``record``, and the GDS comparison lists each changed layer.
+     - The frozen check now names every metal and via layer, M1 to M9 and
+       V1 to V8, and lets only the six changed nets differ there; without
+       that list it failed on M1 to M6 and V1 to V5 on the development
+       build (run R19), naming only those six nets.
      - Run R20: ``frozen`` (6 nets rerouted) and ``record`` of
        ``mrg_top-eco``.
