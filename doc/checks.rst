@@ -335,6 +335,36 @@ The comparison leaves out the following:
 * Cells outside the top's hierarchy are not compared, and the report lists
   them.
 
+Refusals of the ECO's own steps
+-------------------------------
+
+The ECO's steps refuse what a metal-only change can't do. ``make
+eco-bad-inputs`` gives each step one bad input and passes only if each is
+refused with its message; ``make signoff`` runs it beside the ECO. On the
+development build of run R19:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Message
+   * - the patch with one new register added
+     - ``eco_spares: the patch needs 1 new registers, and the spare groups
+       hold no flop: this change needs the base layers``
+   * - the true patch with spare gates allowed only within 2 um
+     - ``eco_spares: no spare group within 2.0 um of
+       u_tap.dr_shift_q[28]$_DFFE_PP_ holds the gates of any of 2
+       realizations``
+   * - the true rewiring with one spare inverter also moved
+     - ``Top ECO: after the rewiring: 1 cells added, removed, moved or
+       resized``, naming ``spare_inv_0`` and its two places
+
+The netlist MBIST bench of the top reads the IDCODE from the final netlist
+and compares it with the release's package. Its run against the IDCODE
+with the version field's lowest bit flipped must fail; on the 1.3 netlist
+of run R19 it did, with ``FAIL IDCODE reads 3d5a0001, expected 2d5a0001``.
+
 Each check seen failing
 -----------------------
 
