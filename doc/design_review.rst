@@ -598,5 +598,5 @@ three entries.
        V1 to V8, and lets only the six changed nets differ there; without
        that list it failed on M1 to M6 and V1 to V5 on the development
        build (run R19), naming only those six nets.
-     - Run R20: ``frozen`` (6 nets rerouted) and ``record`` of
-       ``mrg_top-eco``.
+     - Run R20: ``frozen`` of ``mrg_top-eco`` (6 nets rerouted), and the
+       layer comparison of the two GDS files.

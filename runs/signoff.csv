@@ -38,3 +38,23 @@ mrg_top,synth_cells,17081
 mrg_top,timed_endpoints,79460
 mrg_top,wire_length_um,993500
 mrg_top,write_interval_x_lanes,1528
+mrg_top-eco,bench_chain_wait_cycles,647
+mrg_top-eco,bench_lanes,8
+mrg_top-eco,bench_wait_cycles,594
+mrg_top-eco,bench_workload_end_ns,7553
+mrg_top-eco,bench_workload_start_ns,1715
+mrg_top-eco,bench_write_interval_cycles,191
+mrg_top-eco,cell_area_um2,4676.84
+mrg_top-eco,core_area_um2,296466
+mrg_top-eco,die_area_um2,296466
+mrg_top-eco,excepted_endpoints,1058
+mrg_top-eco,exceptions,20
+mrg_top-eco,hold_slack_ns,0.011147
+mrg_top-eco,max_delays_ns,1
+mrg_top-eco,period_ns,1
+mrg_top-eco,power_mw,294.046
+mrg_top-eco,setup_slack_ns,0.101688
+mrg_top-eco,synth_cells,17595
+mrg_top-eco,timed_endpoints,79460
+mrg_top-eco,wire_length_um,993549
+mrg_top-eco,write_interval_x_lanes,1528
