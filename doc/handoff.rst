@@ -8,9 +8,9 @@ level you receive its layout, abstract, timing models, netlist,
 parasitics, constraints of every mode and scan description, and for the
 top the description of its TAP. ``make handoff`` writes them all into
 ``build/handoff`` from the routed databases and then reads the package
-back. The package is built, never committed. The package of release 1.2
-comes from the layouts of release 1.2 at both levels, as `Release 1.2`_
-describes.
+back. The package is built, never committed. The package of release 1.3
+comes from the slice of release 1.2 and the top after its metal-only ECO,
+as `Release 1.3`_ describes.
 
 Contents
 ========
@@ -75,10 +75,41 @@ commit. GDSII has no comment, so the GDS files are identified by the
 manifest alone. To check a package you have received, run
 ``sha256sum -c MANIFEST.sha256`` in its folder.
 
+Release 1.3
+===========
+
+``make handoff`` builds the package of release 1.3: the slice's files come
+from the routed slice of release 1.2, unchanged, and the top's from the
+top after the metal-only ECO (``build/eco/mrg_top``), with the TAP
+description written from the patched RTL package. ``make handoff
+HANDOFF_LEVELS=base`` builds the package of release 1.2 instead, into
+``build/base/handoff``. Both hold the same files, formats, headers and
+fields, and the same checks read them back.
+
+The TAP description of release 1.3 gives IDCODE 32'h3D5A0001 (version 3),
+so a tester tells it from releases 1.1 and 1.2 (32'h2D5A0001) and 1.0
+(32'h1D5A0001). The TAP bench on the patched RTL passes on it and fails on
+a copy with another version field.
+
+The ECO changes no flop, lockup latch or chain: the TAP's flops are on no
+chain, and no cell moved. The scan descriptions of releases 1.2 and 1.3
+therefore give the same chains, and patterns made from the 1.2 package
+apply to 1.3 parts. ``make scan-sim-base-description`` loads and unloads
+every chain of the 1.3 netlist with the description traced from the 1.2
+layout.
+
+The ECO changes these mask layers of the top, from a comparison of the
+1.2 and 1.3 top GDS files layer by layer (``make eco-top-layers``, run
+R19): M1 to M6 and the vias V1 to V5. On M1 only the via cells placed on
+it differ, and its merged area is the same, so the M1 mask itself does not
+change. No base layer
+changes, and neither do M7, M8, M9, V6, V7 or V8. The slice's GDS is that
+of release 1.2, byte for byte.
+
 Release 1.2
 ===========
 
-``make handoff`` builds the package of release 1.2 from the routed layouts
+``make handoff HANDOFF_LEVELS=base`` builds the package of release 1.2 from the routed layouts
 of ``mrg_slice`` and ``mrg_top``, and ``make signoff`` and ``make release``
 build it the same way. It holds the same files, formats, headers and fields
 as the packages of releases 1.0 and 1.1, and the same checks read it back.

@@ -11,14 +11,18 @@ clock enters at the southwest corner. What you see at the ports is given in
 *Partial-write merge block interface*, and the sizes and budgets are
 derived in *Partial-write merge block specification*.
 
-These notes describe release 1.2. It replaces release 1.1 with the same
-ports, pins, outline and function, laid out anew at both levels. Release
-1.1 differs from release 1.0 inside the slice, where each entry pick
-rotates so that every partial write completes within the bound given in
-`Write latency`_, and in the version field of the IDCODE. Release 1.2
-keeps that IDCODE, so the TAP cannot tell it from release 1.1. Only the
-hand-off package tells them apart, by the checksums of the views and GDS
-in its manifest and by the run and commit that each file names.
+These notes describe release 1.3. It is release 1.2 with the IDCODE's
+version field set to 3, made by a metal-only ECO on the routed top of
+release 1.2: the same ports, pins, outline, cells, places, clock tree and
+function, the same slice, and six nets of the top routed again. Release
+1.2 replaced release 1.1 with the same ports, pins, outline and function,
+laid out anew at both levels. Release 1.1 differs from release 1.0 inside
+the slice, where each entry pick rotates so that every partial write
+completes within the bound given in `Write latency`_, and in the version
+field of the IDCODE. The TAP tells releases 1.0, 1.1 or 1.2, and 1.3
+apart (see `Module`_); 1.1 and 1.2 share their IDCODE, and only the
+hand-off package tells those two apart, by the checksums of the views and
+GDS in its manifest and by the run and commit that each file names.
 
 Every figure below names the run that measured it. Items that release 1.2
 keeps from release 1.0 (the die, the slices' places, the pins and the
@@ -27,7 +31,10 @@ built the slice and the top from a clean checkout of commit 7a2ea2b to GDS
 and signed both off in one ``make signoff``. Figures that depend on the
 layout (timing, clock arrivals, margins, power, IR drop, wire lengths,
 scan chains and spares) are those of release 1.2, from its development
-build (run R17) or its release build (run R18). R18 rebuilt both GDS files
+build (run R17) or its release build (run R18), unless a figure names a
+run of release 1.3 (development build R19, release build R20); release
+1.3 keeps every one of them within the router's effect on its six nets, as
+`Release 1.3`_ gives. R18 rebuilt both GDS files
 of R17 byte for byte, and its sign-off figures equal R17's. The own checks
 (flat timing, clock, total IR drop) are R18's, which read both levels'
 sign-off parasitics. Figures that rest on the SRAM's
@@ -36,6 +43,57 @@ the SRAM's typical view`_ lists them.
 
 State
 =====
+
+Release 1.3
+-----------
+
+Release 1.3 changes one bit of the IDCODE, bit 28, from 0 to 1, so that
+the TAP reads 32'h3D5A0001. The change was made after the base masks of
+1.2: a spare OAI21 of the spare group nearest to the TAP's shift register,
+placed in release 1.2, now drives the register's input, and six nets of
+the top are routed again on M2 to M6. No cell is added, removed, moved or
+resized, the clock tree, ports, pins and outline are 1.2's, and every other
+wire of the top stays as it was. The slice is release 1.2's. The mask
+layers that change are M1 to M6 and the vias V1 to V5 of the top (the M1
+mask itself has the same area; see *Partial-write merge block hand-off
+package*, section Release 1.3). *Partial-write merge block specification*,
+section Release 1.3, gives the change.
+
+``make signoff`` and ``make release`` build the slice and the top of
+release 1.2, make the ECO on the routed top, and sign off ``mrg_slice``
+and ``mrg_top-eco``, whose frozen check compares the ECO's top with the
+signed-off 1.2 top. The development build, run R19, signed ``mrg_top-eco``
+off without the release bars (30 checks passed; the 1.2 slice's own run
+passed as in R17). Its margins equal release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (sign-off; own checks for the flat die)
+     - Release 1.2 (R17, R18)
+     - Release 1.3 (R19)
+   * - Top, worst setup slack over every mode, at SS
+     - +101.7 ps
+     - +101.7 ps
+   * - Top, worst hold slack over every mode, at FF
+     - +11.1 ps
+     - +11.1 ps
+   * - The changed register, setup at SS and FF
+     - +19,378.6 and +19,681.9 ps
+     - +19,299.3 and +19,646.0 ps
+   * - The changed register, hold at SS and FF
+     - +84.0 and +34.9 ps
+     - +146.3 and +63.2 ps
+   * - Top, wire length
+     - 993,500 um
+     - 993,549 um
+   * - Die power at the workload
+     - 294.05 mW
+     - 294.05 mW
+
+Release 1.2
+-----------
 
 Release 1.2 has the function of release 1.1 exactly. The patches of
 release 1.1 are folded into the RTL and the testbench, and the folded files
@@ -132,13 +190,33 @@ built from them.
      - 16, 6
      - 70 scan chains at the top
    * - ``IDCODE``
-     - 32'h1D5A0001 in release 1.0, 32'h2D5A0001 in releases 1.1 and 1.2
+     - 32'h1D5A0001 in release 1.0, 32'h2D5A0001 in releases 1.1 and 1.2,
+       32'h3D5A0001 in release 1.3
      - The version field (bits 31:28) gives the release. The manufacturer
        field (bits 11:1) is zero.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - IDCODE
+     - Version
+     - Releases
+   * - 32'h1D5A0001
+     - 1
+     - 1.0
+   * - 32'h2D5A0001
+     - 2
+     - 1.1 and 1.2
+   * - 32'h3D5A0001
+     - 3
+     - 1.3
+
 To set the manufacturer field you change ``IDCODE`` in the package. That
 changes the top's netlist, so it needs a new run of the top through the
-whole sign-off.
+whole sign-off, or a metal-only ECO on the spare gates as release 1.3 made
+for the version field: each bit that goes from 0 to 1 takes a spare gate,
+and each bit that goes from 1 to 0 a rewire or a tie.
 
 Die and slices
 --------------
@@ -863,7 +941,10 @@ and ``test_mode`` high.
 The chains are stitched from the placement of each build, so their order
 in release 1.2 differs from that of release 1.1. Generate your test
 patterns from the scan descriptions in the hand-off package of release
-1.2, because patterns made for release 1.1 do not apply.
+1.2 or 1.3, because patterns made for release 1.1 do not apply. Release
+1.3 keeps every chain of 1.2: its netlist loads and unloads every chain
+with the scan description of 1.2 (run R19), so one set of patterns serves
+both.
 
 .. list-table::
    :header-rows: 1
@@ -972,11 +1053,12 @@ Known limitations
        Mutants that no run can catch).
      - R10, R14, R15, R16 and R17
    * - Release 1.2 not visible at the TAP
-     - Releases 1.1 and 1.2 both read IDCODE 32'h2D5A0001, because the
-       testbench of release 1.2 expects the IDCODE of release 1.1. Only the
-       hand-off package tells them apart, by the checksums in its manifest
-       and the run and commit in each file.
-     - specification, section Release 1.2
+     - Closed for release 1.3 parts, which read IDCODE 32'h3D5A0001. Parts
+       of release 1.2 still read 32'h2D5A0001, as release 1.1 does,
+       because the testbench of release 1.2 expects the IDCODE of release
+       1.1. Only the hand-off package tells those two apart, by the
+       checksums in its manifest and the run and commit in each file.
+     - specification, sections Release 1.2 and Release 1.3
    * - Scan patterns of release 1.1
      - The chains of release 1.2 are stitched anew from its placement, so
        patterns made for release 1.1 do not apply. Generate them from the
@@ -985,12 +1067,16 @@ Known limitations
    * - Spare cells hold no flop
      - The spare groups hold gates and ties only. A change that needs a new
        register cannot be made in the metal layers alone and needs an ECO
-       on the base layers.
-     - `Spare cells`_
+       on the base layers. Release 1.3 took one OAI21 of the top's 504
+       spare gates; 503 are left.
+     - `Spare cells`_, R19
    * - Sign-off views
-     - The project's checks do not prove that a sign-off view belongs to
-       the same slice GDS as the flow's netlist.
-     - *Checks beyond sign-off*
+     - The own checks now refuse a sign-off view, parasitics file or slice
+       view that does not belong to the layout under check, by content.
+       Sign-off's own netlist and SPEF are tied to the DEF by their cells
+       and connections only, so a SPEF of another routing of the same
+       netlist would pass.
+     - *Checks beyond sign-off*, section Inputs under check
 
 The interface's own limitations (no replay protection, the 2^63 bound of the
 MAC, no response for requests in flight at a core reset, a key write at an
@@ -1114,6 +1200,15 @@ of the top's (4,676.8 um2). The
 script stops the flow if they would take more than 1.5% of the cell area
 as placed, since the repairs, the clock tree and the hold buffers add up
 to 12% to that area.
+
+Release 1.3 takes one of the top's spare gates, ``spare_oai21_14`` of
+group 14 at (264.33, 183.33) um in the spine, 19.9 um from the TAP's
+register ``u_tap.dr_shift_q[28]``. Its A1 and B left the group's ties for
+two nets of the TAP's capture logic, and A2 stays tied low. The group's
+tie cells stay and keep their other loads. The other 62 groups of the top
+and every group of the slice are untouched: 503 spare gates remain at the
+top (62 OAI21, 126 inverters and 63 of every other class) and 736 in each
+slice.
 
 Where they sit
 --------------
