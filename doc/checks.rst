@@ -258,9 +258,12 @@ class, whether it changed, its shapes in the top cell and in the flattened
 top before and after, the flattened shapes that the differences add or
 remove, and the XOR area.
 
-Release 1.3 has no top GDS yet, so the comparison was run only on the
-release 1.2 top of run R18 and on copies of it, with the script of commit
-f679a12 and 4 threads. The bad copies come from ``tests/layout/top_variant.py``,
+The comparison was written before release 1.3 had a top GDS, so the table
+below comes from the release 1.2 top of run R18 and copies of it, with the
+script of commit f679a12 and 4 threads. On the development build of
+release 1.3 (run R19) ``make eco-top-layers`` passed in 47.5 s and named
+M1 to M6 and V1 to V5 as changed, all allowed; M1 differs only in the via
+cells placed on it, not in its merged area. The bad copies come from ``tests/layout/top_variant.py``,
 and ``make eco-top-layers-test`` builds the moved-cell copy and checks that
 it fails (49 s).
 

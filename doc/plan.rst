@@ -1393,10 +1393,11 @@ Make targets
 At commit f78e281, ``make signoff`` built the 1.0 layouts, applied the ECO
 and signed off the ECO levels (``mrg_slice-eco``, then ``mrg_top-eco``),
 and ``make release`` did so under the release bars. ``make signoff-base``
-signed off release 1.0 there. Release 1.2 folds the patches into the
-sources, so the ECO targets (``make eco``, ``eco-top-synth``,
-``eco-top-patch``, ``eco-top``) now wait for the patches of a later ECO
-in ``eco/`` and start from the routed layouts of the current release.
+signed off release 1.0 there. Release 1.2 folded the patches into the
+sources, and release 1.3 replaced the ECO targets with those of a
+metal-only change on the routed top (section Release 1.3); the slice's
+functional ECO and the placement of new cells rebuild from commit
+f78e281.
 
 Figures from the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
