@@ -184,6 +184,17 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - as R17, GDS of both levels the same
 
+   * - `R19 <r19_eco_dev.rst>`_
+     - metal-only ECO of release 1.3 on the development build of 1.2 (sources of commits 8603611 to bd4f8de)
+     - ``mrg_top-eco`` SIGNOFF PASS without the release bars (recording run); frozen: 0 cells added, removed, resized or moved, 6 nets rerouted; hand-off and netlist benches passed
+     - top +101.7 ps
+     - 0
+     - top +11.1 ps
+     - n/a (six nets routed, the rest held)
+     - 0 router violations
+     - top 4,676.8 um2, as 1.2
+
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
-levels of release 1.2 (run R17, development build), which the sign-off
-command's record check compares later runs against.
+levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
+(run R19, development build of release 1.3), which the sign-off command's
+record check compares later runs against.
