@@ -100,9 +100,9 @@ layout.
 
 The ECO changes these mask layers of the top, from a comparison of the
 1.2 and 1.3 top GDS files layer by layer (``make eco-top-layers``, run
-R19): M1 to M6 and the vias V1 to V5. On M1 only the via cells placed on
-it differ, and its merged area is the same, so the M1 mask itself does not
-change. No base layer
+R19, repeated in R20): M2 to M6 and the vias V1 to V5. In the GDS, M1
+differs too, but only in the via cells placed on it: its merged area is
+the same (an XOR of 0 um2), so the M1 mask does not change. No base layer
 changes, and neither do M7, M8, M9, V6, V7 or V8. The slice's GDS is that
 of release 1.2, byte for byte.
 

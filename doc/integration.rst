@@ -54,8 +54,8 @@ placed in release 1.2, now drives the register's input, and six nets of
 the top are routed again on M2 to M6. No cell is added, removed, moved or
 resized, the clock tree, ports, pins and outline are 1.2's, and every other
 wire of the top stays as it was. The slice is release 1.2's. The mask
-layers that change are M1 to M6 and the vias V1 to V5 of the top (the M1
-mask itself has the same area; see *Partial-write merge block hand-off
+layers that change are M2 to M6 and the vias V1 to V5 of the top (M1
+differs only in the via cells on it, with the same geometry; see *Partial-write merge block hand-off
 package*, section Release 1.3). *Partial-write merge block specification*,
 section Release 1.3, gives the change.
 
