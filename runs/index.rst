@@ -194,6 +194,16 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0 router violations
      - top 4,676.8 um2, as 1.2
 
+   * - `R20 <r20_release.rst>`_
+     - release build of release 1.3 (commit bd4f8de)
+     - SIGNOFF PASS under the release bars at ``mrg_slice`` and ``mrg_top-eco``; frozen: 0 cells added, removed, resized or moved, 6 nets rerouted; hand-off, netlist benches and every own check passed
+     - slice +34.1 ps, top +101.7 ps, flat +39.0 ps
+     - 0
+     - slice +18.8 ps, top +11.1 ps, flat +7.7 ps
+     - n/a (six nets routed, the rest held)
+     - 0
+     - as R18 and R19; GDS of both 1.2 levels as R18, 1.3 top as R19
+
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
 (run R19, development build of release 1.3), which the sign-off command's
