@@ -16,7 +16,9 @@ You run them all with ``make own-checks`` (or ``make check-targets``)
 once both levels have a sign-off run, and ``make signoff`` runs them last. ``make check-timing``, ``check-clock``, ``check-layout`` and
 ``check-ir`` run one group each, and the output goes to ``build/checks``.
 They check the layouts of ``mrg_slice`` and ``mrg_top`` and their sign-off
-runs.
+runs; ``make signoff`` runs them on the slice and the top of release 1.3
+(``CHECK_TOP_NAME=mrg_top-eco``, ``CHECK_TOP_FINAL=build/eco/mrg_top/final``),
+where run R20 passed every check with release 1.2's figures.
 The checks read the netlists and the SPEF of each corner that sign-off
 extracted. Where a level has no sign-off folder yet, they read the flow's
 final netlist and SPEF, and that one SPEF then serves every corner. Either

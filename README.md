@@ -228,6 +228,6 @@ other run. It passed every step and took 16 minutes 44 seconds, inside the
 20-minute aim. The flow lane is the longest.
 
 `make model` runs the protocol models, outside CI. `make signoff` and
-`make release` (see Release 1.2) run outside CI too; the release build of
-1.2 took 113 minutes in run R18, with eight threads for the
-slice's layout, six for the top's and twelve for sign-off.
+`make release` (see Release 1.3) run outside CI too; the release build of
+1.3 took 94 minutes in run R20, with eight threads for the slice's layout,
+six for the top's layout and ECO, and twelve for sign-off.
