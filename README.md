@@ -217,15 +217,15 @@ make target, for example `make bench-top`.
 
 | Lane | Step | Make target | Time |
 |---|---|---|---|
-| 1 | bench, coverage and mutants of the top of release 1.3 | `bench-top` | 907 s |
-| 2 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 1,003 s in all |
-| 3 | bench, coverage and mutants of the slice | `bench-slice` | 588 s |
+| 1 | bench, coverage and mutants of the top of release 1.3 | `bench-top` | 827 s |
+| 2 | reference-model tests, slice flow to placement, checks, equivalence, views, top synthesis, early runs | `test` ... `early-top` | 725 s in all |
+| 3 | bench, coverage and mutants of the slice | `bench-slice` | 481 s |
 
 The times come from one run of `.ci/run` on a fresh clone of commit
-b4645fc, which builds from the same sources as the release commit 40571ff,
+6741b72, which builds from the same sources as the release commit bd4f8de,
 with an empty build folder and an empty home folder, on a machine with no
-other run. It passed every step and took 16 minutes 44 seconds, inside the
-20-minute aim. The flow lane is the longest.
+other run. It passed every step and took 13 minutes 47 seconds, inside the
+20-minute aim. The top's bench lane is the longest.
 
 `make model` runs the protocol models, outside CI. `make signoff` and
 `make release` (see Release 1.3) run outside CI too; the release build of
