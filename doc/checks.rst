@@ -461,7 +461,9 @@ figures kept their dates). With the inputs as built, ``check-layout`` printed
 the same figures as run R18, and the func session at SS and the shift-power
 session gave figures equal to run R18's line for line, so ``check-ir`` gave
 2.368% on VDD and 2.348% on VSS as before. ``make check-inputs-test`` runs
-these cases on copies, without a layout run, in about 30 s:
+these cases on copies, without a layout run, in about 30 s. On the build of
+run R20, with the 1.3 top under check (``CHECK_TOP_NAME=mrg_top-eco``),
+every case ended as below:
 
 .. code-block:: text
 
