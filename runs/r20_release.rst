@@ -44,7 +44,9 @@ judged at both, and ``frozen`` and ``levels`` at the top. The frozen check
 kept the base layers, placement, clock tree, ports, pins, pin order and
 outline, and every layer from M1 to M9 and V1 to V8 but for the six nets
 that its list names, which each matched a change. Its DRC sample (605 of
-3,024 windows) held the ECO's nets, as in R19. Every verdict line is in ``excerpts/r20_slice_signoff.txt`` and
+3,024 windows) held six windows over the ECO's nets, the same as in R19
+(read from the windows' GDS files: together x 237.6 to 274.5 um, y 175.5
+to 197.7 um). Every verdict line is in ``excerpts/r20_slice_signoff.txt`` and
 ``excerpts/r20_top_signoff.txt``, the own checks in
 ``excerpts/r20_own_checks.txt`` and the ECO steps, hand-off and netlist
 benches in ``excerpts/r20_eco_handoff.txt``.

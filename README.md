@@ -102,7 +102,7 @@ What is still open or only noted:
   each that goes from 1 to 0. A spare group holds no flop, so a change
   that needs a register is an ECO on the base layers.
 - Sign-off's DRC runs on a sample of windows (605 of 3,024 at the top).
-  In run R19 six of them covered the ECO's nets (together x 237.6 to
+  In runs R19 and R20 six of them covered the ECO's nets (together x 237.6 to
   274.5 um, y 175.5 to 197.7 um, read from the windows' GDS), and the
   rest of the die's wires are those of 1.2; the other windows of 1.2 are
   not all checked either.
