@@ -1,7 +1,26 @@
 # Merge block build
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Part: x8 is the 8-lane part of releases 1.0 to 1.3, x16 the 16-lane
+# derivative of release 2.0 (specification, section The 16-lane
+# derivative). The derivative builds from the same RTL with its own package
+# (LANES = 16 and its IDCODE), in a build folder of its own, and is signed
+# off at levels of its own, so that both parts build side by side.
+PART ?= x8
+ifeq ($(PART),x8)
 BUILD_DIR ?= $(PROJECT_DIR)/build
+PART_PACKAGE = rtl/mrg_pkg.sv
+SLICE_LEVEL = mrg_slice
+TOP_LEVEL = mrg_top
+else ifeq ($(PART),x16)
+BUILD_DIR ?= $(PROJECT_DIR)/build/x16
+PART_PACKAGE = rtl/x16/mrg_pkg.sv
+SLICE_LEVEL = mrg_slice_x16
+TOP_LEVEL = mrg_top_x16
+else
+$(error PART must be x8 or x16)
+endif
 PYTHON ?= python3
 
 include $(PROJECT_DIR)/tools/tools.mk
@@ -36,7 +55,7 @@ SLICE_SUMMARY = $(SLICE_BUILD)/floorplan/plan.json
 SLICE_FINAL = $(SLICE_BUILD)/final
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_RTL = rtl/mrg_pkg.sv $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL = $(PART_PACKAGE) $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = $(wildcard constraints/mrg_slice/*.sdc)
 SLICE_HOOKS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_place.tcl $(SLICE_CONFIG) \
   flow/port_buffers.tcl flow/spare_cells.tcl $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
@@ -75,11 +94,20 @@ $(SLICE_NETLIST): $(STAMPS)/slice_synth.sum
 	  -dont_use "$(SLICE_DONT_USE)" $(SLICE_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
 	@tail -4 $(dir $@)log.txt
 
-# The slice's outline, fixed at RTL freeze (specification, section RTL freeze)
-SLICE_OUTLINE = 162.432 172.800
+# The 8-lane slice's outline, fixed at RTL freeze (specification, section
+# RTL freeze). The derivative's outline comes from its own synthesis at 53%
+# utilization, with the growth of the standard-cell area from synthesis
+# (scan flops counted) to the routed slice that the 8-lane part measured in
+# run R20, 7,437.7 to 8,320.5 um2 (specification, section The 16-lane
+# derivative).
+ifeq ($(PART),x8)
+SLICE_OUTLINE_ARGS = --die 162.432 172.800
+else
+SLICE_OUTLINE_ARGS = --utilization 0.53 --repair-growth 0.1187
+endif
 STAMP_FILES_slice_plan = flow/floorplan.py
 $(SLICE_PLAN): $(SLICE_NETLIST) $(STAMPS)/slice_plan.sum
-	$(PYTHON) flow/floorplan.py --netlist $(SLICE_NETLIST) --top mrg_slice --die $(SLICE_OUTLINE) \
+	$(PYTHON) flow/floorplan.py --netlist $(SLICE_NETLIST) --top mrg_slice $(SLICE_OUTLINE_ARGS) \
 	  $(addprefix --lef ,$(SLICE_LEFS)) --out $@ --summary $(SLICE_SUMMARY)
 
 # Each stage runs anew once its inputs change; the flow's own rules would
@@ -131,7 +159,7 @@ $(SLICE_FINAL)/mrg_slice.gds: $(SLICE_RESULTS)/6_final.gds $(STAMPS)/gds_date.su
 
 slice-check: $(SLICE_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_placement.py --def $(SLICE_RESULTS)/3_place.def \
-	  --plan $(SLICE_SUMMARY) --config $(SLICE_CONFIG) --limits signoff/mrg_slice.limits.toml \
+	  --plan $(SLICE_SUMMARY) --config $(SLICE_CONFIG) --limits signoff/$(SLICE_LEVEL).limits.toml \
 	  --netlist $(SLICE_NETLIST) --dont-use "$(SLICE_DONT_USE)" $(addprefix --lef ,$(SLICE_LEFS))
 
 slice-image: $(SLICE_RESULTS)/3_place.odb
@@ -214,7 +242,7 @@ TOP_FINAL_HOOKS = $(addprefix flow/mrg_top/,final_start.tcl final_done.tcl)
 # the top keeps the DFFASRHQN and DLL cells that the slice bars.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL*
 
-TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) TOP_BUMPS=$(TOP_BUMPS) \
   SLICE_VIEWS=$(SLICE_VIEWS) SLICE_FINAL=$(SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
   ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -245,10 +273,12 @@ $(TOP_PLAN): $(TOP_NETLIST) $(SLICE_VIEWS)/mrg_slice.lef $(STAMPS)/top_plan.sum
 	  --summary $(TOP_BUILD)/floorplan/plan.json
 
 # Sign-off reads the committed bump list: rewrite it when the die changes
+TOP_BUMPS_FILE = signoff/$(TOP_LEVEL).bumps.toml
+TOP_BUMPS = $(PROJECT_DIR)/$(TOP_BUMPS_FILE)
 top-bumps: $(TOP_PLAN)
-	cp $(TOP_BUILD)/floorplan/bumps.toml signoff/mrg_top.bumps.toml
+	cp $(TOP_BUILD)/floorplan/bumps.toml $(TOP_BUMPS)
 
-STAMP_FILES_top_floorplan = $(TOP_SDC) $(TOP_HOOKS) $(TOP_ROUTER_SETTINGS) signoff/mrg_top.bumps.toml
+STAMP_FILES_top_floorplan = $(TOP_SDC) $(TOP_HOOKS) $(TOP_ROUTER_SETTINGS) $(TOP_BUMPS_FILE)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_PLAN) $(STAMPS)/top_floorplan.sum
 	$(TOP_FLOW) clean_synth clean_floorplan
 	$(TOP_FLOW) synth

@@ -36,7 +36,7 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/floorplan_done.tcl
-export TOP_BUMPS = $(PROJECT_DIR)/signoff/mrg_top.bumps.toml
+export TOP_BUMPS ?= $(PROJECT_DIR)/signoff/mrg_top.bumps.toml
 
 # Scan: the TAP and the synchronizers stay off the chains
 export SCAN_EXCLUDE = u_tap.* *stage1_q* *stage2_q*
