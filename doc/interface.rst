@@ -753,10 +753,10 @@ entries of its line had their beat 1 before the write's beat 0. With
 release 1.0 you must keep Q_req at 3 or less, or a write can be merged
 wrongly (see `Known limitations`_).
 
-The bound has two tiers. B1 holds for a write that has no older open entry
-of its line at its allocation, and so for one with no older live entry.
-This is the case of a write to a quiet line while other lines of the slice
-are busy. B2 holds for every write, with its older entries of the line,
+For the 8-lane part the bound has two tiers. B1 holds for a write that has
+no older open entry of its line at its allocation, and so for one with no
+older live entry. This is the case of a write to a quiet line while other
+lines of the slice are busy. B2 holds for every write, with its older entries of the line,
 chained or not, counted. Both hold while no entry of any slice fails. Each
 entry of any slice that fails while the write is live adds at most 3 cycles
 to either bound. Checks that fail while the write's own check waits are
@@ -838,6 +838,57 @@ The figures hold after the slice has left reset. A channel that still
 sends data of reads from before a reset breaks rule 5 of `Channel scheduler
 obligations`_. The slice drops each such response, and each one ahead of a
 read adds up to 4 cycles to that read.
+
+The 16-lane part
+~~~~~~~~~~~~~~~~
+
+The bounds above are those of the 8-lane part. The 16-lane part of release
+2.0 has the same picks, preferences and port latencies, and `Waits in
+services`_ holds for it as written, but its line processors take half the
+time for a line. The MACs of two line processors that run chained lines can
+then come every 55 cycles, while a hash job can take up to 87 cycles at the
+port waits, so the rate of the line processors no longer bounds the MACs
+that the hash unit takes ahead of a waiting check. No bound on the check
+wait follows, and no write-latency bound is given for the 16-lane part. A
+testbench of that part must not hold its writes to B1 or B2.
+*Partial-write merge block specification*, section The 16-lane
+derivative, gives the derivation. The terms of the bound compare as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Term
+     - 8-lane part
+     - 16-lane part
+   * - W(c)
+     - (117 c + 538) x 110 / 21
+     - no bound
+   * - Constant of A(c)
+     - 1,030
+     - not derived
+   * - Step of the line-processor wait in A(c)
+     - 397
+     - not derived
+   * - Wait of a chained entry's line processor in B2(k)
+     - 3,176
+     - not derived
+   * - Factor on each pass for the intake's cycles
+     - 55 / 54
+     - 55 / 53
+   * - T
+     - (55 / 47) (3,546 + 561 Q_rsp)
+     - (55 / 39) (3,546 + 561 Q_rsp)
+   * - B1 at the reference values
+     - 22,728
+     - none
+   * - B2 at the reference values
+     - 206,013
+     - none
+
+The terms 118 (c + 1), L_ch and (c + 1)(Q_rd + 2 Q_wb) of A(c), and the 3
+cycles for each failed entry, are the same for both parts.
 
 Cases
 -----

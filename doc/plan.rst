@@ -1783,6 +1783,265 @@ and ``mrg_top-eco``, and the hand-off package and netlist benches take the
 1.3 top; ``HANDOFF_LEVELS=base`` gives 1.2's package.
 
 
+The 16-lane derivative
+======================
+
+Release 2.0 is a second part built from the same RTL with 16 byte lanes in
+the round unit, so that a slice takes a partial write about every 100
+cycles instead of 200. Its function, ports, packets and ordering rules are
+those of release 1.3, and the part number in its IDCODE tells the two parts
+apart.
+
+What changes and what stays
+---------------------------
+
+The derivative is built from ``rtl/x16/mrg_pkg.sv`` in place of
+``rtl/mrg_pkg.sv``. The two packages differ in two parameters, and every
+other RTL file is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Parameter
+     - 8-lane part
+     - 16-lane part
+   * - ``LANES``
+     - 8
+     - 16
+   * - ``IDCODE``
+     - 32'h2D5A0001 (part number 16'hD5A0, version 2), read as version 3
+       in release 1.3 through its ECO
+     - 32'h1D5A1001 (part number 16'hD5A1, version 1)
+
+LANES acts only in the round unit, where it sets HALVES = 16 / LANES. At 8
+lanes (HALVES = 2) a slot holds each pipeline stage for two cycles, one for
+each half of its state, and a two-bit phase counter selects the half. At
+16 lanes (HALVES = 1) the composite-field inverse of stage 1 and the
+stage-2 network are 16 lanes wide, so a slot passes each stage in one cycle
+and completes a round every two cycles. The phase counter has one bit and
+only alternates the slots. The key-schedule step runs in the slot's stage-2
+cycle from the staged round key, and AddRoundKey takes its output
+directly, where at 8 lanes the step runs in the slot's second stage-1 cycle
+and stage 2 reads the stored key. The key schedule's own four-lane inverse
+and the tag cipher do not depend on LANES.
+
+Everything else is the 8-lane part's: the ports and their pin sides, the
+four SRAM macros of a slice, the clocks, the modes, the targets, and the
+RTL modules with their names (``mrg_slice``, ``mrg_top`` and every unit
+below them).
+
+The 8-lane part stays buildable and is not changed by the derivative.
+``make`` builds it by default (``PART=x8``) from ``rtl/mrg_pkg.sv`` into
+``build/``, with its frozen outline and its sign-off levels ``mrg_slice``
+and ``mrg_top``. ``make PART=x16`` builds the derivative into
+``build/x16`` and signs it off at the levels ``mrg_slice_x16`` and
+``mrg_top_x16`` (``signoff/mrg_slice_x16.toml`` and
+``signoff/mrg_top_x16.toml``), so both parts build side by side from one
+checkout.
+
+Write interval at 16 lanes
+--------------------------
+
+At 16 lanes a block takes 21 or 22 cycles in its slot from start to done.
+The start takes one cycle, and the ten rounds of two cycles begin at the
+slot's next stage-1 cycle, which comes one or two cycles later by the phase
+of the slot schedule. The slot takes its next block in the cycle after
+done. Blocks that follow each other without a gap keep to the 21-cycle
+phase, so a busy slot starts a block every 22 cycles, as `Write
+interval`_ states for the RTL. A line takes nine blocks on the slot of its line
+processor (the tweak, four decryptions and four encryptions), and the two
+slots run side by side, so the round unit allows one line every
+9 x 22 / 2 = 99 cycles. That is within the 100-cycle interval of `Write
+interval`_ with 1% to spare, and gives write interval x LANES = 1,584
+against the target of at most 1,600.
+
+The hash unit has less room. A job takes 44 cycles from take to take with
+no port wait (`Stage times`_), and a line that reads its old line needs two
+jobs, its check and its new MAC. At one line every 99 cycles the hash unit
+is then busy 88 cycles in each 99, which leaves 11 cycles a line for its
+port waits before the hash unit, not the round unit, sets the interval.
+The 72 cycles in each 100 that `Write interval`_ gives count only the nine
+four-cycle Horner steps of each job.
+
+The testbench's workload run measured the interval on the derivative's RTL
+(``signoff run signoff/mrg_slice_x16.toml --only design,bench`` at commit
+aa97977, run ``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slot arithmetic
+     - Workload run
+   * - Write interval (cycles)
+     - 99
+     - 96 (slice 4), 95 on every other slice
+   * - Write interval x LANES
+     - 1,584
+     - 1,536
+   * - Target
+     - at most 1,600
+     - at most 1,600
+
+As at 8 lanes, where the run gives 191 against the 198 of the slot
+arithmetic, the measured interval is below the arithmetic. The testbench
+takes the mean spacing of completions over 19 intervals of a run of 28
+writes a slice, and the time from a line's last block to its completion
+differs from line to line, because it holds the line's waits at the hash
+unit. The window can therefore hold one completion more than the lines
+whose blocks ran inside it. A trace of slice 0 in a rerun of the same
+test, made with a probe that is not part of the repository, found 162
+block starts in the window, the work of 18 lines, against 19 completions.
+The run itself ends in a failure that is not the interval's, because the
+testbench fails every run that holds writes to the wait bound when LANES
+is not 8 (see `Write-wait bounds at 16 lanes`_).
+
+Write-wait bounds at 16 lanes
+-----------------------------
+
+`Bounded wait in release 1.1`_ derives B1 and B2 for LANES = 8. LANES acts
+only in the round unit, so the port waits, the hash unit and tag stage,
+the read and write links and the return path keep the stage times given
+there. What changes is the block time and all that follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - 8 lanes
+     - 16 lanes
+     - Reason
+   * - Round-unit slot, one block, start to next start
+     - 44
+     - 22
+     - a round every two cycles
+   * - One line processor, between two encrypted lines
+     - at least 220 less one write's wait
+     - at least 110 less one write's wait
+     - the five blocks of a chained line
+   * - Lines that the two line processors encrypt in L cycles
+     - at most L / 110 + 4
+     - at most L / 55 + 4
+     - from the line above
+   * - Intake cycles in any L cycles
+     - at most 43 + L / 55 + 2 F
+     - at most 43 + 2 L / 55 + 2 F
+     - two for each entry freed and taken again
+   * - One pass with the intake's cycles
+     - (55 / 54)(A(c) + 43)
+     - (55 / 53)(A(c) + 43)
+     - the pass P meets at most 43 + 2 P / 55 intake cycles
+   * - Completion stage T
+     - (55 / 47)(3,546 + 561 Q_rsp)
+     - (55 / 39)(3,546 + 561 Q_rsp)
+     - eight slices, each with the intake above
+   * - S_want
+     - at most 396
+     - not derived
+     - see below
+   * - S_lp
+     - at most 446
+     - not derived
+     - see below
+   * - Check wait W(c)
+     - (117 c + 538) x 110 / 21
+     - no bound
+     - see below
+
+The check wait is where the derivation fails. The hash unit takes a
+waiting MAC before a waiting check, so a check is bounded only while MACs
+arrive more slowly than the unit takes them. With the 16-lane terms the
+inequality of `Check wait`_ reads::
+
+  w <= 87 (c + 5 + w / 55) + 43 + 2 w / 55 + 30 (c + 2)
+
+Its right side grows by 89 / 55 cycles for each cycle of w, so it holds for
+every w and bounds nothing. The bound needs T_h + 2 below 55, the spacing
+of the MACs of two line processors that run chained lines at 16 lanes.
+T_h is 44 with no port wait and 87 at the arbiter waits. A chained line
+needs no check, so writes that keep chaining to lines already in the table
+can supply MACs at that spacing for as long as they come, and nothing in
+the RTL limits the MACs that the hash unit takes ahead of a waiting check.
+W(c), and with it B1 and B2, are therefore not derived for the 16-lane
+part. Whether the port waits can hold every hash job above 52 cycles for
+long has not been shown either way. A bound would need the hash unit to
+finish each job within 52 cycles at the arbiter waits, or a pick that takes
+a waiting check after a fixed number of MACs. Release 2.0 has neither.
+
+The line processor's times do not carry over either. At 8 lanes its block,
+merge and key accesses overlap the 44-cycle blocks with 18 cycles to spare
+at the arbiter waits. At 16 lanes a block is 22 cycles, and they no longer
+fit in every case. After the second decryption of the first pair the line
+processor reads the write data for the merge and writes the merged
+plaintext, both on macro 0, and reads the next block on macro 1, one access
+at a time and the block read first. At the arbiter waits these can end 24
+cycles after the start of the block that follows the pair, whose result
+comes 21 cycles after its start and must wait for the pair register. The
+block after it then starts 3 cycles late. With no late start S_want would be
+21 + 8 x 22 + 1 = 198 and S_lp 198 + 21 + 7 = 226, but neither is a bound,
+and neither is derived here, because the check wait fails first.
+
+The goals of the 8-lane part hold the testbench to 22,744 and 206,273
+cycles. These are B1 and B2 (k = 15) of *Partial-write merge block
+interface*, section Write latency, with every Q at 0 and L_ch = 108,
+rounded up. The testbench's channel has a read's data ready within 60
+cycles and sends due responses earliest first at most 3 cycles apart, so
+with 16 reads outstanding L_ch = 60 + 16 x 3, where the reference channel
+gives 60 + 16 x 2 and the bounds are 22,728 and 206,013. The testbench
+computes its two figures the same way, and holds each write to a bound of
+its own from the latencies that the write met, plus 16 cycles for the
+distributor. At 16 lanes there is no B1 or B2 to evaluate, so no figure is
+given for the testbench's channel, and the 16-lane configurations have no
+derived value for the goals ``bench_max_wait_cycles`` and
+``bench_max_chain_wait_cycles``.
+
+The same sign-off bench run at 16 lanes gives these worst waits of the
+writes that the testbench holds to the bound. They are measurements and
+bound nothing. Every run listed failed on one error alone, the testbench's
+check that LANES is 8 where it holds writes to the bound. Of the other
+runs, ``tap`` failed on the 8-lane IDCODE that it expects, and
+``forward_stall+backpressure``, ``reset_core`` and ``mbist`` passed with no
+wait figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - ``wait_cycles``
+     - ``chain_wait_cycles``
+   * - ``workload``
+     - 398
+     - 440
+   * - ``hazard+late_beat``
+     - 783
+     - 818
+   * - ``chain+writeback_order``
+     - 995
+     - 1,192
+   * - ``poll_chain+starve``
+     - 2,499
+     - 2,225
+   * - ``mac_fail+entry_reuse+mac_order``
+     - 629
+     - 419
+   * - ``hash_collision+completion_order``
+     - 429
+     - 143
+   * - ``keys+key_reads``
+     - 1,992
+     - none
+   * - ``reset_all``
+     - 572
+     - none
+
+In the 8-lane part's release build (run R20) the worst were 3,740 and
+4,011 cycles.
+
+
 Verification
 ============
 
