@@ -11,11 +11,13 @@ PART ?= x8
 ifeq ($(PART),x8)
 BUILD_DIR ?= $(PROJECT_DIR)/build
 PART_PACKAGE = rtl/mrg_pkg.sv
+PART_SUFFIX =
 SLICE_LEVEL = mrg_slice
 TOP_LEVEL = mrg_top
 else ifeq ($(PART),x16)
 BUILD_DIR ?= $(PROJECT_DIR)/build/x16
 PART_PACKAGE = rtl/x16/mrg_pkg.sv
+PART_SUFFIX = _x16
 SLICE_LEVEL = mrg_slice_x16
 TOP_LEVEL = mrg_top_x16
 else
@@ -555,12 +557,24 @@ eco-top-layers-test: $(ECO_LAYERS_BEFORE)
 # level, with the scan and TAP descriptions. Every file names the run and
 # commit that made it, and the manifest lists each with its checksum.
 
-# The layouts that the package and the netlist benches take: release 1.3's
-# (the slice as built and the top after its metal-only ECO) by default,
-# release 1.2's with HANDOFF_LEVELS=base, whose package, scan descriptions
-# and netlists go into a folder of their own.
+# The layouts that the package and the netlist benches take. At the 8-lane
+# part, release 1.3's (the slice as built and the top after its metal-only
+# ECO) by default, and release 1.2's with HANDOFF_LEVELS=base, whose
+# package, scan descriptions and netlists go into a folder of their own.
+# The derivative's are its slice and top as built.
+ifeq ($(PART),x16)
+override HANDOFF_LEVELS = x16
+endif
 HANDOFF_LEVELS ?= eco
-ifeq ($(HANDOFF_LEVELS),eco)
+ifeq ($(HANDOFF_LEVELS),x16)
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_PACKAGE = $(PART_PACKAGE)
+HANDOFF_DESIGN = designs/mrg_top_x16.json
+HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
+HANDOFF_TOP_FINAL = $(TOP_FINAL)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+else ifeq ($(HANDOFF_LEVELS),eco)
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_PACKAGE = $(ECO_SRC)/rtl/mrg_pkg.sv
@@ -579,7 +593,7 @@ HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
 SCAN_BUILD = $(BUILD_DIR)/base/scan
 NETLIST_BUILD = $(BUILD_DIR)/base/netlist
 else
-$(error HANDOFF_LEVELS must be eco or base)
+$(error HANDOFF_LEVELS must be eco or base at the 8-lane part)
 endif
 HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
 HANDOFF_SLICE_FINAL = $(SLICE_FINAL)
@@ -873,44 +887,50 @@ model:
 .PHONY: bench-top-base
 bench-signoff: bench-top bench-slice
 
+ifeq ($(PART),x8)
 bench-top: $(ECO_SRC)/applied.txt
 	$(SIGNOFF) run signoff/mrg_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top-eco
+else
+bench-top:
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_$(TOP_LEVEL)
+endif
 
 bench-top-base:
 	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
 
 bench-slice:
-	$(SIGNOFF) run signoff/mrg_slice.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_slice
+	$(SIGNOFF) run signoff/$(SLICE_LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_$(SLICE_LEVEL)
 
 # Constraints and taps before routing: the placed slice, the synthesized top
 early: early-slice early-top
 
 early-slice: $(SLICE_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/mrg_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) \
-	  --out $(SIGNOFF_OUT)/early_mrg_slice
+	$(SIGNOFF) run signoff/$(SLICE_LEVEL).toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/early_$(SLICE_LEVEL)
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/mrg_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_mrg_top
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early_$(TOP_LEVEL)
 
 # Continuous integration
-# CI checks the RTL of release 1.3 at both levels and the slice's flow
-# through placement in three lanes: the patched top's bench run with its
-# coverage and mutants, the slice's flow with its equivalence check and
-# both early runs, then the slice's bench run. The top's lane takes five threads and the others four,
-# 13 in all on the machine's 15 cores. The top's bench run spends about 8
-# minutes on one thread, reading the design and proving survivors, so its
-# lane is the longest. A longer testbench lengthens it first, since its
-# mutant runs repeat it.
+# CI checks the derivative's RTL at both levels and its slice's flow through
+# placement, and the 8-lane part's lock, design and bench at the slice and
+# at the top of release 1.3, in three lanes: the derivative top's bench run
+# with its coverage and mutants, the derivative slice's flow with its
+# equivalence check and both early runs, then the derivative slice's bench
+# run and the 8-lane part's. The top's lane takes five threads and the
+# others four, 13 in all on the machine's 15 cores. Every step runs at
+# PART=x16 but the two 8-lane steps, whose make calls name PART=x8.
 CI_JOBS = 3
 CI_THREADS = 4
 CI_TOP_THREADS = 5
-CI_LOGS = $(BUILD_DIR)/ci
+CI_LOGS ?= $(PROJECT_DIR)/build/ci
 CI_STEPS = bench-top test slice-place slice-check slice-equiv slice-views top-synth \
-  early-slice early-top bench-slice
+  early-slice early-top bench-slice bench-slice-x8 bench-top-x8
 CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_THREADS)
 CI_RUN_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST)
 CI_SIGNOFF = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_THREADS)
 CI_SIGNOFF_TOP = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_TOP_THREADS)
+CI_X8 = $(MAKE) --no-print-directory --no-silent -j1 PART=x8 CI_CHECKS=lock,design,bench SIGNOFF_THREADS=$(CI_THREADS)
 
 # Command of each step
 CI_RUN_test = $(CI_MAKE) test
@@ -923,6 +943,8 @@ CI_RUN_bench-top = $(CI_SIGNOFF_TOP) bench-top
 CI_RUN_bench-slice = $(CI_SIGNOFF) bench-slice
 CI_RUN_early-slice = $(CI_SIGNOFF) early-slice
 CI_RUN_early-top = $(CI_SIGNOFF) early-top
+CI_RUN_bench-slice-x8 = $(CI_X8) bench-slice
+CI_RUN_bench-top-x8 = $(CI_X8) bench-top
 
 # Steps whose inputs another step builds
 CI_NEEDS_slice-check = slice-place
@@ -942,6 +964,8 @@ ci-slice-views: ci-slice-equiv
 ci-top-synth: ci-slice-views
 ci-early-slice: ci-top-synth
 ci-early-top: ci-early-slice
+ci-bench-slice-x8: ci-bench-slice
+ci-bench-top-x8: ci-bench-slice-x8
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 .PHONY: $(CI_TARGETS)
@@ -968,7 +992,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps in $(CI_JOBS) lanes, $(CI_TOP_THREADS) threads for each of the top's bench runs and $(CI_THREADS) for the rest, logs in $(CI_LOGS)"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -s -j$(CI_JOBS) $(CI_TARGETS); \
+	$(MAKE) --no-print-directory -s -j$(CI_JOBS) PART=x16 CI_LOGS=$(CI_LOGS) $(CI_TARGETS); \
 	echo "ci: steps took $$(( $$(date +%s) - start )) s"
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -996,7 +1020,7 @@ ci:
 # if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
 # SIGNOFF_THREADS sets the sign-off runs' threads apart from the layout's,
 # whose results depend on THREADS.
-SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps$(PART_SUFFIX).txt
 SIGNOFF_FLAGS ?=
 SIDE_THREADS ?= 6
 
@@ -1004,6 +1028,7 @@ SIDE_THREADS ?= 6
 ECO_CHECK_VARS = CHECK_TOP_NAME=mrg_top-eco CHECK_TOP_FINAL=$(ECO_TOP_FINAL) \
   TOP_CHAIN_LIST=$(TOP_ECO_RESULTS)/scan_chains.txt
 
+ifeq ($(PART),x8)
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
@@ -1029,13 +1054,73 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS) || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
+else
+# Whole sign-off of the derivative: the slice and the top built to GDS and
+# signed off at their own levels, the slice first, with the top's layout
+# beside the slice's run and the hand-off package and netlist benches beside
+# the top's, then the own checks
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
+	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/$(SLICE_LEVEL).log, beside the top's layout"
+	@( $(SIGNOFF) run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(SLICE_LEVEL).log 2>&1 \
+	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
+	( $(MAKE) --no-print-directory top-final top-final-image top-views THREADS=$(SIDE_THREADS) \
+	    || echo "top layout" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/$(SLICE_LEVEL).log || tail -5 $(SIGNOFF_OUT)/$(SLICE_LEVEL).log
+	@sha256sum $(SLICE_FINAL)/mrg_slice.gds $(TOP_FINAL)/mrg_top.gds 2>&1 || true
+	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/$(TOP_LEVEL).log, beside the hand-off package and netlist benches"
+	@( $(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(TOP_LEVEL).log 2>&1 \
+	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
+	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off package" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
+	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/$(TOP_LEVEL).log || tail -5 $(SIGNOFF_OUT)/$(TOP_LEVEL).log
+	$(MAKE) --no-print-directory -k own-checks check-inputs-test || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
+endif
 
-# Release: the same from an empty build folder, under the release bars
+# The 8-lane part as signed off: its slice, its 1.2 top and its 1.3 top
+# built again, each GDS and final netlist compared with the checksums of the
+# signed-off build (run R20), and its testbench run at the slice and at the
+# 1.3 top. Its sign-off stands while these are unchanged.
+X8_SIGNED = signoff/x8_signed.sha256
+X8_FILES = $(SLICE_FINAL)/mrg_slice.gds $(SLICE_FINAL)/mrg_slice.v $(TOP_FINAL)/mrg_top.gds $(TOP_FINAL)/mrg_top.v \
+  $(ECO_TOP_FINAL)/mrg_top.gds $(ECO_TOP_FINAL)/mrg_top.v $(SLICE_NETLIST) $(TOP_NETLIST) $(ECO_TOP_NETLIST)
+X8_FAILED = $(SIGNOFF_OUT)/failed_steps_x8.txt
+
+.PHONY: x8-rebuild
+x8-rebuild:
+	$(if $(filter x8,$(PART)),,$(error x8-rebuild builds the 8-lane part: call it with PART=x8))
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(X8_FAILED)
+	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(X8_FAILED)
+	$(MAKE) --no-print-directory top-final eco-top THREADS=$(SIDE_THREADS) || echo "top layouts" >> $(X8_FAILED)
+	@echo "x8-rebuild: checksums against $(X8_SIGNED)"
+	@cd $(BUILD_DIR) && sha256sum $(patsubst $(BUILD_DIR)/%,%,$(X8_FILES)) > $(SIGNOFF_OUT)/x8_built.sha256 || true
+	@if grep -v '^#' $(X8_SIGNED) | diff - $(SIGNOFF_OUT)/x8_built.sha256; then echo "x8-rebuild: every file equals the signed-off build's"; \
+	else echo "x8-rebuild: FAIL files differ from the signed-off build's"; echo "8-lane checksums" >> $(X8_FAILED); fi
+	$(MAKE) --no-print-directory bench-slice CI_CHECKS=lock,design,bench || echo "8-lane slice bench" >> $(X8_FAILED)
+	$(MAKE) --no-print-directory bench-top CI_CHECKS=lock,design,bench || echo "8-lane 1.3 top bench" >> $(X8_FAILED)
+	@if [ -s $(X8_FAILED) ]; then echo "x8-rebuild: failed steps:"; cat $(X8_FAILED); exit 1; fi
+	@echo "x8-rebuild: every step passed"
+
+# Release: from an empty build folder, the derivative's whole sign-off under
+# the release bars beside the 8-lane part's rebuild. The derivative's slice
+# takes THREADS and its top SIDE_THREADS, as do the 8-lane slice and tops.
 .PHONY: release
 release:
 	@if [ -n "$$(ls -A $(BUILD_DIR) 2>/dev/null)" ]; then echo "release: $(BUILD_DIR) is not empty"; exit 1; fi
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "release: the checkout has changes"; exit 1; fi
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	( $(MAKE) --no-print-directory PART=x16 signoff SIGNOFF_FLAGS=--release > $(SIGNOFF_OUT)/release_x16.log 2>&1 ) & x16=$$!; \
+	( $(MAKE) --no-print-directory PART=x8 x8-rebuild > $(SIGNOFF_OUT)/release_x8.log 2>&1 ) & x8=$$!; \
+	wait $$x16 || status=1; wait $$x8 || status=1; \
+	tail -3 $(SIGNOFF_OUT)/release_x16.log; tail -3 $(SIGNOFF_OUT)/release_x8.log; \
+	if [ $$status -ne 0 ]; then echo "release: a part failed"; exit 1; fi; \
+	echo "release: both parts passed"
 
 # ---------------------------------------------------------------------------
 # Own checks: flat timing, clock figures, layout targets and total IR drop

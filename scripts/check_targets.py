@@ -109,10 +109,14 @@ def check_timing(options):
         if figures.get("clocks") != "propagated":
             result.judge(f"{label} clocks", options.allow_ideal, "clocks are ideal in this session"
                          + (", as asked" if options.allow_ideal else ", so its slack leaves out the clock trees"))
-        result.judge(f"{label} setup", setup_wns >= options.min_slack,
-                     f"WNS {setup_wns:.1f} ps, TNS {setup_tns:.1f} ps, worst at {figures.get('setup_endpoint', '?')}")
-        result.judge(f"{label} hold", hold_wns >= options.min_slack,
-                     f"WNS {hold_wns:.1f} ps, TNS {hold_tns:.1f} ps, worst at {figures.get('hold_endpoint', '?')}")
+        min_setup = options.min_slack if options.min_setup is None else options.min_setup
+        min_hold = options.min_slack if options.min_hold is None else options.min_hold
+        result.judge(f"{label} setup", setup_wns >= min_setup,
+                     f"WNS {setup_wns:.1f} ps, TNS {setup_tns:.1f} ps, worst at {figures.get('setup_endpoint', '?')}"
+                     + (f", against at least {min_setup:g} ps" if min_setup else ""))
+        result.judge(f"{label} hold", hold_wns >= min_hold,
+                     f"WNS {hold_wns:.1f} ps, TNS {hold_tns:.1f} ps, worst at {figures.get('hold_endpoint', '?')}"
+                     + (f", against at least {min_hold:g} ps" if min_hold else ""))
         misses = int(number(figures, "slice_case_misses", path))
         result.judge(f"{label} slice case values", misses == 0,
                      f"{misses} slice pins differ from the slice's own case analysis")
@@ -1004,6 +1008,8 @@ def main():
     timing.add_argument("--modes", nargs="+", default=["func", "shift", "capture", "mbist"])
     timing.add_argument("--corners", nargs="+", default=["SS", "FF"])
     timing.add_argument("--min-slack", type=float, default=0.0, help="ps")
+    timing.add_argument("--min-setup", type=float, help="ps, in place of --min-slack for setup")
+    timing.add_argument("--min-hold", type=float, help="ps, in place of --min-slack for hold")
     timing.add_argument("--allow-ideal", action="store_true", help="accept sessions with ideal clocks")
 
     clock = commands.add_parser("clock", help="insertion delay, skew and clock-tree slew of the flat sessions")

@@ -7,9 +7,16 @@ CHECK_MODES = func shift capture mbist
 CHECK_CORNERS = SS FF
 CHECK_SIGNOFF = $(SIGNOFF_OUT)
 
+# The derivative's own targets (specification, section The 16-lane
+# derivative), which are tighter than the limits
+ifeq ($(PART),x16)
+CHECK_TIMING_AIMS ?= --min-setup 20 --min-hold 10
+CHECK_CLOCK_AIMS ?= --max-insertion 580 --max-skew 50
+endif
+
 # The layouts under check
-CHECK_SLICE_NAME ?= mrg_slice
-CHECK_TOP_NAME ?= mrg_top
+CHECK_SLICE_NAME ?= $(SLICE_LEVEL)
+CHECK_TOP_NAME ?= $(TOP_LEVEL)
 CHECK_SLICE_FINAL ?= $(SLICE_FINAL)
 CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS)
 CHECK_TOP_FINAL ?= $(TOP_FINAL)
@@ -124,10 +131,10 @@ check-targets: check-timing check-clock check-layout check-ir
 check-flat: $(FLAT_FIGURES)
 
 check-timing: $(FLAT_FIGURES)
-	$(CHECK_TARGETS) timing $^ $(if $(filter ideal,$(FLAT_CLOCKS)),--allow-ideal)
+	$(CHECK_TARGETS) timing $^ $(if $(filter ideal,$(FLAT_CLOCKS)),--allow-ideal) $(CHECK_TIMING_AIMS)
 
 check-clock: $(FLAT_FIGURES)
-	$(CHECK_TARGETS) clock $^ --sdc $(MODE_SDC)
+	$(CHECK_TARGETS) clock $^ --sdc $(MODE_SDC) $(CHECK_CLOCK_AIMS)
 
 # Each layout check runs even when another failed, and the target fails if any did
 check-layout: $(INPUTS_RECORDS)
