@@ -20,6 +20,15 @@ PART_PACKAGE = rtl/x16/mrg_pkg.sv
 PART_SUFFIX = _x16
 SLICE_LEVEL = mrg_slice_x16
 TOP_LEVEL = mrg_top_x16
+# Flow settings of the derivative (specification, section The 16-lane
+# derivative). The slice keeps 30 ps of hold in hand after the tree and
+# 20 ps after routing, since flat timing read hold inside the 8-lane slice
+# 11 ps under its own sign-off's (runs R18 and R20). The top's
+# trunk and H-tree take 0.16 um wires, the narrowest wide width in the M6
+# and M7 width tables, and BUFx24 drivers: on the wider die the least-width
+# tree put the slice clock pins 41 ps later than at 8 lanes.
+SLICE_PART_SETTINGS = HOLD_SLACK_MARGIN=30 ROUTED_HOLD_MARGIN=20
+TOP_PART_SETTINGS = CLOCK_TRUNK_WIDTH=0.16 CLOCK_TREE_BUFFER=BUFx24_ASAP7_75t_SL
 else
 $(error PART must be x8 or x16)
 endif
@@ -70,7 +79,7 @@ SLICE_CTS_HOOKS = flow/stage_report.tcl flow/mrg_slice/cts_start.tcl flow/mrg_sl
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 SLICE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD) \
-  SLICE_BUILD=$(SLICE_BUILD) ROUTED_REPAIR=$(SLICE_ROUTED_REPAIR) DONT_USE_CELLS="$(SLICE_DONT_USE)"
+  SLICE_BUILD=$(SLICE_BUILD) ROUTED_REPAIR=$(SLICE_ROUTED_REPAIR) DONT_USE_CELLS="$(SLICE_DONT_USE)" $(SLICE_PART_SETTINGS)
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 SLICE_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -246,7 +255,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL*
 
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) TOP_BUMPS=$(TOP_BUMPS) \
   SLICE_VIEWS=$(SLICE_VIEWS) SLICE_FINAL=$(SLICE_FINAL) ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
-  ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_PART_SETTINGS)
 
 .PHONY: top-synth top-plan top-bumps top-floorplan top-place top-image top-timing top-clean
 .PHONY: top-cts top-grt top-route top-final top-final-image

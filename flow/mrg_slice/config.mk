@@ -58,6 +58,7 @@ export SLICE_SDC_FILE = $(SDC_FILE)
 # 6 ps worse in the flat top than alone.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+export ROUTED_HOLD_MARGIN ?=
 
 # Routing
 # Clock nets route on M5 and M6, priced as M5 from the tree on.

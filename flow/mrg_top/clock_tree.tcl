@@ -12,7 +12,14 @@ source $::env(TOP_PLAN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set buffer_name BUFx12f_ASAP7_75t_SL
+if {[info exists ::env(CLOCK_TREE_BUFFER)] && $::env(CLOCK_TREE_BUFFER) ne ""} {
+  set buffer_name $::env(CLOCK_TREE_BUFFER)
+}
+set buffer_master [$db findMaster $buffer_name]
+if {$buffer_master eq "NULL"} {
+  error "top clock: no cell $buffer_name"
+}
 set trunk_step 150.0
 set west_x 15.0
 
@@ -141,13 +148,21 @@ puts "top clock: registers on the taps: $tap_loads"
 
 # Wide rule on M6 and M7 for the trunk and the tree. It is made through the
 # database, since the router's create_ndr and OpenROAD's take their layer
-# values in different forms.
+# values in different forms. Twice the least width is not in the layers'
+# width table, so the router draws those wires at the least width, as it
+# did for the 8-lane part. CLOCK_TRUNK_WIDTH (um) takes a width from the
+# table, with the wide-metal spacing doubled.
 set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer_name {M6 M7} {
   set layer [[$db getTech] findLayer $layer_name]
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth [expr {2 * [$layer getWidth]}]
-  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+  if {[info exists ::env(CLOCK_TRUNK_WIDTH)] && $::env(CLOCK_TRUNK_WIDTH) ne ""} {
+    $layer_rule setWidth [expr {round($::env(CLOCK_TRUNK_WIDTH) * $dbu)}]
+    $layer_rule setSpacing [expr {round(0.144 * $dbu)}]
+  } else {
+    $layer_rule setWidth [expr {2 * [$layer getWidth]}]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+  }
 }
 foreach net [concat $trunk_nets $tree_nets] {
   $net setNonDefaultRule $rule

@@ -49,8 +49,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_done.tcl
 
 # Clock: own trunk and H-tree, the tree builder only below the taps. The
-# flags replace the flow's own, so the buffer list is repeated here.
+# flags replace the flow's own, so the buffer list is repeated here. The
+# trunk's wire width and buffer are set for each part (empty: twice the
+# least width and BUFx12f).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CLOCK_TRUNK_WIDTH ?=
+export CLOCK_TREE_BUFFER ?=
 export CTS_ARGS = -clk_nets "clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 tck" -sink_clustering_enable \
   -repair_clock_nets -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 
