@@ -5,8 +5,10 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Part: x8 is the 8-lane part of releases 1.0 to 1.3, x16 the 16-lane
 # derivative of release 2.0 (specification, section The 16-lane
 # derivative). The derivative builds from the same RTL with its own package
-# (LANES = 16 and its IDCODE), in a build folder of its own, and is signed
-# off at levels of its own, so that both parts build side by side.
+# (LANES = 16 and its IDCODE) and its own MAC control, whose hash unit lets
+# a waiting check take turns with the MACs, in a build folder of its own,
+# and is signed off at levels of its own, so that both parts build side by
+# side. rtl/mrg_*.sv stay the 8-lane part's, as signed off.
 PART ?= x8
 ifeq ($(PART),x8)
 BUILD_DIR ?= $(PROJECT_DIR)/build
@@ -17,6 +19,8 @@ TOP_LEVEL = mrg_top
 else ifeq ($(PART),x16)
 BUILD_DIR ?= $(PROJECT_DIR)/build/x16
 PART_PACKAGE = rtl/x16/mrg_pkg.sv
+PART_MODULES = rtl/x16/mrg_mac_ctrl.sv
+PART_REPLACED = $(patsubst rtl/x16/%,rtl/%,$(PART_MODULES))
 PART_SUFFIX = _x16
 SLICE_LEVEL = mrg_slice_x16
 TOP_LEVEL = mrg_top_x16
@@ -66,7 +70,7 @@ SLICE_SUMMARY = $(SLICE_BUILD)/floorplan/plan.json
 SLICE_FINAL = $(SLICE_BUILD)/final
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_RTL = $(PART_PACKAGE) $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL = $(PART_PACKAGE) $(filter-out rtl/mrg_pkg.sv $(PART_REPLACED),$(sort $(wildcard rtl/*.sv))) $(PART_MODULES)
 SLICE_SDC = $(wildcard constraints/mrg_slice/*.sdc)
 SLICE_HOOKS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_place.tcl $(SLICE_CONFIG) \
   flow/port_buffers.tcl flow/spare_cells.tcl $(addprefix flow/mrg_slice/,outline.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl pins.tcl \
@@ -230,6 +234,44 @@ slice-view-manifest: $(SLICE_VIEWS)/mrg_slice.sdc
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
+
+# The derivative's own sources differ from the 8-lane part's in the lines
+# that rtl/x16/differences.diff holds and nowhere else, so that a change to a
+# shared file that is not carried into its derivative copy fails here.
+# make part-differences writes the file anew after a deliberate change.
+PART_DIFFERENCES = rtl/x16/differences.diff
+part_diff = echo "\# Differences of the 16-lane derivative's sources from the 8-lane part's,"; \
+  echo "\# written by make part-differences and compared by make part-sources"; \
+  for file in $(sort $(wildcard $(1)/x16/*.sv)); do \
+  name=$$(basename $$file); \
+  diff -u --label rtl/$$name --label rtl/x16/$$name $(1)/$$name $$file; \
+  [ $$? -le 1 ] || exit 2; \
+done
+
+.PHONY: part-sources part-differences part-sources-test
+part-sources:
+	@mkdir -p $(BUILD_DIR)
+	@{ $(call part_diff,rtl); } > $(BUILD_DIR)/part_differences.diff || { echo "part-sources: FAIL diff did not run"; exit 1; }
+	@if cmp -s $(BUILD_DIR)/part_differences.diff $(PART_DIFFERENCES); then \
+	  echo "part-sources: rtl/x16 differs from rtl/ exactly as $(PART_DIFFERENCES) says"; \
+	else diff $(PART_DIFFERENCES) $(BUILD_DIR)/part_differences.diff | head -20; \
+	  echo "part-sources: FAIL rtl/x16 and rtl/ differ otherwise than $(PART_DIFFERENCES) says"; exit 1; fi
+
+part-differences:
+	{ $(call part_diff,rtl); } > $(PART_DIFFERENCES).new || { rm -f $(PART_DIFFERENCES).new; exit 1; }
+	mv $(PART_DIFFERENCES).new $(PART_DIFFERENCES)
+
+# The check on a bad input: a shared file changed in a copy of rtl/ where
+# its derivative copy was not must fail
+part-sources-test:
+	@rm -rf $(BUILD_DIR)/part_sources_test
+	@mkdir -p $(BUILD_DIR)/part_sources_test
+	@cp -r rtl $(BUILD_DIR)/part_sources_test/
+	@sed -i 's/HASH_IDLE/HASH_READY/g' $(BUILD_DIR)/part_sources_test/rtl/mrg_mac_ctrl.sv
+	@{ $(call part_diff,$(BUILD_DIR)/part_sources_test/rtl); } > $(BUILD_DIR)/part_sources_test/differences.diff; \
+	if cmp -s $(BUILD_DIR)/part_sources_test/differences.diff $(PART_DIFFERENCES); then \
+	  echo "part-sources-test: FAIL a shared change missing from rtl/x16 was not seen"; exit 1; \
+	else echo "part-sources-test: PASS a shared change missing from rtl/x16 fails the comparison"; fi
 
 # ---------------------------------------------------------------------------
 # Top: slice views, synthesis, floorplan and placement

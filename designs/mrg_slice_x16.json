@@ -19,7 +19,7 @@
   "rtl/mrg_intake.sv",
   "rtl/mrg_hazard_table.sv",
   "rtl/mrg_line_proc.sv",
-  "rtl/mrg_mac_ctrl.sv",
+  "rtl/x16/mrg_mac_ctrl.sv",
   "rtl/mrg_merge_buffer.sv",
   "rtl/mrg_key_table.sv",
   "rtl/mrg_link_read.sv",

@@ -137,29 +137,8 @@ module mrg_mac_ctrl
 
   assign mac_pick = rotating_pick(mac_vec, mac_last_q);
   assign check_pick = rotating_pick(check_vec, check_last_q);
-
-  // At 16 lanes the line processors can ask for a new MAC faster than the
-  // hash unit serves them, so with MACs first a waiting check had no bound.
-  // There a MAC and a check that both wait take turns.
-  if (LANES == 16) begin : g_check_turn
-    logic check_turn_q;
-
-    assign take_mac = (hash_state_q == HASH_IDLE) & (|mac_vec) & ~(check_turn_q & (|check_vec));
-    assign take_check = (hash_state_q == HASH_IDLE) & (|check_vec) & (~(|mac_vec) | check_turn_q);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        check_turn_q <= 1'b0;
-      end else if (take_mac && (|check_vec)) begin
-        check_turn_q <= 1'b1;
-      end else if (take_check) begin
-        check_turn_q <= 1'b0;
-      end
-    end
-  end else begin : g_mac_first
-    assign take_mac = (hash_state_q == HASH_IDLE) & (|mac_vec);
-    assign take_check = (hash_state_q == HASH_IDLE) & ~(|mac_vec) & (|check_vec);
-  end
+  assign take_mac = (hash_state_q == HASH_IDLE) & (|mac_vec);
+  assign take_check = (hash_state_q == HASH_IDLE) & ~(|mac_vec) & (|check_vec);
 
   assign mac_take_valid = take_mac;
   assign mac_take_id = entry_number(mac_pick);

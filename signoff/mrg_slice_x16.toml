@@ -102,3 +102,15 @@ reason = "the tag cipher state has five named states in three bits and is reset,
 module = "mrg_mbist"
 text = ["default: begin"]
 reason = "the self-test state has five named states in three bits and is reset, so the unused codes never occur"
+
+# Outline of the derivative, derived from its own synthesis at 53%
+# utilization (specification, section The 16-lane derivative)
+[[goal]]
+figure = "die_width_um"
+min = 172.79
+max = 172.81
+
+[[goal]]
+figure = "die_height_um"
+min = 172.79
+max = 172.81

@@ -130,6 +130,17 @@ module = "mrg_mbist"
 text = ["default: begin"]
 reason = "the self-test state has five named states in three bits and is reset, so the unused codes never occur"
 
+# Die of the derivative, from its slice outline, the channels and the spine
+[[goal]]
+figure = "die_width_um"
+min = 757.72
+max = 757.73
+
+[[goal]]
+figure = "die_height_um"
+min = 413.90
+max = 413.92
+
 # Each slice draws the power of its own sign-off run at the workload
 # (35.50 mW for the slice of release 1.2, run R17), which its Liberty view
 # does not state

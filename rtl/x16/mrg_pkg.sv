@@ -3,9 +3,9 @@
 package mrg_pkg;
 
   // sizing
-  // The 16-lane derivative (specification, section The 16-lane derivative):
-  // this package replaces rtl/mrg_pkg.sv in its builds, and differs from it
-  // only in LANES and the IDCODE.
+  // The 16-lane derivative builds with this package in place of
+  // rtl/mrg_pkg.sv, and with its own MAC control. The package differs only
+  // in LANES and the IDCODE.
   localparam int LANES = 16;
   localparam int ENTRIES = 16;
   localparam int ENTRY_W = 4;
