@@ -984,7 +984,7 @@ CI_SIGNOFF_TOP = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_TOP_THREADS)
 CI_X8 = $(MAKE) --no-print-directory --no-silent -j1 PART=x8 CI_CHECKS=lock,design,bench SIGNOFF_THREADS=$(CI_THREADS)
 
 # Command of each step
-CI_RUN_test = $(CI_MAKE) test
+CI_RUN_test = $(CI_MAKE) test part-sources part-sources-test
 CI_RUN_slice-place = $(CI_MAKE) slice-place
 CI_RUN_slice-check = $(CI_MAKE) slice-check
 CI_RUN_slice-equiv = $(CI_MAKE) slice-equiv
