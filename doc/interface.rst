@@ -659,7 +659,10 @@ The fixed preferences between units are those of release 1.0:
   processors want a line in one cycle, the one that was not served last
   gets it, and the other is served in a later cycle. Which entry is
   assigned is decided by the pick alone.
-* The hash unit takes a waiting MAC before a waiting check.
+* The hash unit takes a waiting MAC before a waiting check. In the
+  16-lane part the two take turns. Once the hash unit has taken a MAC while
+  a check waited, a waiting check goes ahead of the MACs until the hash
+  unit has taken a check.
 * The return link alternates forwards and completions while both wait.
   Forwards leave in the order in which they were promised.
 * A new partial write takes the lowest free entry. Any free entry serves
@@ -667,7 +670,9 @@ The fixed preferences between units are those of release 1.0:
 
 Chaining, failed entries, key writes, the reuse of entry numbers and every
 rule of `Ordering`_ keep their outcomes. The picks change only which of
-several waiting entries goes first, and that order was already free.
+several waiting entries goes first, and that order was already free. The
+turns of the 16-lane part change only the order of a check and a MAC of
+different entries, which no rule fixes.
 
 Waits in services
 -----------------
@@ -693,9 +698,12 @@ For each pick:
   as a MAC and then reused by a new write can also be served as a check.
   The MACs taken in between are bounded by the rate of the line processors
   (see *Partial-write merge block specification*, section Changes after
-  freeze).
+  freeze). In the 16-lane part at most one MAC is taken before each of
+  those checks and before the waiting check, 16 MACs at most.
 * A waiting MAC is taken after at most 15 other MACs and at most one check
-  that the hash unit had taken before the MAC arrived.
+  that the hash unit had taken before the MAC arrived. In the 16-lane part
+  the hash unit can also take one check before each of those MACs and
+  before the waiting MAC, 16 checks at most besides the job in progress.
 * A write-back that may start starts after at most 15 other write-backs.
 * A completion is sent after at most 15 other completions of its slice and
   at most 16 forwards.
@@ -843,17 +851,85 @@ The 16-lane part
 ~~~~~~~~~~~~~~~~
 
 The bounds above are those of the 8-lane part. The 16-lane part of release
-2.0 has the same picks, preferences and port latencies, and `Waits in
-services`_ holds for it as written, but its line processors take half the
-time for a line. The MACs of two line processors that run chained lines can
-then come every 55 cycles, while a hash job can take up to 87 cycles at the
-port waits, so the rate of the line processors no longer bounds the MACs
-that the hash unit takes ahead of a waiting check. No bound on the check
-wait follows, and no write-latency bound is given for the 16-lane part. A
-testbench of that part must not hold its writes to B1 or B2.
-*Partial-write merge block specification*, section The 16-lane
-derivative, gives the derivation. The terms of the bound compare as
-follows.
+2.0 has the same picks, port latencies and two tiers, with the turns at the
+hash unit stated in `Line processors and entry arbiters`_. Its bounds hold
+under the same conditions, and each entry of any slice that fails while the
+write is live adds at most 3 cycles to either of them. A line takes half
+the time in its line processor, the intake can take the merge buffer twice
+as often, and a check waits for at most one MAC before each check that goes
+ahead of it and one before its own, so the terms differ::
+
+  W(c)  = (204 c + 277) x 55 / 53
+  A(c)  = 3,605 + W(c) + 31 (c + 1) + 209 ceil((c + 1) / 2)
+          + L_ch + (c + 1)(Q_rd + 2 Q_wb)
+  T     = (55 / 39) (3,546 + 561 Q_rsp)
+  B1    = (55 / 53) (A(15) + 43 + Q_req) + T
+  B2(k) = (55 / 53) (A(15) + 43 + Q_req + k + 1,672
+          + (sum of A(c) for c = 16 - k to 15)) + T
+
+for k of 1 or more. The constant of A(c) holds the new MAC's wait in full,
+32 hash jobs of 87 cycles, because chained entries younger than the write
+can wait for the hash unit beside it. The figures come from these formulas,
+rounded up. The linear forms in the table round each term up, so they can
+exceed the figures by a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Bound
+     - Cycles
+     - At the reference values
+   * - B1
+     - 14,630 + 1.04 (L_ch + Q_req) + 16.61 Q_rd + 33.21 Q_wb + 792 Q_rsp
+     - 14,726
+   * - B2
+     - 123,075 + 16.61 L_ch + 1.04 Q_req + 156.7 Q_rd + 313.4 Q_wb
+       + 792 Q_rsp
+     - 124,603
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - k
+     - B2(k)
+     - k
+     - B2(k)
+   * - 0
+     - 14,726
+     - 8
+     - 84,254
+   * - 1
+     - 26,142
+     - 9
+     - 91,053
+   * - 2
+     - 35,571
+     - 10
+     - 97,599
+   * - 3
+     - 44,531
+     - 11
+     - 103,677
+   * - 4
+     - 53,240
+     - 12
+     - 109,503
+   * - 5
+     - 61,480
+     - 13
+     - 114,861
+   * - 6
+     - 69,467
+     - 14
+     - 119,966
+   * - 7
+     - 76,987
+     - 15
+     - 124,603
+
+The terms compare with those of the 8-lane part as follows.
 
 .. list-table::
    :header-rows: 1
@@ -864,16 +940,19 @@ follows.
      - 16-lane part
    * - W(c)
      - (117 c + 538) x 110 / 21
-     - no bound
+     - (204 c + 277) x 55 / 53
    * - Constant of A(c)
      - 1,030
-     - not derived
+     - 3,605, with the new MAC's wait
+   * - Step of c + 1 in A(c)
+     - 118, with the new MAC's wait
+     - 31
    * - Step of the line-processor wait in A(c)
      - 397
-     - not derived
+     - 209
    * - Wait of a chained entry's line processor in B2(k)
      - 3,176
-     - not derived
+     - 1,672
    * - Factor on each pass for the intake's cycles
      - 55 / 54
      - 55 / 53
@@ -882,13 +961,15 @@ follows.
      - (55 / 39) (3,546 + 561 Q_rsp)
    * - B1 at the reference values
      - 22,728
-     - none
+     - 14,726
    * - B2 at the reference values
      - 206,013
-     - none
+     - 124,603
 
-The terms 118 (c + 1), L_ch and (c + 1)(Q_rd + 2 Q_wb) of A(c), and the 3
-cycles for each failed entry, are the same for both parts.
+The terms L_ch and (c + 1)(Q_rd + 2 Q_wb) of A(c) are the same for both
+parts. *Partial-write merge block specification*, section The 16-lane
+derivative, derives the 16-lane figures. It also explains why the 8-lane
+figures, which count the new MAC's wait with c competitors, still hold.
 
 Cases
 -----

@@ -1814,7 +1814,7 @@ other RTL file is shared.
        in release 1.3 through its ECO
      - 32'h1D5A1001 (part number 16'hD5A1, version 1)
 
-LANES acts only in the round unit, where it sets HALVES = 16 / LANES. At 8
+In the round unit LANES sets HALVES = 16 / LANES. At 8
 lanes (HALVES = 2) a slot holds each pipeline stage for two cycles, one for
 each half of its state, and a two-bit phase counter selects the half. At
 16 lanes (HALVES = 1) the composite-field inverse of stage 1 and the
@@ -1825,6 +1825,11 @@ cycle from the staged round key, and AddRoundKey takes its output
 directly, where at 8 lanes the step runs in the slot's second stage-1 cycle
 and stage 2 reads the stored key. The key schedule's own four-lane inverse
 and the tag cipher do not depend on LANES.
+
+LANES acts in one other place. At 16 lanes the MAC control lets a waiting
+MAC and a waiting check take turns for the hash unit, which gives the check
+wait its bound (see `Write-wait bounds at 16 lanes`_). At 8 lanes it keeps
+the MAC-first pick of release 1.3.
 
 Everything else is the 8-lane part's: the ports and their pin sides, the
 four SRAM macros of a slice, the clocks, the modes, the targets, and the
@@ -1865,25 +1870,34 @@ The 72 cycles in each 100 that `Write interval`_ gives count only the nine
 four-cycle Horner steps of each job.
 
 The testbench's workload run measured the interval on the derivative's RTL
-(``signoff run signoff/mrg_slice_x16.toml --only design,bench`` at commit
-aa97977, run ``+test=workload``).
+(``signoff run signoff/mrg_slice_x16.toml --only design,bench``, run
+``+test=workload``), at commit aa97977 with MACs first at the hash unit and
+at commit 8bb5e73 with the turns of `Write-wait bounds at 16 lanes`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure
      - Slot arithmetic
-     - Workload run
+     - Workload run, MAC first
+     - Workload run, turns
    * - Write interval (cycles)
      - 99
      - 96 (slice 4), 95 on every other slice
+     - 95 on every slice
    * - Write interval x LANES
      - 1,584
      - 1,536
+     - 1,520
    * - Target
      - at most 1,600
      - at most 1,600
+     - at most 1,600
+
+In the workload every line reads its old line, so each line needs one
+check and one MAC, and the turns change only their order at the hash unit.
+Slice 4 gives 95 cycles instead of 96, and the other slices are unchanged.
 
 As at 8 lanes, where the run gives 191 against the 198 of the slot
 arithmetic, the measured interval is below the arithmetic. The testbench
@@ -1901,10 +1915,128 @@ is not 8 (see `Write-wait bounds at 16 lanes`_).
 Write-wait bounds at 16 lanes
 -----------------------------
 
-`Bounded wait in release 1.1`_ derives B1 and B2 for LANES = 8. LANES acts
-only in the round unit, so the port waits, the hash unit and tag stage,
-the read and write links and the return path keep the stage times given
-there. What changes is the block time and all that follows from it.
+The 16-lane part has bounds B1 and B2 of the same form as the 8-lane part.
+They are derived here from the RTL of commit dd493ad, which commit 8bb5e73
+keeps, as a change to `Bounded wait in release 1.1`_. Three things differ
+at 16 lanes: a block takes half the time, the intake can take the merge
+buffer twice as often, and the hash unit lets a waiting MAC and a waiting
+check take turns. The port waits, the hash unit and tag stage (T_h = 87,
+C_h = 122), the read and write links and the return path keep the stage
+times of `Stage times`_, because their timing does not depend on LANES.
+
+Turns at the hash unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+With MACs first, the check wait has no bound at 16 lanes. The MACs of two
+line processors on chained lines can come every 55 cycles, a hash job takes
+up to 87 cycles at the arbiter waits, and the inequality of `Check wait`_
+then holds for every w. The MAC control of the 16-lane part therefore keeps
+a turn flag (block ``g_check_turn`` of ``mrg_mac_ctrl``). The flag is set
+when the hash unit takes a MAC while a check waits, and cleared when it
+takes a check. While it is set, a waiting check goes ahead of the MACs.
+While a check waits, the hash unit never takes two MACs in a row, and while
+a MAC waits it never takes two checks in a row. The 8-lane part keeps the
+MAC-first pick, and its netlists are unchanged.
+
+A waiting check W is taken after the job in progress, at most c other
+checks and at most c + 1 MACs, one before each check including W's. Each
+job takes at most T_h plus the intake's cycles, and the failure term of
+`Check wait`_ is unchanged::
+
+  w <= 87 (2 c + 2) + 43 + 2 w / 55 + 30 (c + 2)
+
+This gives W(c) = (204 c + 277) x 55 / 53, which is 3,463 cycles at c = 15
+against 12,011 at 8 lanes. The rate of the line processors no longer
+enters. A waiting MAC is taken after the job in progress, at most 15 other
+MACs and at most 16 checks, one before each of those MACs and before its
+own. Its wait is therefore at most 32 T_h = 2,784 cycles, and this is
+counted in full in every pass, because chained entries younger than the
+write can wait for the hash unit beside it (see `Totals`_).
+
+Line processor at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block takes 21 cycles from start to done and 22 from start to start when
+the slot's next start follows its done. Each slot enters stage 1 on
+alternate cycles, so a start that comes d cycles later while the other slot
+keeps the round unit's clock running begins its rounds one cycle later
+still when d is odd, and costs up to d + 1 cycles.
+
+In a line that reads its old line, two starts can be late at the arbiter
+waits. When the second block of a decrypted pair is done (decryption 1 or
+3), the line processor starts the next block (decryption 2 or encryption
+0), reads the block that follows it, then the write data, and then writes
+the merged plaintext, one access at a time. The block just started cannot
+hand over its result until the merged pair is written, which can take until
+24 cycles after its start instead of 21. The block after it then starts up
+to 3 cycles late and, with the slot phase, costs up to 4 cycles. Hence::
+
+  S_want <= 21 + 8 x 22 + 1 + 2 x 4 = 206
+
+where at 8 lanes the same accesses fit inside the 44-cycle blocks. S_lp
+adds the last block and the write of the second cipher pair, which can also
+wait 2 cycles behind a read of the next line that the line processor has in
+flight.
+
+These interactions are easy to miss by hand, so the line processor was also
+searched exhaustively. A probe that is not part of the repository takes the
+RTL of ``mrg_line_proc`` and ``mrg_round_unit`` at 16 lanes (commit 8bb5e73,
+with the round unit's clock gate taken as an enable) and explores every
+reachable state, from about 70,000 to 2.5 million depending on the case, under
+these conditions: lines assigned at any time and either plain or chained,
+any starts on the other slot, each merge-buffer access granted after up to
+5 other grants on macro 0 and 6 on macro 1, each key read after up to 2,
+and any cycles in which the intake holds the port. It gives the longest
+times in the table below. The 206 of the hand count holds while the tag
+stage takes macro 1 once a hash job. The intake's cycles can delay one
+access of the tag stage towards the next, so the bound uses the values with
+the tag stage ahead of every access on macro 1 and with each intake cycle
+counted once, 208 and 237. The intake's cycles can then be added once for
+the whole pass, as at 8 lanes. A chained line has five blocks, and
+although its first encryption waits for the predecessor's plaintext and its
+own merges, it asks again within 167 cycles. A probe of the same kind on
+``mrg_mac_ctrl``, ``mrg_ghash64`` and ``mrg_tag_cipher`` gives at most 86
+cycles from take to take and 121 from a take to the end of the check or
+MAC, within the T_h and C_h that the bound keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Line processor, longest time (cycles)
+     - Tag stage once a hash job
+     - Tag stage ahead of every access
+     - With the intake's cycles
+   * - From an assignment until it asks for the next line (S_want)
+     - 206
+     - 207
+     - 208
+   * - From an assignment until the line is encrypted (S_lp)
+     - 235
+     - 236
+     - 237
+
+The line processor's wait in A(c) therefore takes 209 cycles for each
+assignment pair, and the wait of a chained entry's line processor in B2(k)
+is 8 x 209 = 1,672 cycles.
+
+Totals at 16 lanes
+~~~~~~~~~~~~~~~~~~
+
+The pass is summed as in `Waits at each stage`_, with S_lp = 237, the MAC
+wait of 2,784 cycles counted in full and the other terms unchanged::
+
+  A(c) = 3,605 + W(c) + 31 (c + 1) + 209 ceil((c + 1) / 2)
+         + L_ch + (c + 1)(Q_rd + 2 Q_wb)
+
+The constant is the 584 cycles of the 8-lane constant that lie outside the
+line processor, S_lp and the MAC wait, and 31 (c + 1) holds the read
+requests (2) and write-backs (29). In any L cycles the intake takes the
+merge buffer for at most 43 + 2 L / 55 + 2 F cycles, so a pass takes at
+most (55 / 53)(A(c) + 43), and the completion stage takes at most
+T = (55 / 39)(3,546 + 561 Q_rsp). B1 and B2(k) follow as in `Totals`_,
+and *Partial-write merge block interface*, section Write latency, gives
+them for both parts.
 
 .. list-table::
    :header-rows: 1
@@ -1922,125 +2054,158 @@ there. What changes is the block time and all that follows from it.
      - at least 220 less one write's wait
      - at least 110 less one write's wait
      - the five blocks of a chained line
-   * - Lines that the two line processors encrypt in L cycles
-     - at most L / 110 + 4
-     - at most L / 55 + 4
-     - from the line above
    * - Intake cycles in any L cycles
      - at most 43 + L / 55 + 2 F
      - at most 43 + 2 L / 55 + 2 F
      - two for each entry freed and taken again
+   * - Check wait W(c)
+     - (117 c + 538) x 110 / 21
+     - (204 c + 277) x 55 / 53
+     - turns at the hash unit
+   * - New MAC's wait
+     - (c + 1) T_h
+     - 32 T_h in every pass
+     - turns, and younger chained entries
+   * - S_want and S_lp
+     - 396 and 446
+     - 208 and 237
+     - the exhaustive search above
+   * - Constant and step of A(c)
+     - 1,030 and 118
+     - 3,605 and 31
+     - S_lp and the MAC wait
+   * - Line-processor step in A(c), chained entry's wait in B2(k)
+     - 397 and 3,176
+     - 209 and 1,672
+     - S_want + 1
    * - One pass with the intake's cycles
      - (55 / 54)(A(c) + 43)
      - (55 / 53)(A(c) + 43)
-     - the pass P meets at most 43 + 2 P / 55 intake cycles
+     - the intake rate above
    * - Completion stage T
      - (55 / 47)(3,546 + 561 Q_rsp)
      - (55 / 39)(3,546 + 561 Q_rsp)
      - eight slices, each with the intake above
-   * - S_want
-     - at most 396
-     - not derived
-     - see below
-   * - S_lp
-     - at most 446
-     - not derived
-     - see below
-   * - Check wait W(c)
-     - (117 c + 538) x 110 / 21
-     - no bound
-     - see below
+   * - B1 and B2 at the reference values
+     - 22,728 and 206,013
+     - 14,726 and 124,603
+     -
+   * - B1 and B2 for the testbench's channel
+     - 22,744 and 206,273
+     - 14,742 and 124,869
+     -
 
-The check wait is where the derivation fails. The hash unit takes a
-waiting MAC before a waiting check, so a check is bounded only while MACs
-arrive more slowly than the unit takes them. With the 16-lane terms the
-inequality of `Check wait`_ reads::
+The testbench's channel has a read's data ready within 60 cycles and sends
+due responses earliest first at most 3 cycles apart, so with 16 reads
+outstanding L_ch = 60 + 16 x 3 = 108, where the reference channel gives
+60 + 16 x 2 = 92. With every Q at 0 and the figures rounded up, the 16-lane
+part gives 14,742 and 124,869 cycles for that channel. These are the goals
+``bench_max_wait_cycles`` and ``bench_max_chain_wait_cycles`` of the levels
+``mrg_slice_x16`` and ``mrg_top_x16``, and the figures to which the
+testbench holds its writes at 16 lanes. As at 8 lanes, the testbench holds
+each write to a bound of its own from the latencies that the write met,
+plus 16 cycles for the distributor.
 
-  w <= 87 (c + 5 + w / 55) + 43 + 2 w / 55 + 30 (c + 2)
+Runs at 16 lanes
+~~~~~~~~~~~~~~~~
 
-Its right side grows by 89 / 55 cycles for each cycle of w, so it holds for
-every w and bounds nothing. The bound needs T_h + 2 below 55, the spacing
-of the MACs of two line processors that run chained lines at 16 lanes.
-T_h is 44 with no port wait and 87 at the arbiter waits. A chained line
-needs no check, so writes that keep chaining to lines already in the table
-can supply MACs at that spacing for as long as they come, and nothing in
-the RTL limits the MACs that the hash unit takes ahead of a waiting check.
-W(c), and with it B1 and B2, are therefore not derived for the 16-lane
-part. Whether the port waits can hold every hash job above 52 cycles for
-long has not been shown either way. A bound would need the hash unit to
-finish each job within 52 cycles at the arbiter waits, or a pick that takes
-a waiting check after a fixed number of MACs. Release 2.0 has neither.
-
-The line processor's times do not carry over either. At 8 lanes its block,
-merge and key accesses overlap the 44-cycle blocks with 18 cycles to spare
-at the arbiter waits. At 16 lanes a block is 22 cycles, and they no longer
-fit in every case. After the second decryption of the first pair the line
-processor reads the write data for the merge and writes the merged
-plaintext, both on macro 0, and reads the next block on macro 1, one access
-at a time and the block read first. At the arbiter waits these can end 24
-cycles after the start of the block that follows the pair, whose result
-comes 21 cycles after its start and must wait for the pair register. The
-block after it then starts 3 cycles late. With no late start S_want would be
-21 + 8 x 22 + 1 = 198 and S_lp 198 + 21 + 7 = 226, but neither is a bound,
-and neither is derived here, because the check wait fails first.
-
-The goals of the 8-lane part hold the testbench to 22,744 and 206,273
-cycles. These are B1 and B2 (k = 15) of *Partial-write merge block
-interface*, section Write latency, with every Q at 0 and L_ch = 108,
-rounded up. The testbench's channel has a read's data ready within 60
-cycles and sends due responses earliest first at most 3 cycles apart, so
-with 16 reads outstanding L_ch = 60 + 16 x 3, where the reference channel
-gives 60 + 16 x 2 and the bounds are 22,728 and 206,013. The testbench
-computes its two figures the same way, and holds each write to a bound of
-its own from the latencies that the write met, plus 16 cycles for the
-distributor. At 16 lanes there is no B1 or B2 to evaluate, so no figure is
-given for the testbench's channel, and the 16-lane configurations have no
-derived value for the goals ``bench_max_wait_cycles`` and
-``bench_max_chain_wait_cycles``.
-
-The same sign-off bench run at 16 lanes gives these worst waits of the
-writes that the testbench holds to the bound. They are measurements and
-bound nothing. Every run listed failed on one error alone, the testbench's
-check that LANES is 8 where it holds writes to the bound. Of the other
-runs, ``tap`` failed on the 8-lane IDCODE that it expects, and
-``forward_stall+backpressure``, ``reset_core`` and ``mbist`` passed with no
-wait figure.
+The sign-off bench run at 16 lanes on the turn-taking pick
+(``signoff run signoff/mrg_slice_x16.toml --only design,bench -j 3`` at
+commit 8bb5e73) gives these worst waits of the writes that the testbench
+holds to the bound. They are measurements and bound nothing. Each listed
+run failed on one error alone, the testbench's check that LANES is 8 where
+it holds writes to the bound. Of the other runs, ``tap`` failed on the
+8-lane IDCODE that it expects, and ``forward_stall+backpressure``,
+``reset_core`` and ``mbist`` passed with no wait figure. The column for the
+MAC-first pick is the run at commit aa97977.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Run
-     - ``wait_cycles``
-     - ``chain_wait_cycles``
+     - ``wait_cycles``, turns
+     - ``chain_wait_cycles``, turns
+     - ``wait_cycles``, MAC first
+     - ``chain_wait_cycles``, MAC first
    * - ``workload``
+     - 398
+     - 440
      - 398
      - 440
    * - ``hazard+late_beat``
      - 783
      - 818
+     - 783
+     - 818
    * - ``chain+writeback_order``
      - 995
      - 1,192
+     - 995
+     - 1,192
    * - ``poll_chain+starve``
+     - 2,099
+     - 2,225
      - 2,499
      - 2,225
    * - ``mac_fail+entry_reuse+mac_order``
      - 629
      - 419
+     - 629
+     - 419
    * - ``hash_collision+completion_order``
      - 429
      - 143
+     - 429
+     - 143
    * - ``keys+key_reads``
+     - 1,976
+     - none
      - 1,992
      - none
    * - ``reset_all``
      - 572
      - none
+     - 572
+     - none
 
-In the 8-lane part's release build (run R20) the worst were 3,740 and
-4,011 cycles.
+The worst waits, 2,099 and 2,225 cycles, are far inside 14,742 and
+124,869, as at 8 lanes, where the release build (run R20) gave 3,740 and
+4,011 against 22,744 and 206,273. No run comes near the bounds' worst
+cases, and the bounds are derived, not measured.
 
+Limits of the derivation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures rest on the hand derivation above and on two probes that are
+not part of the repository. The probes hold each client of a port to the
+round-robin bound of `Port waits`_, take any pattern of intake cycles and
+any activity on the other slot, and so cover more cases than the slice can
+produce. They do not model the rest of the slice, and the intake's rate
+enters only through the factor 55 / 53. The counts of W(c) and of the MAC
+wait under the turns are made by hand from the pick's RTL and were not
+searched. The 8-lane bench was not run again, because the turns exist only
+at 16 lanes and the 8-lane RTL is unchanged.
+
+The probes also check the 8-lane stage times, which the interface keeps as
+released. Two of them are short. S_lp is 447 at the arbiter waits, one
+more than `Stage times`_, because the write of the second cipher pair can
+wait 2 cycles behind a read of the next line. With each intake cycle
+counted once, S_want and S_lp are 397 and 448, because a late start can
+lose cycles to the slot phase. T_h and C_h, on the other hand, are at most
+86 and 121. With all four probe values the 8-lane figures at the reference
+values come to 22,062 and 198,935 cycles, so the released 22,728 and
+206,013 still hold.
+
+The 8-lane A(c) counts the new MAC's wait with c competitors, although
+younger chained entries of the line can go ahead of it, as `Totals`_
+notes. Its B2(k) still holds as a sum, because each chained entry is
+charged a whole pass with a read and a check that it never makes, far more
+than the one job by which its MAC can lengthen the passes of older entries.
+At 16 lanes a check can follow each such MAC and the charge for a read and
+a check is smaller, so the MAC wait is counted in full there. That costs
+18,960 cycles at k = 15, where counting it with c competitors would give
+105,643 instead of 124,603.
 
 Verification
 ============
