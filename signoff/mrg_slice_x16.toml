@@ -114,3 +114,17 @@ max = 172.81
 figure = "die_height_um"
 min = 172.79
 max = 172.81
+
+# The worst wait of a partial write held to the bound in any testbench run,
+# against the 16-lane bounds that the interface specification derives
+# (section Write latency) for the testbench's channel, B1 for a write with no
+# older write of its line and B2 for any write. Writes that meet a held port
+# or a link stalled beyond the stated latencies are left out, since the
+# bound does not cover them
+[[goal]]
+figure = "bench_max_wait_cycles"
+max = 14742
+
+[[goal]]
+figure = "bench_max_chain_wait_cycles"
+max = 124869
