@@ -1629,7 +1629,7 @@ made as a metal-only ECO on the routed 1.2 top. Nothing else of the
 function changes, and the slice is release 1.2's, as built.
 
 Why
-^^^
+~~~
 
 Release 1.2 reads the IDCODE of release 1.1, 32'h2D5A0001, but its scan
 chains are stitched anew, so 1.1's scan patterns do not apply to it. A
@@ -1657,7 +1657,7 @@ Only bit 28 changes, from 0 to 1. The manufacturer, part number and the
 fixed bit 0 stay.
 
 The change
-^^^^^^^^^^
+~~~~~~~~~~
 
 The patch ``eco/rtl_idcode.patch`` sets the IDCODE in the RTL package, and
 ``eco/tb_idcode.patch`` sets the value that the testbench expects. Both are
@@ -1700,7 +1700,7 @@ The ECO is found by script, not by hand (``make eco-top-spares``):
    40 um of the register holds the gates.
 
 Spares
-^^^^^^
+~~~~~~
 
 The top's 63 spare groups (``flow/spare_cells.tcl``, every 48 um across and
 19.33 um up the spine) each hold two inverters, a buffer, a NOR2, an AO22,
@@ -1712,7 +1712,7 @@ spare gates stay free for later changes: 62 OAI21, 126 inverters and 63 of
 each other kind.
 
 Nets and layers
-^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~
 
 Six nets change their pins and are routed again: the new net from the
 spare gate to the register, the capture net and the OA222 output (one
@@ -1728,7 +1728,7 @@ layer by layer as well, and that comparison fails on any change below M1
 or on M8, M9, V7 or V8.
 
 Timing
-^^^^^^
+~~~~~~
 
 The change is on tck (20 ns period in every mode). The new gate takes the
 place of the inverter in front of the register, behind the same OA222, so
@@ -1746,7 +1746,7 @@ times every path through the spare gate at both corners, and stops on a
 miss; sign-off then times every mode at SS and FF.
 
 Scan and test
-^^^^^^^^^^^^^
+~~~~~~~~~~~~~
 
 The TAP's flops are kept off the scan chains (``SCAN_EXCLUDE`` of the top's
 flow), and the ECO changes no flop, lockup latch or chain, so the scan
@@ -1768,7 +1768,7 @@ capture input of bit 29's OA332 onto a high tie), and a bit that goes from
 changes bits 28 to 30. None of them is a change of one connection.
 
 Sign-off
-^^^^^^^^
+~~~~~~~~
 
 ``signoff/mrg_top_eco.toml`` (name ``mrg_top-eco``) includes the locked
 top limits, has the same modes, and a ``[frozen]`` table whose start is
@@ -1795,9 +1795,13 @@ apart.
 What changes and what stays
 ---------------------------
 
-The derivative is built from ``rtl/x16/mrg_pkg.sv`` in place of
-``rtl/mrg_pkg.sv``. The two packages differ in two parameters, and every
-other RTL file is shared.
+The derivative is built from ``rtl/x16/mrg_pkg.sv`` and
+``rtl/x16/mrg_mac_ctrl.sv`` in place of ``rtl/mrg_pkg.sv`` and
+``rtl/mrg_mac_ctrl.sv``. The two packages differ in two parameters, the two
+MAC controls in the hash unit's pick, and every other RTL file is shared.
+``rtl/x16/differences.diff`` lists every difference, and ``make
+part-sources`` fails when the two sets differ otherwise, for example after
+a change to a shared file that its derivative copy lacks.
 
 .. list-table::
    :header-rows: 1
@@ -1826,17 +1830,20 @@ directly, where at 8 lanes the step runs in the slot's second stage-1 cycle
 and stage 2 reads the stored key. The key schedule's own four-lane inverse
 and the tag cipher do not depend on LANES.
 
-LANES acts in one other place. At 16 lanes the MAC control lets a waiting
-MAC and a waiting check take turns for the hash unit, which gives the check
-wait its bound (see `Write-wait bounds at 16 lanes`_). At 8 lanes it keeps
-the MAC-first pick of release 1.3.
+The derivative's MAC control lets a waiting MAC and a waiting check take
+turns for the hash unit, which gives the check wait its bound (see
+`Write-wait bounds at 16 lanes`_). The 8-lane part keeps the MAC-first pick
+of release 1.3. The pick is in a file of the derivative's own, not behind
+LANES in the shared file, so that the 8-lane sources stay those that were
+signed off.
 
 Everything else is the 8-lane part's: the ports and their pin sides, the
 four SRAM macros of a slice, the clocks, the modes, the targets, and the
 RTL modules with their names (``mrg_slice``, ``mrg_top`` and every unit
 below them).
 
-The 8-lane part stays buildable and is not changed by the derivative.
+The 8-lane part stays buildable, and neither its sources nor its layouts
+change with the derivative.
 ``make`` builds it by default (``PART=x8``) from ``rtl/mrg_pkg.sv`` into
 ``build/``, with its frozen outline and its sign-off levels ``mrg_slice``
 and ``mrg_top``. ``make PART=x16`` builds the derivative into
@@ -1916,8 +1923,8 @@ Write-wait bounds at 16 lanes
 -----------------------------
 
 The 16-lane part has bounds B1 and B2 of the same form as the 8-lane part.
-They are derived here from the RTL of commit dd493ad, which commit 8bb5e73
-keeps, as a change to `Bounded wait in release 1.1`_. Three things differ
+They are derived here from the derivative's RTL, as a change to `Bounded
+wait in release 1.1`_. Three things differ
 at 16 lanes: a block takes half the time, the intake can take the merge
 buffer twice as often, and the hash unit lets a waiting MAC and a waiting
 check take turns. The port waits, the hash unit and tag stage (T_h = 87,
@@ -1931,7 +1938,7 @@ With MACs first, the check wait has no bound at 16 lanes. The MACs of two
 line processors on chained lines can come every 55 cycles, a hash job takes
 up to 87 cycles at the arbiter waits, and the inequality of `Check wait`_
 then holds for every w. The MAC control of the 16-lane part therefore keeps
-a turn flag (block ``g_check_turn`` of ``mrg_mac_ctrl``). The flag is set
+a turn flag (``check_turn_q`` of ``mrg_mac_ctrl``). The flag is set
 when the hash unit takes a MAC while a check waits, and cleared when it
 takes a check. While it is set, a waiting check goes ahead of the MACs.
 While a check waits, the hash unit never takes two MACs in a row, and while
@@ -2206,6 +2213,149 @@ At 16 lanes a check can follow each such MAC and the charge for a read and
 a check is smaller, so the MAC wait is counted in full there. That costs
 18,960 cycles at k = 15, where counting it with c competitors would give
 105,643 instead of 124,603.
+
+Slice outline
+-------------
+
+The derivative's outline comes from its own first synthesis, as the 8-lane
+outline came from the 8-lane part's, and is not copied from either part's
+figures. ``flow/floorplan.py`` reads the synthesized netlist, adds the scan
+flops' growth, a growth for repair and the tap cells, and sizes the core
+for 53% utilization. For the 8-lane part the plan took 4% for repair; the
+routed 8-lane slice of run R20 holds 8,320.5 um2 of standard cells against
+7,437.7 um2 after synthesis with scan flops counted, a growth of 11.87%,
+and the derivative is sized with that measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 8-lane part (R20)
+     - 16-lane part (R21)
+   * - Cells after synthesis
+     - 50,145 (7,658 registers)
+     - 52,170 (7,666 registers)
+   * - Standard-cell area after synthesis
+     - 6,879.4 um2
+     - 7,164.7 um2
+   * - Growth of the scan flops
+     - 558.3 um2
+     - 558.9 um2
+   * - Four SRAM macros
+     - 6,224.4 um2
+     - 6,224.4 um2
+   * - Outline
+     - 162.432 x 172.800 um, frozen at RTL freeze
+     - 172.800 x 172.800 um (29,860 um2), derived at 53%
+   * - Routed utilization
+     - 54.60%
+     - 53.29%
+
+The 16 byte lanes add 2,025 cells and 285 um2 of logic to the slice, 4% of
+its cells, because only the round unit's S-box and MixColumns networks
+widen and its registers stay 128 bits wide. The macro stacks, the rows
+above and below them, the pin edges and the clock pin's place follow the
+outline as they do at 8 lanes.
+
+Die, channels and spine
+-----------------------
+
+The die is built up from the slice outline by the same script and rules as
+the 8-lane die: the 30 um west column, four slice columns with a channel
+between each pair, the 5 um east band, two slice rows either side of the
+58 um spine and 5 um bands north and south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 8-lane part
+     - 16-lane part
+   * - Die
+     - 716.256 x 413.910 um (296,466 um2)
+     - 757.728 x 413.910 um (313,632 um2)
+   * - Channels between slices
+     - 10.368 um
+     - 10.368 um
+   * - Spine
+     - 58.050 um
+     - 58.050 um
+   * - Slice columns (lower-left x)
+     - 30.24, 203.04, 375.84, 548.64 um
+     - 30.24, 213.408, 396.576, 579.744 um
+
+The die is 41.5 um wider and as tall. The pins keep their sides and their
+order, and the fabric, TAP and test ports stay on the west edge, so the
+integrator's floorplan changes only in the die's width and the x of each
+slice's channel and hazard pins. ``signoff/mrg_top_x16.bumps.toml`` holds
+the derivative's bump feed points, written by ``make PART=x16 top-bumps``
+from its floorplan.
+
+On the wider die one channel's M6 straps of the top's grid ended 0.052 um
+from the slice's own M6 pins, under the 0.072 um that wide M6 needs, since
+pdngen ends a strap at its last via and that via stood on an M7 strap at
+the slice's edge. The floorplan's last hook pulls such strap ends back to
+0.1 um from the slice and removes the vias on the cut stubs (40 strap ends
+and 48 vias on the derivative, none at 8 lanes).
+
+Clock tree
+----------
+
+The trunk and H-tree keep the 8-lane design. On the wider die the trunk is
+597 um (576 at 8 lanes) and each arm from the root to a branch is 183 um
+(173). The first layout of the derivative put the slice clock pins at
+339.7 ps on average at SS, 41 ps later than at 8 lanes, and the latest at
+353.1 ps, over the 350 ps budget. The path report showed why. The tree's
+non-default rule asked for twice the least width on M6 and M7, which the
+layers' width tables do not hold, so the router drew the whole tree at the
+least width (DRT-9973), as it had for the 8-lane part, and the root net's
+two arms carried a slew of 170 ps. The derivative's tree takes 0.16 um
+wires, the narrowest wide width in both tables, with twice the wide-metal
+spacing, and BUFx24 drivers, which the heavier wide-wire loads need. In
+run R21 the slice clock pins then read 322.5 ps on average and 334.3 ps at
+the latest at SS. The 8-lane part keeps its tree, since its layout is
+frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget at SS
+     - 8-lane part (R20)
+     - 16-lane part
+   * - Corner pin to each slice clock pin
+     - 350 ps; 298.7 ps mean
+     - 350 ps; 322.5 ps mean, 334.3 ps latest (R21)
+   * - Slice clock pin to its registers
+     - 210 ps; 175.6 ps mean
+     - 210 ps; 179.4 ps mean (R21)
+   * - Insertion delay
+     - 590 ps at most; 549.0 ps
+     - 590 ps at most, aim 580 ps
+   * - Skew over every register of the die
+     - 100 ps; 43.4 ps
+     - 100 ps, aim 50 ps
+
+Scan chains
+-----------
+
+The derivative keeps 16 chains a slice and six of the top's own, so the
+top's scan ports are the 8-lane part's. Its 7,666 scan flops a slice give
+chains of 479 to 480 flops, and a top chain through two slices holds at
+most 960 slice flops and its lockup latches, under the 1,000-flop limit.
+
+Hold margins
+------------
+
+Flat timing of the 8-lane die read hold inside a slice 11 ps under the
+slice's own sign-off (7.7 ps against 18.8 ps in run R20, on a link-read
+register), while the derivative must keep 10 ps of flat hold at FF. Its
+slice flow therefore keeps 30 ps of hold in hand after the tree (20 ps at
+8 lanes) and 20 ps after routing (10 ps), which costs 3,450 more hold
+buffers than the 8-lane settings gave in trial, 5.1% of the slice's cell
+area against the 8% limit.
 
 Verification
 ============
