@@ -18,6 +18,25 @@ mrg_slice,synth_cells,50145
 mrg_slice,timed_endpoints,68274
 mrg_slice,wire_length_um,646847
 mrg_slice,write_interval_x_lanes,1528
+mrg_slice_x16,bench_chain_wait_cycles,440
+mrg_slice_x16,bench_lanes,16
+mrg_slice_x16,bench_wait_cycles,398
+mrg_slice_x16,bench_workload_end_ns,4354
+mrg_slice_x16,bench_workload_start_ns,1302
+mrg_slice_x16,bench_write_interval_cycles,95
+mrg_slice_x16,cell_area_um2,8902.4
+mrg_slice_x16,core_area_um2,28385.5
+mrg_slice_x16,die_area_um2,29859.8
+mrg_slice_x16,excepted_endpoints,0
+mrg_slice_x16,exceptions,8
+mrg_slice_x16,hold_slack_ns,0.025474
+mrg_slice_x16,period_ns,1
+mrg_slice_x16,power_mw,38.7153
+mrg_slice_x16,setup_slack_ns,0.024802
+mrg_slice_x16,synth_cells,52166
+mrg_slice_x16,timed_endpoints,68338
+mrg_slice_x16,wire_length_um,657846
+mrg_slice_x16,write_interval_x_lanes,1520
 mrg_top,bench_chain_wait_cycles,647
 mrg_top,bench_lanes,8
 mrg_top,bench_wait_cycles,594
