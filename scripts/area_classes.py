@@ -20,7 +20,7 @@ INSERTED = [
     ("hold", re.compile(r"^hold\d+$"), re.compile(r"^(BUF|HB\d)")),
     ("port_buffers", re.compile(r"^(input\d+|output\d+|scan_out_buffer_\d+)$"), re.compile(r"^BUF")),
     ("repair_buffers", re.compile(r"^rebuffer\d+$"), re.compile(r"^(BUF|INV|CKINV|HB\d)")),
-    ("slew_buffers", re.compile(r"^load_slew\d+$"), re.compile(r"^(BUF|INV|CKINV)")),
+    ("slew_buffers", re.compile(r"^(load_slew|wire)\d+$"), re.compile(r"^(BUF|INV|CKINV)")),
     ("repair_logic", re.compile(r"^remap\d+$"), re.compile(r".")),
     ("eco", re.compile(r"^eco_cell_\d+$"), re.compile(r".")),
 ]
@@ -39,7 +39,7 @@ CLASSES = [
     ("logic", "Logic at its synthesized size"),
     ("clock_tree", "Clock tree buffers"),
     ("repair_buffers", "Timing repair buffers (rebuffer)"),
-    ("slew_buffers", "Slew and load repair buffers (load_slew)"),
+    ("slew_buffers", "Slew, load and wire-length repair buffers (load_slew, wire)"),
     ("repair_logic", "Logic rebuilt by the timing repair (remap)"),
     ("upsized", "Upsizing of synthesized cells"),
     ("downsized", "Downsizing of synthesized cells"),
