@@ -1915,9 +1915,9 @@ unit. The window can therefore hold one completion more than the lines
 whose blocks ran inside it. A trace of slice 0 in a rerun of the same
 test, made with a probe that is not part of the repository, found 162
 block starts in the window, the work of 18 lines, against 19 completions.
-The run itself ends in a failure that is not the interval's, because the
-testbench fails every run that holds writes to the wait bound when LANES
-is not 8 (see `Write-wait bounds at 16 lanes`_).
+On the turn-taking pick of the derivative's MAC control the interval is
+95 cycles on every slice (write interval x LANES = 1,520), in the sign-off
+bench of run R21 too.
 
 Write-wait bounds at 16 lanes
 -----------------------------
@@ -2116,15 +2116,12 @@ plus 16 cycles for the distributor.
 Runs at 16 lanes
 ~~~~~~~~~~~~~~~~
 
-The sign-off bench run at 16 lanes on the turn-taking pick
-(``signoff run signoff/mrg_slice_x16.toml --only design,bench -j 3`` at
-commit 8bb5e73) gives these worst waits of the writes that the testbench
-holds to the bound. They are measurements and bound nothing. Each listed
-run failed on one error alone, the testbench's check that LANES is 8 where
-it holds writes to the bound. Of the other runs, ``tap`` failed on the
-8-lane IDCODE that it expects, and ``forward_stall+backpressure``,
-``reset_core`` and ``mbist`` passed with no wait figure. The column for the
-MAC-first pick is the run at commit aa97977.
+The sign-off bench runs at 16 lanes give these worst waits of the writes
+that the testbench holds to the bound, which it now judges against the
+16-lane bounds in every run. They are measurements and bound nothing. The
+column for the MAC-first pick comes from a bench run on the RTL before the
+turns were added, made while the testbench did not yet hold 16-lane writes
+to a bound.
 
 .. list-table::
    :header-rows: 1
@@ -2179,7 +2176,14 @@ MAC-first pick is the run at commit aa97977.
 The worst waits, 2,099 and 2,225 cycles, are far inside 14,742 and
 124,869, as at 8 lanes, where the release build (run R20) gave 3,740 and
 4,011 against 22,744 and 206,273. No run comes near the bounds' worst
-cases, and the bounds are derived, not measured.
+cases, and the bounds are derived, not measured. For the same reason the
+testbench cannot tell the turns from the MAC-first pick: a copy of the RTL
+whose turn flag stays low passes every run, with worst waits of 2,499 and
+2,225 cycles. The ports show neither take, only a completion or a
+write-back up to 122 cycles and several waits later. The turns are argued
+in `Turns at the hash unit`_ and not tested. A copy whose line-processor
+pick serves the lowest entry first does fail, in ``poll_chain+starve``,
+with a write that waits 16,168 cycles against its tier-1 bound of 14,845.
 
 Limits of the derivation
 ~~~~~~~~~~~~~~~~~~~~~~~~
