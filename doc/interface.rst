@@ -14,9 +14,12 @@ Inside, channel c is served by slice ``u_slice_<c>``. Its ``ch<c>_`` and
 ``hz<c>_`` ports connect straight to the slice, with no top register, so
 the cycle counts given for a slice port also hold at the top port.
 
-This document describes releases 1.1 to 1.3, which have one function but
-for the IDCODE: 1.2 is 1.1 laid out again, and 1.3 is 1.2 with a new
-version field. Release 1.0 has the same ports, packets and ordering rules,
+This document describes two parts. The 8-lane part of releases 1.1 to 1.3
+has one function but for the IDCODE: 1.2 is 1.1 laid out again, and 1.3 is
+1.2 with a new version field. The 16-lane part of release 2.0 has the same
+ports, packets and ordering rules, takes a partial write about twice as
+often, and has its own wait bounds (see `The 16-lane part`_) and part
+number. Release 1.0 has the same ports, packets and ordering rules,
 but each of its entry picks serves the lowest waiting entry number, so the
 bounds of `Write latency`_ do not hold for it, and it has the beat 1 fault
 listed in `Known limitations`_. The version field of the IDCODE tells the
@@ -1433,10 +1436,11 @@ of MBIST_STATUS has no effect.
      - Value
      - Field
    * - 31:28
-     - 1 in release 1.0, 2 in releases 1.1 and 1.2, 3 in release 1.3
+     - 8-lane part: 1 in release 1.0, 2 in releases 1.1 and 1.2, 3 in
+       release 1.3. 16-lane part: 1 in release 2.0
      - version
    * - 27:12
-     - 0xD5A0
+     - 0xD5A0 for the 8-lane part, 0xD5A1 for the 16-lane part
      - part number
    * - 11:1
      - 0
@@ -1447,7 +1451,8 @@ of MBIST_STATUS has no effect.
      - fixed by IEEE 1149.1
 
 Release 1.0 thus reads 32'h1D5A0001, releases 1.1 and 1.2 read
-32'h2D5A0001, and release 1.3 reads 32'h3D5A0001.
+32'h2D5A0001, release 1.3 reads 32'h3D5A0001, and release 2.0 reads
+32'h1D5A1001.
 
 The done and fail bits reach the TAP through two-flop synchronizers. Each
 fail bit is stable at least three ``clk`` cycles before done rises, so a
