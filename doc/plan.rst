@@ -2304,6 +2304,56 @@ the slice's edge. The floorplan's last hook pulls such strap ends back to
 0.1 um from the slice and removes the vias on the cut stubs (40 strap ends
 and 48 vias on the derivative, none at 8 lanes).
 
+Power and IR drop
+-----------------
+
+The derivative finishes a line about twice as often, but most of a
+slice's power is the SRAMs, the registers and the clock tree, which do not
+double. At the workload the derivative's slice draws 38.72 mW against
+35.50 mW at 8 lanes (sign-off power of runs R21 and R20), and the die
+320.6 mW against 294.05 mW, 9% more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (workload, typical corner)
+     - 8-lane part (R20)
+     - 16-lane part (R21)
+     - Change
+   * - Slice
+     - 35.50 mW
+     - 38.72 mW
+     - +9.1%
+   * - The top's own cells
+     - 10.05 mW
+     - 10.87 mW
+     - +8.2%
+   * - Die
+     - 294.05 mW
+     - 320.63 mW
+     - +9.0%
+   * - Power density of the die
+     - 0.99 W/mm2
+     - 1.02 W/mm2
+     - +3%
+
+The budget of `Power grid`_ stands: 3% of the supply per rail at 1.25
+times the higher of full-load and shift power, 2.0% to the top and 1.0% to
+the slice, so sign-off holds the top to 1.6% and the slice to 0.8% at the
+workload. The die's power per area rises by 3%, and the slice's by less
+than its power, since its outline grew by 6%. The grids of both levels,
+the bump pitch and the feed points are therefore the 8-lane part's, with
+the bump list written again for the wider die. Run R21 measured the top at
+1.38% (VDD) and 1.55% (VSS) and the slice at 0.39% and 0.37% at the
+workload, within the sign-off limits, and the project's check, which
+scales both to 1.25 times the higher of workload and shift power, gives
+the totals in the run record. The top's VSS drop has 0.05 points to its
+limit, so a derivative with more power needs its M7 pairs closer or more
+feed points. The IR map of the run record shows the worst drop of the
+top at the points where its analysis feeds each slice's current, and the
+next worst in the spine midway between the columns.
+
 Clock tree
 ----------
 
