@@ -13,7 +13,11 @@ picks and recomputed the write latency bounds. P1 to P10 come from a
 review of the plan's section on release 1.2, made by a reviewer who had not
 written it, against the area, timing and clock budgets, and T1 to T9 from
 a review of its section on release 1.3 in the same way, against the spare
-distance and wire, tck timing, hold and the TAP's capture and shift. Each row gives the failing
+distance and wire, tck timing, hold and the TAP's capture and shift. U1 to
+U13 come from a review of the section on the 16-lane derivative by a
+reviewer who had not written it, against the outline and die, the
+insertion delay on the larger die, IR at the derivative's power,
+throughput and the wait bounds. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for
 none), and the test or run that covers it. Where a row names a testbench
 run, that run passes at the commit that added the row, unless the row says
@@ -600,3 +604,93 @@ three entries.
        build (run R19), naming only those six nets.
      - Run R20: ``frozen`` of ``mrg_top-eco`` (6 nets rerouted), and the
        layer comparison of the two GDS files.
+   * - U1
+     - The outline derivation and die: 53.29% routed against 53% within 2
+       points and the 54.5% aim; channels and die from the same rules as at
+       8 lanes.
+     - none
+     - No change.
+     - Run R21: own check ``slice-area`` and ``channels``, goals
+       ``die_width_um`` and ``die_height_um`` at both 16-lane levels.
+   * - U2
+     - The outline is sized with the 8-lane part's growth, while the
+       derivative's larger hold margins added 3,450 hold buffers; routed
+       cells are 15.3% over synthesis with scan flops, not 11.87%.
+     - low
+     - The plan's section Hold margins gives the growth; a later derivative
+       must size with it.
+     - Run R21: ``runs/area_1v3_2v0.rst``.
+   * - U3
+     - No insertion delay or skew was given for the derivative, and the
+       stated means do not add up to one.
+     - high
+     - The plan's section Clock tree gives the measured figures: 632.2 ps at
+       SS, over the 590 ps limit, skew 49.0 ps. Open.
+     - Run R21 and R22: own check ``clock`` (fails at SS).
+   * - U4
+     - The Clock tree section describes a double-width rule that the
+       router never drew (DRT-9973).
+     - medium
+     - The plan's section Clock tree of the derivative says so for both
+       parts; the 8-lane layout stays frozen as signed off.
+     - Run R21's record, section Clock tree.
+   * - U5
+     - IR totals and the shift-power comparison were missing; the top's
+       VSS drop has 0.05 points to its limit.
+     - medium
+     - Measured: shift 26.80 mW a slice and 219.39 mW for the die, below
+       the workload; totals 2.220% and 2.405%.
+     - Run R21 and R22: sign-off ``ir`` at both levels and own check
+       ``ir``.
+   * - U6
+     - Run R21 had no record.
+     - medium
+     - ``runs/r21_x16_dev.rst``, with excerpts and IR maps.
+     - Run R21.
+   * - U7
+     - The bench's interval (95 cycles) averages 19 completions over 18
+       lines of work, so its margin to 1,600 is about 1%, not 5%; the
+       plan's 8-lane section still says 72 cycles in 100 for the hash unit.
+     - medium
+     - Listed in the README and the plan. Open: no longer workload run.
+     - Run R22: bench figure ``write_interval_cycles`` and goal
+       ``write_interval_x_lanes``.
+   * - U8
+     - The B1 and B2 figures agree across the plan, the interface and the
+       goals.
+     - none
+     - No change.
+     - Run R22: goals ``bench_max_wait_cycles`` and
+       ``bench_max_chain_wait_cycles``, and the testbench's check of its
+       constants against the specification's figures.
+   * - U9
+     - The 16-lane bound rests on the hash unit's turns, which no run
+       catches (a copy with MACs first passes every run).
+     - high
+     - Open. Listed in the plan and the README.
+     - none yet; a property of ``mrg_mac_ctrl`` or a testbench assertion
+       is needed.
+   * - U10
+     - S_want, S_lp, T_h and C_h of the bound come from state searches that
+       are not in the repository.
+     - medium
+     - Open. Listed in the plan.
+     - none yet.
+   * - U11
+     - The bench measures waits from fabric acceptance with a 16-cycle
+       allowance, the bound from allocation.
+     - low
+     - The goal is conservative; noted here.
+     - Run R22: bench (worst 2,099 and 2,225 cycles).
+   * - U12
+     - The derivative's outline and die are held by goals of its own
+       configurations, not by a locked limit.
+     - low
+     - The locked limits leave them out by design; the goals fix them from
+       run R21 on.
+     - Run R22: goals of both 16-lane levels.
+   * - U13
+     - The integration notes had no 16-lane data.
+     - medium
+     - Integration notes, section Release 2.0, the 16-lane derivative.
+     - Run R21's figures.

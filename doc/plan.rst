@@ -360,7 +360,9 @@ synthesis gives the figures.
 
 The MAC units run beside the round unit. A MAC takes nine Horner steps of
 four cycles, 36 cycles, and a line needs two (the old line's check and the
-new MAC), so at 16 lanes the hash units would be busy 72 cycles in each 100.
+new MAC), so at 16 lanes the hash units would be busy 72 cycles in each 100
+(88 in each 99 with the RTL's 44-cycle jobs, as `Write interval at 16
+lanes`_ gives).
 The two hashes of a MAC run side by side and take no more time than one. The tag cipher
 needs at most 2 x 24 = 48 cycles a line. Because the MAC has a separate
 encrypt-only cipher with a K2 key schedule of its own, the round unit keeps
@@ -723,7 +725,9 @@ Clock tree
 ==========
 
 The clock enters at the southwest corner. A trunk with a non-default rule
-on M6 and M7 (double width and spacing) runs up the west column and east
+on M6 and M7 (double width and spacing, which the router draws at the
+least width, since the layers' width tables lack that width, as the
+section on the 16-lane derivative gives) runs up the west column and east
 along the middle of the spine to the H-tree's root, about 560 um of wire
 with a BUFx12f about every 140 um. From there a balanced H-tree reaches the
 eight slice clock pins in three levels: a branch for each pair of columns,
@@ -1917,7 +1921,11 @@ test, made with a probe that is not part of the repository, found 162
 block starts in the window, the work of 18 lines, against 19 completions.
 On the turn-taking pick of the derivative's MAC control the interval is
 95 cycles on every slice (write interval x LANES = 1,520), in the sign-off
-bench of run R21 too.
+bench of run R21 too. Because the window holds one completion more than
+the lines of work inside it, the figure reads low: a true interval of 99
+to 100 cycles gives 95, so the margin to the 1,600 target is about 1%,
+as the slot arithmetic says, and the goal would still pass up to about
+105 cycles. A longer workload run would close that gap; it was not made.
 
 Write-wait bounds at 16 lanes
 -----------------------------
@@ -2387,10 +2395,21 @@ frozen.
      - 210 ps; 179.4 ps mean (R21)
    * - Insertion delay
      - 590 ps at most; 549.0 ps
-     - 590 ps at most, aim 580 ps
+     - 590 ps at most, aim 580 ps; 632.2 ps (R21, own check)
    * - Skew over every register of the die
      - 100 ps; 43.4 ps
-     - 100 ps, aim 50 ps
+     - 100 ps, aim 50 ps; 49.0 ps (R21, own check)
+
+The flow's figures above are the flow's extraction. Sign-off's extraction
+gives the 0.16 um tree about the capacitance of a least-width tree and
+more resistance than the flow does, so the BUFx24 drivers, slower than
+BUFx12f at such loads, cost some 10 ps a stage: with sign-off's parasitics
+``u_slice_2``'s clock pin is at 398.2 ps at SS (flow 334.1 ps, and
+319.7 ps at 8 lanes), and the own clock check reads 632.2 ps of insertion
+delay, over the limit, on the top's registers of the middle distributor
+stage. The derivative's tree was chosen on the flow's extraction alone.
+Its next layout must time the candidate trees with sign-off's parasitics
+first; until then the insertion delay target is open.
 
 Scan chains
 -----------
@@ -2409,7 +2428,10 @@ register), while the derivative must keep 10 ps of flat hold at FF. Its
 slice flow therefore keeps 30 ps of hold in hand after the tree (20 ps at
 8 lanes) and 20 ps after routing (10 ps), which costs 3,450 more hold
 buffers than the 8-lane settings gave in trial, 5.1% of the slice's cell
-area against the 8% limit.
+area against the 8% limit. With them the routed slice holds 15.3% more
+standard-cell area than its synthesis with scan flops, not the 11.87% that
+sized its outline; the margin to the 53% target absorbed it (53.29%
+routed), but a later derivative should be sized with the larger growth.
 
 Verification
 ============
