@@ -32,6 +32,19 @@ the top is routed, ``CHECK_TOP=placed`` times the placed top, with the top's
 own wires estimated from the placement, and ``FLAT_CLOCKS=ideal`` times it
 with ideal clocks.
 
+At the 16-lane derivative, ``make PART=x16 own-checks`` runs the same
+checks on ``mrg_slice_x16`` and ``mrg_top_x16`` in ``build/x16/checks``,
+and holds them to the derivative's own targets where those are tighter
+than the limits: flat setup at least 20 ps and flat hold at least 10 ps in
+every mode and corner, insertion delay at most 580 ps and skew at most
+50 ps (``CHECK_TIMING_AIMS`` and ``CHECK_CLOCK_AIMS`` in
+``scripts/checks.mk``). Run R21 failed two of them, the insertion delay
+at SS (632.2 ps) and flat hold at FF (2.9 ps). ``make part-sources``
+compares the derivative's own sources in ``rtl/x16`` with the shared ones
+and fails unless they differ exactly as ``rtl/x16/differences.diff``
+lists; ``make part-sources-test`` shows it failing on a copy of ``rtl/``
+with a shared change that the derivative's copy lacks. CI runs both.
+
 Inputs under check
 ------------------
 

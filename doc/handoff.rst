@@ -75,6 +75,18 @@ commit. GDSII has no comment, so the GDS files are identified by the
 manifest alone. To check a package you have received, run
 ``sha256sum -c MANIFEST.sha256`` in its folder.
 
+The 16-lane derivative
+======================
+
+``make PART=x16 handoff`` writes the package of release 2.0 into
+``build/x16/handoff`` from the derivative's routed slice and top, with the
+same files, names and read-back checks as the 8-lane part's. Its TAP
+description gives IDCODE 32'h1D5A1001 from ``rtl/x16/mrg_pkg.sv``, and
+the TAP bench runs on the derivative's RTL (``designs/mrg_top_x16.json``).
+The scan descriptions hold 16 chains a slice and 70 top chains, as at 8
+lanes. The packages of runs R21 and R22 passed every read-back check, and
+the netlist MBIST bench read 32'h1D5A1001 from the final netlist.
+
 Release 1.3
 ===========
 
