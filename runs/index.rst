@@ -204,7 +204,18 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - as R18 and R19; GDS of both 1.2 levels as R18, 1.3 top as R19
 
+   * - `R21 <r21_x16_dev.rst>`_
+     - development build of release 2.0, the 16-lane derivative (sources of commit 8564bd3)
+     - SIGNOFF PASS at ``mrg_slice_x16`` and ``mrg_top_x16`` without the release bars (recording runs); own checks: 82 passed, 8 failed (insertion delay at SS, flat hold at FF)
+     - slice +24.8 ps, top +47.5 ps, flat +44.7 ps
+     - 0
+     - slice +25.5 ps, top +6.0 ps, flat +2.9 ps
+     - top 2,004 tracks, not removed; the router cleared them
+     - 0
+     - slice 8,902.4 um2, top 4,805.5 um2
+
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
-(run R19, development build of release 1.3), which the sign-off command's
-record check compares later runs against.
+(run R19, development build of release 1.3), and of both levels of the 16-lane derivative (run R21,
+development build), which the sign-off command's record check compares
+later runs against.
