@@ -1149,7 +1149,8 @@ x8-rebuild:
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(X8_FAILED)
 	$(MAKE) --no-print-directory top-final eco-top THREADS=$(SIDE_THREADS) || echo "top layouts" >> $(X8_FAILED)
 	@echo "x8-rebuild: checksums against $(X8_SIGNED)"
-	@cd $(BUILD_DIR) && sha256sum $(patsubst $(BUILD_DIR)/%,%,$(X8_FILES)) > $(SIGNOFF_OUT)/x8_built.sha256 || true
+	@cd $(BUILD_DIR) && sha256sum $(patsubst $(BUILD_DIR)/%,%,$(X8_FILES)) > $(abspath $(SIGNOFF_OUT))/x8_built.sha256 \
+	  || echo "x8-rebuild: FAIL the checksums of the rebuild could not be written"
 	@if grep -v '^#' $(X8_SIGNED) | diff - $(SIGNOFF_OUT)/x8_built.sha256; then echo "x8-rebuild: every file equals the signed-off build's"; \
 	else echo "x8-rebuild: FAIL files differ from the signed-off build's"; echo "8-lane checksums" >> $(X8_FAILED); fi
 	$(MAKE) --no-print-directory bench-slice CI_CHECKS=lock,design,bench || echo "8-lane slice bench" >> $(X8_FAILED)
