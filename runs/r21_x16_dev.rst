@@ -92,6 +92,35 @@ at 398.2 ps (flow 334.1 ps); at 8 lanes the same pin is at 319.7 ps (flow
 SS, over the 590 ps limit (see Own checks). The flow's wide-wire choice
 was judged on the flow's extraction alone, which was wrong here.
 
+Two trials after R21, each a scratch build of the top on R21's slice at
+four threads, timed with sign-off's own extraction (``signoff run --only
+parasitics`` on a copy of the top's configuration) and an OpenSTA session
+on its SS parasitics, give the clock pin of ``u_slice_2`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Flow's extraction, mean over slice pins
+     - Sign-off's extraction, ``u_slice_2``
+   * - 8-lane part, least width drawn, BUFx12f (R20)
+     - 298.7 ps
+     - 319.7 ps
+   * - Derivative, 0.16 um, BUFx24 (R21)
+     - 322.5 ps
+     - 398.2 ps
+   * - Derivative, least width drawn, BUFx12f
+     - 327.2 ps
+     - 361.2 ps
+   * - The same with a BUFx12f halfway along each of the root's arms
+     - 329.1 ps
+     - 363.7 ps
+
+The least-width tree would bring the insertion delay some 37 ps down, to
+about 595 ps by R21's figures, still over the 590 ps limit, and the arm
+buffers add as much as they save. Neither trial was taken into the
+release; the insertion delay stays open.
+
 Flow settings of the derivative
 -------------------------------
 
