@@ -214,6 +214,16 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 0
      - slice 8,902.4 um2, top 4,805.5 um2
 
+   * - `R22 <r22_release.rst>`_
+     - release build of release 2.0 (commit 8564bd3)
+     - SIGNOFF PASS under the release bars at ``mrg_slice_x16`` and ``mrg_top_x16``; hand-off and netlist benches passed; own checks miss the insertion delay and the flat hold aim, as R21; the 8-lane part's nine files equal R20's
+     - slice +24.8 ps, top +47.5 ps, flat +44.7 ps
+     - 0
+     - slice +25.5 ps, top +6.0 ps, flat +2.9 ps
+     - as R21
+     - 0
+     - as R21; GDS of both levels as R21
+
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
 (run R19, development build of release 1.3), and of both levels of the 16-lane derivative (run R21,
