@@ -1993,8 +1993,8 @@ adds the last block and the write of the second cipher pair, which can also
 wait 2 cycles behind a read of the next line that the line processor has in
 flight.
 
-These interactions are easy to miss by hand, so the line processor was also
-searched exhaustively. A probe that is not part of the repository takes the
+These interactions are easy to miss in a count from the RTL, so the line
+processor was also searched exhaustively. A probe that is not part of the repository takes the
 RTL of ``mrg_line_proc`` and ``mrg_round_unit`` at 16 lanes (commit 8bb5e73,
 with the round unit's clock gate taken as an enable) and explores every
 reachable state, from about 70,000 to 2.5 million depending on the case, under
@@ -2202,7 +2202,7 @@ round-robin bound of `Port waits`_, take any pattern of intake cycles and
 any activity on the other slot, and so cover more cases than the slice can
 produce. They do not model the rest of the slice, and the intake's rate
 enters only through the factor 55 / 53. The counts of W(c) and of the MAC
-wait under the turns are made by hand from the pick's RTL and were not
+wait under the turns are counted from the pick's RTL and were not
 searched. The 8-lane bench was not run again, because the turns exist only
 at 16 lanes and the 8-lane RTL is unchanged.
 

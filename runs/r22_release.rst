@@ -74,7 +74,7 @@ recipe wrote the list of the rebuild's checksums from inside the build
 folder to the relative sign-off folder ``build/signoff``, which does not
 exist there (``cannot create build/signoff/x8_built.sha256: Directory
 nonexistent``), and the comparison then had no list. The same checksums,
-taken by hand on R22's build folder with ``sha256sum -c`` against
+checked on R22's build folder with ``sha256sum -c`` against
 ``signoff/x8_signed.sha256``, matched for all nine files (the GDS and final
 netlist of the slice, the 1.2 top and the 1.3 top, and the three
 synthesized netlists). Commit 1e2d13f writes the list by absolute path and

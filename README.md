@@ -56,7 +56,7 @@ Release 1.3, the 8-lane part, stays signed off (run R20, commit bd4f8de).
 In R22 its slice, 1.2 top and 1.3 top were built again, and the GDS, final
 and synthesized netlists of all three equal R20's (`signoff/x8_signed.sha256`),
 but R22's own comparison step failed on a path fault before it compared;
-the checksums were taken by hand on R22's build, and `make PART=x8
+`sha256sum -c` on R22's build found all nine equal, and `make PART=x8
 x8-rebuild` on a fresh clone of commit 92c5198, which mends that step,
 found every file equal and passed every step. Its
 testbench passed at `mrg_slice` and `mrg_top-eco` with R20's figures. Its
