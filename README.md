@@ -118,9 +118,11 @@ R21 (`runs/r21_x16_dev.rst`).
   configurations, not by the locked limits, which leave them out.
 - CI fails its derivative placement check (50.9% placed against 53% within
   2 points, see Test command).
-- Three mutants survive at 8 lanes (slice 22 and 99, top 105) and two at
-  16 lanes (slice 22 and 98); the argument for each is in the
-  specification, section Mutants that no run can catch.
+- Mutants that survive: at 8 lanes slice 22 and 99 and top 105 (R20), at
+  16 lanes slice 22 and 98 (the same two changes to the hash unit's clock
+  enable) and top 105 (the same hazard-table condition) in R22; the
+  argument for each is in the specification, section Mutants that no run
+  can catch.
 - Parts of release 1.2 read the IDCODE of release 1.1; the hand-off
   manifest tells them apart.
 - Sign-off's DRC runs on a sample of windows, and paths and power that
