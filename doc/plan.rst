@@ -2459,7 +2459,9 @@ the testbench runs catch all but those below, which stay listed as
 survivors. None of them can change a value at a port in any run, for the
 reasons given. The numbers are those of the default draw at each level on
 the RTL of release 1.1 (run R13). Where the draw of release 1.0 gave
-another number, it is given in parentheses.
+another number, it is given in parentheses. The 16-lane derivative's draw
+(run R22) leaves the same changes: slice 22 and 98, the hash units' clock
+enable as below, and top 105, the hazard table's condition as below.
 
 .. list-table::
    :header-rows: 1
