@@ -65,6 +65,38 @@ FF 472.6 ps, and the IR drop of both levels 2.220% (VDD) and 2.405% (VSS).
    mbist    SS           44.7          0.0       27.3          0.0
    mbist    FF          247.5          0.0        2.9          0.0
 
+Worst paths (functional mode; the other modes give the same or larger
+slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Slack
+     - Path
+   * - Slice setup, SS
+     - +24.8 ps
+     - ``rst_n`` to ``u_hazard_table.wr_valid_q``
+   * - Slice hold, FF
+     - +25.5 ps
+     - ``u_round_unit.state_q[219]`` to ``g_line[1].u_line_proc.tweak_q[94]`` (scan input)
+   * - Top setup, SS (slices by their views)
+     - +47.5 ps
+     - ``u_return_arbiter.held_q[0]`` to ``u_fabric_if.u_rsp_buffer.entry0_q[170]``
+   * - Top hold, FF
+     - +6.0 ps
+     - ``scan_in[69]`` to ``u_fabric_if.u_req_buffer.entry1_q[31]`` (scan input)
+   * - Flat setup, SS
+     - +44.7 ps
+     - endpoint ``u_slice_7/u_round_unit.state_q[44]``
+   * - Flat hold, FF
+     - +2.9 ps
+     - endpoint ``u_fabric_if.u_req_buffer.entry1_q[31]`` (scan input)
+
+The latest clock pins: ``u_distributor.u_middle.entry0_q[121]`` at 632.2 ps
+(SS) and ``u_slice_5/u_mac_ctrl.word_q[15]`` at 472.6 ps (FF); the earliest
+at SS ``u_slice_7/g_line[0].u_line_proc.key_q[94]`` at 583.2 ps.
+
 8-lane part
 -----------
 
