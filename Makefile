@@ -27,12 +27,15 @@ TOP_LEVEL = mrg_top_x16
 # Flow settings of the derivative (specification, section The 16-lane
 # derivative). The slice keeps 30 ps of hold in hand after the tree and
 # 20 ps after routing, since flat timing read hold inside the 8-lane slice
-# 11 ps under its own sign-off's (runs R18 and R20). The top's
-# trunk and H-tree take 0.16 um wires, the narrowest wide width in the M6
-# and M7 width tables, and BUFx24 drivers: on the wider die the least-width
-# tree put the slice clock pins 41 ps later than at 8 lanes.
+# 11 ps under its own sign-off's (runs R18 and R20). The top's tree gives
+# the root and each branch a buffer for each arm (CLOCK_TREE_SPLIT): on the
+# wider die one root buffer drove both long arms. Its wires keep the least
+# width, since sign-off's extraction rules hold one width a layer and price
+# a wider wire's resistance as the least width's (run R23). The top's
+# routed repair keeps 15 ps of hold in hand, since with 5 the flat die read
+# 2.9 ps on a scan input at the fast corner (run R22).
 SLICE_PART_SETTINGS = HOLD_SLACK_MARGIN=30 ROUTED_HOLD_MARGIN=20
-TOP_PART_SETTINGS = CLOCK_TRUNK_WIDTH=0.16 CLOCK_TREE_BUFFER=BUFx24_ASAP7_75t_SL
+TOP_PART_SETTINGS = CLOCK_TREE_SPLIT=1 ROUTED_HOLD_MARGIN=15
 else
 $(error PART must be x8 or x16)
 endif
@@ -44,14 +47,15 @@ include $(PROJECT_DIR)/tools/equiv.mk
 # Content stamps
 # A stage runs again when the content of its sources changes, not their
 # dates. Each stamp holds the checksums of the files that STAMP_FILES_name
-# lists, and is written only when they differ, so a fresh checkout of the
-# same sources rebuilds nothing.
+# lists, and the settings that STAMP_TEXT_name gives from this file, and is
+# written only when they differ, so a fresh checkout of the same sources
+# rebuilds nothing.
 STAMPS = $(BUILD_DIR)/stamps
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
 	$(if $(strip $(STAMP_FILES_$*)),,$(error no source files for the stamp $*))
-	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@{ sha256sum $(STAMP_FILES_$*); $(if $(strip $(STAMP_TEXT_$*)),echo 'settings: $(strip $(STAMP_TEXT_$*))';) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: sources of $* changed"; fi
 
 .PHONY: all
@@ -110,17 +114,20 @@ $(SLICE_NETLIST): $(STAMPS)/slice_synth.sum
 	@tail -4 $(dir $@)log.txt
 
 # The 8-lane slice's outline, fixed at RTL freeze (specification, section
-# RTL freeze). The derivative's outline comes from its own synthesis at 53%
-# utilization, with the growth of the standard-cell area from synthesis
-# (scan flops counted) to the routed slice that the 8-lane part measured in
-# run R20, 7,437.7 to 8,320.5 um2 (specification, section The 16-lane
-# derivative).
+# RTL freeze). The derivative's outline comes from its own synthesis, with
+# the growth of the standard-cell area from synthesis (scan flops counted)
+# to the routed slice that the 8-lane part measured in run R20, 7,437.7 to
+# 8,320.5 um2, sized for 54% so that both the placed slice (which the
+# placement check holds to 53% within 2 points) and the routed one lie
+# within the target: sized for 53%, run R21 placed at 50.9% and routed at
+# 53.29% (specification, section The 16-lane derivative).
 ifeq ($(PART),x8)
 SLICE_OUTLINE_ARGS = --die 162.432 172.800
 else
-SLICE_OUTLINE_ARGS = --utilization 0.53 --repair-growth 0.1187
+SLICE_OUTLINE_ARGS = --utilization 0.54 --repair-growth 0.1187
 endif
 STAMP_FILES_slice_plan = flow/floorplan.py
+STAMP_TEXT_slice_plan = $(SLICE_OUTLINE_ARGS)
 $(SLICE_PLAN): $(SLICE_NETLIST) $(STAMPS)/slice_plan.sum
 	$(PYTHON) flow/floorplan.py --netlist $(SLICE_NETLIST) --top mrg_slice $(SLICE_OUTLINE_ARGS) \
 	  $(addprefix --lef ,$(SLICE_LEFS)) --out $@ --summary $(SLICE_SUMMARY)
@@ -138,6 +145,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
 	$(SLICE_FLOW) do-place
 
 STAMP_FILES_slice_cts = $(SLICE_CTS_HOOKS)
+STAMP_TEXT_slice_cts = $(SLICE_PART_SETTINGS)
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice_cts.sum
 	$(SLICE_FLOW) clean_cts
 	$(SLICE_FLOW) do-cts
@@ -147,6 +155,7 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice_grt.sum
 	$(SLICE_FLOW) clean_route
 	$(SLICE_FLOW) do-5_1_grt
 
+STAMP_TEXT_slice_route = $(SLICE_PART_SETTINGS)
 STAMP_FILES_slice_route = flow/mrg_slice/detail_route_done.tcl flow/mrg_slice/fill_done.tcl flow/port_buffers.tcl \
   $(SLICE_ROUTED_REPAIR)
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(STAMPS)/slice_route.sum
@@ -342,11 +351,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place
 
 STAMP_FILES_top_cts = $(TOP_CTS_HOOKS)
+STAMP_TEXT_top_cts = $(TOP_PART_SETTINGS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(SLICE_VIEWS)/mrg_slice.lef $(STAMPS)/top_cts.sum
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) do-cts
 
 STAMP_FILES_top_route = $(TOP_ROUTE_HOOKS) flow/port_buffers.tcl $(TOP_ROUTED_REPAIR)
+STAMP_TEXT_top_route = $(TOP_PART_SETTINGS)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route.sum
 	$(TOP_FLOW) clean_route
 	$(TOP_FLOW) do-5_1_grt

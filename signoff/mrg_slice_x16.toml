@@ -103,12 +103,13 @@ module = "mrg_mbist"
 text = ["default: begin"]
 reason = "the self-test state has five named states in three bits and is reset, so the unused codes never occur"
 
-# Outline of the derivative, derived from its own synthesis at 53%
-# utilization (specification, section The 16-lane derivative)
+# Outline of the derivative, derived from its own synthesis for 54%, so
+# that placed and routed slice both lie within the 53% target's 2 points
+# (specification, section The 16-lane derivative)
 [[goal]]
 figure = "die_width_um"
-min = 172.79
-max = 172.81
+min = 169.77
+max = 169.78
 
 [[goal]]
 figure = "die_height_um"

@@ -133,8 +133,8 @@ reason = "the self-test state has five named states in three bits and is reset, 
 # Die of the derivative, from its slice outline, the channels and the spine
 [[goal]]
 figure = "die_width_um"
-min = 757.72
-max = 757.73
+min = 747.35
+max = 747.37
 
 [[goal]]
 figure = "die_height_um"

@@ -6,7 +6,7 @@
 # buffer drives the clock pins of the column's two slices and a second one,
 # at the same depth, is the tap for the top's own registers near that
 # column. The tree builder works only below the taps. The buffers are SLVT,
-# which keeps the slice pins within their 350 ps at SS.
+# for the slice pins' budget of 350 ps at SS.
 global block dbu buffer_master
 source $::env(TOP_PLAN)
 set block [ord::get_db_block]
@@ -111,15 +111,35 @@ foreach point $points {
 puts [format "top clock: trunk of %.0f um and %d buffers to (%.1f, %.1f)" $length [llength $points] $root_x $spine_y]
 
 # H-tree: the root, a branch for each pair of columns, then in each column
-# the driver of its two slices and the tap, side by side
+# the driver of its two slices and the tap, side by side. With
+# CLOCK_TREE_SPLIT = 1 the root and the branches get a buffer for each arm
+# that they drive, side by side: two at the root, one for each side, and
+# one at each branch for each of its columns. At 16 lanes the root's single
+# buffer drove both 183 um arms (about 60 fF, a 55 ps edge) and took 86 ps
+# from its output to the branches.
+set split [expr {[info exists ::env(CLOCK_TREE_SPLIT)] && $::env(CLOCK_TREE_SPLIT) eq "1"}]
 set tree_nets {}
-set root_net [add_clock_buffer clock_root $root_x $spine_y $net]
-lappend tree_nets $root_net
 set branch_nets {}
-foreach side {west east} x [list $west_branch_x $east_branch_x] {
-  set branch_net [add_clock_buffer clock_branch_$side $x $spine_y $root_net]
-  lappend tree_nets $branch_net
-  lappend branch_nets $branch_net $branch_net
+if {$split} {
+  set root_nets {}
+  foreach side {west east} {
+    set root_net [add_clock_buffer clock_root_$side $root_x $spine_y $net]
+    lappend tree_nets $root_net
+    dict set root_nets $side $root_net
+  }
+  foreach column {0 1 2 3} side {west west east east} x [list $west_branch_x $west_branch_x $east_branch_x $east_branch_x] {
+    set branch_net [add_clock_buffer clock_branch_$column $x $spine_y [dict get $root_nets $side]]
+    lappend tree_nets $branch_net
+    lappend branch_nets $branch_net
+  }
+} else {
+  set root_net [add_clock_buffer clock_root $root_x $spine_y $net]
+  lappend tree_nets $root_net
+  foreach side {west east} x [list $west_branch_x $east_branch_x] {
+    set branch_net [add_clock_buffer clock_branch_$side $x $spine_y $root_net]
+    lappend tree_nets $branch_net
+    lappend branch_nets $branch_net $branch_net
+  }
 }
 set tap_nets {}
 foreach x $column_x branch_net $branch_nets column {0 1 2 3} {

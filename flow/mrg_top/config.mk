@@ -65,6 +65,8 @@ export CTS_ARGS = -clk_nets "clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 tck
 # on input ports that pass with less.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Hold kept in hand by the repair after routing, in ps (empty: 5)
+export ROUTED_HOLD_MARGIN ?=
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_done.tcl
 
 # Routing
