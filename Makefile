@@ -29,13 +29,16 @@ TOP_LEVEL = mrg_top_x16
 # 20 ps after routing, since flat timing read hold inside the 8-lane slice
 # 11 ps under its own sign-off's (runs R18 and R20). The top's tree gives
 # the root and each branch a buffer for each arm (CLOCK_TREE_SPLIT): on the
-# wider die one root buffer drove both long arms. Its wires keep the least
-# width, since sign-off's extraction rules hold one width a layer and price
-# a wider wire's resistance as the least width's (run R23). The top's
+# wider die one root buffer drove both long arms. The root stands 11 um
+# west of the middle between the branches, where the west arm, which runs
+# back along the trunk, took 14 ps more than the east arm with the root in
+# the middle and 11 ps less with it 20 um west (run R23). The wires keep the
+# least width, since sign-off's extraction rules hold one width a layer and
+# price a wider wire's resistance as the least width's. The top's
 # routed repair keeps 15 ps of hold in hand, since with 5 the flat die read
 # 2.9 ps on a scan input at the fast corner (run R22).
 SLICE_PART_SETTINGS = HOLD_SLACK_MARGIN=30 ROUTED_HOLD_MARGIN=20
-TOP_PART_SETTINGS = CLOCK_TREE_SPLIT=1 ROUTED_HOLD_MARGIN=15
+TOP_PART_SETTINGS = CLOCK_TREE_SPLIT=1 CLOCK_ROOT_OFFSET=11 ROUTED_HOLD_MARGIN=15
 else
 $(error PART must be x8 or x16)
 endif

@@ -62,6 +62,12 @@ set west_branch_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
 set east_branch_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set root_x [expr {($west_branch_x + $east_branch_x) / 2}]
 
+# CLOCK_ROOT_OFFSET (um) moves the root west of the middle. Routed, the arm
+# that runs back west along the trunk came out slower than the east arm.
+if {[info exists ::env(CLOCK_ROOT_OFFSET)] && $::env(CLOCK_ROOT_OFFSET) ne ""} {
+  set root_x [expr {$root_x - $::env(CLOCK_ROOT_OFFSET)}]
+}
+
 # Each buffer drives the net that is named, and takes that name with
 # _driver. Netlist readers refuse a cell and a net of one name.
 proc add_clock_buffer {name x y input_net} {
