@@ -946,6 +946,14 @@ test:
 model:
 	BUILD_DIR=$(BUILD_DIR)/protocol bash protocol/run_models.sh
 
+# Stage-time searches of the write-wait bounds, both parts (outside CI)
+.PHONY: stage-times stage-times-self-test
+stage-times:
+	BUILD_DIR=$(BUILD_DIR)/protocol/stage_times $(PYTHON) protocol/stage_times/run_stage_times.py
+
+stage-times-self-test:
+	BUILD_DIR=$(BUILD_DIR)/protocol/stage_times $(PYTHON) protocol/stage_times/run_stage_times.py --self-test
+
 # Bench, design and lock checks at both levels, each in its own folder: the
 # slice, and the top of release 1.3 on the patched copy of the RTL and
 # testbench (bench-top-base runs them on the top of release 1.2)

@@ -1994,25 +1994,31 @@ wait 2 cycles behind a read of the next line that the line processor has in
 flight.
 
 These interactions are easy to miss in a count from the RTL, so the line
-processor was also searched exhaustively. A probe that is not part of the repository takes the
-RTL of ``mrg_line_proc`` and ``mrg_round_unit`` at 16 lanes (commit 8bb5e73,
-with the round unit's clock gate taken as an enable) and explores every
-reachable state, from about 70,000 to 2.5 million depending on the case, under
-these conditions: lines assigned at any time and either plain or chained,
-any starts on the other slot, each merge-buffer access granted after up to
-5 other grants on macro 0 and 6 on macro 1, each key read after up to 2,
-and any cycles in which the intake holds the port. It gives the longest
-times in the table below. The 206 of the hand count holds while the tag
-stage takes macro 1 once a hash job. The intake's cycles can delay one
-access of the tag stage towards the next, so the bound uses the values with
-the tag stage ahead of every access on macro 1 and with each intake cycle
-counted once, 208 and 237. The intake's cycles can then be added once for
-the whole pass, as at 8 lanes. A chained line has five blocks, and
-although its first encryption waits for the predecessor's plaintext and its
-own merges, it asks again within 167 cycles. A probe of the same kind on
-``mrg_mac_ctrl``, ``mrg_ghash64`` and ``mrg_tag_cipher`` gives at most 86
-cycles from take to take and 121 from a take to the end of the check or
-MAC, within the T_h and C_h that the bound keeps.
+processor was also searched exhaustively. The search stands in
+``protocol/stage_times`` and runs with ``make stage-times``, which fails on
+any figure below that it does not reproduce. It builds ``mrg_line_proc``
+and ``mrg_round_unit`` from the RTL of the part, with the round unit's
+clock gate taken as an enable, and explores every reachable state, from
+about 70,000 to 780,000 depending on the case, under these conditions:
+lines assigned at any time and either plain or chained, any starts on the
+other slot, each merge-buffer access granted after up to 5 other grants on
+macro 0 and 6 on macro 1, each key read after up to 2, and any cycles in
+which the intake holds the port. Registers without a reset value start
+unknown, and no measured output depends on them. It gives the longest times
+in the table below. The 206 of the hand count holds while the tag stage
+takes macro 1 once a hash job. The intake's cycles can delay one access of
+the tag stage towards the next, so the bound uses the values with the tag
+stage ahead of every access on macro 1 and with each intake cycle counted
+once, 208 and 237. The intake's cycles can then be added once for the whole
+pass, as at 8 lanes. A chained line has five blocks, and although its first
+encryption waits for the predecessor's plaintext and its own merges, it
+asks again within 167 cycles. A search of the same kind on
+``mrg_mac_ctrl``, ``mrg_ghash64`` and ``mrg_tag_cipher``, in the same
+folder and make target, gives at most 86 cycles from take to take and 121
+from a take to the end of the check or MAC, within the T_h and C_h that the
+bound keeps. It also finds at least 38 cycles between two accesses of the
+tag stage, so the line-processor search, which lets the tag stage go ahead
+once in 36 cycles, allows more than the hash unit can do.
 
 .. list-table::
    :header-rows: 1
@@ -2196,25 +2202,25 @@ with a write that waits 16,168 cycles against its tier-1 bound of 14,845.
 Limits of the derivation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures rest on the hand derivation above and on two probes that are
-not part of the repository. The probes hold each client of a port to the
-round-robin bound of `Port waits`_, take any pattern of intake cycles and
-any activity on the other slot, and so cover more cases than the slice can
-produce. They do not model the rest of the slice, and the intake's rate
-enters only through the factor 55 / 53. The counts of W(c) and of the MAC
-wait under the turns are counted from the pick's RTL and were not
-searched. The 8-lane bench was not run again, because the turns exist only
-at 16 lanes and the 8-lane RTL is unchanged.
+The figures rest on the hand derivation above and on the two searches of
+``protocol/stage_times`` (``make stage-times``). The searches hold each
+client of a port to the round-robin bound of `Port waits`_, take any
+pattern of intake cycles and any activity on the other slot, and so cover
+more cases than the slice can produce. They do not model the rest of the
+slice, and the intake's rate enters only through the factor 55 / 53. The
+counts of W(c) and of the MAC wait under the turns are counted from the
+pick's RTL and were not searched. The 8-lane bench was not run again,
+because the turns exist only at 16 lanes and the 8-lane RTL is unchanged.
 
-The probes also check the 8-lane stage times, which the interface keeps as
-released. Two of them are short. S_lp is 447 at the arbiter waits, one
-more than `Stage times`_, because the write of the second cipher pair can
-wait 2 cycles behind a read of the next line. With each intake cycle
-counted once, S_want and S_lp are 397 and 448, because a late start can
-lose cycles to the slot phase. T_h and C_h, on the other hand, are at most
-86 and 121. With all four probe values the 8-lane figures at the reference
-values come to 22,062 and 198,935 cycles, so the released 22,728 and
-206,013 still hold.
+The searches also check the 8-lane stage times, which the interface keeps
+as released, on the 8-lane package and MAC control. Two of them are short.
+S_lp is 447 at the arbiter waits, one more than `Stage times`_, because the
+write of the second cipher pair can wait 2 cycles behind a read of the next
+line. With each intake cycle counted once, S_want and S_lp are 397 and 448,
+because a late start can lose cycles to the slot phase. T_h and C_h, on the
+other hand, are at most 86 and 121. With all four searched values the
+8-lane figures at the reference values come to 22,062 and 198,935 cycles,
+so the released 22,728 and 206,013 still hold.
 
 The 8-lane A(c) counts the new MAC's wait with c competitors, although
 younger chained entries of the line can go ahead of it, as `Totals`_
