@@ -39,6 +39,12 @@ TOP_LEVEL = mrg_top_x16
 # 2.9 ps on a scan input at the fast corner (run R22).
 SLICE_PART_SETTINGS = HOLD_SLACK_MARGIN=30 ROUTED_HOLD_MARGIN=20
 TOP_PART_SETTINGS = CLOCK_TREE_SPLIT=1 CLOCK_ROOT_OFFSET=11 ROUTED_HOLD_MARGIN=15
+# The top's M8 and M9 mesh takes a pitch of 10 um, laid so that each bump
+# stands midway between two straps of its rail in each direction and feeds
+# four points. With the 8-lane mesh at 10.8 um the derivative's die gave
+# 200 VDD and 231 VSS feed points for 120 bumps each, and the top's VSS drop
+# read 1.73% against 1.6% (run R23).
+TOP_PLAN_ARGS = --mesh-pitch 10
 else
 $(error PART must be x8 or x16)
 endif
@@ -332,8 +338,9 @@ $(TOP_NETLIST): $(STAMPS)/top_synth.sum $(SLICE_VIEWS)/mrg_slice.lef
 	@tail -4 $(dir $@)log.txt
 
 STAMP_FILES_top_plan = flow/floorplan.py
+STAMP_TEXT_top_plan = $(TOP_PLAN_ARGS)
 $(TOP_PLAN): $(TOP_NETLIST) $(SLICE_VIEWS)/mrg_slice.lef $(STAMPS)/top_plan.sum
-	$(PYTHON) flow/floorplan.py top --netlist $(TOP_NETLIST) --slice-lef $(SLICE_VIEWS)/mrg_slice.lef \
+	$(PYTHON) flow/floorplan.py top --netlist $(TOP_NETLIST) --slice-lef $(SLICE_VIEWS)/mrg_slice.lef $(TOP_PLAN_ARGS) \
 	  --out $@ --make $(TOP_BUILD)/floorplan/floorplan.mk --bumps $(TOP_BUILD)/floorplan/bumps.toml \
 	  --summary $(TOP_BUILD)/floorplan/plan.json
 

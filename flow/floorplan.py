@@ -353,6 +353,9 @@ def top_main(argv):
     parser.add_argument("--make", required=True, help="make include with DIE_AREA and CORE_AREA")
     parser.add_argument("--bumps", help="TOML file with the bump feed points for sign-off")
     parser.add_argument("--summary", help="JSON file with the figures, for the checks")
+    parser.add_argument("--mesh-pitch", type=float,
+                        help="M8 and M9 pitch, um, a divisor of the bump pitch; the straps are then laid so that "
+                             "each bump stands midway between two straps of its rail in each direction")
     args = parser.parse_args(argv)
 
     # Slice outline and chains, read from its abstract
@@ -464,6 +467,20 @@ def top_main(argv):
         count = int((length - BUMP_PAD) // (BUMP_PITCH / 2)) + 1
         first = (length - (count - 1) * BUMP_PITCH / 2) / 2
         return [first + k * BUMP_PITCH / 2 for k in range(count)]
+
+    # With the mesh at a divisor of the bump pitch, a VDD bump stands half a
+    # pitch from the VDD straps on either side, and so does a VSS bump from
+    # the VSS straps, and every pad covers four feed points. At 10.8 um a pad
+    # covered one to four, whichever way the die's width fell.
+    if args.mesh_pitch:
+        pitch = args.mesh_pitch
+        steps = BUMP_PITCH / 2 / pitch - 0.5
+        if abs(steps - round(steps)) > 1e-9 or pitch / 2 + MESH["M9"]["width"] / 2 > BUMP_PAD / 2:
+            fail(f"mesh pitch {pitch} um does not put both rails' straps half a pitch from their bumps within a pad")
+        for layer, length in (("M9", die_width), ("M8", die_height)):
+            first = bump_grid(length)[0]
+            MESH[layer] = dict(MESH[layer], pitch=pitch, offset=round((first + pitch / 2) % pitch, 4))
+            print(f"floorplan: {layer} straps every {pitch} um, first VDD strap at {MESH[layer]['offset']} um")
 
     bumps = {"VDD": [], "VSS": []}
     for row, y in enumerate(bump_grid(die_height)):
