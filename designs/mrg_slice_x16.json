@@ -71,7 +71,7 @@
    "+test=workload",
    "+test=hazard+late_beat",
    "+test=chain+writeback_order",
-   "+test=poll_chain+starve",
+   "+test=poll_chain+starve+check_turns",
    "+test=forward_stall+backpressure",
    "+test=mac_fail+entry_reuse+mac_order",
    "+test=hash_collision+completion_order",
