@@ -24,18 +24,18 @@ mrg_slice_x16,bench_wait_cycles,398
 mrg_slice_x16,bench_workload_end_ns,4354
 mrg_slice_x16,bench_workload_start_ns,1302
 mrg_slice_x16,bench_write_interval_cycles,95
-mrg_slice_x16,cell_area_um2,8902.4
-mrg_slice_x16,core_area_um2,28385.5
-mrg_slice_x16,die_area_um2,29859.8
+mrg_slice_x16,cell_area_um2,8921.22
+mrg_slice_x16,core_area_um2,27876
+mrg_slice_x16,die_area_um2,29337.3
 mrg_slice_x16,excepted_endpoints,0
 mrg_slice_x16,exceptions,8
-mrg_slice_x16,hold_slack_ns,0.025474
+mrg_slice_x16,hold_slack_ns,0.027694
 mrg_slice_x16,period_ns,1
-mrg_slice_x16,power_mw,38.7153
-mrg_slice_x16,setup_slack_ns,0.024802
+mrg_slice_x16,power_mw,38.6046
+mrg_slice_x16,setup_slack_ns,0.026314
 mrg_slice_x16,synth_cells,52166
 mrg_slice_x16,timed_endpoints,68338
-mrg_slice_x16,wire_length_um,657846
+mrg_slice_x16,wire_length_um,657318
 mrg_slice_x16,write_interval_x_lanes,1520
 mrg_top,bench_chain_wait_cycles,647
 mrg_top,bench_lanes,8
