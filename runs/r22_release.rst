@@ -3,12 +3,7 @@ R22. Release build of release 2.0
 =====================================
 
 Run: ``make release THREADS=8 SIDE_THREADS=6 SIGNOFF_THREADS=12
-The hand-off package passed every read-back check (views, every mode's
-SDC at both levels with their two bad inputs, and the TAP bench with
-IDCODE 32'h1D5A1001). Every netlist bench passed, each bad input rejected:
-scan load and unload of 16 slice chains and 70 top chains, the four-state
-reset, MBIST with faults, and the TAP reading 32'h1D5A1001 from the final
-netlist (``excerpts/r22_handoff_x8.txt``)._RUN=R22`` on a fresh clone of commit 8564bd3, with an empty build
+HANDOFF_RUN=R22`` on a fresh clone of commit 8564bd3, with an empty build
 folder and an empty home folder. The target ran the derivative's whole
 sign-off (``make PART=x16 signoff SIGNOFF_FLAGS=--release``) beside the
 8-lane part's rebuild (``make PART=x8 x8-rebuild``). The command took

@@ -83,17 +83,17 @@ mrg_top_x16,bench_wait_cycles,398
 mrg_top_x16,bench_workload_end_ns,4354
 mrg_top_x16,bench_workload_start_ns,1302
 mrg_top_x16,bench_write_interval_cycles,95
-mrg_top_x16,cell_area_um2,4805.47
-mrg_top_x16,core_area_um2,313631
-mrg_top_x16,die_area_um2,313631
+mrg_top_x16,cell_area_um2,4874.5
+mrg_top_x16,core_area_um2,309340
+mrg_top_x16,die_area_um2,309340
 mrg_top_x16,excepted_endpoints,1058
 mrg_top_x16,exceptions,20
-mrg_top_x16,hold_slack_ns,0.006046
+mrg_top_x16,hold_slack_ns,0.018601
 mrg_top_x16,max_delays_ns,1
 mrg_top_x16,period_ns,1
-mrg_top_x16,power_mw,320.632
-mrg_top_x16,setup_slack_ns,0.047525
-mrg_top_x16,synth_cells,17588
+mrg_top_x16,power_mw,319.595
+mrg_top_x16,setup_slack_ns,0.063463
+mrg_top_x16,synth_cells,17609
 mrg_top_x16,timed_endpoints,79460
-mrg_top_x16,wire_length_um,1.07765e+06
+mrg_top_x16,wire_length_um,1.07634e+06
 mrg_top_x16,write_interval_x_lanes,1520
