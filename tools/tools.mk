@@ -4,6 +4,8 @@
 # these variables.
 
 FLOW_HOME ?= /opt/orfs/flow
+# The synthesis script and the hooks read it from the environment
+export FLOW_HOME
 THREADS ?= 8
 
 # Synthesis: gatesyn with the project's script
