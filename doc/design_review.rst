@@ -608,25 +608,31 @@ three entries.
      - The outline derivation and die: 53.29% routed against 53% within 2
        points and the 54.5% aim; channels and die from the same rules as at
        8 lanes.
-     - none
-     - No change.
-     - Run R21: own check ``slice-area`` and ``channels``, goals
-       ``die_width_um`` and ``die_height_um`` at both 16-lane levels.
+     - none at review; CI's placement check later failed on it
+     - Sized for 53% once routed, the slice placed at 50.9%, outside the
+       window that CI's placement check applies. The derivative is now
+       sized for 54%: 169.776 x 172.800 um, placed 51.8% and routed 54.33%.
+     - Run R23: CI's ``slice-check``, own check ``slice-area`` and
+       ``channels``, goals ``die_width_um`` and ``die_height_um`` at both
+       16-lane levels.
    * - U2
      - The outline is sized with the 8-lane part's growth, while the
        derivative's larger hold margins added 3,450 hold buffers; routed
        cells are 15.3% over synthesis with scan flops, not 11.87%.
      - low
-     - The plan's section Hold margins gives the growth; a later derivative
-       must size with it.
-     - Run R21: ``runs/area_1v3_2v0.rst``.
+     - The plan's section Hold margins gives the growth; the sizing for
+       54% leaves room for it (54.33% routed).
+     - Run R21: ``runs/area_1v3_2v0.rst``; run R23: own check
+       ``slice-area``.
    * - U3
      - No insertion delay or skew was given for the derivative, and the
        stated means do not add up to one.
      - high
-     - The plan's section Clock tree gives the measured figures: 632.2 ps at
-       SS, over the 590 ps limit, skew 49.0 ps. Open.
-     - Run R21 and R22: own check ``clock`` (fails at SS).
+     - The plan's section Clock tree of the derivative gives the budget,
+       the trials timed with sign-off's parasitics and the measured
+       figures: 556.3 ps at SS against the 590 ps limit (632.2 ps in run
+       R22), skew 39.4 ps.
+     - Run R23: own check ``clock``.
    * - U4
      - The Clock tree section describes a double-width rule that the
        router never drew (DRT-9973).
@@ -639,8 +645,11 @@ three entries.
        VSS drop has 0.05 points to its limit.
      - medium
      - Measured: shift 26.80 mW a slice and 219.39 mW for the die, below
-       the workload; totals 2.220% and 2.405%.
-     - Run R21 and R22: sign-off ``ir`` at both levels and own check
+       the workload; totals 2.220% and 2.405%. On the narrower die of run
+       R23 the VSS drop reached 1.73% and failed; the top's mesh now takes
+       a 10 um pitch with four feed points under every bump, and reads
+       1.19% and 1.32% (totals 2.293% and 2.041%).
+     - Runs R21, R22 and R23: sign-off ``ir`` at both levels and own check
        ``ir``.
    * - U6
      - Run R21 had no record.
@@ -667,15 +676,24 @@ three entries.
      - The 16-lane bound rests on the hash unit's turns, which no run
        catches (a copy with MACs first passes every run).
      - high
-     - Open. Listed in the plan and the README.
-     - none yet; a property of ``mrg_mac_ctrl`` or a testbench assertion
-       is needed.
+     - The testbench's check_turns test keeps both line processors of a
+       slice asking for MACs while bursts of failing checks wait, and
+       holds the writes answered meanwhile to one MAC for each check that
+       could be taken. The wait bounds themselves can't tell the picks
+       apart, since the hash unit serves the MACs faster than they come in
+       any traffic the ports can make.
+     - Run R23: bench of both 16-lane levels (run
+       ``poll_chain+starve+check_turns``) passes; a copy with MACs first
+       fails it in all 24 bursts (27 to 31 writes against a limit of 22).
    * - U10
      - S_want, S_lp, T_h and C_h of the bound come from state searches that
        are not in the repository.
      - medium
-     - Open. Listed in the plan.
-     - none yet.
+     - The searches stand in ``protocol/stage_times``; ``make
+       stage-times`` builds them from the RTL of both parts and fails on
+       any figure of the specification that it does not reproduce, and
+       ``make stage-times-self-test`` sees four bad inputs fail.
+     - Run R23: ``make stage-times`` (8 cases, 17 s) and its self-test.
    * - U11
      - The bench measures waits from fabric acceptance with a 16-cycle
        allowance, the bound from allocation.

@@ -2161,7 +2161,7 @@ to a bound.
      - 1,192
      - 995
      - 1,192
-   * - ``poll_chain+starve``
+   * - ``poll_chain+starve`` (with ``check_turns`` since run R23)
      - 2,099
      - 2,225
      - 2,499
@@ -2191,13 +2191,31 @@ The worst waits, 2,099 and 2,225 cycles, are far inside 14,742 and
 124,869, as at 8 lanes, where the release build (run R20) gave 3,740 and
 4,011 against 22,744 and 206,273. No run comes near the bounds' worst
 cases, and the bounds are derived, not measured. For the same reason the
-testbench cannot tell the turns from the MAC-first pick: a copy of the RTL
-whose turn flag stays low passes every run, with worst waits of 2,499 and
-2,225 cycles. The ports show neither take, only a completion or a
-write-back up to 122 cycles and several waits later. The turns are argued
-in `Turns at the hash unit`_ and not tested. A copy whose line-processor
-pick serves the lowest entry first does fail, in ``poll_chain+starve``,
-with a write that waits 16,168 cycles against its tier-1 bound of 14,845.
+bounds cannot tell the turns from the MAC-first pick: a copy of the RTL
+whose turn flag stays low kept its worst waits at 2,499 and 2,225 cycles,
+because in any traffic that the ports can make the hash unit serves the
+MACs faster than they come (jobs of 43 to 50 cycles, MACs 44 to 66 cycles
+apart). A copy whose line-processor pick serves the lowest entry first does
+fail, in ``poll_chain+starve``, with a write that waits 16,168 cycles
+against its tier-1 bound of 14,845.
+
+The ``check_turns`` test, appended to the ``poll_chain+starve`` run of both
+16-lane levels, judges the turns through their effect on the order of
+completions. Each slice keeps three writes open on each of two chained
+lines, so that both line processors keep asking for MACs, and then gets
+three bursts of eight writes whose old lines fail their MAC check. While
+a burst's checks wait, a write whose MAC is taken after the last of them
+completes after every check of the burst, since the hash unit finishes its
+jobs in the order taken, and the turns allow one MAC for each check taken.
+The test counts the writes answered OK between the moment every check of a
+burst waits and the burst's last failed completion, and holds them to the
+checks that could be taken in that window plus the 15 completions that a
+slice may send ahead of a waiting one (at 8 lanes, to the line
+processors' rate, one line every 110 cycles plus 4). The derivative gives
+0 to 3 against limits of 22 and 23, the 8-lane part 0 against 8, and the
+copy with MACs first 27 to 31, which fails every burst (run R23). Its
+margin is modest: with slower line processors the MAC-first copy could
+pass.
 
 Limits of the derivation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2239,36 +2257,55 @@ The derivative's outline comes from its own first synthesis, as the 8-lane
 outline came from the 8-lane part's, and is not copied from either part's
 figures. ``flow/floorplan.py`` reads the synthesized netlist, adds the scan
 flops' growth, a growth for repair and the tap cells, and sizes the core
-for 53% utilization. For the 8-lane part the plan took 4% for repair; the
-routed 8-lane slice of run R20 holds 8,320.5 um2 of standard cells against
-7,437.7 um2 after synthesis with scan flops counted, a growth of 11.87%,
-and the derivative is sized with that measured figure.
+for a utilization that it is given. For the 8-lane part the plan took 4%
+for repair; the routed 8-lane slice of run R20 holds 8,320.5 um2 of
+standard cells against 7,437.7 um2 after synthesis with scan flops counted,
+a growth of 11.87%, and the derivative is sized with that measured figure.
+
+The placement check of CI holds the placed slice to 53% within 2 points,
+and the own check holds the routed slice to the same window. Sized for 53%
+(runs R21 and R22, 172.800 x 172.800 um), the derivative placed at 50.9%
+and routed at 53.29%, so the placed slice missed the window. Sized for 54%,
+it places at 51.8% and routes at 54.33%, both inside. The height stays
+172.800 um, since the floorplan script takes the height on its 8.64 um grid
+and sizes the width to the area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Item
      - 8-lane part (R20)
-     - 16-lane part (R21)
+     - 16-lane, sized for 53% (R22)
+     - 16-lane, sized for 54% (R23)
    * - Cells after synthesis
      - 50,145 (7,658 registers)
+     - 52,170 (7,666 registers)
      - 52,170 (7,666 registers)
    * - Standard-cell area after synthesis
      - 6,879.4 um2
      - 7,164.7 um2
+     - 7,164.7 um2
    * - Growth of the scan flops
      - 558.3 um2
+     - 558.9 um2
      - 558.9 um2
    * - Four SRAM macros
      - 6,224.4 um2
      - 6,224.4 um2
+     - 6,224.4 um2
    * - Outline
      - 162.432 x 172.800 um, frozen at RTL freeze
-     - 172.800 x 172.800 um (29,860 um2), derived at 53%
-   * - Routed utilization
+     - 172.800 x 172.800 um
+     - 169.776 x 172.800 um (29,337 um2)
+   * - Placed utilization (CI's check)
+     - 53.2%
+     - 50.9%
+     - 51.8%
+   * - Routed utilization (own check)
      - 54.60%
      - 53.29%
+     - 54.33%
 
 The 16 byte lanes add 2,025 cells and 285 um2 of logic to the slice, 4% of
 its cells, because only the round unit's S-box and MixColumns networks
@@ -2290,42 +2327,43 @@ between each pair, the 5 um east band, two slice rows either side of the
 
    * - Item
      - 8-lane part
-     - 16-lane part
+     - 16-lane part (R23)
    * - Die
      - 716.256 x 413.910 um (296,466 um2)
-     - 757.728 x 413.910 um (313,632 um2)
+     - 747.360 x 413.910 um (309,340 um2)
    * - Channels between slices
      - 10.368 um
-     - 10.368 um
+     - 10.800 um
    * - Spine
      - 58.050 um
      - 58.050 um
    * - Slice columns (lower-left x)
      - 30.24, 203.04, 375.84, 548.64 um
-     - 30.24, 213.408, 396.576, 579.744 um
+     - 30.24, 210.816, 391.392, 571.968 um
 
-The die is 41.5 um wider and as tall. The pins keep their sides and their
+The die is 31.1 um wider and as tall. The pins keep their sides and their
 order, and the fabric, TAP and test ports stay on the west edge, so the
 integrator's floorplan changes only in the die's width and the x of each
 slice's channel and hazard pins. ``signoff/mrg_top_x16.bumps.toml`` holds
 the derivative's bump feed points, written by ``make PART=x16 top-bumps``
 from its floorplan.
 
-On the wider die one channel's M6 straps of the top's grid ended 0.052 um
-from the slice's own M6 pins, under the 0.072 um that wide M6 needs, since
-pdngen ends a strap at its last via and that via stood on an M7 strap at
-the slice's edge. The floorplan's last hook pulls such strap ends back to
-0.1 um from the slice and removes the vias on the cut stubs (40 strap ends
-and 48 vias on the derivative, none at 8 lanes).
+On the first derivative die (runs R21 and R22, channels of 10.368 um) one
+channel's M6 straps of the top's grid ended 0.052 um from the slice's own
+M6 pins, under the 0.072 um that wide M6 needs, since pdngen ends a strap
+at its last via and that via stood on an M7 strap at the slice's edge. The
+floorplan's last hook pulls such strap ends back to 0.1 um from the slice
+and removes the vias on the cut stubs (40 strap ends and 48 vias there).
+On the die of run R23 and at 8 lanes no strap ends that close.
 
 Power and IR drop
 -----------------
 
 The derivative finishes a line about twice as often, but most of a
 slice's power is the SRAMs, the registers and the clock tree, which do not
-double. At the workload the derivative's slice draws 38.72 mW against
-35.50 mW at 8 lanes (sign-off power of runs R21 and R20), and the die
-320.6 mW against 294.05 mW, 9% more.
+double. At the workload the derivative's slice draws 38.60 mW against
+35.50 mW at 8 lanes (sign-off power of runs R23 and R20), and the die
+319.60 mW against 294.05 mW, 9% more.
 
 .. list-table::
    :header-rows: 1
@@ -2333,58 +2371,105 @@ double. At the workload the derivative's slice draws 38.72 mW against
 
    * - Figure (workload, typical corner)
      - 8-lane part (R20)
-     - 16-lane part (R21)
+     - 16-lane part (R23)
      - Change
    * - Slice
      - 35.50 mW
-     - 38.72 mW
-     - +9.1%
+     - 38.60 mW
+     - +8.7%
    * - The top's own cells
      - 10.05 mW
-     - 10.87 mW
-     - +8.2%
+     - 10.80 mW
+     - +7.5%
    * - Die
      - 294.05 mW
-     - 320.63 mW
-     - +9.0%
+     - 319.60 mW
+     - +8.7%
    * - Power density of the die
      - 0.99 W/mm2
-     - 1.02 W/mm2
-     - +3%
+     - 1.03 W/mm2
+     - +4%
 
 The budget of `Power grid`_ stands: 3% of the supply per rail at 1.25
 times the higher of full-load and shift power, 2.0% to the top and 1.0% to
 the slice, so sign-off holds the top to 1.6% and the slice to 0.8% at the
-workload. The die's power per area rises by 3%, and the slice's by less
-than its power, since its outline grew by 6%. The grids of both levels,
-the bump pitch and the feed points are therefore the 8-lane part's, with
-the bump list written again for the wider die. Run R21 measured the top at
-1.38% (VDD) and 1.55% (VSS) and the slice at 0.39% and 0.37% at the
-workload, within the sign-off limits, and the project's check, which
-scales both to 1.25 times the higher of workload and shift power, gives
-the totals in the run record. The top's VSS drop has 0.05 points to its
-limit, so a derivative with more power needs its M7 pairs closer or more
-feed points. The IR map of the run record shows the worst drop of the
-top at the points where its analysis feeds each slice's current, and the
-next worst in the spine midway between the columns.
+workload. The slice's grid is the 8-lane part's. The top's M8 and M9 mesh
+is not. With the 8-lane mesh (1.6 um straps, a pair every 10.8 um from the
+die's edge) the bumps, on their 50 um grid centred on the die, fall where
+the die's width puts them against the straps, so a 16 um pad covers one to
+four feed points. On the first derivative die that gave 190 VDD and 220 VSS
+points for 120 bumps a rail and a VSS drop of 1.55% at the workload; on
+the narrower die of run R23 it gave 200 and 231 points and 1.73%, over the
+limit. The derivative's mesh takes a pair every 10 um, a divisor of the
+bump pitch, laid so that each bump stands midway between two straps of its
+rail in each direction. Every pad then covers four points, 480 a rail,
+and run R23 measured the top at 1.19% (VDD) and 1.32% (VSS) and the slice
+at 0.65% and 0.31%, its worst VDD drop at an SRAM clock buffer beside the
+key table's macros, at the workload. The project's check, which scales both to
+1.25 times the higher of workload and shift power, gives the totals in
+the run record. The worst drop of the top is at the points where its
+analysis feeds each slice's current.
 
 Clock tree
 ----------
 
-The trunk and H-tree keep the 8-lane design. On the wider die the trunk is
-597 um (576 at 8 lanes) and each arm from the root to a branch is 183 um
-(173). The first layout of the derivative put the slice clock pins at
-339.7 ps on average at SS, 41 ps later than at 8 lanes, and the latest at
-353.1 ps, over the 350 ps budget. The path report showed why. The tree's
-non-default rule asked for twice the least width on M6 and M7, which the
-layers' width tables do not hold, so the router drew the whole tree at the
-least width (DRT-9973), as it had for the 8-lane part, and the root net's
-two arms carried a slew of 170 ps. The derivative's tree takes 0.16 um
-wires, the narrowest wide width in both tables, with twice the wide-metal
-spacing, and BUFx24 drivers, which the heavier wide-wire loads need. In
-run R21 the slice clock pins then read 322.5 ps on average and 334.3 ps at
-the latest at SS. The 8-lane part keeps its tree, since its layout is
-frozen.
+The derivative's trunk and H-tree have the 8-lane part's shape, from the
+southwest corner up the west column and east along the spine to the root,
+then to a branch for each pair of columns and a driver for each column.
+They are timed with sign-off's parasitics, because the flow's extraction
+misled the first choice. Sign-off's extraction rules hold a single width
+for each layer and price a wire's resistance at the least width's figure
+whatever its width, so a wider clock wire adds capacitance and saves no
+resistance there. The tree of runs R21 and R22, on 0.16 um wires with
+BUFx24 drivers, looked faster in the flow (322.5 ps mean at the slice pins
+against 339.7 ps for the first least-width layout), but with sign-off's
+parasitics it put the slice clock pins at 397 to 414 ps
+and the insertion delay at 632.2 ps, over the 590 ps limit.
+
+The derivative's tree keeps the least width and BUFx12f drivers and
+differs from the 8-lane tree in two ways. The root and each branch get one
+buffer for each arm that they drive: two side by side at the root, one for
+each side, and one at each branch for each of its columns. A single root
+buffer had driven both 183 um arms, about 60 fF with a 55 ps edge, and took
+86 ps from its output to the branches. The root also stands 11 um west of
+the middle between the branches, since the arm that runs back west along
+the trunk came out 14 ps slower than the east arm with the root in the
+middle. The trials of run R23, each a scratch layout of the top timed with
+sign-off's own extraction, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Tree (slice pins and slice registers at SS)
+     - Slice clock pins
+     - Latest slice register
+   * - 0.16 um, BUFx24, one root buffer (R22)
+     - 397.0 to 413.6 ps
+     - 630.9 ps
+   * - Least width, BUFx12f, BUFx16f at the root and branches
+     - 366.0 to 376.8 ps
+     - 593.7 ps
+   * - Least width, BUFx12f, a buffer for each arm
+     - 346.5 to 359.1 ps
+     - 575.9 ps
+   * - The same on the 54% outline and its die
+     - 327.4 to 347.1 ps
+     - 563.5 ps
+   * - The same with the root 20 um west
+     - 332.7 to 342.5 ps
+     - 558.7 ps
+   * - The same with the root 11 um west (R23)
+     - 329.0 to 338.9 ps
+     - 554.6 ps
+
+The first three rows are on the outline and die of R22, the others on
+R23's. The slice's own tree takes its registers 190 to 216 ps after its
+pin at SS, a little over the 210 ps budget at the late end. Nine trials
+of the tree builder's settings (cluster size and diameter, slew aim,
+buffer list, root and tree buffers, skew bound) came no more than 2.6 ps
+earlier at the late end (run R23), so the margin is taken at the top,
+whose pins stay within their 350 ps.
 
 .. list-table::
    :header-rows: 1
@@ -2392,30 +2477,23 @@ frozen.
 
    * - Budget at SS
      - 8-lane part (R20)
-     - 16-lane part
+     - 16-lane part (R23)
    * - Corner pin to each slice clock pin
      - 350 ps; 298.7 ps mean
-     - 350 ps; 322.5 ps mean, 334.3 ps latest (R21)
+     - 350 ps; 333.4 ps mean, 338.9 ps latest
    * - Slice clock pin to its registers
      - 210 ps; 175.6 ps mean
-     - 210 ps; 179.4 ps mean (R21)
+     - 210 ps; 193.4 ps mean, 215.8 ps latest
    * - Insertion delay
      - 590 ps at most; 549.0 ps
-     - 590 ps at most, aim 580 ps; 632.2 ps (R21, own check)
+     - 590 ps at most, aim 580 ps; 556.3 ps (own check)
    * - Skew over every register of the die
      - 100 ps; 43.4 ps
-     - 100 ps, aim 50 ps; 49.0 ps (R21, own check)
+     - 100 ps, aim 50 ps; 39.4 ps (own check)
 
-The flow's figures above are the flow's extraction. Sign-off's extraction
-gives the 0.16 um tree about the capacitance of a least-width tree and
-more resistance than the flow does, so the BUFx24 drivers, slower than
-BUFx12f at such loads, cost some 10 ps a stage: with sign-off's parasitics
-``u_slice_2``'s clock pin is at 398.2 ps at SS (flow 334.1 ps, and
-319.7 ps at 8 lanes), and the own clock check reads 632.2 ps of insertion
-delay, over the limit, on the top's registers of the middle distributor
-stage. The derivative's tree was chosen on the flow's extraction alone.
-Its next layout must time the candidate trees with sign-off's parasitics
-first; until then the insertion delay target is open.
+The figures of the 16-lane part are sign-off's parasitics, the slice's mean
+its sign-off's clock latency. The 8-lane part keeps its tree, since its
+layout is frozen.
 
 Scan chains
 -----------
@@ -2434,10 +2512,14 @@ register), while the derivative must keep 10 ps of flat hold at FF. Its
 slice flow therefore keeps 30 ps of hold in hand after the tree (20 ps at
 8 lanes) and 20 ps after routing (10 ps), which costs 3,450 more hold
 buffers than the 8-lane settings gave in trial, 5.1% of the slice's cell
-area against the 8% limit. With them the routed slice holds 15.3% more
+area against the 8% limit. With them the routed slice holds about 15% more
 standard-cell area than its synthesis with scan flops, not the 11.87% that
-sized its outline; the margin to the 53% target absorbed it (53.29%
-routed), but a later derivative should be sized with the larger growth.
+sized its outline, which the sizing for 54% leaves room for.
+
+The top's repair after routing keeps 15 ps of hold at the derivative
+(5 ps at 8 lanes). With 5 ps, release 2.0's first build (run R22) read
+flat hold of 2.9 ps at FF on a top scan input (``scan_in[69]`` into the
+fabric request buffer).
 
 Verification
 ============

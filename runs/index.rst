@@ -223,9 +223,18 @@ mode's worst figure, hold at FF. Each record names its commit.
      - as R21
      - 0
      - as R21; GDS of both levels as R21
+   * - `R23 <r23_x16_respin.rst>`_
+     - development build of release 2.0, second layout (slice of commit 4d06150, top of commit 1eb0fa2)
+     - SIGNOFF PASS at ``mrg_slice_x16`` and ``mrg_top_x16`` (recorded); every own check passes: insertion 556.3 ps, flat hold +18.6 ps; slice sized for 54%, top tree with a buffer for each arm, top mesh at 10 um
+     - slice +26.3 ps, top +63.5 ps, flat +33.5 ps
+     - 0
+     - slice +27.7 ps, top +18.6 ps, flat +18.6 ps
+     - slice 343 tracks, top 1,413 tracks, not removed; the router cleared them
+     - 0
+     - slice 8,921.2 um2, top 4,874.5 um2
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
-(run R19, development build of release 1.3), and of both levels of the 16-lane derivative (run R21,
+(run R19, development build of release 1.3), and of both levels of the 16-lane derivative (run R23,
 development build), which the sign-off command's record check compares
 later runs against.
