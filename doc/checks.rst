@@ -38,12 +38,19 @@ and holds them to the derivative's own targets where those are tighter
 than the limits: flat setup at least 20 ps and flat hold at least 10 ps in
 every mode and corner, insertion delay at most 580 ps and skew at most
 50 ps (``CHECK_TIMING_AIMS`` and ``CHECK_CLOCK_AIMS`` in
-``scripts/checks.mk``). Run R21 failed two of them, the insertion delay
-at SS (632.2 ps) and flat hold at FF (2.9 ps). ``make part-sources``
+``scripts/checks.mk``). Runs R21 and R22 failed two of them, the
+insertion delay at SS (632.2 ps) and flat hold at FF (2.9 ps); run R23
+passed every one (556.3 ps and 18.6 ps). ``make part-sources``
 compares the derivative's own sources in ``rtl/x16`` with the shared ones
 and fails unless they differ exactly as ``rtl/x16/differences.diff``
 lists; ``make part-sources-test`` shows it failing on a copy of ``rtl/``
 with a shared change that the derivative's copy lacks. CI runs both.
+
+``make stage-times`` runs the state searches of the wait bounds' stage
+times (``protocol/stage_times``) for both parts and fails on any figure
+of the specification that it does not reproduce; ``make
+stage-times-self-test`` sees it fail on four bad inputs. It runs in about
+20 seconds and stays outside CI.
 
 Inputs under check
 ------------------

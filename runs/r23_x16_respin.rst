@@ -262,6 +262,45 @@ hold's worst endpoint moved to the reset synchronizer's second stage
 round-unit register (u_slice_7's ``state_q[138]``), and keeps 13.5 ps over
 the 20 ps aim.
 
+Worst paths and clock pins
+--------------------------
+
+The worst path of each level in any mode (the capture mode's, which the
+functional and MBIST modes equal) and of the flat die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Slack
+     - Path
+   * - Slice setup, SS
+     - +26.3 ps
+     - ``rst_n`` to ``u_hazard_table.vic_valid_q``
+   * - Slice hold, FF
+     - +27.7 ps
+     - ``u_second_hash.partial_q[55]`` to ``u_second_hash.operand_q[35]``
+   * - Top setup, SS (slices by their views)
+     - +63.5 ps
+     - ``ch7_wr_ready`` to ``u_slice_7``'s channel pin
+   * - Top hold, FF
+     - +18.6 ps
+     - ``u_mbist_sync.u_fail_sync[5].stage1_q`` to its ``stage2_q``
+   * - Flat setup, SS
+     - +33.5 ps
+     - endpoint ``u_slice_7/u_round_unit.state_q[138]``
+   * - Flat hold, FF
+     - +18.6 ps
+     - endpoint ``u_reset_ctrl.u_rst_sync.stage2_q``
+
+The latest clock pins: ``u_distributor.u_middle.entry1_q[321]`` at 556.3 ps
+(SS) and ``u_slice_1/u_mac_ctrl.word_q[57]`` at 403.5 ps (FF); the earliest
+register at SS is a lockup latch in the spine, ``u_lockup_3[6].u_latch``,
+at 516.9 ps.
+
+Power by group against release 1.3 is in ``r23_power.rst``, the slice's
+cell area by class in ``area_1v3_2v0_r23.rst``.
+
 Not run here
 ------------
 
