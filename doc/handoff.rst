@@ -84,8 +84,9 @@ same files, names and read-back checks as the 8-lane part's. Its TAP
 description gives IDCODE 32'h1D5A1001 from ``rtl/x16/mrg_pkg.sv``, and
 the TAP bench runs on the derivative's RTL (``designs/mrg_top_x16.json``).
 The scan descriptions hold 16 chains a slice and 70 top chains, as at 8
-lanes. The packages of runs R21 and R22 passed every read-back check, and
-the netlist MBIST bench read 32'h1D5A1001 from the final netlist.
+lanes. The packages of runs R21, R22 and R24 passed every read-back
+check, and the netlist MBIST bench read 32'h1D5A1001 from the final
+netlist.
 
 Release 1.3
 ===========

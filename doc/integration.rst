@@ -4,7 +4,7 @@ Partial-write merge block integration notes
 
 The block comes as two parts. The 8-lane part (release 1.3) is one hard
 block of 716.256 x 413.910 um, and the 16-lane derivative (release 2.0) one
-of 757.728 x 413.910 um with the same ports, pin sides and pin order; its
+of 747.360 x 413.910 um with the same ports, pin sides and pin order; its
 differences are in `Release 2.0, the 16-lane derivative`_. The rest of
 these notes describes the 8-lane part unless a line names the derivative.
 
@@ -59,9 +59,10 @@ control whose hash unit lets a waiting check take turns with the MACs
 (``rtl/x16/mrg_mac_ctrl.sv``). A slice finishes a partial write every 95
 cycles in the workload run (191 at 8 lanes), and the wait bounds of
 *Partial-write merge block interface*, section Write latency, subsection
-The 16-lane part, hold for it. The figures below are those of its
-development build, run R21, which its release build, run R22, rebuilt byte
-for byte.
+The 16-lane part, hold for it. The figures below are those of its release
+build, run R24, which rebuilt its development build, run R23, byte for
+byte. Run R22, an earlier build of release 2.0 with a wider slice and die,
+missed the insertion delay limit and was not released.
 
 .. list-table::
    :header-rows: 1
@@ -69,58 +70,59 @@ for byte.
 
    * - Item
      - 8-lane part (release 1.3)
-     - 16-lane part (release 2.0, R21)
+     - 16-lane part (release 2.0, R24)
    * - Die
      - 716.256 x 413.910 um
-     - 757.728 x 413.910 um (313,632 um2)
+     - 747.360 x 413.910 um (309,340 um2)
    * - Slice outline
      - 162.432 x 172.800 um
-     - 172.800 x 172.800 um
+     - 169.776 x 172.800 um
    * - ``u_slice_0`` to ``u_slice_3`` (lower-left x, y = 235.980, R0)
      - 30.240, 203.040, 375.840, 548.640 um
-     - 30.240, 213.408, 396.576, 579.744 um
+     - 30.240, 210.816, 391.392, 571.968 um
    * - ``u_slice_4`` to ``u_slice_7``
      - the same x, y = 5.130, MX
      - the same x, y = 5.130, MX
    * - Channels, spine, west column, bands
      - 10.368, 58.05, 30.24, 5.13 um
-     - the same
+     - 10.800, 58.05, 30.24, 5.13 um
    * - Pins
      - fabric, TAP and test ports on the west edge, channels 0 to 3 north,
        4 to 7 south
      - the same sides and order; each channel's and hazard interface's
        pins move with their slice's x
+   * - Top power mesh (M8 and M9)
+     - 1.6 um straps, a pair every 10.8 um
+     - 1.6 um straps, a pair every 10.0 um, each bump midway between two
+       straps of its rail
    * - Bump feed points
      - ``signoff/mrg_top.bumps.toml``
-     - ``signoff/mrg_top_x16.bumps.toml`` (190 VDD and 220 VSS points on
-       M9, on the same 50 um pitch)
+     - ``signoff/mrg_top_x16.bumps.toml`` (480 VDD and 480 VSS points on
+       M9, four under each bump, on the same 50 um pitch)
    * - Power at the workload, die (sign-off, typical corner)
      - 294.05 mW
-     - 320.63 mW (slice 38.72 mW, the top's own cells 10.87 mW)
+     - 319.60 mW (slice 38.60 mW, the top's own cells 10.80 mW)
    * - Static IR drop at the workload, top / slice, worst rail
      - 1.53% / 0.50%
-     - 1.55% (VSS) / 0.39% (VDD)
+     - 1.32% (VSS) / 0.65% (VDD)
    * - IR drop of both levels at 1.25 x the higher of workload and shift
      - 2.37% / 2.35% (VDD / VSS)
-     - 2.22% / 2.41%
+     - 2.29% / 2.04%
    * - Setup, top by the slices' views / flat die, at SS
      - +101.7 / +39.0 ps
-     - +47.5 / +44.7 ps
+     - +63.5 / +33.5 ps
    * - Hold, top by the slices' views / flat die, at FF
      - +11.1 / +7.7 ps
-     - +6.0 / +2.9 ps
+     - +18.6 / +18.6 ps
    * - Insertion delay at SS / FF, skew at SS
      - 549.0 / 399.1 ps, 43.4 ps
-     - 632.2 / 472.6 ps, 49.0 ps
+     - 556.3 / 403.5 ps, 39.4 ps
    * - IDCODE
      - 32'h3D5A0001 (part number 16'hD5A0, version 3)
      - 32'h1D5A1001 (part number 16'hD5A1, version 1)
 
-The derivative's insertion delay at SS is over the 590 ps limit, and its
-flat hold at FF under its 10 ps aim (run R21's record gives the paths);
-until a later layout mends them, allow 632 ps from the clock pin to the
-latest register when you balance the block's clock against yours, and
-note the 2.9 ps hold margin on ``scan_in[69]``. The integrator's
+Allow the insertion delay above from the clock pin to the latest register
+when you balance the block's clock against yours. The integrator's
 obligations, the port budgets, the resets, the test modes and the known
 limitations are those of the 8-lane part.
 
@@ -269,10 +271,11 @@ fresh clone and run ``make release`` there.
      - R20
      - 1.2 with IDCODE version 3, by a metal-only ECO on the routed 1.2 top
    * - 2.0
-     - 8564bd3
-     - R22
-     - the 16-lane derivative, in a die of its own; its own checks miss the
-       insertion delay limit and the flat hold aim
+     - 19d5139
+     - R24
+     - the 16-lane derivative, in a die of its own (an earlier build at
+       commit 8564bd3, run R22, missed the insertion delay limit and was
+       not released)
 
 At 1.1's commit, ``make release`` rebuilds release 1.0 first and then
 applies the ECO. At 1.3's, it rebuilds release 1.2 and applies the

@@ -232,6 +232,15 @@ mode's worst figure, hold at FF. Each record names its commit.
      - slice 343 tracks, top 1,413 tracks, not removed; the router cleared them
      - 0
      - slice 8,921.2 um2, top 4,874.5 um2
+   * - `R24 <r24_release.rst>`_
+     - release build of release 2.0 (commit 19d5139)
+     - SIGNOFF PASS under the release bars at ``mrg_slice_x16`` and ``mrg_top_x16``; hand-off, netlist benches and every own check passed; the 8-lane part's nine files equal R20's
+     - as R23
+     - 0
+     - as R23
+     - as R23
+     - 0
+     - as R23; GDS of both levels as R23
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs of both
 levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
