@@ -87,7 +87,10 @@ module mrg_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction takes effect on the falling edge of tck in Update-IR,
+  // and Test-Logic-Reset selects IDCODE on the falling edge, as IEEE 1149.1
+  // updates a register's parallel output
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -129,10 +132,11 @@ module mrg_tap
   // MBIST start command on Update-DR
   assign mbist_command = (state_q == UPDATE_DR) & select_control & dr_shift_q[0];
 
-  // Hold the request until the clk side acknowledges it. A command given
-  // while the previous one is still crossing is ignored, and MBIST_CTRL
-  // reads busy meanwhile.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The command is taken on the falling edge of tck in Update-DR, where
+  // IEEE 1149.1 updates a data register. The request is held until the clk
+  // side acknowledges it. A command given while the previous one is still
+  // crossing is ignored, and MBIST_CTRL reads busy meanwhile.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request_q <= 1'b0;
     end else if (mbist_acknowledge) begin

@@ -61,7 +61,9 @@ package mrg_pkg;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  // the derivative's own part number 16'hD5A1, version 1 (release 2.0)
-  localparam logic [31:0] IDCODE = 32'h1D5A1001;
+  // the derivative's own part number 16'hD5A1, version 2 for release 2.1,
+  // whose TAP takes the MBIST start on the falling edge of tck in
+  // Update-DR, so that the TAP tells it from release 2.0 (version 1)
+  localparam logic [31:0] IDCODE = 32'h2D5A1001;
 
 endpackage
