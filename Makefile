@@ -2,8 +2,8 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Part: x8 is the 8-lane part of releases 1.0 to 1.3, x16 the 16-lane
-# derivative of release 2.0 (specification, section The 16-lane
+# Part: x8 is the 8-lane part of releases 1.0 to 1.4, x16 the 16-lane
+# derivative of releases 2.0 and 2.1 (specification, section The 16-lane
 # derivative). The derivative builds from the same RTL with its own package
 # (LANES = 16 and its IDCODE) and its own MAC control, whose hash unit lets
 # a waiting check take turns with the MACs, in a build folder of its own,
@@ -414,259 +414,19 @@ $(TOP_VIEWS)/mrg_top.lef: $(TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(ST
 	$(call view_manifest,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_VIEW_FILES)) \
 	  || { rm -f $@; exit 1; }
 
-# Metal-only ECO on the routed top
-
-# Release 1.3 is release 1.2 with the IDCODE's version field set to 3, made
-# on the routed 1.2 top by rewiring spare gates and ties that are already
-# placed: no cell is added, removed, moved or resized, and only the changed
-# nets are routed again, on M2 to M7. The change stands as patches in eco/,
-# applied here to a copy of the RTL and testbench. The slice stays as built.
-ECO_BUILD = $(BUILD_DIR)/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_TOP_BUILD = $(ECO_BUILD)/mrg_top
-ECO_TOP_NETLIST = $(ECO_TOP_BUILD)/synth/mrg_top.v
-ECO_TOP_PATCH = $(ECO_TOP_BUILD)/patch.tcl
-ECO_TOP_SPARES = $(ECO_TOP_BUILD)/spares.tcl
-ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_TOP_FINAL = $(ECO_TOP_BUILD)/final
-ECO_TOP_VIEWS = $(ECO_TOP_BUILD)/views
-
-# A spare gate serves a changed register only within this distance (um,
-# Manhattan); the top's spare groups stand 48 x 19.33 um apart
-ECO_SPARE_REACH = 40
-
-.PHONY: eco-src eco-top-synth eco-top-patch eco-top-spares eco-top eco-top-views eco-top-image eco-top-layers eco
-eco-src: $(ECO_SRC)/applied.txt
-eco-top-synth: $(ECO_TOP_NETLIST)
-eco-top-patch: $(ECO_TOP_PATCH)
-eco-top-spares: $(ECO_TOP_SPARES)
-eco-top: $(ECO_TOP_FINAL)/mrg_top.gds
-eco-top-views: $(ECO_TOP_VIEWS)/mrg_top.lef
-eco: eco-top eco-top-views eco-top-layers
-
-# Copy the RTL and testbench and apply the patches
-STAMP_FILES_eco_src = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-$(ECO_SRC)/applied.txt: $(STAMPS)/eco_src.sum
-	$(if $(ECO_PATCHES),,$(error eco: no patches in eco/))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; patch -p1 --forward --batch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	sha256sum $(ECO_PATCHES) > $@
-
-# Synthesis of the patched top, with the script, settings and slice views of
-# the start layout. It follows the patched RTL's content, so that a change to
-# the testbench patch alone leaves the ECO's layout as it is.
-STAMP_FILES_eco_rtl = $(ECO_TOP_RTL)
-$(STAMPS)/eco_rtl.sum: $(ECO_SRC)/applied.txt
-$(ECO_TOP_NETLIST): $(STAMPS)/eco_rtl.sum $(STAMPS)/top_synth.sum $(SLICE_VIEWS)/mrg_slice.lef
-	@mkdir -p $(dir $@)
-	@echo "Synthesis of the patched mrg_top, log in $(dir $@)log.txt"
-	$(SYNTH) -top mrg_top -sdc constraints/mrg_top/common.sdc -out $(dir $@) \
-	  -dont_use "$(TOP_DONT_USE)" -lib $(SLICE_VIEWS)/mrg_slice_slow.lib -lef $(SLICE_VIEWS)/mrg_slice.lef \
-	  $(ECO_TOP_RTL) > $(dir $@)log.txt 2>&1 || (tail -20 $(dir $@)log.txt; exit 1)
-	@tail -4 $(dir $@)log.txt
-
-# The functional difference: the compare points (register inputs, macro
-# pins, outputs) whose function changed, found by simulating the routed 1.2
-# netlist against the patched one, and the new netlist's cells behind them.
-# Lockup latches serve only the scan path, which is compared in functional
-# mode, so their inputs are no compare points.
-TOP_SLOW_LIBS = $$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
-ECO_HOLD = --hold scan_en=0 --hold test_mode=0 --scan-only 'scan_lockup_*'
-STAMP_FILES_eco_patch = scripts/eco_patch.py
-STAMP_FILES_eco_top_netlist = $(ECO_TOP_NETLIST)
-$(STAMPS)/eco_top_netlist.sum: $(ECO_TOP_NETLIST)
-$(ECO_TOP_PATCH): $(STAMPS)/eco_top_netlist.sum $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_patch.sum
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/eco_patch.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) \
-	  $$(for lib in $(TOP_SLOW_LIBS); do echo --lib $$lib; done) $(ECO_HOLD) --prove-seconds 10 \
-	  --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
-	  || { tail -20 $(basename $@).log; exit 1; }
-	@grep -v 'first needed' $(basename $@).log
-
-# The difference mapped onto the spare gates and ties of the routed top:
-# which spare pins and register inputs join which nets. It fails if the
-# change needs a register or a function that the spare groups within reach
-# cannot make, and proves each rewired point equal to the patched netlist.
-STAMP_FILES_eco_spares = scripts/eco_spares.py
-$(ECO_TOP_SPARES): $(ECO_TOP_PATCH) $(STAMPS)/eco_spares.sum
-	$(PYTHON) scripts/eco_spares.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) --patch $(ECO_TOP_PATCH) \
-	  --def $(TOP_RESULTS)/6_final.def $$(for lib in $(TOP_SLOW_LIBS); do echo --lib $$lib; done) $(ECO_HOLD) \
-	  --reach $(ECO_SPARE_REACH) --out $@ --report $(basename $@).json > $(basename $@).log 2>&1 \
-	  || { tail -20 $(basename $@).log; exit 1; }
-	@cat $(basename $@).log
-
-# The rewiring and the routing of the changed nets, as a variant of the
-# top's flow beside the start results, then the flow's own finishing stage
-# and GDS merge with the 1.2 slice
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
-
-STAMP_FILES_eco_top_route = flow/eco/top_spares.tcl
-$(TOP_ECO_RESULTS)/5_route.odb: $(ECO_TOP_SPARES) $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_top_route.sum
-	@mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_0_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_0_start.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
-	  ECO_SPARES=$(ECO_TOP_SPARES) > /dev/null \
-	  || { grep '^Top ECO\|ERROR' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_1_spares.log | tail -20; exit 1; }
-	@grep '^Top ECO' $(TOP_BUILD)/logs/asap7/mrg_top/eco/eco_1_spares.log
-	cp $(TOP_ECO_RESULTS)/eco_0_start.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb $(SLICE_FINAL)/mrg_slice.gds $(STAMPS)/top_final.sum
-	$(TOP_ECO_FLOW) clean_finish
-	$(TOP_ECO_FLOW) do-finish
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
-	$(TOP_ECO_FLOW) do-gds
-
-$(ECO_TOP_FINAL)/mrg_top.gds: $(TOP_ECO_RESULTS)/6_final.gds $(STAMPS)/gds_date.sum
-	@mkdir -p $(ECO_TOP_FINAL)
-	cp $(TOP_ECO_RESULTS)/6_final.def $(ECO_TOP_FINAL)/mrg_top.def
-	cp $(TOP_ECO_RESULTS)/6_final.v $(ECO_TOP_FINAL)/mrg_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(ECO_TOP_FINAL)/mrg_top.spef
-	cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/mrg_top.sdc
-	$(PYTHON) scripts/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds $@
-
-# Bad inputs that the ECO's scripts must refuse, each seen to fail with its
-# message: a patch that needs a register, spare groups out of reach, and a
-# rewiring that moves a cell, on a copy of the start database
-ECO_BAD = $(ECO_BUILD)/bad_inputs
-TOP_ECO_BAD_RESULTS = $(TOP_BUILD)/results/asap7/mrg_top/eco_bad
-.PHONY: eco-bad-inputs
-eco-bad-inputs: $(ECO_TOP_SPARES)
-	@mkdir -p $(ECO_BAD) $(TOP_ECO_BAD_RESULTS)
-	@status=0; \
-	spares="$(PYTHON) scripts/eco_spares.py --routed $(TOP_RESULTS)/6_final.v --new $(ECO_TOP_NETLIST) \
-	  --def $(TOP_RESULTS)/6_final.def $$(for lib in $(TOP_SLOW_LIBS); do echo --lib $$lib; done) $(ECO_HOLD)"; \
-	echo "ECO bad input: a patch that needs a new register"; \
-	sed 's/^set eco_registers {$$/set eco_registers {\n  {eco_reg_0} SDFHx1_ASAP7_75t_R {D {_eco_d_} QN {_eco_q_}}/' $(ECO_TOP_PATCH) \
-	  > $(ECO_BAD)/register_patch.tcl; \
-	if eval $$spares --patch $(ECO_BAD)/register_patch.tcl --reach $(ECO_SPARE_REACH) --out $(ECO_BAD)/register.tcl \
-	  --report $(ECO_BAD)/register.json > $(ECO_BAD)/register.log 2>&1; then \
-	  echo "ECO bad input: FAIL the register was accepted"; status=1; \
-	else grep -h 'eco_spares:' $(ECO_BAD)/register.log || status=1; fi; \
-	echo "ECO bad input: spare gates within 2 um only"; \
-	if eval $$spares --patch $(ECO_TOP_PATCH) --reach 2 --out $(ECO_BAD)/reach.tcl \
-	  --report $(ECO_BAD)/reach.json > $(ECO_BAD)/reach.log 2>&1; then \
-	  echo "ECO bad input: FAIL a gate out of reach was accepted"; status=1; \
-	else grep -h 'eco_spares:' $(ECO_BAD)/reach.log || status=1; fi; \
-	echo "ECO bad input: a rewiring that also moves one spare gate"; \
-	{ cat $(ECO_TOP_SPARES); echo 'set moved [[ord::get_db_block] findInst spare_inv_0]'; \
-	  echo 'lassign [$$moved getLocation] x y'; echo '$$moved setLocation [expr {$$x + 54}] $$y'; } > $(ECO_BAD)/moved.tcl; \
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_BAD_RESULTS)/eco_0_start.odb; \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_BAD_RESULTS)/eco_0_start.sdc; \
-	if $(TOP_FLOW) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/top_spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
-	  ECO_SPARES=$(ECO_BAD)/moved.tcl > $(ECO_BAD)/moved.log 2>&1; then \
-	  echo "ECO bad input: FAIL the moved cell was accepted"; status=1; \
-	else grep -h 'Top ECO: after the rewiring' $(TOP_BUILD)/logs/asap7/mrg_top/eco_bad/eco_1_spares.log | tail -2 || status=1; fi; \
-	rm -rf $(TOP_ECO_BAD_RESULTS); \
-	if [ $$status -ne 0 ]; then echo "eco-bad-inputs: a bad input was not refused"; exit 1; fi; \
-	echo "eco-bad-inputs: every bad input was refused"
-
-# Pictures of the patched top with the rewired spare gates marked 5 um wide
-# and the rerouted nets' wires: the die, and 60 um around the gates
-ECO_IMAGE = $(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_image.py --start $(TOP_FINAL)/mrg_top.def \
-  --final $(ECO_TOP_FINAL)/mrg_top.def $(addprefix --lef ,$(SLICE_LEFS)) --lef $(SLICE_VIEWS)/mrg_slice.lef \
-  $$($(PYTHON) scripts/eco_spares.py cells $(basename $(ECO_TOP_SPARES)).json) --nets $(TOP_ECO_RESULTS)/eco_touched_nets.txt
-eco-top-image: $(ECO_TOP_FINAL)/mrg_top.gds
-	$(ECO_IMAGE) --mark 5 --out $(ECO_TOP_BUILD)/mrg_top_eco.png
-	$(ECO_IMAGE) --mark 1.5 --window $$($(PYTHON) scripts/eco_spares.py window --margin 30 $(basename $(ECO_TOP_SPARES)).json) \
-	  --out $(ECO_TOP_BUILD)/mrg_top_eco_zoom.png
-
-$(ECO_TOP_VIEWS)/mrg_top.lef: $(ECO_TOP_FINAL)/mrg_top.gds $(TOP_VIEWS)/mrg_top.sdc $(STAMPS)/top_views.sum
-	@mkdir -p $(ECO_TOP_VIEWS)
-	for corner in slow fast typical; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_TOP_VIEWS) \
-	  VIEW_SDC=$(TOP_VIEWS)/mrg_top.sdc TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef SLICE_VIEWS=$(SLICE_VIEWS) \
-	  $(PNR) flow/mrg_top/views.tcl > $(ECO_TOP_VIEWS)/$$corner.log 2>&1 \
-	  || { tail -20 $(ECO_TOP_VIEWS)/$$corner.log; exit 1; }; \
-	  grep "^Top views" $(ECO_TOP_VIEWS)/$$corner.log; \
-	done
-	$(call view_manifest,$(ECO_TOP_VIEWS),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_VIEW_FILES)) \
-	  || { rm -f $@; exit 1; }
-
-# Mask layers that the top's ECO changed, from a comparison of the start
-# and patched top GDS layer by layer. A metal-only ECO may change the top's
-# routing layers and their vias only, and a change on any other layer, or a
-# layer that the platform's layer map does not name, fails the target.
-LAYER_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-LAYER_THREADS ?= 4
-ECO_TOP_ALLOWED_LAYERS = M1-M7,V1-V6
-ECO_LAYERS_BEFORE ?= $(TOP_FINAL)/mrg_top.gds
-ECO_LAYERS_AFTER ?= $(ECO_TOP_FINAL)/mrg_top.gds
-GDS_LAYERS = $(or $(PYTHON_EXE),$(PYTHON)) scripts/gds_layers.py compare --top mrg_top --tech $(LAYER_TECH) \
-  --allowed $(ECO_TOP_ALLOWED_LAYERS) --threads $(LAYER_THREADS)
-
-.PHONY: eco-top-layers eco-top-layers-test
-eco-top-layers: $(ECO_LAYERS_BEFORE) $(ECO_LAYERS_AFTER)
-	@mkdir -p $(ECO_TOP_BUILD)
-	$(GDS_LAYERS) --before $(ECO_LAYERS_BEFORE) --after $(ECO_LAYERS_AFTER) \
-	  --json $(ECO_TOP_BUILD)/layers.json --text $(ECO_TOP_BUILD)/layers.txt
-
-# The comparison on a bad input: a copy of the start top with one standard
-# cell moved by one site must fail on the base layers
-ECO_LAYERS_TEST = $(ECO_TOP_BUILD)/layers_test
-eco-top-layers-test: $(ECO_LAYERS_BEFORE)
-	@mkdir -p $(ECO_LAYERS_TEST)
-	$(or $(PYTHON_EXE),$(PYTHON)) tests/layout/top_variant.py --top mrg_top --case moved-cell \
-	  $(ECO_LAYERS_BEFORE) $(ECO_LAYERS_TEST)/moved_cell.gds
-	@log=$(ECO_LAYERS_TEST)/moved_cell.log; status=0; \
-	echo "Layer comparison of the moved cell, log in $$log"; \
-	$(GDS_LAYERS) --before $(ECO_LAYERS_BEFORE) --after $(ECO_LAYERS_TEST)/moved_cell.gds \
-	  --json $(ECO_LAYERS_TEST)/moved_cell.json --text $(ECO_LAYERS_TEST)/moved_cell.txt > $$log 2>&1 || status=$$?; \
-	grep '^gds_layers: \(PASS\|FAIL\)' $$log; \
-	if [ $$status -eq 1 ] && grep -q '^gds_layers: FAIL base layers changed: .*Active drawing' $$log; then \
-	  echo "Layer comparison test: PASS the moved cell failed on its base layers"; \
-	else echo "Layer comparison test: FAIL the moved cell gave exit $$status (see $$log)"; exit 1; fi
-
 # Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each
 # level, with the scan and TAP descriptions. Every file names the run and
 # commit that made it, and the manifest lists each with its checksum.
 
-# The layouts that the package and the netlist benches take. At the 8-lane
-# part, release 1.3's (the slice as built and the top after its metal-only
-# ECO) by default, and release 1.2's with HANDOFF_LEVELS=base, whose
-# package, scan descriptions and netlists go into a folder of their own.
-# The derivative's are its slice and top as built.
-ifeq ($(PART),x16)
-override HANDOFF_LEVELS = x16
-endif
-HANDOFF_LEVELS ?= eco
-ifeq ($(HANDOFF_LEVELS),x16)
+# The layouts that the package and the netlist benches take: the part's
+# slice and top as built
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_PACKAGE = $(PART_PACKAGE)
-HANDOFF_DESIGN = designs/mrg_top_x16.json
+HANDOFF_DESIGN = designs/$(TOP_LEVEL).json
 HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
 HANDOFF_TOP_FINAL = $(TOP_FINAL)
 HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
-else ifeq ($(HANDOFF_LEVELS),eco)
-HANDOFF = $(BUILD_DIR)/handoff
-HANDOFF_WORK = $(BUILD_DIR)/handoff_work
-HANDOFF_PACKAGE = $(ECO_SRC)/rtl/mrg_pkg.sv
-HANDOFF_DESIGN = designs/mrg_top_eco.json
-HANDOFF_TOP_RESULTS = $(TOP_ECO_RESULTS)
-HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
-HANDOFF_TOP_VIEWS = $(ECO_TOP_VIEWS)
-else ifeq ($(HANDOFF_LEVELS),base)
-HANDOFF = $(BUILD_DIR)/base/handoff
-HANDOFF_WORK = $(BUILD_DIR)/base/handoff_work
-HANDOFF_PACKAGE = rtl/mrg_pkg.sv
-HANDOFF_DESIGN = designs/mrg_top.json
-HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
-HANDOFF_TOP_FINAL = $(TOP_FINAL)
-HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
-SCAN_BUILD = $(BUILD_DIR)/base/scan
-NETLIST_BUILD = $(BUILD_DIR)/base/netlist
-else
-$(error HANDOFF_LEVELS must be eco or base at the 8-lane part)
-endif
 HANDOFF_SLICE_RESULTS = $(SLICE_RESULTS)
 HANDOFF_SLICE_FINAL = $(SLICE_FINAL)
 HANDOFF_SLICE_VIEWS = $(SLICE_VIEWS)
@@ -714,8 +474,6 @@ $(HANDOFF_TOP_SCAN): $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE_SCAN) $(
 	$(call describe_scan,mrg_top,$<,$(HANDOFF_SLICE_SCAN))
 
 # TAP description from the RTL package of the release
-$(ECO_SRC)/rtl/mrg_pkg.sv: $(ECO_SRC)/applied.txt
-
 HANDOFF_TAP = $(HANDOFF_WORK)/tap
 $(HANDOFF_TAP)/mrg_top.bsd $(HANDOFF_TAP)/mrg_top_tap.json &: $(HANDOFF_PACKAGE) scripts/tap_description.py $(HANDOFF_ID)
 	@mkdir -p $(HANDOFF_TAP)
@@ -911,16 +669,6 @@ $(SCAN_DESCRIPTION_mrg_top): $(TOP_SIM_LAYOUT) $(SCAN_DESCRIPTION_mrg_slice) $(H
 	$(call describe_scan,mrg_top,$<,$(SCAN_DESCRIPTION_mrg_slice))
 endif
 
-# The scan description of release 1.2 on the top netlist of release 1.3:
-# the ECO keeps every flop and chain, so 1.2's description must load and
-# unload every chain of 1.3
-BASE_TOP_SCAN = $(BUILD_DIR)/base/scan/mrg_top_6_final_scan.json
-.PHONY: scan-sim-base-description
-scan-sim-base-description: $(NETLIST_FILES_mrg_top)
-	$(MAKE) --no-print-directory HANDOFF_LEVELS=base $(BASE_TOP_SCAN)
-	NETLIST_BUILD=$(NETLIST_BUILD)/base_description FLOW_HOME=$(FLOW_HOME) THREADS=$(NETLIST_THREADS) \
-	  SCAN_DESCRIPTION=$(BASE_TOP_SCAN) $(NETLIST_TESTS) scan mrg_top $(NETLIST_FILES_mrg_top)
-
 # Each level runs even when another failed, and the target fails if any did
 scan-sim: $(sort $(foreach level,$(NETLIST_LEVELS),$(NETLIST_FILES_$(level)) $(SCAN_DESCRIPTION_$(level))))
 	@status=0; \
@@ -961,22 +709,11 @@ stage-times:
 stage-times-self-test:
 	BUILD_DIR=$(BUILD_DIR)/protocol/stage_times $(PYTHON) protocol/stage_times/run_stage_times.py --self-test
 
-# Bench, design and lock checks at both levels, each in its own folder: the
-# slice, and the top of release 1.3 on the patched copy of the RTL and
-# testbench (bench-top-base runs them on the top of release 1.2)
-.PHONY: bench-top-base
+# Bench, design and lock checks at both levels, each in its own folder
 bench-signoff: bench-top bench-slice
 
-ifeq ($(PART),x8)
-bench-top: $(ECO_SRC)/applied.txt
-	$(SIGNOFF) run signoff/mrg_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top-eco
-else
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_$(TOP_LEVEL)
-endif
-
-bench-top-base:
-	$(SIGNOFF) run signoff/mrg_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_mrg_top
 
 bench-slice:
 	$(SIGNOFF) run signoff/$(SLICE_LEVEL).toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci_$(SLICE_LEVEL)
@@ -994,7 +731,7 @@ early-top: $(TOP_NETLIST)
 # Continuous integration
 # CI checks the derivative's RTL at both levels and its slice's flow through
 # placement, and the 8-lane part's lock, design and bench at the slice and
-# at the top of release 1.3, in three lanes: the derivative top's bench run
+# at the top, in three lanes: the derivative top's bench run
 # with its coverage and mutants, the derivative slice's flow with its
 # equivalence check and both early runs, then the derivative slice's bench
 # run and the 8-lane part's. The top's lane takes five threads and the
@@ -1089,12 +826,10 @@ ci:
 	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
 	test -z "$$failed"
 
-# Whole sign-off of release 1.3, outside CI. The slice and the 1.2 top are
-# built to GDS, the top's metal-only ECO is made on the routed 1.2 top, and
-# the slice and the ECO's top are signed off, the slice first, since the
-# top's run needs its report. The top's layout and its ECO need only the
-# slice's views, so they are built beside the slice's run, and the hand-off
-# package and netlist benches of 1.3 run beside the top's. The project's own
+# Whole sign-off of a part, outside CI: the slice and the top built to GDS
+# and signed off at their own levels, the slice first, since the top's run
+# needs its report, with the top's layout beside the slice's run and the
+# hand-off package and netlist benches beside the top's. The project's own
 # checks come last, since they read the top's sign-off parasitics. Every
 # step runs even when an earlier one failed, and the target fails at the end
 # if any did. A release adds the release bars (SIGNOFF_FLAGS=--release).
@@ -1104,42 +839,17 @@ SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps$(PART_SUFFIX).txt
 SIGNOFF_FLAGS ?=
 SIDE_THREADS ?= 6
 
-# The own checks on the ECO's top
-ECO_CHECK_VARS = CHECK_TOP_NAME=mrg_top-eco CHECK_TOP_FINAL=$(ECO_TOP_FINAL) \
-  TOP_CHAIN_LIST=$(TOP_ECO_RESULTS)/scan_chains.txt
+.PHONY: layouts signoff-levels signoff-checks
+signoff: signoff-levels
+	$(MAKE) --no-print-directory signoff-checks
 
-ifeq ($(PART),x8)
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
-	@echo "signoff: slice sign-off, log in $(SIGNOFF_OUT)/mrg_slice.log, beside the top's layout and ECO"
-	@( $(SIGNOFF) run signoff/mrg_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_slice.log 2>&1 \
-	    || echo "slice sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory top-final top-final-image THREADS=$(SIDE_THREADS) \
-	    || echo "top layout (1.2)" >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory eco-top eco-top-views eco-top-image eco-top-layers eco-top-layers-test eco-bad-inputs \
-	    THREADS=$(SIDE_THREADS) \
-	    || echo "top ECO (1.3)" >> $(SIGNOFF_FAILED) ); \
-	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_slice.log || tail -5 $(SIGNOFF_OUT)/mrg_slice.log
-	@sha256sum $(SLICE_FINAL)/mrg_slice.gds $(TOP_FINAL)/mrg_top.gds $(ECO_TOP_FINAL)/mrg_top.gds 2>&1 || true
-	@echo "signoff: top sign-off, log in $(SIGNOFF_OUT)/mrg_top-eco.log, beside the hand-off package and netlist benches"
-	@( $(SIGNOFF) run signoff/mrg_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/mrg_top-eco.log 2>&1 \
-	    || echo "top sign-off" >> $(SIGNOFF_FAILED) ) & \
-	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off package" >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory scan-sim-base-description NETLIST_THREADS=$(SIDE_THREADS) \
-	    || echo "1.2 scan description on 1.3" >> $(SIGNOFF_FAILED) ); \
-	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/mrg_top-eco.log || tail -5 $(SIGNOFF_OUT)/mrg_top-eco.log
-	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS) || echo "own checks" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "signoff: every step passed"
-else
-# Whole sign-off of the derivative: the slice and the top built to GDS and
-# signed off at their own levels, the slice first, with the top's layout
-# beside the slice's run and the hand-off package and netlist benches beside
-# the top's, then the own checks
-signoff:
+# Both layouts, the slice at THREADS and the top at SIDE_THREADS, as the
+# sign-off builds them
+layouts:
+	$(MAKE) --no-print-directory slice-final slice-views
+	$(MAKE) --no-print-directory top-final top-final-image top-views THREADS=$(SIDE_THREADS)
+
+signoff-levels:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(SIGNOFF_FAILED)
@@ -1156,50 +866,36 @@ signoff:
 	( $(MAKE) --no-print-directory handoff THREADS=$(SIDE_THREADS) || echo "hand-off package" >> $(SIGNOFF_FAILED); \
 	  $(MAKE) --no-print-directory netlist-tests NETLIST_THREADS=$(SIDE_THREADS) || echo "netlist benches" >> $(SIGNOFF_FAILED) ); \
 	wait; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_OUT)/$(TOP_LEVEL).log || tail -5 $(SIGNOFF_OUT)/$(TOP_LEVEL).log
-	$(MAKE) --no-print-directory -k own-checks check-inputs-test || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: both levels, the hand-off package and the netlist benches passed"
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k own-checks check-inputs-test check-scan-enable-test || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
-endif
 
-# The 8-lane part as signed off: its slice, its 1.2 top and its 1.3 top
-# built again, each GDS and final netlist compared with the checksums of the
-# signed-off build (run R20), and its testbench run at the slice and at the
-# 1.3 top. Its sign-off stands while these are unchanged.
-X8_SIGNED = signoff/x8_signed.sha256
-X8_FILES = $(SLICE_FINAL)/mrg_slice.gds $(SLICE_FINAL)/mrg_slice.v $(TOP_FINAL)/mrg_top.gds $(TOP_FINAL)/mrg_top.v \
-  $(ECO_TOP_FINAL)/mrg_top.gds $(ECO_TOP_FINAL)/mrg_top.v $(SLICE_NETLIST) $(TOP_NETLIST) $(ECO_TOP_NETLIST)
-X8_FAILED = $(SIGNOFF_OUT)/failed_steps_x8.txt
-
-.PHONY: x8-rebuild
-x8-rebuild:
-	$(if $(filter x8,$(PART)),,$(error x8-rebuild builds the 8-lane part: call it with PART=x8))
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(X8_FAILED)
-	$(MAKE) --no-print-directory slice-final slice-views || echo "slice layout" >> $(X8_FAILED)
-	$(MAKE) --no-print-directory top-final eco-top THREADS=$(SIDE_THREADS) || echo "top layouts" >> $(X8_FAILED)
-	@echo "x8-rebuild: checksums against $(X8_SIGNED)"
-	@cd $(BUILD_DIR) && sha256sum $(patsubst $(BUILD_DIR)/%,%,$(X8_FILES)) > $(abspath $(SIGNOFF_OUT))/x8_built.sha256 \
-	  || echo "x8-rebuild: FAIL the checksums of the rebuild could not be written"
-	@if grep -v '^#' $(X8_SIGNED) | diff - $(SIGNOFF_OUT)/x8_built.sha256; then echo "x8-rebuild: every file equals the signed-off build's"; \
-	else echo "x8-rebuild: FAIL files differ from the signed-off build's"; echo "8-lane checksums" >> $(X8_FAILED); fi
-	$(MAKE) --no-print-directory bench-slice CI_CHECKS=lock,design,bench || echo "8-lane slice bench" >> $(X8_FAILED)
-	$(MAKE) --no-print-directory bench-top CI_CHECKS=lock,design,bench || echo "8-lane 1.3 top bench" >> $(X8_FAILED)
-	@if [ -s $(X8_FAILED) ]; then echo "x8-rebuild: failed steps:"; cat $(X8_FAILED); exit 1; fi
-	@echo "x8-rebuild: every step passed"
-
-# Release: from an empty build folder, the derivative's whole sign-off under
-# the release bars beside the 8-lane part's rebuild. The derivative's slice
-# takes THREADS and its top SIDE_THREADS, as do the 8-lane slice and tops.
+# Release: from an empty build folder, both parts' whole sign-off under the
+# release bars, one sign-off run at a time. The 8-lane part's layouts are
+# built beside the derivative's sign-off runs, and its sign-off runs beside
+# the derivative's own checks. Each slice takes THREADS and each top
+# SIDE_THREADS.
 .PHONY: release
 release:
 	@if [ -n "$$(ls -A $(BUILD_DIR) 2>/dev/null)" ]; then echo "release: $(BUILD_DIR) is not empty"; exit 1; fi
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "release: the checkout has changes"; exit 1; fi
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	( $(MAKE) --no-print-directory PART=x16 signoff SIGNOFF_FLAGS=--release > $(SIGNOFF_OUT)/release_x16.log 2>&1 ) & x16=$$!; \
-	( $(MAKE) --no-print-directory PART=x8 x8-rebuild > $(SIGNOFF_OUT)/release_x8.log 2>&1 ) & x8=$$!; \
+	x16_log=$(SIGNOFF_OUT)/release_x16.log; x8_log=$(SIGNOFF_OUT)/release_x8.log; \
+	echo "release: the derivative's sign-off runs beside the 8-lane part's layouts, logs in $$x16_log and $$x8_log"; \
+	( $(MAKE) --no-print-directory PART=x16 signoff-levels SIGNOFF_FLAGS=--release > $$x16_log 2>&1 ) & x16=$$!; \
+	( $(MAKE) --no-print-directory PART=x8 layouts > $$x8_log 2>&1 ) & x8=$$!; \
 	wait $$x16 || status=1; wait $$x8 || status=1; \
-	tail -3 $(SIGNOFF_OUT)/release_x16.log; tail -3 $(SIGNOFF_OUT)/release_x8.log; \
+	echo "release: the 8-lane part's sign-off runs beside the derivative's own checks"; \
+	( $(MAKE) --no-print-directory PART=x16 signoff-checks >> $$x16_log 2>&1 ) & x16=$$!; \
+	( $(MAKE) --no-print-directory PART=x8 signoff-levels SIGNOFF_FLAGS=--release >> $$x8_log 2>&1 ) & x8=$$!; \
+	wait $$x16 || status=1; wait $$x8 || status=1; \
+	$(MAKE) --no-print-directory PART=x8 signoff-checks >> $$x8_log 2>&1 || status=1; \
+	tail -3 $$x16_log; tail -3 $$x8_log; \
 	if [ $$status -ne 0 ]; then echo "release: a part failed"; exit 1; fi; \
 	echo "release: both parts passed"
 

@@ -154,6 +154,31 @@ foreach side {max min} name {setup hold} {
   }
 }
 
+# Time the paths from scan_en where the mode leaves it free
+# Every mode but shift holds scan_en by case analysis. Where it is free, its
+# worst paths to the scan flops and clock gates are reported against its
+# port budget, and a mode that leaves it free with no timed path fails.
+set scan_enable [get_ports scan_en]
+set scan_enable_loads [get_pins -quiet -of_objects [get_nets -of_objects $scan_enable] -filter "direction == input"]
+if {[llength $scan_enable_loads] == 0} {
+  error "flat timing: scan_en reaches no cell"
+}
+set scan_enable_value [sta::pin_sim_logic_value [lindex $scan_enable_loads 0]]
+if {$scan_enable_value ni {0 1}} {
+  foreach side {max min} name {setup hold} {
+    set path [lindex [find_timing_paths -from $scan_enable -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "flat timing: scan_en is free in mode $mode but no $name path from it is timed"
+    }
+    figure scan_en_${name}_ps [format %.1f [get_property $path slack]]
+    figure scan_en_${name}_endpoint [get_full_name [$path pin]]
+  }
+  report_checks -from $scan_enable -path_delay max -digits 1
+  report_checks -from $scan_enable -path_delay min -digits 1
+} else {
+  figure scan_en_held $scan_enable_value
+}
+
 # Measure clock arrival at every register and SRAM clock pin
 # Arrivals are late ones, from the ideal edge at the clk port. The SRAMs
 # count for insertion delay only, since their clocks are built early on

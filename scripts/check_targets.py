@@ -120,6 +120,15 @@ def check_timing(options):
         misses = int(number(figures, "slice_case_misses", path))
         result.judge(f"{label} slice case values", misses == 0,
                      f"{misses} slice pins differ from the slice's own case analysis")
+        if mode in options.scan_enable_modes:
+            if "scan_en_setup_ps" not in figures or "scan_en_hold_ps" not in figures:
+                result.judge(f"{label} scan_en", False,
+                             f"no path from scan_en is timed (held at {figures.get('scan_en_held', '?')})")
+                continue
+            for name in ("setup", "hold"):
+                slack = number(figures, f"scan_en_{name}_ps", path)
+                result.judge(f"{label} scan_en {name}", slack >= 0,
+                             f"worst path from scan_en {slack:.1f} ps, at {figures.get(f'scan_en_{name}_endpoint', '?')}")
     return result.finish()
 
 
@@ -1011,6 +1020,8 @@ def main():
     timing.add_argument("--min-setup", type=float, help="ps, in place of --min-slack for setup")
     timing.add_argument("--min-hold", type=float, help="ps, in place of --min-slack for hold")
     timing.add_argument("--allow-ideal", action="store_true", help="accept sessions with ideal clocks")
+    timing.add_argument("--scan-enable-modes", nargs="*", default=["shift"],
+                        help="modes whose sessions must time scan_en")
 
     clock = commands.add_parser("clock", help="insertion delay, skew and clock-tree slew of the flat sessions")
     clock.add_argument("figures", nargs="+")

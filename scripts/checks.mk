@@ -158,6 +158,12 @@ check-ir: $(FLAT_DIR)/shift_power_TT.figures
 	  --gds $(CHECK_TOP_FINAL)/mrg_top.gds --def $(CHECK_TOP_FINAL)/mrg_top.def --also $(SLICE_REPORT)
 	$(CHECK_TARGETS) ir --power $< --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT)
 
+# The timing check on a shift session with scan_en held, which must fail
+.PHONY: check-scan-enable-test
+check-scan-enable-test: $(FLAT_DIR)/shift_SS.figures
+	SCAN_ENABLE_WORK=$(CHECKS_BUILD)/scan_enable_test SHIFT_FIGURES=$< CHECK_TARGETS="$(CHECK_TARGETS)" \
+	  bash tests/checks/scan_enable_timing.sh
+
 # Stale copies of the files under check, each of which must fail
 .PHONY: check-inputs-test
 check-inputs-test:

@@ -3,11 +3,13 @@
 # Release 1.3 is the routed top of release 1.2 with the IDCODE's version
 # field set to 3: a spare gate placed in 1.2 is joined to the TAP's capture
 # logic and the changed nets are routed again on M2 to M7. The slice is the
-# one of release 1.2, and the limits are the same.
+# one of release 1.2, and the limits are the same. From release 1.4 this
+# level is outside the build and CI: it runs at commit 2fa3ec3, where it
+# stands as signoff/mrg_top_eco.toml with its design file in designs/.
 
 include = ["signoff/mrg_top.limits.toml", "signoff/mrg_top.bumps.toml"]
 name = "mrg_top-eco"
-design = "designs/mrg_top_eco.json"
+design = "eco/mrg_top_eco.json"
 patience = 4
 
 [files]
