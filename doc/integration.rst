@@ -966,9 +966,8 @@ the cycle in which beat 0 transfers at the slice, where the entry is
 allocated, to the cycle in which the write's completion transfers on
 ``fab_rsp``. It leaves out the 2 or 3 cycles that a request spends at the
 top before it reaches its slice. A request can also wait there behind a key
-write, or behind a request to a slice with no free entry, because the
-distributor keeps fabric order, and that wait is bounded only through the
-bound of the slice that holds it back.
+write, or behind a request to a slice with no free entry, and that wait is
+bounded only through the bound of the slice that holds it back.
 
 The bound rests on five latencies at the ports, which your fabric and
 channel scheduler must keep to. If any of them has no maximum in your
@@ -1205,12 +1204,12 @@ Known limitations
        netlist would pass.
      - *Checks beyond sign-off*, section Inputs under check
 
-The interface's own limitations (no replay protection, the 2^63 bound of the
-MAC, no response for requests in flight at a core reset, a key write at an
-MBIST start, a key write stalling all traffic, the beat 1 fault of release
-1.0, and held accesses that the write latency bound does not cover) are
-listed in the section Known limitations of *Partial-write merge block
-interface*.
+The interface's own limitations (no replay protection, the 2^63 bound of
+the MAC, no response for requests in flight at a core reset, a key write or
+queued partial writes at an MBIST start, a key write stalling each slice
+until it has drained, the beat 1 fault of release 1.0, and held accesses
+that the write latency bound does not cover) are listed in the section
+Known limitations of *Partial-write merge block interface*.
 
 Hand-off views
 ==============

@@ -565,7 +565,8 @@ is held back by the reset rule alone. Beat 1 may follow beat 0 after any
 number of cycles. The entry's old-line read and MAC check go ahead without
 it, but the entry is not given a line processor before beat 1 has been
 written to the merge buffer, because the line processor reads the byte
-enables and bytes 32 to 63 that come with beat 1.
+enables and bytes 32 to 63 that come with beat 1. A write that fails, or
+whose predecessor fails, can be answered before its beat 1 has been taken.
 
 1. If the new entry does not chain (see `Chaining`_), it issues an
    old-line read with ``id`` = entry no earlier than cycle a + 4. It also
@@ -717,9 +718,8 @@ Write latency
 The write latency runs from the allocation cycle a to the cycle in which
 the write's completion transfers on ``fab_rsp``. It does not include the
 time a request spends at the top before it reaches its slice. That time is
-2 or 3 cycles when nothing is ahead of it, but the distributor keeps fabric
-order, so a request can wait there behind a request to a slice with no free
-entry or behind a key write.
+2 or 3 cycles when nothing is ahead of it, but a request can wait there
+behind a request to a slice with no free entry or behind a key write.
 
 The bound rests on five latencies that you must meet at the ports. The
 reference values are those of a fabric that sends the two beats of a
@@ -1049,7 +1049,8 @@ they delay freeing as the freeing rule below states.
 After a FORWARD, the slice sends Y's merged plaintext on the response link
 as a forward packet under the read's tag. The forward may leave before,
 with or after the reply, and the requester matches it by tag. A slot is
-free again from the cycle in which its forward's last beat transfers.
+free again from the cycle in which its forward's last beat transfers on
+the slice's response link.
 
 An entry is freed when its completion and all forwards promised from it
 have been sent, its chained successor (if any) has taken its plaintext or
@@ -1076,14 +1077,17 @@ key-valid flops are cleared by ``rst_n`` and by MBIST.
 Top behaviour
 =============
 
-The fabric request port is registered at the west edge, and requests leave
-the distributor in fabric order. A partial write goes to slice
-``addr[2:0]``. A key write goes to all slices, each slice taking it in
-its own time, and the distributor moves on once all eight have taken both
-beats. For an illegal op the top takes both beats and answers a
-completion with ``STATUS_BAD_OP`` itself. The return arbiter is
-round-robin over the eight slices and the top's completions, and it
-holds a grant for the beats of one packet. Every request gets exactly one
+The fabric request port is registered at the west edge. Requests reach each
+slice in fabric order. The order across slices is free. A partial write
+goes to slice ``addr[2:0]``. A key write goes to all slices, each slice
+taking it in its own time, and the distributor moves on once all eight have
+taken both beats. For an illegal op the top takes both beats and answers a
+completion with ``STATUS_BAD_OP`` itself. The return arbiter is round-robin
+over the eight slices and the top's completions, and it holds a grant for
+the beats of one packet. Up to three beats of each slice wait between its
+response link and ``fab_rsp``, one in the return arbiter and two in the
+response port. What this document states at a slice's response link is seen
+on ``fab_rsp`` up to three beats later. Every request gets exactly one
 response with its tag, except requests lost to ``rst_n``. Responses to
 different requests are in no fixed order.
 
@@ -1201,9 +1205,10 @@ Forward queue full
 
 While four forwards are promised and not yet sent, a read that would get
 FORWARD gets HOLD. The slot of a forward is free from the cycle in which
-its last beat transfers, and a read sampled in that cycle can take it. A
-slice has one read source, so at most one slot is reserved a cycle.
-Completions and forwards share the response link in no fixed order.
+its last beat transfers on the slice's response link, and a read sampled in
+that cycle can take it. A slice has one read source, so at most one slot is
+reserved a cycle. Completions and forwards share the response link in no
+fixed order.
 
 Failure and lookups
 -------------------
@@ -1218,15 +1223,18 @@ present and unmerged or as absent, and which one is free.
 Key writes against requests
 ---------------------------
 
-A request sees the key that was current when the fabric accepted it. A
-partial write accepted before a key write uses the old key, or gets
-``STATUS_KEY_INVALID`` if there was none, and one accepted after uses the
-new key. This holds in all slices, because a slice applies a key write
-only after freeing all earlier entries and takes no later request until it
-has applied it. Read lookups compare key IDs only. While a key write waits
-in a slice, lookups are answered from the entries still live. A key write
-holds the distributor until all eight slices have taken it, so it stalls
-all later requests until the busiest slice has drained.
+Outside MBIST runs, a request sees the key that was current when the fabric
+accepted it (see `MBIST against traffic`_). A partial write accepted before
+a key write uses the old key, or gets ``STATUS_KEY_INVALID`` if there was
+none, and one accepted after uses the new key. This holds in all slices,
+because a slice applies a key write only after freeing all earlier entries
+and takes no later request until it has applied it. Read lookups compare
+key IDs only. While a key write waits in a slice, lookups are answered from
+the entries still live. A key write holds the distributor until all eight
+slices have taken it. Each slice then drains and applies it in its own
+time, so a later request waits only for the slice that it goes to. A second
+key write waits at the top until the first has been answered, and the
+requests behind it wait with it.
 
 A key write while another waits
 -------------------------------
@@ -1261,6 +1269,9 @@ MBIST against traffic
      - Ignored.
    * - Lookups during a run
      - Answered CLEAR, as no entry is live. ``hz_ready`` stays high.
+   * - A partial write that reaches the slice after its start pulse, one
+       sent before the start command included
+     - Taken after the run, ``STATUS_KEY_INVALID``.
    * - Partial write after a run, before its key is written again
      - ``STATUS_KEY_INVALID``.
 
@@ -1473,7 +1484,11 @@ Resets
 
 ``rst_n`` may fall and rise at any time relative to ``clk``. The top's
 logic and each slice enter and leave reset three or four edges after the
-pin changes. ``trst_n`` resets the TAP at once.
+pin changes. With f and r the first ``clk`` edges that see the pin low and
+high, the logic is reset at edges f + 3 to r + 2. ``hz_ready`` and every
+ready and valid output are low from cycle f + 4 to cycle r + 3, and
+``hz_ready`` is high from cycle r + 4. Each comes one cycle later when the
+synchronizer misses the change. ``trst_n`` resets the TAP at once.
 
 .. list-table::
    :header-rows: 1
@@ -1519,8 +1534,11 @@ Known limitations
   writes.
 * Requests in flight at a core reset get no response.
 * A key write in flight at an MBIST start can leave that key valid in some
-  slices and not in others. Write every key again after MBIST.
-* A key write stalls all request traffic until each slice has drained.
+  slices and not in others. Write every key again after MBIST. Partial
+  writes still queued at the top at a start get ``STATUS_KEY_INVALID``.
+* A key write stalls each slice's requests until that slice has drained.
+  A second key write stalls all requests until the first has been
+  answered.
 * In release 1.0 an entry can be given a line processor before its
   beat 1 is stored. The line processor first reads the entry's byte
   enables, which are stored with beat 1, and later bytes 32 to 63. A

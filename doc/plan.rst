@@ -61,15 +61,15 @@ the section Ordering of *Partial-write merge block interface*.
 Top level
 ---------
 
-Requests enter at the west edge and leave the distributor in order. A
-partial write goes to the slice chosen by line-address bits 2:0, and a key
-write goes to all eight. The request bus runs east along a spine between
-the two rows of slices, with one pipeline stage in the middle and a
-registered ready and skid buffer at each stage. Responses from the eight
-slices and the top's completions meet in a round-robin arbiter that
-holds its grant for the beats of one packet. Each slice's channel link and
-hazard interface go straight from the die edge to the slice, with no top
-register.
+Requests enter at the west edge and reach each slice in fabric order, and
+the order across slices is free. A partial write goes to the slice chosen
+by line-address bits 2:0, and a key write goes to all eight. The request
+bus runs east along a spine between the two rows of slices, with one
+pipeline stage in the middle and a registered ready and skid buffer at each
+stage. Responses from the eight slices and the top's completions meet in a
+round-robin arbiter that holds its grant for the beats of one packet. Each
+slice's channel link and hazard interface go straight from the die edge to
+the slice, with no top register.
 
 Data formats
 ============
