@@ -49,8 +49,8 @@ reason = "the MBIST request crosses from tck into clk, and each slice's done and
 scheme = "other"
 from = ["rst_n"]
 to = ["u_reset_ctrl.slice_rst_q", "u_reset_ctrl.top_rst_q", "u_reset_ctrl.u_rst_sync.stage1_q"]
-modes = ["capture"]
-reason = "with test_mode high rst_n bypasses the synchronizer and drives the reset registers, so that the tester controls the reset; it changes only while clk is stopped between capture cycles"
+modes = ["capture", "shift"]
+reason = "with test_mode high rst_n bypasses the synchronizer and drives the reset registers, so that the tester controls the reset, and in shift mode, where scan_en is free, the same path is timed; the tester changes rst_n only while clk is stopped between capture cycles"
 
 [[crossing]]
 scheme = "reset"
