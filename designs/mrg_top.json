@@ -89,7 +89,7 @@
    "+test=keys+key_reads",
    "+test=reset_core",
    "+test=reset_all",
-   "+test=mbist",
+   "+test=mbist+mbist_rst_n",
    "+test=tap"
   ]
  },
