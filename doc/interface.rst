@@ -14,16 +14,22 @@ Inside, channel c is served by slice ``u_slice_<c>``. Its ``ch<c>_`` and
 ``hz<c>_`` ports connect straight to the slice, with no top register, so
 the cycle counts given for a slice port also hold at the top port.
 
-This document describes two parts. The 8-lane part of releases 1.1 to 1.3
-has one function but for the IDCODE: 1.2 is 1.1 laid out again, and 1.3 is
-1.2 with a new version field. The 16-lane part of release 2.0 has the same
-ports, packets and ordering rules, takes a partial write about twice as
-often, and has its own wait bounds (see `The 16-lane part`_) and part
-number. Release 1.0 has the same ports, packets and ordering rules,
-but each of its entry picks serves the lowest waiting entry number, so the
-bounds of `Write latency`_ do not hold for it, and it has the beat 1 fault
-listed in `Known limitations`_. The version field of the IDCODE tells the
-releases apart (see `TAP`_), but for 1.1 and 1.2, which share version 2.
+This document describes two parts, the 8-lane part of release 1.4 and the
+16-lane part of release 2.1. The 16-lane part has the same ports, packets
+and ordering rules, takes a partial write about twice as often, and has
+its own wait bounds (see `The 16-lane part`_) and part number.
+
+Earlier releases differ as follows. Every earlier release (1.0 to 1.3 and
+2.0) takes the MBIST start command and the instruction on the rising edge
+of ``tck`` that leaves Update-DR or Update-IR, which gives the start fault
+listed in `Known limitations`_. Releases 1.1 to 1.3 otherwise have the
+function of 1.4 (1.2 is 1.1 laid out again, and 1.3 is 1.2 with a new
+version field), and release 2.0 that of 2.1. Release 1.0 has the same
+ports, packets and ordering rules, but each of its entry picks
+serves the lowest waiting entry number, so the bounds of `Write latency`_
+do not hold for it, and it has the beat 1 fault listed in `Known
+limitations`_. The version field of the IDCODE tells the releases apart
+(see `TAP`_), but for 1.1 and 1.2, which share version 2.
 
 Links and cycles
 ================
@@ -323,8 +329,9 @@ c is the channel number, 0 to 7. K is ``SLICE_CHAINS`` (16).
    * - ``scan_en``
      - in
      - 1
-     - static
-     - Scan shift enable, also turns on every clock gate
+     - clk
+     - Scan shift enable, also turns on every clock gate. Timed in shift
+       mode, static in the other modes
    * - ``test_mode``
      - in
      - 1
@@ -340,8 +347,8 @@ c is the channel number, 0 to 7. K is ``SLICE_CHAINS`` (16).
 Ports of mrg_slice
 ==================
 
-All ports are in the ``clk`` domain except ``scan_en`` and ``test_mode``,
-which are static in a mode.
+All ports are in the ``clk`` domain. ``test_mode`` is static in every
+mode, and ``scan_en`` in every mode but shift.
 
 .. list-table::
    :header-rows: 1
@@ -853,14 +860,15 @@ read adds up to 4 cycles to that read.
 The 16-lane part
 ~~~~~~~~~~~~~~~~
 
-The bounds above are those of the 8-lane part. The 16-lane part of release
-2.0 has the same picks, port latencies and two tiers, with the turns at the
-hash unit stated in `Line processors and entry arbiters`_. Its bounds hold
-under the same conditions, and each entry of any slice that fails while the
-write is live adds at most 3 cycles to either of them. A line takes half
-the time in its line processor, the intake can take the merge buffer twice
-as often, and a check waits for at most one MAC before each check that goes
-ahead of it and one before its own, so the terms differ::
+The bounds above are those of the 8-lane part. The 16-lane part (releases
+2.0 and 2.1) has the same picks, port latencies and two tiers, with the
+turns at the hash unit stated in `Line processors and entry arbiters`_. Its
+bounds hold under the same conditions, and each entry of any slice that
+fails while the write is live adds at most 3 cycles to either of them. A
+line takes half the time in its line processor, the intake can take the
+merge buffer twice as often, and a check waits for at most one MAC before
+each check that goes ahead of it and one before its own, so the terms
+differ::
 
   W(c)  = (204 c + 277) x 55 / 53
   A(c)  = 3,605 + W(c) + 31 (c + 1) + 209 ceil((c + 1) / 2)
@@ -1390,8 +1398,10 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0001, Test-Logic-Reset selects IDCODE, and registers shift least
-significant bit first. Outside Shift-IR and Shift-DR, ``tdo`` is 0. The
-block has no boundary-scan register, because its ports are inside the die.
+significant bit first. The instruction takes effect on the falling edge of
+``tck`` in Update-IR, and Test-Logic-Reset selects IDCODE on the falling
+edge too. Outside Shift-IR and Shift-DR, ``tdo`` is 0. The block has no
+boundary-scan register, because its ports are inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -1424,9 +1434,10 @@ block has no boundary-scan register, because its ports are inside the die.
      - 0
 
 Update-DR of MBIST_CTRL with the bit at 1 sends one start command to every
-slice, and with 0 it does nothing. A command issued while the previous
-one's handshake is still open (busy captured as 1) is ignored. Update-DR
-of MBIST_STATUS has no effect.
+slice, taken on the falling edge of ``tck`` in Update-DR, and with 0 it
+does nothing. A command issued while the previous one's handshake is still
+open (busy captured as 1) is ignored. Update-DR of MBIST_STATUS has no
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -1447,8 +1458,9 @@ of MBIST_STATUS has no effect.
      - Value
      - Field
    * - 31:28
-     - 8-lane part: 1 in release 1.0, 2 in releases 1.1 and 1.2, 3 in
-       release 1.3. 16-lane part: 1 in release 2.0
+     - 8-lane part: 4 in release 1.4 (1 in release 1.0, 2 in releases 1.1
+       and 1.2, 3 in release 1.3). 16-lane part: 2 in release 2.1 (1 in
+       release 2.0)
      - version
    * - 27:12
      - 0xD5A0 for the 8-lane part, 0xD5A1 for the 16-lane part
@@ -1461,9 +1473,9 @@ of MBIST_STATUS has no effect.
      - 1
      - fixed by IEEE 1149.1
 
-Release 1.0 thus reads 32'h1D5A0001, releases 1.1 and 1.2 read
-32'h2D5A0001, release 1.3 reads 32'h3D5A0001, and release 2.0 reads
-32'h1D5A1001.
+Release 1.4 thus reads 32'h4D5A0001 and release 2.1 reads 32'h2D5A1001.
+Earlier releases read 32'h1D5A0001 (1.0), 32'h2D5A0001 (1.1 and 1.2),
+32'h3D5A0001 (1.3) and 32'h1D5A1001 (2.0).
 
 The done and fail bits reach the TAP through two-flop synchronizers. Each
 fail bit is stable at least three ``clk`` cycles before done rises, so a
@@ -1539,6 +1551,12 @@ Known limitations
 * A key write stalls each slice's requests until that slice has drained.
   A second key write stalls all requests until the first has been
   answered.
+* In releases 1.0 to 1.3 and 2.0 the TAP takes the start command on the
+  rising edge of ``tck`` that leaves Update-DR, half a ``tck`` period
+  late. A start whose Update-DR falls between about edges r - 13 and r - 9
+  of a reset (see `MBIST against rst_n`_) can then run after the reset
+  and clear the keys written after it. With these releases, give no start
+  command while ``rst_n`` is low. Releases 1.4 and 2.1 drop such a start.
 * In release 1.0 an entry can be given a line processor before its
   beat 1 is stored. The line processor first reads the entry's byte
   enables, which are stored with beat 1, and later bytes 32 to 63. A

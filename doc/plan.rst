@@ -2,9 +2,10 @@
 Partial-write merge block specification
 =======================================
 
-State: RTL frozen at run R08, with two changes after freeze (see `RTL freeze`_).
-Release 1.1 is built as an ECO on the routed layouts of release 1.0 (see
-`Release 1.1 as an ECO`_).
+State: RTL frozen at run R08, with three changes after freeze (see `RTL
+freeze`_). This specification describes release 1.4 of the 8-lane part and
+release 2.1 of the 16-lane derivative, both laid out from ``rtl/`` (see
+`Releases 1.4 and 2.1`_).
 Figures measured by runs are in the run records; the sizes here are the plan's.
 Sizes are taken from the kit's LEF, delays from its SS Liberty, and cell
 counts from the estimates in `Sizing`_. The SRAM has a typical-only Liberty
@@ -432,7 +433,7 @@ Clocks and modes
      - 1.0 ns
      - Traffic
    * - shift
-     - 1
+     - 1, not held
      - 1
      - 10 ns
      - Scan load and unload
@@ -451,9 +452,11 @@ Clocks and modes
 carry 30 ps of setup and 8 ps of hold uncertainty, and each mode is timed
 at SS (0.63 V, 100 C) and FF. The slices have ``clk`` only. ``scan_en``
 selects the scan input of each scan flop and turns on all clock gates
-through their test enable. ``test_mode`` takes the core reset straight
-from the ``rst_n`` pin, so that scan capture does not depend on the
-unscanned synchronizer, and it keeps MBIST idle.
+through their test enable. Shift mode leaves ``scan_en`` free, so that its
+change before each capture pattern is timed (see `Timing budgets`_), and
+every other mode holds both pins by case analysis. ``test_mode`` takes the
+core reset straight from the ``rst_n`` pin, so that scan capture does not
+depend on the unscanned synchronizer, and it keeps MBIST idle.
 
 Each crossing between ``clk`` and ``tck`` sits in the top behind a
 ``mrg_sync2`` synchronizer and is bounded with set_max_delay of 1.0 ns
@@ -572,8 +575,9 @@ inverse.
      - ascending
      - read D
 
-That is 640 operations on each macro. A start is one command from the
-TAP's Update-DR, not a level, so it does not run again after a core reset.
+That is 640 operations on each macro. A start is one command, taken on
+the falling edge of ``tck`` in the TAP's Update-DR, not a level, so it does
+not run again after a core reset.
 A slice starts only when it is idle and holds its request ready low until
 done. MBIST clears all key-valid flops, because the test overwrites the
 key table. The fail bits are stable at least three ``clk`` cycles before
@@ -840,6 +844,12 @@ buffer (450 ps for the channel link, 550 ps for the hazard interface). The
 slice's inner-edge ports face registers in the spine and take 400 ps of
 external delay each way.
 
+The scan and test ports take half the ``clk`` period each way. ``scan_en``
+is timed in shift mode alone, from its port to the scan flops' SE pins and
+the clock gates' test enables, against half the shift period (5,000 ps at
+the 10 ns shift clock). The other modes hold it by case analysis, so no
+path from it is timed there.
+
 No multicycle or false path is planned inside ``clk``. The ``rst_n`` and
 ``trst_n`` pins are asynchronous, so the paths from them into the
 synchronizer and into the TAP's reset pins are not timed. All paths after
@@ -908,9 +918,11 @@ whole sign-off of both levels again.
 Changes after freeze
 --------------------
 
-Two changes have been made after freeze. The first is for review case
-C11. A read held on one line and presented every cycle kept every entry of
-that line in the table, because a lookup in the last three stages of the hazard pipeline
+Three changes have been made after freeze. The second is the bounded wait
+of release 1.1, and the third the TAP's update edge of releases 1.4 and 2.1
+(see `Releases 1.4 and 2.1`_). The first is for review case C11. A read
+held on one line and presented every cycle kept every entry of that line in
+the table, because a lookup in the last three stages of the hazard pipeline
 held each entry whose address it matched, written and failed entries
 included. With partial writes chaining to the line, no entry of the line
 was freed and the table filled, so writes to every other line stalled for
@@ -1399,9 +1411,9 @@ and signed off the ECO levels (``mrg_slice-eco``, then ``mrg_top-eco``),
 and ``make release`` did so under the release bars. ``make signoff-base``
 signed off release 1.0 there. Release 1.2 folded the patches into the
 sources, and release 1.3 replaced the ECO targets with those of a
-metal-only change on the routed top (section Release 1.3); the slice's
-functional ECO and the placement of new cells rebuild from commit
-f78e281.
+metal-only change on the routed top (section Release 1.3), which run at
+commit 2fa3ec3; the slice's functional ECO and the placement of new cells
+rebuild from commit f78e281.
 
 Figures from the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1632,6 +1644,13 @@ Release 1.3 is release 1.2 with the TAP's IDCODE version field set to 3,
 made as a metal-only ECO on the routed 1.2 top. Nothing else of the
 function changes, and the slice is release 1.2's, as built.
 
+Its rules stand in ``eco/eco.mk``, and its sign-off configuration and
+design file in ``eco/mrg_top_eco.toml`` and ``eco/mrg_top_eco.json``. They
+are outside the build and CI of releases 1.4 and 2.1 and run at commit
+2fa3ec3, where they stand in the Makefile, ``signoff/`` and ``designs/``,
+and where ``rtl/`` and ``tb/`` hold release 1.2's sources. The make
+targets below are those of that commit.
+
 Why
 ~~~
 
@@ -1665,8 +1684,9 @@ The change
 
 The patch ``eco/rtl_idcode.patch`` sets the IDCODE in the RTL package, and
 ``eco/tb_idcode.patch`` sets the value that the testbench expects. Both are
-applied to a copy of the RTL and testbench; ``rtl/`` and ``tb/`` stay
-release 1.2's, so that ``make`` still builds 1.2 byte for byte.
+applied to a copy of the RTL and testbench, with ``rtl/`` and ``tb/`` left
+at release 1.2's, so that ``make`` at commit 2fa3ec3 builds 1.2 byte for
+byte.
 
 In the TAP, Capture-DR with IDCODE selected loads the shift register with
 the IDCODE (section TAP of the interface document). In the 1.2
@@ -1774,17 +1794,18 @@ changes bits 28 to 30. None of them is a change of one connection.
 Sign-off
 ~~~~~~~~
 
-``signoff/mrg_top_eco.toml`` (name ``mrg_top-eco``) includes the locked
+``eco/mrg_top_eco.toml`` (name ``mrg_top-eco``) includes the locked
 top limits, has the same modes, and a ``[frozen]`` table whose start is
 the routed 1.2 top (``build/mrg_top/final/mrg_top.def``), keeping the base
 layers, placement, clock tree, ports, pins, pin order and outline, and
 every shape on M8, M9, V7 and V8. Its equivalence check compares the final
 netlist with the synthesis of the patched RTL, and its testbench, coverage
 and mutants run on the patched copy. The slice is signed off as
-``mrg_slice``, whose report the top's levels check reads. ``make signoff``
-and ``make release`` build 1.2, apply the ECO and sign off ``mrg_slice``
-and ``mrg_top-eco``, and the hand-off package and netlist benches take the
-1.3 top; ``HANDOFF_LEVELS=base`` gives 1.2's package.
+``mrg_slice``, whose report the top's levels check reads. At commit
+2fa3ec3, ``make PART=x8 signoff`` builds 1.2, applies the ECO and signs
+off ``mrg_slice`` and ``mrg_top-eco``, and the hand-off package and
+netlist benches take the 1.3 top; ``HANDOFF_LEVELS=base`` gives 1.2's
+package there.
 
 
 The 16-lane derivative
@@ -1793,8 +1814,9 @@ The 16-lane derivative
 Release 2.0 is a second part built from the same RTL with 16 byte lanes in
 the round unit, so that a slice takes a partial write about every 100
 cycles instead of 200. Its function, ports, packets and ordering rules are
-those of release 1.3, and the part number in its IDCODE tells the two parts
-apart.
+those of the 8-lane part, and the part number in its IDCODE tells the two
+parts apart. Release 2.1 is to release 2.0 what release 1.4 is to release
+1.3 (see `Releases 1.4 and 2.1`_).
 
 What changes and what stays
 ---------------------------
@@ -1818,9 +1840,8 @@ a change to a shared file that its derivative copy lacks.
      - 8
      - 16
    * - ``IDCODE``
-     - 32'h2D5A0001 (part number 16'hD5A0, version 2), read as version 3
-       in release 1.3 through its ECO
-     - 32'h1D5A1001 (part number 16'hD5A1, version 1)
+     - 32'h4D5A0001 (part number 16'hD5A0, version 4, release 1.4)
+     - 32'h2D5A1001 (part number 16'hD5A1, version 2, release 2.1)
 
 In the round unit LANES sets HALVES = 16 / LANES. At 8
 lanes (HALVES = 2) a slot holds each pipeline stage for two cycles, one for
@@ -1836,8 +1857,8 @@ and the tag cipher do not depend on LANES.
 
 The derivative's MAC control lets a waiting MAC and a waiting check take
 turns for the hash unit, which gives the check wait its bound (see
-`Write-wait bounds at 16 lanes`_). The 8-lane part keeps the MAC-first pick
-of release 1.3. The pick is in a file of the derivative's own, not behind
+`Write-wait bounds at 16 lanes`_). The 8-lane part keeps its MAC-first
+pick. The pick is in a file of the derivative's own, not behind
 LANES in the shared file, so that the 8-lane sources stay those that were
 signed off.
 
@@ -1846,8 +1867,7 @@ four SRAM macros of a slice, the clocks, the modes, the targets, and the
 RTL modules with their names (``mrg_slice``, ``mrg_top`` and every unit
 below them).
 
-The 8-lane part stays buildable, and neither its sources nor its layouts
-change with the derivative.
+The 8-lane part's sources and layouts do not change with the derivative.
 ``make`` builds it by default (``PART=x8``) from ``rtl/mrg_pkg.sv`` into
 ``build/``, with its frozen outline and its sign-off levels ``mrg_slice``
 and ``mrg_top``. ``make PART=x16`` builds the derivative into
@@ -2492,8 +2512,8 @@ whose pins stay within their 350 ps.
      - 100 ps, aim 50 ps; 39.4 ps (own check)
 
 The figures of the 16-lane part are sign-off's parasitics, the slice's mean
-its sign-off's clock latency. The 8-lane part keeps its tree, since its
-layout is frozen.
+its sign-off's clock latency. The 8-lane part keeps its tree and its tree
+settings, and its figures here are those of release 1.3 (run R20).
 
 Scan chains
 -----------
@@ -2520,6 +2540,164 @@ The top's repair after routing keeps 15 ps of hold at the derivative
 (5 ps at 8 lanes). With 5 ps, release 2.0's first build (run R22) read
 flat hold of 2.9 ps at FF on a top scan input (``scan_in[69]`` into the
 fabric request buffer).
+
+Releases 1.4 and 2.1
+====================
+
+Releases 1.4 and 2.1 are releases 1.3 and 2.0 with the TAP's start command
+and instruction taken on the falling edge of ``tck``, a new IDCODE version
+in each part, and ``scan_en`` timed in shift mode. Both parts are laid out
+from ``rtl/`` with the flow settings of releases 1.3 and 2.0.
+
+Why
+---
+
+*Partial-write merge block interface*, section MBIST against rst_n, drops
+a start command whose Update-DR comes while ``rst_n`` is low, before edge
+r - 4 (r the ``clk`` edge at which ``rst_n`` rises). Up to releases 1.3
+and 2.0 the TAP registered the command on the rising edge of ``tck`` that
+leaves Update-DR, half a ``tck`` period after the update. A start whose
+Update-DR fell between about r - 13 and r - 9 then reached the ``clk`` side
+after the reset, ran, and cleared the keys written after the reset. IEEE
+1149.1 updates a register on the falling edge of ``tck`` in Update-DR,
+which gives the table's outcome.
+
+The TAP
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register
+     - Releases 1.0 to 1.3 and 2.0
+     - Releases 1.4 and 2.1
+   * - Start request (``u_tap.mbist_request_q``), set in Update-DR
+     - rising edge of ``tck``
+     - falling edge
+   * - Instruction (``u_tap.ir_q``), loaded in Update-IR and set to IDCODE
+       in Test-Logic-Reset
+     - rising edge
+     - falling edge
+   * - State, instruction and data shift registers
+     - rising edge
+     - rising edge
+   * - ``tdo``
+     - falling edge
+     - falling edge
+
+The paths between these falling-edge registers and the rising-edge ones
+have half a ``tck`` period, 10 ns at 50 MHz, in every mode.
+The request's crossing into ``clk`` keeps its two-flop synchronizer.
+Every handshake figure of the interface stays as it was: the handshake is
+idle within 8 ``tck`` cycles of Update-DR, MBIST_CTRL reads busy while a
+command crosses, and the tables MBIST against rst_n and trst_n during an
+MBIST handshake hold. The test of the MBIST start against ``rst_n``, in
+the testbench run ``tap``, covers the case above.
+
+IDCODE
+------
+
+The version field tells the corrected parts from the earlier ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - IDCODE
+     - Part number
+     - Version
+     - Releases
+   * - 32'h1D5A0001
+     - 16'hD5A0
+     - 1
+     - 1.0
+   * - 32'h2D5A0001
+     - 16'hD5A0
+     - 2
+     - 1.1 and 1.2
+   * - 32'h3D5A0001
+     - 16'hD5A0
+     - 3
+     - 1.3
+   * - 32'h4D5A0001
+     - 16'hD5A0
+     - 4
+     - 1.4
+   * - 32'h1D5A1001
+     - 16'hD5A1
+     - 1
+     - 2.0
+   * - 32'h2D5A1001
+     - 16'hD5A1
+     - 2
+     - 2.1
+
+The value stands in the package parameter ``IDCODE`` of each part
+(``rtl/mrg_pkg.sv`` and ``rtl/x16/mrg_pkg.sv``). These tests read it:
+
+* the testbench run ``tap``, which expects each part's value as the
+  testbench package (``tb/mrg_tb_pkg.sv``) gives it, so a change to the
+  RTL package alone fails it
+* the hand-off's TAP bench, which expects the value of the BSDL, written
+  from the part's package
+* the netlist MBIST bench of the top, which reads it from the final
+  netlist and compares it with the package's value
+* the top's unit bench (``tests/top``), which checks only that the TAP
+  shifts out the RTL package's own value
+
+scan_en in shift mode
+---------------------
+
+Up to releases 1.3 and 2.0 every mode held ``scan_en`` by case analysis,
+so no path from the pin was timed. Shift mode now leaves it free at both
+levels of both parts. Its paths to the scan flops' SE pins and the clock
+gates' test enables are timed against its budget of half the shift period
+(5,000 ps), with the shift paths and the functional paths at the 10 ns
+shift period. The func, capture and mbist modes still hold it at 0.
+
+With ``scan_en`` free, the reset bypass from ``rst_n`` to the reset
+registers is timed in shift mode as in capture, so the sign-off
+configurations of both tops list that crossing for both modes. The flat
+timing of the own checks reports the worst setup and hold paths from
+``scan_en`` in every mode that leaves it free, and fails a shift session
+that times no path from it (*Checks beyond sign-off*, section Flat timing).
+
+Layouts and sign-off
+--------------------
+
+Both parts are laid out anew from ``rtl/`` at both levels, with the flow
+settings of releases 1.3 and 2.0 unchanged. The 8-lane top is built from
+the RTL like the derivative's and is no longer an ECO. The slices' RTL and
+flow do not change, so each slice rebuilds byte for byte equal to the one
+signed off before (the 8-lane slice of run R20, GDS ``b25c2622...``, and
+the derivative's of run R24, GDS ``c7f25054...``). The tops are new
+layouts, with their spare cells placed anew and all of them free. The die
+and slice outlines stay: 716.256 x 413.910 um and 162.432 x 172.800 um at
+8 lanes, 747.360 x 413.910 um and 169.776 x 172.800 um at 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Part
+     - Release
+     - Sign-off levels
+   * - ``PART=x8``
+     - 1.4
+     - ``mrg_slice``, ``mrg_top``
+   * - ``PART=x16``
+     - 2.1
+     - ``mrg_slice_x16``, ``mrg_top_x16``
+
+``make PART=x8 signoff`` and ``make PART=x16 signoff`` do the same for each
+part: the slice and the top to GDS, the sign-off of both levels, the
+hand-off package, the netlist benches and the own checks, which include
+``make check-scan-enable-test``. ``make release`` signs off both parts
+under the release bars from an empty build folder, one sign-off run at a
+time. CI runs the lock, design and bench checks of the 8-lane part at
+``mrg_slice`` and ``mrg_top``. The development build is run R25 and the
+release build run R26, and their records give the figures of both parts.
 
 Verification
 ============
