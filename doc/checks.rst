@@ -6,19 +6,23 @@ The sign-off command judges each level on its own, with the slice as a
 hardened block under the top. The project's own checks cover the targets
 that it leaves out: flat timing of the whole die, the die's clock insertion
 delay and skew, the slice outline, the channels between slices, the SLVT
-share, the hold-buffer area, the scan chains, the IR drop of both levels
-at the specification's power, and the mask layers that a metal-only ECO of
-the top changes. Each check prints its figures as it runs and
+share, the hold-buffer area, the scan chains, and the IR drop of both
+levels at the specification's power. The comparison of the mask layers
+that release 1.3's metal-only ECO changed runs at commit 2fa3ec3 with that
+ECO. Each check prints its figures as it runs and
 exits non-zero on a miss, and also when an input, a report section or a
 figure is missing or can't be read.
 
 You run them all with ``make own-checks`` (or ``make check-targets``)
-once both levels have a sign-off run, and ``make signoff`` runs them last. ``make check-timing``, ``check-clock``, ``check-layout`` and
-``check-ir`` run one group each, and the output goes to ``build/checks``.
-They check the layouts of ``mrg_slice`` and ``mrg_top`` and their sign-off
-runs; ``make signoff`` runs them on the slice and the top of release 1.3
-(``CHECK_TOP_NAME=mrg_top-eco``, ``CHECK_TOP_FINAL=build/eco/mrg_top/final``),
-where run R20 passed every check with release 1.2's figures.
+once both levels have a sign-off run, and ``make signoff`` runs them last,
+with ``make check-inputs-test`` and ``make check-scan-enable-test``.
+``make check-timing``, ``check-clock``, ``check-layout`` and ``check-ir``
+run one group each, and the output goes to ``build/checks``. They check
+the layouts of ``mrg_slice`` and ``mrg_top`` and their sign-off runs. At
+release 1.3 ``make signoff`` ran them on the slice and the top after the
+ECO (``CHECK_TOP_NAME=mrg_top-eco``,
+``CHECK_TOP_FINAL=build/eco/mrg_top/final``), where run R20 passed every
+check with release 1.2's figures.
 The checks read the netlists and the SPEF of each corner that sign-off
 extracted. Where a level has no sign-off folder yet, they read the flow's
 final netlist and SPEF, and that one SPEF then serves every corner. Either
@@ -135,6 +139,17 @@ and are timed here as in sign-off. With them timed, the func, capture and
 mbist sessions on run R11's layouts (commit c5aeb47) gave the same worst
 slacks as run R11.
 
+Shift mode leaves ``scan_en`` free, and every other mode holds it by case
+analysis. In each session whose mode leaves it free, the script reports
+the worst setup and hold paths from ``scan_en`` with their end points, and
+the check judges them with the other paths. A session of a mode that must
+time ``scan_en`` (``--scan-enable-modes``, shift by default) fails when its
+figures hold no path from the pin, with ``no path from scan_en is timed``.
+``make check-scan-enable-test`` runs the check on the shift session at SS
+as written, which must pass, and on a copy whose figures hold ``scan_en``
+as case analysis on the pin would, which must fail with that message. It
+runs with the own checks in ``make signoff``.
+
 The slice's own constraints are not read whole. Its derate of the SRAM's
 typical-only timing view is applied to every SRAM of the die as written. Its
 case values on ``scan_en`` and ``test_mode`` must arrive from the top's
@@ -241,9 +256,10 @@ Mask layers of a metal-only ECO
 A metal-only ECO of the top rewires spare cells that are already placed. No
 cell is added, removed, moved or resized, only M1 to M7 and the vias V1 to
 V6 may change, and M8, M9 and the power grid stay as they are. The hand-off
-notes list the mask layers that change. You get the list from
-``make eco-top-layers``, which compares the start and the patched top GDS
-layer by layer and writes ``layers.txt`` and ``layers.json`` to
+notes list the mask layers that change. The rule stands in ``eco/eco.mk``
+with release 1.3's ECO and runs at commit 2fa3ec3, where you get the list
+from ``make eco-top-layers``. It compares the start and the patched top
+GDS layer by layer and writes ``layers.txt`` and ``layers.json`` to
 ``build/eco/mrg_top``. ``ECO_LAYERS_BEFORE`` and ``ECO_LAYERS_AFTER`` name
 other files, and ``ECO_TOP_ALLOWED_LAYERS`` the layers that may change.
 
@@ -365,8 +381,8 @@ Refusals of the ECO's own steps
 
 The ECO's steps refuse what a metal-only change can't do. ``make
 eco-bad-inputs`` gives each step one bad input and passes only if each is
-refused with its message; ``make signoff`` runs it beside the ECO. On the
-development build of run R19:
+refused with its message. At commit 2fa3ec3 it runs from ``make PART=x8
+signoff`` beside the ECO. On the development build of run R19:
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +405,7 @@ The netlist MBIST bench of the top reads the IDCODE from the final netlist
 and compares it with the release's package. Its run against the IDCODE
 with the version field's lowest bit flipped must fail; on the 1.3 netlist
 of run R19 it did, with ``FAIL IDCODE reads 3d5a0001, expected 2d5a0001``.
+This run is part of the netlist benches of every part.
 
 Each check seen failing
 -----------------------

@@ -534,7 +534,8 @@ three entries.
      - medium
      - ``scripts/gds_layers.py`` and ``make eco-top-layers`` compare the
        two GDS files layer by layer and fail on a change of any base
-       layer, of M8, M9, V7 or V8, or on a file that can't be read.
+       layer, of M8, M9, V7 or V8, or on a file that can't be read. The
+       target runs with release 1.3's ECO at commit 2fa3ec3.
      - Run R20: ``make eco-top-layers``, and its bad inputs (one moved
        cell, one M8 shape), in the check notes.
    * - T2
@@ -638,7 +639,8 @@ three entries.
        router never drew (DRT-9973).
      - medium
      - The plan's section Clock tree of the derivative says so for both
-       parts; the 8-lane layout stays frozen as signed off.
+       parts; the 8-lane part keeps the tree settings with which it was
+       signed off.
      - Run R21's record, section Clock tree.
    * - U5
      - IR totals and the shift-power comparison were missing; the top's

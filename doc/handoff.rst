@@ -8,9 +8,9 @@ level you receive its layout, abstract, timing models, netlist,
 parasitics, constraints of every mode and scan description, and for the
 top the description of its TAP. ``make handoff`` writes them all into
 ``build/handoff`` from the routed databases and then reads the package
-back. The package is built, never committed. The package of release 1.3
-comes from the slice of release 1.2 and the top after its metal-only ECO,
-as `Release 1.3`_ describes.
+back. The package is built, never committed. The packages of releases 1.4
+and 2.1 come from each part's slice and top as built, as `Releases 1.4 and
+2.1`_ describes.
 
 Contents
 ========
@@ -78,25 +78,41 @@ manifest alone. To check a package you have received, run
 The 16-lane derivative
 ======================
 
-``make PART=x16 handoff`` writes the package of release 2.0 into
+``make PART=x16 handoff`` writes the package of release 2.1 into
 ``build/x16/handoff`` from the derivative's routed slice and top, with the
 same files, names and read-back checks as the 8-lane part's. Its TAP
-description gives IDCODE 32'h1D5A1001 from ``rtl/x16/mrg_pkg.sv``, and
+description gives IDCODE 32'h2D5A1001 from ``rtl/x16/mrg_pkg.sv``, and
 the TAP bench runs on the derivative's RTL (``designs/mrg_top_x16.json``).
 The scan descriptions hold 16 chains a slice and 70 top chains, as at 8
-lanes. The packages of runs R21, R22 and R24 passed every read-back
-check, and the netlist MBIST bench read 32'h1D5A1001 from the final
-netlist.
+lanes. The packages of release 2.0 (runs R21, R22 and R24) passed every
+read-back check, and the netlist MBIST bench read 2.0's IDCODE,
+32'h1D5A1001, from the final netlist.
+
+Releases 1.4 and 2.1
+====================
+
+``make handoff`` builds the package of release 1.4 from the 8-lane part's
+slice and top as built, and ``make PART=x16 handoff`` that of release 2.1.
+The slices are those of releases 1.3 and 2.0, byte for byte, and the tops
+are new layouts. The TAP descriptions give IDCODE 32'h4D5A0001
+(version 4) and 32'h2D5A1001 (version 2), so a tester tells release 1.4
+from 1.3 (32'h3D5A0001), 1.1 and 1.2 (32'h2D5A0001) and 1.0
+(32'h1D5A0001), and release 2.1 from 2.0 (32'h1D5A1001).
+
+Each top's own chains (64 to 69) are stitched from its new placement, so
+patterns must come from the scan descriptions of the release's own
+package. The packages of releases 1.3 and 1.2 are built at commit
+2fa3ec3, as the two sections below describe.
 
 Release 1.3
 ===========
 
-``make handoff`` builds the package of release 1.3: the slice's files come
-from the routed slice of release 1.2, unchanged, and the top's from the
-top after the metal-only ECO (``build/eco/mrg_top``), with the TAP
-description written from the patched RTL package. ``make handoff
-HANDOFF_LEVELS=base`` builds the package of release 1.2 instead, into
-``build/base/handoff``. Both hold the same files, formats, headers and
+At commit 2fa3ec3, ``make handoff`` builds the package of release 1.3: the
+slice's files come from the routed slice of release 1.2, unchanged, and
+the top's from the top after the metal-only ECO (``build/eco/mrg_top``),
+with the TAP description written from the patched RTL package. ``make
+handoff HANDOFF_LEVELS=base`` builds the package of release 1.2 instead,
+into ``build/base/handoff``. Both hold the same files, formats, headers and
 fields, and the same checks read them back.
 
 The TAP description of release 1.3 gives IDCODE 32'h3D5A0001 (version 3),
@@ -107,24 +123,25 @@ a copy with another version field.
 The ECO changes no flop, lockup latch or chain: the TAP's flops are on no
 chain, and no cell moved. The scan descriptions of releases 1.2 and 1.3
 therefore give the same chains, and patterns made from the 1.2 package
-apply to 1.3 parts. ``make scan-sim-base-description`` loads and unloads
-every chain of the 1.3 netlist with the description traced from the 1.2
-layout.
+apply to 1.3 parts. At commit 2fa3ec3, ``make
+scan-sim-base-description`` loads and unloads every chain of the 1.3
+netlist with the description traced from the 1.2 layout.
 
-The ECO changes these mask layers of the top, from a comparison of the
-1.2 and 1.3 top GDS files layer by layer (``make eco-top-layers``, run
-R19, repeated in R20): M2 to M6 and the vias V1 to V5. In the GDS, M1
-differs too, but only in the via cells placed on it: its merged area is
-the same (an XOR of 0 um2), so the M1 mask does not change. No base layer
-changes, and neither do M7, M8, M9, V6, V7 or V8. The slice's GDS is that
-of release 1.2, byte for byte.
+The ECO changes these mask layers of the top, from a comparison of the 1.2
+and 1.3 top GDS files layer by layer (``make eco-top-layers`` at release
+1.3's commit, run R19, repeated in R20): M2 to M6 and the vias V1 to V5. In
+the GDS, M1 differs too, but only in the via cells placed on it: its merged
+area is the same (an XOR of 0 um2), so the M1 mask does not change. No base
+layer changes, and neither do M7, M8, M9, V6, V7 or V8. The slice's GDS is
+that of release 1.2, byte for byte.
 
 Release 1.2
 ===========
 
-``make handoff HANDOFF_LEVELS=base`` builds the package of release 1.2 from the routed layouts
-of ``mrg_slice`` and ``mrg_top``, and ``make signoff`` and ``make release``
-build it the same way. It holds the same files, formats, headers and fields
+At commit 2fa3ec3, ``make handoff HANDOFF_LEVELS=base`` builds the package
+of release 1.2 from the routed layouts of ``mrg_slice`` and ``mrg_top``,
+and at release 1.2's commit ``make signoff`` and ``make release`` build it
+the same way. It holds the same files, formats, headers and fields
 as the packages of releases 1.0 and 1.1, and the same checks read it back.
 The package of release 1.1 was built from the ECO layouts at commit
 f78e281, and a checkout of that commit still builds it.
@@ -209,10 +226,13 @@ another port or passes through any other cell, and the trace fails on a
 scan flop that is on no chain.
 
 The file holds one JSON object. Its ``shift`` and ``capture`` entries give
-the clock, its active edge, the period and the values that the mode's
-constraints hold on ``scan_en`` and ``test_mode``. Shift runs at 100 MHz
-with both at 1, and capture at 1.0 GHz with ``scan_en`` at 0 and
-``test_mode`` at 1. Each entry of ``chains`` has these fields:
+the clock, its active edge, the period and the inputs that the mode's
+constraints hold by case analysis. Capture runs at 1.0 GHz with
+``scan_en`` at 0 and ``test_mode`` at 1. Shift runs at 100 MHz, and its
+entry gives ``test_mode`` at 1 alone, because shift mode leaves
+``scan_en`` free so that its paths are timed. Hold ``scan_en`` at 1 while
+you shift. The packages of releases up to 1.3 and 2.0 give both at 1 in
+shift. Each entry of ``chains`` has these fields:
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +323,8 @@ TAP description
 
 The TAP's behaviour is specified in the interface document, section TAP.
 ``scripts/tap_description.py`` writes its two files into
-``build/handoff_work/tap`` from the RTL package ``rtl/mrg_pkg.sv``, which
-gives the opcodes and the IDCODE.
+``build/handoff_work/tap`` from the part's RTL package (``rtl/mrg_pkg.sv``
+or ``rtl/x16/mrg_pkg.sv``), which gives the opcodes and the IDCODE.
 ``mrg_top.bsd`` holds what BSDL can express: the TAP ports, the 4-bit
 instruction register and its capture value 0001, every opcode (the 13
 codes other than those of IDCODE, MBIST_CTRL and MBIST_STATUS select
@@ -314,8 +334,9 @@ MBIST_STATUS, with the macro behind each fail bit, the reset behaviour of
 ``trst_n``, Test-Logic-Reset and ``rst_n``, and the MBIST procedure.
 
 The TAP bench runs on the RTL of the same checkout (design entry
-``designs/mrg_top.json``), so the IDCODE that it shifts out must be the
-one that the BSDL gives. The MBIST bench of
+``designs/mrg_top.json``, or ``designs/mrg_top_x16.json`` for the
+derivative), so the IDCODE that it shifts out must be the one that the
+BSDL gives. The MBIST bench of
 the top's netlist takes the IDCODE that it expects from the release's
 package.
 
@@ -442,8 +463,10 @@ Open points
   on no timed path, because OpenSTA reads such a list without a warning. A
   ``-through`` exception that holds nothing therefore passes.
 * In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose
-  test enable is held at 1, so 3,988 of the slice's endpoints have no
-  required time in that mode (run R17).
+  test enable is held at 1, so 3,988 of the slice's endpoints had no
+  required time in that mode (run R17). From releases 1.4 and 2.1 shift
+  mode leaves ``scan_en`` free, so the test enables are no longer held
+  there. The endpoint counts of those packages have not been read here.
 * The TAP bench runs with one phase between ``tck`` and ``clk``. The wait of
   36 ``tck`` edges is derived for any phase, and the bench saw done arrive
   at the 35th.

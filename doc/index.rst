@@ -18,6 +18,6 @@ Documents:
   what it delivers.
 - `Checks beyond sign-off <checks.rst>`_: how the project's own scripts
   measure flat timing, the die's clock, the layout targets, the total IR
-  drop and the mask layers that an ECO of the top changes.
+  drop and the mask layers that release 1.3's ECO of the top changed.
 - `Hand-off package <handoff.rst>`_: the views, constraints, scan and TAP
   descriptions that ``make handoff`` writes, and how each is checked.

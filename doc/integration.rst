@@ -2,11 +2,12 @@
 Partial-write merge block integration notes
 ============================================
 
-The block comes as two parts. The 8-lane part (release 1.3) is one hard
-block of 716.256 x 413.910 um, and the 16-lane derivative (release 2.0) one
+The block comes as two parts. The 8-lane part (release 1.4) is one hard
+block of 716.256 x 413.910 um, and the 16-lane derivative (release 2.1) one
 of 747.360 x 413.910 um with the same ports, pin sides and pin order; its
-differences are in `Release 2.0, the 16-lane derivative`_. The rest of
-these notes describes the 8-lane part unless a line names the derivative.
+differences are in `Release 2.0, the 16-lane derivative`_, and what 1.4
+and 2.1 change in `Releases 1.4 and 2.1`_. The rest of these notes
+describes the 8-lane part unless a line names the derivative.
 
 You receive ``mrg_top`` as one hard block of 716.256 x 413.910 um. It holds
 eight copies of the hardened slice ``mrg_slice`` in two rows of four, with
@@ -17,18 +18,22 @@ clock enters at the southwest corner. What you see at the ports is given in
 *Partial-write merge block interface*, and the sizes and budgets are
 derived in *Partial-write merge block specification*.
 
-These notes describe release 1.3. It is release 1.2 with the IDCODE's
-version field set to 3, made by a metal-only ECO on the routed top of
-release 1.2: the same ports, pins, outline, cells, places, clock tree and
-function, the same slice, and six nets of the top routed again. Release
-1.2 replaced release 1.1 with the same ports, pins, outline and function,
-laid out anew at both levels. Release 1.1 differs from release 1.0 inside
-the slice, where each entry pick rotates so that every partial write
-completes within the bound given in `Write latency`_, and in the version
-field of the IDCODE. The TAP tells releases 1.0, 1.1 or 1.2, and 1.3
-apart (see `Module`_); 1.1 and 1.2 share their IDCODE, and only the
-hand-off package tells those two apart, by the checksums of the views and
-GDS in its manifest and by the run and commit that each file names.
+These notes describe release 1.4. It has the function of release 1.3 but
+for the TAP, which takes the MBIST start command and the instruction on
+the falling edge of ``tck``, and the IDCODE's version field, which is 4.
+Both levels are laid out from the RTL with the flow settings of release
+1.3: the slice equals release 1.3's byte for byte, and the top is a new
+layout with the same ports, pin sides, die and slice places. Release 1.3
+was release 1.2 with the version field set to 3, made by a metal-only ECO
+on the routed top of release 1.2. Release 1.2 replaced release 1.1 with
+the same ports, pins, outline and function, laid out anew at both levels.
+Release 1.1 differs from release 1.0 inside the slice, where each entry
+pick rotates so that every partial write completes within the bound given
+in `Write latency`_, and in the version field of the IDCODE. The TAP tells
+releases 1.0, 1.1 or 1.2, 1.3 and 1.4 apart (see `Module`_); 1.1 and 1.2
+share their IDCODE, and only the hand-off package tells those two apart,
+by the checksums of the views and GDS in its manifest and by the run and
+commit that each file names.
 
 Every figure below names the run that measured it. Items that release 1.2
 keeps from release 1.0 (the die, the slices' places, the pins and the
@@ -43,12 +48,66 @@ run of release 1.3 (development build R19, release build R20); release
 `Release 1.3`_ gives. R18 rebuilt both GDS files
 of R17 byte for byte, and its sign-off figures equal R17's. The own checks
 (flat timing, clock, total IR drop) are R18's, which read both levels'
-sign-off parasitics. Figures that rest on the SRAM's
-typical-only timing view are estimates, and the section `Estimates from
-the SRAM's typical view`_ lists them.
+sign-off parasitics. The slice of release 1.4 is release 1.3's, so its
+figures hold for it. The top of release 1.4 is a new layout, and its
+figures are given in the records of its development build (run R25) and
+release build (run R26). A figure below of the top or the die that names a
+run of release 1.2 or 1.3 is that release's, not release 1.4's. Figures
+that rest on the SRAM's typical-only timing view are estimates, and the
+section `Estimates from the SRAM's typical view`_ lists them.
 
 State
 =====
+
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 and 2.1 change the TAP of both parts. The MBIST start command
+is taken on the falling edge of ``tck`` in Update-DR, and the instruction
+on the falling edge in Update-IR, where IEEE 1149.1 updates a register. A
+start whose Update-DR comes while ``rst_n`` is low, before edge r - 4, is
+therefore dropped, as *Partial-write merge block interface*, section MBIST
+against rst_n, states. Earlier parts could run such a start after the
+reset (see that document's known limitations). Every handshake figure of
+the interface is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 8-lane part
+     - 16-lane part
+   * - Release
+     - 1.4
+     - 2.1
+   * - IDCODE
+     - 32'h4D5A0001 (part number 16'hD5A0, version 4)
+     - 32'h2D5A1001 (part number 16'hD5A1, version 2)
+   * - Earlier versions of the part
+     - 3 (release 1.3), 2 (1.1 and 1.2), 1 (1.0)
+     - 1 (release 2.0)
+   * - Sign-off levels
+     - ``mrg_slice``, ``mrg_top``
+     - ``mrg_slice_x16``, ``mrg_top_x16``
+   * - Slice
+     - release 1.3's, byte for byte (run R20)
+     - release 2.0's, byte for byte (run R24)
+   * - Top
+     - laid out anew from the RTL with 1.3's flow settings
+     - laid out anew from the RTL with 2.0's flow settings
+   * - Die
+     - 716.256 x 413.910 um
+     - 747.360 x 413.910 um
+
+``scan_en`` is now timed in shift mode against its budget (see `Port
+budgets`_). Both parts are built and signed off alike: ``make PART=x8
+signoff`` and ``make PART=x16 signoff`` build the part's slice and top to
+GDS, sign off both levels, and run the hand-off package, the netlist
+benches and the own checks. ``make release`` signs off both parts under
+the release bars. The records of the development build (run R25) and the
+release build (run R26) give the timing, power and IR figures of both
+parts.
 
 Release 2.0, the 16-lane derivative
 -----------------------------------
@@ -62,7 +121,9 @@ cycles in the workload run (191 at 8 lanes), and the wait bounds of
 The 16-lane part, hold for it. The figures below are those of its release
 build, run R24, which rebuilt its development build, run R23, byte for
 byte. Run R22, an earlier build of release 2.0 with a wider slice and die,
-missed the insertion delay limit and was not released.
+missed the insertion delay limit and was not released. Release 2.1 keeps
+2.0's slice, die and flow settings, and its top's figures are given in the
+records of runs R25 and R26.
 
 .. list-table::
    :header-rows: 1
@@ -141,12 +202,14 @@ differs only in the via cells on it, with the same geometry; see *Partial-write 
 package*, section Release 1.3). *Partial-write merge block specification*,
 section Release 1.3, gives the change.
 
-``make signoff`` and ``make release`` build the slice and the top of
-release 1.2, make the ECO on the routed top, and sign off ``mrg_slice``
-and ``mrg_top-eco``, whose frozen check compares the ECO's top with the
-signed-off 1.2 top. The development build, run R19, signed ``mrg_top-eco``
-off without the release bars (30 checks passed; the 1.2 slice's own run
-passed as in R17). Its margins equal release 1.2's:
+At release 1.3's commit, ``make signoff`` and ``make release`` build the
+slice and the top of release 1.2, make the ECO on the routed top, and sign
+off ``mrg_slice`` and ``mrg_top-eco``, whose frozen check compares the
+ECO's top with the signed-off 1.2 top. These rules last stand in the build
+at commit 2fa3ec3 (``make PART=x8 signoff``), and later commits keep them
+in ``eco/``, outside the build and CI. The development build, run R19,
+signed ``mrg_top-eco`` off without the release bars (30 checks passed; the
+1.2 slice's own run passed as in R17). Its margins equal release 1.2's:
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +256,11 @@ release 1.0 except in three places:
 *Partial-write merge block specification*, section Release 1.2, gives the
 reasons and the trials behind them.
 
-``make signoff`` builds both levels from the RTL, signs off release 1.2 at
-``mrg_slice`` and ``mrg_top``, builds the hand-off package and runs the
-netlist benches and the project's own checks. ``make release`` does the
-same from an empty build folder under the release bars.
+At release 1.2's commit, ``make signoff`` builds both levels from the RTL,
+signs off release 1.2 at ``mrg_slice`` and ``mrg_top``, builds the
+hand-off package and runs the netlist benches and the project's own
+checks. ``make release`` does the same from an empty build folder under the
+release bars.
 
 Release 1.2 is signed off. Its release build, run R18 (``make release``
 on a fresh clone of commit 40571ff), gave SIGNOFF PASS under the release
@@ -276,6 +340,16 @@ fresh clone and run ``make release`` there.
      - the 16-lane derivative, in a die of its own (an earlier build at
        commit 8564bd3, run R22, missed the insertion delay limit and was
        not released)
+   * - 1.4
+     - to be set
+     - R26
+     - 1.3's function with the TAP's updates on the falling edge of
+       ``tck``, IDCODE version 4, laid out from the RTL
+   * - 2.1
+     - to be set
+     - R26
+     - 2.0's function with the TAP's updates on the falling edge of
+       ``tck``, IDCODE version 2, laid out from the RTL
 
 At 1.1's commit, ``make release`` rebuilds release 1.0 first and then
 applies the ECO. At 1.3's, it rebuilds release 1.2 and applies the
@@ -283,7 +357,9 @@ metal-only ECO, and the 1.2 layouts come out byte for byte as at 1.2's
 commit. At 2.0's, it signs off the derivative and rebuilds the 8-lane
 part's slice, 1.2 top and 1.3 top beside it, comparing each GDS and
 netlist with the checksums of run R20 (``signoff/x8_signed.sha256``);
-``make PART=x8 signoff`` there signs off the 8-lane part again.
+``make PART=x8 signoff`` there signs off the 8-lane part again. At the
+commit of 1.4 and 2.1, it signs off both parts under the release bars,
+one sign-off run at a time.
 
 Placing the block
 =================
@@ -317,8 +393,8 @@ built from them.
      - 16, 6
      - 70 scan chains at the top
    * - ``IDCODE``
-     - 32'h1D5A0001 in release 1.0, 32'h2D5A0001 in releases 1.1 and 1.2,
-       32'h3D5A0001 in release 1.3
+     - 32'h4D5A0001 in release 1.4 (32'h1D5A0001 in release 1.0,
+       32'h2D5A0001 in releases 1.1 and 1.2, 32'h3D5A0001 in release 1.3)
      - The version field (bits 31:28) gives the release. The manufacturer
        field (bits 11:1) is zero.
 
@@ -338,12 +414,16 @@ built from them.
    * - 32'h3D5A0001
      - 3
      - 1.3
+   * - 32'h4D5A0001
+     - 4
+     - 1.4
 
 To set the manufacturer field you change ``IDCODE`` in the package. That
 changes the top's netlist, so it needs a new run of the top through the
 whole sign-off, or a metal-only ECO on the spare gates as release 1.3 made
 for the version field: each bit that goes from 0 to 1 takes a spare gate,
-and each bit that goes from 1 to 0 a rewire or a tie.
+and each bit that goes from 1 to 0 a rewire or a tie. The rules of that
+ECO run at commit 2fa3ec3 and are not part of the current build.
 
 Die and slices
 --------------
@@ -816,7 +896,8 @@ Each budget is the external delay outside the block, counted from the mean
 ``clk`` arrival at the block's registers (or the mean ``tck`` arrival for
 the TAP). The minimum external delay is 0 ps for every port, so an input
 must not change before the mean arrival, and an output changes no earlier
-than the mean arrival. The budgets hold in every mode.
+than the mean arrival. The budgets hold in every mode in which the port is
+timed.
 
 .. list-table::
    :header-rows: 1
@@ -837,13 +918,27 @@ than the mean arrival. The budgets hold in every mode.
    * - TAP (``tms``, ``tdi``, ``tdo``)
      - 40% of ``tck``, 8,000 at 50 MHz
      - 40% of ``tck``, 8,000 (``tdo`` leaves on the falling edge)
-   * - Scan and test (``scan_in``, ``scan_out``, ``scan_en``,
-       ``test_mode``)
+   * - Scan (``scan_in``, ``scan_out``)
      - half the ``clk`` period, 5,000 in shift
      - half the ``clk`` period, 5,000 in shift
+   * - ``scan_en``
+     - 5,000, timed in shift only
+     -
+   * - ``test_mode``
+     - held in every mode, not timed
+     -
    * - ``rst_n``, ``trst_n``
      - asynchronous, bounded to 1,000
      -
+
+``scan_en`` is timed in shift mode alone, from its port to the scan flops'
+SE pins and the clock gates' test enables, with its change allowed up to
+5,000 ps after the mean ``clk`` arrival at the 10 ns shift period. This
+covers its fall between the last shift edge and the launch edge of a
+capture pattern too, so that launch edge must come at least one shift
+period after the last shift edge. The other modes hold ``scan_en``
+constant, and every mode holds ``test_mode``, so set both before the mode
+starts.
 
 The worst margins at the ports follow. In the top's sign-off of run R17
 the worst setup path and the worst hold path over every mode are both port
@@ -1050,8 +1145,8 @@ Release 1.0 has no such bound and has the beat 1 fault listed in the
 interface's known limitations, so with release 1.0 you must keep the gap
 between the two beats of a partial write (Q_req) at 3 cycles or less.
 Read the IDCODE to find out whether a block is release 1.0. Version 1 is
-release 1.0 and needs this limit. Version 2 is release 1.1 or 1.2, which
-both keep the bound.
+release 1.0 and needs this limit. Versions 2 to 4 are releases 1.1 to 1.4,
+which keep the bound.
 
 Test
 ====
@@ -1065,12 +1160,13 @@ pattern must allow for it. Shift runs ``clk`` at 100 MHz with ``scan_en``
 and ``test_mode`` high.
 
 The chains are stitched from the placement of each build, so their order
-in release 1.2 differs from that of release 1.1. Generate your test
-patterns from the scan descriptions in the hand-off package of release
-1.2 or 1.3, because patterns made for release 1.1 do not apply. Release
-1.3 keeps every chain of 1.2: its netlist loads and unloads every chain
-with the scan description of 1.2 (run R19), so one set of patterns serves
-both.
+in release 1.2 differs from that of release 1.1. Release 1.3 keeps every
+chain of 1.2: its netlist loads and unloads every chain with the scan
+description of 1.2 (run R19), so one set of patterns serves both. The
+slice of release 1.4 is 1.3's, but its top is laid out anew and its own
+chains (64 to 69) are stitched from the new placement. Generate the
+patterns of each release from the scan descriptions in its own hand-off
+package.
 
 .. list-table::
    :header-rows: 1
@@ -1100,7 +1196,8 @@ path, although the latch feeds only the next slice's ``scan_in``. In the
 top's sign-off of run R17 they pass in every mode with at least 185.7 ps of
 setup at SS and 37.7 ps of hold at FF, so you need no exception for them.
 
-MBIST is started from the TAP by writing 1 into MBIST_CTRL. Each slice
+MBIST is started from the TAP by writing 1 into MBIST_CTRL, and the start
+command is taken on the falling edge of ``tck`` in Update-DR. Each slice
 starts when it is idle, runs March C- on its four SRAMs at speed, and
 reports done and a fail bit for each SRAM in MBIST_STATUS. The TAP's
 instructions and registers are in the interface document. In run R17 the
@@ -1179,22 +1276,32 @@ Known limitations
        Mutants that no run can catch).
      - R10, R14, R15, R16 and R17
    * - Release 1.2 not visible at the TAP
-     - Closed for release 1.3 parts, which read IDCODE 32'h3D5A0001. Parts
-       of release 1.2 still read 32'h2D5A0001, as release 1.1 does,
-       because the testbench of release 1.2 expects the IDCODE of release
-       1.1. Only the hand-off package tells those two apart, by the
-       checksums in its manifest and the run and commit in each file.
+     - Closed for parts of releases 1.3 and 1.4, which read IDCODE
+       32'h3D5A0001 and 32'h4D5A0001. Parts of release 1.2 still read
+       32'h2D5A0001, as release 1.1 does, because the testbench of release
+       1.2 expects the IDCODE of release 1.1. Only the hand-off package
+       tells those two apart, by the checksums in its manifest and the run
+       and commit in each file.
      - specification, sections Release 1.2 and Release 1.3
+   * - MBIST start during ``rst_n`` in earlier parts
+     - Closed in releases 1.4 and 2.1. Parts of releases 1.0 to 1.3 and
+       2.0 take the start command half a ``tck`` period late and can run
+       a start given while ``rst_n`` is low after the reset, which clears
+       the keys written after it. With those parts, give no start command
+       while ``rst_n`` is low.
+     - interface, section Known limitations; specification, section
+       Releases 1.4 and 2.1
    * - Scan patterns of release 1.1
      - The chains of release 1.2 are stitched anew from its placement, so
        patterns made for release 1.1 do not apply. Generate them from the
-       scan descriptions of the release 1.2 package.
+       scan descriptions of the package of the release that you test.
      - R17
    * - Spare cells hold no flop
      - The spare groups hold gates and ties only. A change that needs a new
        register cannot be made in the metal layers alone and needs an ECO
        on the base layers. Release 1.3 took one OAI21 of the top's 504
-       spare gates; 503 are left.
+       spare gates. The top of release 1.4 is laid out anew, and none of
+       its spares is taken.
      - `Spare cells`_, R19
    * - Sign-off views
      - The own checks now refuse a sign-off view, parasitics file or slice
@@ -1227,13 +1334,15 @@ each slice has a typical-only timing view, so every figure that rests on it
 is an estimate. Each file, its format and the check that reads it back are
 described in *Partial-write merge block hand-off package*.
 
-The package of release 1.2 is built from the layouts of release 1.2 at
-both levels, by ``make handoff`` and within ``make signoff`` and ``make
-release``. It holds the same files in the same form as the packages of
-releases 1.0 and 1.1. Its TAP description gives IDCODE 32'h2D5A0001, as in
-release 1.1, so the manifest's checksums and the run and commit that each
-file names are what identify the release. The packages of runs R10, R16
-and R17 passed every check that reads them back.
+The package of release 1.4 is built from the layouts of release 1.4 at
+both levels, by ``make handoff`` and within ``make PART=x8 signoff`` and
+``make release``, and that of release 2.1 likewise with ``PART=x16``. Each
+holds the same files in the same form as the packages of earlier
+releases. Their TAP descriptions give IDCODE 32'h4D5A0001 and
+32'h2D5A1001. The package of release 1.2 gives 32'h2D5A0001, as that of
+release 1.1 does, so there the manifest's checksums and the run and commit
+that each file names are what identify the release. The packages of runs
+R10, R16 and R17 passed every check that reads them back.
 
 Spare cells
 ===========
@@ -1327,14 +1436,13 @@ script stops the flow if they would take more than 1.5% of the cell area
 as placed, since the repairs, the clock tree and the hold buffers add up
 to 12% to that area.
 
-Release 1.3 takes one of the top's spare gates, ``spare_oai21_14`` of
+Release 1.3 took one of the top's spare gates, ``spare_oai21_14`` of
 group 14 at (264.33, 183.33) um in the spine, 19.9 um from the TAP's
 register ``u_tap.dr_shift_q[28]``. Its A1 and B left the group's ties for
-two nets of the TAP's capture logic, and A2 stays tied low. The group's
-tie cells stay and keep their other loads. The other 62 groups of the top
-and every group of the slice are untouched: 503 spare gates remain at the
-top (62 OAI21, 126 inverters and 63 of every other class) and 736 in each
-slice.
+two nets of the TAP's capture logic, and A2 stayed tied low. The top of
+release 1.4 is laid out anew from the RTL, so its spares are placed anew
+and none of them is taken. Every group of the slice is untouched, with
+736 spare gates in each slice.
 
 Where they sit
 --------------
@@ -1380,10 +1488,10 @@ Neither level has spare flops. A flop marked dont_touch stops the clock
 tree builder, which must connect its clock pin, and a flop left free can
 be removed or resized by the repairs like any other cell that was added by
 hand. A change that needs a new register is therefore an ECO on the base
-layers, as release 1.1 was on the layouts of release 1.0.
-The ECO targets (``make eco``, ``eco-top-synth``, ``eco-top-patch`` and
-``eco-top``) take such a change as patches in ``eco/`` and start from the
-routed layouts of the current release.
+layers, as release 1.1 was on the layouts of release 1.0. The build of
+release 1.4 has no ECO target. Release 1.1's functional ECO rebuilds at
+commit f78e281, and release 1.3's metal-only ECO (``eco/eco.mk``, with
+``make eco`` and its steps) runs at commit 2fa3ec3.
 
 Taking a spare in an ECO
 ------------------------
