@@ -226,13 +226,12 @@ another port or passes through any other cell, and the trace fails on a
 scan flop that is on no chain.
 
 The file holds one JSON object. Its ``shift`` and ``capture`` entries give
-the clock, its active edge, the period and the inputs that the mode's
-constraints hold by case analysis. Capture runs at 1.0 GHz with
-``scan_en`` at 0 and ``test_mode`` at 1. Shift runs at 100 MHz, and its
-entry gives ``test_mode`` at 1 alone, because shift mode leaves
-``scan_en`` free so that its paths are timed. Hold ``scan_en`` at 1 while
-you shift. The packages of releases up to 1.3 and 2.0 give both at 1 in
-shift. Each entry of ``chains`` has these fields:
+the clock, its active edge, the period and the inputs that hold the mode.
+Capture runs at 1.0 GHz with ``scan_en`` at 0 and ``test_mode`` at 1, as
+its constraints hold them. Shift runs at 100 MHz with both at 1. The shift
+constraints hold only ``test_mode`` and leave ``scan_en`` free, so that its
+paths are timed, and the script adds ``scan_en`` at 1 to the shift entry.
+Each entry of ``chains`` has these fields:
 
 .. list-table::
    :header-rows: 1

@@ -203,6 +203,11 @@ def main():
 
         constraints = pathlib.Path(args.constraints)
         shift_period, shift_held = mode_settings(constraints / "shift.sdc")
+        # Shift mode leaves scan_en free, so that its change before a capture
+        # pattern is timed; the chains shift with it high
+        shift_held.setdefault("scan_en", 1)
+        if shift_held["scan_en"] != 1:
+            raise DescriptionError("the shift constraints hold scan_en low")
         capture_period, capture_held = mode_settings(constraints / "capture.sdc")
         clocks = {cell["clock"] for chain in chains for cell in chain["cells"]}
         edges = {cell["edge"] for chain in chains for cell in chain["cells"] if cell["type"] == "flop"}
