@@ -663,9 +663,14 @@ three entries.
        lines of work, so its margin to 1,600 is about 1%, not 5%; the
        plan's 8-lane section still says 72 cycles in 100 for the hash unit.
      - medium
-     - Listed in the README and the plan. Open: no longer workload run.
-     - Run R22: bench figure ``write_interval_cycles`` and goal
-       ``write_interval_x_lanes``.
+     - Fixed. The workload run measures the steady state over whole pairs
+       of completions while every slice is still fed (the plan's section
+       Write interval at 16 lanes), and reads 198.0 at 8 lanes and 99.4 at
+       16 lanes. A copy of the RTL that holds each line processor's slot
+       idle for 6 cycles after a line's last block reads 200.1 and 102.0,
+       and the goal fails at both parts.
+     - Bench figure ``write_interval_cycles`` and goal
+       ``write_interval_x_lanes`` at commit cc62178.
    * - U8
      - The B1 and B2 figures agree across the plan, the interface and the
        goals.

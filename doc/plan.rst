@@ -352,7 +352,8 @@ In the RTL a slot takes 22 cycles a block at 16 lanes, not 20, because the
 round unit loads a block in one cycle and is idle again only in the cycle
 after done. Nine blocks on each of two slots then give 99 cycles a line,
 which leaves 1% of margin. At 8 lanes the figure is 195 cycles in the slice
-bring-up bench and 191 in the top-level workload run.
+bring-up bench and 198.0 in the top-level workload run, as `Write interval
+at 16 lanes`_ gives.
 
 LANES is 8. At the first synthesis the slice came to 48,593 cells at 16
 lanes and 46,589 at 8 lanes, so 8 lanes comes nearer the 27,000-cell
@@ -1900,52 +1901,66 @@ port waits before the hash unit, not the round unit, sets the interval.
 The 72 cycles in each 100 that `Write interval`_ gives count only the nine
 four-cycle Horner steps of each job.
 
-The testbench's workload run measured the interval on the derivative's RTL
-(``signoff run signoff/mrg_slice_x16.toml --only design,bench``, run
-``+test=workload``), at commit aa97977 with MACs first at the hash unit and
-at commit 8bb5e73 with the turns of `Write-wait bounds at 16 lanes`_.
+The testbench's workload run measures the interval as the interface
+specification defines it. Every slice receives partial writes to fresh
+lines, with key IDs alternating line by line, an old-line read latency of
+10 to 60 cycles and random stalls on the links. The random lookups of the
+run come only from the full-line write and victim sources, so no line is
+chained or forwarded. For each slice the run takes the mean spacing of
+its completions from the ninth completion to the last one at or before
+the cycle in which any slice accepted its final write, so that every
+slice is still fed while the window lasts. The two line processors finish
+their lines in turn and unevenly spaced (at 8 lanes 47 cycles apart, then
+349), so the window spans an even number of intervals and holds as many
+lines of one processor as of the other. It spans at least 40
+intervals at 8 lanes and 100 at 16 lanes. The figure
+``write_interval_cycles`` is the worst slice, rounded up to a tenth of a
+cycle.
+
+At 16 lanes the waits at the hash unit move single completions away from
+a steady rate. Longer runs were made with a local change to the write
+count that is not committed, 150 writes a slice at 8 lanes and 200 at 16
+lanes. Between the eighth completion and the end of the feed, the slices'
+completions strayed from their mean rate by up to 62 cycles at 16 lanes
+and 6 cycles at 8 lanes, and the mean intervals were 98.95 to 99.12
+cycles and 197.99 to 198.01. A window of 100 intervals therefore keeps
+the error within about 0.6 cycles at 16 lanes, and 40 intervals keep it
+within 0.2 cycles at 8 lanes.
+
+The figures below come from ``signoff run signoff/NAME.toml --only
+design,bench,goals`` at each level, run ``+test=workload``, at commit
+cc62178. The slice and top levels run the same testbench on the same
+RTL and give the same figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Slot arithmetic
-     - Workload run, MAC first
-     - Workload run, turns
+     - 8 lanes, slot arithmetic
+     - 8 lanes, workload run
+     - 16 lanes, slot arithmetic
+     - 16 lanes, workload run
    * - Write interval (cycles)
+     - 198
+     - 198.0 on every slice
      - 99
-     - 96 (slice 4), 95 on every other slice
-     - 95 on every slice
+     - 99.0 to 99.4 (worst slice 5)
    * - Write interval x LANES
      - 1,584
-     - 1,536
-     - 1,520
+     - 1,584.0
+     - 1,584
+     - 1,590.4
    * - Target
      - at most 1,600
      - at most 1,600
      - at most 1,600
+     - at most 1,600
 
-In the workload every line reads its old line, so each line needs one
-check and one MAC, and the turns change only their order at the hash unit.
-Slice 4 gives 95 cycles instead of 96, and the other slices are unchanged.
-
-As at 8 lanes, where the run gives 191 against the 198 of the slot
-arithmetic, the measured interval is below the arithmetic. The testbench
-takes the mean spacing of completions over 19 intervals of a run of 28
-writes a slice, and the time from a line's last block to its completion
-differs from line to line, because it holds the line's waits at the hash
-unit. The window can therefore hold one completion more than the lines
-whose blocks ran inside it. A trace of slice 0 in a rerun of the same
-test, made with a probe that is not part of the repository, found 162
-block starts in the window, the work of 18 lines, against 19 completions.
-On the turn-taking pick of the derivative's MAC control the interval is
-95 cycles on every slice (write interval x LANES = 1,520), in the sign-off
-bench of run R21 too. Because the window holds one completion more than
-the lines of work inside it, the figure reads low: a true interval of 99
-to 100 cycles gives 95, so the margin to the 1,600 target is about 1%,
-as the slot arithmetic says, and the goal would still pass up to about
-105 cycles. A longer workload run would close that gap; it was not made.
+The measurement agrees with the slot arithmetic, so the margin to the
+1,600 target is about 1% at both lane counts. In the workload every line
+reads its old line, so each line needs one check and one MAC at the hash
+unit.
 
 Write-wait bounds at 16 lanes
 -----------------------------
