@@ -115,8 +115,9 @@ Release 2.0, the 16-lane derivative
 Release 2.0 is a second part, built from the same sources with 16 byte
 lanes in each slice's round unit (``rtl/x16/mrg_pkg.sv``) and a MAC
 control whose hash unit lets a waiting check take turns with the MACs
-(``rtl/x16/mrg_mac_ctrl.sv``). A slice finishes a partial write every 95
-cycles in the workload run (191 at 8 lanes), and the wait bounds of
+(``rtl/x16/mrg_mac_ctrl.sv``). A slice finishes a partial write every 99.4
+cycles in the workload run's steady state (198.0 at 8 lanes, run R25), and
+the wait bounds of
 *Partial-write merge block interface*, section Write latency, subsection
 The 16-lane part, hold for it. The figures below are those of its release
 build, run R24, which rebuilt its development build, run R23, byte for
@@ -380,9 +381,9 @@ built from them.
      - Effect
    * - ``LANES``
      - 8
-     - A slice finishes a partial write every 191 cycles in the workload
-       run (1,528 against the limit of 1,600 for write interval x LANES,
-       run R17)
+     - A slice finishes a partial write every 198.0 cycles in the
+       workload run's steady state (1,584 against the limit of 1,600 for
+       write interval x LANES, run R25)
    * - ``ENTRIES``
      - 16
      - Hazard entries a slice
