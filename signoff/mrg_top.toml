@@ -142,10 +142,10 @@ min = 413.90
 max = 413.92
 
 # Each slice draws the power of its own sign-off run at the workload
-# (35.50 mW for the slice of release 1.2, run R17), which its Liberty view
+# (35.83 mW for the slice of release 1.4, run R25), which its Liberty view
 # does not state
 [power]
-macro_mw.mrg_slice = 35.50
+macro_mw.mrg_slice = 35.83
 
 # The worst wait of a partial write held to the bound in any testbench run,
 # against the bound that the interface specification derives (section Write

@@ -142,10 +142,10 @@ min = 413.90
 max = 413.92
 
 # Each slice draws the power of its own sign-off run at the workload
-# (38.60 mW for the derivative's slice, run R23), which its Liberty view
+# (40.21 mW for the derivative's slice, run R25), which its Liberty view
 # does not state
 [power]
-macro_mw.mrg_slice = 38.60
+macro_mw.mrg_slice = 40.21
 
 # The worst wait of a partial write held to the bound in any testbench run,
 # against the 16-lane bounds that the interface specification derives
