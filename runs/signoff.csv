@@ -47,15 +47,15 @@ mrg_top,cell_area_um2,4722
 mrg_top,core_area_um2,296466
 mrg_top,die_area_um2,296466
 mrg_top,excepted_endpoints,1058
-mrg_top,exceptions,20
-mrg_top,hold_slack_ns,0.011147
+mrg_top,exceptions,19
+mrg_top,hold_slack_ns,0.009792
 mrg_top,max_delays_ns,1
 mrg_top,period_ns,1
 mrg_top,power_mw,294.046
-mrg_top,setup_slack_ns,0.101688
-mrg_top,synth_cells,17081
-mrg_top,timed_endpoints,79460
-mrg_top,wire_length_um,993500
+mrg_top,setup_slack_ns,0.082196
+mrg_top,synth_cells,17600
+mrg_top,timed_endpoints,84339
+mrg_top,wire_length_um,1.03697e+06
 mrg_top,write_interval_x_lanes,1584
 mrg_top-eco,bench_chain_wait_cycles,647
 mrg_top-eco,bench_lanes,8
@@ -80,20 +80,20 @@ mrg_top-eco,write_interval_x_lanes,1528
 mrg_top_x16,bench_chain_wait_cycles,440
 mrg_top_x16,bench_lanes,16
 mrg_top_x16,bench_wait_cycles,398
-mrg_top_x16,bench_workload_end_ns,4354
+mrg_top_x16,bench_workload_end_ns,14409
 mrg_top_x16,bench_workload_start_ns,1302
-mrg_top_x16,bench_write_interval_cycles,95
-mrg_top_x16,cell_area_um2,4874.5
+mrg_top_x16,bench_write_interval_cycles,99.4
+mrg_top_x16,cell_area_um2,4901.52
 mrg_top_x16,core_area_um2,309340
 mrg_top_x16,die_area_um2,309340
 mrg_top_x16,excepted_endpoints,1058
-mrg_top_x16,exceptions,20
-mrg_top_x16,hold_slack_ns,0.018601
+mrg_top_x16,exceptions,19
+mrg_top_x16,hold_slack_ns,0.017858
 mrg_top_x16,max_delays_ns,1
 mrg_top_x16,period_ns,1
 mrg_top_x16,power_mw,319.595
-mrg_top_x16,setup_slack_ns,0.063463
-mrg_top_x16,synth_cells,17609
-mrg_top_x16,timed_endpoints,79460
-mrg_top_x16,wire_length_um,1.07634e+06
-mrg_top_x16,write_interval_x_lanes,1520
+mrg_top_x16,setup_slack_ns,0.055144
+mrg_top_x16,synth_cells,17596
+mrg_top_x16,timed_endpoints,84339
+mrg_top_x16,wire_length_um,1.077e+06
+mrg_top_x16,write_interval_x_lanes,1590.4
