@@ -91,7 +91,7 @@ mrg_top_x16,exceptions,19
 mrg_top_x16,hold_slack_ns,0.017858
 mrg_top_x16,max_delays_ns,1
 mrg_top_x16,period_ns,1
-mrg_top_x16,power_mw,319.595
+mrg_top_x16,power_mw,332.591
 mrg_top_x16,setup_slack_ns,0.055144
 mrg_top_x16,synth_cells,17596
 mrg_top_x16,timed_endpoints,84339
