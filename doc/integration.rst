@@ -50,8 +50,8 @@ of R17 byte for byte, and its sign-off figures equal R17's. The own checks
 (flat timing, clock, total IR drop) are R18's, which read both levels'
 sign-off parasitics. The slice of release 1.4 is release 1.3's, so its
 figures hold for it. The top of release 1.4 is a new layout, and its
-figures are given in the records of its development build (run R25) and
-release build (run R26). A figure below of the top or the die that names a
+figures are given in the record of its development build (run R25); its
+whole sign-off under the release bars has not been run yet. A figure below of the top or the die that names a
 run of release 1.2 or 1.3 is that release's, not release 1.4's. Figures
 that rest on the SRAM's typical-only timing view are estimates, and the
 section `Estimates from the SRAM's typical view`_ lists them.
@@ -105,9 +105,11 @@ budgets`_). Both parts are built and signed off alike: ``make PART=x8
 signoff`` and ``make PART=x16 signoff`` build the part's slice and top to
 GDS, sign off both levels, and run the hand-off package, the netlist
 benches and the own checks. ``make release`` signs off both parts under
-the release bars. The records of the development build (run R25) and the
-release build (run R26) give the timing, power and IR figures of both
-parts.
+the release bars. The record of the development build (run R25) gives
+the layouts and partial sign-off runs of both parts, and run R26 the
+sign-off of release 2.1 under the release bars. Release 1.4 is not signed
+off yet: its whole sign-off runs, hand-off package, netlist benches and own
+checks have not been run.
 
 Release 2.0, the 16-lane derivative
 -----------------------------------
@@ -342,15 +344,17 @@ fresh clone and run ``make release`` there.
        commit 8564bd3, run R22, missed the insertion delay limit and was
        not released)
    * - 1.4
-     - to be set
-     - R26
+     - not released
+     - not run
      - 1.3's function with the TAP's updates on the falling edge of
-       ``tck``, IDCODE version 4, laid out from the RTL
+       ``tck``, IDCODE version 4, laid out from the RTL (built in run R25;
+       its whole sign-off has not been run)
    * - 2.1
-     - to be set
+     - 00f8f33
      - R26
      - 2.0's function with the TAP's updates on the falling edge of
-       ``tck``, IDCODE version 2, laid out from the RTL
+       ``tck``, IDCODE version 2, laid out from the RTL; signed off on the
+       development build of run R25, not from an empty build folder
 
 At 1.1's commit, ``make release`` rebuilds release 1.0 first and then
 applies the ECO. At 1.3's, it rebuilds release 1.2 and applies the
