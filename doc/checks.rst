@@ -425,6 +425,12 @@ take their limit as an option, so that a tightened limit is the bad input.
        functional SS session alone; the functional constraints without
        the restated slice-pin exceptions
      - fails, the last at -718 ps
+   * - Flat timing, ``scan_en``
+     - a shift session's figures with ``scan_en`` held at 1 and its paths
+       left out (``make check-scan-enable-test``, on the 16-lane die's SS
+       session with the flow's parasitics, run R25)
+     - fails with ``no path from scan_en is timed (held at 1)``; the
+       session as written passes, +3,338.0 ps setup and +43.6 ps hold
    * - Clock
      - ``--max-skew 60``, ``--max-insertion 550``; a session with ideal
        clocks; a copy of the constraints with

@@ -241,9 +241,19 @@ mode's worst figure, hold at FF. Each record names its commit.
      - as R23
      - 0
      - as R23; GDS of both levels as R23
+   * - `R25 <r25_tap_scan_en.rst>`_
+     - both parts, both levels (development build of 1.4 and 2.1)
+     - GDS; partial sign-off runs with ``--record``; ``crossings`` missed in shift mode at the top, mended
+     - slice +26.3 ps (16 lanes), top +82.2 ps (8 lanes) and +55.1 ps (16 lanes)
+     - 0
+     - top +9.8 ps (8 lanes), +17.9 ps (16 lanes)
+     - not read
+     - 0
+     - slices as R20 and R24; tops 4,722 and 4,901.5 um2
 
-``signoff.csv`` holds the figures of the recorded sign-off runs of both
-levels of release 1.2 (run R17, development build) and of ``mrg_top-eco``
-(run R19, development build of release 1.3), and of both levels of the 16-lane derivative (run R23,
-development build), which the sign-off command's record check compares
-later runs against.
+``signoff.csv`` holds the figures of the recorded sign-off runs, which the
+sign-off command's record check compares later runs against: both levels
+of both parts as written in run R25 (partial runs with ``--record``), with
+the figures that those runs did not cover kept from runs R17, R20 and R23
+(among them the power of ``mrg_top``, release 1.3's), and ``mrg_top-eco``
+from run R19, a level that is now outside the build.
