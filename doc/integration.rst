@@ -107,9 +107,12 @@ GDS, sign off both levels, and run the hand-off package, the netlist
 benches and the own checks. ``make release`` signs off both parts under
 the release bars. The record of the development build (run R25) gives
 the layouts and partial sign-off runs of both parts, and run R26 the
-sign-off of release 2.1 under the release bars. Release 1.4 is not signed
-off yet: its whole sign-off runs, hand-off package, netlist benches and own
-checks have not been run.
+sign-off of release 2.1 under the release bars (SIGNOFF PASS at both
+levels, with every own check but the derivative's skew aim: 51.5 ps at SS
+against 50 ps, within the 100 ps limit, and an insertion delay of 577.2 ps
+against the aim of 580 ps). Release 1.4 is not signed off yet: its hand-off
+package and netlist benches passed on R25's layouts, but its whole
+sign-off runs and own checks have not been run.
 
 Release 2.0, the 16-lane derivative
 -----------------------------------

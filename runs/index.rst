@@ -250,6 +250,15 @@ mode's worst figure, hold at FF. Each record names its commit.
      - not read
      - 0
      - slices as R20 and R24; tops 4,722 and 4,901.5 um2
+   * - `R26 <r26_release_2v1.rst>`_
+     - 16-lane part, both levels (release 2.1 on R25's build)
+     - SIGNOFF PASS under the release bars at ``mrg_slice_x16`` and ``mrg_top_x16``; hand-off and netlist benches passed; own checks passed but the skew aim (51.5 ps against 50)
+     - slice +26.3 ps, top +55.1 ps, flat +30.1 ps
+     - 0
+     - slice +27.7 ps, top +17.9 ps, flat +16.8 ps
+     - as R25
+     - 0
+     - as R25
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, which the
 sign-off command's record check compares later runs against: both levels

@@ -10,113 +10,152 @@ return arbiter and an IEEE 1149.1 TAP. The kit is ASAP7 and the core clock
 is 1.0 GHz at SS (0.63 V, 100 C).
 
 The block comes as two parts from one set of sources. The 8-lane part
-(release 1.3) has eight byte lanes in each slice's round unit. The 16-lane
-derivative (release 2.0) has sixteen and takes a partial write about every
+(release 1.4) has eight byte lanes in each slice's round unit. The 16-lane
+derivative (release 2.1) has sixteen and takes a partial write about every
 100 cycles instead of 200, with the same ports, pin sides, macros, clocks,
 modes and targets in a wider die.
 
-<img src="runs/img/r23_top_route.png" width="420" alt="Routed top of release 2.0">
+<img src="runs/img/r25_top_route_x16.png" width="420" alt="Routed top of release 2.1">
 
-*The routed top of release 2.0 (runs R23 and R24, the same GDS) as a
-density map: eight slices in two rows either side of the spine, the west
-column with the fabric ports, the TAP and the reset, and the port bands
-along the north and south edges.*
+*The routed top of release 2.1 (runs R25 and R26) as a density map: eight slices
+in two rows either side of the spine, the west column with the fabric
+ports, the TAP and the reset, and the port bands along the north and south
+edges.*
 
 ## Parts
 
 | Part | Release | Lanes | IDCODE | Slice outline | Die | Release commit | Release build |
 |---|---|---|---|---|---|---|---|
-| 8-lane | 1.3 | 8 | 32'h3D5A0001 (part 16'hD5A0, version 3) | 162.432 x 172.800 um | 716.256 x 413.910 um | bd4f8de | R20 |
-| 16-lane | 2.0 | 16 | 32'h1D5A1001 (part 16'hD5A1, version 1) | 169.776 x 172.800 um | 747.360 x 413.910 um | 19d5139 | R24 |
+| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | not released | not run (built in R25) |
+| 16-lane | 2.1 | 16 | 32'h2D5A1001 (part 16'hD5A1, version 2) | 169.776 x 172.800 um | 747.360 x 413.910 um | 00f8f33 | R26 |
+
+Releases 1.4 and 2.1 take the TAP's MBIST start command and instruction on
+the falling edge of `tck` in Update-DR and Update-IR, as IEEE 1149.1
+updates a register, so that a start given while `rst_n` is low is dropped
+as the interface states, and they time `scan_en` against its budget in
+shift mode. Both tops are laid out anew from the RTL; both slices come out
+byte for byte as those of releases 1.3 and 2.0.
 
 The derivative builds from `rtl/x16/mrg_pkg.sv` (LANES = 16 and its
 IDCODE) and `rtl/x16/mrg_mac_ctrl.sv` (its hash unit lets a waiting check
 take turns with the MACs, which gives its writes a wait bound) in place of
 the shared files; `rtl/x16/differences.diff` lists every difference.
-Every other file of `rtl/` is shared, and `rtl/mrg_*.sv` are exactly the
-sources of release 1.3. Earlier releases, the changes between them and how
-to rebuild each are in the integration notes (`doc/integration.rst`,
-section Releases).
+Every other file of `rtl/` is shared. Earlier releases, the changes
+between them and how to rebuild each are in the integration notes
+(`doc/integration.rst`, section Releases). The rules, scripts and patches
+of release 1.3's metal-only ECO (`eco/`, `scripts/eco_*.py`,
+`flow/eco/`, `scripts/gds_layers.py`) stay in the tree outside the build
+and CI; they run at commit 2fa3ec3.
 
 ## Status
 
-Release 2.0, the 16-lane derivative, is **closed**. Its release build,
-run R24 (`make release` on a fresh clone of commit 19d5139, 101 minutes),
-gave **SIGNOFF PASS** under the release bars at both of its levels,
-`mrg_slice_x16` (29 passed) and `mrg_top_x16` (30 passed), with `levels`,
-`goals` and `record` judged; its hand-off package, every netlist bench and
-every own check passed, each own check against the derivative's aims, and
-the command ended with `release: both parts passed`. R24 rebuilt the development build of run R23 byte for byte,
-and the figures below are R24's (`runs/r23_x16_respin.rst`, `runs/r24_release.rst`).
-An earlier build of release 2.0 (run R22, commit 8564bd3, a wider slice
-and die) passed sign-off but missed the insertion delay limit, the flat
-hold aim and CI's placement check; it was not released, and R23 mends all
-three.
+Release 2.1, the 16-lane derivative, is **signed off**, with one own aim
+missed. Run R26 signed both of its levels off under the release bars on
+the development build of run R25: `mrg_slice_x16` (**SIGNOFF PASS**, 29
+passed, commit 1f739b3) and `mrg_top_x16` (**SIGNOFF PASS**, 30 passed,
+commit 00f8f33, which adds only the tops' recorded figures), with
+`levels`, `goals` and `record` judged. Its hand-off package and every
+netlist bench passed (the TAP reads 32'h2D5A1001 from the final netlist,
+and the bench rejects version 3). Every own check passed but the
+derivative's skew aim: the die's skew at SS reads 51.5 ps against the aim
+of 50 ps (the limit is 100 ps), and the insertion delay 577.2 ps against
+the aim of 580 ps and the limit of 590 ps. `make release` from an empty
+build folder was not run.
 
-Release 1.3, the 8-lane part, stays signed off (run R20, commit bd4f8de).
-In R24 its slice, 1.2 top and 1.3 top were built again, and the GDS,
-final and synthesized netlists of all three equal R20's
-(`signoff/x8_signed.sha256`, `x8-rebuild: every file equals the signed-off
-build's`); its testbench passed at `mrg_slice` and `mrg_top-eco` with
-R20's figures. Its sources (`rtl/mrg_*.sv`) are exactly R20's, so R20's
-sign-off stands.
+Release 1.4, the 8-lane part, is **open**. It is built (run R25), and its
+partial sign-off runs, hand-off package and netlist benches passed, but
+the whole sign-off runs of `mrg_slice` and `mrg_top` under the release
+bars and its own checks have not been run. Release 1.3 (run R20, commit
+bd4f8de) stays the signed-off 8-lane part; `rtl/` now holds release 1.4's
+sources, and 1.3's are those of commit 2fa3ec3.
 
 ## Targets
 
-Each figure names its run; R20 is the release build of 1.3 (commit
-bd4f8de) and R24 the release build of 2.0 (commit 19d5139).
+Each figure names its run. R25 is the development build of both parts
+(layouts at commit 59c4a2d, partial sign-off runs), and R26 the sign-off of
+release 2.1 under the release bars on R25's build (commit 00f8f33). The
+8-lane column gives release 1.4's figures from R25's partial runs where
+they exist, and release 1.3's (run R20) otherwise, marked as such.
 
-| Target | Limit | 8-lane, release 1.3 (R20) | 16-lane, release 2.0 (R24) |
+| Target | Limit | 8-lane, release 1.4 (R25, partial) | 16-lane, release 2.1 (R26) |
 |---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS under `--release` | PASS, PASS | PASS, PASS |
-| Slice timing, every mode (sign-off) | WNS >= 0 at SS and FF | +34.1 ps setup, +18.8 ps hold | +26.3 ps setup, +27.7 ps hold |
-| Top timing, slices by their views (sign-off) | WNS >= 0 at SS and FF | +101.7 ps setup, +11.1 ps hold | +63.5 ps setup, +18.6 ps hold |
-| Flat timing of the die, every mode (own check) | WNS >= 0; 2.0 aims +20 ps setup at SS, +10 ps hold at FF | +39.0 ps setup, +7.7 ps hold | +33.5 ps setup, +18.6 ps hold |
-| Insertion delay from the corner pin (own check) | at most 590 ps; 2.0 aim 580 ps | 549.0 ps SS, 399.1 ps FF | 556.3 ps SS, 403.5 ps FF |
-| Skew over every register of the die (own check) | within 100 ps; 2.0 aim 50 ps | 43.4 / 44.7 ps | 39.4 / 28.3 ps |
-| Write interval x LANES (sign-off bench) | at most 1,600 | 1,528 (191 x 8) | 1,520 (95 x 16) |
+| Sign-off, both levels | SIGNOFF PASS under `--release` | not run | PASS, PASS |
+| Slice timing, every mode (sign-off) | WNS >= 0 at SS and FF | +34.1 ps setup, +18.8 ps hold (R25 partial `slack`; layout as R20) | +26.3 ps setup, +27.7 ps hold |
+| Top timing, slices by their views (sign-off) | WNS >= 0 at SS and FF | +82.2 ps setup, +9.8 ps hold (R25 partial `slack`) | +55.1 ps setup, +17.9 ps hold |
+| Flat timing of the die, every mode (own check) | WNS >= 0; 2.1 aims +20 ps setup, +10 ps hold | not run | +30.1 ps setup (SS), +16.8 ps hold (FF) |
+| Worst path from `scan_en`, shift mode, flat (own check) | WNS >= 0, input delay 5,000 ps of 10,000 | not run | +3,393.9 ps setup (SS), +16.8 ps hold (FF) |
+| Insertion delay from the corner pin (own check) | at most 590 ps; 2.1 aim 580 ps | not run | 577.2 ps SS, 416.4 ps FF |
+| Skew over every register of the die (own check) | within 100 ps; 2.1 aim 50 ps | not run | 51.5 ps SS (aim missed), 37.2 ps FF |
+| Write interval x LANES (sign-off bench, steady state) | at most 1,600 | 1,584 (198.0 x 8) | 1,590.4 (99.4 x 16) |
 | Lanes reported by the bench | 16 for the derivative | 8 | 16 |
 | Worst held wait, tier 1 / tier 2 (sign-off bench) | B1 / B2 for the bench's channel | 3,740 / 4,011 against 22,744 / 206,273 | 2,099 / 2,225 against 14,742 / 124,869 |
 | Slice cells after synthesis | at most 1.5 x 54,000 | 50,145 | 52,166 |
-| Top cells after synthesis | at most 1.5 x 24,000 | 17,595 | 17,609 |
-| Slice outline and utilization, placed / routed | 53% within 2 points, aim 54.5% routed | 162.432 x 172.800 um, 53.2% / 54.60% | 169.776 x 172.800 um, 51.8% / 54.33% |
+| Top cells after synthesis | at most 1.5 x 24,000 | 17,600 | 17,596 |
+| Slice outline and utilization, placed / routed | 53% within 2 points, aim 54.5% routed | 162.432 x 172.800 um, 53.2% / 54.60% (layout as R20) | 169.776 x 172.800 um, 51.8% / 54.33% |
 | Die and channels | channels at most 12 um | 716.256 x 413.910 um, 10.368 um | 747.360 x 413.910 um, 10.800 um |
-| Scan chains | at most 1,000 flops, within one flop in a slice | slice 16 of 478 to 479, top 70 of 811 to 958 | slice 16 of 479 to 480, top 70 of 811 to 960 |
-| SLVT share | at most 28% | slice 6.94%, top 7.06% | slice 5.54%, top 9.10% |
-| Hold buffers | under 8% of cell area | slice 2.93%, top 4.09% | slice 5.67%, top 6.46% |
-| Static IR drop, both levels summed (own check) | 3% per rail at 1.25 x max(full load, shift) | VDD 2.37%, VSS 2.35% | VDD 2.29%, VSS 2.04% |
-| Static IR drop at the workload, top / slice (sign-off) | 1.6% / 0.8% | 1.53% / 0.50% (worst rail) | VDD 1.19% / 0.65%, VSS 1.32% / 0.31% |
-| Power at the workload (sign-off) | none | slice 35.50 mW, die 294.05 mW | slice 38.60 mW, die 319.60 mW |
-| Spare cells | about 1% of cell area | slice 0.90%, top 1.10% | slice 0.88%, top 1.11% |
-| IDCODE | IEEE 1149.1 | 32'h3D5A0001 | 32'h1D5A1001 |
-| Coverage, lines / branches | 90% | slice 99.7 / 99.3%, top 99.8 / 99.5% | slice 99.7 / 99.1%, top 99.8 / 99.3% |
-| Mutants, all / control | 85% / 70% | slice 96.7 / 95%, top 100 / 95% | slice 96.7 / 95%, top 100 / 95% |
+| Scan chains | at most 1,000 flops, within one flop in a slice | slice as R20 (16 of 478 to 479); top not read | slice 16 of 479 to 480, top longest 960 |
+| SLVT share | at most 28% | slice 6.94% (R20); top not read | slice 5.54%, top 8.60% |
+| Hold buffers | under 8% of cell area | slice 2.93% (R20); top not read | slice 5.67%, top 6.98% |
+| Static IR drop, both levels summed (own check) | 3% per rail at 1.25 x max(full load, shift) | not run | VDD 2.37%, VSS 2.11% |
+| Static IR drop at the workload, top / slice (sign-off) | 1.6% / 0.8% | not run | VDD 1.24% / 0.66%, VSS 1.38% / 0.31% |
+| Power at the workload (sign-off) | none | slice 35.83 mW (R25 partial `power`); die not run | slice 40.21 mW, die 332.59 mW |
+| IDCODE | IEEE 1149.1 | 32'h4D5A0001 (final netlist, R25 netlist bench) | 32'h2D5A1001 (final netlist) |
+| Coverage, lines / branches | 90% | not run | slice 99.7 / 99.1%, top 99.8 / 99.3% |
+| Mutants, all / control | 85% / 70% | not run | slice 96.7 / 95%, top 100 / 95% |
 
-Power by group, the IR maps and the area by class of the first derivative
-layout are in the run record of R21 (`runs/r21_x16_dev.rst`); R23's record
-has the IR maps of the derivative's new mesh.
+The power and IR figures of release 2.1 are higher than release 2.0's
+because the workload's window now covers the steady state, not the ramp
+(the slice's power at 2.0's layout rose from 38.60 to 40.21 mW).
 
 ## Open items
 
+- Release 1.4, the 8-lane part, is not signed off. Its slice (byte for
+  byte release 1.3's) and its new top are built (run R25), partial
+  sign-off runs passed `slack`, `crossings`, `routing`, `constrained`
+  and `exceptions` at `mrg_top` and `slack`, `routing`, `constrained`,
+  `exceptions`, `bench`, `goals` and `power` at `mrg_slice`, and its
+  hand-off package and every netlist bench passed (the TAP reads
+  32'h4D5A0001 from the final netlist). The whole runs of both levels
+  under the release bars and its own checks have not been run, and the
+  power of `mrg_top` in `runs/signoff.csv` is still release 1.3's
+  (294.05 mW), since its check needs the slice's whole run. Until then
+  release 1.3 (run R20) is the signed-off 8-lane part; its sources are
+  those of commit 2fa3ec3.
+- Release 2.1 misses the derivative's skew aim: 51.5 ps at SS between a
+  lockup latch (525.7 ps) and the return arbiter's held beat (577.2 ps),
+  against the aim of 50 ps and the limit of 100 ps, and its insertion
+  delay of 577.2 ps leaves 2.8 ps to the aim of 580 ps (release 2.0's
+  layout read 39.4 ps and 556.3 ps). The own checks' step fails on it;
+  the new top layout was not tuned for it.
+- `make release` from an empty build folder was not run for 1.4 and 2.1.
+  Release 2.1 was signed off on the development build of run R25 (run
+  R26). The stamps that decide when a stage runs again hold the absolute
+  paths of the flow configurations and routed-repair hooks, so a checkout
+  at another path builds every stage anew.
+- The write interval now reads the steady state, 1,584 at 8 lanes and
+  1,590.4 at 16 lanes against 1,600: about 1% in hand at both parts.
+- The testbench's twelve runs take 44 to 46 s together at 8 lanes,
+  above the 40 s that sign-off's notes ask for (gatesim and mutants repeat
+  them).
 - The slice's own clock tree reaches its latest registers 216 ps after
   its pin at SS, over the 210 ps budget of that stage. The top's tree
-  brings the slice pins in at 329 to 339 ps, so the insertion delay
-  (556.3 ps) keeps its limit; nine trials of the tree builder's settings
-  came no more than 2.6 ps earlier (run R23).
+  brings the slice pins in at 329 to 339 ps, so the insertion delay keeps
+  its limit; nine trials of the tree builder's settings came no more than
+  2.6 ps earlier (run R23).
 - Sign-off's extraction rules hold one width for each layer, so a wide
   wire is priced at the least width's resistance, and the flow's own
-  extraction disagrees with sign-off's there. The derivative's first tree
-  was chosen on the flow's figures and missed the insertion limit (R22);
-  trees are now timed with sign-off's parasitics before they are chosen.
+  extraction disagrees with sign-off's there. Trees are timed with
+  sign-off's parasitics before they are chosen.
 - The check_turns test tells the derivative's hash turns from MACs first
   by 5 to 9 writes a burst; with slower line processors a MAC-first copy
   could pass. The check wait W(c) and the MAC wait under the turns are
   counted from the RTL and not searched, the stage-time searches model
   only the line processor and the hash unit, and `make stage-times` runs
   outside CI.
-- The bench's write interval averages completions over 19 intervals and
-  reads 95 cycles where the slot arithmetic gives 99; its margin to the
-  1,600 target is about 1%, not 5%.
+- The test of the MBIST start against `rst_n` runs one phase of `tck`
+  against `clk` and one seed, with no delays, and places the update at
+  r - 8, r - 5, r + 5 and r + 60; the window r - 4 to r + 4, where the
+  interface leaves the outcome free, is not tested.
 - The derivative's outline and die are held by goals of its own
   configurations, not by the locked limits, which leave them out.
 - Mutants that survive: at 8 lanes slice 22 and 99 and top 105 (R20), at
@@ -124,10 +163,10 @@ has the IR maps of the derivative's new mesh.
   enable) and top 105 (the same hazard-table condition); the argument for
   each is in the specification, section Mutants that no run can catch.
 - Parts of release 1.2 read the IDCODE of release 1.1; the hand-off
-  manifest tells them apart.
-- Sign-off's DRC runs on a sample of windows (630 of the derivative top's
-  3,150), and paths and power that touch the SRAM rest on its
-  typical-only timing view and are estimates.
+  manifest tells them apart. Parts of releases 1.0 to 1.3 and 2.0 can run
+  an MBIST start given while `rst_n` is low after the reset.
+- Sign-off's DRC runs on a sample of windows, and paths and power that
+  touch the SRAM rest on its typical-only timing view and are estimates.
 
 ## Building and signing off
 
@@ -136,18 +175,17 @@ Each part builds in a folder of its own, so both build side by side:
 | Command | What it does |
 |---|---|
 | `make PART=x16 signoff` | the derivative: slice and top to GDS, `signoff run` at `mrg_slice_x16` and `mrg_top_x16`, the hand-off package, the netlist benches and the own checks, in `build/x16` |
-| `make PART=x8 signoff` | the 8-lane part: the 1.2 slice and top to GDS, the metal-only ECO of 1.3, `signoff run` at `mrg_slice` and `mrg_top-eco`, its hand-off package, netlist benches and own checks, in `build/` |
-| `make PART=x8 x8-rebuild` | the 8-lane part's layouts built again and compared with the checksums of its signed-off build (`signoff/x8_signed.sha256`, run R20), and its testbench run at `mrg_slice` and `mrg_top-eco` |
-| `make release` | from an empty build folder and a clean checkout, the derivative's whole sign-off under the release bars beside the 8-lane part's rebuild |
+| `make PART=x8 signoff` | the 8-lane part: the same at `mrg_slice` and `mrg_top`, in `build/` |
+| `make release` | from an empty build folder and a clean checkout, both parts' whole sign-off under the release bars, one sign-off run at a time, with the 8-lane layouts built beside the derivative's runs |
 | `make stage-times` | the state searches of the wait bounds' stage times for both parts (`protocol/stage_times`), held to the specification's figures; `make stage-times-self-test` shows them failing on bad inputs |
 
 Stages restart where their inputs' content changed. PART=x16 is needed on
 every make call for the derivative (for example `make PART=x16
-top-final`); without it make builds the 8-lane part. The release build
-takes `THREADS` for each slice's layout and `SIDE_THREADS` for each top's,
-and repeats exactly only at the same counts (8 and 6 in runs R20 to R24).
-The hand-off package is described in `doc/handoff.rst` and the own checks
-in `doc/checks.rst`.
+top-final`); without it make builds the 8-lane part. Each slice's layout
+takes `THREADS` and each top's `SIDE_THREADS`, and a layout repeats
+exactly only at the same counts (8 and 6 in runs R20 to R26). The
+hand-off package is described in `doc/handoff.rst` and the own checks in
+`doc/checks.rst`.
 
 ## Test command
 
@@ -160,8 +198,7 @@ differences (with its bad input), the slice's flow through placement with
 its placement and scan checks, the equivalence check of the placed slice
 against the RTL, and `signoff run --early` on the placed slice and on the
 top's synthesized netlist; and, at the 8-lane part, `signoff run --only
-lock,design,bench` at `mrg_slice` and at the top of release 1.3
-(`mrg_top-eco`, on the patched copy that `make eco-src` writes). The top
+lock,design,bench` at `mrg_slice` and `mrg_top`. The top
 is synthesized against the views of the routed slice, so CI also takes
 the derivative's slice through routing.
 
@@ -172,21 +209,11 @@ because the step that builds its input failed, fails CI, and its log is
 printed at the end. The other steps still run. You can run any step alone
 through its make target, for example `make PART=x16 bench-top`.
 
-| Lane | Steps | Time |
-|---|---|---|
-| 1 | bench, coverage and mutants of the derivative's top (`PART=x16 bench-top`) | 1,151 s |
-| 2 | reference-model tests and the `rtl/x16` comparison, the derivative slice's flow to placement, its placement and scan checks, equivalence, views, top synthesis, both early runs | 1,133 s in all |
-| 3 | bench, coverage and mutants of the derivative's slice, then the 8-lane part's lock, design and bench at `mrg_slice` and `mrg_top-eco` | 743, 86 and 75 s |
-
-The times come from one run of `.ci/run` on a fresh clone of commit
-e3c3aa8 (the release commit 19d5139 with `FLOW_HOME` exported to every
-step) with an empty build folder, in a bare environment (`env -i` with
-only `PATH` and an empty home folder). It ran beside the release build
-of run R24, with a load of 14 to 30 on 15 cores, and took 19 minutes 11
-seconds, inside the 20-minute aim; every one of the 12 steps passed. The
-slice's placement check read 51.8% of the core against 53% within 2
-points. An earlier run on an idle machine (commit 92c5198, before the
-check_turns test and the new outline) took 13 minutes 40 seconds.
+The last run of `.ci/run` was on a fresh clone of commit bedd765 (the
+build inputs of this release but for the recorded figures and the tops'
+slice power), with an empty build folder and an environment holding only
+`PATH` and an empty home folder, beside partial sign-off runs: every one
+of the 12 steps passed, in 997 s.
 
 ## Tools
 
@@ -206,13 +233,13 @@ layout, simulation and equivalence tools and their versions are named in
 | `rtl/` | SystemVerilog, one module per file; `rtl/x16/` the derivative's own package and MAC control |
 | `sim/` | simulation models of the SRAM macro and the kit cells that the RTL instantiates |
 | `tb/` | the self-checking top-level testbench of both parts, and the pending list |
-| `eco/` | the patches of release 1.3's metal-only ECO |
+| `eco/` | release 1.3's metal-only ECO (patches, make rules, sign-off configuration), outside the build; it runs at commit 2fa3ec3 |
 | `tests/` | reference-model tests, unit and smoke benches, `cases/` (own vectors) and `fixtures/` |
 | `refmodel/` | Python reference model |
 | `protocol/` | Murphi models of the hazard protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan generator, layout hooks and flow settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of both parts, the specification's limits and the 8-lane part's signed-off checksums |
+| `signoff/` | sign-off configurations of both parts and the specification's limits |
 | `doc/` | specification, interface, design review, integration, hand-off and check notes |
 | `runs/` | run table, run records, area tables and the recorded sign-off figures |
