@@ -51,7 +51,7 @@ mrg_top,exceptions,19
 mrg_top,hold_slack_ns,0.009792
 mrg_top,max_delays_ns,1
 mrg_top,period_ns,1
-mrg_top,power_mw,294.046
+mrg_top,power_mw,296.578
 mrg_top,setup_slack_ns,0.082196
 mrg_top,synth_cells,17600
 mrg_top,timed_endpoints,84339
