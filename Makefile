@@ -57,14 +57,15 @@ include $(PROJECT_DIR)/tools/equiv.mk
 # A stage runs again when the content of its sources changes, not their
 # dates. Each stamp holds the checksums of the files that STAMP_FILES_name
 # lists, and the settings that STAMP_TEXT_name gives from this file, and is
-# written only when they differ, so a fresh checkout of the same sources
+# written only when they differ. Files are named from the project's root,
+# so a checkout at another path with the same sources and build folder
 # rebuilds nothing.
 STAMPS = $(BUILD_DIR)/stamps
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
 	$(if $(strip $(STAMP_FILES_$*)),,$(error no source files for the stamp $*))
-	@{ sha256sum $(STAMP_FILES_$*); $(if $(strip $(STAMP_TEXT_$*)),echo 'settings: $(strip $(STAMP_TEXT_$*))';) } > $@.new
+	@{ sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(STAMP_FILES_$*)); $(if $(strip $(STAMP_TEXT_$*)),echo 'settings: $(strip $(STAMP_TEXT_$*))';) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: sources of $* changed"; fi
 
 .PHONY: all
