@@ -30,6 +30,10 @@ EQUIV = eqcheck
 SIM_NETLIST_WRITER = $(PNR) $(PROJECT_DIR)/tools/sim_netlist.tcl
 NETLIST_TESTS = $(PROJECT_DIR)/tools/run_netlist_tests.sh
 
+# Top-level bench on the RTL, run in Poppy: BENCH_DESIGN names the design
+# file and BENCH_PLUSARGS adds plusargs to every run
+TOP_BENCH = $(PROJECT_DIR)/tools/run_bench.sh poppy
+
 # TAP bench: Poppy runs it on the RTL against the hand-off's TAP description
 TAP_TESTS = $(PROJECT_DIR)/tools/run_tap_check.sh
 
