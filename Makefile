@@ -710,6 +710,20 @@ stage-times:
 stage-times-self-test:
 	BUILD_DIR=$(BUILD_DIR)/protocol/stage_times $(PYTHON) protocol/stage_times/run_stage_times.py --self-test
 
+# MBIST start against the rise of rst_n (outside CI and the sign-off bench):
+# the mbist_rst_n and mbist_rst_window tests on the part's top, once with
+# each tck edge 0.2 ns after a rising clk edge (tck started at 3.7 ns, as in
+# every other run) and once 0.3 ns before one (3.2 ns)
+RST_WINDOW_TCK_STARTS = 3.7 3.2
+.PHONY: mbist-rst-window
+mbist-rst-window:
+	@status=0; \
+	for start in $(RST_WINDOW_TCK_STARTS); do \
+	  MRG_TB_BUILD=$(BUILD_DIR)/bench BENCH_DESIGN=designs/$(TOP_LEVEL).json BENCH_PLUSARGS=+tck_start_ns=$$start \
+	    $(TOP_BENCH) mbist_rst_n+mbist_rst_window || status=1; \
+	done; \
+	exit $$status
+
 # Bench, design and lock checks at both levels, each in its own folder
 bench-signoff: bench-top bench-slice
 
