@@ -710,7 +710,7 @@ stage-times:
 stage-times-self-test:
 	BUILD_DIR=$(BUILD_DIR)/protocol/stage_times $(PYTHON) protocol/stage_times/run_stage_times.py --self-test
 
-# MBIST start against the rise of rst_n (outside CI and the sign-off bench):
+# MBIST start against the rise of rst_n (outside the sign-off bench):
 # the mbist_rst_n and mbist_rst_window tests on the part's top, once with
 # each tck edge 0.2 ns after a rising clk edge (tck started at 3.7 ns, as in
 # every other run) and once 0.3 ns before one (3.2 ns)
@@ -747,17 +747,18 @@ early-top: $(TOP_NETLIST)
 # CI checks the derivative's RTL at both levels and its slice's flow through
 # placement, and the 8-lane part's lock, design and bench at the slice and
 # at the top, in three lanes: the derivative top's bench run
-# with its coverage and mutants, the derivative slice's flow with its
-# equivalence check and both early runs, then the derivative slice's bench
-# run and the 8-lane part's. The top's lane takes five threads and the
-# others four, 13 in all on the machine's 15 cores. Every step runs at
-# PART=x16 but the two 8-lane steps, whose make calls name PART=x8.
+# with its coverage and mutants, then both parts' runs against the rise of
+# rst_n, the derivative slice's flow with its equivalence check and both
+# early runs, then the derivative slice's bench run and the 8-lane part's.
+# The top's lane takes five threads and the others four, 13 in all on the
+# machine's 15 cores. Every step runs at PART=x16 but the 8-lane steps,
+# whose make calls name PART=x8.
 CI_JOBS = 3
 CI_THREADS = 4
 CI_TOP_THREADS = 5
 CI_LOGS ?= $(PROJECT_DIR)/build/ci
 CI_STEPS = bench-top test slice-place slice-check slice-equiv slice-views top-synth \
-  early-slice early-top bench-slice bench-slice-x8 bench-top-x8
+  early-slice early-top bench-slice bench-slice-x8 bench-top-x8 mbist-rst-window mbist-rst-window-x8
 CI_MAKE = $(MAKE) --no-print-directory --no-silent -j1 THREADS=$(CI_THREADS)
 CI_RUN_SIGNOFF = $(MAKE) --no-print-directory --no-silent -j1 -o $(SLICE_RESULTS)/3_place.odb -o $(TOP_NETLIST)
 CI_SIGNOFF = $(CI_RUN_SIGNOFF) SIGNOFF_THREADS=$(CI_THREADS)
@@ -777,6 +778,8 @@ CI_RUN_early-slice = $(CI_SIGNOFF) early-slice
 CI_RUN_early-top = $(CI_SIGNOFF) early-top
 CI_RUN_bench-slice-x8 = $(CI_X8) bench-slice
 CI_RUN_bench-top-x8 = $(CI_X8) bench-top
+CI_RUN_mbist-rst-window = $(CI_MAKE) mbist-rst-window
+CI_RUN_mbist-rst-window-x8 = $(CI_MAKE) PART=x8 mbist-rst-window
 
 # Steps whose inputs another step builds
 CI_NEEDS_slice-check = slice-place
@@ -798,6 +801,8 @@ ci-early-slice: ci-top-synth
 ci-early-top: ci-early-slice
 ci-bench-slice-x8: ci-bench-slice
 ci-bench-top-x8: ci-bench-slice-x8
+ci-mbist-rst-window: ci-bench-top
+ci-mbist-rst-window-x8: ci-mbist-rst-window
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 .PHONY: $(CI_TARGETS)
