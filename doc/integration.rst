@@ -49,10 +49,11 @@ run of release 1.3 (development build R19, release build R20); release
 of R17 byte for byte, and its sign-off figures equal R17's. The own checks
 (flat timing, clock, total IR drop) are R18's, which read both levels'
 sign-off parasitics. The slice of release 1.4 is release 1.3's, so its
-figures hold for it. The top of release 1.4 is a new layout, and its
-figures are given in the record of its development build (run R25); its
-whole sign-off under the release bars has not been run yet. A figure below of the top or the die that names a
-run of release 1.2 or 1.3 is that release's, not release 1.4's. Figures
+figures hold for it. The top of release 1.4 is a new layout, signed off
+under the release bars in run R27, and its figures and those of the die
+are given in that run's record and in the README's targets. A figure
+below of the top or the die that names a run of release 1.2 or 1.3 is
+that release's, not release 1.4's. Figures
 that rest on the SRAM's typical-only timing view are estimates, and the
 section `Estimates from the SRAM's typical view`_ lists them.
 
@@ -110,9 +111,9 @@ the layouts and partial sign-off runs of both parts, and run R26 the
 sign-off of release 2.1 under the release bars (SIGNOFF PASS at both
 levels, with every own check but the derivative's skew aim: 51.5 ps at SS
 against 50 ps, within the 100 ps limit, and an insertion delay of 577.2 ps
-against the aim of 580 ps). Release 1.4 is not signed off yet: its hand-off
-package and netlist benches passed on R25's layouts, but its whole
-sign-off runs and own checks have not been run.
+against the aim of 580 ps). Run R27 signed release 1.4 off under the
+release bars on the same build (SIGNOFF PASS at both levels, with its
+hand-off package, netlist benches and every own check passed).
 
 Release 2.0, the 16-lane derivative
 -----------------------------------
@@ -347,11 +348,11 @@ fresh clone and run ``make release`` there.
        commit 8564bd3, run R22, missed the insertion delay limit and was
        not released)
    * - 1.4
-     - not released
-     - not run
+     - 9bb598d
+     - R27
      - 1.3's function with the TAP's updates on the falling edge of
-       ``tck``, IDCODE version 4, laid out from the RTL (built in run R25;
-       its whole sign-off has not been run)
+       ``tck``, IDCODE version 4, laid out from the RTL; signed off on the
+       development build of run R25, not from an empty build folder
    * - 2.1
      - 00f8f33
      - R26

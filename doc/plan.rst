@@ -2711,9 +2711,9 @@ hand-off package, the netlist benches and the own checks, which include
 ``make check-scan-enable-test``. ``make release`` signs off both parts
 under the release bars from an empty build folder, one sign-off run at a
 time. CI runs the lock, design and bench checks of the 8-lane part at
-``mrg_slice`` and ``mrg_top``. The development build is run R25, and run
-R26 signed release 2.1 off under the release bars on that build; release
-1.4's whole sign-off has not been run.
+``mrg_slice`` and ``mrg_top``. The development build is run R25. Run R26
+signed release 2.1 off under the release bars on that build, and run R27
+release 1.4.
 
 Verification
 ============

@@ -259,10 +259,19 @@ mode's worst figure, hold at FF. Each record names its commit.
      - as R25
      - 0
      - as R25
+   * - `R27 <r27_release_1v4.rst>`_
+     - 8-lane part, both levels (release 1.4 on R25's build)
+     - SIGNOFF PASS under the release bars at ``mrg_slice`` and ``mrg_top``; hand-off, netlist benches and every own check passed; both parts' layouts rebuilt byte for byte in another checkout
+     - slice +34.1 ps, top +82.2 ps, flat +39.0 ps
+     - 0
+     - slice +18.8 ps, top +9.8 ps, flat +6.0 ps
+     - as R25
+     - 0
+     - as R25
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, which the
 sign-off command's record check compares later runs against: both levels
 of both parts as written in run R25 (partial runs with ``--record``), with
-the figures that those runs did not cover kept from runs R17, R20 and R23
-(among them the power of ``mrg_top``, release 1.3's), and ``mrg_top-eco``
+the power of ``mrg_top`` from run R27 and the figures that those runs did
+not cover kept from runs R17, R20 and R23, and ``mrg_top-eco``
 from run R19, a level that is now outside the build.

@@ -26,7 +26,7 @@ edges.*
 
 | Part | Release | Lanes | IDCODE | Slice outline | Die | Release commit | Release build |
 |---|---|---|---|---|---|---|---|
-| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | not released | not run (built in R25) |
+| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | 9bb598d | R27 |
 | 16-lane | 2.1 | 16 | 32'h2D5A1001 (part 16'hD5A1, version 2) | 169.776 x 172.800 um | 747.360 x 413.910 um | 00f8f33 | R26 |
 
 Releases 1.4 and 2.1 take the TAP's MBIST start command and instruction on
@@ -49,43 +49,46 @@ and CI; they run at commit 2fa3ec3.
 
 ## Status
 
-Release 2.1, the 16-lane derivative, is **signed off**, with one own aim
-missed. Run R26 signed both of its levels off under the release bars on
-the development build of run R25: `mrg_slice_x16` (**SIGNOFF PASS**, 29
-passed, commit 1f739b3) and `mrg_top_x16` (**SIGNOFF PASS**, 30 passed,
-commit 00f8f33, which adds only the tops' recorded figures), with
-`levels`, `goals` and `record` judged. Its hand-off package and every
-netlist bench passed (the TAP reads 32'h2D5A1001 from the final netlist,
-and the bench rejects version 3). Every own check passed but the
-derivative's skew aim: the die's skew at SS reads 51.5 ps against the aim
-of 50 ps (the limit is 100 ps), and the insertion delay 577.2 ps against
-the aim of 580 ps and the limit of 590 ps. `make release` from an empty
-build folder was not run.
+Both parts are **signed off** under the release bars, on the development
+build of run R25, whose layouts a second checkout rebuilt byte for byte
+from an empty build folder.
 
-Release 1.4, the 8-lane part, is **open**. It is built (run R25), and its
-partial sign-off runs, hand-off package and netlist benches passed, but
-the whole sign-off runs of `mrg_slice` and `mrg_top` under the release
-bars and its own checks have not been run. Release 1.3 (run R20, commit
-bd4f8de) stays the signed-off 8-lane part; `rtl/` now holds release 1.4's
-sources, and 1.3's are those of commit 2fa3ec3.
+Release 1.4, the 8-lane part: run R27 signed both levels off,
+`mrg_slice` (**SIGNOFF PASS**, 29 passed, commit 8768e0e) and `mrg_top`
+(**SIGNOFF PASS**, 30 passed, commit 9bb598d, which adds only the top's
+recorded power), with `levels`, `goals` and `record` judged. Its hand-off
+package, every netlist bench (the TAP reads 32'h4D5A0001 from the final
+netlist) and every own check passed.
+
+Release 2.1, the 16-lane derivative, with one own aim missed: run R26
+signed both levels off, `mrg_slice_x16` (**SIGNOFF PASS**, 29 passed,
+commit 1f739b3) and `mrg_top_x16` (**SIGNOFF PASS**, 30 passed, commit
+00f8f33), with `levels`, `goals` and `record` judged. Its hand-off package
+and every netlist bench passed (the TAP reads 32'h2D5A1001). Every own
+check passed but the derivative's skew aim: the die's skew at SS reads
+51.5 ps against the aim of 50 ps (the limit is 100 ps), and the insertion
+delay 577.2 ps against the aim of 580 ps and the limit of 590 ps.
+
+Commits after 9bb598d change the build's content stamps, the testbench
+(a new test and a `tck` phase setting that leaves every sign-off run as it
+was), CI and documents, and no layout input. `make release` from an empty
+build folder was not run for either release.
 
 ## Targets
 
 Each figure names its run. R25 is the development build of both parts
-(layouts at commit 59c4a2d, partial sign-off runs), and R26 the sign-off of
-release 2.1 under the release bars on R25's build (commit 00f8f33). The
-8-lane column gives release 1.4's figures from R25's partial runs where
-they exist, and release 1.3's (run R20) otherwise, marked as such.
+(layouts at commit 59c4a2d), R26 the sign-off of release 2.1 and R27 that
+of release 1.4, both under the release bars on R25's build.
 
-| Target | Limit | 8-lane, release 1.4 (R25, partial) | 16-lane, release 2.1 (R26) |
+| Target | Limit | 8-lane, release 1.4 (R27) | 16-lane, release 2.1 (R26) |
 |---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS under `--release` | not run | PASS, PASS |
-| Slice timing, every mode (sign-off) | WNS >= 0 at SS and FF | +34.1 ps setup, +18.8 ps hold (R25 partial `slack`; layout as R20) | +26.3 ps setup, +27.7 ps hold |
-| Top timing, slices by their views (sign-off) | WNS >= 0 at SS and FF | +82.2 ps setup, +9.8 ps hold (R25 partial `slack`) | +55.1 ps setup, +17.9 ps hold |
-| Flat timing of the die, every mode (own check) | WNS >= 0; 2.1 aims +20 ps setup, +10 ps hold | not run | +30.1 ps setup (SS), +16.8 ps hold (FF) |
-| Worst path from `scan_en`, shift mode, flat (own check) | WNS >= 0, input delay 5,000 ps of 10,000 | not run | +3,393.9 ps setup (SS), +16.8 ps hold (FF) |
-| Insertion delay from the corner pin (own check) | at most 590 ps; 2.1 aim 580 ps | not run | 577.2 ps SS, 416.4 ps FF |
-| Skew over every register of the die (own check) | within 100 ps; 2.1 aim 50 ps | not run | 51.5 ps SS (aim missed), 37.2 ps FF |
+| Sign-off, both levels | SIGNOFF PASS under `--release` | PASS, PASS | PASS, PASS |
+| Slice timing, every mode (sign-off) | WNS >= 0 at SS and FF | +34.1 ps setup, +18.8 ps hold (layout as R20) | +26.3 ps setup, +27.7 ps hold |
+| Top timing, slices by their views (sign-off) | WNS >= 0 at SS and FF | +82.2 ps setup, +9.8 ps hold | +55.1 ps setup, +17.9 ps hold |
+| Flat timing of the die, every mode (own check) | WNS >= 0; 2.1 aims +20 ps setup, +10 ps hold | +39.0 ps setup (SS), +6.0 ps hold (FF) | +30.1 ps setup (SS), +16.8 ps hold (FF) |
+| Worst path from `scan_en`, shift mode, flat (own check) | WNS >= 0, input delay 5,000 ps of 10,000 | +3,542.7 ps setup (SS), +19.4 ps hold (FF) | +3,393.9 ps setup (SS), +16.8 ps hold (FF) |
+| Insertion delay from the corner pin (own check) | at most 590 ps; 2.1 aim 580 ps | 575.9 ps SS, 420.8 ps FF | 577.2 ps SS, 416.4 ps FF |
+| Skew over every register of the die (own check) | within 100 ps; 2.1 aim 50 ps | 41.4 ps SS, 40.0 ps FF | 51.5 ps SS (aim missed), 37.2 ps FF |
 | Write interval x LANES (sign-off bench, steady state) | at most 1,600 | 1,584 (198.0 x 8) | 1,590.4 (99.4 x 16) |
 | Lanes reported by the bench | 16 for the derivative | 8 | 16 |
 | Worst held wait, tier 1 / tier 2 (sign-off bench) | B1 / B2 for the bench's channel | 3,740 / 4,011 against 22,744 / 206,273 | 2,099 / 2,225 against 14,742 / 124,869 |
@@ -93,34 +96,24 @@ they exist, and release 1.3's (run R20) otherwise, marked as such.
 | Top cells after synthesis | at most 1.5 x 24,000 | 17,600 | 17,596 |
 | Slice outline and utilization, placed / routed | 53% within 2 points, aim 54.5% routed | 162.432 x 172.800 um, 53.2% / 54.60% (layout as R20) | 169.776 x 172.800 um, 51.8% / 54.33% |
 | Die and channels | channels at most 12 um | 716.256 x 413.910 um, 10.368 um | 747.360 x 413.910 um, 10.800 um |
-| Scan chains | at most 1,000 flops, within one flop in a slice | slice as R20 (16 of 478 to 479); top not read | slice 16 of 479 to 480, top longest 960 |
-| SLVT share | at most 28% | slice 6.94% (R20); top not read | slice 5.54%, top 8.60% |
-| Hold buffers | under 8% of cell area | slice 2.93% (R20); top not read | slice 5.67%, top 6.98% |
-| Static IR drop, both levels summed (own check) | 3% per rail at 1.25 x max(full load, shift) | not run | VDD 2.37%, VSS 2.11% |
-| Static IR drop at the workload, top / slice (sign-off) | 1.6% / 0.8% | not run | VDD 1.24% / 0.66%, VSS 1.38% / 0.31% |
-| Power at the workload (sign-off) | none | slice 35.83 mW (R25 partial `power`); die not run | slice 40.21 mW, die 332.59 mW |
-| IDCODE | IEEE 1149.1 | 32'h4D5A0001 (final netlist, R25 netlist bench) | 32'h2D5A1001 (final netlist) |
-| Coverage, lines / branches | 90% | not run | slice 99.7 / 99.1%, top 99.8 / 99.3% |
-| Mutants, all / control | 85% / 70% | not run | slice 96.7 / 95%, top 100 / 95% |
+| Scan chains | at most 1,000 flops, within one flop in a slice | slice 16 of 478 to 479, top longest 958 | slice 16 of 479 to 480, top longest 960 |
+| SLVT share | at most 28% | slice 6.94%, top 7.57% | slice 5.54%, top 8.60% |
+| Hold buffers | under 8% of cell area | slice 2.93%, top 4.36% | slice 5.67%, top 6.98% |
+| Static IR drop, both levels summed (own check) | 3% per rail at 1.25 x max(full load, shift) | VDD 2.39%, VSS 2.36% | VDD 2.37%, VSS 2.11% |
+| Static IR drop at the workload, top / slice (sign-off) | 1.6% / 0.8% | VDD 1.55% / 0.36%, VSS 1.39% / 0.50% | VDD 1.24% / 0.66%, VSS 1.38% / 0.31% |
+| Power at the workload (sign-off) | none | slice 35.83 mW, die 296.58 mW | slice 40.21 mW, die 332.59 mW |
+| IDCODE | IEEE 1149.1 | 32'h4D5A0001 (final netlist) | 32'h2D5A1001 (final netlist) |
+| Coverage, lines / branches | 90% | slice 99.7 / 99.3%, top 99.8 / 99.5% | slice 99.7 / 99.1%, top 99.8 / 99.3% |
+| Mutants, all / control | 85% / 70% | slice 96.7 / 95%, top 100 / 95% | slice 96.7 / 95%, top 100 / 95% |
 
-The power and IR figures of release 2.1 are higher than release 2.0's
-because the workload's window now covers the steady state, not the ramp
-(the slice's power at 2.0's layout rose from 38.60 to 40.21 mW).
+The power and IR figures of releases 1.4 and 2.1 are higher than those
+of 1.3 and 2.0 because the workload's window now covers the steady state,
+not the ramp (at the same slice layouts, 35.50 to 35.83 mW at 8 lanes and
+38.60 to 40.21 mW at 16). The 8-lane top's IR drop on VDD leaves 0.05
+points to its limit.
 
 ## Open items
 
-- Release 1.4, the 8-lane part, is not signed off. Its slice (byte for
-  byte release 1.3's) and its new top are built (run R25), partial
-  sign-off runs passed `slack`, `crossings`, `routing`, `constrained`
-  and `exceptions` at `mrg_top` and `slack`, `routing`, `constrained`,
-  `exceptions`, `bench`, `goals` and `power` at `mrg_slice`, and its
-  hand-off package and every netlist bench passed (the TAP reads
-  32'h4D5A0001 from the final netlist). The whole runs of both levels
-  under the release bars and its own checks have not been run, and the
-  power of `mrg_top` in `runs/signoff.csv` is still release 1.3's
-  (294.05 mW), since its check needs the slice's whole run. Until then
-  release 1.3 (run R20) is the signed-off 8-lane part; its sources are
-  those of commit 2fa3ec3.
 - Release 2.1 misses the derivative's skew aim: 51.5 ps at SS between a
   lockup latch (525.7 ps) and the return arbiter's held beat (577.2 ps),
   against the aim of 50 ps and the limit of 100 ps, and its insertion
@@ -128,15 +121,15 @@ because the workload's window now covers the steady state, not the ramp
   layout read 39.4 ps and 556.3 ps). The own checks' step fails on it;
   the new top layout was not tuned for it.
 - `make release` from an empty build folder was not run for 1.4 and 2.1.
-  Release 2.1 was signed off on the development build of run R25 (run
-  R26). The stamps that decide when a stage runs again hold the absolute
-  paths of the flow configurations and routed-repair hooks, so a checkout
-  at another path builds every stage anew.
+  Both were signed off on the development build of run R25 (runs R26 and
+  R27). A second checkout at another path rebuilt all four layouts and
+  their views from an empty build folder byte for byte as R25's (run
+  R27), but the sign-off runs were not repeated on that build.
 - The write interval now reads the steady state, 1,584 at 8 lanes and
   1,590.4 at 16 lanes against 1,600: about 1% in hand at both parts.
-- The testbench's twelve runs take 44 to 46 s together at 8 lanes,
-  above the 40 s that sign-off's notes ask for (gatesim and mutants repeat
-  them).
+- The testbench's twelve runs took 41 s together at the 8-lane top in
+  run R27 (39.8 s at its slice), above the 40 s that sign-off's notes ask
+  for (gatesim and mutants repeat them).
 - The slice's own clock tree reaches its latest registers 216 ps after
   its pin at SS, over the 210 ps budget of that stage. The top's tree
   brings the slice pins in at 329 to 339 ps, so the insertion delay keeps
@@ -152,10 +145,13 @@ because the workload's window now covers the steady state, not the ramp
   counted from the RTL and not searched, the stage-time searches model
   only the line processor and the hash unit, and `make stage-times` runs
   outside CI.
-- The test of the MBIST start against `rst_n` runs one phase of `tck`
-  against `clk` and one seed, with no delays, and places the update at
-  r - 8, r - 5, r + 5 and r + 60; the window r - 4 to r + 4, where the
-  interface leaves the outcome free, is not tested.
+- The tests of the MBIST start against `rst_n` (`mbist_rst_n` in the
+  sign-off bench, and `mbist_rst_window`, which places the update at every
+  edge from r - 4 to r + 4, through `make mbist-rst-window` in CI) run in
+  RTL simulation without delays, at two phases of `tck` against `clk` and
+  one seed. In that window both parts drop the command up to r + 0 and run
+  it once from r + 1. Which edge decides in silicon depends on the
+  synchronizers' timing, which no timed netlist simulation has probed.
 - The derivative's outline and die are held by goals of its own
   configurations, not by the locked limits, which leave them out.
 - Mutants that survive: at 8 lanes slice 22 and 99 and top 105 (R20), at
@@ -177,13 +173,14 @@ Each part builds in a folder of its own, so both build side by side:
 | `make PART=x16 signoff` | the derivative: slice and top to GDS, `signoff run` at `mrg_slice_x16` and `mrg_top_x16`, the hand-off package, the netlist benches and the own checks, in `build/x16` |
 | `make PART=x8 signoff` | the 8-lane part: the same at `mrg_slice` and `mrg_top`, in `build/` |
 | `make release` | from an empty build folder and a clean checkout, both parts' whole sign-off under the release bars, one sign-off run at a time, with the 8-lane layouts built beside the derivative's runs |
+| `make mbist-rst-window` | the MBIST start against the rise of `rst_n` on the part's top, the `mbist_rst_n` and `mbist_rst_window` tests at two `tck` phases, in the simulator |
 | `make stage-times` | the state searches of the wait bounds' stage times for both parts (`protocol/stage_times`), held to the specification's figures; `make stage-times-self-test` shows them failing on bad inputs |
 
 Stages restart where their inputs' content changed. PART=x16 is needed on
 every make call for the derivative (for example `make PART=x16
 top-final`); without it make builds the 8-lane part. Each slice's layout
 takes `THREADS` and each top's `SIDE_THREADS`, and a layout repeats
-exactly only at the same counts (8 and 6 in runs R20 to R26). The
+exactly only at the same counts (8 and 6 in runs R20 to R27). The
 hand-off package is described in `doc/handoff.rst` and the own checks in
 `doc/checks.rst`.
 
@@ -198,22 +195,22 @@ differences (with its bad input), the slice's flow through placement with
 its placement and scan checks, the equivalence check of the placed slice
 against the RTL, and `signoff run --early` on the placed slice and on the
 top's synthesized netlist; and, at the 8-lane part, `signoff run --only
-lock,design,bench` at `mrg_slice` and `mrg_top`. The top
-is synthesized against the views of the routed slice, so CI also takes
+lock,design,bench` at `mrg_slice` and `mrg_top`; and, at both parts,
+`make mbist-rst-window`. The top is synthesized against the views of the routed slice, so CI also takes
 the derivative's slice through routing.
 
 The steps run in three lanes: the derivative top's bench run with five
-threads, the flow lane and the slice bench runs with four each. Each step
+threads and then both parts' runs against the rise of `rst_n`, the flow lane and the slice bench runs with four each. Each step
 writes its own log in `build/ci/`. A step that fails, or that can't run
 because the step that builds its input failed, fails CI, and its log is
 printed at the end. The other steps still run. You can run any step alone
 through its make target, for example `make PART=x16 bench-top`.
 
-The last run of `.ci/run` was on a fresh clone of commit bedd765 (the
-build inputs of this release but for the recorded figures and the tops'
-slice power), with an empty build folder and an environment holding only
-`PATH` and an empty home folder, beside partial sign-off runs: every one
-of the 12 steps passed, in 997 s.
+The last run of `.ci/run` was on a fresh clone of commit bedd765, before
+the two steps against the rise of `rst_n` were added, with an empty build
+folder and an environment holding only `PATH` and an empty home folder:
+every one of its 12 steps passed, in 997 s. `make mbist-rst-window`
+passed at both parts on its own.
 
 ## Tools
 
