@@ -106,3 +106,31 @@ views, and every stamp equals that of the development build once its
 absolute paths are cut to the project's root. A second ``make PART=x8
 layouts`` there rebuilt no stage. The sign-off runs were not repeated on
 that build.
+
+MBIST start inside the window around the rise of rst_n
+-------------------------------------------------------
+
+After the sign-off runs, the testbench gained the test
+``mbist_rst_window`` (commit ca1c33b): a start command whose falling
+``tck`` edge in Update-DR lands at every ``clk`` edge from r - 4 to r + 4,
+where *Partial-write merge block interface*, section MBIST against rst_n,
+lets the command run once or be dropped. Each trial passes when every
+slice ran exactly once or none did, and the key written after the reset
+is in the state that the outcome allows. ``make mbist-rst-window`` runs it
+with ``mbist_rst_n`` in the simulator with ``tck`` started at 3.7 ns and
+at 3.2 ns (each edge 0.2 ns after and 0.3 ns before a rising ``clk``
+edge). At both parts and both phases:
+
+.. code-block:: text
+
+   mbist_rst_window: outcomes: r-4 dropped, r-3 dropped, r-2 dropped, r-1 dropped, r+0 dropped, r+1 ran once, r+2 ran once, r+3 ran once, r+4 ran once
+
+A copy of the RTL whose reset release reaches slices 4 to 7 two cycles
+late failed at r + 1 ("MBIST_STATUS done 0f fail 00000000, expected done
+00 or ff and no fail bit") at both phases, while ``mbist_rst_n``,
+``reset_core`` and ``reset_all`` passed on it. The runs are RTL
+simulations without delays, so the phase only moves which ``clk`` edge
+follows each ``tck`` edge. The sign-off runs above used the testbench
+from before this test. On the new testbench, CI at commit 5d95ed9 ran the
+sign-off bench of both parts' slices and tops again, and every run passed
+(``lock,design,bench`` at 8 lanes, with ``coverage`` and ``mutants`` at 16).

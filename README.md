@@ -206,11 +206,9 @@ because the step that builds its input failed, fails CI, and its log is
 printed at the end. The other steps still run. You can run any step alone
 through its make target, for example `make PART=x16 bench-top`.
 
-The last run of `.ci/run` was on a fresh clone of commit bedd765, before
-the two steps against the rise of `rst_n` were added, with an empty build
-folder and an environment holding only `PATH` and an empty home folder:
-every one of its 12 steps passed, in 997 s. `make mbist-rst-window`
-passed at both parts on its own.
+The last run of `.ci/run` was on a fresh clone of commit 5d95ed9, with an
+empty build folder and an environment holding only `PATH` and an empty
+home folder: every one of the 14 steps passed, in 871 s.
 
 ## Tools
 
