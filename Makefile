@@ -36,9 +36,12 @@ TOP_LEVEL = mrg_top_x16
 # least width, since sign-off's extraction rules hold one width a layer and
 # price a wider wire's resistance as the least width's. The top's
 # routed repair keeps 15 ps of hold in hand, since with 5 the flat die read
-# 2.9 ps on a scan input at the fast corner (run R22).
+# 2.9 ps on a scan input at the fast corner (run R22). A tap's delay
+# buffers stop at the slices' registers' mean arrival at either corner
+# (CLOCK_TAP_SLOW): the return arbiter's tap, the deepest, matched at the
+# fast corner alone runs behind the slices at the slow corner.
 SLICE_PART_SETTINGS = HOLD_SLACK_MARGIN=30 ROUTED_HOLD_MARGIN=20
-TOP_PART_SETTINGS = CLOCK_TREE_SPLIT=1 CLOCK_ROOT_OFFSET=11 ROUTED_HOLD_MARGIN=15
+TOP_PART_SETTINGS = CLOCK_TREE_SPLIT=1 CLOCK_ROOT_OFFSET=11 ROUTED_HOLD_MARGIN=15 CLOCK_TAP_SLOW=1
 # The top's M8 and M9 mesh takes a pitch of 10 um, laid so that each bump
 # stands midway between two straps of its rail in each direction and feeds
 # four points. With the 8-lane mesh at 10.8 um the derivative's die gave

@@ -83,17 +83,17 @@ mrg_top_x16,bench_wait_cycles,398
 mrg_top_x16,bench_workload_end_ns,14409
 mrg_top_x16,bench_workload_start_ns,1302
 mrg_top_x16,bench_write_interval_cycles,99.4
-mrg_top_x16,cell_area_um2,4901.52
+mrg_top_x16,cell_area_um2,4915.11
 mrg_top_x16,core_area_um2,309340
 mrg_top_x16,die_area_um2,309340
 mrg_top_x16,excepted_endpoints,1058
 mrg_top_x16,exceptions,19
-mrg_top_x16,hold_slack_ns,0.017858
+mrg_top_x16,hold_slack_ns,0.018095
 mrg_top_x16,max_delays_ns,1
 mrg_top_x16,period_ns,1
-mrg_top_x16,power_mw,332.591
-mrg_top_x16,setup_slack_ns,0.055144
+mrg_top_x16,power_mw,332.605
+mrg_top_x16,setup_slack_ns,0.068523
 mrg_top_x16,synth_cells,17596
 mrg_top_x16,timed_endpoints,84339
-mrg_top_x16,wire_length_um,1.077e+06
+mrg_top_x16,wire_length_um,1.07694e+06
 mrg_top_x16,write_interval_x_lanes,1590.4

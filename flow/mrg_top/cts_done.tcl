@@ -18,6 +18,20 @@ estimate_parasitics -placement
 set slice_mean [clock_tree_mean [top_clock_slice_pins fast]]
 set target [expr {$slice_mean + $slice_clock_latency(fast)}]
 puts [format "top clock: slice pins at %.1f ps, slice registers at %.1f ps at the fast corner" $slice_mean $target]
+
+# CLOCK_TAP_SLOW = 1 stops a tap's delay buffers also when its registers'
+# mean arrival at the slow corner comes within half a buffer of the slices'
+# registers there, so that no tap runs later than the slices at either
+# corner. A tap whose own tree is deeper than the others' scales more
+# between the corners, and matched at the fast corner alone it runs behind
+# the slices at the slow one, where the die's skew is judged.
+set slow_stop [expr {[info exists ::env(CLOCK_TAP_SLOW)] && $::env(CLOCK_TAP_SLOW) eq "1"}]
+if {$slow_stop} {
+  source $::env(SLICE_VIEWS)/mrg_slice_slow_clock.tcl
+  set slow_slice_mean [clock_tree_mean [top_clock_slice_pins slow]]
+  set slow_target [expr {$slow_slice_mean + $slice_clock_latency(slow)}]
+  puts [format "top clock: slice pins at %.1f ps, slice registers at %.1f ps at the slow corner" $slow_slice_mean $slow_target]
+}
 # The delay buffers are SLVT, as the slice's tree is, so that they scale
 # between the corners as that tree does. RVT buffers left the top's
 # registers 19 ps late at FF and 57 ps late at SS.
@@ -33,7 +47,11 @@ foreach tap [top_clock_taps] {
   set mean [clock_tree_mean [top_clock_tap_sinks $tap fast]]
   set count 0
   set step 0.0
-  while {$mean + $step / 2 < $target} {
+  if {$slow_stop} {
+    set slow_mean [clock_tree_mean [top_clock_tap_sinks $tap slow]]
+    set slow_step 0.0
+  }
+  while {$mean + $step / 2 < $target && (!$slow_stop || $slow_mean + $slow_step / 2 < $slow_target)} {
     set name [string map {_driver _delay} $tap]_$count
     set buffer [odb::dbInst_create $block $delay_master ${name}_driver]
     $buffer setLocation $x $y
@@ -49,6 +67,11 @@ foreach tap [top_clock_taps] {
     set before $mean
     set mean [clock_tree_mean [top_clock_tap_sinks $tap fast]]
     set step [expr {$mean - $before}]
+    if {$slow_stop} {
+      set slow_before $slow_mean
+      set slow_mean [clock_tree_mean [top_clock_tap_sinks $tap slow]]
+      set slow_step [expr {$slow_mean - $slow_before}]
+    }
     incr count
     if {$count > 16 || $step <= 0} {
       error "top clock: tap $tap did not reach $target ps ($mean ps after $count buffers)"
@@ -56,6 +79,9 @@ foreach tap [top_clock_taps] {
   }
   puts [format "top clock: %s with %d delay buffers, %d registers at %.1f ps at the fast corner" \
     $tap $count [dict size $sinks] $mean]
+  if {$slow_stop} {
+    puts [format "top clock: %s registers at %.1f ps at the slow corner" $tap $slow_mean]
+  }
 }
 global_connect
 
