@@ -631,9 +631,10 @@ three entries.
      - high
      - The plan's section Clock tree of the derivative gives the budget,
        the trials timed with sign-off's parasitics and the measured
-       figures: 556.3 ps at SS against the 590 ps limit (632.2 ps in run
-       R22), skew 39.4 ps.
-     - Run R23: own check ``clock``.
+       figures of release 2.1: 562.1 ps at SS against the aim of 580 ps and
+       the 590 ps limit (632.2 ps in run R22), skew 40.2 ps against the aim
+       of 50 ps.
+     - Run R29: own check ``clock``.
    * - U4
      - The Clock tree section describes a double-width rule that the
        router never drew (DRT-9973).

@@ -50,8 +50,9 @@ of R17 byte for byte, and its sign-off figures equal R17's. The own checks
 (flat timing, clock, total IR drop) are R18's, which read both levels'
 sign-off parasitics. The slice of release 1.4 is release 1.3's, so its
 figures hold for it. The top of release 1.4 is a new layout, signed off
-under the release bars in run R27, and its figures and those of the die
-are given in that run's record and in the README's targets. A figure
+under the release bars from a clean checkout in run R28, and its figures
+and those of the die are given in that run's record and in the README's
+targets. A figure
 below of the top or the die that names a run of release 1.2 or 1.3 is
 that release's, not release 1.4's. Figures
 that rest on the SRAM's typical-only timing view are estimates, and the
@@ -96,7 +97,8 @@ the interface is unchanged.
      - release 2.0's, byte for byte (run R24)
    * - Top
      - laid out anew from the RTL with 1.3's flow settings
-     - laid out anew from the RTL with 2.0's flow settings
+     - laid out anew from the RTL with 2.0's flow settings, and each tap's
+       delay buffers stopped at the slices' registers at either corner
    * - Die
      - 716.256 x 413.910 um
      - 747.360 x 413.910 um
@@ -106,14 +108,13 @@ budgets`_). Both parts are built and signed off alike: ``make PART=x8
 signoff`` and ``make PART=x16 signoff`` build the part's slice and top to
 GDS, sign off both levels, and run the hand-off package, the netlist
 benches and the own checks. ``make release`` signs off both parts under
-the release bars. The record of the development build (run R25) gives
-the layouts and partial sign-off runs of both parts, and run R26 the
-sign-off of release 2.1 under the release bars (SIGNOFF PASS at both
-levels, with every own check but the derivative's skew aim: 51.5 ps at SS
-against 50 ps, within the 100 ps limit, and an insertion delay of 577.2 ps
-against the aim of 580 ps). Run R27 signed release 1.4 off under the
-release bars on the same build (SIGNOFF PASS at both levels, with its
-hand-off package, netlist benches and every own check passed).
+the release bars. Run R28 signed release 1.4 off with ``make PART=x8
+signoff`` under the release bars from a clean checkout of commit 38d7ca3,
+and run R29 release 2.1 with ``make PART=x16 signoff`` from a clean
+checkout of fb67fa3: SIGNOFF PASS at both levels of each part, with its
+hand-off package, netlist benches and every own check passed. Release
+2.1's die reads 40.2 ps of skew at SS (aim 50 ps, limit 100 ps) and an
+insertion delay of 562.1 ps (aim 580 ps).
 
 Release 2.0, the 16-lane derivative
 -----------------------------------
@@ -129,8 +130,9 @@ The 16-lane part, hold for it. The figures below are those of its release
 build, run R24, which rebuilt its development build, run R23, byte for
 byte. Run R22, an earlier build of release 2.0 with a wider slice and die,
 missed the insertion delay limit and was not released. Release 2.1 keeps
-2.0's slice, die and flow settings, and its top's figures are given in the
-records of runs R25 and R26.
+2.0's slice, die and flow settings but one, which stops each tap's delay
+buffers in the top's tree at the slices' registers at either corner, and
+its top's figures are given in the record of run R29.
 
 .. list-table::
    :header-rows: 1
@@ -348,17 +350,17 @@ fresh clone and run ``make release`` there.
        commit 8564bd3, run R22, missed the insertion delay limit and was
        not released)
    * - 1.4
-     - 9bb598d
-     - R27
+     - 38d7ca3
+     - R28
      - 1.3's function with the TAP's updates on the falling edge of
-       ``tck``, IDCODE version 4, laid out from the RTL; signed off on the
-       development build of run R25, not from an empty build folder
+       ``tck``, IDCODE version 4, laid out from the RTL; signed off from a
+       clean checkout and an empty build folder
    * - 2.1
-     - 00f8f33
-     - R26
+     - fb67fa3
+     - R29
      - 2.0's function with the TAP's updates on the falling edge of
-       ``tck``, IDCODE version 2, laid out from the RTL; signed off on the
-       development build of run R25, not from an empty build folder
+       ``tck``, IDCODE version 2, laid out from the RTL; signed off from a
+       clean checkout and an empty build folder
 
 At 1.1's commit, ``make release`` rebuilds release 1.0 first and then
 applies the ECO. At 1.3's, it rebuilds release 1.2 and applies the
@@ -367,8 +369,9 @@ commit. At 2.0's, it signs off the derivative and rebuilds the 8-lane
 part's slice, 1.2 top and 1.3 top beside it, comparing each GDS and
 netlist with the checksums of run R20 (``signoff/x8_signed.sha256``);
 ``make PART=x8 signoff`` there signs off the 8-lane part again. At the
-commit of 1.4 and 2.1, it signs off both parts under the release bars,
-one sign-off run at a time.
+commit of 2.1, it signs off both parts under the release bars, one
+sign-off run at a time; ``make PART=x8 signoff`` at 1.4's commit and
+``make PART=x16 signoff`` at 2.1's sign off each part alone.
 
 Placing the block
 =================

@@ -2506,28 +2506,39 @@ buffer list, root and tree buffers, skew bound) came no more than 2.6 ps
 earlier at the late end (run R23), so the margin is taken at the top,
 whose pins stay within their 350 ps.
 
+The top's own registers hang on four taps, each with SLVT delay buffers
+ahead of it that bring its registers' mean arrival to the slices'
+registers at the fast corner, where hold binds. The derivative's taps also
+stop at the slices' registers at the slow corner (``CLOCK_TAP_SLOW``): the
+return arbiter's tap drives 3,102 registers through the deepest tree,
+which scales more between the corners than the other taps' trees, and
+matched at the fast corner alone it would run about 16 ps past the
+slices' latest registers at SS and set the die's skew. It takes one delay
+buffer fewer than the fast corner alone would give it.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Budget at SS
      - 8-lane part (R20)
-     - 16-lane part (R23)
+     - 16-lane part, release 2.1 (R29)
    * - Corner pin to each slice clock pin
      - 350 ps; 298.7 ps mean
-     - 350 ps; 333.4 ps mean, 338.9 ps latest
+     - 350 ps; 341.8 ps mean, 346.0 ps latest
    * - Slice clock pin to its registers
      - 210 ps; 175.6 ps mean
-     - 210 ps; 193.4 ps mean, 215.8 ps latest
+     - 210 ps; 202.9 ps mean, 216.0 ps latest
    * - Insertion delay
      - 590 ps at most; 549.0 ps
-     - 590 ps at most, aim 580 ps; 556.3 ps (own check)
+     - 590 ps at most, aim 580 ps; 562.1 ps (own check)
    * - Skew over every register of the die
      - 100 ps; 43.4 ps
-     - 100 ps, aim 50 ps; 39.4 ps (own check)
+     - 100 ps, aim 50 ps; 40.2 ps (own check)
 
-The figures of the 16-lane part are sign-off's parasitics, the slice's mean
-its sign-off's clock latency. The 8-lane part keeps its tree and its tree
+The figures of the 16-lane part are a flat session of the die at SS on
+sign-off's parasitics, each slice register's arrival less its slice pin's
+giving the slice's part. The 8-lane part keeps its tree and its tree
 settings, and its figures here are those of release 1.3 (run R20).
 
 Scan chains
@@ -2711,9 +2722,9 @@ hand-off package, the netlist benches and the own checks, which include
 ``make check-scan-enable-test``. ``make release`` signs off both parts
 under the release bars from an empty build folder, one sign-off run at a
 time. CI runs the lock, design and bench checks of the 8-lane part at
-``mrg_slice`` and ``mrg_top``. The development build is run R25. Run R26
-signed release 2.1 off under the release bars on that build, and run R27
-release 1.4.
+``mrg_slice`` and ``mrg_top``. Run R28 signed release 1.4 off under the
+release bars from a clean checkout with ``make PART=x8 signoff``, and run
+R29 release 2.1 with ``make PART=x16 signoff``.
 
 Verification
 ============

@@ -268,10 +268,29 @@ mode's worst figure, hold at FF. Each record names its commit.
      - as R25
      - 0
      - as R25
+   * - `R28 <r28_release_1v4_clean.rst>`_
+     - 8-lane part, both levels (release 1.4 from a clean checkout)
+     - ``make PART=x8 signoff`` under the release bars on a fresh clone of 38d7ca3: SIGNOFF PASS at ``mrg_slice`` and ``mrg_top``; hand-off, netlist benches and every own check passed; GDS as R25
+     - slice +34.1 ps, top +82.2 ps, flat +39.0 ps
+     - 0
+     - slice +18.8 ps, top +9.8 ps, flat +6.0 ps
+     - as R25
+     - 0
+     - as R25
+   * - `R29 <r29_release_2v1.rst>`_
+     - 16-lane top laid out again (taps stopped at either corner); 16-lane part, both levels (release 2.1 from a clean checkout)
+     - ``make PART=x16 signoff`` under the release bars on a fresh clone of fb67fa3: SIGNOFF PASS at ``mrg_slice_x16`` and ``mrg_top_x16``; hand-off, netlist benches and every own check passed, skew 40.2 ps at SS against the aim of 50
+     - slice +26.3 ps, top +68.5 ps, flat +33.5 ps
+     - 0
+     - slice +27.7 ps, top +18.1 ps, flat +18.1 ps
+     - 1,662 tracks at global route (at most 5 on an edge); detailed routing 0 violations
+     - 0
+     - slice as R24; top 4,915.1 um2
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, which the
 sign-off command's record check compares later runs against: both levels
 of both parts as written in run R25 (partial runs with ``--record``), with
-the power of ``mrg_top`` from run R27 and the figures that those runs did
+the power of ``mrg_top`` from run R27, the layout, timing and power
+figures of ``mrg_top_x16`` from run R29's development layout, and the figures that those runs did
 not cover kept from runs R17, R20 and R23, and ``mrg_top-eco``
 from run R19, a level that is now outside the build.

@@ -15,9 +15,9 @@ derivative (release 2.1) has sixteen and takes a partial write about every
 100 cycles instead of 200, with the same ports, pin sides, macros, clocks,
 modes and targets in a wider die.
 
-<img src="runs/img/r25_top_route_x16.png" width="420" alt="Routed top of release 2.1">
+<img src="runs/img/r29_top_route_x16.png" width="420" alt="Routed top of release 2.1">
 
-*The routed top of release 2.1 (runs R25 and R26) as a density map: eight slices
+*The routed top of release 2.1 (run R29) as a density map: eight slices
 in two rows either side of the spine, the west column with the fabric
 ports, the TAP and the reset, and the port bands along the north and south
 edges.*
@@ -26,15 +26,17 @@ edges.*
 
 | Part | Release | Lanes | IDCODE | Slice outline | Die | Release commit | Release build |
 |---|---|---|---|---|---|---|---|
-| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | 9bb598d | R27 |
-| 16-lane | 2.1 | 16 | 32'h2D5A1001 (part 16'hD5A1, version 2) | 169.776 x 172.800 um | 747.360 x 413.910 um | 00f8f33 | R26 |
+| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | 38d7ca3 | R28 |
+| 16-lane | 2.1 | 16 | 32'h2D5A1001 (part 16'hD5A1, version 2) | 169.776 x 172.800 um | 747.360 x 413.910 um | fb67fa3 | R29 |
 
 Releases 1.4 and 2.1 take the TAP's MBIST start command and instruction on
 the falling edge of `tck` in Update-DR and Update-IR, as IEEE 1149.1
 updates a register, so that a start given while `rst_n` is low is dropped
 as the interface states, and they time `scan_en` against its budget in
 shift mode. Both tops are laid out anew from the RTL; both slices come out
-byte for byte as those of releases 1.3 and 2.0.
+byte for byte as those of releases 1.3 and 2.0. The derivative's top
+stops each tap's delay buffers at the slices' registers at either corner
+(`CLOCK_TAP_SLOW`), which keeps its skew at SS within its aim.
 
 The derivative builds from `rtl/x16/mrg_pkg.sv` (LANES = 16 and its
 IDCODE) and `rtl/x16/mrg_mac_ctrl.sv` (its hash unit lets a waiting check
@@ -49,46 +51,44 @@ and CI; they run at commit 2fa3ec3.
 
 ## Status
 
-Both parts are **signed off** under the release bars, on the development
-build of run R25, whose layouts a second checkout rebuilt byte for byte
-from an empty build folder.
+Both parts are **signed off** under the release bars, each by one
+`make PART=... signoff SIGNOFF_FLAGS=--release` call on a fresh clone
+with an empty build folder, which built its slice and top to GDS, gave
+SIGNOFF PASS at both levels, and passed its hand-off package, its netlist
+benches and every own check.
 
-Release 1.4, the 8-lane part: run R27 signed both levels off,
-`mrg_slice` (**SIGNOFF PASS**, 29 passed, commit 8768e0e) and `mrg_top`
-(**SIGNOFF PASS**, 30 passed, commit 9bb598d, which adds only the top's
-recorded power), with `levels`, `goals` and `record` judged. Its hand-off
-package, every netlist bench (the TAP reads 32'h4D5A0001 from the final
-netlist) and every own check passed.
+Release 1.4, the 8-lane part: run R28 at commit 38d7ca3, `mrg_slice`
+(**SIGNOFF PASS**, 29 passed) and `mrg_top` (**SIGNOFF PASS**, 30 passed),
+with `levels`, `goals` and `record` judged; the TAP reads 32'h4D5A0001
+from the final netlist. Its GDS are those of runs R25 and R27 byte for
+byte.
 
-Release 2.1, the 16-lane derivative, with one own aim missed: run R26
-signed both levels off, `mrg_slice_x16` (**SIGNOFF PASS**, 29 passed,
-commit 1f739b3) and `mrg_top_x16` (**SIGNOFF PASS**, 30 passed, commit
-00f8f33), with `levels`, `goals` and `record` judged. Its hand-off package
-and every netlist bench passed (the TAP reads 32'h2D5A1001). Every own
-check passed but the derivative's skew aim: the die's skew at SS reads
-51.5 ps against the aim of 50 ps (the limit is 100 ps), and the insertion
-delay 577.2 ps against the aim of 580 ps and the limit of 590 ps.
+Release 2.1, the 16-lane derivative: run R29 at commit fb67fa3,
+`mrg_slice_x16` (**SIGNOFF PASS**, 29 passed) and `mrg_top_x16`
+(**SIGNOFF PASS**, 30 passed), with `levels`, `goals` and `record`
+judged; the TAP reads 32'h2D5A1001 from the final netlist. Its slice is
+release 2.0's byte for byte and its top a new layout, whose skew at SS
+reads 40.2 ps against the derivative's aim of 50 ps.
 
-Commits after 9bb598d change the build's content stamps, the testbench
-(a new test and a `tck` phase setting that leaves every sign-off run as it
-was), CI and documents, and no layout input. `make release` from an empty
-build folder was not run for either release.
+Commits after fb67fa3 change only documents and run records. At fb67fa3
+the 8-lane top, rebuilt from its tree on, came out as run R28's GDS; the
+8-lane part's sign-off was not run again at that commit. `make release`,
+which runs both parts in one call, was not run.
 
 ## Targets
 
-Each figure names its run. R25 is the development build of both parts
-(layouts at commit 59c4a2d), R26 the sign-off of release 2.1 and R27 that
-of release 1.4, both under the release bars on R25's build.
+Each figure names its run: R28 is the sign-off of release 1.4 and R29
+that of release 2.1, each under the release bars from a clean checkout.
 
-| Target | Limit | 8-lane, release 1.4 (R27) | 16-lane, release 2.1 (R26) |
+| Target | Limit | 8-lane, release 1.4 (R28) | 16-lane, release 2.1 (R29) |
 |---|---|---|---|
 | Sign-off, both levels | SIGNOFF PASS under `--release` | PASS, PASS | PASS, PASS |
 | Slice timing, every mode (sign-off) | WNS >= 0 at SS and FF | +34.1 ps setup, +18.8 ps hold (layout as R20) | +26.3 ps setup, +27.7 ps hold |
-| Top timing, slices by their views (sign-off) | WNS >= 0 at SS and FF | +82.2 ps setup, +9.8 ps hold | +55.1 ps setup, +17.9 ps hold |
-| Flat timing of the die, every mode (own check) | WNS >= 0; 2.1 aims +20 ps setup, +10 ps hold | +39.0 ps setup (SS), +6.0 ps hold (FF) | +30.1 ps setup (SS), +16.8 ps hold (FF) |
-| Worst path from `scan_en`, shift mode, flat (own check) | WNS >= 0, input delay 5,000 ps of 10,000 | +3,542.7 ps setup (SS), +19.4 ps hold (FF) | +3,393.9 ps setup (SS), +16.8 ps hold (FF) |
-| Insertion delay from the corner pin (own check) | at most 590 ps; 2.1 aim 580 ps | 575.9 ps SS, 420.8 ps FF | 577.2 ps SS, 416.4 ps FF |
-| Skew over every register of the die (own check) | within 100 ps; 2.1 aim 50 ps | 41.4 ps SS, 40.0 ps FF | 51.5 ps SS (aim missed), 37.2 ps FF |
+| Top timing, slices by their views (sign-off) | WNS >= 0 at SS and FF | +82.2 ps setup, +9.8 ps hold | +68.5 ps setup, +18.1 ps hold |
+| Flat timing of the die, every mode (own check) | WNS >= 0; 2.1 aims +20 ps setup, +10 ps hold | +39.0 ps setup (SS), +6.0 ps hold (FF) | +33.5 ps setup (SS), +18.1 ps hold (FF) |
+| Worst path from `scan_en`, shift mode, flat (own check) | WNS >= 0, input delay 5,000 ps of 10,000 | +3,542.7 ps setup (SS), +19.4 ps hold (FF) | +3,346.2 ps setup (SS), +22.3 ps hold (FF) |
+| Insertion delay from the corner pin (own check) | at most 590 ps; 2.1 aim 580 ps | 575.9 ps SS, 420.8 ps FF | 562.1 ps SS, 411.9 ps FF |
+| Skew over every register of the die (own check) | within 100 ps; 2.1 aim 50 ps | 41.4 ps SS, 40.0 ps FF | 40.2 ps SS, 31.5 ps FF |
 | Write interval x LANES (sign-off bench, steady state) | at most 1,600 | 1,584 (198.0 x 8) | 1,590.4 (99.4 x 16) |
 | Lanes reported by the bench | 16 for the derivative | 8 | 16 |
 | Worst held wait, tier 1 / tier 2 (sign-off bench) | B1 / B2 for the bench's channel | 3,740 / 4,011 against 22,744 / 206,273 | 2,099 / 2,225 against 14,742 / 124,869 |
@@ -97,11 +97,11 @@ of release 1.4, both under the release bars on R25's build.
 | Slice outline and utilization, placed / routed | 53% within 2 points, aim 54.5% routed | 162.432 x 172.800 um, 53.2% / 54.60% (layout as R20) | 169.776 x 172.800 um, 51.8% / 54.33% |
 | Die and channels | channels at most 12 um | 716.256 x 413.910 um, 10.368 um | 747.360 x 413.910 um, 10.800 um |
 | Scan chains | at most 1,000 flops, within one flop in a slice | slice 16 of 478 to 479, top longest 958 | slice 16 of 479 to 480, top longest 960 |
-| SLVT share | at most 28% | slice 6.94%, top 7.57% | slice 5.54%, top 8.60% |
-| Hold buffers | under 8% of cell area | slice 2.93%, top 4.36% | slice 5.67%, top 6.98% |
+| SLVT share | at most 28% | slice 6.94%, top 7.57% | slice 5.54%, top 8.03% |
+| Hold buffers | under 8% of cell area | slice 2.93%, top 4.36% | slice 5.67%, top 7.15% |
 | Static IR drop, both levels summed (own check) | 3% per rail at 1.25 x max(full load, shift) | VDD 2.39%, VSS 2.36% | VDD 2.37%, VSS 2.11% |
 | Static IR drop at the workload, top / slice (sign-off) | 1.6% / 0.8% | VDD 1.55% / 0.36%, VSS 1.39% / 0.50% | VDD 1.24% / 0.66%, VSS 1.38% / 0.31% |
-| Power at the workload (sign-off) | none | slice 35.83 mW, die 296.58 mW | slice 40.21 mW, die 332.59 mW |
+| Power at the workload (sign-off) | none | slice 35.83 mW, die 296.58 mW | slice 40.21 mW, die 332.60 mW |
 | IDCODE | IEEE 1149.1 | 32'h4D5A0001 (final netlist) | 32'h2D5A1001 (final netlist) |
 | Coverage, lines / branches | 90% | slice 99.7 / 99.3%, top 99.8 / 99.5% | slice 99.7 / 99.1%, top 99.8 / 99.3% |
 | Mutants, all / control | 85% / 70% | slice 96.7 / 95%, top 100 / 95% | slice 96.7 / 95%, top 100 / 95% |
@@ -114,27 +114,25 @@ points to its limit.
 
 ## Open items
 
-- Release 2.1 misses the derivative's skew aim: 51.5 ps at SS between a
-  lockup latch (525.7 ps) and the return arbiter's held beat (577.2 ps),
-  against the aim of 50 ps and the limit of 100 ps, and its insertion
-  delay of 577.2 ps leaves 2.8 ps to the aim of 580 ps (release 2.0's
-  layout read 39.4 ps and 556.3 ps). The own checks' step fails on it;
-  the new top layout was not tuned for it.
-- `make release` from an empty build folder was not run for 1.4 and 2.1.
-  Both were signed off on the development build of run R25 (runs R26 and
-  R27). A second checkout at another path rebuilt all four layouts and
-  their views from an empty build folder byte for byte as R25's (run
-  R27), but the sign-off runs were not repeated on that build.
+- `make release`, which signs off both parts in one call, was not run.
+  Each part ran its own `make PART=... signoff SIGNOFF_FLAGS=--release`
+  on a fresh clone with an empty build folder: the 8-lane part at commit
+  38d7ca3 (run R28), the derivative at fb67fa3 (run R29). Between them,
+  fb67fa3 changed only the derivative's tap setting in the top's tree
+  hook, which the 8-lane part does not set, and the derivative top's
+  recorded figures; the 8-lane top rebuilt at fb67fa3 came out byte for
+  byte, but its sign-off was not run there.
 - The write interval now reads the steady state, 1,584 at 8 lanes and
   1,590.4 at 16 lanes against 1,600: about 1% in hand at both parts.
-- The testbench's twelve runs took 41 s together at the 8-lane top in
-  run R27 (39.8 s at its slice), above the 40 s that sign-off's notes ask
-  for (gatesim and mutants repeat them).
-- The slice's own clock tree reaches its latest registers 216 ps after
-  its pin at SS, over the 210 ps budget of that stage. The top's tree
-  brings the slice pins in at 329 to 339 ps, so the insertion delay keeps
-  its limit; nine trials of the tree builder's settings came no more than
-  2.6 ps earlier (run R23).
+- The testbench's runs took 43.3 s together at the 8-lane top in run R28
+  (34.7 s at its slice), above the 40 s that sign-off's notes ask for
+  (gatesim and mutants repeat them); at the 16-lane top they took 37.4 s
+  and at its slice 36.0 s (run R29).
+- The derivative slice's own clock tree reaches its latest registers
+  216 ps after its pin at SS, over the 210 ps budget of that stage. The
+  top's tree brings the slice pins in at 339 to 346 ps (run R29), so the
+  insertion delay keeps its aim; nine trials of the tree builder's
+  settings came no more than 2.6 ps earlier (run R23).
 - Sign-off's extraction rules hold one width for each layer, so a wide
   wire is priced at the least width's resistance, and the flow's own
   extraction disagrees with sign-off's there. Trees are timed with
@@ -180,7 +178,7 @@ Stages restart where their inputs' content changed. PART=x16 is needed on
 every make call for the derivative (for example `make PART=x16
 top-final`); without it make builds the 8-lane part. Each slice's layout
 takes `THREADS` and each top's `SIDE_THREADS`, and a layout repeats
-exactly only at the same counts (8 and 6 in runs R20 to R27). The
+exactly only at the same counts (8 and 6 in runs R20 to R29). The
 hand-off package is described in `doc/handoff.rst` and the own checks in
 `doc/checks.rst`.
 
