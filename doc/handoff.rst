@@ -101,8 +101,8 @@ from 1.3 (32'h3D5A0001), 1.1 and 1.2 (32'h2D5A0001) and 1.0
 
 Each top's own chains (64 to 69) are stitched from its new placement, so
 patterns must come from the scan descriptions of the release's own
-package. The package of release 2.1 passed every read-back check in run
-R29 and that of release 1.4 in run R28, and the netlist MBIST benches read
+package. The packages of releases 2.1 and 1.4 passed every read-back
+check in run R30, and the netlist MBIST benches read
 32'h2D5A1001 and 32'h4D5A0001 from the final netlists. The packages of
 releases 1.3 and 1.2 are built at commit 2fa3ec3, as the two sections
 below describe.

@@ -50,7 +50,7 @@ of R17 byte for byte, and its sign-off figures equal R17's. The own checks
 (flat timing, clock, total IR drop) are R18's, which read both levels'
 sign-off parasitics. The slice of release 1.4 is release 1.3's, so its
 figures hold for it. The top of release 1.4 is a new layout, signed off
-under the release bars from a clean checkout in run R28, and its figures
+under the release bars from a clean checkout in run R30, and its figures
 and those of the die are given in that run's record and in the README's
 targets. A figure
 below of the top or the die that names a run of release 1.2 or 1.3 is
@@ -108,11 +108,10 @@ budgets`_). Both parts are built and signed off alike: ``make PART=x8
 signoff`` and ``make PART=x16 signoff`` build the part's slice and top to
 GDS, sign off both levels, and run the hand-off package, the netlist
 benches and the own checks. ``make release`` signs off both parts under
-the release bars. Run R28 signed release 1.4 off with ``make PART=x8
-signoff`` under the release bars from a clean checkout of commit 38d7ca3,
-and run R29 release 2.1 with ``make PART=x16 signoff`` from a clean
-checkout of fb67fa3: SIGNOFF PASS at both levels of each part, with its
-hand-off package, netlist benches and every own check passed. Release
+the release bars. Run R30 signed both releases off with one ``make
+release`` under the release bars from a clean checkout of commit 49e8ccf:
+SIGNOFF PASS at both levels of each part, with both hand-off packages,
+the netlist benches and every own check passed. Release
 2.1's die reads 40.2 ps of skew at SS (aim 50 ps, limit 100 ps) and an
 insertion delay of 562.1 ps (aim 580 ps).
 
@@ -132,7 +131,7 @@ byte. Run R22, an earlier build of release 2.0 with a wider slice and die,
 missed the insertion delay limit and was not released. Release 2.1 keeps
 2.0's slice, die and flow settings but one, which stops each tap's delay
 buffers in the top's tree at the slices' registers at either corner, and
-its top's figures are given in the record of run R29.
+its top's figures are given in the records of runs R29 and R30.
 
 .. list-table::
    :header-rows: 1
@@ -350,14 +349,14 @@ fresh clone and run ``make release`` there.
        commit 8564bd3, run R22, missed the insertion delay limit and was
        not released)
    * - 1.4
-     - 38d7ca3
-     - R28
+     - 49e8ccf
+     - R30
      - 1.3's function with the TAP's updates on the falling edge of
        ``tck``, IDCODE version 4, laid out from the RTL; signed off from a
        clean checkout and an empty build folder
    * - 2.1
-     - fb67fa3
-     - R29
+     - 49e8ccf
+     - R30
      - 2.0's function with the TAP's updates on the falling edge of
        ``tck``, IDCODE version 2, laid out from the RTL; signed off from a
        clean checkout and an empty build folder
@@ -369,9 +368,9 @@ commit. At 2.0's, it signs off the derivative and rebuilds the 8-lane
 part's slice, 1.2 top and 1.3 top beside it, comparing each GDS and
 netlist with the checksums of run R20 (``signoff/x8_signed.sha256``);
 ``make PART=x8 signoff`` there signs off the 8-lane part again. At the
-commit of 2.1, it signs off both parts under the release bars, one
-sign-off run at a time; ``make PART=x8 signoff`` at 1.4's commit and
-``make PART=x16 signoff`` at 2.1's sign off each part alone.
+commit of 1.4 and 2.1, it signs off both parts under the release bars,
+one sign-off run at a time, and ``make PART=x8 signoff`` or ``make
+PART=x16 signoff`` signs off one part alone.
 
 Placing the block
 =================

@@ -2722,9 +2722,8 @@ hand-off package, the netlist benches and the own checks, which include
 ``make check-scan-enable-test``. ``make release`` signs off both parts
 under the release bars from an empty build folder, one sign-off run at a
 time. CI runs the lock, design and bench checks of the 8-lane part at
-``mrg_slice`` and ``mrg_top``. Run R28 signed release 1.4 off under the
-release bars from a clean checkout with ``make PART=x8 signoff``, and run
-R29 release 2.1 with ``make PART=x16 signoff``.
+``mrg_slice`` and ``mrg_top``. Run R30 signed releases 1.4 and 2.1 off
+under the release bars with one ``make release`` from a clean checkout.
 
 Verification
 ============

@@ -286,6 +286,15 @@ mode's worst figure, hold at FF. Each record names its commit.
      - 1,662 tracks at global route (at most 5 on an edge); detailed routing 0 violations
      - 0
      - slice as R24; top 4,915.1 um2
+   * - `R30 <r30_release.rst>`_
+     - both parts, all four levels (releases 1.4 and 2.1 by one release call from a clean checkout)
+     - ``make release`` on a fresh clone of 49e8ccf: SIGNOFF PASS at ``mrg_slice``, ``mrg_top``, ``mrg_slice_x16`` and ``mrg_top_x16`` (the last two without the lock compared, which ``--only lock`` then passed); hand-off, netlist benches and every own check passed; all four GDS as R28 and R29
+     - as R28 and R29
+     - 0
+     - as R28 and R29
+     - as R28 and R29
+     - 0
+     - as R28 and R29
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, which the
 sign-off command's record check compares later runs against: both levels

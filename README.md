@@ -17,17 +17,17 @@ modes and targets in a wider die.
 
 <img src="runs/img/r29_top_route_x16.png" width="420" alt="Routed top of release 2.1">
 
-*The routed top of release 2.1 (run R29) as a density map: eight slices
-in two rows either side of the spine, the west column with the fabric
-ports, the TAP and the reset, and the port bands along the north and south
-edges.*
+*The routed top of release 2.1 (run R29, drawn again byte for byte in
+run R30) as a density map: eight slices in two rows either side of the
+spine, the west column with the fabric ports, the TAP and the reset, and
+the port bands along the north and south edges.*
 
 ## Parts
 
 | Part | Release | Lanes | IDCODE | Slice outline | Die | Release commit | Release build |
 |---|---|---|---|---|---|---|---|
-| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | 38d7ca3 | R28 |
-| 16-lane | 2.1 | 16 | 32'h2D5A1001 (part 16'hD5A1, version 2) | 169.776 x 172.800 um | 747.360 x 413.910 um | fb67fa3 | R29 |
+| 8-lane | 1.4 | 8 | 32'h4D5A0001 (part 16'hD5A0, version 4) | 162.432 x 172.800 um | 716.256 x 413.910 um | 49e8ccf | R30 |
+| 16-lane | 2.1 | 16 | 32'h2D5A1001 (part 16'hD5A1, version 2) | 169.776 x 172.800 um | 747.360 x 413.910 um | 49e8ccf | R30 |
 
 Releases 1.4 and 2.1 take the TAP's MBIST start command and instruction on
 the falling edge of `tck` in Update-DR and Update-IR, as IEEE 1149.1
@@ -51,36 +51,37 @@ and CI; they run at commit 2fa3ec3.
 
 ## Status
 
-Both parts are **signed off** under the release bars, each by one
-`make PART=... signoff SIGNOFF_FLAGS=--release` call on a fresh clone
-with an empty build folder, which built its slice and top to GDS, gave
-SIGNOFF PASS at both levels, and passed its hand-off package, its netlist
+Both parts are **signed off** under the release bars by one `make
+release` call (run R30) on a fresh clone of commit 49e8ccf with an empty
+build folder. It built both parts' slices and tops to GDS, gave SIGNOFF
+PASS at all four levels, and passed both hand-off packages, the netlist
 benches and every own check.
 
-Release 1.4, the 8-lane part: run R28 at commit 38d7ca3, `mrg_slice`
-(**SIGNOFF PASS**, 29 passed) and `mrg_top` (**SIGNOFF PASS**, 30 passed),
-with `levels`, `goals` and `record` judged; the TAP reads 32'h4D5A0001
-from the final netlist. Its GDS are those of runs R25 and R27 byte for
-byte.
+Release 1.4, the 8-lane part: `mrg_slice` (**SIGNOFF PASS**, 29 passed)
+and `mrg_top` (**SIGNOFF PASS**, 30 passed), with `levels` (at the
+top), `goals` and `record` judged; the TAP reads 32'h4D5A0001 from the
+final netlist. Its GDS are those of runs R25, R27 and R28 byte for byte.
 
-Release 2.1, the 16-lane derivative: run R29 at commit fb67fa3,
-`mrg_slice_x16` (**SIGNOFF PASS**, 29 passed) and `mrg_top_x16`
-(**SIGNOFF PASS**, 30 passed), with `levels`, `goals` and `record`
-judged; the TAP reads 32'h2D5A1001 from the final netlist. Its slice is
-release 2.0's byte for byte and its top a new layout, whose skew at SS
-reads 40.2 ps against the derivative's aim of 50 ps.
+Release 2.1, the 16-lane derivative: `mrg_slice_x16` (**SIGNOFF PASS**,
+28 passed) and `mrg_top_x16` (**SIGNOFF PASS**, 29 passed), with
+`levels` (at the top), `goals` and `record` judged; the TAP reads 32'h2D5A1001 from
+the final netlist. In these two runs the `lock` item was not applicable,
+since the specification's locked limits were not beside the checkout when
+they started; `signoff run --only lock` at both levels then passed on the
+same checkout, and run R29 (`make PART=x16 signoff` at commit fb67fa3,
+whose layouts R30 rebuilt byte for byte) passed both levels with the lock
+compared. Its slice is release 2.0's byte for byte and its top a new
+layout, whose skew at SS reads 40.2 ps against the derivative's aim of
+50 ps.
 
-Commits after fb67fa3 change only documents and run records. At fb67fa3
-the 8-lane top, rebuilt from its tree on, came out as run R28's GDS; the
-8-lane part's sign-off was not run again at that commit. `make release`,
-which runs both parts in one call, was not run.
+Commits after 49e8ccf change only documents and run records.
 
 ## Targets
 
-Each figure names its run: R28 is the sign-off of release 1.4 and R29
-that of release 2.1, each under the release bars from a clean checkout.
+Each figure is run R30's, the release call from a clean checkout; every
+one equals run R28's (8-lane part) and run R29's (16-lane part).
 
-| Target | Limit | 8-lane, release 1.4 (R28) | 16-lane, release 2.1 (R29) |
+| Target | Limit | 8-lane, release 1.4 (R30) | 16-lane, release 2.1 (R30) |
 |---|---|---|---|
 | Sign-off, both levels | SIGNOFF PASS under `--release` | PASS, PASS | PASS, PASS |
 | Slice timing, every mode (sign-off) | WNS >= 0 at SS and FF | +34.1 ps setup, +18.8 ps hold (layout as R20) | +26.3 ps setup, +27.7 ps hold |
@@ -114,25 +115,30 @@ points to its limit.
 
 ## Open items
 
-- `make release`, which signs off both parts in one call, was not run.
-  Each part ran its own `make PART=... signoff SIGNOFF_FLAGS=--release`
-  on a fresh clone with an empty build folder: the 8-lane part at commit
-  38d7ca3 (run R28), the derivative at fb67fa3 (run R29). Between them,
-  fb67fa3 changed only the derivative's tap setting in the top's tree
-  hook, which the 8-lane part does not set, and the derivative top's
-  recorded figures; the 8-lane top rebuilt at fb67fa3 came out byte for
-  byte, but its sign-off was not run there.
+- In run R30 the derivative's two sign-off runs did not compare the
+  specification's locked limits (`lock` not applicable), since those were
+  not beside the checkout when the runs started. They were compared by
+  `signoff run --only lock` at both levels on the same checkout after the
+  runs, and by both levels' sign-off runs in run R29 at fb67fa3, on the
+  same layouts byte for byte; the 8-lane runs of R30 compared them.
 - The write interval now reads the steady state, 1,584 at 8 lanes and
   1,590.4 at 16 lanes against 1,600: about 1% in hand at both parts.
-- The testbench's runs took 43.3 s together at the 8-lane top in run R28
-  (34.7 s at its slice), above the 40 s that sign-off's notes ask for
-  (gatesim and mutants repeat them); at the 16-lane top they took 37.4 s
-  and at its slice 36.0 s (run R29).
+- In run R30 sign-off's bench check at the 16-lane top noted that the
+  testbench's runs took 41 s in all, above the 40 s that it asks for
+  (gatesim and mutants repeat them); it gave no such note at the other
+  three levels. The 8-lane top's runs took 43.3 s in run R28 and the
+  16-lane top's 37.4 s in run R29: the figure moves with what else runs
+  beside them and stays near 40 s.
 - The derivative slice's own clock tree reaches its latest registers
   216 ps after its pin at SS, over the 210 ps budget of that stage. The
   top's tree brings the slice pins in at 339 to 346 ps (run R29), so the
   insertion delay keeps its aim; nine trials of the tree builder's
   settings came no more than 2.6 ps earlier (run R23).
+- Thin margins: the 16-lane top's global route left 1,662 tracks of
+  overflow (at most 5 on an edge), though detailed routing ended with no
+  violations and sign-off's routing and DRC passed (run R29); the 8-lane
+  die's flat hold reads +6.0 ps at FF, and the 16-lane top's hold buffers
+  take 7.15% of its cell area against 8% (run R30).
 - Sign-off's extraction rules hold one width for each layer, so a wide
   wire is priced at the least width's resistance, and the flow's own
   extraction disagrees with sign-off's there. Trees are timed with
@@ -178,7 +184,7 @@ Stages restart where their inputs' content changed. PART=x16 is needed on
 every make call for the derivative (for example `make PART=x16
 top-final`); without it make builds the 8-lane part. Each slice's layout
 takes `THREADS` and each top's `SIDE_THREADS`, and a layout repeats
-exactly only at the same counts (8 and 6 in runs R20 to R29). The
+exactly only at the same counts (8 and 6 in runs R20 to R30). The
 hand-off package is described in `doc/handoff.rst` and the own checks in
 `doc/checks.rst`.
 
@@ -204,9 +210,9 @@ because the step that builds its input failed, fails CI, and its log is
 printed at the end. The other steps still run. You can run any step alone
 through its make target, for example `make PART=x16 bench-top`.
 
-The last run of `.ci/run` was on a fresh clone of commit 5d95ed9, with an
+The last run of `.ci/run` was on a fresh clone of commit 49e8ccf, with an
 empty build folder and an environment holding only `PATH` and an empty
-home folder: every one of the 14 steps passed, in 871 s.
+home folder, beside run R30: every one of the 14 steps passed, in 931 s.
 
 ## Tools
 
